@@ -1,0 +1,162 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the customer's requirements and the plan. Each finding below is a
+case that the reviewers worked through the plan and showed to fail. The plan
+was changed as the fix column says, and the specification now states the
+result. Rows R1 to R15 come from that review and rows S1 to S5 from a second
+review of the changed plan. Bench runs are named by their test.
+
+The review found these points sound: the IHP macro mapping, the read path
+margin of about 0.9 ns once OCV is counted, the pin counts per edge, the
+release rate of four links at two records a frame, and the cell count of the
+fanout-limited clock trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - A commit raises an empty link's horizon past records still in its
+       prefetch, so another link's later head is released first.
+     - high
+     - A link with committed records not yet at its head blocks every release.
+     - ``bench run test=order``, merge pipeline model
+   * - R2
+     - With equal stamps, a horizon equal to the stamp lets a higher link's
+       record out ahead of a lower link's record that arrives later.
+     - high
+     - Release in (stamp, link) order, a lower link's bound must be strictly
+       past the stamp.
+     - ``bench run test=order``, merge pipeline model
+   * - R3
+     - A head filling from empty in the cycle another head changes has no
+       order bit against it, so the wrong record goes first or the merge
+       stalls.
+     - high
+     - A head that fills from empty takes part one cycle later and blocks
+       release until then.
+     - ``bench run test=order``, merge pipeline model
+   * - R4
+     - Framers could not stop order select, so a burst into a link without
+       credit lost records at the framer with no flag.
+     - high
+     - Registered ready from each framer and a record buffer covering the
+       round trip. Backlog waits in the capture queues.
+     - ``bench run test=capture``
+   * - R5
+     - A lower bound taken from the counter and the latency figure passes
+       records still waiting in the capture queues.
+     - high
+     - Order select sends a floor stamp, and a framer's bound is the older of
+       the floor and its oldest buffered record.
+     - ``bench run test=capture``
+   * - R6
+     - Counted from the pin change, the edge word uses all 8 cycles, and a
+       lower-bound flit ahead of the header makes it 9.
+     - high
+     - Latency defined to the edge at which the peer takes the edge word. No
+       lower-bound frame starts while a record for the link is in transport.
+     - ``bench run test=latency`` on RTL and netlist
+   * - R7
+     - After win, lose, win on one link, a read taken two edges late is held
+       by the IHP macro but unknown on the sky130 model, so port traces
+       differ.
+     - high
+     - The read register takes every read at the first edge after it, with a
+       skid entry in the prefetch.
+     - ``bench run test=workload`` on both netlists, ``bench run test=order``
+   * - R8
+     - A one-cycle tournament of 40-bit compares over 16 domain queues needs
+       11 to 13 ns against 7.14 ns.
+     - high
+     - A capture-order FIFO of edge masks gives stamp order with no compare.
+     - ``bench run test=capture``, setup at first placement
+   * - R9
+     - ``rst_n`` alone in mid-traffic leaves credits lost or granted twice, a
+       deframer in mid-frame and stamps far behind the peers.
+     - high
+     - Link re-initialization by an INIT flit exchange, horizon cleared on
+       every code, links DISABLED until software enables them.
+     - ``bench run test=reset_base``, link protocol model
+   * - R10
+     - One bit error drops a frame with no retry, and a lower bound without a
+       CRC can jump a horizon by 1.9 s.
+     - high
+     - A CRC error sets a sticky flag and interrupt, holds the horizon and
+       re-initializes the link. Lower-bound frames carry the CRC.
+     - ``bench run test=crc``, link protocol model
+   * - R11
+     - Toggle handshakes with separate resets give spurious or late writes,
+       depending on the parity of the write count.
+     - high
+     - Registers in the base domain, a four-phase handshake, both ends cleared
+       by either reset, a cut transfer ends with ``apb_pslverr``.
+     - ``bench run test=reset_apb``, ``bench run test=reset_base``
+   * - R12
+     - Across the 2^40 wrap unsigned order releases stamp 1 before
+       0xFF_FFFF_FFFD, and a raise-only horizon ignores bounds for 2 h.
+     - high
+     - Serial-number comparison modulo 2^40 everywhere, stamp counter preset
+       through APB.
+     - ``bench run test=wrap``
+   * - R13
+     - The outline was sized at 52% on the final cell area, so the floorplan
+       would start at 46%.
+     - medium
+     - Outline sized from the synthesized area and the macros.
+     - utilization check at the floorplan in CI
+   * - R14
+     - Link pins beside their tiles send 136 nets through the 60 um west
+       strip, which the write buses also need.
+     - medium
+     - All 272 link pins on the band's west face in link order.
+     - global route overflow at first placement
+   * - R15
+     - SRAM input hold binds at the slow corner, and delay cells sized at the
+       fast corner leave -0.08 to -0.21 ns on 336 nets.
+     - medium
+     - Hold repaired at both corners with the SRAM views loaded.
+     - sign-off hold at the slow corner
+   * - S1
+     - After one chip's ``rst_n`` a preset from ``pclk`` lands in an unknown
+       cycle, and the chip's stamps are silently off by the error.
+     - high
+     - INIT flits carry the sender's counter, LINK_INIT_OFFSET reports the
+       difference, and software adds it with STAMP_ADJUST.
+     - ``bench run test=init``, ``bench run test=reset_base``
+   * - S2
+     - Each repeated initialization flit grants the free entries again, so a
+       peer ends with more credits than entries.
+     - high
+     - Two codes, INIT1 then INIT2, every code clears the credit count, and
+       the free entries are granted once after the last code.
+     - ``bench run test=init``, link protocol model
+   * - S3
+     - A next-entry order bit computed against a departed head goes stale
+       when the winner changes, and the merge hangs.
+     - high
+     - Next entries are also compared with each other, and the stored bit is
+       selected by the current winner.
+     - ``bench run test=order``, merge pipeline model
+   * - S4
+     - An APB write cut by ``presetn`` can take effect, or the base side can
+       sample cleared address and data.
+     - high
+     - Address, data and direction are held in flops that ``presetn`` does
+       not clear, and a cut write completes whole or has no effect.
+     - ``bench run test=reset_apb``
+   * - S5
+     - A link down for 2^39 cycles has a horizon that appears to be ahead of
+       every new record and stops blocking release.
+     - high
+     - A horizon 2^38 or more behind the counter becomes invalid until a new
+       bound or commit.
+     - ``bench run test=wrap``

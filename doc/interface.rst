@@ -1,0 +1,319 @@
+==================
+CETU interface
+==================
+
+The ``cetu`` block has four link interfaces on the west edge, the FPGA
+interface on the east edge, an APB3 slave on the north edge, and clock, reset
+and scan pins on the south edge. Every ``link*`` and ``fpga_*`` port is
+synchronous to ``clk_base``, and every output port is driven straight from a
+flop. The parameter ``CAPTURE_DEPTH`` (1 to 3, default 2) changes no port.
+
+Ports
+=====
+
+Budgets are external delays from the mean clock arrival at the port
+registers, with a minimum of 0 ns. Reset values of outputs hold while the
+reset of their domain is asserted.
+
+Clock, reset and test
+---------------------
+
+============  ===  =====  ========  =====  ===================================
+port          dir  width  clock     reset  notes
+============  ===  =====  ========  =====  ===================================
+clk_base      in   1      own       ..     7.14 ns
+rst_n         in   1      async     ..     base reset, released through
+                                           ``cetu_reset_sync``
+pclk          in   1      own       ..     20 ns, asynchronous to clk_base
+presetn       in   1      async     ..     APB reset
+test_mode     in   1      static    ..     1 bypasses the reset synchronizers
+scan_en       in   1      shift     ..     clock gate test enable, scan enable
+scan_in       in   9      shift     ..     chains 0 to 7 on clk_base, 8 on
+                                           pclk
+scan_out      out  9      shift     0      tied low until chains are stitched
+============  ===  =====  ========  =====  ===================================
+
+Link N (N = 0 to 3)
+-------------------
+
+=================  ===  =====  ========  =====  ======  =====================
+port               dir  width  clock     reset  budget  meaning
+=================  ===  =====  ========  =====  ======  =====================
+linkN_tx_data      out  32     clk_base  0      3.2 ns  flit
+linkN_tx_valid     out  1      clk_base  0      3.2 ns  flit present
+linkN_tx_credit    in   1      clk_base  ..     3.2 ns  one pulse grants one
+                                                        record entry
+linkN_rx_data      in   32     clk_base  ..     3.2 ns  flit
+linkN_rx_valid     in   1      clk_base  ..     3.2 ns  flit present
+linkN_rx_credit    out  1      clk_base  0      3.2 ns  one pulse frees or
+                                                        grants one entry
+=================  ===  =====  ========  =====  ======  =====================
+
+FPGA
+----
+
+==================  ===  =====  ========  =====  ======  ====================
+port                dir  width  clock     reset  budget  meaning
+==================  ===  =====  ========  =====  ======  ====================
+fpga_clk_in         in   16     clk_base  ..     2.9 ns  design clocks 0..15
+fpga_bnd_in         in   32     clk_base  ..     2.9 ns  boundary signals
+fpga_rep_valid      out  1      clk_base  0      2.9 ns  one record at most
+                                                         a cycle
+fpga_rep_link       out  2      clk_base  0      2.9 ns  source link
+fpga_rep_domain     out  4      clk_base  0      2.9 ns  domain
+fpga_rep_polarity   out  1      clk_base  0      2.9 ns  1 for a rising edge
+fpga_rep_time       out  40     clk_base  0      2.9 ns  record stamp
+fpga_rep_bnd        out  32     clk_base  0      2.9 ns  boundary word
+==================  ===  =====  ========  =====  ======  ====================
+
+APB
+---
+
+============  ===  =====  =====  =====  ======  ==============================
+port          dir  width  clock  reset  budget  meaning
+============  ===  =====  =====  =====  ======  ==============================
+apb_psel      in   1      pclk   ..     8.0 ns  select
+apb_penable   in   1      pclk   ..     8.0 ns  access phase
+apb_pwrite    in   1      pclk   ..     8.0 ns  1 for a write
+apb_paddr     in   12     pclk   ..     8.0 ns  byte address, [1:0] ignored
+apb_pwdata    in   32     pclk   ..     8.0 ns  write data
+apb_prdata    out  32     pclk   0      8.0 ns  read data, valid with pready
+apb_pready    out  1      pclk   0      8.0 ns  transfer complete
+apb_pslverr   out  1      pclk   0      8.0 ns  error, valid with pready
+apb_irq       out  1      pclk   0      8.0 ns  level interrupt
+============  ===  =====  =====  =====  ======  ==============================
+
+Link interface
+==============
+
+A link sends one 32-bit flit in each cycle that ``tx_valid`` is high. The flit
+formats, the CRC and the link states are given in the specification. A peer
+must connect its ``tx_data``, ``tx_valid`` and ``rx_credit`` with the same
+delay, and ``LINK_DELAY`` must hold that delay in cycles (1 for registers
+joined directly).
+
+Credits count record entries. A record frame of n records uses n credits,
+and a peer grants exactly the free entries of its queue once per
+initialization, then one credit per released record. The credit count never
+exceeds 256 with a correct peer. ``rx_credit`` is never pulsed in a cycle in
+which the same link sends an initialization flit.
+
+While ``rst_n`` is low, ``tx_valid``, ``rx_credit`` and ``fpga_rep_valid`` are
+low. After release the links are DISABLED and stay silent until
+``CTRL.link_en`` is set.
+
+Capture and replay
+==================
+
+A change on ``fpga_clk_in[d]`` in the cycle that ends at edge 0 is taken by the
+peer as an edge word at edge 8, when the link carries no other record, has
+credit and has a delay of one cycle. The record's stamp is the counter value
+of the cycle between edges 0 and 1, and its boundary word is ``fpga_bnd_in``
+sampled at edge 0.
+
+Records are replayed in (stamp, link) order. For a release decided in cycle m,
+``fpga_rep_valid`` and the record fields are valid in cycle m + 4 for one
+cycle. ``fpga_rep_time`` never goes back in serial order, and records with
+equal stamps leave in increasing link order.
+
+APB transfers
+=============
+
+The bridge is an APB3 slave. A transfer (``psel`` and ``penable`` high) is held
+with ``apb_pready`` low while a request crosses to the base domain and the
+acknowledge returns. The number of wait states is not fixed, and a testbench
+must not rely on it. ``apb_pready`` is high for exactly one ``pclk`` cycle per
+transfer, and ``apb_prdata`` and ``apb_pslverr`` are valid in that cycle. The
+base domain performs each access once, at one ``clk_base`` edge called the
+performing edge below.
+
+``apb_pslverr`` is set, and the access has no effect and reads 0, when:
+
+* the address is not mapped,
+* ``rst_n`` is low or the bridge has not yet seen its release,
+* the transfer is cut by either reset.
+
+A write to a read-only register, or to read-only bits, is ignored without an
+error. A read of a write-only register returns 0.
+
+``apb_irq`` is the OR over the set bits of IRQ_STATUS that are also set in
+IRQ_ENABLE, computed in the base domain and synchronized to ``pclk`` (two or
+three ``pclk`` edges later).
+
+Register map
+============
+
+Offsets are byte offsets. Per-link registers repeat at 0x100 + 0x20 * N for
+link N. Bits not listed read 0. Offsets not in the map give an error.
+
+========  ================  ======  ============  ==========================
+offset    name              access  reset         fields
+========  ================  ======  ============  ==========================
+0x000     ID                RO      0xCE70_0100   identification
+0x004     CTRL              RW      0x0000_0000   see CTRL
+0x008     IRQ_STATUS        W1C     0x0000_0000   see IRQ_STATUS
+0x00C     IRQ_ENABLE        RW      0x0000_0000   same layout as IRQ_STATUS
+0x010     STAMP_LO          RO      0x0000_0000   counter[31:0], the read
+                                                  latches counter[39:32]
+0x014     STAMP_HI          RO      0x0000_0000   [7:0] latched counter[39:32]
+0x018     STAMP_PRESET_LO   RW      0x0000_0000   preset[31:0]
+0x01C     STAMP_PRESET_HI   RW      0x0000_0000   [7:0] preset[39:32]
+0x020     STAMP_CMD         WO      ..            [0] 1 loads the preset
+0x024     STAMP_ADJUST      WO      ..            signed 32-bit addend
+0x028     DOMAIN_EN         RW      0x0000_FFFF   [15:0] one bit per domain
+0x02C     OVERFLOW          W1C     0x0000_0000   [15:0] one bit per domain
+0x030     DOMAIN_LINKS_LO   RW      0xFFFF_FFFF   domain d (0 to 7) link mask
+                                                  at [4d+3:4d]
+0x034     DOMAIN_LINKS_HI   RW      0xFFFF_FFFF   domain d (8 to 15) link mask
+                                                  at [4(d-8)+3:4(d-8)]
+0x038     RELEASED          RO      0x0000_0000   released records, wraps at
+                                                  2^32
+0x03C     CAPTURED          RO      0x0000_0000   captured records, wraps at
+                                                  2^32
+0x100     LINK_STATUS       RO/W1C  0x0000_0000   see LINK_STATUS
+0x104     LINK_CREDITS      RO      0x0000_0000   [8:0] transmit credit count
+0x108     LINK_HORIZON_LO   RO      0x0000_0000   horizon[31:0]
+0x10C     LINK_HORIZON_HI   RO      0x0000_0000   [7:0] horizon[39:32]
+0x110     LINK_INIT_OFFSET  RO      0x0000_0000   signed 24-bit offset,
+                                                  sign-extended to 32 bits
+0x114     LINK_DELAY        RW      0x0000_0001   [7:0] link delay in cycles
+0x118     LINK_TX_RECORDS   RO      0x0000_0000   records sent, wraps at 2^32
+0x11C     LINK_RX_RECORDS   RO      0x0000_0000   records committed, wraps at
+                                                  2^32
+========  ================  ======  ============  ==========================
+
+CTRL
+----
+
+=======  ==========  ==================================================
+bits     name        meaning
+=======  ==========  ==================================================
+[0]      capture_en  1 captures edges
+[1]      replay_en   1 allows release, 0 holds the queues
+[7:4]    link_en     bit N set moves link N from DISABLED to INIT1,
+                     cleared moves it to DISABLED at once
+[11:8]   reinit      writing 1 moves an enabled link N to INIT1, reads 0
+=======  ==========  ==================================================
+
+IRQ_STATUS
+----------
+
+=======  ==========  ==================================================
+bits     name        set by
+=======  ==========  ==================================================
+[3:0]    crc_err     CRC mismatch or reserved bit set on link N
+[7:4]    proto_err   unknown type, bad count or queue overrun on link N
+[11:8]   gap_err     stamp gap of 2^27 or more, or a stamp going back,
+                     on link N
+[12]     overflow    any domain queue dropping an edge
+=======  ==========  ==================================================
+
+The overflow bit and the OVERFLOW register are set by the same event and are
+cleared independently.
+
+LINK_STATUS
+-----------
+
+=======  =============  ====  ===============================================
+bits     name           type  meaning
+=======  =============  ====  ===============================================
+[1:0]    state          RO    0 DISABLED, 1 INIT1, 2 INIT2, 3 RUN
+[4]      dropped        W1C   a record was discarded because the link was not
+                              in RUN
+[8]      horizon_valid  RO    the horizon of link N is valid
+=======  =============  ====  ===============================================
+
+Register behaviour
+==================
+
+Stamp counter
+-------------
+
+STAMP_LO returns the counter value of the cycle before the performing edge and
+copies bits [39:32] of the same value into STAMP_HI. STAMP_HI returns the last
+copy and does not read the counter. The two halves of LINK_HORIZON are read in
+separate accesses and are not latched, so software reads HI, LO and HI again,
+and repeats when HI changed.
+
+A write of STAMP_CMD with bit 0 set makes the counter equal to the preset in
+the cycle after the performing edge. A write of STAMP_ADJUST makes the counter
+``counter + 1 + value`` at the performing edge, where value is the written
+word taken as signed. The addition is correct in whatever cycle it lands.
+
+LINK_INIT_OFFSET is recorded at every received initialization code:
+``(peer counter[23:0] + LINK_DELAY - local counter[23:0]) mod 2^24``, with the
+local counter taken in the cycle the flit is in the input register. It keeps
+its value until the next code.
+
+Counters
+--------
+
+CAPTURED adds the number of edges written into the domain queues in a cycle,
+so it can step by up to 16. RELEASED adds one per release decision.
+LINK_TX_RECORDS adds one per edge word sent and LINK_RX_RECORDS adds the count
+of a frame at its good tail.
+
+Configuration timing
+--------------------
+
+A write to CTRL, DOMAIN_EN, DOMAIN_LINKS or LINK_DELAY applies to decisions
+made after the performing edge. An edge detected at the performing edge itself
+uses the old values. The link mask of a record is read at issue, so records
+already issued keep their old mask.
+
+Concurrent requests
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - W1C write to IRQ_STATUS, OVERFLOW or LINK_STATUS.dropped in the cycle
+       hardware sets the same bit
+     - the bit stays set
+   * - STAMP_CMD and STAMP_ADJUST in one cycle
+     - cannot occur, the bridge performs one access per request
+   * - STAMP_CMD then STAMP_ADJUST, or the reverse, in consecutive transfers
+     - applied in order, each at its own performing edge
+   * - hardware increment at the edge that performs STAMP_ADJUST
+     - both apply (``counter + 1 + value``)
+   * - hardware increment at the edge that performs STAMP_CMD
+     - the preset replaces the increment
+   * - write to a counter register in the cycle hardware updates it
+     - write ignored, update applied, no error
+   * - read of a counter in the cycle hardware updates it
+     - returns the value before the performing edge
+   * - APB transfer while ``rst_n`` is low
+     - ``apb_pslverr``, no effect, read data 0
+   * - APB transfer started within 5 ``pclk`` cycles after ``rst_n`` rises
+     - order free: either ``apb_pslverr`` with no effect, or completed
+       normally, never in part
+   * - APB transfer in the first ``pclk`` cycle after ``presetn`` rises
+     - held with ``apb_pready`` low until the bridge is out of reset and the
+       base side has dropped its acknowledge, then completed normally
+   * - write cut by ``presetn``
+     - completed whole or no effect, configuration otherwise kept
+   * - two links' records with equal stamps
+     - released in increasing link order, whatever their arrival order
+   * - equal stamp on a head and on another link's horizon
+     - the head is released only if its link number is below the horizon's
+   * - ``tx_credit`` pulse in the cycle a record frame starts
+     - frame count decided from the old count, pulse added in the same cycle
+   * - ``tx_credit`` pulse in the cycle an initialization code is received
+     - the pulse is lost in the clear
+   * - INIT1 received in RUN while a frame is being sent
+     - the frame is abandoned at once and its records are lost for that link,
+       the link goes to INIT2
+   * - INIT2 received in RUN while a frame is being sent
+     - the frame completes, the credit count is cleared, the link stays in RUN
+   * - 0xC or 0xD in the upper bits of a flit inside a received frame
+     - taken as frame data, never as a code
+   * - ``link_en`` cleared while a frame is being sent
+     - link DISABLED at once, frame abandoned
+   * - ``reinit`` and ``link_en`` set in one write
+     - the link goes to INIT1, ``reinit`` has no effect on a link whose
+       ``link_en`` is 0
+   * - ``replay_en`` cleared with records in the replay stages
+     - no further release, records already released leave on the port
