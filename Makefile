@@ -1,0 +1,113 @@
+THREADS ?= 4
+CAPTURE_DEPTH ?= 2
+SIGNOFF_CONFIG ?= signoff/cetu.toml
+
+include tools/tools.mk
+
+export THREADS
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+SYNTH_DIR := build/synth
+SKY130_DIR := build/synth_sky130
+PNR_DIR := build/pnr
+
+UNITS := $(filter-out rtl/cetu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES ?= rtl/cetu_pkg.sv $(UNITS) $(sort $(wildcard rtl/ihp/*.sv))
+RTL_FILES_SKY130 ?= rtl/cetu_pkg.sv $(UNITS) $(sort $(wildcard rtl/sky130/*.sv))
+
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl constraints/func.sdc tools/tools.mk
+
+.PHONY: all synth synth-sky130 floorplan place early check-floorplan picture clean FORCE
+
+all: synth synth-sky130 place check-floorplan
+
+# a stage runs again only when the sha of its inputs changes
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+synth: $(SYNTH_DIR)/cetu.v
+
+$(SYNTH_DIR)/inputs.sha: $(RTL_FILES) tools/synth.tcl constraints/func.sdc tools/tools.mk FORCE
+	$(call stamp, depth=$(CAPTURE_DEPTH) $(RTL_FILES))
+
+$(SYNTH_DIR)/cetu.v: $(SYNTH_DIR)/inputs.sha
+	env SYNTH_PLATFORM=ihp SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=constraints/func.sdc \
+	    SYNTH_FILES="$(RTL_FILES)" CAPTURE_DEPTH=$(CAPTURE_DEPTH) \
+	    $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 scripts/cells_by_unit.py $@ > $(SYNTH_DIR)/cells_by_unit.txt
+	@cat $(SYNTH_DIR)/cells_by_unit.txt
+
+synth-sky130: $(SKY130_DIR)/cetu.v
+
+$(SKY130_DIR)/inputs.sha: $(RTL_FILES_SKY130) tools/synth.tcl constraints/sky130_reference.sdc tools/tools.mk FORCE
+	$(call stamp, depth=$(CAPTURE_DEPTH) $(RTL_FILES_SKY130))
+
+$(SKY130_DIR)/cetu.v: $(SKY130_DIR)/inputs.sha
+	env SYNTH_PLATFORM=sky130 SYNTH_OUT=$(SKY130_DIR) SYNTH_SDC=constraints/sky130_reference.sdc \
+	    SYNTH_FILES="$(RTL_FILES_SKY130)" CAPTURE_DEPTH=$(CAPTURE_DEPTH) \
+	    $(SYNTH) > $(SKY130_DIR)/synth.log 2>&1 || { tail -20 $(SKY130_DIR)/synth.log; exit 1; }
+	python3 scripts/cells_by_unit.py $@ > $(SKY130_DIR)/cells_by_unit.txt
+
+# layout stages, each from the database of the one before
+floorplan: $(PNR_DIR)/3_pins.odb
+place: $(PNR_DIR)/timing_placed.txt
+
+$(PNR_DIR)/1_floorplan.sha: $(SYNTH_DIR)/inputs.sha flow/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(PNR_DIR)/2_macros.sha: $(PNR_DIR)/1_floorplan.sha flow/macros.tcl FORCE
+	$(call stamp)
+$(PNR_DIR)/3_pins.sha: $(PNR_DIR)/2_macros.sha flow/pins.tcl flow/pin_order.cfg FORCE
+	$(call stamp)
+$(PNR_DIR)/4_scan.sha: $(PNR_DIR)/3_pins.sha flow/scan_swap.tcl FORCE
+	$(call stamp)
+$(PNR_DIR)/5_pdn.sha: $(PNR_DIR)/4_scan.sha flow/pdn.tcl FORCE
+	$(call stamp)
+$(PNR_DIR)/6_global.sha: $(PNR_DIR)/5_pdn.sha flow/global_place.tcl FORCE
+	$(call stamp)
+$(PNR_DIR)/7_stitch.sha: $(PNR_DIR)/6_global.sha flow/scan_stitch.tcl FORCE
+	$(call stamp)
+$(PNR_DIR)/8_placed.sha: $(PNR_DIR)/7_stitch.sha flow/detail_place.tcl FORCE
+	$(call stamp)
+$(PNR_DIR)/report.sha: $(PNR_DIR)/8_placed.sha flow/report_placed.tcl FORCE
+	$(call stamp)
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha | $(SYNTH_DIR)/cetu.v
+	NETLIST=$(SYNTH_DIR)/cetu.v $(PNR) flow/floorplan.tcl > $(PNR_DIR)/1_floorplan.log 2>&1 || { tail -20 $(PNR_DIR)/1_floorplan.log; exit 1; }
+$(PNR_DIR)/2_macros.odb: $(PNR_DIR)/2_macros.sha | $(PNR_DIR)/1_floorplan.odb
+	$(PNR) flow/macros.tcl > $(PNR_DIR)/2_macros.log 2>&1 || { tail -20 $(PNR_DIR)/2_macros.log; exit 1; }
+$(PNR_DIR)/3_pins.odb: $(PNR_DIR)/3_pins.sha | $(PNR_DIR)/2_macros.odb
+	$(PNR) flow/pins.tcl > $(PNR_DIR)/3_pins.log 2>&1 || { tail -20 $(PNR_DIR)/3_pins.log; exit 1; }
+$(PNR_DIR)/4_scan.odb: $(PNR_DIR)/4_scan.sha | $(PNR_DIR)/3_pins.odb
+	$(PNR) flow/scan_swap.tcl > $(PNR_DIR)/4_scan.log 2>&1 || { tail -20 $(PNR_DIR)/4_scan.log; exit 1; }
+$(PNR_DIR)/5_pdn.odb: $(PNR_DIR)/5_pdn.sha | $(PNR_DIR)/4_scan.odb
+	$(PNR) flow/pdn.tcl > $(PNR_DIR)/5_pdn.log 2>&1 || { tail -20 $(PNR_DIR)/5_pdn.log; exit 1; }
+$(PNR_DIR)/6_global.odb: $(PNR_DIR)/6_global.sha | $(PNR_DIR)/5_pdn.odb
+	$(PNR) flow/global_place.tcl > $(PNR_DIR)/6_global.log 2>&1 || { tail -20 $(PNR_DIR)/6_global.log; exit 1; }
+$(PNR_DIR)/7_stitch.odb: $(PNR_DIR)/7_stitch.sha | $(PNR_DIR)/6_global.odb
+	$(PNR) flow/scan_stitch.tcl > $(PNR_DIR)/7_stitch.log 2>&1 || { tail -20 $(PNR_DIR)/7_stitch.log; exit 1; }
+$(PNR_DIR)/8_placed.odb: $(PNR_DIR)/8_placed.sha | $(PNR_DIR)/7_stitch.odb
+	$(PNR) flow/detail_place.tcl > $(PNR_DIR)/8_placed.log 2>&1 || { tail -20 $(PNR_DIR)/8_placed.log; exit 1; }
+$(PNR_DIR)/timing_placed.txt: $(PNR_DIR)/report.sha | $(PNR_DIR)/8_placed.odb
+	$(PNR) flow/report_placed.tcl > $(PNR_DIR)/report.log 2>&1 || { tail -20 $(PNR_DIR)/report.log; exit 1; }
+	@head -3 $@
+
+# checks on the placed design
+early: $(PNR_DIR)/timing_placed.txt
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR_DIR)/cetu_placed.def --out build/signoff_early
+
+check-floorplan: $(PNR_DIR)/timing_placed.txt
+	python3 scripts/check_floorplan.py --def $(PNR_DIR)/cetu_placed.def --settings flow/settings.tcl \
+		    --pin-order flow/pin_order.cfg --netlist $(SYNTH_DIR)/cetu.v
+
+picture: $(PNR_DIR)/timing_placed.txt
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+
+clean:
+	rm -rf $(SYNTH_DIR) $(SKY130_DIR) $(PNR_DIR) build/signoff_early
+
+include flow/backend.mk

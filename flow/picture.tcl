@@ -1,0 +1,21 @@
+source flow/settings.tcl
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $pdk/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+read_def build/pnr/cetu_placed.def
+
+# placed cells, macros and blockages; wiring, the grid and pin labels hidden
+set options {}
+foreach {control value} {
+    Layers/* false
+    Nets/* false
+    Shape\ Types/Pins false
+    Misc/Instances/names false
+    Blockages/* true
+    Instances/* true
+} {
+    lappend options -display_option [list $control $value]
+}
+save_image -width 800 {*}$options doc/layout_placed.png
