@@ -149,7 +149,7 @@ link N. Bits not listed read 0. Offsets not in the map give an error.
 ========  ================  ======  ============  ==========================
 offset    name              access  reset         fields
 ========  ================  ======  ============  ==========================
-0x000     ID                RO      0xCE70_0100   identification
+0x000     ID                RO      0xCE70_0101   identification, [3:0] = CAPTURE_DEPTH
 0x004     CTRL              RW      0x0000_0000   see CTRL
 0x008     IRQ_STATUS        W1C     0x0000_0000   see IRQ_STATUS
 0x00C     IRQ_ENABLE        RW      0x0000_0000   same layout as IRQ_STATUS
