@@ -1,5 +1,5 @@
 THREADS ?= 4
-CAPTURE_DEPTH ?= 2
+CAPTURE_DEPTH ?= 1
 SIGNOFF_CONFIG ?= signoff/cetu.toml
 
 include tools/tools.mk
@@ -111,3 +111,5 @@ clean:
 	rm -rf $(SYNTH_DIR) $(SKY130_DIR) $(PNR_DIR) build/signoff_early
 
 include flow/backend.mk
+include verify.mk
+include tools/verify.mk
