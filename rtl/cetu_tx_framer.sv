@@ -369,14 +369,20 @@ module cetu_tx_framer
   assign tx_record = buffer_pop && run;
 
   // credits
+  // two stages give a credit pulse the same latency as an init code through
+  // the deframer, so a grant right behind the peer's last code lands after
+  // the clear that the code causes
+  logic credit_pin;
   logic credit_sample;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      credit_pin <= 1'b0;
       credit_sample <= 1'b0;
       credits <= '0;
     end else begin
-      credit_sample <= tx_credit;
+      credit_pin <= tx_credit;
+      credit_sample <= credit_pin;
       if (state_next == LINK_DISABLED || rx_init1 || rx_init2) begin
         credits <= '0;
       end else begin

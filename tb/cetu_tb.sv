@@ -1,0 +1,1429 @@
+`timescale 1ns/1ps
+
+module cetu_tb;
+  import cetu_ref::*;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h008;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h00C;
+  localparam logic [11:0] REG_STAMP_LO = 12'h010;
+  localparam logic [11:0] REG_STAMP_HI = 12'h014;
+  localparam logic [11:0] REG_STAMP_PRESET_LO = 12'h018;
+  localparam logic [11:0] REG_STAMP_PRESET_HI = 12'h01C;
+  localparam logic [11:0] REG_STAMP_CMD = 12'h020;
+  localparam logic [11:0] REG_STAMP_ADJUST = 12'h024;
+  localparam logic [11:0] REG_DOMAIN_EN = 12'h028;
+  localparam logic [11:0] REG_OVERFLOW = 12'h02C;
+  localparam logic [11:0] REG_DOMAIN_LINKS_LO = 12'h030;
+  localparam logic [11:0] REG_DOMAIN_LINKS_HI = 12'h034;
+  localparam logic [11:0] REG_RELEASED = 12'h038;
+  localparam logic [11:0] REG_CAPTURED = 12'h03C;
+
+  localparam int LINK_STATUS = 'h00;
+  localparam int LINK_CREDITS = 'h04;
+  localparam int LINK_HORIZON_LO = 'h08;
+  localparam int LINK_HORIZON_HI = 'h0C;
+  localparam int LINK_INIT_OFFSET = 'h10;
+  localparam int LINK_DELAY = 'h14;
+  localparam int LINK_TX_RECORDS = 'h18;
+  localparam int LINK_RX_RECORDS = 'h1C;
+
+  localparam int RUN = 3;
+
+  function automatic logic [11:0] link_reg(int link, int offset);
+    return 12'(12'h100 + 12'h20 * link + offset);
+  endfunction
+
+  real period_ns;
+  string test;
+  int seed;
+
+  logic clk_base;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+
+  logic [31:0] tx_data [4];
+  logic tx_valid [4];
+  logic rx_credit [4];
+  logic [31:0] rx_data [4];
+  logic rx_valid [4];
+  logic tx_credit [4];
+
+  logic [15:0] fpga_clk_in;
+  logic [31:0] fpga_bnd_in;
+  logic fpga_rep_valid;
+  logic [1:0] fpga_rep_link;
+  logic [3:0] fpga_rep_domain;
+  logic fpga_rep_polarity;
+  logic [39:0] fpga_rep_time;
+  logic [31:0] fpga_rep_bnd;
+
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic apb_irq;
+  logic [8:0] scan_out;
+
+  cetu dut (
+    .clk_base(clk_base),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(9'h0),
+    .scan_out(scan_out),
+    .link0_tx_data(tx_data[0]),
+    .link0_tx_valid(tx_valid[0]),
+    .link0_tx_credit(tx_credit[0]),
+    .link0_rx_data(rx_data[0]),
+    .link0_rx_valid(rx_valid[0]),
+    .link0_rx_credit(rx_credit[0]),
+    .link1_tx_data(tx_data[1]),
+    .link1_tx_valid(tx_valid[1]),
+    .link1_tx_credit(tx_credit[1]),
+    .link1_rx_data(rx_data[1]),
+    .link1_rx_valid(rx_valid[1]),
+    .link1_rx_credit(rx_credit[1]),
+    .link2_tx_data(tx_data[2]),
+    .link2_tx_valid(tx_valid[2]),
+    .link2_tx_credit(tx_credit[2]),
+    .link2_rx_data(rx_data[2]),
+    .link2_rx_valid(rx_valid[2]),
+    .link2_rx_credit(rx_credit[2]),
+    .link3_tx_data(tx_data[3]),
+    .link3_tx_valid(tx_valid[3]),
+    .link3_tx_credit(tx_credit[3]),
+    .link3_rx_data(rx_data[3]),
+    .link3_rx_valid(rx_valid[3]),
+    .link3_rx_credit(rx_credit[3]),
+    .fpga_clk_in(fpga_clk_in),
+    .fpga_bnd_in(fpga_bnd_in),
+    .fpga_rep_valid(fpga_rep_valid),
+    .fpga_rep_link(fpga_rep_link),
+    .fpga_rep_domain(fpga_rep_domain),
+    .fpga_rep_polarity(fpga_rep_polarity),
+    .fpga_rep_time(fpga_rep_time),
+    .fpga_rep_bnd(fpga_rep_bnd),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq)
+  );
+
+  // clocks
+  initial begin
+    period_ns = 7.14;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_base = 0;
+    forever #(period_ns / 2.0) clk_base = ~clk_base;
+  end
+
+  // at 7.14 ns the rising edges of clk_base fall on odd multiples of 10 ps and pclk edges on even ones, so they never meet
+  initial begin
+    pclk = 0;
+    #13.32;
+    forever #10 pclk = ~pclk;
+  end
+
+  cetu_ref_board board;
+  cetu_ref_capture capture;
+  cetu_link_peer peer [4];
+
+  longint cycle;
+  int trace_link;
+  bit exact_credits;
+  bit checking;
+  bit replay_on;
+  bit link_up [4];
+  longint up_since [4];
+  int reset_low_cycles;
+
+  // configuration as last written
+  bit cfg_capture;
+  logic [15:0] cfg_domain_en;
+  logic [15:0][3:0] cfg_links;
+
+  // fpga model
+  int fpga_mode;
+  int fpga_gap_min;
+  int fpga_gap_max;
+  logic [15:0] fpga_domains;
+  logic [15:0] fpga_force;
+  longint fpga_next;
+  longint last_edge;
+  logic [15:0] clk_value;
+  int edges_captured;
+
+  // figures and counters since the last rst_n
+  int window_left;
+  int window_count;
+  int released_base;
+  int committed_base [4];
+  int sent_base [4];
+
+  // one process steps every model at each clk_base edge
+  always @(posedge clk_base) begin
+    logic [31:0] data;
+    bit valid;
+    bit credit;
+    rec_t rec;
+    int total;
+
+    cycle++;
+
+    if (trace_link >= 0 && (tx_valid[trace_link] === 1'b1 || rx_valid[trace_link] === 1'b1 ||
+        rx_credit[trace_link] === 1'b1 || tx_credit[trace_link] === 1'b1))
+      $display("trace %0d link %0d out %0d %08h credit %0d | in %0d %08h credit %0d | peer state %0d credits %0d",
+               cycle, trace_link, tx_valid[trace_link], tx_data[trace_link], rx_credit[trace_link],
+               rx_valid[trace_link], rx_data[trace_link], tx_credit[trace_link],
+               peer[trace_link].state, peer[trace_link].credits);
+
+    for (int link = 0; link < 4; link++) begin
+      peer[link].step(cycle, tx_data[link], tx_valid[link] === 1'b1, rx_credit[link] === 1'b1, data, valid, credit);
+      rx_data[link] <= data;
+      rx_valid[link] <= valid;
+      tx_credit[link] <= credit;
+    end
+
+    fpga_step();
+
+    if (!rst_n)
+      reset_low_cycles++;
+    else
+      reset_low_cycles = 0;
+
+    // quiet outputs while rst_n is low
+    if (reset_low_cycles > 1) begin
+      for (int link = 0; link < 4; link++)
+        if (tx_valid[link] !== 1'b0 || rx_credit[link] !== 1'b0)
+          fail($sformatf("link %0d not quiet in reset", link));
+      if (fpga_rep_valid !== 1'b0)
+        fail("replay not quiet in reset");
+    end
+
+    if (checking && rst_n) begin
+      for (int link = 0; link < 4; link++)
+        if ($isunknown({tx_valid[link], rx_credit[link]}) || (tx_valid[link] && $isunknown(tx_data[link])))
+          fail($sformatf("link %0d drives an unknown", link));
+      if ($isunknown(fpga_rep_valid) || (fpga_rep_valid &&
+          $isunknown({fpga_rep_link, fpga_rep_domain, fpga_rep_polarity, fpga_rep_time, fpga_rep_bnd})))
+        fail("replay drives an unknown");
+
+      if (fpga_rep_valid === 1'b1) begin
+        rec.stamp = fpga_rep_time;
+        rec.domain = fpga_rep_domain;
+        rec.polarity = fpga_rep_polarity;
+        rec.bnd = fpga_rep_bnd;
+        board.release_record(int'(fpga_rep_link), rec, capture.counter_at(cycle), capture.offset_known);
+      end
+
+      // one release every cycle once every link holds old records
+      if (replay_on && board.steady(cycle, 40, 8) && fpga_rep_valid !== 1'b1)
+        fail($sformatf("merge idle in steady state at cycle %0d (held %0d %0d %0d %0d)", cycle,
+                       board.held(0), board.held(1), board.held(2), board.held(3)));
+
+      if (window_left > 0) begin
+        window_left--;
+        window_count += (fpga_rep_valid === 1'b1);
+      end
+
+      // credits held by a peer can never exceed the entries the design has free
+      for (int link = 0; link < 4; link++) begin
+        if (peer[link].state != RUN)
+          continue;
+        total = peer[link].credits + peer[link].credit_pulses_in_flight() + peer[link].sent.size() + board.held(link);
+        if (total > QUEUE_ENTRIES + 6)
+          fail($sformatf("link %0d: %0d credits, %0d pulses, %0d in flight, %0d held exceed the queue", link,
+                         peer[link].credits, peer[link].credit_pulses_in_flight(), peer[link].sent.size(), board.held(link)));
+      end
+    end
+  end
+
+  function automatic void fpga_step();
+    logic [15:0] toggles;
+    logic [31:0] bnd;
+    edge_t item;
+    bit lone;
+    int domain;
+
+    toggles = 16'h0;
+    if (fpga_force != 0) begin
+      toggles = fpga_force;
+      fpga_force = 16'h0;
+    end else if (fpga_mode == 1 && cycle >= fpga_next) begin
+      do
+        domain = $urandom_range(15);
+      while (!fpga_domains[domain]);
+      toggles[domain] = 1'b1;
+      fpga_next = cycle + longint'($urandom_range(fpga_gap_max, fpga_gap_min));
+    end
+
+    // the boundary word moves between edges too, so a record must carry the one of its own cycle
+    if (toggles == 0) begin
+      if (fpga_mode != 0)
+        fpga_bnd_in <= $urandom();
+      return;
+    end
+
+    bnd = $urandom();
+    lone = $countones(toggles) == 1 && cycle - last_edge > 16;
+    last_edge = cycle;
+    item.edge0 = cycle + 1;
+    item.bnd = bnd;
+    for (int index = 0; index < 16; index++) begin
+      if (!toggles[index])
+        continue;
+      item.domain = 4'(index);
+      item.polarity = ~clk_value[index];
+      if (!(cfg_capture && cfg_domain_en[index] && cfg_links[index] != 0))
+        continue;
+      edges_captured++;
+      for (int link = 0; link < 4; link++) begin
+        if (!cfg_links[index][link])
+          continue;
+        item.uncontended = lone && link_up[link] && cycle - up_since[link] > 300 &&
+                           capture.outstanding(link) == 0 && peer[link].design_credits >= 2;
+        capture.add(link, item);
+      end
+    end
+    clk_value = clk_value ^ toggles;
+    fpga_clk_in <= clk_value;
+    fpga_bnd_in <= bnd;
+  endfunction
+
+  // apb master in pclk
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error);
+    int waited;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= wdata;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (apb_pready !== 1'b1 && presetn && waited < 3000);
+    rdata = apb_prdata;
+    error = apb_pslverr === 1'b1;
+    if (!presetn)
+      error = 1;
+    else if (waited >= 3000)
+      fail($sformatf("apb access to %03h never completed", addr));
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic write_reg(logic [11:0] addr, logic [31:0] value);
+    logic [31:0] rdata;
+    bit error;
+    apb_access(1, addr, value, rdata, error);
+    if (error)
+      fail($sformatf("write %08h to %03h gave pslverr", value, addr));
+  endtask
+
+  task automatic read_reg(logic [11:0] addr, output logic [31:0] value);
+    bit error;
+    apb_access(0, addr, 32'h0, value, error);
+    if (error)
+      fail($sformatf("read of %03h gave pslverr", addr));
+  endtask
+
+  task automatic check_reg(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask);
+    logic [31:0] value;
+    read_reg(addr, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", addr, value, expected, mask));
+  endtask
+
+  task automatic wait_base(int count);
+    repeat (count) @(negedge clk_base);
+  endtask
+
+  function automatic logic [39:0] stamp_now();
+    if (capture.offset_known)
+      return capture.counter_at(cycle);
+    return 40'(cycle) + capture.approx;
+  endfunction
+
+  // reset and configuration
+  task automatic start();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'h0;
+    apb_pwdata = 32'h0;
+    fpga_clk_in = 16'h0;
+    fpga_bnd_in = 32'h0;
+    clk_value = 16'h0;
+    for (int link = 0; link < 4; link++) begin
+      rx_data[link] = 32'h0;
+      rx_valid[link] = 1'b0;
+      tx_credit[link] = 1'b0;
+    end
+    wait_base(12);
+    @(negedge pclk);
+    presetn = 1'b1;
+    wait_base(1);
+    rst_n = 1'b1;
+    capture.set_approx(-40'(cycle + 2));
+    wait_base(4);
+    checking = 1;
+    configure_defaults();
+    check_id();
+  endtask
+
+  // the low nibble of ID gives CAPTURE_DEPTH
+  task automatic check_id();
+    logic [31:0] value;
+    read_reg(REG_ID, value);
+    if (value[31:4] != 28'hCE7_0010 || value[3:0] < 1 || value[3:0] > 3)
+      fail($sformatf("ID reads %08h", value));
+  endtask
+
+  function automatic void configure_defaults();
+    cfg_capture = 0;
+    cfg_domain_en = 16'hFFFF;
+    cfg_links = '1;
+    replay_on = 0;
+    released_base = board.released_total;
+    for (int link = 0; link < 4; link++) begin
+      committed_base[link] = board.committed_total[link];
+      sent_base[link] = peer[link].records_rx;
+    end
+  endfunction
+
+  task automatic set_links(logic [31:0] low, logic [31:0] high);
+    write_reg(REG_DOMAIN_LINKS_LO, low);
+    write_reg(REG_DOMAIN_LINKS_HI, high);
+    cfg_links = {high, low};
+    wait_base(8);
+  endtask
+
+  task automatic set_ctrl(bit capture_en, bit replay_en, logic [3:0] links);
+    write_reg(REG_CTRL, {24'h0, links, 2'b00, replay_en, capture_en});
+    wait_base(6);
+    cfg_capture = capture_en;
+    replay_on = replay_en;
+  endtask
+
+  task automatic preset_counter(logic [39:0] value);
+    write_reg(REG_STAMP_PRESET_LO, value[31:0]);
+    write_reg(REG_STAMP_PRESET_HI, {24'h0, value[39:32]});
+    counter_moving(1);
+    write_reg(REG_STAMP_CMD, 32'h1);
+    capture.set_approx(value - 40'(cycle));
+    counter_moved();
+  endtask
+
+  task automatic bring_up(logic [3:0] links);
+    int entries [4];
+    logic [31:0] status;
+    for (int link = 0; link < 4; link++) begin
+      entries[link] = peer[link].run_entries;
+      if (links[link])
+        write_reg(link_reg(link, LINK_DELAY), peer[link].delay);
+    end
+    set_ctrl(1, 1, links);
+    @(negedge clk_base);
+    for (int link = 0; link < 4; link++)
+      if (links[link])
+        peer[link].enable();
+    wait_rerun(links, entries, 3000);
+    for (int link = 0; link < 4; link++) begin
+      if (!links[link])
+        continue;
+      read_reg(link_reg(link, LINK_STATUS), status);
+      if (status[1:0] != 2'd3)
+        fail($sformatf("link %0d status %08h after init", link, status));
+      link_up[link] = 1;
+      up_since[link] = cycle;
+      capture.flush(link);
+      capture.active[link] = 1;
+      capture.lenient[link] = 0;
+    end
+  endtask
+
+  task automatic traffic(int percent);
+    for (int link = 0; link < 4; link++) begin
+      peer[link].auto_generate = percent > 0;
+      peer[link].generate_percent = percent;
+      peer[link].floor_follows = 1;
+    end
+  endtask
+
+  task automatic fpga_sparse(logic [15:0] domains, int gap_min, int gap_max);
+    fpga_domains = domains;
+    fpga_gap_min = gap_min;
+    fpga_gap_max = gap_max;
+    fpga_next = cycle + 4;
+    fpga_mode = 1;
+  endtask
+
+  task automatic fpga_quiet();
+    fpga_mode = 0;
+    wait_base(40);
+  endtask
+
+  // a link taken down by the design on purpose loses the records on its way
+  task automatic links_down(logic [3:0] links);
+    for (int link = 0; link < 4; link++) begin
+      if (!links[link])
+        continue;
+      link_up[link] = 0;
+      capture.active[link] = 0;
+      capture.lenient[link] = 1;
+      capture.flush(link);
+      peer[link].link_down();
+    end
+  endtask
+
+  task automatic settle_capture(logic [3:0] links);
+    for (int link = 0; link < 4; link++) begin
+      if (!links[link])
+        continue;
+      capture.flush(link);
+      capture.active[link] = 1;
+      capture.lenient[link] = 1;
+    end
+    wait_base(60);
+    for (int link = 0; link < 4; link++)
+      if (links[link])
+        capture.lenient[link] = 0;
+  endtask
+
+  task automatic wait_drained(int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit) begin
+      if (board.held_total() == 0 && capture.outstanding(0) + capture.outstanding(1) +
+          capture.outstanding(2) + capture.outstanding(3) == 0 &&
+          peer[0].pending.size() + peer[1].pending.size() + peer[2].pending.size() + peer[3].pending.size() == 0)
+        break;
+      wait_base(10);
+      waited += 10;
+    end
+    if (waited >= limit)
+      fail($sformatf("not drained: held %0d %0d %0d %0d, capture owed %0d %0d %0d %0d",
+                     board.held(0), board.held(1), board.held(2), board.held(3),
+                     capture.outstanding(0), capture.outstanding(1), capture.outstanding(2), capture.outstanding(3)));
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] value;
+
+    fpga_quiet();
+    for (int link = 0; link < 4; link++) begin
+      peer[link].auto_generate = 0;
+      peer[link].floor_follows = 1;
+      peer[link].hold_tx = 0;
+      peer[link].withhold = 0;
+      peer[link].drain_percent = 100;
+    end
+    wait_drained(6000);
+    wait_base(400);
+
+    for (int link = 0; link < 4; link++) begin
+      if (!link_up[link] || peer[link].state != RUN)
+        continue;
+      if (peer[link].credits + peer[link].credit_pulses_in_flight() != QUEUE_ENTRIES)
+        fail($sformatf("link %0d peer holds %0d credits when idle", link, peer[link].credits));
+      for (int index = 0; index < 10; index++) begin
+        if (peer[link].grant_count == 0)
+          break;
+        wait_base(100);
+      end
+      read_reg(link_reg(link, LINK_CREDITS), value);
+      if (value > 32'(peer[link].design_credits) || (exact_credits && value != 32'(peer[link].design_credits)))
+        fail($sformatf("link %0d LINK_CREDITS %0d, peer granted %0d unused", link, value, peer[link].design_credits));
+      read_reg(link_reg(link, LINK_TX_RECORDS), value);
+      // records of a frame cut by a restart count as sent but never arrive
+      if (value < 32'(peer[link].records_rx - sent_base[link]) ||
+          (peer[link].run_entries == 1 && value != 32'(peer[link].records_rx - sent_base[link])))
+        fail($sformatf("link %0d LINK_TX_RECORDS %0d, peer received %0d", link, value, peer[link].records_rx - sent_base[link]));
+      read_reg(link_reg(link, LINK_RX_RECORDS), value);
+      if (value != 32'(board.committed_total[link] - committed_base[link]))
+        fail($sformatf("link %0d LINK_RX_RECORDS %0d, committed %0d", link, value, board.committed_total[link] - committed_base[link]));
+    end
+    read_reg(REG_RELEASED, value);
+    if (value != 32'(board.released_total - released_base))
+      fail($sformatf("RELEASED %0d, replayed %0d", value, board.released_total - released_base));
+
+    if (capture.measured > 0)
+      $display("FIGURE capture_latency_cycles %0d", capture.max_latency);
+    $display("run %s: %0d cycles, %0d released, %0d captured edges, %0d latencies measured",
+             test, cycle, board.released_total, edges_captured, capture.measured);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  function automatic void directed();
+    for (int link = 0; link < 4; link++) begin
+      peer[link].auto_generate = 0;
+      peer[link].floor_follows = 0;
+    end
+  endfunction
+
+  task automatic align_peers(logic [39:0] shift);
+    @(negedge clk_base);
+    for (int link = 0; link < 4; link++)
+      peer[link].set_counter(stamp_now() + shift);
+  endtask
+
+  task automatic push(int link, logic [39:0] stamp);
+    peer[link].push(stamp, 4'($urandom_range(15)), 1'($urandom_range(1)), $urandom());
+  endtask
+
+  task automatic expect_held(int link, int count, string where);
+    if (board.held(link) != count)
+      fail($sformatf("%s: link %0d holds %0d records, expected %0d", where, link, board.held(link), count));
+  endtask
+
+  task automatic wait_held(int link, int count, int limit);
+    for (int waited = 0; waited < limit && board.held(link) != count; waited += 5)
+      wait_base(5);
+  endtask
+
+  task automatic force_edges(logic [15:0] domains);
+    @(negedge clk_base);
+    fpga_force = domains;
+  endtask
+
+  // bounds and record order restart when software moves the counter
+  task automatic counter_moving(bit moving);
+    for (int link = 0; link < 4; link++)
+      peer[link].counter_moving = moving;
+  endtask
+
+  task automatic counter_moved();
+    wait_base(100);
+    counter_moving(0);
+  endtask
+
+  task automatic wait_rerun(logic [3:0] links, int entries [4], int limit);
+    bit done;
+    for (int waited = 0; waited < limit; waited += 10) begin
+      done = 1;
+      for (int link = 0; link < 4; link++)
+        if (links[link] && (peer[link].state != RUN || peer[link].run_entries <= entries[link]))
+          done = 0;
+      if (done)
+        break;
+      wait_base(10);
+    end
+    for (int link = 0; link < 4; link++)
+      if (links[link] && peer[link].run_entries <= entries[link])
+        fail($sformatf("link %0d did not come back to RUN", link));
+  endtask
+
+  task automatic test_workload();
+    int steady_run;
+    align_peers(0);
+    bring_up(4'hF);
+    traffic(100);
+    fpga_sparse(16'hFFFF, 20, 40);
+
+    steady_run = 0;
+    for (int waited = 0; waited < 6000 && steady_run < 100; waited++) begin
+      wait_base(1);
+      steady_run = board.steady(cycle, 40, 8) ? steady_run + 1 : 0;
+    end
+    if (steady_run < 100)
+      fail("workload never reached steady state");
+
+    window_count = 0;
+    window_left = 1000;
+    wait_base(1002);
+    $display("FIGURE release_per_kcycle %0d", window_count);
+    if (window_count != 1000)
+      fail($sformatf("released %0d records in 1000 steady cycles", window_count));
+    wait_base(1000);
+  endtask
+
+  task automatic test_capture();
+    int skipped;
+    align_peers(0);
+    bring_up(4'hF);
+    traffic(0);
+
+    // lone edges while every link streams lower bounds
+    fpga_sparse(16'hFFFF, 17, 45);
+    wait_base(4000);
+    fpga_quiet();
+
+    // all sixteen lines in one cycle, then one per cycle
+    force_edges(16'hFFFF);
+    wait_base(200);
+    for (int domain = 0; domain < 16; domain++)
+      force_edges(16'h1 << domain);
+    wait_base(200);
+    for (int round = 0; round < 8; round++) begin
+      force_edges(16'(round * 16'h1111 + 16'h8421));
+      force_edges(~16'(round * 16'h1111 + 16'h8421));
+      wait_base(120);
+    end
+
+    // domain 5 alone on link 3 behind five domains of link 0
+    set_links(32'h1181_1111, 32'h1111_1111);
+    force_edges(16'h003F);
+    wait_base(150);
+    force_edges(16'h001F);
+    force_edges(16'h0020);
+    wait_base(150);
+
+    // bursts on link 0 can overflow a domain queue, which must then be flagged
+    capture.lenient[0] = 1;
+    for (int round = 0; round < 12; round++) begin
+      force_edges(16'($urandom_range(31)) | 16'h0001);
+      repeat (round % 4)
+        force_edges(16'($urandom_range(31)));
+      force_edges(16'h0020);
+      wait_base(100);
+    end
+    check_overflow(skipped);
+    capture.lenient[0] = 0;
+    set_links(32'hFFFF_FFFF, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic test_order();
+    logic [39:0] base;
+    logic [39:0] mark;
+    int entries [4];
+
+    align_peers(0);
+    bring_up(4'hF);
+    directed();
+    base = stamp_now() + 100;
+
+    // committed records behind an empty link's horizon (R1)
+    peer[0].raise_floor(base + 1500);
+    peer[3].raise_floor(base + 1500);
+    peer[1].raise_floor(base + 100);
+    peer[2].raise_floor(base);
+    wait_base(60);
+    push(2, base + 995);
+    wait_base(80);
+    expect_held(2, 1, "R1 995 behind horizon 100");
+    push(1, base + 990);
+    push(1, base + 1000);
+    peer[1].raise_floor(base + 1010);
+    wait_base(100);
+    expect_held(1, 1, "R1 1000 behind link 2");
+    expect_held(2, 0, "R1 995 after 990");
+    peer[2].raise_floor(base + 2000);
+    wait_base(80);
+    expect_held(1, 0, "R1 1000 last");
+
+    // equal stamps on links 0 and 1, both arrival orders (R2)
+    mark = base + 3000;
+    peer[2].raise_floor(mark + 1000);
+    peer[3].raise_floor(mark + 1000);
+    peer[0].raise_floor(mark - 10);
+    peer[1].raise_floor(mark - 10);
+    push(1, mark);
+    peer[0].raise_floor(mark);
+    wait_base(100);
+    expect_held(1, 1, "R2 link 1 waits for link 0 at equal stamp");
+    push(0, mark);
+    wait_base(100);
+    expect_held(0, 0, "R2 link 0 record first");
+    expect_held(1, 1, "R2 link 1 waits for link 0 horizon past the stamp");
+    peer[0].raise_floor(mark + 1);
+    wait_base(80);
+    expect_held(1, 0, "R2 link 1 released");
+
+    mark = mark + 100;
+    peer[1].raise_floor(mark);
+    push(0, mark);
+    wait_base(100);
+    expect_held(0, 0, "R2 link 0 released against equal horizon of link 1");
+    push(1, mark);
+    wait_base(100);
+    expect_held(1, 1, "R2 link 1 held by equal horizon of link 0");
+    peer[0].raise_floor(mark + 1);
+    wait_base(80);
+    expect_held(1, 0, "R2 link 1 released at last");
+
+    // a head that fills from empty while another link wins (R3)
+    for (int offset = 0; offset < 12; offset++) begin
+      mark = base + 10000 + 200 * offset;
+      peer[0].raise_floor(mark + 150);
+      peer[3].raise_floor(mark + 150);
+      peer[1].raise_floor(mark + 21);
+      set_ctrl(1, 0, 4'hF);
+      for (int index = 0; index <= 30; index++)
+        if (index != 21)
+          push(2, mark + 40'(index));
+      wait_held(2, 30, 300);
+      set_ctrl(1, 1, 4'hF);
+      wait_base(offset);
+      push(1, mark + 21);
+      peer[1].raise_floor(mark + 100);
+      peer[2].raise_floor(mark + 100);
+      wait_base(120);
+      expect_held(1, 0, "R3 late head");
+      expect_held(2, 0, "R3 winning link");
+    end
+
+    // order bits after another link wins: heads 10 and 20, next 30 and 25
+    mark = base + 20000;
+    set_ctrl(1, 0, 4'hF);
+    peer[2].raise_floor(mark + 1000);
+    peer[3].raise_floor(mark + 1000);
+    push(0, mark + 10);
+    push(0, mark + 30);
+    push(1, mark + 20);
+    push(1, mark + 25);
+    peer[0].raise_floor(mark + 40);
+    peer[1].raise_floor(mark + 40);
+    wait_held(0, 2, 200);
+    wait_held(1, 2, 200);
+    set_ctrl(1, 1, 4'hF);
+    wait_base(80);
+    expect_held(0, 0, "stale order bits link 0");
+    expect_held(1, 0, "stale order bits link 1");
+    for (int link = 0; link < 4; link++)
+      peer[link].raise_floor(mark + 2000);
+    wait_base(100);
+
+    // a horizon from before an init never counts again
+    mark = mark + 3000;
+    for (int link = 0; link < 4; link++)
+      peer[link].raise_floor(link == 0 ? mark : mark + 100);
+    wait_base(60);
+    entries[1] = peer[1].run_entries;
+    peer[1].hold_bounds = 1;
+    links_down(4'h2);
+    write_reg(REG_CTRL, 32'h0000_02F3);
+    wait_rerun(4'h2, entries, 2000);
+    push(0, mark + 10);
+    peer[0].raise_floor(mark + 20);
+    wait_base(100);
+    expect_held(0, 1, "record behind a link with no bound since its init");
+    peer[1].hold_bounds = 0;
+    wait_base(80);
+    expect_held(0, 0, "record after the first bound");
+    link_up[1] = 1;
+    up_since[1] = cycle;
+    settle_capture(4'h2);
+  endtask
+
+  task automatic test_winrun();
+    logic [39:0] base;
+    align_peers(0);
+    bring_up(4'hF);
+    directed();
+    base = stamp_now() + 100;
+
+    // link 0 wins two, loses one, wins again
+    set_ctrl(1, 0, 4'hF);
+    for (int index = 0; index < 60; index++) begin
+      push(0, base + 40'(3 * index));
+      push(0, base + 40'(3 * index + 1));
+      push(1, base + 40'(3 * index + 2));
+    end
+    for (int index = 0; index < 12; index++) begin
+      push(2, base + 400 + 40'(index));
+      push(3, base + 400 + 40'(index));
+    end
+    peer[0].raise_floor(base + 300);
+    wait_held(0, 120, 1000);
+    wait_held(1, 60, 1000);
+    wait_held(3, 12, 1000);
+    set_ctrl(1, 1, 4'hF);
+    wait_base(300);
+    expect_held(0, 0, "win lose win on link 0");
+    expect_held(1, 0, "win lose win on link 1");
+
+    // one link wins a long run
+    set_ctrl(1, 0, 4'hF);
+    for (int index = 0; index < 150; index++)
+      push(0, base + 1000 + 40'(index));
+    for (int index = 0; index < 10; index++) begin
+      push(1, base + 2000 + 40'(index));
+      push(2, base + 2000 + 40'(index));
+      push(3, base + 2000 + 40'(index));
+    end
+    wait_held(0, 150, 2000);
+    wait_held(1, 10, 500);
+    wait_held(2, 22, 500);
+    wait_held(3, 22, 500);
+    set_ctrl(1, 1, 4'hF);
+    wait_base(300);
+    expect_held(0, 0, "long run on link 0");
+    for (int link = 0; link < 4; link++)
+      peer[link].raise_floor(base + 3000);
+  endtask
+
+  task automatic test_backpressure();
+    int skipped;
+
+    exact_credits = 1;
+    align_peers(0);
+    peer[0].occupancy = QUEUE_ENTRIES - 6;
+    peer[0].drain_percent = 0;
+    bring_up(4'hF);
+    traffic(0);
+    set_links(32'h1111_1111, 32'h1111_1111);
+
+    // sixteen edges into six credits
+    force_edges(16'hFFFF);
+    wait_base(200);
+    if (peer[0].records_rx - sent_base[0] != 6)
+      fail($sformatf("burst: %0d records sent on six credits", peer[0].records_rx - sent_base[0]));
+
+    // credits withheld for 1000 cycles while the fpga keeps edging
+    capture.lenient[0] = 1;
+    fpga_sparse(16'hFFFF, 2, 6);
+    wait_base(1000);
+    fpga_quiet();
+    peer[0].drain_percent = 100;
+    wait_base(1500);
+
+    check_overflow(skipped);
+    if (skipped == 0)
+      fail("backpressure provoked no overflow");
+    check_reg(link_reg(0, LINK_STATUS), 32'h0, 32'h10);
+    check_reg(REG_OVERFLOW, 32'h0, 32'hFFFF);
+    check_reg(REG_IRQ_STATUS, 32'h0, 32'h1000);
+
+    set_links(32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    settle_capture(4'h1);
+    fpga_sparse(16'hFFFF, 20, 40);
+    wait_base(800);
+  endtask
+
+  task automatic check_overflow(output int skipped);
+    logic [31:0] overflow;
+    for (int link = 0; link < 4; link++)
+      if (capture.lenient[link])
+        capture.drop_outstanding(link);
+    read_reg(REG_OVERFLOW, overflow);
+    skipped = 0;
+    for (int domain = 0; domain < 16; domain++) begin
+      skipped += capture.skipped[domain];
+      if (capture.skipped[domain] > 0 && !overflow[domain])
+        fail($sformatf("domain %0d lost %0d edges without OVERFLOW", domain, capture.skipped[domain]));
+      capture.skipped[domain] = 0;
+    end
+    if (skipped > 0)
+      check_reg(REG_IRQ_STATUS, 32'h1000, 32'h1000);
+    write_reg(REG_OVERFLOW, 32'hFFFF);
+    write_reg(REG_IRQ_STATUS, 32'h1000);
+  endtask
+
+  task automatic corrupt_link(int link, int kind);
+    int entries [4];
+    logic [31:0] status;
+    logic [3:0] links;
+
+    links = 4'(1 << link);
+    entries[link] = peer[link].run_entries;
+    capture.active[link] = 0;
+    capture.lenient[link] = 1;
+    capture.flush(link);
+    link_up[link] = 0;
+    peer[link].corrupt = kind;
+    wait_rerun(links, entries, 3000);
+    read_reg(REG_IRQ_STATUS, status);
+    if (kind == 2 ? !(status[link] || status[4 + link]) : !status[link])
+      fail($sformatf("link %0d corruption %0d left IRQ_STATUS %08h", link, kind, status));
+    @(posedge pclk);
+    if (apb_irq !== 1'b1)
+      fail("no interrupt after a link error");
+    write_reg(REG_IRQ_STATUS, 32'h0FFF);
+    wait_base(20);
+    check_reg(REG_IRQ_STATUS, 32'h0, 32'h0FFF);
+    repeat (4) @(posedge pclk);
+    if (apb_irq !== 1'b0)
+      fail("interrupt stays after clearing");
+    check_reg(link_reg(link, LINK_STATUS), 32'h3, 32'h3);
+    link_up[link] = 1;
+    up_since[link] = cycle;
+    capture.active[link] = 1;
+    settle_capture(links);
+  endtask
+
+  task automatic test_crc();
+    align_peers(0);
+    bring_up(4'hF);
+    traffic(50);
+    write_reg(REG_IRQ_ENABLE, 32'h1FFF);
+    fpga_sparse(16'hFFFF, 20, 40);
+    wait_base(600);
+
+    corrupt_link(1, 1);
+    wait_base(400);
+    corrupt_link(2, 2);
+    wait_base(400);
+    peer[3].auto_generate = 0;
+    wait_base(60);
+    corrupt_link(3, 3);
+    peer[3].auto_generate = 1;
+    wait_base(400);
+  endtask
+
+  task automatic base_reset_fall();
+    rst_n = 1'b0;
+    board.flush_all();
+    links_down(4'hF);
+    replay_on = 0;
+    cfg_capture = 0;
+    fpga_mode = 0;
+  endtask
+
+  task automatic test_reset_base();
+    logic [31:0] value;
+    bit error;
+    bit first_error;
+
+    align_peers(0);
+    bring_up(4'hF);
+    traffic(60);
+    fpga_sparse(16'hFFFF, 10, 30);
+    wait_base(1200);
+
+    for (int writes = 1; writes <= 2; writes++) begin
+      // one or two writes before, then one cut by rst_n
+      for (int index = 0; index < writes; index++)
+        write_reg(REG_STAMP_PRESET_LO, 32'h1111_2220 + 32'(index));
+      fork
+        apb_access(1, REG_STAMP_PRESET_HI, 32'h0000_00A5, value, error);
+        begin
+          @(posedge pclk);
+          repeat (writes) @(posedge pclk);
+          @(negedge clk_base);
+          base_reset_fall();
+        end
+      join
+
+      // transfers while the base domain is in reset end with pslverr
+      apb_access(0, REG_CTRL, 32'h0, value, error);
+      if (!error)
+        fail("read during rst_n without pslverr");
+      while (reset_low_cycles < 20)
+        wait_base(1);
+
+      // release, with an apb write in its first pclk cycle and link flits already arriving
+      @(negedge clk_base);
+      rst_n = 1'b1;
+      capture.set_approx(-40'(cycle + 2));
+      configure_defaults();
+      apb_access(1, REG_STAMP_PRESET_LO, 32'h3333_4444, value, first_error);
+      wait_base(40);
+      check_reg(REG_STAMP_PRESET_LO, first_error ? 32'h0 : 32'h3333_4444, 32'hFFFF_FFFF);
+      check_reg(REG_STAMP_PRESET_HI, 32'h0, 32'hFF);
+      check_reg(REG_CTRL, 32'h0, 32'hFFF);
+      check_reg(REG_DOMAIN_EN, 32'hFFFF, 32'hFFFF);
+      check_reg(REG_DOMAIN_LINKS_LO, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+      for (int link = 0; link < 4; link++) begin
+        check_reg(link_reg(link, LINK_STATUS), 32'h0, 32'h3);
+        check_reg(link_reg(link, LINK_DELAY), 32'h1, 32'hFF);
+      end
+
+      // software sets the counter to the system time and brings the links back
+      preset_counter(peer[0].counter + 40'd20);
+      bring_up(4'hF);
+      settle_capture(4'hF);
+      fpga_sparse(16'hFFFF, 10, 30);
+      wait_base(1200);
+    end
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] saved [8];
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit error;
+    logic [11:0] kept [8];
+
+    align_peers(0);
+    bring_up(4'hF);
+    traffic(50);
+    fpga_sparse(16'hFFFF, 12, 30);
+    write_reg(REG_IRQ_ENABLE, 32'h0000_1F0F);
+    write_reg(link_reg(2, LINK_DELAY), peer[2].delay);
+    kept = '{REG_CTRL, REG_IRQ_ENABLE, REG_DOMAIN_EN, REG_DOMAIN_LINKS_LO, REG_DOMAIN_LINKS_HI,
+             link_reg(0, LINK_DELAY), link_reg(2, LINK_DELAY), link_reg(3, LINK_DELAY)};
+    for (int index = 0; index < 8; index++)
+      read_reg(kept[index], saved[index]);
+
+    // one and two writes before presetn, then a write in the first pclk cycle after it
+    for (int writes = 1; writes <= 2; writes++) begin
+      for (int index = 0; index < writes; index++)
+        write_reg(REG_STAMP_PRESET_HI, 32'(index + 1));
+      @(negedge pclk);
+      presetn = 1'b0;
+      repeat (4) @(negedge pclk);
+      presetn = 1'b1;
+      new_value = 32'h7000_0000 + 32'(writes);
+      apb_access(1, REG_STAMP_PRESET_LO, new_value, value, error);
+      read_reg(REG_STAMP_PRESET_LO, value);
+      if (!error && value != new_value)
+        fail($sformatf("write after presetn acknowledged, register holds %08h", value));
+      if (error && value == new_value)
+        fail("write after presetn failed but took effect");
+      for (int index = 0; index < 8; index++)
+        check_reg(kept[index], saved[index], 32'hFFFF_FFFF);
+    end
+
+    // a write cut by presetn at every phase of its handshake
+    for (int step = 0; step < 24; step++) begin
+      old_value = 32'h0F0F_0000 + 32'(step);
+      new_value = 32'hA5A5_0000 + 32'(step);
+      write_reg(REG_STAMP_PRESET_LO, old_value);
+      fork
+        apb_access(1, REG_STAMP_PRESET_LO, new_value, value, error);
+        begin
+          #(1.0 + 9.3 * step);
+          presetn = 1'b0;
+        end
+      join
+      repeat (3) @(negedge pclk);
+      presetn = 1'b1;
+      error = 1;
+      for (int attempt = 0; attempt < 4 && error; attempt++)
+        apb_access(0, REG_STAMP_PRESET_LO, 32'h0, value, error);
+      if (error)
+        fail("register unreadable after presetn");
+      if (value != old_value && value != new_value)
+        fail($sformatf("write cut by presetn at step %0d left %08h", step, value));
+      if (step % 4 == 0)
+        for (int index = 0; index < 8; index++)
+          check_reg(kept[index], saved[index], 32'hFFFF_FFFF);
+    end
+    wait_base(300);
+  endtask
+
+  task automatic test_wrap();
+    preset_counter(40'hFF_FFFF_FFFF - 40'd900);
+    align_peers(0);
+    bring_up(4'hF);
+    traffic(80);
+    fpga_sparse(16'hFFFF, 8, 20);
+    wait_base(2500);
+    if (stamp_now() > 40'd100_000)
+      fail($sformatf("counter %010h never wrapped", stamp_now()));
+  endtask
+
+  task automatic test_stale();
+    logic [39:0] horizon;
+    logic [31:0] status;
+    int entries [4];
+
+    align_peers(0);
+    bring_up(4'hF);
+    traffic(0);
+    wait_base(300);
+
+    // link 2 takes an error with its queue empty and its peer goes silent
+    links_down(4'h4);
+    peer[2].design_down = 0;
+    peer[2].corrupt = 3;
+    for (int waited = 0; waited < 400 && !peer[2].design_down; waited++)
+      wait_base(1);
+    peer[2].mute();
+    horizon = board.promise[2];
+    wait_base(100);
+
+    // records past the frozen horizon wait
+    peer[0].floor_follows = 0;
+    wait_base(20);
+    push(0, peer[0].floor + 10);
+    push(0, peer[0].floor + 11);
+    push(0, peer[0].floor + 12);
+    wait_base(200);
+    expect_held(0, 3, "records behind a failed link");
+
+    // the counter runs 2^38 past that horizon
+    preset_counter(horizon + 40'h40_0000_0000 + 40'd2000);
+    wait_base(200);
+    read_reg(link_reg(2, LINK_STATUS), status);
+    if (status[8])
+      fail($sformatf("link 2 horizon still valid 2^38 cycles after it, status %08h", status));
+    expect_held(0, 3, "records behind a stale horizon");
+
+    // back to the system time and link 2 comes back
+    entries[2] = peer[2].run_entries;
+    preset_counter(peer[0].counter + 40'd10);
+    peer[2].enable();
+    wait_rerun(4'h4, entries, 3000);
+    wait_base(300);
+    expect_held(0, 0, "records after link 2 recovered");
+    link_up[2] = 1;
+    up_since[2] = cycle;
+    capture.active[2] = 1;
+    settle_capture(4'h4);
+  endtask
+
+  function automatic logic [31:0] offset_of(int link);
+    logic [39:0] difference;
+    difference = peer[link].counter - capture.counter_at(cycle);
+    return {{8{difference[23]}}, difference[23:0]};
+  endfunction
+
+  task automatic test_realign();
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [39:0] before_value;
+    int entries [4];
+
+    exact_credits = 1;
+    peer[1].delay = 2;
+    peer[2].delay = 4;
+    peer[3].delay = 3;
+    align_peers(40'h00_0045_6789);
+    bring_up(4'hF);
+    wait_base(20);
+
+    // each link reports the peer's counter less our own, corrected for its delay
+    for (int link = 0; link < 4; link++) begin
+      read_reg(link_reg(link, LINK_INIT_OFFSET), value);
+      @(negedge clk_base);
+      expected = offset_of(link);
+      if (value != expected)
+        fail($sformatf("link %0d LINK_INIT_OFFSET %08h, expected %08h", link, value, expected));
+    end
+
+    // the correction is an addition, so it is exact whenever it lands
+    read_reg(link_reg(0, LINK_INIT_OFFSET), value);
+    counter_moving(1);
+    write_reg(REG_STAMP_ADJUST, value);
+    capture.offset = capture.offset + {{8{value[31]}}, value};
+    counter_moved();
+    @(negedge clk_base);
+    if (capture.counter_at(cycle) != peer[0].counter)
+      fail($sformatf("counter %010h after adjust, peers at %010h", capture.counter_at(cycle), peer[0].counter));
+
+    // a fresh init exchange on every link now reads zero
+    for (int link = 0; link < 4; link++)
+      entries[link] = peer[link].run_entries;
+    links_down(4'hF);
+    write_reg(REG_CTRL, 32'h0000_0FF3);
+    wait_rerun(4'hF, entries, 3000);
+    for (int link = 0; link < 4; link++) begin
+      check_reg(link_reg(link, LINK_INIT_OFFSET), 32'h0, 32'hFFFF_FFFF);
+      link_up[link] = 1;
+      up_since[link] = cycle;
+      capture.active[link] = 1;
+    end
+    settle_capture(4'hF);
+
+    // preset then adjust in consecutive transfers apply in order
+    before_value = stamp_now();
+    write_reg(REG_STAMP_PRESET_LO, before_value[31:0] + 32'd100);
+    write_reg(REG_STAMP_PRESET_HI, {24'h0, before_value[39:32]});
+    counter_moving(1);
+    write_reg(REG_STAMP_CMD, 32'h1);
+    write_reg(REG_STAMP_ADJUST, 32'd1000);
+    capture.set_approx(before_value + 40'd1100 - 40'(cycle));
+    counter_moved();
+    read_reg(REG_STAMP_LO, value);
+    expected = 32'(before_value) + 32'd1100;
+    if (value - expected > 32'd400)
+      fail($sformatf("STAMP_LO %08h after preset and adjust, expected just above %08h", value, expected));
+
+    // repeated init flits on the longest link never give more credits than free entries
+    traffic(60);
+    fpga_sparse(16'hFFFF, 15, 40);
+    for (int round = 0; round < 3; round++) begin
+      wait_base(400);
+      entries[2] = peer[2].run_entries;
+      links_down(4'h4);
+      peer[2].restart();
+      wait_rerun(4'h4, entries, 3000);
+      link_up[2] = 1;
+      up_since[2] = cycle;
+      capture.active[2] = 1;
+      settle_capture(4'h4);
+    end
+    wait_base(600);
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [31:0] high;
+    bit error;
+
+    // reset values
+    check_reg(REG_CTRL, 32'h0, 32'hFFFF_FFFF);
+    check_reg(REG_IRQ_STATUS, 32'h0, 32'h1FFF);
+    check_reg(REG_IRQ_ENABLE, 32'h0, 32'h1FFF);
+    check_reg(REG_DOMAIN_EN, 32'hFFFF, 32'hFFFF);
+    check_reg(REG_OVERFLOW, 32'h0, 32'hFFFF);
+    check_reg(REG_DOMAIN_LINKS_LO, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    check_reg(REG_DOMAIN_LINKS_HI, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    check_reg(REG_STAMP_PRESET_LO, 32'h0, 32'hFFFF_FFFF);
+    check_reg(REG_STAMP_PRESET_HI, 32'h0, 32'hFF);
+    for (int link = 0; link < 4; link++) begin
+      check_reg(link_reg(link, LINK_STATUS), 32'h0, 32'h113);
+      check_reg(link_reg(link, LINK_CREDITS), 32'h0, 32'h1FF);
+      check_reg(link_reg(link, LINK_DELAY), 32'h1, 32'hFF);
+    end
+
+    // unmapped offsets
+    apb_access(0, 12'h040, 32'h0, value, error);
+    if (!error || value != 0)
+      fail($sformatf("unmapped read gave %08h, pslverr %0d", value, error));
+    apb_access(1, 12'h0FC, 32'hFFFF_FFFF, value, error);
+    if (!error)
+      fail("unmapped write without pslverr");
+    apb_access(0, 12'h180, 32'h0, value, error);
+    if (!error)
+      fail("read past the link registers without pslverr");
+
+    // read-write registers hold what was written
+    write_reg(REG_STAMP_PRESET_LO, 32'hDEAD_BEEF);
+    write_reg(REG_STAMP_PRESET_HI, 32'hFFFF_FF5A);
+    write_reg(REG_DOMAIN_EN, 32'h0000_A5C3);
+    write_reg(REG_DOMAIN_LINKS_LO, 32'h1234_5678);
+    write_reg(REG_DOMAIN_LINKS_HI, 32'h9ABC_DEF0);
+    write_reg(REG_IRQ_ENABLE, 32'h0000_1ABC);
+    write_reg(link_reg(3, LINK_DELAY), 32'h0000_0007);
+    check_reg(REG_STAMP_PRESET_LO, 32'hDEAD_BEEF, 32'hFFFF_FFFF);
+    check_reg(REG_STAMP_PRESET_HI, 32'h5A, 32'hFF);
+    check_reg(REG_DOMAIN_EN, 32'hA5C3, 32'hFFFF);
+    check_reg(REG_DOMAIN_LINKS_LO, 32'h1234_5678, 32'hFFFF_FFFF);
+    check_reg(REG_DOMAIN_LINKS_HI, 32'h9ABC_DEF0, 32'hFFFF_FFFF);
+    check_reg(REG_IRQ_ENABLE, 32'h1ABC, 32'h1FFF);
+    check_reg(link_reg(3, LINK_DELAY), 32'h7, 32'hFF);
+    write_reg(REG_CTRL, 32'h0000_0F03);
+    check_reg(REG_CTRL, 32'h0000_0003, 32'hFFF);
+    write_reg(REG_CTRL, 32'h0);
+    write_reg(REG_DOMAIN_EN, 32'hFFFF);
+    write_reg(REG_DOMAIN_LINKS_LO, 32'hFFFF_FFFF);
+    write_reg(REG_DOMAIN_LINKS_HI, 32'hFFFF_FFFF);
+    write_reg(REG_IRQ_ENABLE, 32'h0);
+    write_reg(link_reg(3, LINK_DELAY), 32'h1);
+
+    // the counter runs, presets and latches its high byte on a STAMP_LO read
+    preset_counter(40'h5A_FFFF_FF00);
+    read_reg(REG_STAMP_LO, value);
+    read_reg(REG_STAMP_HI, high);
+    if (high[7:0] != 8'h5A && high[7:0] != 8'h5B)
+      fail($sformatf("STAMP_HI %02h after preset to 5A_FFFF_FF00", high[7:0]));
+    if ({high[7:0], value} - 40'h5A_FFFF_FF00 > 40'd400)
+      fail($sformatf("counter %02h_%08h after preset to 5A_FFFF_FF00", high[7:0], value));
+    wait_base(300);
+    check_reg(REG_STAMP_HI, high, 32'hFF);
+    read_reg(REG_STAMP_LO, value);
+    check_reg(REG_STAMP_HI, 32'h5B, 32'hFF);
+
+    // disabled domains and links with no mask capture nothing
+    align_peers(0);
+    bring_up(4'hF);
+    write_reg(REG_DOMAIN_EN, 32'h0000_FF00);
+    cfg_domain_en = 16'hFF00;
+    set_links(32'h0000_0000, 32'h8421_8421);
+    fpga_sparse(16'hFFFF, 10, 25);
+    wait_base(1500);
+    fpga_quiet();
+    read_reg(REG_CAPTURED, value);
+    if (value != 32'(edges_captured))
+      fail($sformatf("CAPTURED %0d, expected %0d", value, edges_captured));
+    write_reg(REG_DOMAIN_EN, 32'hFFFF);
+    cfg_domain_en = 16'hFFFF;
+    set_links(32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    traffic(40);
+    fpga_sparse(16'hFFFF, 15, 30);
+    wait_base(1000);
+  endtask
+
+  task automatic run_test();
+    start();
+    case (test)
+      "workload": test_workload();
+      "capture": test_capture();
+      "order": test_order();
+      "winrun": test_winrun();
+      "backpressure": test_backpressure();
+      "crc": test_crc();
+      "reset_base": test_reset_base();
+      "reset_apb": test_reset_apb();
+      "wrap": test_wrap();
+      "stale": test_stale();
+      "realign": test_realign();
+      "regs": test_regs();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  endtask
+
+  // every variable gets its value here, because gate-level runs fill the rest at random
+  initial begin
+    cycle = 0;
+    trace_link = -1;
+    exact_credits = 0;
+    checking = 0;
+    replay_on = 0;
+    reset_low_cycles = 0;
+    cfg_capture = 0;
+    cfg_domain_en = 16'hFFFF;
+    cfg_links = '1;
+    fpga_mode = 0;
+    fpga_gap_min = 20;
+    fpga_gap_max = 40;
+    fpga_domains = 16'hFFFF;
+    fpga_force = 16'h0;
+    fpga_next = 0;
+    clk_value = 16'h0;
+    edges_captured = 0;
+    window_left = 0;
+    window_count = 0;
+    released_base = 0;
+    for (int link = 0; link < 4; link++) begin
+      link_up[link] = 0;
+      up_since[link] = 0;
+      committed_base[link] = 0;
+      sent_base[link] = 0;
+    end
+    last_edge = -100;
+    board = new();
+    capture = new();
+    for (int link = 0; link < 4; link++)
+      peer[link] = new(link, board, capture);
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    void'($value$plusargs("trace=%d", trace_link));
+
+    run_test();
+  end
+
+  initial begin
+    longint limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us))
+      limit_us = 2000;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog after %0d us", limit_us));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
