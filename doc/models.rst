@@ -1,0 +1,161 @@
+Protocol and merge models
+=========================
+
+Two Murphi models check the parts of the design whose failures depend on the order of events rather than on data: the link protocol between two chips and the merge pipeline of the receive side. Both are checked exhaustively by rumur at the smallest size at which requests collide. ``make -C model`` generates the verifiers, compiles them with ``-O2 -mcx16 -pthread``, runs each with two threads and writes everything to ``build/model``. The models are not run in CI.
+
+Each model has a constant ``VARIANT``. Variant 0 is the design as specified here. The other variants plant one known fault each, and the Makefile requires each of them to stop with a counterexample on a property, so every property is seen to fail once.
+
+Link protocol model
+-------------------
+
+``model/link_protocol.m`` is cycle accurate. Both ends step together once per base cycle: each first acts on the flit and credit pulse in its input register, then drives its own output register. A flit or pulse driven in one cycle is in the peer's input register in the next (a link delay of one). End 0 holds the framer with its record buffer and credit count. End 1 holds the deframer, the link queue and the credit-return counter. Both ends run the link states of the specification.
+
+The environment can, between any two cycles, hand a record to the framer, let the merge release a committed record, turn a record or lower-bound tail on the wire into a bad tail, reset one end alone, re-initialize one end by software and enable a disabled end. A last event switches faults off for good, and from then on only records and releases continue.
+
+Records carry an age rather than a stamp. The age counts back from the next record to be issued, so a smaller age is a younger record and the values stay small.
+
+A flit that a state does not expect is an error of the model: a header inside a frame, a record or tail outside one, a queue overrun or a frame flit at end 0. A deframer outside RUN discards frame flits, which is expected.
+
+.. list-table:: Link protocol properties
+   :header-rows: 1
+
+   * - property
+     - kind
+     - rule
+   * - ownership
+     - invariant
+     - while end 1 is in RUN, credits at end 0, pulses and records in flight, records of a started frame not yet sent, the credit-return count and the records held never exceed the queue size
+   * - credits equal free entries
+     - invariant
+     - while both ends are in RUN the same sum equals the queue size, which covers repeated initialization flits
+   * - order and data
+     - assertion
+     - a written record is younger than the last written or committed one, so no record is written twice or out of order
+   * - lower bound
+     - assertion
+     - no written record is older than the horizon, and no bound lowers it
+   * - no deadlock
+     - liveness
+     - from every reachable state both ends can reach RUN with faults switched off and a record can be committed
+
+Merge pipeline model
+--------------------
+
+``model/merge_pipeline.m`` is cycle accurate. Each link has its committed records in the SRAM and the four prefetch slots: read register, skid entry, next entry and head. In every cycle each slot moves one place toward the head if the place ahead is free after the release, and a read is issued only when the read register will be free at the edge, so its data is taken at the first edge after the read. No other stall or bypass exists.
+
+The merge keeps the registered order bits of the specification: head against head, next against head and next against next, for every ordered pair of links. The winner is chosen from the head-against-head bits alone. At the edge the bits of the new heads are selected by the winner from the stored bits, and a comparison is made only for an entry entering the next slot and for a head that has waited its cycle after filling from empty. Eligibility uses the horizons registered in the previous cycle. A head that fills from empty takes part one cycle later and blocks every release until then, and a link with committed records that are not in a head taking part blocks every release.
+
+Between cycles the environment can commit a record on a link (its stamp not below the link's horizon, which then rises to it) or raise a link's horizon with a lower bound. The largest bound is one past the last stamp, which stands for a link that sends nothing more.
+
+.. list-table:: Merge pipeline properties
+   :header-rows: 1
+
+   * - property
+     - kind
+     - rule
+   * - release order (R1, R2)
+     - assertion
+     - releases never go back in (stamp, link) order, and no other link holds or can still deliver a record that is earlier in that order
+   * - fresh order bits (R3)
+     - invariant and assertion
+     - the head-against-head bits of heads taking part equal the order of their stamps, and the bits select the oldest head
+   * - refill rate
+     - assertion
+     - a link that releases with its next and skid entries full has a head taking part and a next entry in the following cycle, so one link can win every cycle
+   * - no deadlock
+     - liveness
+     - from every reachable state all queues can drain, so the oldest eligible record is always released in the end
+
+Results
+-------
+
+The figures are from ``make -C model`` at the commit that adds the models, on the project machine with two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size checked
+     - states
+     - time
+     - result
+   * - link protocol
+     - queue of 2 entries, framer buffer of 2, frames of 1 or 2 records, link delay 1, initialization period 4
+     - 338,061
+     - 6 s
+     - pass
+   * - merge pipeline
+     - 2 links, stamps 0 and 1, one SRAM record and four prefetch slots per link
+     - 799,555
+     - 37 s
+     - pass
+
+The whole target, with the six planted faults, takes about 75 s. A merge run with stamps 0 to 3 and two SRAM records per link passed 170 million states in 30 minutes without finishing, so the stamp range was cut to two values. Equal stamps on two links and a record of one link between two records of another are still reached.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - model and variant
+     - fault
+     - property that fails
+   * - link protocol 1
+     - an end enters RUN as soon as it receives INIT2 after sending one
+     - no deadlock
+   * - link protocol 2
+     - every received code grants the free entries again
+     - ownership
+   * - link protocol 3
+     - the grant on entering RUN is added to the credit-return count
+     - ownership
+   * - link protocol 4
+     - an end leaves INIT1 on a received code before sending INIT1
+     - no deadlock
+   * - merge pipeline 1
+     - the next-against-head bit is kept when the other link's head is refilled
+     - fresh order bits
+   * - merge pipeline 2
+     - a link whose committed records have not reached its head is judged by its horizon
+     - release order
+
+Decisions for the specification
+-------------------------------
+
+The models needed the following rules, which the specification must state.
+
+1. An end leaves INIT1 only after it has sent at least one INIT1. A code received earlier is remembered and acted on after the first INIT1 is out.
+2. An end in INIT2 that receives INIT2 after sending one sends one more INIT2 as its next flit, then enters RUN and starts its grant. An end in RUN that receives INIT2 clears its credit count and stays in RUN without a reply.
+3. No credit pulse is sent in a cycle in which the same end sends an initialization flit, because the peer clears its credit count on that flit and would lose the pulse.
+4. Entering RUN loads the credit-return counter with the free entries. It is not added to the count that the counter held, since records released during initialization are already free entries.
+5. A deframer outside RUN discards frame flits without a flag. Records that reach a framer outside RUN are discarded, and records already in its buffer stay there and are sent after the next initialization.
+6. The order-bit table is updated at each edge as follows. The winner's new head takes its next-against-head bits. Every other link's next-against-head bit toward the winner takes the next-against-next bit. Bits of an entry entering the next slot are compared as it enters. A head that filled from empty gets its bits compared in the following cycle, in which no release can take place.
+7. Records of one link with equal stamps are released in queue order.
+
+Counterexamples and bench cases
+-------------------------------
+
+Each counterexample below becomes a case of the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - bench case
+   * - Link variant 1. End 0 sends INIT2, end 1 enters INIT2 and replies in the next cycle, and end 0 enters RUN before its next INIT2 is due. End 1 never receives an INIT2 after its own and stays in INIT2.
+     - Peer model with LINK_DELAY 1 that answers INIT2 in the next cycle. Both ends must reach RUN and records must flow.
+   * - Link variant 4. End 1 is re-initialized by software in the cycle before the peer's last INIT2 arrives. It moves to INIT2 without ever sending INIT1, end 0 stays in RUN and ignores INIT2, and end 1 waits forever.
+     - CTRL.reinit written while the peer finishes its initialization, at every cycle offset across one initialization period.
+   * - Link variant 2. Repeated INIT1 flits during a round trip each grant the queue again, and the peer holds 3 credits for 2 entries.
+     - Review case 2: the peer sends eight initialization flits in one round trip. The peer's credit count after initialization must equal 256 minus the records held.
+   * - Link variant 3. End 1 is re-initialized while its credit-return counter still holds the grant, and the new grant is added to it, giving 4 credits for 2 entries.
+     - CTRL.reinit in the first cycles of RUN and while the merge releases records, checking credits plus pulses and records in flight plus held records against 256.
+   * - Merge variant 1. Link 0 releases and its head is refilled while link 1's next entry still holds a bit computed against the departed head. Link 1's refilled head then carries a wrong head-against-head bit and the merge picks the younger head.
+     - Review case 3: link 0 with head 10 and next 30, link 1 with head 20 and next 25. Replay must be 10, 20, 25, 30 with one release per cycle.
+   * - Merge variant 2. Link 0's head fills from empty with stamp 1 while a lower bound has raised its horizon to 2, and link 1 releases its record with stamp 1 before link 0's.
+     - R1 with equal stamps: a commit and a lower bound on an empty link in the same cycle as another link's head of equal stamp, in both link orders.
+
+What the models leave out
+-------------------------
+
+The link protocol model sends records in one direction only. The other direction carries initialization flits and credit pulses, which is all the handshake needs because both ends run the same link states. A record is one flit rather than an edge word and a boundary word. A CRC error is only a bad tail, so a bad header count, a protocol error and the gap error are not modelled. Stamps, LINK_INIT_OFFSET, the stale-horizon rule and clearing CTRL.link_en are not modelled, and the link delay is fixed at one cycle.
+
+The merge pipeline model checks two links. With three links and stamps 0 and 1 the run had explored 22.6 million states after 200 s with 7.8 million still queued and no error, so three links are not checked within the time limit. Stamps do not wrap, the stale-horizon rule and CTRL.replay_en are not modelled, and the horizon of an empty link is always valid once set. The read side's stamp rebuild and the SRAM timing beyond the read register are taken as correct.
