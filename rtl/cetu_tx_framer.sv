@@ -94,7 +94,8 @@ module cetu_tx_framer
       end else begin
         init_timer <= init_timer + 2'd1;
       end
-      if (state_next != LINK_INIT1 || state != LINK_INIT1) begin
+      // a code that arrives in the cycle a re-init or error enters INIT1 is kept too
+      if (state_next != LINK_INIT1) begin
         init1_sent <= 1'b0;
         code_seen <= 1'b0;
       end else begin
