@@ -2,12 +2,12 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the customer's requirements and the plan. Each finding below is a
-case that the reviewers worked through the plan and showed to fail. The plan
-was changed as the fix column says, and the specification now states the
-result. Rows R1 to R15 come from that review and rows S1 to S5 from a second
-review of the changed plan. Bench runs are named by their test.
+Each finding below is a case in which the plan, as first written, fails. The
+fix column gives the change, and the specification states the result. Rows R1
+to R15 come from the review of the first plan and rows S1 to S5 from the
+review of the changed plan. Rows M1, M2 and B1 are faults that the link
+protocol model and the testbench found in the implementation. Bench runs are
+named by their test, and layout runs are recorded in ``runs/``.
 
 The review found these points sound: the IHP macro mapping, the read path
 margin of about 0.9 ns once OCV is counted, the pin counts per edge, the
@@ -28,14 +28,14 @@ fanout-limited clock trees.
        prefetch, so another link's later head is released first.
      - high
      - A link with committed records not yet at its head blocks every release.
-     - ``bench run test=order``, merge pipeline model
+     - ``bench run test=order``, merge pipeline model (``make -C model``)
    * - R2
      - With equal stamps, a horizon equal to the stamp lets a higher link's
        record out ahead of a lower link's record that arrives later.
      - high
      - Release in (stamp, link) order, a lower link's bound must be strictly
        past the stamp.
-     - ``bench run test=order``, merge pipeline model
+     - ``bench run test=order``, merge pipeline model (``make -C model``)
    * - R3
      - A head filling from empty in the cycle another head changes has no
        order bit against it, so the wrong record goes first or the merge
@@ -43,14 +43,14 @@ fanout-limited clock trees.
      - high
      - A head that fills from empty takes part one cycle later and blocks
        release until then.
-     - ``bench run test=order``, merge pipeline model
+     - ``bench run test=order``, merge pipeline model (``make -C model``)
    * - R4
      - Framers could not stop order select, so a burst into a link without
        credit lost records at the framer with no flag.
      - high
      - Registered ready from each framer and a record buffer covering the
        round trip. Backlog waits in the capture queues.
-     - ``bench run test=capture``
+     - ``bench run test=backpressure``
    * - R5
      - A lower bound taken from the counter and the latency figure passes
        records still waiting in the capture queues.
@@ -64,7 +64,7 @@ fanout-limited clock trees.
      - high
      - Latency defined to the edge at which the peer takes the edge word. No
        lower-bound frame starts while a record for the link is in transport.
-     - ``bench run test=latency`` on RTL and netlist
+     - ``bench run test=capture``
    * - R7
      - After win, lose, win on one link, a read taken two edges late is held
        by the IHP macro but unknown on the sky130 model, so port traces
@@ -72,7 +72,8 @@ fanout-limited clock trees.
      - high
      - The read register takes every read at the first edge after it, with a
        skid entry in the prefetch.
-     - ``bench run test=workload`` on both netlists, ``bench run test=order``
+     - ``bench run test=winrun``, port traces of the sky130 reference and
+       the placed IHP netlist (4,244 cycles, no mismatch)
    * - R8
      - A one-cycle tournament of 40-bit compares over 16 domain queues needs
        11 to 13 ns against 7.14 ns.
@@ -85,14 +86,14 @@ fanout-limited clock trees.
      - high
      - Link re-initialization by an INIT flit exchange, horizon cleared on
        every code, links DISABLED until software enables them.
-     - ``bench run test=reset_base``, link protocol model
+     - ``bench run test=reset_base``, link protocol model (``make -C model``)
    * - R10
      - One bit error drops a frame with no retry, and a lower bound without a
        CRC can jump a horizon by 1.9 s.
      - high
      - A CRC error sets a sticky flag and interrupt, holds the horizon and
        re-initializes the link. Lower-bound frames carry the CRC.
-     - ``bench run test=crc``, link protocol model
+     - ``bench run test=crc``, link protocol model (``make -C model``)
    * - R11
      - Toggle handshakes with separate resets give spurious or late writes,
        depending on the parity of the write count.
@@ -112,40 +113,41 @@ fanout-limited clock trees.
        would start at 46%.
      - medium
      - Outline sized from the synthesized area and the macros.
-     - utilization check at the floorplan in CI
+     - utilization check at the floorplan, 52.00% in layout run 001
    * - R14
      - Link pins beside their tiles send 136 nets through the 60 um west
        strip, which the write buses also need.
      - medium
      - All 272 link pins on the band's west face in link order.
-     - global route overflow at first placement
+     - global route overflow in layout runs 001 to 003
    * - R15
      - SRAM input hold binds at the slow corner, and delay cells sized at the
        fast corner leave -0.08 to -0.21 ns on 336 nets.
      - medium
      - Hold repaired at both corners with the SRAM views loaded.
-     - sign-off hold at the slow corner
+     - hold after the tree at both corners in layout run 003, sign-off
+       hold at the slow corner
    * - S1
      - After one chip's ``rst_n`` a preset from ``pclk`` lands in an unknown
        cycle, and the chip's stamps are silently off by the error.
      - high
      - INIT flits carry the sender's counter, LINK_INIT_OFFSET reports the
        difference, and software adds it with STAMP_ADJUST.
-     - ``bench run test=init``, ``bench run test=reset_base``
+     - ``bench run test=realign``
    * - S2
      - Each repeated initialization flit grants the free entries again, so a
        peer ends with more credits than entries.
      - high
      - Two codes, INIT1 then INIT2, every code clears the credit count, and
        the free entries are granted once after the last code.
-     - ``bench run test=init``, link protocol model
+     - ``bench run test=realign``, link protocol model (``make -C model``)
    * - S3
      - A next-entry order bit computed against a departed head goes stale
        when the winner changes, and the merge hangs.
      - high
      - Next entries are also compared with each other, and the stored bit is
        selected by the current winner.
-     - ``bench run test=order``, merge pipeline model
+     - ``bench run test=order``, merge pipeline model (``make -C model``)
    * - S4
      - An APB write cut by ``presetn`` can take effect, or the base side can
        sample cleared address and data.
@@ -159,4 +161,28 @@ fanout-limited clock trees.
      - high
      - A horizon 2^38 or more behind the counter becomes invalid until a new
        bound or commit.
-     - ``bench run test=wrap``
+     - ``bench run test=stale``
+   * - M1
+     - Without a final INIT2, an end that enters RUN on the peer's INIT2 can
+       leave the peer in INIT2 for good when the peer's reply arrives before
+       its next INIT2 is due.
+     - high
+     - A qualifying INIT2 is answered at once by one final INIT2, and the
+       link enters RUN as it sends it.
+     - link protocol model (``make -C model``), planted fault 1
+   * - M2
+     - A re-init in the cycle before the peer's last INIT2 arrives loses the
+       code, so the link reaches INIT2 without sending INIT1 and both ends
+       wait forever.
+     - high
+     - A code received before the first INIT1 is sent, also in the cycle that
+       enters INIT1, is kept and acted on after that INIT1.
+     - link protocol model (``make -C model``), planted fault 4
+   * - B1
+     - A credit that the peer grants in the cycle after its final INIT2 is
+       cleared by that code, so the framer holds one credit less than the
+       peer has free entries.
+     - medium
+     - ``tx_credit`` passes two register stages, the same delay as a code
+       through the deframer, so the pulse is counted after the clear.
+     - ``bench run test=backpressure``, ``bench run test=realign``

@@ -6,7 +6,8 @@ The ``cetu`` block has four link interfaces on the west edge, the FPGA
 interface on the east edge, an APB3 slave on the north edge, and clock, reset
 and scan pins on the south edge. Every ``link*`` and ``fpga_*`` port is
 synchronous to ``clk_base``, and every output port is driven straight from a
-flop. The parameter ``CAPTURE_DEPTH`` (1 to 3, default 2) changes no port.
+flop. The parameter ``CAPTURE_DEPTH`` (1 to 3, 1 in this build) changes no
+port and is reported in the ID register.
 
 Ports
 =====
@@ -92,11 +93,22 @@ must connect its ``tx_data``, ``tx_valid`` and ``rx_credit`` with the same
 delay, and ``LINK_DELAY`` must hold that delay in cycles (1 for registers
 joined directly).
 
-Credits count record entries. A record frame of n records uses n credits,
-and a peer grants exactly the free entries of its queue once per
-initialization, then one credit per released record. The credit count never
-exceeds 256 with a correct peer. ``rx_credit`` is never pulsed in a cycle in
-which the same link sends an initialization flit.
+Credits count record entries, one credit per ``tx_credit`` pulse. A record
+frame of n records uses n credits, and a peer grants exactly the free entries
+of its queue once per initialization, then one credit per released record. The
+credit count never exceeds 256 with a correct peer. A pulse is counted at the
+third ``clk_base`` edge after it is at the ``tx_credit`` pin, which is the same
+delay as an initialization code at ``rx_data``. A received code clears the
+count, together with a pulse at the pin in the same cycle, while a pulse in the
+next cycle is counted after the clear. ``rx_credit`` is never pulsed in a cycle
+in which the same link sends an initialization flit.
+
+In INIT1 and INIT2 a link sends its code as one flit followed by three idle
+cycles, starting in the cycle after the state is entered. An INIT2 that
+completes the exchange is answered at once by one final INIT2, outside this
+period, and the link is in RUN from then on. The counter field of a code is the
+sender's counter in the cycle the flit is at ``tx_data``. A preset or
+adjustment performed in the two cycles before the flit is not reflected in it.
 
 While ``rst_n`` is low, ``tx_valid``, ``rx_credit`` and ``fpga_rep_valid`` are
 low. After release the links are DISABLED and stay silent until
@@ -121,17 +133,29 @@ APB transfers
 
 The bridge is an APB3 slave. A transfer (``psel`` and ``penable`` high) is held
 with ``apb_pready`` low while a request crosses to the base domain and the
-acknowledge returns. The number of wait states is not fixed, and a testbench
-must not rely on it. ``apb_pready`` is high for exactly one ``pclk`` cycle per
+acknowledge returns. ``apb_pready`` is high for one ``pclk`` cycle per
 transfer, and ``apb_prdata`` and ``apb_pslverr`` are valid in that cycle. The
 base domain performs each access once, at one ``clk_base`` edge called the
 performing edge below.
 
+==================================================  ======================
+transfer                                            ``pclk`` cycles from
+                                                    setup to completion
+==================================================  ======================
+single access                                       6 (4 wait states)
+access that follows the previous one at once        7
+access while the bridge sees ``rst_n`` low          3, with ``apb_pslverr``
+==================================================  ======================
+
 ``apb_pslverr`` is set, and the access has no effect and reads 0, when:
 
 * the address is not mapped,
-* ``rst_n`` is low or the bridge has not yet seen its release,
+* the bridge sees ``rst_n`` low, which includes the first 2 ``pclk`` edges
+  after its release,
 * the transfer is cut by either reset.
+
+After ``presetn`` and after ``rst_n`` a transfer is held until the base side is
+ready again, then completes normally.
 
 A write to a read-only register, or to read-only bits, is ignored without an
 error. A read of a write-only register returns 0.
@@ -149,7 +173,8 @@ link N. Bits not listed read 0. Offsets not in the map give an error.
 ========  ================  ======  ============  ==========================
 offset    name              access  reset         fields
 ========  ================  ======  ============  ==========================
-0x000     ID                RO      0xCE70_0101   identification, [3:0] = CAPTURE_DEPTH
+0x000     ID                RO      0xCE70_0101   0xCE70_010D, D =
+                                                  CAPTURE_DEPTH in [3:0]
 0x004     CTRL              RW      0x0000_0000   see CTRL
 0x008     IRQ_STATUS        W1C     0x0000_0000   see IRQ_STATUS
 0x00C     IRQ_ENABLE        RW      0x0000_0000   same layout as IRQ_STATUS
@@ -218,8 +243,9 @@ LINK_STATUS
 bits     name           type  meaning
 =======  =============  ====  ===============================================
 [1:0]    state          RO    0 DISABLED, 1 INIT1, 2 INIT2, 3 RUN
-[4]      dropped        W1C   a record was discarded because the link was not
-                              in RUN
+[4]      dropped        W1C   a record for link N was discarded because the
+                              link was not in RUN, or buffered records were
+                              flushed when the link left RUN
 [8]      horizon_valid  RO    the horizon of link N is valid
 =======  =============  ====  ===============================================
 
@@ -248,8 +274,8 @@ its value until the next code.
 Counters
 --------
 
-CAPTURED adds the number of edges written into the domain queues in a cycle,
-so it can step by up to 16. RELEASED adds one per release decision.
+CAPTURED adds the number of edges written into the domain queues, at the edge
+that writes them, so it can step by up to 16. RELEASED adds one per release decision.
 LINK_TX_RECORDS adds one per edge word sent and LINK_RX_RECORDS adds the count
 of a frame at its good tail.
 
@@ -270,8 +296,8 @@ Concurrent requests
 
    * - case
      - outcome
-   * - W1C write to IRQ_STATUS, OVERFLOW or LINK_STATUS.dropped in the cycle
-       hardware sets the same bit
+   * - W1C write to IRQ_STATUS, OVERFLOW or LINK_STATUS.dropped at the edge
+       where hardware sets the same bit
      - the bit stays set
    * - STAMP_CMD and STAMP_ADJUST in one cycle
      - cannot occur, the bridge performs one access per request
@@ -287,12 +313,15 @@ Concurrent requests
      - returns the value before the performing edge
    * - APB transfer while ``rst_n`` is low
      - ``apb_pslverr``, no effect, read data 0
-   * - APB transfer started within 5 ``pclk`` cycles after ``rst_n`` rises
-     - order free: either ``apb_pslverr`` with no effect, or completed
-       normally, never in part
+   * - APB transfer started in the first 2 ``pclk`` edges after ``rst_n``
+       rises
+     - ``apb_pslverr``, no effect, read data 0
+   * - later APB transfer after ``rst_n`` rises
+     - held with ``apb_pready`` low until the base side is ready, then
+       completed normally
    * - APB transfer in the first ``pclk`` cycle after ``presetn`` rises
-     - held with ``apb_pready`` low until the bridge is out of reset and the
-       base side has dropped its acknowledge, then completed normally
+     - held with ``apb_pready`` low until the base side is ready, then
+       completed normally
    * - write cut by ``presetn``
      - completed whole or no effect, configuration otherwise kept
    * - two links' records with equal stamps
@@ -301,17 +330,21 @@ Concurrent requests
      - the head is released only if its link number is below the horizon's
    * - ``tx_credit`` pulse in the cycle a record frame starts
      - frame count decided from the old count, pulse added in the same cycle
-   * - ``tx_credit`` pulse in the cycle an initialization code is received
+   * - ``tx_credit`` pulse at the pin in the cycle an initialization code is
+       at ``rx_data``
      - the pulse is lost in the clear
+   * - ``tx_credit`` pulse at the pin in the cycle after the code
+     - counted after the clear
    * - INIT1 received in RUN while a frame is being sent
-     - the frame is abandoned at once and its records are lost for that link,
-       the link goes to INIT2
+     - the frame is abandoned at once, the record buffer is flushed, the
+       records are lost for that link and set ``LINK_STATUS.dropped``, the
+       link goes to INIT2
    * - INIT2 received in RUN while a frame is being sent
      - the frame completes, the credit count is cleared, the link stays in RUN
    * - 0xC or 0xD in the upper bits of a flit inside a received frame
      - taken as frame data, never as a code
    * - ``link_en`` cleared while a frame is being sent
-     - link DISABLED at once, frame abandoned
+     - link DISABLED at once, frame abandoned and buffer flushed
    * - ``reinit`` and ``link_en`` set in one write
      - the link goes to INIT1, ``reinit`` has no effect on a link whose
        ``link_en`` is 0

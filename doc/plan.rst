@@ -17,7 +17,7 @@ Level and names
 ===============
 
 The block is hardened as one flat level. The top module, the sign-off
-configuration and the design name are all ``cetu``. At about 32,000 cells and
+configuration and the design name are all ``cetu``. At about 45,700 cells and
 eight macros the block places and routes quickly, and a partition would only
 add boundary budgets on the hardest paths (the head paths into the merge and
 the capture path across the die). Because there is no hierarchy, no flat
@@ -32,7 +32,7 @@ modes              ``func`` and ``shift`` (scan shift, both clocks at 40 ns)
 resets             ``rst_n`` (base domain) and ``presetn`` (APB domain), active
                    low, asynchronous assertion, synchronous release
 sizing parameter   ``CAPTURE_DEPTH``, entries per domain queue, 1 to 3, set to
-                   2
+                   1 (see the size plan)
 testbench figures  ``FIGURE release_per_kcycle N`` and ``FIGURE
                    capture_latency_cycles N``
 =================  ============================================================
@@ -109,18 +109,23 @@ the stamp, the domain, the new level as polarity (1 for a rising edge) and the
 boundary word of the same input register. Every edge of one cycle carries the
 same stamp and boundary word.
 
-Each edge is written into its domain queue. A queue that is full drops the edge
-and sets ``OVERFLOW[d]`` and the overflow interrupt cause. This is the only
-place where an edge can be lost while the links are up.
+Each edge is written into its domain queue at edge 1, and CAPTURED counts it at
+the same edge. A queue is full when it holds ``CAPTURE_DEPTH`` entries at the
+start of the cycle. A record that order select issues in the same cycle does
+not make room. A full queue drops the edge and sets ``OVERFLOW[d]`` and the
+overflow interrupt cause. This is the only place where an edge can be lost
+while the links are up.
 
 Order select
 ------------
 
 The capture-order FIFO receives one 16-bit mask for every cycle in which at
-least one edge was written. Its depth is ``16 * CAPTURE_DEPTH``. Order select
-takes the lowest set bit of the head mask, issues that domain's queue head and
-clears the bit, and pops the mask once it is empty. Records therefore leave in
-(stamp, domain) order without any stamp comparison.
+least one edge was written. It holds ``16 * CAPTURE_DEPTH`` masks, a head
+register and ``16 * CAPTURE_DEPTH - 1`` stored masks, and a mask written while
+the FIFO is empty goes straight into the head register. Order select takes the
+lowest set bit of the head mask, issues that domain's queue head and clears the
+bit, and pops the mask once it is empty. Records therefore leave in (stamp,
+domain) order without any stamp comparison.
 
 A record is issued only when every framer in its link mask shows ready. Each
 framer returns ready through a register, and the record buffer behind it covers
@@ -152,11 +157,12 @@ from this figure, so it must never grow.
 edge  register loaded                                                         unit          place
 ====  ======================================================================  ============  ===========
 0     input register (the pin changed in the cycle before)                    capture       east edge
-1     previous sample, edge detect, stamp, domain queue and order FIFO write  capture       east
+1     previous sample, edge detect, stamp, domain queue write, mask into the  capture       east
+      order FIFO (into its head register when the FIFO is empty)
 2     record register and floor                                               order select  east
 3     transport stage 1                                                       transport     band centre
 4     transport stage 2                                                       transport     west end
-5     framer record register                                                  framer        west
+5     framer buffer entry (the framer record register)                        framer        west
 6     header flit in the ``tx_data`` register                                 framer        west edge
 7     edge word flit in the ``tx_data`` register                              framer        west edge
 8     peer input register takes the edge word                                 peer          peer
@@ -167,16 +173,20 @@ is no spare cycle in the table, so a framer starts no lower-bound frame while a
 record for its link is in transport stage 1, stage 2 or its record register.
 The framer sees this as the stage valid bits gated by its link bit. A
 lower-bound frame started before that point has two flits and ends before edge
-6, so the header is never delayed.
+6, so the header is never delayed. Bench run test=capture measures exactly 8
+cycles in every phase against lower-bound frames sent back to back, and bench
+run test=workload reports ``capture_latency_cycles`` 8.
 
 Transmit framer
 ===============
 
-Records that reach a framer in RUN enter its record buffer, which is at least
-12 entries deep. Ready is low when the free entries are not more than the
-records that may still be in flight toward it: the record register, two
-transport stages and the ready register, four in all. The remaining 8 entries
-let a full frame be assembled.
+Records that reach a framer in RUN enter its record buffer of 12 entries, the
+first of which is the framer record register. Ready is registered and is high
+when the link is not in RUN or when more than 4 entries are free, so it falls
+once 8 records are buffered. The 4 entries cover the records that can still
+arrive after ready falls: the record register of order select, the two
+transport stages and a record issued on the old ready. The other 8 entries let
+a full frame be assembled.
 
 In RUN the framer chooses the next frame when it is idle. A record frame is
 started when a record is buffered and the credit count is at least 1. Its count
@@ -186,15 +196,38 @@ the frame takes that many credits. Otherwise a lower-bound frame is started
 when the framer's bound differs from the last bound sent since initialization
 and the transport rule above allows it.
 
+The frame start is decided in the cycle after the record reaches the framer
+record register. For a record that reaches it at edge 5 on an idle link:
+
+====  ==========================================================
+edge  ``tx_data`` register
+====  ==========================================================
+6     record header
+7     edge word
+8     boundary word
+9     tail
+10    earliest header of the next frame
+====  ==========================================================
+
+A frame of n records takes 2n + 2 consecutive cycles, and the next frame can
+follow with no idle cycle.
+
 The framer's bound is the older, in serial order, of the floor arriving with
 transport stage 2 and the oldest unsent record in its buffer or record
 register. It is never derived from the counter and the latency bound, because
-records can wait behind a stalled link.
+records can wait behind a stalled link. The bound is formed from a snapshot of
+the floor, the buffer head and the fill that is one cycle old, which is safe
+because the floor only rises.
 
-The credit counter runs from 0 to 256. A ``tx_credit`` pulse adds one. In a
-cycle where a frame starts and a pulse arrives, the count becomes the old count
-less the frame's records plus one, and the frame's count is decided from the
-old count.
+The credit counter runs from 0 to 256 and a ``tx_credit`` pulse adds one. The
+pulse passes two register stages and is counted at the third edge after it is
+at the pin, which is the delay of an initialization code through the deframer.
+A pulse that the peer sends in the cycle after its final INIT2 is therefore
+counted after the clear that the code causes. A pulse at the pin in the same
+cycle as a code is cleared with it, and a correct peer never sends one there.
+In a cycle where a frame starts and a pulse is counted, the count becomes the
+old count less the frame's records plus one, and the frame's count is decided
+from the old count.
 
 Record and frame formats
 ========================
@@ -217,10 +250,13 @@ INIT2          [31:28] 0xD, [27:24] zero, [23:0] sender's counter[23:0]
 =============  ================================================================
 
 A record frame is the header, then an edge word and a boundary word for each
-record, then the tail, so a frame of n records takes 2n + 2 flits. A
-lower-bound frame is two flits. The counter value in an initialization flit is
-the sender's counter in the cycle the flit is in its ``tx_data`` register.
-Initialization flits need no credit and carry no CRC.
+record, then the tail. A lower-bound frame is two flits. Initialization flits
+need no credit and carry no CRC.
+
+The counter value in an initialization flit is the sender's counter in the
+cycle the flit is in its ``tx_data`` register. The framer takes it from a
+register loaded with the counter plus 2, so a preset or adjustment performed in
+the two cycles before the flit is not reflected in it.
 
 The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no
 reflection, no final XOR), taken over each 32-bit word most significant bit
@@ -228,15 +264,18 @@ first. For a record frame it covers the header, every edge and boundary word,
 and the upper 16 bits of the tail. For a lower-bound frame it covers flit 0 and
 the upper 16 bits of the tail (bound[11:0] and four zero bits). The receiver
 compares its result with the tail's CRC field and also requires every reserved
-bit to be zero.
+bit of the header and the tails to be zero.
 
 Receive path
 ============
 
 The deframer works on the flit in the input register at the ``rx`` pins. It
-decodes a flit type only where a frame can start. The flits inside a frame are
-taken by position, because an edge word with polarity 1 on domains 8 to 11, or
-any boundary word, can carry 0xC or 0xD in its upper bits.
+decodes a flit type only where a frame can start, and takes a flit as an
+initialization code only there and with bits [27:24] zero. The flits inside a
+frame are taken by position, because an edge word with polarity 1 on domains 8
+to 11, or any boundary word, can carry 0xC or 0xD in its upper bits. In INIT1
+and INIT2 the deframer keeps following the frame boundaries of the peer's
+traffic without writing records or reporting errors.
 
 Each record is passed through a write register and written into the two
 macros of its link at the write pointer (8 bits). The edge macro stores the
@@ -247,6 +286,15 @@ tail, a protocol error or a gap error returns the write pointer to the commit
 pointer, so the records of a bad frame are never committed. Reads go only up
 to the commit pointer, so an address is never read in the cycle in which it is
 written.
+
+===========================  ================================================
+event                        cycles after the flit is at the ``rx`` pins
+===========================  ================================================
+record write (``wr_valid``)  3 after the edge word, 2 after the boundary word
+commit                       2 after the tail
+===========================  ================================================
+
+LINK_RX_RECORDS takes the frame's count in the commit cycle only.
 
 Stamp rebuild
 -------------
@@ -273,13 +321,32 @@ error, which correct credits prevent.
 Prefetch
 --------
 
-The read side runs a short pipeline: read address, macro, read register at the
-macro pins, skid entry, next entry, head. The read register takes the data of
-every read at the first rising edge after the read. The sky130 macro drives its
-output unknown after each rising edge while the IHP macro holds it, so no build
-may rely on a macro holding its output. A read is issued only when a slot is
-free for its data, counting the reads in flight. When one link wins every
-cycle its head is refilled every cycle.
+The read side has five slots: the read register at the macro pins, a skid
+buffer of two entries, the next entry and the head. The read register takes the
+data of every read at the first rising edge after the read, because the sky130
+macro drives its output unknown after each rising edge while the IHP macro
+holds it. The stamp is rebuilt while the record is in the read register, and a
+rebuilt record always enters the skid buffer, never the next entry or head
+directly. A read is issued only when its data would still find a slot with no
+release in the next cycle, counting the reads in flight.
+
+The table follows one record through an idle link whose tail commits in cycle
+c. A commit in the same cycle as the record's write adds one cycle.
+
+==========  ===================================================================
+time        event
+==========  ===================================================================
+cycle c     good tail, commit decided
+edge c+1    commit pointer moves
+cycle c+1   read issued
+edge c+2    macro samples the read address
+edge c+3    read register takes the data, stamp rebuilt during cycle c+3
+edge c+4    skid entry
+edge c+5    head, which takes no part in cycle c+5
+cycle c+6   release decision
+edge c+7    release register
+edge c+10   ``fpga_rep_*`` output register, valid in the cycle that follows
+==========  ===================================================================
 
 Credits return through a counter that sends at most one ``rx_credit`` pulse a
 cycle. Every released record adds one. The counter holds its count outside RUN
@@ -290,8 +357,9 @@ Horizon
 
 Each peer link has a 40-bit horizon with a valid bit. It is invalid after
 ``rst_n`` and after every received initialization code. A good lower-bound
-frame sets it to the bound, and a commit sets it to the last committed stamp.
-Values from one link never decrease in serial order.
+frame sets it to the bound, and a commit sets it to the last committed stamp. A
+code received in the same cycle as a bound or commit leaves the horizon
+invalid. Values from one link never decrease in serial order.
 
 When the local counter is 2^38 or more after the horizon (a serial difference
 in [2^38, 2^39), reached after about 32.7 min), the horizon becomes invalid and
@@ -315,129 +383,128 @@ for every other link j, one of these holds:
 
 A link with pending records but no participating head blocks every release. A
 horizon counts only once the records ahead of it have reached the head,
-because a commit raises it while those records are still in the prefetch. At
-most one record is released a cycle, and ``CTRL.replay_en`` low stops release
-while the queues hold their records.
-
-Note that every link takes part in this rule. A link that is not connected
-never gets a valid horizon and blocks every release, so every link must be
-brought to RUN.
+because a commit raises it while those records are still in the prefetch.
+Records of one link with equal stamps leave in queue order. At most one record
+is released a cycle, and ``CTRL.replay_en`` low stops release while the queues
+hold their records.
 
 Merge loop
 ----------
 
-Selection of the winner and the refill of its head from the next entry complete
-in one cycle, with no 40-bit comparison in the loop. The pairwise order bits
-between heads are registers. One cycle ahead, the merge computes the order of
-each next entry against every other head and against every other next entry,
-and the bit that is loaded into a refilled head is selected by the winner of
-that cycle. This keeps the bits correct when the winner changes from one cycle
-to the next. A head that fills from empty takes part one cycle later, after its
-bits are computed, and blocks every release until then.
+Selection of the winner and the refill of its head complete in one cycle, with
+no 40-bit comparison in the loop. The pairwise order bits between heads are
+registers, and so are the bits of each next entry against every other head and
+every other next entry.
 
-The release check uses the order bits for links with a head and registered
-horizons, one cycle old, only for empty links. This is safe because bounds
-only rise. An invalidation reaches the check one cycle late, which is also
-safe, because no new record from that link can reach its head in that cycle.
-In steady state, with all four heads valid and all next entries filled, the
-merge releases one record every cycle, including a run in which one link wins
-every cycle.
+==========  ===================================================================
+time        action
+==========  ===================================================================
+cycle t     winner from the registered order bits and head valid bits,
+            eligibility, pop of the winner's head (known about 2.5 to 3.3 ns
+            into the cycle, estimate)
+edge t+1    head takes the next entry, next entry takes the skid entry, skid
+            takes the rebuilt read register, read register takes the macro
+            output, order bits and release register load
+edge t+4    ``fpga_rep_*`` output register after the release register and
+            two replay stages, valid in the cycle that follows
+==========  ===================================================================
 
-Per-cycle tables
-----------------
+The 54 serial comparisons that feed the order bits and the eligibility are
+made in parallel from registers in the cycle before they are used: the skid
+entries against the heads, next entries and skid entries, and the heads and
+next entries against the horizons. A read issued in cycle t reaches the head
+through the next entry at edge t+5, so a link that wins every cycle has its
+head refilled every cycle.
 
-The exact per-cycle tables of the prefetch and the merge are fixed together
-with the merge pipeline model. The rows below are settled. Entries marked
-*open* are filled in from that model and the RTL before RTL freeze.
+At each edge the order bits are updated as follows. The winner's new head takes
+its next-against-head bits. Every other link's next-against-head bit toward the
+winner takes the next-against-next bit. An entry entering the next slot is
+compared as it enters. A head loaded from the skid buffer, which happens when it
+fills from empty or when it is refilled after a pop with no next entry, is
+compared in the following cycle. It takes no part in that cycle and blocks
+every release.
 
-=====  ==================  ====================================================
-cycle  stage               action
-=====  ==================  ====================================================
-n      read issue          read address presented when the read pointer differs
-                           from the commit pointer and a data slot is free
-n + 1  read register       takes the macro output of the read at cycle n,
-                           always
-n + 1  stamp rebuild       *open* (position between read register and next
-                           entry)
-n + 2  skid entry          loaded from the read register when the next entry
-                           cannot take it (*open*: exact condition)
-n + 2  next entry          loaded from the skid entry or the read register when
-                           empty or when its record moves to the head
-m      winner and release  winner from registered order bits, release check
-                           from order bits and one-cycle-old horizons
-m + 1  head refill         winner's head loaded from its next entry with the
-                           order bit selected by the winner
-m + 1  release register    loaded with the released record and its link
-m + 2  participation       a head filled from empty at m + 1 takes part
-                           (*open*: bit timing)
-m + 4  replay output       ``fpga_rep_*`` valid, after the release register,
-                           two transport stages and the output register
-=====  ==================  ====================================================
+The release check reads the order bits for links with a head and registered
+horizons for empty links. The pending bit is one cycle old, which is safe
+because a raised horizon takes two edges to reach the merge's horizon bits.
+The horizons are one cycle old, which is safe because bounds only rise. An
+invalidation reaches the check one cycle late, which is also safe, because no
+new record from that link can reach its head in that cycle. In steady state,
+with all four heads valid and all next entries filled, the merge releases one
+record every cycle, including a run in which one link wins every cycle.
 
 Link states and re-initialization
 =================================
 
-Each link has one state shared by its framer and deframer.
+Each link has one state shared by its framer and deframer. An initialization
+code is sent as one flit followed by three idle cycles, starting in the cycle
+after the state is entered.
 
 ========  =========================================  =========================
 state     sends                                      leaves on
 ========  =========================================  =========================
 DISABLED  nothing, grants no credit, ignores flits   ``CTRL.link_en[N]`` set,
                                                      to INIT1
-INIT1     INIT1 every 4th cycle                      a received INIT1 or INIT2,
+INIT1     INIT1 every 4th cycle                      a received INIT1 or INIT2
+                                                     once one INIT1 was sent,
                                                      to INIT2
-INIT2     INIT2 every 4th cycle, at least once       a received INIT2 after one
-                                                     was sent, to RUN
+INIT2     INIT2 every 4th cycle, at least once, and  a received INIT2 after one
+          the final INIT2                            was sent, to RUN
 RUN       frames and credits                         a received INIT1, to
                                                      INIT2, or an error or
                                                      ``CTRL.reinit[N]``, to
                                                      INIT1
 ========  =========================================  =========================
 
-The exchange was checked with the link protocol model, which settled two
-details. A code received in INIT1 before the first INIT1 has been sent is kept,
-and the link moves to INIT2 right after sending that INIT1, so the peer always
-sees at least one INIT1. In INIT2, a received INIT2 that qualifies makes the
-link send one final INIT2 at the next flit slot, outside the 4-cycle cadence,
-and enter RUN as it sends it. Without the final INIT2 the peer can be left in
+The exchange was checked with the link protocol model. A code received in
+INIT1 before the first INIT1 has been sent is kept, and the link moves to INIT2
+right after sending that INIT1, so the peer always sees at least one INIT1.
+This includes a code received in the very cycle in which the link enters INIT1
+from RUN by a re-init or an error. In INIT2, a received INIT2 that qualifies
+is answered at once by one final INIT2, outside the 4-cycle cadence, and the
+link enters RUN as it sends it. Without the final INIT2 the peer can be left in
 INIT2 when the link delay is short, because its own INIT2 arrived before it had
 sent one.
 
 Every received INIT1 or INIT2, in any state but DISABLED, clears the framer's
 credit count, drops the deframer's partial frame, invalidates the link's
-horizon and records ``LINK_INIT_OFFSET``. A ``tx_credit`` pulse in the same
-cycle as a received code is lost in the clear, so the grant never puts a pulse
-beside a code flit.
+horizon and records ``LINK_INIT_OFFSET``. Credits are sampled in two stages so
+that they line up with the codes, as described for the framer.
 
-On entering RUN the credit-return counter is loaded with the queue's free
-entries (256 less the records held, committed or not yet released). It is
-loaded, not added to, because the peer has cleared its count and a release
-already counted in the held count would otherwise be granted twice. The grant
-leaves as ``rx_credit`` pulses, one a cycle, after the final code. This gives
-exactly one grant for each initialization, whatever number of codes the peer
-repeats.
+On entering RUN the credit-return counter is set to the queue's free entries,
+256 less the difference of the write and release pointers. Its old value is
+replaced, not added to, because the peer has cleared its count and a release
+already counted in the held records would otherwise be granted twice. The
+grant leaves as ``rx_credit`` pulses, one a cycle, after the final code. This
+gives exactly one grant for each initialization, whatever number of codes the
+peer repeats.
 
-Outside RUN a framer sends no records and discards records arriving from
-transport, with ready held high, and sets ``LINK_STATUS.dropped``. Records
-already buffered are kept and sent after the link returns to RUN. A frame being
-sent when the link leaves RUN is abandoned. Its records are lost for that link,
-and the peer never commits them.
+Outside RUN a framer sends no records and discards the records arriving from
+transport, with ready held high. When the link leaves RUN the framer abandons a
+frame being sent and flushes its record buffer. The records discarded or
+flushed are lost for that link, the peer never commits them, and both cases
+set ``LINK_STATUS.dropped``. The link protocol model keeps the buffered records
+across a re-init instead. Records kept in the buffer hold more credits than a
+flushed buffer, so the model's rule is the stricter case for the credit
+properties, and the flush itself is not checked by the model.
 
 Link errors
 -----------
 
 In RUN the deframer flags these errors (sticky in IRQ_STATUS):
 
-* ``crc_err`` for a CRC mismatch or a reserved bit that is not zero.
+* ``crc_err`` for a CRC mismatch or a reserved bit that is not zero in a
+  header or tail.
 * ``proto_err`` for an unknown type at a frame start, a count of 0 or above 8,
   or a record arriving with the queue full.
 * ``gap_err`` for a record that breaks the stamp rule of the receive path.
 
 An error drops the partial frame, leaves the horizon at its last good value so
-that nothing later is released, and moves the link to INIT1. A peer that
-restarts in the middle of a frame is seen the same way, since its INIT1 flits
-fill the remaining positions and the tail check fails. ``CTRL.reinit[N]`` moves
-an enabled link to INIT1 from any state.
+that nothing later is released, and moves the link to INIT1. After an error the
+deframer reports nothing more until the link has left RUN. A peer that restarts
+in the middle of a frame shows up as a crc, gap or protocol error before its
+INIT1 is seen, because its codes fill the remaining positions of the frame.
+``CTRL.reinit[N]`` moves an enabled link to INIT1 from any state.
 
 Stamp realignment
 =================
@@ -488,11 +555,24 @@ A reset of ``presetn`` alone resets only the bridge. The configuration in
 that ``presetn`` does not clear, stable from the request until the base side
 has dropped its acknowledge, so a cut write either completes whole or has no
 effect. A transfer whose acknowledge has not arrived when ``presetn`` falls is
-abandoned. After release the bridge takes a new request only once the base side
-has dropped its acknowledge.
+abandoned.
 
-Either reset clears both ends of the handshake. Each side takes the other's
-reset through its own synchronizer.
+Bridge handshake
+----------------
+
+Besides the request and acknowledge, the two sides exchange four levels.
+``bridge_up`` tells the base side that ``presetn`` is released and
+``base_reset`` tells the bridge that ``rst_n`` is low. ``base_ready`` tells the
+bridge that the base side takes requests, and ``ready_seen`` returns the
+bridge's synchronized view of it. Either reset drops ``base_ready``, and the
+base side raises it again only when ``ready_seen`` and the request are both
+seen low. This keeps a request or acknowledge from before the reset from being
+taken as a new one.
+
+After ``presetn`` a transfer waits with ``apb_pready`` low until ``base_ready``
+is seen. While the bridge sees ``base_reset``, a transfer ends with
+``apb_pslverr``. Because of the synchronizer this also holds for the first 2
+``pclk`` edges after ``rst_n`` is released.
 
 Crossings
 =========
@@ -501,21 +581,29 @@ Every ``link*`` and ``fpga_*`` port is synchronous to ``clk_base``, because the
 FPGAs and the link I/O run from the same base clock. The only asynchronous
 boundary is the APB bridge.
 
-==============================  ============  =================================
-signal                          direction     method
-==============================  ============  =================================
-request                         pclk to base  ``cetu_sync``, four-phase
-acknowledge                     base to pclk  ``cetu_sync``, four-phase
-address, write data, direction  pclk to base  held stable from request until
-                                              the acknowledge is seen and the
-                                              request dropped, sampled after
-                                              the synchronized request
-read data, error bit            base to pclk  held stable until the request
-                                              drops, sampled after the
-                                              synchronized acknowledge
-interrupt                       base to pclk  ``cetu_sync``, level
-reset indications               both ways     ``cetu_sync``
-==============================  ============  =================================
+=================================  ============  ========================  ===============================
+signal                             direction     synchronizer              scheme
+=================================  ============  ========================  ===============================
+``bus_request``                    pclk to base  ``cetu_sync`` in          four-phase
+                                                 ``u_regs``
+``bridge_up``                      pclk to base  ``cetu_sync`` in          level
+                                                 ``u_regs``
+``ready_seen``                     pclk to base  ``cetu_sync`` in          level, echo of ``base_ready``
+                                                 ``u_regs``
+``bus_ack``                        base to pclk  ``cetu_sync`` in          four-phase
+                                                 ``u_bridge``
+``base_reset``                     base to pclk  ``cetu_sync`` in          level
+                                                 ``u_bridge``
+``base_ready``                     base to pclk  ``cetu_sync`` in          level
+                                                 ``u_bridge``
+``bus_addr``, ``bus_wdata``,       pclk to base  none                      held from request until the
+``bus_write``                                                              acknowledge is seen, used after
+                                                                           the synchronized request
+``bus_rdata``, ``bus_error``       base to pclk  none                      held until the request drops,
+                                                                           used after the synchronized
+                                                                           acknowledge
+interrupt                          base to pclk  ``u_bridge.u_sync_irq``   level
+=================================  ============  ========================  ===============================
 
 The held buses are not timed as synchronous paths. They are constrained with a
 maximum data-path delay of one ``clk_base`` period (7.14 ns), which is shorter
@@ -526,7 +614,8 @@ Throughput, capture rate and overflow
 
 The merge releases one record a cycle. ``release_per_kcycle`` is measured over
 1,000 cycles of the sustained workload in steady state, with every queue
-holding records and every horizon ahead of the heads, and must be 1,000.
+holding records and every horizon ahead of the heads, and must be 1,000 (bench
+run test=workload reports 1000).
 
 A link carries one flit a cycle and a record frame of n records takes 2n + 2
 flits, so a link carries at most 8 records in 18 cycles, or 0.44 records a
@@ -543,34 +632,46 @@ records a cycle, and credits hold it there.
 A design clock of frequency f gives 2f edges a second. The sustainable rate
 holds when the sum of ``2 f_d / 140 MHz`` over the active domains stays within
 0.44 (0.25 in a full system). With all 16 domains running and mapped to every
-link this allows about 1.9 MHz per design clock (1.1 MHz in a full system). A
-single domain alone can run up to about 31 MHz. Short bursts above the rate are
-absorbed by the ``CAPTURE_DEPTH`` entries of each domain, the order FIFO and
-the framer buffers. A longer excess overflows the domain queue, which drops the
-edge and sets ``OVERFLOW[d]``. The next captured edge of that domain then has
-the same polarity as the last one replayed, which the FPGA side can detect.
+link this allows about 1.9 MHz per design clock (1.1 MHz in a full system).
+
+With ``CAPTURE_DEPTH`` 1 each domain also has a limit of its own. An edge
+finds its queue full until the previous record of the domain has been issued,
+and the issue cycle itself does not make room, so a domain takes an edge at
+most every second cycle. A single domain on idle links can therefore run up to
+35 MHz, and the link limit of about 31 MHz binds first. When several domains
+edge together, the last one waits for the others to be issued. With all 16
+domains edging in one cycle and mapped to every link, the last record leaves
+order select about 16 / 0.44 = 36 cycles later (estimate), so each domain must
+keep its edges at least that far apart, which is the same 1.9 MHz. Any excess
+overflows the domain queue, which drops the edge and sets ``OVERFLOW[d]``. The
+next captured edge of that domain then has the same polarity as the last one
+replayed, which the FPGA side can detect.
 
 Clocks and scan
 ===============
 
 ``clk_base`` enters at the south edge just east of the macro field and feeds
-about 6,000 flops, the sixteen SRAM clock pins and the clock gates. The port
-registers at the west link pins and at the east FPGA pins are about 2.2 mm
+about 11,300 flops, the sixteen SRAM clock pins and the clock gates. The port
+registers at the west link pins and at the east FPGA pins are about 2.5 mm
 apart and both must lie within the sign-off skew window of the mean arrival.
 The tree is therefore built as a trunk along the band with balanced leaves at
 both edges, with the SRAM clock pins on the register tree and a fanout of at
 most 8. ``pclk`` enters at the north edge and stays in the APB block.
 
-Clock gates are placed through ``cetu_clock_gate`` on the capture queue
-entries (one per domain), the framer record buffers (one per framer) and the
-register banks. The test enable of each gate is ``scan_en``.
+Clock gates are placed through ``cetu_clock_gate`` on every capture queue entry
+(``16 * CAPTURE_DEPTH``), every framer buffer entry (12 per framer), the
+register banks and the read register of each link queue. The test enable of
+each gate is ``scan_en``. Each gate's enable is ORed with the domain's reset,
+so the gated registers also take their reset in a simulator that starts with
+the reset already low.
 
 Full scan uses mux-D scan flops swapped in after the floorplan and stitched by
 location after the first global placement. Chains 0 to 7 are in the
-``clk_base`` domain and chain 8 in the ``pclk`` domain, so no chain mixes
-clocks, and no chain ends on the first stage of a synchronizer. In ``shift``
-both clocks run at 25 MHz from their own pins, and ``test_mode`` takes the
-reset pins straight to the flops.
+``clk_base`` domain (about 1,410 flops each) and chain 8 in the ``pclk`` domain
+(90 flops), so no chain mixes clocks, and no chain ends on the first stage of a
+synchronizer. The scan shift check counts 11,366 flops on the placed netlist.
+In ``shift`` both clocks run at 25 MHz from their own pins, and ``test_mode``
+takes the reset pins straight to the flops.
 
 Timing budgets
 ==============
@@ -604,42 +705,43 @@ Floorplan
 The die is a rectangle of about 2:1, long east-west, at 52% starting
 utilization. Utilization is the synthesized cell area plus the macros over the
 core area, at the floorplan, before scan, the clock tree and repair. With the
-planning estimate of 0.50 mm2 of cells:
+0.875 mm2 of cells of the first synthesis at ``CAPTURE_DEPTH`` 1:
 
-``core = (0.770 + 0.50) / 0.52 = 2.44 mm2``, ``height = sqrt(2.44 / 2) = 1.105 mm``,
-``width = 2.210 mm``.
+``core = (0.770 + 0.875) / 0.52 = 3.163 mm2``, ``height = sqrt(3.163 / 2) = 1.258 mm``,
+``width = 2.515 mm``.
 
-The first synthesis replaces the 0.50 mm2 estimate in this formula, and the
-outline is fixed at RTL freeze. Scan, the tree and repair then raise the
-utilization to about 58%.
+Snapped to rows and sites the core is slightly smaller (table below). Scan,
+the tree and repair then raise the utilization to about 58%.
 
-========================  ===================  ================
-quantity                  planned              from
-========================  ===================  ================
-synthesized cell area     0.50 mm2 (estimate)  first synthesis
-core outline              2,210 x 1,105 um     formula above
-utilization after repair  about 58%            first routed run
-========================  ===================  ================
+========================  ======================  ==========================
+quantity                  value                   from
+========================  ======================  ==========================
+synthesized cell area     0.875 mm2               first synthesis at depth 1
+core outline              2,513.28 x 1,258.74 um  layout run 001
+utilization after repair  about 58% (estimate)    first routed run
+========================  ======================  ==========================
 
 Macro field
 -----------
 
 Each link's two macros face each other with their pins inward across a channel
-of about 50 um, which holds the write registers, the read registers and the tie
-cells. A tile is therefore 702.83 um wide and 2 x 136.97 + 50 = 324 um high.
+of 70 um, which holds the write registers, the read registers and the tie
+cells. The channel was widened from 50 um in layout run 003, because the read
+buses of the inner tiles leave through its east mouth. A tile is therefore
+702.83 um wide and 2 x 136.97 + 70 = 344 um high.
 
 The four tiles stand in two columns and two rows at the west end: link 0 north
 west, link 1 north inner, link 2 south inner, link 3 south west. A corridor of
-about 80 um separates the columns and a strip of about 60 um lies between the
-west column and the west edge. The field is 60 + 703 + 80 + 703 = 1,546 um
-wide, rounded to 1,550 um. Two macros cannot stand side by side in half the
-die width, so the field takes more than half of it.
+110 um separates the columns and a strip of 60 um lies between the west column
+and the west edge. The field is 60 + 703 + 110 + 703 = 1,576 um wide. Two
+macros cannot stand side by side in half the die width, so the field takes
+more than half of it.
 
-The band between the north and south tiles is 1,105 - 2 x 324 = 457 um high
-(about 460 um) and runs the full die width. It carries the capture path west,
-the replay path east and the tile buses. Metal5 is the only signal layer over
-the macros and runs east-west, so buffers for those crossings stand in the
-corridor and at the east edge of the field.
+The band between the north and south tiles is 1,259 - 2 x 344 = 571 um high
+and runs the full die width. It carries the capture path west, the replay path
+east and the tile buses. Metal5 is the only signal layer over the macros and
+runs east-west, so buffers for those crossings stand in the corridor and at the
+east edge of the field.
 
 Placement and pins
 ------------------
@@ -648,8 +750,8 @@ Placement and pins
 edge   pins  placement
 =====  ====  ==================================================================
 west   272   all link pins on the band's west face, north to south in link
-             order, 460 um / 272 = about 1.7 um a pin
-east   128   FPGA pins, 1,105 um / 128 = about 8.6 um a pin
+             order, 571 um / 272 = about 2.1 um a pin
+east   128   FPGA pins, 1,259 um / 128 = about 9.8 um a pin
 north  84    APB pins with ``pclk`` and ``presetn`` above the APB block in the
              north east
 south  22    ``clk_base``, ``rst_n``, ``test_mode``, scan, east of the field
@@ -661,8 +763,8 @@ the west end. The merge sits at the band centre just east of the field, where
 the inner tiles' channels open. The west tiles' read buses leave their channels
 into the corridor and cross the inner tiles on Metal5. The capture unit, domain
 queues and order select are at the east pins, and the east region is
-2,210 - 1,550 = 660 um wide. The channel and corridor widths are checked
-against the congestion map at the first placement.
+2,513 - 1,576 = 937 um wide. The layout runs in ``runs/`` record how the
+channel and corridor widths were checked against the congestion map.
 
 Power grid
 ==========
@@ -722,54 +824,76 @@ two builds must show differences only in the wrapper and clock-cell modules.
 Size plan
 =========
 
-The size compared with 32,000 is the standard-cell instance count of the first
-synthesized netlist, buffers and ties included. Hold repair (about 700 delay
-cells at the SRAM inputs) and the clock tree come later and are not counted.
+The size is the standard-cell instance count of the first synthesized netlist
+at the slow corner, buffers and ties included, with registers kept by name.
+Hold repair and the clock tree come later and are not counted (layout run 003
+added 1,355 hold cells, 911 of them within 60 um of a macro).
 
-===============================  =============  ===============
-unit                             planned cells  synthesized
-===============================  =============  ===============
-capture with queues at depth 2   5,000          first synthesis
-order select and floor           1,500          first synthesis
-framers with record buffers      6,500          first synthesis
-deframers                        3,500          first synthesis
-link queues                      4,500          first synthesis
-merge and horizon                3,500          first synthesis
-registers, bridge and crossings  3,000          first synthesis
-transport and replay stages      1,000          first synthesis
-buffers and ties                 3,500          first synthesis
-total                            32,000         first synthesis
-===============================  =============  ===============
+``CAPTURE_DEPTH`` is set to the value in 1 to 3 that comes nearest the planned
+32,000 cells. The first synthesis gave these counts, each with the eight
+macros:
 
-Each step of ``CAPTURE_DEPTH`` moves the count by about 2,000 cells. It is set
-after the first synthesis to the value in 1 to 3 that comes nearest 32,000, and
-the planned size is corrected if the design is still off with it set. The
-release rate is the same at every depth.
+=============  ======
+depth          cells
+=============  ======
+1              45,690
+2              51,043
+3              55,044
+=============  ======
+
+Depth 1 comes nearest and is used. Even at depth 1 the design is about 43%
+above the plan, so the planned size is corrected to about 45,700 cells. The
+release rate is the same at every depth. The cost of depth 1 is the capture
+limit per domain derived above.
+
+=========================================  =======  ===============================
+unit                                       planned  first synthesis at depth 1
+=========================================  =======  ===============================
+framers (4)                                6,500    13,464
+link queues (4)                            4,500    8,723
+merge and horizon                          3,500    7,516 + 1,245
+deframers (4)                              3,500    5,912
+order select and floor                     1,500    2,640
+registers, bridge and reset synchronizers  3,000    2,594 + 276 + 4
+capture with queues                        5,000    2,088
+transport and replay stages                1,000    244 + 240
+top level, buffers and ties                3,500    744
+total                                      32,000   45,690
+=========================================  =======  ===============================
+
+The framers and the merge with the horizon account for 12,225 of the 13,690
+cells above the plan. The sky130 reference synthesized at depth 2 has 34,649
+cells and has not yet been synthesized at depth 1.
 
 Known hazards
 =============
 
 * The merge loop and its order bits. The one-cycle selection and refill hold
-  only with the registered bits described above.
+  only with the registered bits and the update rule described above.
+* Every link takes part in the release rule. A link that is not connected
+  never gets a valid horizon and blocks every release, so every link must be
+  brought to RUN before replay is enabled.
 * The stamp counter fans out to every domain queue and the fanout limit of 8
   binds. The counter is replicated near the queues.
 * Hold on the 128 receive data bits at the fast corner, with a minimum input
   delay of 0.
 * Hold into the SRAMs binds at the slow corner, where the macro needs 0.85 ns
   on the address and 1.0 ns on the data (0.34 and 0.40 ns at the fast corner).
-  Hold is repaired at both corners with the SRAM views loaded, with about two
-  delay cells on each of the 336 SRAM inputs, placed in the channels.
-* The capture path crosses about 2.2 mm in two transport stages.
+  Hold is repaired at both corners with the SRAM views loaded, with the delay
+  cells placed in the channels.
+* The capture path crosses about 2.5 mm in two transport stages.
 * The SRAM read path leaves about 0.9 ns after the clock-to-output.
-* A full capture queue loses the edge. The rate above bounds it.
-* In INIT1 and INIT2 a deframer has no frame alignment and treats every valid
-  flit as a possible code. Flits of a frame that a peer still in RUN sends
-  before it sees this link's INIT1 can look like INIT1 or INIT2 (edge words
-  of polarity 1 on domains 8 to 11, boundary words, bound tails). Such a flit
-  can move the link to INIT2 early and record a false ``LINK_INIT_OFFSET``.
-  The peer's real codes follow every such flit, so the offset read once both
-  ends are in RUN is correct. The link protocol model types its flits and does
-  not cover this case.
+* At ``CAPTURE_DEPTH`` 1 a domain that edges again before its previous record
+  is issued loses the edge. The rate above bounds it.
+* A deframer that has lost the frame alignment can take a data flit for an
+  initialization code. This happens after a misparse, for example when the
+  link leaves DISABLED in the middle of a peer's frame. An edge word of
+  polarity 1 on domains 8 to 11, a boundary word or a bound tail with 0xC or
+  0xD in bits [31:28] and zero in bits [27:24] can then move the link to
+  INIT2 early, clear the credit count and record a false
+  ``LINK_INIT_OFFSET``. The peer's real codes follow every such flit, so the
+  offset read once both ends are in RUN is correct. The link protocol model
+  types its flits and does not cover this case.
 * The grant and clear rules assume that ``tx_data`` and ``rx_credit`` of one
   direction have the same delay, so that a pulse never overtakes the code
   sent before it.
