@@ -18,7 +18,7 @@ RTL_FILES_SKY130 ?= rtl/cetu_pkg.sv $(UNITS) $(sort $(wildcard rtl/sky130/*.sv))
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl constraints/func.sdc tools/tools.mk
 
-.PHONY: all synth synth-sky130 floorplan place early check-floorplan picture clean FORCE
+.PHONY: all synth synth-sky130 floorplan place early check-floorplan picture picture-routed clean FORCE
 
 all: synth synth-sky130 place check-floorplan
 
@@ -106,6 +106,9 @@ check-floorplan: $(PNR_DIR)/timing_placed.txt
 
 picture: $(PNR_DIR)/timing_placed.txt
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+
+picture-routed: $(PNR_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1
 
 clean:
 	rm -rf $(SYNTH_DIR) $(SKY130_DIR) $(PNR_DIR) build/signoff_early

@@ -8,7 +8,9 @@ ECO_DIR := $(PNR_DIR)/eco
 BACKEND_REPORTS := $(PNR_DIR)/reports
 BACKEND_SDC ?= constraints/func.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-SIGNOFF_PARASITICS ?= build/signoff/cetu/parasitics
+SIGNOFF_RUN ?= build/signoff_layout
+SIGNOFF_PARASITICS ?= $(PNR_DIR)/eco/parasitics
+ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 LAYOUT_PICTURE_WIDTH ?= 800
 
@@ -20,7 +22,7 @@ IHP_GDS = $(IHP_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(IHP_REF)/sg13g2_sra
 BACKEND_ENV = env THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	FUNC_SDC=$(BACKEND_SDC) REPORTS=$(BACKEND_REPORTS)
 
-.PHONY: cts route finish views eco FORCE
+.PHONY: cts route finish views eco eco-parasitics FORCE
 
 # content stamps, so a stage reruns only when its inputs change
 ifndef stamp
@@ -54,10 +56,10 @@ $(ROUTE_DB): $(PNR_DIR)/10_route.sha
 	$(call run_stage,flow/route.tcl,DB_IN=$(CTS_DB) DB_OUT=$@,$(PNR_DIR)/10_route.log)
 
 # final layout, hand-off views and picture
-$(PNR_DIR)/final.sha: $(ROUTE_DB) flow/finish.tcl flow/merge_gds.py $(BACKEND_SDC) FORCE
+$(PNR_DIR)/final.sha: $(ECO_DIR)/eco.odb flow/finish.tcl flow/merge_gds.py $(BACKEND_SDC) FORCE
 	$(call stamp)
 $(FINAL_DB): $(PNR_DIR)/final.sha
-	$(call run_stage,flow/finish.tcl,DB_IN=$(ROUTE_DB) FINAL_DIR=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR),$(PNR_DIR)/final.log)
+	$(call run_stage,flow/finish.tcl,DB_IN=$(ECO_DIR)/eco.odb FINAL_DIR=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR),$(PNR_DIR)/final.log)
 $(PNR_DIR)/final.gds: $(FINAL_DB)
 	klayout -zz -r flow/merge_gds.py -rd def_file=$(PNR_DIR)/final.def -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd "lefs=$(IHP_LEFS)" -rd "cell_gds=$(IHP_GDS)" -rd gds_out=$@ \
@@ -69,11 +71,17 @@ $(PNR_DIR)/final.gds: $(FINAL_DB)
 $(VIEWS_DIR)/cetu_%.lib: $(FINAL_DB) flow/timing_model.tcl
 	$(call run_stage,flow/timing_model.tcl,VIEW_CORNER=$* FINAL_DIR=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR),$(VIEWS_DIR)/cetu_$*.log)
 
-# hold repair on the routed layout, against the last sign-off parasitics
+# last setup and hold repairs on the routed layout, against the parasitics of a sign-off run
+# the copy keeps the ECO from following every later sign-off run, whose layout already holds the ECO
+eco-parasitics:
+	mkdir -p $(SIGNOFF_PARASITICS)
+	cp $(SIGNOFF_RUN)/parasitics/*.spef $(SIGNOFF_PARASITICS)/
+
+# last setup and hold repairs on the routed layout, against the parasitics of the last sign-off run
 $(ECO_DIR)/eco.sha: $(ROUTE_DB) flow/eco.tcl $(BACKEND_SDC) $(wildcard $(SIGNOFF_PARASITICS)/*.spef) FORCE
-	$(call stamp, margin=$(ECO_HOLD_MARGIN))
+	$(call stamp, margins=$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.sha
 	@mkdir -p $(ECO_DIR)
-	$(call run_stage,flow/eco.tcl,DB_IN=$(ROUTE_DB) DB_OUT=$@ ECO_SPEF_DIR=$(SIGNOFF_PARASITICS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),$(ECO_DIR)/eco.log)
+	$(call run_stage,flow/eco.tcl,DB_IN=$(ROUTE_DB) DB_OUT=$@ ECO_SPEF_DIR=$(SIGNOFF_PARASITICS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),$(ECO_DIR)/eco.log)
 
 FORCE:

@@ -90,8 +90,9 @@ foreach point $trunk_points {
 }
 set root_net [get_nets -of_objects [get_pins -of_objects [lindex $trunk 0] -filter "direction == output"]]
 puts "trunk: [llength $trunk] buffers, root net [get_full_name $root_net]"
+# no legalization here. the buffers land on legal sites already, and a legalization right after buffering the clock
+# port pulled some 3,000 cells out of the sram channels towards the west ports
 set_dont_touch $trunk
-detailed_placement
 
 # register tree
 # the builder is left to find the clocks from their pins, so that the nets behind the clock gates are balanced against

@@ -3,6 +3,7 @@ set_thread_count $::env(THREADS)
 set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set reports $::env(REPORTS)
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 file mkdir $reports [file dirname $::env(DB_OUT)]
 
@@ -23,15 +24,19 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # parasitics of the last sign-off run
 # without them the routed wires are extracted here with the same rules
-if {[file exists $::env(ECO_SPEF_DIR)/slow.spef] && [file exists $::env(ECO_SPEF_DIR)/fast.spef]} {
-  read_spef -corner slow $::env(ECO_SPEF_DIR)/slow.spef
-  read_spef -corner fast $::env(ECO_SPEF_DIR)/fast.spef
+set slow_spef [lindex [glob -nocomplain $::env(ECO_SPEF_DIR)/slow*.spef] 0]
+set fast_spef [lindex [glob -nocomplain $::env(ECO_SPEF_DIR)/fast*.spef] 0]
+if {$slow_spef ne "" && $fast_spef ne ""} {
+  read_spef -corner slow $slow_spef
+  read_spef -corner fast $fast_spef
 } else {
   puts "no sign-off parasitics in $::env(ECO_SPEF_DIR), extracting"
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules -for_timing
 }
+report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 > $reports/eco_setup_slow_before.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/eco_hold_fast_before.rpt
 report_checks -path_delay min -corner slow -group_path_count 10 -digits 3 > $reports/eco_hold_slow_before.rpt
+report_worst_slack -max
 report_worst_slack -min
 
 remove_fillers
@@ -45,7 +50,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# hold repair
+# setup, then hold
+# sizing does most of it. cells stay where they are, so only the changed nets are routed again
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 
 # ends that repair_timing leaves behind (RSZ-0064) get a delay cell right ahead of their pin

@@ -22,14 +22,19 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g
 # layers
 # signals stay on Metal1 to Metal5, with Metal1 kept for pin access. TopMetal1 and TopMetal2 carry only supply straps
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-# Metal2 is cut hardest because crowding it slows detailed routing most. the upper layers keep most of their tracks
-# for the buses over the band and the Metal5 crossings over the macros
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
+# Metal2 and Metal3 are cut hardest because crowding them slows detailed routing most. the read buses at the east
+# mouths of the inner channels and the merge logic need half of Metal2 and most of Metal3, and detailed routing
+# still takes seconds
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+# Metal4 is the only free vertical layer under the rail stacks of the TopMetal1 straps, where the merge logic
+# still overflowed by a track or two
+set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.15
 
 # global route
+# the router writes its congestion reports only when there is congestion, so stale ones go first
+file delete $reports/route_congestion.rpt $reports/route_congestion_repair.rpt
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/route_global_slack.rpt

@@ -7,8 +7,8 @@ set site CoreSite
 
 # macro field
 set macro_cell RM_IHPSG13_2P_256x32_c2_bm_bist
-set macro_channel 50.0
-set macro_corridor 80.0
+set macro_channel 70.0
+set macro_corridor 110.0
 set macro_strip 60.0
 set macro_halo 4.0
 set channel_density 0.6

@@ -102,7 +102,10 @@ def parse_def(path):
         for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0]):
             nets[name].append((owner, pin))
 
-    blockages = re.findall(r"- PLACEMENT\s+(?:\+ (\w+)\s*([\d.]*)\s*)?RECT", text)
+    blockages = []
+    for spec in re.findall(r"- PLACEMENT\s+(.*?)RECT", text):
+        kind = re.search(r"\+ (PARTIAL|SOFT)\s*([\d.]*)", spec)
+        blockages.append(kind.groups() if kind else ("HARD", ""))
     special = section(text, "SPECIALNETS")
     return units, die, components, pins, nets, blockages, special
 
@@ -185,12 +188,12 @@ def main():
         else:
             passed(f"link {link} srams {upper['orient']} over {lower['orient']}, channel {gap:.2f} um")
 
-    # keep-outs
-    partial = [entry for entry in blockages if entry[0] == "PARTIAL"]
-    if len(partial) < 8:
-        fail(f"{len(partial)} partial placement blockages, 8 expected (channels, corridor, strip)")
+    # keep-outs: partial while the cells are spread, soft once they are legalized
+    keep_outs = [entry for entry in blockages if entry[0] in ("PARTIAL", "SOFT")]
+    if len(keep_outs) < 8:
+        fail(f"{len(keep_outs)} partial or soft placement blockages, 8 expected (channels, corridor, strip)")
     else:
-        passed(f"{len(partial)} partial placement blockages and halos on every sram")
+        passed(f"{len(keep_outs)} placement keep-outs and halos on every sram")
 
     # pins by edge and in the committed order
     order = defaultdict(list)

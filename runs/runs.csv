@@ -1,0 +1,8 @@
+run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+001,35568cd with CAPTURE_DEPTH 1,global route probe of the placed database,-0.279,-1.361,-0.552,37747,not run,874936,"ideal clocks; synthesis ties and registers far from the sram pins, about 1,700 nets across each band-side sram"
+002,001 plus ties and registers packed in the channels and soft keep-outs after placement,global route probe of the placed database,0.572,0.000,-0.640,715,not run,not read,"ideal clocks; overflow left at the inner channels' east mouths"
+003,002 plus 70 um channels and routability-driven placement and kept read registers and no legalization after the trunk,detailed route,0.289,0.000,0.100,84,0,not read,"flow figures after the tree; sign-off could not read the DEF (soft and partial blockages)"
+004,003 plus global-route adjustments 0.5 and 0.3 on Metal2 and Metal3 and soft-only blockages,sign-off layout checks,0.335,0.000,0.035,7,0,1182200,"fails: port_buffers (184 ports) and sdc port entries"
+005,004 plus buffer_ports and timing.port entries and 110 um corridor,sign-off layout checks,0.173,0.000,0.017,3,0,1182400,"fails: port_buffers on 3 scan ports at dont_touch read registers"
+006,005 plus port buffers ahead of dont_touch and Metal4 adjustment 0.1,sign-off layout checks,-0.054,-0.054,0.075,0,0,1181225,"fails: one framer endpoint in setup at the slow corner"
+007,006 plus setup and hold ECO on the routed database,sign-off layout checks,0.241,0.000,0.096,0,0,1192832,"all eleven layout checks pass; power 71.2 mW and IR drop 0.06% in a separate power and ir run"
