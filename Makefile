@@ -116,3 +116,42 @@ clean:
 include flow/backend.mk
 include verify.mk
 include tools/verify.mk
+
+# protocol models, outside continuous integration
+.PHONY: model ci ci-function ci-place ci-placed ci-early signoff signoff-run
+model:
+	$(MAKE) -C model
+
+# continuous integration: function checks, the flow through placement and the checks on its result
+CI_DIR := build/ci
+CI_STEPS := ci-function ci-place ci-placed equiv ci-early check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+ci-place: $(PNR_DIR)/timing_placed.txt
+
+ci-placed: $(PNR_DIR)/timing_placed.txt flow/check_placed.tcl
+	env THREADS=$(THREADS) PLACED_DB=$(PLACED_DB) CHECK_SDC="constraints/func.sdc constraints/shift.sdc" \
+	    $(PNR) flow/check_placed.tcl > $(PNR_DIR)/check_placed.log 2>&1; status=$$?; \
+	    grep -v '^read \|generated-by' $(PNR_DIR)/check_placed.log | tail -5; exit $$status
+
+ci-early: $(PNR_DIR)/timing_placed.txt
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR_DIR)/cetu_placed.def --out $(CI_DIR)/early
+
+# sign-off: every result from the sources, then the command and the project's own checks
+signoff: finish views
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory -k check-floorplan scan-sim xcheck port-traces port-files
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
