@@ -22,8 +22,22 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# extraction at both corners
+# the rules are nominal, and sign-off times the slow corner with 12% more and the fast corner with 12% less
+# wire capacitance, so the extracted file is read once per corner with its capacitance unit scaled to match
+proc read_corner_parasitics {reports name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  set nominal $reports/${name}_nominal.spef
+  write_spef $nominal
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set spef $reports/${name}_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 /*C_UNIT $scale /" $nominal > $spef
+    read_spef -corner $corner $spef
+  }
+}
+
 # parasitics of the last sign-off run
-# without them the routed wires are extracted here with the same rules
+# without them the routed wires are extracted here with the same rules and corner scaling
 set slow_spef [lindex [glob -nocomplain $::env(ECO_SPEF_DIR)/slow*.spef] 0]
 set fast_spef [lindex [glob -nocomplain $::env(ECO_SPEF_DIR)/fast*.spef] 0]
 if {$slow_spef ne "" && $fast_spef ne ""} {
@@ -31,7 +45,7 @@ if {$slow_spef ne "" && $fast_spef ne ""} {
   read_spef -corner fast $fast_spef
 } else {
   puts "no sign-off parasitics in $::env(ECO_SPEF_DIR), extracting"
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules -for_timing
+  read_corner_parasitics $reports eco_before
 }
 report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 > $reports/eco_setup_slow_before.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/eco_hold_fast_before.rpt
@@ -117,7 +131,7 @@ write_db $::env(DB_OUT)
 write_def [file rootname $::env(DB_OUT)].def
 
 # timing on the new wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules -for_timing
+read_corner_parasitics $reports eco_after
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/eco_hold_fast.rpt
 report_checks -path_delay min -corner slow -group_path_count 10 -digits 3 > $reports/eco_hold_slow.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 > $reports/eco_setup_slow.rpt

@@ -30,6 +30,31 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode takes the reset pins straight to the flops while scan shifts"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.bus_request", "u_bridge.ready_seen", "u_regs.base_ready", "u_regs.bus_ack", "u_regs.irq"]
+reason = "request, acknowledge, ready echo and interrupt levels of the four-phase APB handshake, each through a two-flop cetu_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_bridge.bridge_up", "u_regs.base_reset"]
+reason = "each side's reset state enters the other domain through its own synchronizer, so either reset clears both ends of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.bus_addr", "u_bridge.bus_wdata", "u_bridge.bus_write"]
+reason = "address, write data and direction hold from the request's rise until the acknowledge returns, and the base side takes them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bus_rdata", "u_regs.bus_error"]
+reason = "read data and error hold while the acknowledge is high, and the bridge takes them only behind the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are word aligned, so the byte-address bits [1:0] are ignored as the interface manual states"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
