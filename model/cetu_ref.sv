@@ -134,7 +134,8 @@ package cetu_ref;
       if (committed[link][0] != rec)
         fail($sformatf("release on link %0d of %s, expected %s", link, rec_text(rec), rec_text(committed[link][0])));
 
-      if (last_valid && !order_before(last_stamp, last_link, rec.stamp, link))
+      // one peer can send several records of one stamp
+      if (last_valid && order_before(rec.stamp, link, last_stamp, last_link))
         fail($sformatf("replay went back: (%010h, %0d) after (%010h, %0d)", rec.stamp, link, last_stamp, last_link));
 
       for (int other = 0; other < 4; other++) begin
@@ -338,6 +339,23 @@ package cetu_ref;
     bit design_down;
     bit restart_expected;
     int init_period;
+    logic [3:0] code_reserved;
+
+    // the design's init flits as seen at its pins
+    int design_code;
+    longint design_code_cycle;
+    bit final_seen;
+    bit cadence_check;
+    longint code_arrival[$];
+    longint init2_due;
+    int positions_owed;
+    bit restart_window;
+    int design_init1_count;
+    int design_init2_count;
+
+    // frame sizes as sent by the design
+    bit log_frames;
+    int frame_counts[$];
 
     // wire toward the design
     logic [31:0] out_data[$];
@@ -400,6 +418,8 @@ package cetu_ref;
       floor_follows = 1;
       drain_percent = 100;
       init_period = 4;
+      cadence_check = 1;
+      code_reserved = 4'h0;
     endfunction
 
     function void enable();
@@ -536,7 +556,7 @@ package cetu_ref;
       logic [23:0] distance;
       if (flit[27:24] != 0)
         return 0;
-      if (state == RUN && !restart_expected)
+      if (state == RUN && !restart_expected && !restart_window)
         return 0;
       if (!capture.offset_known)
         return 1;
@@ -544,13 +564,69 @@ package cetu_ref;
       return distance < 24'd7;
     endfunction
 
+    // forget the design's init history, as after its reset
+    // the design's receive side restarts only with its reset
+    function void design_reset();
+      positions_owed = 0;
+      design_restarted();
+    endfunction
+
+    function void design_restarted();
+      design_code = 0;
+      final_seen = 0;
+      init2_due = 0;
+      code_arrival.delete();
+    endfunction
+
+    // INIT1 and INIT2 go out every 4th cycle, apart from one final INIT2. a code that reaches the
+    // design in INIT1, also in the cycle a re-init enters it, is answered by INIT2 in the cycle after
+    // the next INIT1.
+    function void design_init_flit(bit second, longint pin_cycle);
+      longint gap;
+      if (init2_due != 0) begin
+        if (!second || pin_cycle != init2_due)
+          fail($sformatf("link %0d sent %s at %0d, INIT2 due at %0d after a code reached it in INIT1",
+                         link, second ? "INIT2" : "INIT1", pin_cycle, init2_due));
+        init2_due = 0;
+      end
+      gap = pin_cycle - design_code_cycle;
+      if (cadence_check && design_code == 1 && !second && gap != 4)
+        fail($sformatf("link %0d sent INIT1 flits %0d cycles apart", link, gap));
+      if (cadence_check && design_code == 2 && second && gap != 4) begin
+        if (gap > 4 || final_seen)
+          fail($sformatf("link %0d sent INIT2 flits %0d cycles apart", link, gap));
+        final_seen = 1;
+      end
+      // only a first code counts, because an earlier one may have moved the design to INIT2 already
+      if (design_code == 1 && !second)
+        foreach (code_arrival[index])
+          if (code_arrival[index] + 5 == pin_cycle && (index == 0 || code_arrival[index - 1] + 8 < code_arrival[index]))
+            init2_due = pin_cycle + 1;
+      while (code_arrival.size() > 1 && code_arrival[1] + 16 < pin_cycle)
+        void'(code_arrival.pop_front());
+      if (second != (design_code == 2))
+        final_seen = 0;
+      design_code = second ? 2 : 1;
+      design_code_cycle = pin_cycle;
+      if (second)
+        design_init2_count++;
+      else
+        design_init1_count++;
+    endfunction
+
     function void receive_flit(logic [31:0] flit, longint pin_cycle);
       rec_t rec;
       logic [39:0] value;
+      bit code;
 
+      code = (flit[31:28] == 4'hC || flit[31:28] == 4'hD) && (rx_phase == 0 && state == RUN || init_plausible(flit, pin_cycle));
+      if (code)
+        design_init_flit(flit[31:28] == 4'hD, pin_cycle);
+      else
+        design_restarted();
       if (state == DISABLED)
         return;
-      if ((flit[31:28] == 4'hC || flit[31:28] == 4'hD) && (rx_phase == 0 && state == RUN || init_plausible(flit, pin_cycle))) begin
+      if (code) begin
         if (flit[27:24] != 0)
           fail($sformatf("link %0d init flit %08h has reserved bits set", link, flit));
         capture.init_flit(link, flit[23:0], pin_cycle - 1);
@@ -567,6 +643,8 @@ package cetu_ref;
           if (flit[31:28] == 4'hA) begin
             rx_count = flit[27:24];
             rx_hi = flit[12:0];
+            if (log_frames)
+              frame_counts.push_back(rx_count);
             if (rx_count == 0 || rx_count > 8 || flit[23:13] != 0)
               fail($sformatf("link %0d bad record header %08h", link, flit));
             if (rx_count > design_credits)
@@ -622,8 +700,10 @@ package cetu_ref;
 
     function void take_bound(logic [39:0] value);
       bounds_rx++;
-      if (counter_moving)
+      if (counter_moving) begin
         bound_rx_valid = 0;
+        rec_rx_valid = 0;
+      end
       if (bound_rx_valid && serial_before(value, last_bound_rx))
         fail($sformatf("link %0d bound went back from %010h to %010h", link, last_bound_rx, value));
       if (rec_rx_valid && serial_before(value, last_rec_rx.stamp))
@@ -748,15 +828,32 @@ package cetu_ref;
     // the design takes what this returns into its input register at the next edge
     function void deliver(logic [31:0] flit, bit valid, int kind, int count, logic [39:0] bound, bit bad, longint cycle);
       rec_t rec;
+      bit in_frame;
+
+      // the design takes flits by position until a frame it has started ends, even when this side cut it
+      in_frame = positions_owed > 0;
+      if (valid) begin
+        if (in_frame)
+          positions_owed--;
+        else if (flit[31:28] == 4'hA && flit[27:24] != 0 && flit[27:24] <= 8 && flit[23:13] == 0)
+          positions_owed = 2 * flit[27:24] + 1;
+        else if (flit[31:28] == 4'hB)
+          positions_owed = 1;
+      end
+
       // a bad count can be seen at the header already
       if (kind == KIND_OTHER && bad) begin
         design_down = 1;
         restart_expected = 1;
         return;
       end
+      // a flit with reserved bits set is no code, so the design keeps its state
       if (kind == KIND_INIT) begin
-        board.invalidate(link);
-        design_down = 0;
+        if (!bad && !in_frame) begin
+          board.invalidate(link);
+          design_down = 0;
+          code_arrival.push_back(cycle);
+        end
         return;
       end
       if (kind == KIND_ABORT || (kind == KIND_RECORD_TAIL && (design_down || bad))) begin
@@ -827,6 +924,7 @@ package cetu_ref;
       // own stream and framer
       generate_records();
       kind = KIND_IDLE;
+      bad = 0;
       valid = 0;
       flit = 32'h0;
       init_timer++;
@@ -835,9 +933,10 @@ package cetu_ref;
           kind = KIND_ABORT;
         end else if (init_timer >= init_period || final_due) begin
           init_timer = 0;
-          flit = {(state == INIT1) ? 4'hC : 4'hD, 4'h0, counter[23:0]};
+          flit = {(state == INIT1) ? 4'hC : 4'hD, code_reserved, counter[23:0]};
           valid = 1;
           kind = KIND_INIT;
+          bad = code_reserved != 0;
           design_credits = 0;
           if (state == INIT1) begin
             init1_sent = 1;
@@ -862,7 +961,7 @@ package cetu_ref;
         out_kind.push_back(kind);
         out_count.push_back(0);
         out_bound.push_back(40'h0);
-        out_bad.push_back(0);
+        out_bad.push_back(kind == KIND_INIT && bad);
       end else begin
         kind = tx_kind.pop_front();
         out_data.push_back(tx_flits.pop_front());

@@ -167,6 +167,13 @@ module cetu_tb;
   logic [15:0] clk_value;
   int edges_captured;
 
+  // apb bus between transfers
+  bit apb_noise;
+
+  // release log
+  bit log_releases;
+  longint release_cycles[$];
+
   // figures and counters since the last rst_n
   int window_left;
   int window_count;
@@ -228,6 +235,8 @@ module cetu_tb;
         rec.polarity = fpga_rep_polarity;
         rec.bnd = fpga_rep_bnd;
         board.release_record(int'(fpga_rep_link), rec, capture.counter_at(cycle), capture.offset_known);
+        if (log_releases)
+          release_cycles.push_back(cycle);
       end
 
       // one release every cycle once every link holds old records
@@ -305,6 +314,37 @@ module cetu_tb;
   endfunction
 
   // apb master in pclk
+  // between transfers the master drives any address, data and direction, as APB allows. most addresses
+  // hit a read-write register, so that a stray write would show.
+  function automatic logic [11:0] noise_address();
+    case ($urandom_range(7))
+      0: return REG_STAMP_PRESET_LO;
+      1: return REG_STAMP_PRESET_HI;
+      2: return REG_IRQ_ENABLE;
+      3: return REG_DOMAIN_LINKS_LO;
+      4: return REG_DOMAIN_LINKS_HI;
+      5: return link_reg($urandom_range(3), LINK_DELAY);
+      default: return 12'($urandom());
+    endcase
+  endfunction
+
+  always @(negedge pclk)
+    if (apb_noise && apb_psel !== 1'b1) begin
+      apb_paddr = noise_address();
+      apb_pwdata = $urandom();
+      apb_pwrite = 1'($urandom_range(1));
+    end
+
+  // a master in reset leaves the bus at once
+  always @(negedge presetn)
+    if (apb_noise) begin
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_paddr = noise_address();
+      apb_pwdata = $urandom();
+      apb_pwrite = 1'($urandom_range(1));
+    end
+
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error);
     int waited;
@@ -331,6 +371,35 @@ module cetu_tb;
     apb_penable <= 1'b0;
   endtask
 
+  // back-to-back transfers keep psel high between them
+  task automatic apb_burst(input bit write [], input logic [11:0] addr [], input logic [31:0] wdata [],
+                           output logic [31:0] rdata [], output bit error []);
+    int waited;
+    rdata = new[addr.size()];
+    error = new[addr.size()];
+    @(posedge pclk);
+    foreach (addr[index]) begin
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= write[index];
+      apb_paddr <= addr[index];
+      apb_pwdata <= wdata[index];
+      @(posedge pclk);
+      apb_penable <= 1'b1;
+      waited = 0;
+      do begin
+        @(posedge pclk);
+        waited++;
+      end while (apb_pready !== 1'b1 && waited < 3000);
+      rdata[index] = apb_prdata;
+      error[index] = apb_pslverr === 1'b1;
+      if (waited >= 3000)
+        fail($sformatf("apb access to %03h never completed", addr[index]));
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
   task automatic write_reg(logic [11:0] addr, logic [31:0] value);
     logic [31:0] rdata;
     bit error;
@@ -351,6 +420,10 @@ module cetu_tb;
     read_reg(addr, value);
     if ((value & mask) !== (expected & mask))
       fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", addr, value, expected, mask));
+  endtask
+
+  task automatic check_full(logic [11:0] addr, logic [31:0] expected);
+    check_reg(addr, expected, 32'hFFFF_FFFF);
   endtask
 
   task automatic wait_base(int count);
@@ -800,10 +873,107 @@ module cetu_tb;
     peer[1].raise_floor(mark + 40);
     wait_held(0, 2, 200);
     wait_held(1, 2, 200);
+    wait_base(20);
+    release_cycles.delete();
+    log_releases = 1;
     set_ctrl(1, 1, 4'hF);
     wait_base(80);
+    log_releases = 0;
     expect_held(0, 0, "stale order bits link 0");
     expect_held(1, 0, "stale order bits link 1");
+    expect_back_to_back(4, "heads 10 and 20, next 30 and 25");
+    for (int link = 0; link < 4; link++)
+      peer[link].raise_floor(mark + 2000);
+    wait_base(100);
+
+    // one link wins twice, another once, then the first again, for every pair of links
+    mark = mark + 2100;
+    for (int first = 0; first < 4; first++)
+      for (int second = 0; second < 4; second++)
+        if (first != second) begin
+          mark = mark + 300;
+          set_ctrl(1, 0, 4'hF);
+          for (int index = 0; index < 2; index++)
+            peer[first].push(mark + 40'(10 + index), 4'(index), 1'b1, $urandom());
+          peer[first].push(mark + 200, 4'h2, 1'b0, $urandom());
+          peer[first].push(mark + 201, 4'h3, 1'b0, $urandom());
+          peer[second].push(mark + 100, 4'h0, 1'b1, $urandom());
+          peer[second].push(mark + 202, 4'h0, 1'b1, $urandom());
+          for (int link = 0; link < 4; link++)
+            peer[link].raise_floor(mark + 250);
+          wait_held(first, 4, 200);
+          wait_held(second, 2, 200);
+          wait_base(40);
+          release_cycles.delete();
+          log_releases = 1;
+          set_ctrl(1, 1, 4'hF);
+          wait_base(60);
+          log_releases = 0;
+          expect_held(first, 0, "two wins, one loss, then more wins");
+          expect_held(second, 0, "two wins, one loss, then more wins");
+          expect_back_to_back(6, "two wins, one loss, then more wins");
+        end
+
+    // one link's second record and another link's first reach the merge together
+    mark = mark + 1000;
+    for (int first = 0; first < 4; first++)
+      for (int second = 0; second < 4; second++)
+        for (int offset = 0; offset < 8; offset++)
+          if (first != second) begin
+            mark = mark + 100;
+            set_ctrl(1, 0, 4'hF);
+            for (int link = 0; link < 4; link++)
+              if (link != first && link != second)
+                peer[link].raise_floor(mark + 90);
+            peer[first].push(mark + 10, 4'h0, 1'b1, $urandom());
+            peer[first].push(mark + 30, 4'h0, 1'b0, $urandom());
+            wait_base(offset);
+            peer[second].push(mark + 20, 4'h1, 1'b1, $urandom());
+            peer[first].raise_floor(mark + 90);
+            peer[second].raise_floor(mark + 90);
+            wait_held(first, 2, 200);
+            wait_held(second, 1, 200);
+            wait_base(30);
+            set_ctrl(1, 1, 4'hF);
+            wait_base(40);
+            expect_held(first, 0, "records reaching the merge together");
+            expect_held(second, 0, "records reaching the merge together");
+          end
+
+    // equal and close stamps on two to four links, released in one run
+    mark = mark + 2100;
+    for (int round = 0; round < 120; round++)
+      merge_round(mark + 40'(200 * round), round);
+    mark = mark + 40'(200 * 120);
+    for (int link = 0; link < 4; link++)
+      peer[link].raise_floor(mark);
+    wait_base(100);
+
+    // a record is released only after the tail of its frame
+    for (int count = 1; count <= 8; count++) begin
+      mark = mark + 100;
+      for (int link = 1; link < 4; link++)
+        peer[link].raise_floor(mark + 1000);
+      peer[0].raise_floor(mark);
+      wait_base(40);
+      for (int index = 0; index < count; index++)
+        push(0, mark + 40'(index));
+      wait_base(80);
+      expect_held(0, 0, $sformatf("frame of %0d records", count));
+    end
+
+    // one-record frames back to back, each tail right behind its record
+    mark = mark + 1100;
+    for (int link = 1; link < 4; link++)
+      peer[link].raise_floor(mark + 1000);
+    peer[0].raise_floor(mark);
+    wait_base(40);
+    for (int index = 0; index < 24; index++) begin
+      push(0, mark + 40'(2 * index));
+      wait_base(4);
+    end
+    wait_base(80);
+    expect_held(0, 0, "one-record frames");
     for (int link = 0; link < 4; link++)
       peer[link].raise_floor(mark + 2000);
     wait_base(100);
@@ -828,6 +998,54 @@ module cetu_tb;
     link_up[1] = 1;
     up_since[1] = cycle;
     settle_capture(4'h2);
+  endtask
+
+  task automatic expect_back_to_back(int count, string where);
+    if (release_cycles.size() != count)
+      fail($sformatf("%s: %0d releases, expected %0d", where, release_cycles.size(), count));
+    else if (release_cycles[count-1] - release_cycles[0] != count - 1)
+      fail($sformatf("%s: %0d releases took %0d cycles", where, count, release_cycles[count-1] - release_cycles[0] + 1));
+  endtask
+
+  // queues built up with replay off, then released in (stamp, link) order
+  task automatic merge_round(logic [39:0] mark, int round);
+    logic [3:0] links;
+    logic [39:0] stamp;
+    int count [4];
+    int total;
+
+    do
+      links = 4'($urandom_range(15));
+    while ($countones(links) < 2);
+    if (round < 4)
+      links = 4'hF;
+    set_ctrl(1, 0, 4'hF);
+    total = 0;
+    for (int link = 0; link < 4; link++) begin
+      count[link] = 0;
+      if (!links[link])
+        continue;
+      count[link] = $urandom_range(1, 10);
+      stamp = mark + 40'($urandom_range(3));
+      for (int index = 0; index < count[link]; index++) begin
+        peer[link].push(stamp, 4'(index), 1'($urandom_range(1)), $urandom());
+        stamp = stamp + 40'($urandom_range(3));
+      end
+      total += count[link];
+    end
+    for (int link = 0; link < 4; link++)
+      peer[link].raise_floor(mark + 100);
+    for (int link = 0; link < 4; link++)
+      wait_held(link, count[link], 200);
+    wait_base(40);
+    release_cycles.delete();
+    log_releases = 1;
+    set_ctrl(1, 1, 4'hF);
+    wait_base(70);
+    log_releases = 0;
+    for (int link = 0; link < 4; link++)
+      expect_held(link, 0, $sformatf("merge round %0d", round));
+    expect_back_to_back(total, $sformatf("merge round %0d", round));
   endtask
 
   task automatic test_winrun();
@@ -983,10 +1201,73 @@ module cetu_tb;
     corrupt_link(3, 3);
     peer[3].auto_generate = 1;
     wait_base(400);
+
+    // re-init written at every cycle offset around the peer's init flits
+    traffic(0);
+    fpga_quiet();
+    wait_drained(6000);
+    for (int offset = 0; offset < 24; offset++) begin
+      reinit_around_codes(0, offset, 0);
+      reinit_around_codes(3, offset, 0);
+    end
+    for (int offset = 0; offset < 16; offset++)
+      reinit_around_codes(1, offset, 1);
+    traffic(50);
+    fpga_sparse(16'hFFFF, 20, 40);
+    wait_base(400);
+  endtask
+
+  // the peer starts its init while the link waits in INIT1, or restarts while the link runs
+  task automatic reinit_around_codes(int link, int offset, bit from_run);
+    logic [3:0] links;
+    logic [31:0] value;
+
+    links = 4'(1 << link);
+    links_down(links);
+    peer[link].cadence_check = 0;
+    peer[link].restart_window = 1;
+    if (!from_run) begin
+      peer[link].mute();
+      write_reg(REG_CTRL, {20'h0, links, 8'hF3});
+      wait_base(30);
+    end
+    fork
+      write_reg(REG_CTRL, {20'h0, links, 8'hF3});
+      begin
+        wait_base(offset);
+        if (from_run)
+          peer[link].restart();
+        else
+          peer[link].enable();
+      end
+    join
+
+    // the re-init may land after a first init has finished and start another
+    wait_base(40);
+    for (int waited = 0; waited < 2000 && peer[link].state != RUN; waited += 5)
+      wait_base(5);
+    wait_base(300);
+    peer[link].restart_window = 0;
+    peer[link].cadence_check = 1;
+    check_reg(link_reg(link, LINK_STATUS), 32'h3, 32'h3);
+    if (peer[link].state != RUN)
+      fail($sformatf("link %0d peer left in state %0d after a re-init at offset %0d", link, peer[link].state, offset));
+    if (peer[link].credits + peer[link].credit_pulses_in_flight() + board.held(link) != QUEUE_ENTRIES)
+      fail($sformatf("link %0d peer holds %0d credits after a re-init at offset %0d", link, peer[link].credits, offset));
+    read_reg(link_reg(link, LINK_CREDITS), value);
+    if (value != 32'(peer[link].design_credits))
+      fail($sformatf("link %0d LINK_CREDITS %0d after a re-init at offset %0d, peer granted %0d", link, value, offset,
+                     peer[link].design_credits));
+    link_up[link] = 1;
+    up_since[link] = cycle;
+    capture.active[link] = 1;
+    capture.lenient[link] = 0;
   endtask
 
   task automatic base_reset_fall();
     rst_n = 1'b0;
+    for (int link = 0; link < 4; link++)
+      peer[link].design_reset();
     board.flush_all();
     links_down(4'hF);
     replay_on = 0;
@@ -1091,14 +1372,14 @@ module cetu_tb;
     end
 
     // a write cut by presetn at every phase of its handshake
-    for (int step = 0; step < 24; step++) begin
+    for (int step = 0; step < 100; step++) begin
       old_value = 32'h0F0F_0000 + 32'(step);
       new_value = 32'hA5A5_0000 + 32'(step);
       write_reg(REG_STAMP_PRESET_LO, old_value);
       fork
         apb_access(1, REG_STAMP_PRESET_LO, new_value, value, error);
         begin
-          #(1.0 + 9.3 * step);
+          #(1.0 + 2.23 * step);
           presetn = 1'b0;
         end
       join
@@ -1111,9 +1392,9 @@ module cetu_tb;
         fail("register unreadable after presetn");
       if (value != old_value && value != new_value)
         fail($sformatf("write cut by presetn at step %0d left %08h", step, value));
-      if (step % 4 == 0)
-        for (int index = 0; index < 8; index++)
-          check_reg(kept[index], saved[index], 32'hFFFF_FFFF);
+      for (int index = 0; index < 8; index++)
+        check_reg(kept[index], saved[index], 32'hFFFF_FFFF);
+      check_reg(REG_STAMP_PRESET_HI, 32'h2, 32'hFFFF_FFFF);
     end
     wait_base(300);
   endtask
@@ -1127,6 +1408,67 @@ module cetu_tb;
     wait_base(2500);
     if (stamp_now() > 40'd100_000)
       fail($sformatf("counter %010h never wrapped", stamp_now()));
+
+    // frames take every buffered record up to a change of stamp[39:27]
+    traffic(0);
+    fpga_quiet();
+    wait_drained(6000);
+    frame_patterns(40'h0A_8000_0000, 1);
+    frame_patterns(40'h00_0000_0000, 1);
+    frame_patterns(40'h15_0800_0000, 0);
+  endtask
+
+  // an edge forced at a negedge is stamped with the counter two cycles on
+  task automatic edge_at(logic [39:0] stamp, logic [15:0] domains);
+    logic [39:0] ahead;
+    do begin
+      @(negedge clk_base);
+      ahead = stamp - stamp_now() - 40'd2;
+    end while (ahead != 0 && !ahead[39]);
+    if (ahead != 0)
+      fail($sformatf("edge for stamp %010h forced late", stamp));
+    fpga_force = domains;
+  endtask
+
+  task automatic expect_frames(int counts [$], string where);
+    wait_base(80);
+    for (int link = 0; link < 4; link++) begin
+      if (peer[link].frame_counts != counts)
+        fail($sformatf("%s: link %0d sent frames of %p records, expected %p", where, link, peer[link].frame_counts, counts));
+      peer[link].frame_counts.delete();
+    end
+  endtask
+
+  task automatic frame_patterns(logic [39:0] boundary, bit idle);
+    preset_counter(boundary - 40'd500);
+    force_edges(16'h0001);
+    wait_base(80);
+    if (!capture.offset_known)
+      fail("no record to fix the counter offset");
+    for (int link = 0; link < 4; link++) begin
+      peer[link].log_frames = 1;
+      peer[link].frame_counts.delete();
+    end
+
+    // a lone record, then three of one cycle while its frame is sent
+    edge_at(boundary - 300, 16'h0001);
+    edge_at(boundary - 299, 16'h000E);
+    expect_frames('{1, 3}, "three records behind a lone one");
+
+    // a lone record, then two more with an idle cycle between them
+    edge_at(boundary - 200, 16'h0010);
+    edge_at(boundary - 199, 16'h0020);
+    edge_at(boundary - 197, 16'h0040);
+    expect_frames('{1, 2}, "two records with an idle cycle between");
+
+    // the same across the boundary, where each record needs a frame of its own
+    edge_at(boundary - 40'(3 - !idle), 16'h0100);
+    edge_at(boundary - 40'(2 - !idle), 16'h0200);
+    edge_at(boundary, 16'h0400);
+    expect_frames('{1, 1, 1}, "records across a stamp[39:27] boundary");
+
+    for (int link = 0; link < 4; link++)
+      peer[link].log_frames = 0;
   endtask
 
   task automatic test_stale();
@@ -1266,7 +1608,20 @@ module cetu_tb;
   task automatic test_regs();
     logic [31:0] value;
     logic [31:0] high;
+    logic [31:0] pattern;
+    logic [31:0] patterns [4];
+    logic [31:0] ctrl_values [4];
+    logic [3:0] id_depth;
     bit error;
+    bit burst_write [];
+    logic [11:0] burst_addr [];
+    logic [31:0] burst_data [];
+    logic [31:0] burst_read [];
+    bit burst_error [];
+
+    patterns = '{32'hFFFF_FFFF, 32'hAAAA_AAAA, 32'h5555_5555, 32'h0000_0000};
+    read_reg(REG_ID, value);
+    id_depth = value[3:0];
 
     // reset values
     check_reg(REG_CTRL, 32'h0, 32'hFFFF_FFFF);
@@ -1319,6 +1674,83 @@ module cetu_tb;
     write_reg(REG_IRQ_ENABLE, 32'h0);
     write_reg(link_reg(3, LINK_DELAY), 32'h1);
 
+    // every bit of every read-write field, and nothing outside the fields
+    foreach (patterns[index]) begin
+      pattern = patterns[index];
+      write_reg(REG_IRQ_ENABLE, pattern);
+      write_reg(REG_STAMP_PRESET_LO, pattern);
+      write_reg(REG_STAMP_PRESET_HI, pattern);
+      write_reg(REG_DOMAIN_EN, pattern);
+      write_reg(REG_DOMAIN_LINKS_LO, pattern);
+      write_reg(REG_DOMAIN_LINKS_HI, ~pattern);
+      for (int link = 0; link < 4; link++)
+        write_reg(link_reg(link, LINK_DELAY), pattern ^ 32'(link));
+      check_full(REG_IRQ_ENABLE, pattern & 32'h1FFF);
+      check_full(REG_STAMP_PRESET_LO, pattern);
+      check_full(REG_STAMP_PRESET_HI, pattern & 32'hFF);
+      check_full(REG_DOMAIN_EN, pattern & 32'hFFFF);
+      check_full(REG_DOMAIN_LINKS_LO, pattern);
+      check_full(REG_DOMAIN_LINKS_HI, ~pattern);
+      for (int link = 0; link < 4; link++)
+        check_full(link_reg(link, LINK_DELAY), (pattern ^ 32'(link)) & 32'hFF);
+    end
+    ctrl_values = '{32'hFFFF_F0F3, 32'h0000_0052, 32'h0000_00A1, 32'h0};
+    foreach (ctrl_values[index]) begin
+      write_reg(REG_CTRL, ctrl_values[index]);
+      for (int link = 0; link < 4; link++)
+        peer[link].design_restarted();
+      check_full(REG_CTRL, ctrl_values[index] & 32'hF3);
+    end
+
+    // read-only and write-only registers ignore writes, and write-only ones read 0
+    write_reg(REG_ID, 32'hFFFF_FFFF);
+    check_full(REG_ID, {28'hCE7_0010, id_depth});
+    write_reg(REG_STAMP_HI, 32'hFFFF_FFFF);
+    check_full(REG_STAMP_HI, 32'h0);
+    check_full(REG_STAMP_CMD, 32'h0);
+    check_full(REG_STAMP_ADJUST, 32'h0);
+    write_reg(REG_RELEASED, 32'hFFFF_FFFF);
+    write_reg(REG_CAPTURED, 32'h5555_5555);
+    check_full(REG_RELEASED, 32'h0);
+    check_full(REG_CAPTURED, 32'h0);
+    write_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    write_reg(REG_OVERFLOW, 32'hAAAA_AAAA);
+    check_full(REG_IRQ_STATUS, 32'h0);
+    check_full(REG_OVERFLOW, 32'h0);
+    for (int link = 0; link < 4; link++) begin
+      for (int offset = 'h00; offset <= 'h1C; offset += 4)
+        if (offset != LINK_DELAY)
+          write_reg(link_reg(link, offset), 32'hFFFF_FFFF);
+      check_full(link_reg(link, LINK_STATUS), 32'h0);
+      check_full(link_reg(link, LINK_CREDITS), 32'h0);
+      check_full(link_reg(link, LINK_HORIZON_LO), 32'h0);
+      check_full(link_reg(link, LINK_HORIZON_HI), 32'h0);
+      check_full(link_reg(link, LINK_INIT_OFFSET), 32'h0);
+      check_full(link_reg(link, LINK_TX_RECORDS), 32'h0);
+      check_full(link_reg(link, LINK_RX_RECORDS), 32'h0);
+    end
+
+    // back to back, with psel held between transfers
+    burst_write = '{1, 1, 0, 1, 0, 0, 0};
+    burst_addr = '{REG_STAMP_PRESET_LO, REG_DOMAIN_LINKS_LO, REG_STAMP_PRESET_LO, REG_STAMP_PRESET_LO,
+                   REG_DOMAIN_LINKS_LO, REG_STAMP_PRESET_LO, 12'h044};
+    burst_data = '{32'h1357_9BDF, 32'hECA8_6420, 32'hFFFF_FFFF, 32'h0246_8ACE, 32'h0, 32'h0, 32'h0};
+    apb_burst(burst_write, burst_addr, burst_data, burst_read, burst_error);
+    foreach (burst_addr[index])
+      if (burst_error[index] != (index == 6))
+        fail($sformatf("back-to-back transfer %0d pslverr %0d", index, burst_error[index]));
+    if (burst_read[2] != 32'h1357_9BDF || burst_read[4] != 32'hECA8_6420 || burst_read[5] != 32'h0246_8ACE ||
+        burst_read[6] != 32'h0)
+      fail($sformatf("back-to-back reads %08h %08h %08h %08h", burst_read[2], burst_read[4], burst_read[5], burst_read[6]));
+    write_reg(REG_STAMP_PRESET_LO, 32'h0);
+    write_reg(REG_STAMP_PRESET_HI, 32'h0);
+    write_reg(REG_IRQ_ENABLE, 32'h0);
+    write_reg(REG_DOMAIN_EN, 32'hFFFF);
+    write_reg(REG_DOMAIN_LINKS_LO, 32'hFFFF_FFFF);
+    write_reg(REG_DOMAIN_LINKS_HI, 32'hFFFF_FFFF);
+    for (int link = 0; link < 4; link++)
+      write_reg(link_reg(link, LINK_DELAY), 32'h1);
+
     // the counter runs, presets and latches its high byte on a STAMP_LO read
     preset_counter(40'h5A_FFFF_FF00);
     read_reg(REG_STAMP_LO, value);
@@ -1331,6 +1763,19 @@ module cetu_tb;
     check_reg(REG_STAMP_HI, high, 32'hFF);
     read_reg(REG_STAMP_LO, value);
     check_reg(REG_STAMP_HI, 32'h5B, 32'hFF);
+
+    // only a read of STAMP_LO latches the high byte, a write to it is ignored
+    preset_counter(40'h37_FFFF_FD00);
+    read_reg(REG_STAMP_LO, value);
+    if (value < 32'hFFFF_FD00)
+      fail($sformatf("STAMP_LO %08h after preset to 37_FFFF_FD00", value));
+    wait_base(900);
+    write_reg(REG_STAMP_LO, 32'h0000_0000);
+    check_full(REG_STAMP_HI, 32'h37);
+    read_reg(REG_STAMP_LO, value);
+    check_full(REG_STAMP_HI, 32'h38);
+    write_reg(REG_STAMP_LO, 32'hFFFF_FFFF);
+    check_full(REG_STAMP_HI, 32'h38);
 
     // disabled domains and links with no mask capture nothing
     align_peers(0);
@@ -1347,9 +1792,46 @@ module cetu_tb;
     write_reg(REG_DOMAIN_EN, 32'hFFFF);
     cfg_domain_en = 16'hFFFF;
     set_links(32'hFFFF_FFFF, 32'hFFFF_FFFF);
+
+    // an init flit with a reserved bit set is no code: the link falls back to INIT1 and stays there
+    for (int round = 0; round < 4; round++)
+      reserved_codes(round);
+
     traffic(40);
     fpga_sparse(16'hFFFF, 15, 30);
     wait_base(1000);
+  endtask
+
+  task automatic reserved_codes(int round);
+    int entries [4];
+    int answers [4];
+    logic [31:0] offsets [4];
+    for (int link = 0; link < 4; link++) begin
+      entries[link] = peer[link].run_entries;
+      read_reg(link_reg(link, LINK_INIT_OFFSET), offsets[link]);
+    end
+    links_down(4'hF);
+    for (int link = 0; link < 4; link++) begin
+      peer[link].code_reserved = 4'(1 << ((link + round) % 4));
+      peer[link].restart();
+    end
+    wait_base(60);
+    for (int link = 0; link < 4; link++)
+      answers[link] = peer[link].design_init2_count;
+    wait_base(240);
+    for (int link = 0; link < 4; link++) begin
+      check_reg(link_reg(link, LINK_STATUS), 32'h1, 32'h3);
+      check_full(link_reg(link, LINK_INIT_OFFSET), offsets[link]);
+      if (peer[link].design_init2_count != answers[link])
+        fail($sformatf("link %0d answered init flits with reserved bits %h", link, peer[link].code_reserved));
+      peer[link].code_reserved = 4'h0;
+    end
+    wait_rerun(4'hF, entries, 2000);
+    for (int link = 0; link < 4; link++) begin
+      link_up[link] = 1;
+      up_since[link] = cycle;
+    end
+    settle_capture(4'hF);
   endtask
 
   task automatic run_test();
@@ -1391,6 +1873,8 @@ module cetu_tb;
     fpga_next = 0;
     clk_value = 16'h0;
     edges_captured = 0;
+    apb_noise = 1;
+    log_releases = 0;
     window_left = 0;
     window_count = 0;
     released_base = 0;
