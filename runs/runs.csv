@@ -6,3 +6,6 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 005,004 plus buffer_ports and timing.port entries and 110 um corridor,sign-off layout checks,0.173,0.000,0.017,3,0,1182400,"fails: port_buffers on 3 scan ports at dont_touch read registers"
 006,005 plus port buffers ahead of dont_touch and Metal4 adjustment 0.1,sign-off layout checks,-0.054,-0.054,0.075,0,0,1181225,"fails: one framer endpoint in setup at the slow corner"
 007,006 plus setup and hold ECO on the routed database,sign-off layout checks,0.241,0.000,0.096,0,0,1192832,"all eleven layout checks pass; power 71.2 mW and IR drop 0.06% in a separate power and ir run"
+008,35568cd,synthesis at CAPTURE_DEPTH 1 2 and 3,,,,,,,"45,690 / 51,043 / 55,044 cells; depth 1 chosen"
+009,9ed4392 clean clone,whole sign-off,-0.054,-0.054,0.096,0,0,1188958,"fails structure, crossings, slack (ECO on nominal RC), mutants 23/30, record; DRC and LVS pass; IR 0.06%"
+010,1e564b4,function checks,,,,,,,"mutants 27/30 all and 20/20 control; coverage passes"
