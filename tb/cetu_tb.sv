@@ -144,6 +144,7 @@ module cetu_tb;
 
   longint cycle;
   int trace_link;
+  logic [31:0] status_seen;
   bit exact_credits;
   bit checking;
   bit replay_on;
@@ -570,15 +571,45 @@ module cetu_tb;
     end
   endtask
 
+  // a peer restart cuts only the frame being sent, and frames already on the wire still commit
+  task automatic restart_peer(int link);
+    link_up[link] = 0;
+    capture.active[link] = 0;
+    capture.lenient[link] = 1;
+    capture.flush(link);
+    peer[link].restart();
+  endtask
+
+  // hold the peer's frames until the re-init reaches it, because the model cannot tell whether a frame
+  // that meets the design as it leaves RUN was committed
+  task automatic reinit_quiet(int link);
+    peer[link].hold_tx = 1;
+    peer[link].hold_bounds = 1;
+    for (int waited = 0; waited < 100 && peer[link].tx_flits.size() > 0; waited++)
+      wait_base(1);
+    wait_base(peer[link].delay + 2);
+    links_down(4'(1 << link));
+    write_reg(REG_CTRL, {20'h0, 4'(1 << link), 8'hF3});
+    for (int waited = 0; waited < 200 && peer[link].state == RUN; waited++)
+      wait_base(1);
+    peer[link].hold_tx = 0;
+    peer[link].hold_bounds = 0;
+  endtask
+
+  // the design can enter RUN up to a round trip after its peer and drops what it captures until then
   task automatic settle_capture(logic [3:0] links);
+    int round_trip;
+    round_trip = 0;
     for (int link = 0; link < 4; link++) begin
       if (!links[link])
         continue;
       capture.flush(link);
       capture.active[link] = 1;
       capture.lenient[link] = 1;
+      if (2 * (peer[link].delay - 1) > round_trip)
+        round_trip = 2 * (peer[link].delay - 1);
     end
-    wait_base(60);
+    wait_base(60 + round_trip);
     for (int link = 0; link < 4; link++)
       if (links[link])
         capture.lenient[link] = 0;
@@ -1156,6 +1187,8 @@ module cetu_tb;
     int entries [4];
     logic [31:0] status;
     logic [3:0] links;
+    logic [2:0] flags;
+    logic [2:0] allowed;
 
     links = 4'(1 << link);
     entries[link] = peer[link].run_entries;
@@ -1166,7 +1199,11 @@ module cetu_tb;
     peer[link].corrupt = kind;
     wait_rerun(links, entries, 3000);
     read_reg(REG_IRQ_STATUS, status);
-    if (kind == 2 ? !(status[link] || status[4 + link]) : !status[link])
+
+    // a flipped stamp bit can break the gap rule before the tail's crc is checked
+    flags = {status[8 + link], status[4 + link], status[link]};
+    allowed = (kind == 1) ? 3'b101 : (kind == 2) ? 3'b011 : 3'b001;
+    if ($countones(flags) != 1 || (flags & ~allowed) != 3'b000)
       fail($sformatf("link %0d corruption %0d left IRQ_STATUS %08h", link, kind, status));
     @(posedge pclk);
     if (apb_irq !== 1'b1)
@@ -1527,6 +1564,37 @@ module cetu_tb;
     return {{8{difference[23]}}, difference[23:0]};
   endfunction
 
+  // software polls LINK_STATUS while it waits, printed on change when the link is traced
+  task automatic watch_status(int link, int count);
+    logic [31:0] value;
+    longint end_cycle;
+    end_cycle = cycle + count;
+    while (cycle < end_cycle) begin
+      read_reg(link_reg(link, LINK_STATUS), value);
+      if (link == trace_link && value != status_seen)
+        $display("status %0d link %0d LINK_STATUS %08h", cycle, link, value);
+      status_seen = value;
+    end
+  endtask
+
+  // once both ends are in RUN and the grants have passed, each end holds the other's free entries
+  task automatic check_link_credits(int link, string where);
+    logic [31:0] value;
+    watch_status(link, 40);
+    for (int waited = 0; waited < 2000 && (peer[link].state != RUN || peer[link].grant_count > 0); waited += 10)
+      watch_status(link, 10);
+    watch_status(link, 400);
+    check_reg(link_reg(link, LINK_STATUS), 32'h3, 32'h3);
+    if (peer[link].state != RUN)
+      fail($sformatf("link %0d peer in state %0d %s", link, peer[link].state, where));
+    if (peer[link].credits + peer[link].credit_pulses_in_flight() + board.held(link) != QUEUE_ENTRIES)
+      fail($sformatf("link %0d peer holds %0d credits with %0d records held %s", link, peer[link].credits,
+                     board.held(link), where));
+    read_reg(link_reg(link, LINK_CREDITS), value);
+    if (value != 32'(peer[link].design_credits))
+      fail($sformatf("link %0d LINK_CREDITS %0d %s, peer granted %0d", link, value, where, peer[link].design_credits));
+  endtask
+
   task automatic test_realign();
     logic [31:0] value;
     logic [31:0] expected;
@@ -1534,12 +1602,13 @@ module cetu_tb;
     int entries [4];
 
     exact_credits = 1;
+    peer[0].delay = 16;
     peer[1].delay = 2;
     peer[2].delay = 4;
     peer[3].delay = 3;
     align_peers(40'h00_0045_6789);
     bring_up(4'hF);
-    wait_base(20);
+    check_link_credits(0, "after init");
 
     // each link reports the peer's counter less our own, corrected for its delay
     for (int link = 0; link < 4; link++) begin
@@ -1573,6 +1642,16 @@ module cetu_tb;
       capture.active[link] = 1;
     end
     settle_capture(4'hF);
+    check_link_credits(0, "after a re-init");
+
+    // the peer on the longest link restarts while both ends run
+    entries[0] = peer[0].run_entries;
+    restart_peer(0);
+    wait_rerun(4'h1, entries, 3000);
+    link_up[0] = 1;
+    up_since[0] = cycle;
+    settle_capture(4'h1);
+    check_link_credits(0, "after a peer restart");
 
     // preset then adjust in consecutive transfers apply in order
     before_value = stamp_now();
@@ -1588,19 +1667,24 @@ module cetu_tb;
     if (value - expected > 32'd400)
       fail($sformatf("STAMP_LO %08h after preset and adjust, expected just above %08h", value, expected));
 
-    // repeated init flits on the longest link never give more credits than free entries
+    // restarts and re-inits under traffic, with init flits repeated on the longer links
     traffic(60);
     fpga_sparse(16'hFFFF, 15, 40);
-    for (int round = 0; round < 3; round++) begin
-      wait_base(400);
-      entries[2] = peer[2].run_entries;
-      links_down(4'h4);
-      peer[2].restart();
-      wait_rerun(4'h4, entries, 3000);
-      link_up[2] = 1;
-      up_since[2] = cycle;
-      capture.active[2] = 1;
-      settle_capture(4'h4);
+    for (int round = 0; round < 8; round++) begin
+      int link;
+      link = (round % 4 == 0) ? 2 : (round % 4 == 1) ? 3 : 0;
+      watch_status(link, 400);
+      entries[link] = peer[link].run_entries;
+      if (round % 4 == 2) begin
+        reinit_quiet(link);
+      end else begin
+        restart_peer(link);
+      end
+      wait_rerun(4'(1 << link), entries, 3000);
+      link_up[link] = 1;
+      up_since[link] = cycle;
+      capture.active[link] = 1;
+      settle_capture(4'(1 << link));
     end
     wait_base(600);
   endtask
