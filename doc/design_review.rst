@@ -28,14 +28,14 @@ fanout-limited clock trees.
        prefetch, so another link's later head is released first.
      - high
      - A link with committed records not yet at its head blocks every release.
-     - ``bench run test=order``, merge pipeline model (``make -C model``)
+     - ``bench run test=order``, merge pipeline model (``make model``)
    * - R2
      - With equal stamps, a horizon equal to the stamp lets a higher link's
        record out ahead of a lower link's record that arrives later.
      - high
      - Release in (stamp, link) order, a lower link's bound must be strictly
        past the stamp.
-     - ``bench run test=order``, merge pipeline model (``make -C model``)
+     - ``bench run test=order``, merge pipeline model (``make model``)
    * - R3
      - A head filling from empty in the cycle another head changes has no
        order bit against it, so the wrong record goes first or the merge
@@ -43,7 +43,7 @@ fanout-limited clock trees.
      - high
      - A head that fills from empty takes part one cycle later and blocks
        release until then.
-     - ``bench run test=order``, merge pipeline model (``make -C model``)
+     - ``bench run test=order``, merge pipeline model (``make model``)
    * - R4
      - Framers could not stop order select, so a burst into a link without
        credit lost records at the framer with no flag.
@@ -86,14 +86,14 @@ fanout-limited clock trees.
      - high
      - Link re-initialization by an INIT flit exchange, horizon cleared on
        every code, links DISABLED until software enables them.
-     - ``bench run test=reset_base``, link protocol model (``make -C model``)
+     - ``bench run test=reset_base``, link protocol model (``make model``)
    * - R10
      - One bit error drops a frame with no retry, and a lower bound without a
        CRC can jump a horizon by 1.9 s.
      - high
      - A CRC error sets a sticky flag and interrupt, holds the horizon and
        re-initializes the link. Lower-bound frames carry the CRC.
-     - ``bench run test=crc``, link protocol model (``make -C model``)
+     - ``bench run test=crc``, link protocol model (``make model``)
    * - R11
      - Toggle handshakes with separate resets give spurious or late writes,
        depending on the parity of the write count.
@@ -140,14 +140,14 @@ fanout-limited clock trees.
      - high
      - Two codes, INIT1 then INIT2, every code clears the credit count, and
        the free entries are granted once after the last code.
-     - ``bench run test=realign``, link protocol model (``make -C model``)
+     - ``bench run test=realign``, link protocol model (``make model``)
    * - S3
      - A next-entry order bit computed against a departed head goes stale
        when the winner changes, and the merge hangs.
      - high
      - Next entries are also compared with each other, and the stored bit is
        selected by the current winner.
-     - ``bench run test=order``, merge pipeline model (``make -C model``)
+     - ``bench run test=order``, merge pipeline model (``make model``)
    * - S4
      - An APB write cut by ``presetn`` can take effect, or the base side can
        sample cleared address and data.
@@ -169,7 +169,8 @@ fanout-limited clock trees.
      - high
      - A qualifying INIT2 is answered at once by one final INIT2, and the
        link enters RUN as it sends it.
-     - link protocol model (``make -C model``), planted fault 1
+     - link protocol model (``make model``), planted fault 1, and
+       ``bench run test=realign`` with a peer 16 cycles away
    * - M2
      - A re-init in the cycle before the peer's last INIT2 arrives loses the
        code, so the link reaches INIT2 without sending INIT1 and both ends
@@ -177,7 +178,8 @@ fanout-limited clock trees.
      - high
      - A code received before the first INIT1 is sent, also in the cycle that
        enters INIT1, is kept and acted on after that INIT1.
-     - link protocol model (``make -C model``), planted fault 4
+     - link protocol model (``make model``), planted fault 4, and the
+       re-init sweep of ``bench run test=crc``
    * - B1
      - A credit that the peer grants in the cycle after its final INIT2 is
        cleared by that code, so the framer holds one credit less than the
