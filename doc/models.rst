@@ -1,7 +1,7 @@
 Protocol and merge models
 =========================
 
-Two Murphi models check the parts of the design whose failures depend on the order of events rather than on data: the link protocol between two chips and the merge pipeline of the receive side. Both are checked exhaustively by rumur at the smallest size at which requests collide. ``make -C model`` generates the verifiers, compiles them with ``-O2 -mcx16 -pthread``, runs each with two threads and writes everything to ``build/model``. The models are not run in CI.
+Two Murphi models check the parts of the design whose failures depend on the order of events rather than on data: the link protocol between two chips and the merge pipeline of the receive side. Both are checked exhaustively by rumur at the smallest size at which requests collide. ``make model`` generates the verifiers, compiles them with ``-O2 -mcx16 -pthread``, runs each with two threads and writes everything to ``build/model``. The models are not run in CI.
 
 Each model has a constant ``VARIANT``. Variant 0 is the design as specified here. The other variants plant one known fault each, and the Makefile requires each of them to stop with a counterexample on a property, so every property is seen to fail once.
 
@@ -69,7 +69,7 @@ Between cycles the environment can commit a record on a link (its stamp not belo
 Results
 -------
 
-The figures are from ``make -C model`` at the commit that adds the models, on the project machine with two threads.
+The figures are from ``make model`` at the commit that adds the models, on the project machine with two threads.
 
 .. list-table::
    :header-rows: 1
