@@ -120,6 +120,7 @@ include tools/verify.mk
 # protocol models, outside continuous integration
 .PHONY: model ci ci-function ci-place ci-placed ci-early signoff signoff-run
 model:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model
 
 # continuous integration: function checks, the flow through placement and the checks on its result
