@@ -711,24 +711,27 @@ core area, at the floorplan, before scan, the clock tree and repair. With the
 ``width = 2.515 mm``.
 
 Snapped to rows and sites the core is slightly smaller (table below). Scan,
-the tree and repair then raise the utilization to about 58%.
+the tree, hold repair and the port buffers then raise the utilization to
+61.9%.
 
 ========================  ======================  ==========================
 quantity                  value                   from
 ========================  ======================  ==========================
 synthesized cell area     0.875 mm2               first synthesis at depth 1
-core outline              2,513.28 x 1,258.74 um  layout run 001
-utilization after repair  about 58% (estimate)    first routed run
+core outline              2,512.80 x 1,258.74 um  sign-off run 011
+die outline               2,535.84 x 1,281.42 um  sign-off run 011
+utilization after repair  61.9%                   sign-off run 011
 ========================  ======================  ==========================
 
 Macro field
 -----------
 
 Each link's two macros face each other with their pins inward across a channel
-of 70 um, which holds the write registers, the read registers and the tie
-cells. The channel was widened from 50 um in layout run 003, because the read
-buses of the inner tiles leave through its east mouth. A tile is therefore
-702.83 um wide and 2 x 136.97 + 70 = 344 um high.
+of 70 um (67.15 um as built, on the row grid), which holds the write
+registers, the read registers and the tie cells. The channel was widened from
+50 um in layout run 003, because the read buses of the inner tiles leave
+through its east mouth. A tile is therefore 702.83 um wide and about
+2 x 136.97 + 70 = 344 um high.
 
 The four tiles stand in two columns and two rows at the west end: link 0 north
 west, link 1 north inner, link 2 south inner, link 3 south west. A corridor of
