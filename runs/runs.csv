@@ -10,3 +10,4 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 009,9ed4392 clean clone,whole sign-off,-0.054,-0.054,0.096,0,0,1188958,"fails structure, crossings, slack (ECO on nominal RC), mutants 23/30, record; DRC and LVS pass; IR 0.06%"
 010,1e564b4,function checks,,,,,,,"mutants 27/30 all and 20/20 control; coverage passes"
 011,76fbd3a clean clone,whole sign-off,0.239,0.000,0.098,0,0,1189250,"SIGNOFF PASS; IR 0.06%; power 71.2 mW; port traces identical over 4,244 cycles"
+012,be0f465 clean clone,whole sign-off,0.239,0.000,0.098,0,0,1189250,"SIGNOFF PASS, 30 checks, record check against run 011"
