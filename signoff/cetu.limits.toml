@@ -58,3 +58,9 @@ min = 1000
 [[goal]]
 figure = "bench_max_capture_latency_cycles"
 max = 8
+
+# outline fixed at RTL freeze: die 2535.84 x 1281.42 um, about 2:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3240000
+max = 3260000
