@@ -123,7 +123,11 @@ credit and has a delay of one cycle. The record's stamp is the counter value
 of the cycle between edges 0 and 1, and its boundary word is ``fpga_bnd_in``
 sampled at edge 0.
 
-Records are replayed in (stamp, link) order. For a release decided in cycle m,
+Records are replayed in (stamp, link) order. Only links with ``CTRL.link_en``
+set take part: a record is released once every other enabled link either holds
+a later record at its head or has a valid horizon after the record's stamp, so
+a chip with fewer than four peers replays with its unused links disabled. For a
+release decided in cycle m,
 ``fpga_rep_valid`` and the record fields are valid in cycle m + 4 for one
 cycle. ``fpga_rep_time`` never goes back in serial order, and records with
 equal stamps leave in increasing link order.
@@ -215,8 +219,9 @@ bits     name        meaning
 =======  ==========  ==================================================
 [0]      capture_en  1 captures edges
 [1]      replay_en   1 allows release, 0 holds the queues
-[7:4]    link_en     bit N set moves link N from DISABLED to INIT1,
-                     cleared moves it to DISABLED at once
+[7:4]    link_en     bit N set moves link N from DISABLED to INIT1 and
+                     adds it to the release rule, cleared moves it to
+                     DISABLED at once and leaves it out of the rule
 [11:8]   reinit      writing 1 moves an enabled link N to INIT1, reads 0
 =======  ==========  ==================================================
 
@@ -246,7 +251,8 @@ bits     name           type  meaning
 [4]      dropped        W1C   a record for link N was discarded because the
                               link was not in RUN, or buffered records were
                               flushed when the link left RUN
-[8]      horizon_valid  RO    the horizon of link N is valid
+[8]      horizon_valid  RO    the horizon of link N is valid, always 0
+                              while ``link_en[N]`` is 0
 =======  =============  ====  ===============================================
 
 Register behaviour
@@ -348,5 +354,30 @@ Concurrent requests
    * - ``reinit`` and ``link_en`` set in one write
      - the link goes to INIT1, ``reinit`` has no effect on a link whose
        ``link_en`` is 0
+   * - ``link_en[N]`` cleared while ``replay_en`` is 1 and link N's queue is
+       empty
+     - from the second ``clk_base`` edge after the performing edge, releases
+       no longer wait for link N, and its horizon reads invalid
+   * - ``link_en[N]`` cleared while ``replay_en`` is 1 and link N's queue
+       holds records
+     - the records stay in the queue and are not released, and the other
+       links are replayed without them. The records of a frame still being
+       received are discarded.
+   * - ``link_en[N]`` set again with records held in link N's queue
+     - the held records take part again at once, in (stamp, link) order
+       among the heads present, and can leave after records with later stamps
+       released while the link was disabled
+   * - ``link_en[N]`` set while ``replay_en`` is 1
+     - release stops from the second edge after the performing edge until link
+       N reaches RUN and its peer's first bound or commit arrives, because
+       its horizon is invalid until then
+   * - ``link_en[N]`` set while ``replay_en`` is 0
+     - link N initializes, and is in the release rule when ``replay_en`` is
+       set
+   * - ``link_en[N]`` cleared while ``replay_en`` is 0
+     - link N is left out of the release rule when ``replay_en`` is set, and
+       its held records wait as above
+   * - every ``link_en`` bit 0 while ``replay_en`` is 1
+     - nothing is released
    * - ``replay_en`` cleared with records in the replay stages
      - no further release, records already released leave on the port

@@ -356,7 +356,8 @@ Horizon
 =======
 
 Each peer link has a 40-bit horizon with a valid bit. It is invalid after
-``rst_n`` and after every received initialization code. A good lower-bound
+``rst_n``, after every received initialization code and while
+``CTRL.link_en[N]`` is 0. A good lower-bound
 frame sets it to the bound, and a commit sets it to the last committed stamp. A
 code received in the same cycle as a bound or commit leaves the horizon
 invalid. Values from one link never decrease in serial order.
@@ -372,16 +373,25 @@ Merge and release
 
 Each link queue presents its head (valid, 40-bit stamp, domain, polarity,
 boundary word), its next entry, and a pending bit that is set when committed
-records exist that have not reached the head. The winner is the valid,
-participating head that is first in (stamp, link) order. It is released when,
-for every other link j, one of these holds:
+records exist that have not reached the head. Only enabled links take part in
+the release rule. The merge copies ``CTRL.link_en`` into a member register one
+cycle after the write, and a link whose member bit is 0 has no peer, so its
+head never wins and neither its queue nor its horizon holds back a release.
+The winner is the valid, participating head of a member link that is first in
+(stamp, link) order. It is released when, for every other member link j, one
+of these holds:
 
 * j has a participating head (that head is then after the winner by
   construction).
 * j has no head and nothing pending, its horizon is valid, and the horizon is
   after the winner's stamp, or equal to it with j above the winner's link.
 
-A link with pending records but no participating head blocks every release. A
+A chip with fewer than four peers, or in a system that is not fully connected,
+leaves the unused links disabled and replays with the links it has. With no
+member link nothing is released.
+
+A member link with pending records but no participating head blocks every
+release. A
 horizon counts only once the records ahead of it have reached the head,
 because a commit raises it while those records are still in the prefetch.
 Records of one link with equal stamps leave in queue order. At most one record
@@ -425,7 +435,9 @@ compared in the following cycle. It takes no part in that cycle and blocks
 every release.
 
 The release check reads the order bits for links with a head and registered
-horizons for empty links. The pending bit is one cycle old, which is safe
+horizons for empty links. The member register gates the active, blocking and
+eligibility terms of each link, so it adds one input to the winner logic and no
+comparison. The pending bit is one cycle old, which is safe
 because a raised horizon takes two edges to reach the merge's horizon bits.
 The horizons are one cycle old, which is safe because bounds only rise. An
 invalidation reaches the check one cycle late, which is also safe, because no
@@ -527,7 +539,8 @@ chip in this order:
 
 #. Preset the counter to an estimate of the system count, within 2^23 cycles of
    the peers.
-#. Enable the links and wait for RUN.
+#. Enable the links that have a peer and wait for RUN. Links without a peer
+   stay disabled and are left out of the release rule.
 #. Read ``LINK_INIT_OFFSET`` and write it to ``STAMP_ADJUST``. An addition is
    correct in whatever cycle it lands.
 #. Set ``capture_en`` and ``replay_en``.
@@ -873,9 +886,13 @@ Known hazards
 
 * The merge loop and its order bits. The one-cycle selection and refill hold
   only with the registered bits and the update rule described above.
-* Every link takes part in the release rule. A link that is not connected
-  never gets a valid horizon and blocks every release, so every link must be
-  brought to RUN before replay is enabled.
+* Only enabled links take part in the release rule. An enabled link that is
+  not connected never gets a valid horizon and blocks every release, so every
+  enabled link must reach RUN and send a bound before anything is replayed.
+* Records left in the queue of a link disabled during replay are held, and
+  are released once the link is enabled again, in (stamp, link) order among
+  the heads present then. They can leave after records with later stamps that
+  were released while the link was off.
 * The stamp counter fans out to every domain queue and the fanout limit of 8
   binds. The counter is replicated near the queues.
 * Hold on the 128 receive data bits at the fast corner, with a minimum input

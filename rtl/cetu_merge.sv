@@ -4,6 +4,7 @@ module cetu_merge
   input  logic clk,
   input  logic rst_n,
   input  logic replay_en,
+  input  logic [3:0] link_en,
 
   input  logic [3:0] head_valid,
   input  record_t [3:0] head_record,
@@ -89,6 +90,19 @@ module cetu_merge
       pending_q <= pending;
   end
 
+  // links in the release rule
+  // a disabled link has no peer, so its head never wins and neither its
+  // queue nor its horizon holds back the others. the mask is registered to
+  // keep the enable write out of the winner loop.
+  logic [3:0] member;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      member <= '0;
+    else
+      member <= link_en;
+  end
+
   // winner from the registered bits
   logic [3:0] active;
   logic [3:0] blocking;
@@ -96,8 +110,8 @@ module cetu_merge
   logic [3:0] eligible;
   logic release_now;
 
-  assign active = head_valid & ~fresh;
-  assign blocking = (head_valid & fresh) | (~head_valid & pending_q);
+  assign active = head_valid & ~fresh & member;
+  assign blocking = member & ((head_valid & fresh) | (~head_valid & pending_q));
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -107,7 +121,7 @@ module cetu_merge
         if (i != j) begin
           if (active[j] && !head_head[i][j])
             winner[i] = 1'b0;
-          if (!active[j] && (head_valid[j] || pending_q[j] || !head_horizon[i][j]))
+          if (member[j] && !active[j] && (head_valid[j] || pending_q[j] || !head_horizon[i][j]))
             eligible[i] = 1'b0;
         end
       end
@@ -251,5 +265,6 @@ module cetu_merge
   a_pop_active: assert property (@(posedge clk) disable iff (!rst_n) (pop & ~active) == 4'b0000);
   a_one_winner: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(winner));
   a_some_winner: assert property (@(posedge clk) disable iff (!rst_n) (|active) |-> (|winner));
+  a_member_pop: assert property (@(posedge clk) disable iff (!rst_n) (pop & ~member) == 4'b0000);
 
 endmodule
