@@ -8,7 +8,7 @@ read_verilog $::env(NETLIST)
 link_design cetu
 read_sdc constraints/func.sdc
 
-# outline from the synthesized area
+# synthesized area against the fixed core
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -23,13 +23,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-set site_width 0.48
-set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 

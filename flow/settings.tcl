@@ -1,6 +1,9 @@
 # floorplan
-set core_utilization 0.52
-set core_aspect 2.0
+# the outline was fixed at RTL freeze (333 rows of 5,235 sites), so a change
+# of the netlist moves the utilization and never the die
+set core_width 2512.80
+set core_height 1258.74
+set starting_utilization 0.52
 set core_margin_x 11.52
 set core_margin_y 11.34
 set site CoreSite

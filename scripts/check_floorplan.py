@@ -132,12 +132,17 @@ def main():
     margin_y = number(settings, "core_margin_y")
     core_width = die[2] - die[0] - 2 * margin_x
     core_height = die[3] - die[1] - 2 * margin_y
-    aspect = core_width / core_height
-    target_aspect = number(settings, "core_aspect")
-    if abs(aspect - target_aspect) > 0.05 * target_aspect:
-        fail(f"aspect ratio {aspect:.3f}, target {target_aspect}")
+    fixed_width = number(settings, "core_width")
+    fixed_height = number(settings, "core_height")
+    if abs(core_width - fixed_width) > 0.005 or abs(core_height - fixed_height) > 0.005:
+        fail(f"core {core_width:.2f} x {core_height:.2f} um, fixed outline {fixed_width:.2f} x {fixed_height:.2f} um")
     else:
-        passed(f"aspect ratio {aspect:.3f} ({core_width:.2f} x {core_height:.2f} um core)")
+        passed(f"fixed outline, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
+    aspect = core_width / core_height
+    if abs(aspect - 2.0) > 0.1:
+        fail(f"aspect ratio {aspect:.3f}, about 2:1 required")
+    else:
+        passed(f"aspect ratio {aspect:.3f}")
 
     # starting utilization from the synthesized netlist
     netlist = open(args.netlist).read()
@@ -152,7 +157,7 @@ def main():
     if counted == 0:
         sys.exit(f"error: no cell found in {args.netlist}")
     utilization = 100.0 * area / (core_width * core_height)
-    target = 100.0 * number(settings, "core_utilization")
+    target = 100.0 * number(settings, "starting_utilization")
     if abs(utilization - target) > 1.0:
         fail(f"starting utilization {utilization:.2f}%, target {target:.0f}% within 1 point")
     else:
