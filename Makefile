@@ -116,6 +116,8 @@ clean:
 include flow/backend.mk
 include verify.mk
 include tools/verify.mk
+-include flow/handoff.mk
+-include tests/trial_top/trial_top.mk
 
 # protocol models, outside continuous integration
 .PHONY: model ci ci-function ci-place ci-placed ci-early signoff signoff-run

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// the chip top's trial runs this bench around its own top
+`ifndef CETU_DUT
+`define CETU_DUT cetu
+`endif
+
 module cetu_tb;
   import cetu_ref::*;
 
@@ -71,7 +76,7 @@ module cetu_tb;
   logic apb_irq;
   logic [8:0] scan_out;
 
-  cetu dut (
+  `CETU_DUT dut (
     .clk_base(clk_base),
     .rst_n(rst_n),
     .pclk(pclk),
