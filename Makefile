@@ -108,7 +108,10 @@ picture: $(PNR_DIR)/timing_placed.txt
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 
 picture-routed: $(PNR_DIR)/final.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1
+	klayout -zz -r flow/picture.py -rd def_file=$(PNR_DIR)/final.def \
+	    -rd "lefs=$(IHP_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(IHP_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef" \
+	    -rd picture=doc/layout_routed.png -rd picture_width=1600 \
+	    -rd small_picture=doc/layout_small.png -rd small_width=700
 
 clean:
 	rm -rf $(SYNTH_DIR) $(SKY130_DIR) $(PNR_DIR) build/signoff_early
