@@ -124,10 +124,12 @@ of the cycle between edges 0 and 1, and its boundary word is ``fpga_bnd_in``
 sampled at edge 0.
 
 Records are replayed in (stamp, link) order. Only links with ``CTRL.link_en``
-set take part: a record is released once every other enabled link either holds
-a later record at its head or has a valid horizon after the record's stamp, so
-a chip with fewer than four peers replays with its unused links disabled. For a
-release decided in cycle m,
+set take part, so a chip with fewer than four peers replays with its unused
+links disabled. A record is released once every other enabled link either
+holds a later record at its head, or holds no record at all (none committed and
+still in the queue) and has a valid horizon after the record's stamp. An
+enabled link with committed records not yet at its head holds back every
+release. For a release decided in cycle m,
 ``fpga_rep_valid`` and the record fields are valid in cycle m + 4 for one
 cycle. ``fpga_rep_time`` never goes back in serial order, and records with
 equal stamps leave in increasing link order.
@@ -249,10 +251,13 @@ bits     name           type  meaning
 =======  =============  ====  ===============================================
 [1:0]    state          RO    0 DISABLED, 1 INIT1, 2 INIT2, 3 RUN
 [4]      dropped        W1C   a record for link N was discarded because the
-                              link was not in RUN, or buffered records were
-                              flushed when the link left RUN
-[8]      horizon_valid  RO    the horizon of link N is valid, always 0
-                              while ``link_en[N]`` is 0
+                              link was not in RUN, buffered records were
+                              flushed when the link left RUN, or received
+                              records were discarded from the queue of a
+                              disabled link
+[8]      horizon_valid  RO    the horizon of link N is valid. Clearing
+                              ``link_en[N]`` clears it, and it stays 0 until
+                              the first bound or commit after RUN
 =======  =============  ====  ===============================================
 
 Register behaviour
@@ -354,30 +359,26 @@ Concurrent requests
    * - ``reinit`` and ``link_en`` set in one write
      - the link goes to INIT1, ``reinit`` has no effect on a link whose
        ``link_en`` is 0
-   * - ``link_en[N]`` cleared while ``replay_en`` is 1 and link N's queue is
-       empty
+   * - ``link_en[N]`` cleared while ``replay_en`` is 1
      - from the second ``clk_base`` edge after the performing edge, releases
-       no longer wait for link N, and its horizon reads invalid
-   * - ``link_en[N]`` cleared while ``replay_en`` is 1 and link N's queue
-       holds records
-     - the records stay in the queue and are not released, and the other
-       links are replayed without them. The records of a frame still being
-       received are discarded.
-   * - ``link_en[N]`` set again with records held in link N's queue
-     - the held records take part again at once, in (stamp, link) order
-       among the heads present, and can leave after records with later stamps
-       released while the link was disabled
+       no longer wait for link N and its horizon reads invalid. A frame whose
+       tail is at ``linkN_rx_data`` in the cycle that ends at the performing
+       edge, or earlier, is committed; a later tail is discarded with its frame.
+       Every record in link N's queue is discarded from the head, one a cycle,
+       and sets ``LINK_STATUS.dropped``
+   * - ``link_en[N]`` cleared while ``replay_en`` is 0
+     - the same, the queue is emptied without release, and link N is left out
+       of the release rule when ``replay_en`` is set
    * - ``link_en[N]`` set while ``replay_en`` is 1
-     - release stops from the second edge after the performing edge until link
-       N reaches RUN and its peer's first bound or commit arrives, because
-       its horizon is invalid until then
+     - release stops from the second edge after the performing edge until
+       link N reaches RUN and its peer's first bound or commit arrives, because
+       its horizon is invalid until then. Records that the peer captured while
+       the link was off can be older than records already released and then
+       leave out of stamp order (see the specification's known hazards)
    * - ``link_en[N]`` set while ``replay_en`` is 0
      - link N initializes, and is in the release rule when ``replay_en`` is
        set
-   * - ``link_en[N]`` cleared while ``replay_en`` is 0
-     - link N is left out of the release rule when ``replay_en`` is set, and
-       its held records wait as above
    * - every ``link_en`` bit 0 while ``replay_en`` is 1
-     - nothing is released
+     - nothing is released, and the queues are emptied without release
    * - ``replay_en`` cleared with records in the replay stages
      - no further release, records already released leave on the port

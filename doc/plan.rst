@@ -377,6 +377,9 @@ records exist that have not reached the head. Only enabled links take part in
 the release rule. The merge copies ``CTRL.link_en`` into a member register one
 cycle after the write, and a link whose member bit is 0 has no peer, so its
 head never wins and neither its queue nor its horizon holds back a release.
+Records still in the queue of a non-member link are discarded from its head,
+one a cycle, and set ``LINK_STATUS.dropped``. Released later they could leave
+after records with later stamps, and held they would age past the stamp rules.
 The winner is the valid, participating head of a member link that is first in
 (stamp, link) order. It is released when, for every other member link j, one
 of these holds:
@@ -391,8 +394,7 @@ leaves the unused links disabled and replays with the links it has. With no
 member link nothing is released.
 
 A member link with pending records but no participating head blocks every
-release. A
-horizon counts only once the records ahead of it have reached the head,
+release. A horizon counts only once the records ahead of it have reached the head,
 because a commit raises it while those records are still in the prefetch.
 Records of one link with equal stamps leave in queue order. At most one record
 is released a cycle, and ``CTRL.replay_en`` low stops release while the queues
@@ -467,6 +469,9 @@ RUN       frames and credits                         a received INIT1, to
                                                      ``CTRL.reinit[N]``, to
                                                      INIT1
 ========  =========================================  =========================
+
+Clearing ``CTRL.link_en[N]`` moves the link to DISABLED from any state at the
+next edge.
 
 The exchange was checked with the link protocol model. A code received in
 INIT1 before the first INIT1 has been sent is kept, and the link moves to INIT2
@@ -705,6 +710,20 @@ ports       clock         external delay  left inside the block (period less
 The minimum input delay of 0 makes hold on the 128 receive data bits the
 binding check at the fast corner.
 
+Sign-off times three corners with OCV of 5%. The kit has one fast view of the
+SRAM, at -55 C, so the fast corner pairs it with the cells' view at -40 C.
+
+======  ==============  ==============  ================
+corner  standard cells  SRAM view       wire capacitance
+======  ==============  ==============  ================
+slow    1.08 V, 125 C   1.08 V, 125 C   nominal + 12%
+typ     1.20 V, 25 C    1.20 V, 25 C    nominal
+fast    1.32 V, -40 C   1.32 V, -55 C   nominal - 12%
+======  ==============  ==============  ================
+
+Setup and hold are checked at all three corners in both modes. The targets
+bind setup at the slow corner and hold at the slow and fast corners.
+
 The SRAM read path starts at the macro clock. The clock-to-output is 5.3 ns at
 the slow corner and 5.6 ns with OCV, which leaves 7.14 - 5.6 = 1.54 ns before
 setup and uncertainty. After the 0.2 ns uncertainty, the flop's setup and the
@@ -717,24 +736,32 @@ Floorplan
 
 The die is a rectangle of about 2:1, long east-west, at 52% starting
 utilization. Utilization is the synthesized cell area plus the macros over the
-core area, at the floorplan, before scan, the clock tree and repair. With the
-0.875 mm2 of cells of the first synthesis at ``CAPTURE_DEPTH`` 1:
+core area, at the floorplan, before scan, the clock tree and repair. The
+outline was derived once, from the 0.875 mm2 of cells of the first synthesis at
+``CAPTURE_DEPTH`` 1:
 
 ``core = (0.770 + 0.875) / 0.52 = 3.163 mm2``, ``height = sqrt(3.163 / 2) = 1.258 mm``,
 ``width = 2.515 mm``.
 
-Snapped to rows and sites the core is slightly smaller (table below). Scan,
-the tree, hold repair and the port buffers then raise the utilization to
-61.9%.
+Snapped to 333 rows and 5,235 sites, the core is 2,512.80 x 1,258.74 um. The
+outline was fixed there at RTL freeze and is a setting of the flow
+(``core_width`` and ``core_height``), so a later netlist changes the
+utilization and never the die. The floorplan check of CI holds the placed
+design to this outline.
 
 ========================  ======================  ==========================
 quantity                  value                   from
 ========================  ======================  ==========================
-synthesized cell area     0.875 mm2               first synthesis at depth 1
-core outline              2,512.80 x 1,258.74 um  sign-off run 011
-die outline               2,535.84 x 1,281.42 um  sign-off run 011
-utilization after repair  61.9%                   sign-off run 011
+core outline              2,512.80 x 1,258.74 um  fixed at RTL freeze
+die outline               2,535.84 x 1,281.42 um  fixed at RTL freeze
+synthesized cell area     0.874 mm2               layout run 015
+starting utilization      51.97%                  layout run 015
+utilization after repair  @UTIL_FINAL@            sign-off run 015
 ========================  ======================  ==========================
+
+Scan, the clock tree, hold repair and the port buffers raise the utilization
+after the floorplan. Decap and fill cells then take every free site and are not
+counted.
 
 Macro field
 -----------
@@ -826,8 +853,14 @@ read output   held until the next read                unknown after each
                                                       rising edge
 ============  ======================================  ========================
 
-The design writes whole words, so the missing write mask of the IHP macro and
-the unused ports of both macros are tied off in the wrapper. The same remap is
+The requirements describe the IHP macro's enables as active low and the macro
+as having no write mask. The kit's model of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+(its Verilog view, ports and write function) has active-high ``A_MEN``,
+``A_WEN``, ``B_MEN`` and ``B_REN`` and a bit mask on each port (``A_BM``,
+``B_BM``), and the wrapper follows the model, as the table shows. The design
+writes whole words, so both bit masks are tied high and the unused ports of both
+macros are tied off in the wrapper. The port traces of the two builds show the
+remap right. The same remap is
 discussed for another flow in "Adding Memory Blocks Generated By Foundry
 Compiler" (the replies on the unused extra ports, which are tied to constants,
 and on a foundry macro without a mask port) and in "Using Hammer To Place and
@@ -889,10 +922,20 @@ Known hazards
 * Only enabled links take part in the release rule. An enabled link that is
   not connected never gets a valid horizon and blocks every release, so every
   enabled link must reach RUN and send a bound before anything is replayed.
-* Records left in the queue of a link disabled during replay are held, and
-  are released once the link is enabled again, in (stamp, link) order among
-  the heads present then. They can leave after records with later stamps that
-  were released while the link was off.
+* A link enabled while replay runs can carry records older than stamps
+  already released, when its peer captured records for this chip that it
+  could not send while the link was off (for example records held back by a
+  third chip's credit). They are released in (stamp, link) order among the
+  heads of that time, so ``fpga_rep_time`` goes back. Software therefore
+  enables a link while replay runs only toward a peer that has not captured
+  since the link was last disabled, and otherwise holds replay on every chip
+  of the system first.
+* A link disabled at one end only leaves the peer in RUN. The peer's frames
+  are ignored here and lost without a flag at this end, the peer gets no
+  credit and no bound, and once its credits are used its framer holds back
+  every record of the domains mapped to the link. A link is therefore taken
+  down on both ends: first removed from ``DOMAIN_LINKS`` on both chips, then
+  ``link_en`` cleared on both.
 * The stamp counter fans out to every domain queue and the fanout limit of 8
   binds. The counter is replicated near the queues.
 * Hold on the 128 receive data bits at the fast corner, with a minimum input

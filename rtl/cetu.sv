@@ -364,6 +364,7 @@ module cetu
     .horizon_valid(horizon_valid)
   );
 
+  logic [3:0] discarded;
   logic release_valid;
   logic [1:0] release_link;
   record_t release_record;
@@ -383,6 +384,7 @@ module cetu
     .horizon(horizon),
     .horizon_valid(horizon_valid),
     .pop(pop),
+    .discard(discarded),
     .release_valid(release_valid),
     .release_link(release_link),
     .release_record(release_record)
@@ -492,7 +494,7 @@ module cetu
     .link_state(link_state),
     .tx_credits(tx_credits),
     .tx_record(tx_record),
-    .dropped(dropped),
+    .dropped(dropped | discarded),
     .crc_err(crc_err),
     .proto_err(proto_err),
     .gap_err(gap_err),

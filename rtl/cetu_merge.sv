@@ -17,6 +17,7 @@ module cetu_merge
   input  logic [3:0] horizon_valid,
 
   output logic [3:0] pop,
+  output logic [3:0] discard,
   output logic release_valid,
   output logic [1:0] release_link,
   output record_t release_record
@@ -92,8 +93,10 @@ module cetu_merge
 
   // links in the release rule
   // a disabled link has no peer, so its head never wins and neither its
-  // queue nor its horizon holds back the others. the mask is registered to
-  // keep the enable write out of the winner loop.
+  // queue nor its horizon holds back the others. its records are discarded
+  // from the head one a cycle, because released later they would go back in
+  // stamp order. the mask is registered to keep the enable write out of the
+  // winner loop.
   logic [3:0] member;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -129,7 +132,8 @@ module cetu_merge
   end
 
   assign release_now = replay_en && !(|blocking) && (|(winner & eligible));
-  assign pop = release_now ? winner : 4'b0000;
+  assign discard = head_valid & ~fresh & ~member;
+  assign pop = (release_now ? winner : 4'b0000) | discard;
 
   // where each head and next entry comes from at this edge
   logic [3:0][1:0] head_from;
@@ -261,10 +265,10 @@ module cetu_merge
   end
 
   // checks
-  a_one_pop: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(pop));
-  a_pop_active: assert property (@(posedge clk) disable iff (!rst_n) (pop & ~active) == 4'b0000);
+  a_one_release: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(pop & member));
+  a_pop_active: assert property (@(posedge clk) disable iff (!rst_n) (pop & ~active & ~discard) == 4'b0000);
   a_one_winner: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(winner));
   a_some_winner: assert property (@(posedge clk) disable iff (!rst_n) (|active) |-> (|winner));
-  a_member_pop: assert property (@(posedge clk) disable iff (!rst_n) (pop & ~member) == 4'b0000);
+  a_member_pop: assert property (@(posedge clk) disable iff (!rst_n) (pop & ~member) == discard);
 
 endmodule
