@@ -116,15 +116,22 @@ dict for {name net} $touched {
 puts "changed cells touch [dict size $touched] nets, wires taken off $destroyed"
 global_route -end_incremental
 
-# route, antennas and fill
+# decoupling and fill ahead of the router, as in the routing stage
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+
+# route and antennas
+# a diode needs free sites, so the fill comes out around the repair
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {[check_antennas -report_file $reports/eco_antenna.rpt] > 0} {
+  remove_fillers
   repair_antennas sg13g2_antennanp -ratio_margin 30
+  filler_placement $fill_cells
+  global_connect
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
   check_antennas -report_file $reports/eco_antenna.rpt
 }
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
 check_placement -verbose
 
 write_db $::env(DB_OUT)

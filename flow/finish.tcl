@@ -23,8 +23,9 @@ check_antennas -report_file $reports/final_antenna.rpt
 # the DEF and the database are written ahead of extraction, which drops the router's patches
 write_db $out/final.odb
 write_def $out/final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/cetu.v
-write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/cetu_pg.v
+# decap cells stay in the netlist with supplies, which layout-versus-schematic compares
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8} $views/cetu.v
+write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views/cetu_pg.v
 write_sdc $views/cetu.sdc
 
 # abstract for the chip top

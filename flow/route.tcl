@@ -56,9 +56,10 @@ puts [exec cat $reports/route_global_slack.rpt]
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_antennas -report_file $reports/route_antenna_global.rpt
 
-# fill before detailed routing
-# plain fill cells only. the decap cells break M1.b in the kit's deck
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# decoupling and fill before detailed routing
+# every gap of four sites or more takes a decap cell. the router then sees the cells' Metal1, which keeps
+# M1.b clean; decap cells placed after detailed routing break it
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
