@@ -6,36 +6,15 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $pdk/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 # placed: cells, macros and blockages
-# routed: the signal layers on top, the grid and pin labels hidden
-set routed [expr {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)}]
-if {$routed} {
-    read_def build/pnr/final.def
-    set picture doc/layout_routed.png
-    set settings {
-        Layers/* false
-        Layers/Metal2 true
-        Layers/Metal3 true
-        Layers/Metal4 true
-        Layers/Metal5 true
-        Nets/* true
-        Nets/Power false
-        Nets/Ground false
-        Shape\ Types/Pins false
-        Misc/Instances/names false
-        Instances/* true
-        Instances/Physical/* false
-    }
-} else {
-    read_def build/pnr/cetu_placed.def
-    set picture doc/layout_placed.png
-    set settings {
-        Layers/* false
-        Nets/* false
-        Shape\ Types/Pins false
-        Misc/Instances/names false
-        Blockages/* true
-        Instances/* true
-    }
+read_def build/pnr/cetu_placed.def
+set picture doc/layout_placed.png
+set settings {
+    Layers/* false
+    Nets/* false
+    Shape\ Types/Pins false
+    Misc/Instances/names false
+    Blockages/* true
+    Instances/* true
 }
 
 set options {}
