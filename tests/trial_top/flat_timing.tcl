@@ -1,0 +1,50 @@
+set_thread_count $::env(THREADS)
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set mode $::env(FLAT_MODE)
+set role $::env(SIGNOFF_ROLE)
+set way $::env(FLAT_WAY)
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $role]
+set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $role]
+set ::clock_tree_built 1
+
+# the block by its timing model and the top's constraints, or both netlists with each level's parasitics and the
+# block's own constraints, which its ports share with the top's
+read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+if {$way eq "model"} {
+    read_liberty $::env(BLOCK_LIB)
+    read_verilog $::env(TOP_NETLIST)
+    link_design trial_top
+    read_sdc $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(TOP_SPEF)
+} else {
+    read_liberty $pdk/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
+    read_verilog $::env(BLOCK_NETLIST)
+    read_verilog $::env(TOP_NETLIST)
+    link_design trial_top
+    read_sdc $::env(BLOCK_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(TOP_SPEF)
+    read_spef -path [get_full_name [get_cells -filter "ref_name == cetu" *]] $::env(BLOCK_SPEF)
+    report_parasitic_annotation
+}
+
+# worst slack over all paths, and over the paths that start or end at a top port
+proc worst {delay {ends {}}} {
+    if {$ends eq ""} {
+        return [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
+    }
+    set least 1e9
+    foreach {side pins} [list -from [all_inputs] -to [all_outputs]] {
+        foreach path [find_timing_paths $side $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+            set least [expr {min($least, [sta::time_sta_ui [$path slack]])}]
+        }
+    }
+    return $least
+}
+
+set file [open $::env(FLAT_OUT) w]
+puts $file [format "%s %s %s %.4f %.4f %.4f %.4f" $mode $role $way [worst max] [worst min] [worst max ports] [worst min ports]]
+close $file
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 3
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 3

@@ -1,0 +1,71 @@
+# clocks
+create_clock -name clk_base -period 7.14 [get_ports clk_base]
+create_clock -name pclk -period 20.0 [get_ports pclk]
+
+# clocks of the budgets
+# the budgets count from the mean clock arrival at the block's registers, which its timing model folds into every
+# arc, so the ports are timed against virtual clocks that arrive when the block's registers do on average
+source build/trial_top/block_arrival.tcl
+create_clock -name clk_base_io -period 7.14
+set_clock_latency -source [dict get $block_arrival func $::env(SIGNOFF_ROLE) clk_base] [get_clocks clk_base_io]
+create_clock -name pclk_io -period 20.0
+set_clock_latency -source [dict get $block_arrival func $::env(SIGNOFF_ROLE) pclk] [get_clocks pclk_io]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# functional mode: scan and test inputs held low
+set_case_analysis 0 [get_ports test_mode]
+# functional mode: scan enable low, so the block's clock gates follow their own enables
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# west links
+set link_inputs [get_ports {link*_rx_data[*] link*_rx_valid link*_tx_credit}]
+set link_outputs [get_ports {link*_tx_data[*] link*_tx_valid link*_rx_credit}]
+set_input_delay -clock clk_base_io -max 3.2 $link_inputs
+set_input_delay -clock clk_base_io -min 0.0 $link_inputs
+set_output_delay -clock clk_base_io -max 3.2 $link_outputs
+set_output_delay -clock clk_base_io -min 0.0 $link_outputs
+
+# fpga side
+set fpga_inputs [get_ports {fpga_clk_in[*] fpga_bnd_in[*]}]
+set fpga_outputs [get_ports {fpga_rep_*}]
+set_input_delay -clock clk_base_io -max 2.9 $fpga_inputs
+set_input_delay -clock clk_base_io -min 0.0 $fpga_inputs
+set_output_delay -clock clk_base_io -max 2.9 $fpga_outputs
+set_output_delay -clock clk_base_io -min 0.0 $fpga_outputs
+
+# scan ports, idle in this mode
+set base_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set base_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_base_io -max 2.0 $base_scan_in
+set_input_delay -clock clk_base_io -min 0.0 $base_scan_in
+set_output_delay -clock clk_base_io -max 2.0 $base_scan_out
+set_output_delay -clock clk_base_io -min 0.0 $base_scan_out
+set_input_delay -clock pclk_io -max 2.0 [get_ports {scan_in[8]}]
+set_input_delay -clock pclk_io -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay -clock pclk_io -max 2.0 [get_ports {scan_out[8]}]
+set_output_delay -clock pclk_io -min 0.0 [get_ports {scan_out[8]}]
+
+# apb
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
+set_input_delay -clock pclk_io -max 8.0 $apb_inputs
+set_input_delay -clock pclk_io -min 0.0 $apb_inputs
+set_output_delay -clock pclk_io -max 8.0 $apb_outputs
+set_output_delay -clock pclk_io -min 0.0 $apb_outputs
+
+# asynchronous resets
+# rst_n and presetn only reach the block's reset synchronizers, so one base period bounds them as it does in the block
+set_max_delay 7.14 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# removal at the synchronizers is absorbed by them, so there is no hold check from these pins
+set_false_path -hold -from [get_ports {rst_n presetn}]

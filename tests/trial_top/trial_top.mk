@@ -1,0 +1,106 @@
+include tools/trial_top.mk
+
+TRIAL_DIR := build/trial_top
+HANDOFF_DIR ?= build/handoff/cetu
+
+# the block's package, taken as it is
+BLOCK_LEF ?= $(HANDOFF_DIR)/lef/cetu.lef
+BLOCK_GDS ?= $(HANDOFF_DIR)/gds/cetu.gds
+BLOCK_NETLIST ?= $(HANDOFF_DIR)/netlist/cetu.v
+BLOCK_SPEF ?= $(HANDOFF_DIR)/spef/cetu.spef
+BLOCK_PIN_ORDER ?= $(HANDOFF_DIR)/pin_order.cfg
+BLOCK_LIB_DIR ?= $(HANDOFF_DIR)/lib
+BLOCK_SDC_DIR ?= $(HANDOFF_DIR)/sdc
+BLOCK_LIB_SLOW ?= $(BLOCK_LIB_DIR)/cetu_func_slow.lib
+BLOCK_SDC ?= $(BLOCK_SDC_DIR)/func.sdc $(BLOCK_SDC_DIR)/shift.sdc
+
+TRIAL_IHP = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+TRIAL_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+TRIAL_ENV = env THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) TRIAL_DIR=$(TRIAL_DIR) \
+	BLOCK_LEF=$(BLOCK_LEF) BLOCK_LIB_SLOW=$(BLOCK_LIB_SLOW) BLOCK_PIN_ORDER=$(BLOCK_PIN_ORDER) \
+	NETLIST=$(TRIAL_DIR)/synth.v TOP_SDC=tests/trial_top/func.sdc SIGNOFF_ROLE=slow
+
+define trial_stage
+	$(TRIAL_ENV) $(PNR) tests/trial_top/$(1).tcl > $(TRIAL_DIR)/$(1).log 2>&1 || { tail -20 $(TRIAL_DIR)/$(1).log; exit 1; }
+endef
+
+.PHONY: trial-top trial-top-signoff trial-top-flat
+
+trial-top: $(TRIAL_DIR)/trial_top.gds $(TRIAL_DIR)/trial_top.def
+
+# synthesis: the block stays one cell
+$(TRIAL_DIR)/synth.sha: tests/trial_top/trial_top.sv $(BLOCK_LIB_SLOW) $(BLOCK_LEF) tools/trial_top.mk FORCE
+	$(call stamp)
+$(TRIAL_DIR)/synth.v: $(TRIAL_DIR)/synth.sha
+	$(call synth_top,trial_top,$(TRIAL_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(BLOCK_LIB_SLOW),\
+	    $(TRIAL_IHP)/lef/sg13g2_tech.lef $(TRIAL_IHP)/lef/sg13g2_stdcell.lef $(BLOCK_LEF),$@,tests/trial_top/trial_top.sv) \
+	    > $(TRIAL_DIR)/synth.log 2>&1 || { tail -20 $(TRIAL_DIR)/synth.log; exit 1; }
+
+# the block's mean clock arrival at its registers, by mode and corner, which the top's budgets count from
+TRIAL_ARRIVALS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(TRIAL_DIR)/arrival/$(mode)_$(corner).tcl))
+
+$(TRIAL_DIR)/arrival/%.tcl: tests/trial_top/block_arrival.tcl $(BLOCK_NETLIST) $(BLOCK_SPEF) $(BLOCK_SDC)
+	@mkdir -p $(dir $@)
+	set -- $(subst _, ,$*); \
+	env THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) ARRIVAL_MODE=$$1 ARRIVAL_CORNER=$$2 BLOCK_NETLIST=$(BLOCK_NETLIST) \
+	    BLOCK_SPEF=$(BLOCK_SPEF) BLOCK_SDC=$(BLOCK_SDC_DIR)/$$1.sdc ARRIVAL_OUT=$@ \
+	    $(PNR) tests/trial_top/block_arrival.tcl > $(TRIAL_DIR)/arrival/$*.log 2>&1 || { tail -20 $(TRIAL_DIR)/arrival/$*.log; exit 1; }
+
+$(TRIAL_DIR)/block_arrival.tcl: $(TRIAL_ARRIVALS)
+	cat $^ > $@
+
+# layout stages, each from the database of the one before
+$(TRIAL_DIR)/1_floorplan.sha: $(TRIAL_DIR)/synth.sha tests/trial_top/setup.tcl tests/trial_top/floorplan.tcl $(BLOCK_PIN_ORDER) FORCE
+	$(call stamp)
+$(TRIAL_DIR)/2_grid.sha: $(TRIAL_DIR)/1_floorplan.sha tests/trial_top/grid.tcl FORCE
+	$(call stamp)
+$(TRIAL_DIR)/3_place.sha: $(TRIAL_DIR)/2_grid.sha tests/trial_top/place.tcl tests/trial_top/func.sdc $(TRIAL_DIR)/block_arrival.tcl FORCE
+	$(call stamp)
+$(TRIAL_DIR)/4_route.sha: $(TRIAL_DIR)/3_place.sha tests/trial_top/route.tcl FORCE
+	$(call stamp)
+$(TRIAL_DIR)/final.sha: $(TRIAL_DIR)/4_route.sha tests/trial_top/finish.tcl FORCE
+	$(call stamp)
+
+$(TRIAL_DIR)/1_floorplan.odb: $(TRIAL_DIR)/1_floorplan.sha | $(TRIAL_DIR)/synth.v
+	$(call trial_stage,floorplan)
+$(TRIAL_DIR)/2_grid.odb: $(TRIAL_DIR)/2_grid.sha | $(TRIAL_DIR)/1_floorplan.odb
+	$(call trial_stage,grid)
+$(TRIAL_DIR)/3_place.odb: $(TRIAL_DIR)/3_place.sha | $(TRIAL_DIR)/2_grid.odb
+	$(call trial_stage,place)
+$(TRIAL_DIR)/4_route.odb: $(TRIAL_DIR)/4_route.sha | $(TRIAL_DIR)/3_place.odb
+	$(call trial_stage,route)
+$(TRIAL_DIR)/trial_top.def: $(TRIAL_DIR)/final.sha | $(TRIAL_DIR)/4_route.odb
+	$(call trial_stage,finish)
+
+# layout merged with the cells' and the block's own
+$(TRIAL_DIR)/trial_top.gds: $(TRIAL_DIR)/trial_top.def tests/trial_top/merge_gds.py $(BLOCK_GDS)
+	klayout -zz -r tests/trial_top/merge_gds.py -rd def_file=$< -rd layer_map=$(TRIAL_PLATFORM)/sg13g2.map \
+	    -rd "lefs=$(TRIAL_PLATFORM)/lef/sg13g2_tech.lef $(TRIAL_PLATFORM)/lef/sg13g2_stdcell.lef $(abspath $(BLOCK_LEF))" \
+	    -rd cell_gds=$(TRIAL_IHP)/gds/sg13g2_stdcell.gds -rd block_gds=$(BLOCK_GDS) -rd block_name=cetu -rd gds_out=$@ \
+	    > $(TRIAL_DIR)/gds.log 2>&1 || { tail -20 $(TRIAL_DIR)/gds.log; exit 1; }
+	@tail -2 $(TRIAL_DIR)/gds.log
+
+# sign-off of the top, with the block as its package gives it
+TRIAL_SIGNOFF_ARGS ?=
+
+trial-top-signoff: trial-top
+	signoff run signoff/trial_top.toml -j $(THREADS) -D handoff=$(HANDOFF_DIR) $(TRIAL_SIGNOFF_ARGS)
+
+# flat timing across both levels against the top's timing by the block's model, each mode at the slow and fast corner
+TRIAL_FLAT_DIR := $(TRIAL_DIR)/flat
+TRIAL_FLAT := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach way,model flat,$(TRIAL_FLAT_DIR)/$(mode)_$(corner)_$(way).txt)))
+
+$(TRIAL_FLAT_DIR)/%.txt: tests/trial_top/flat_timing.tcl $(TRIAL_DIR)/trial_top.def $(TRIAL_DIR)/block_arrival.tcl \
+	    $(BLOCK_NETLIST) $(BLOCK_SPEF) $(BLOCK_SDC) tests/trial_top/func.sdc tests/trial_top/shift.sdc
+	@mkdir -p $(dir $@)
+	set -- $(subst _, ,$*); \
+	env THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLAT_MODE=$$1 SIGNOFF_ROLE=$$2 FLAT_WAY=$$3 \
+	    BLOCK_LIB=$(BLOCK_LIB_DIR)/cetu_$$1_$$2.lib BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_SPEF=$(BLOCK_SPEF) \
+	    BLOCK_SDC=$(BLOCK_SDC_DIR)/$$1.sdc TOP_SDC=tests/trial_top/$$1.sdc TOP_NETLIST=$(TRIAL_DIR)/trial_top.v \
+	    TOP_SPEF=$(TRIAL_DIR)/trial_top.spef FLAT_OUT=$@.new \
+	    $(PNR) tests/trial_top/flat_timing.tcl > $(TRIAL_FLAT_DIR)/$*.log 2>&1 || { tail -20 $(TRIAL_FLAT_DIR)/$*.log; exit 1; }
+	mv $@.new $@
+
+trial-top-flat: $(TRIAL_FLAT) tests/trial_top/flat_compare.py
+	python3 tests/trial_top/flat_compare.py $(TRIAL_FLAT) > $(TRIAL_FLAT_DIR)/summary.txt; \
+	    status=$$?; cat $(TRIAL_FLAT_DIR)/summary.txt; exit $$status

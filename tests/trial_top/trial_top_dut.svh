@@ -1,0 +1,1 @@
+`define CETU_DUT trial_top
