@@ -754,8 +754,8 @@ quantity                  value                   from
 ========================  ======================  ==========================
 core outline              2,512.80 x 1,258.74 um  fixed at RTL freeze
 die outline               2,535.84 x 1,281.42 um  fixed at RTL freeze
-synthesized cell area     0.874 mm2               layout run 015
-starting utilization      51.97%                  layout run 015
+synthesized cell area     0.876 mm2               layout run 015
+starting utilization      52.04%                  layout run 015
 utilization after repair  @UTIL_FINAL@            sign-off run 015
 ========================  ======================  ==========================
 
@@ -879,21 +879,26 @@ Hold repair and the clock tree come later and are not counted (layout run 003
 added 1,355 hold cells, 911 of them within 60 um of a macro).
 
 ``CAPTURE_DEPTH`` is set to the value in 1 to 3 that comes nearest the planned
-32,000 cells. The first synthesis gave these counts, each with the eight
-macros:
+32,000 cells. Synthesis of the current RTL at each depth gives these counts,
+each with the eight macros (run 015, at commit 82e864c):
 
-=============  ======
-depth          cells
-=============  ======
-1              45,690
-2              51,043
-3              55,044
-=============  ======
+=====  ==========  =================
+depth  IHP build   sky130 reference
+=====  ==========  =================
+1      45,817      33,294
+2      51,215      36,229
+3      55,280      40,244
+=====  ==========  =================
 
-Depth 1 comes nearest and is used. Even at depth 1 the design is about 43%
-above the plan, so the planned size is corrected to about 45,700 cells. The
-release rate is the same at every depth. The cost of depth 1 is the capture
-limit per domain derived above.
+Depth 1 comes nearest and is used. The release rate is the same at every
+depth. The cost of depth 1 is the capture limit per domain derived above.
+
+The planned size of about 32,000 cells is an estimate made before synthesis,
+and synthesis settings alone move the count by about half. The size figure of
+the sign-off limits is therefore 64,000 cells, a ceiling at twice the plan, and
+the size check of sign-off allows 1.5 times that figure for the synthesized
+netlist without buffers and ties. At depth 1 the IHP build is about 43% above
+the plan and well inside the ceiling.
 
 =========================================  =======  ===============================
 unit                                       planned  first synthesis at depth 1
@@ -910,9 +915,9 @@ top level, buffers and ties                3,500    744
 total                                      32,000   45,690
 =========================================  =======  ===============================
 
-The framers and the merge with the horizon account for 12,225 of the 13,690
-cells above the plan. The sky130 reference synthesized at depth 2 has 34,649
-cells and has not yet been synthesized at depth 1.
+The unit column gives the first synthesis at depth 1 (run 008, before the
+release-rule change), in which the framers and the merge with the horizon
+account for 12,225 of the 13,690 cells above the plan.
 
 Known hazards
 =============
