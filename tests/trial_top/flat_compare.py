@@ -7,6 +7,8 @@ for path in sys.argv[1:]:
         sys.exit(f"{path}: expected one line of seven fields")
     mode, corner, way = fields[:3]
     rows[mode, corner, way] = [float(value) for value in fields[3:]]
+if not rows:
+    sys.exit("no flat or model results")
 
 print("slack in ns: the model and flat on paths through the top's ports, and flat over the whole design")
 print(f"{'mode':6} {'corner':6} {'setup model':>12} {'flat':>8} {'diff':>7} {'hold model':>11} {'flat':>8} {'diff':>7} "

@@ -5,7 +5,6 @@ set role $::env(SIGNOFF_ROLE)
 set way $::env(FLAT_WAY)
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $role]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $role]
-set ::clock_tree_built 1
 
 # the block by its timing model and the top's constraints, or both netlists with each level's parasitics and the
 # block's own constraints, which its ports share with the top's
@@ -22,10 +21,14 @@ if {$way eq "model"} {
     read_verilog $::env(BLOCK_NETLIST)
     read_verilog $::env(TOP_NETLIST)
     link_design trial_top
+    # the block's constraints name its registers from inside it, and its ports, which are the top's too
+    set instance [get_cells -filter "ref_name == cetu" *]
+    current_instance $instance
     read_sdc $::env(BLOCK_SDC)
+    current_instance
     set_propagated_clock [all_clocks]
     read_spef $::env(TOP_SPEF)
-    read_spef -path [get_full_name [get_cells -filter "ref_name == cetu" *]] $::env(BLOCK_SPEF)
+    read_spef -path [get_full_name $instance] $::env(BLOCK_SPEF)
     report_parasitic_annotation
 }
 

@@ -3,13 +3,17 @@ create_clock -name clk_base -period 40.0 [get_ports clk_base]
 create_clock -name pclk -period 40.0 [get_ports pclk]
 
 # clocks of the budgets
-# the budgets count from the mean clock arrival at the block's registers, which its timing model folds into every
-# arc, so the ports are timed against virtual clocks that arrive when the block's registers do on average
+# the block's timing model folds its clock tree into every arc, and the budgets count from the clock at the
+# register that the block's constraints name, so the ports are timed against virtual clocks that arrive there
 source build/trial_top/block_arrival.tcl
 create_clock -name clk_base_io -period 40.0
-set_clock_latency -source [dict get $block_arrival shift $::env(SIGNOFF_ROLE) clk_base] [get_clocks clk_base_io]
+lassign [dict get $block_arrival shift $::env(SIGNOFF_ROLE) clk_base] early late
+set_clock_latency -source -early $early [get_clocks clk_base_io]
+set_clock_latency -source -late $late [get_clocks clk_base_io]
 create_clock -name pclk_io -period 40.0
-set_clock_latency -source [dict get $block_arrival shift $::env(SIGNOFF_ROLE) pclk] [get_clocks pclk_io]
+lassign [dict get $block_arrival shift $::env(SIGNOFF_ROLE) pclk] early late
+set_clock_latency -source -early $early [get_clocks pclk_io]
+set_clock_latency -source -late $late [get_clocks pclk_io]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 

@@ -7,7 +7,7 @@ HANDOFF_DIR ?= build/handoff/cetu
 BLOCK_LEF ?= $(HANDOFF_DIR)/lef/cetu.lef
 BLOCK_GDS ?= $(HANDOFF_DIR)/gds/cetu.gds
 BLOCK_NETLIST ?= $(HANDOFF_DIR)/netlist/cetu.v
-BLOCK_SPEF ?= $(HANDOFF_DIR)/spef/cetu.spef
+BLOCK_SPEF_DIR ?= $(HANDOFF_DIR)/spef
 BLOCK_PIN_ORDER ?= $(HANDOFF_DIR)/pin_order.cfg
 BLOCK_LIB_DIR ?= $(HANDOFF_DIR)/lib
 BLOCK_SDC_DIR ?= $(HANDOFF_DIR)/sdc
@@ -36,14 +36,15 @@ $(TRIAL_DIR)/synth.v: $(TRIAL_DIR)/synth.sha
 	    $(TRIAL_IHP)/lef/sg13g2_tech.lef $(TRIAL_IHP)/lef/sg13g2_stdcell.lef $(BLOCK_LEF),$@,tests/trial_top/trial_top.sv) \
 	    > $(TRIAL_DIR)/synth.log 2>&1 || { tail -20 $(TRIAL_DIR)/synth.log; exit 1; }
 
-# the block's mean clock arrival at its registers, by mode and corner, which the top's budgets count from
+# the block's clock arrival at the registers that its budgets count from, by mode and corner
 TRIAL_ARRIVALS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(TRIAL_DIR)/arrival/$(mode)_$(corner).tcl))
 
-$(TRIAL_DIR)/arrival/%.tcl: tests/trial_top/block_arrival.tcl $(BLOCK_NETLIST) $(BLOCK_SPEF) $(BLOCK_SDC)
+# the package's files name the typical corner typ
+$(TRIAL_DIR)/arrival/%.tcl: tests/trial_top/block_arrival.tcl $(BLOCK_NETLIST) $(BLOCK_SDC) $(wildcard $(BLOCK_SPEF_DIR)/*.spef)
 	@mkdir -p $(dir $@)
 	set -- $(subst _, ,$*); \
-	env THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) ARRIVAL_MODE=$$1 ARRIVAL_CORNER=$$2 BLOCK_NETLIST=$(BLOCK_NETLIST) \
-	    BLOCK_SPEF=$(BLOCK_SPEF) BLOCK_SDC=$(BLOCK_SDC_DIR)/$$1.sdc ARRIVAL_OUT=$@ \
+	env THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) ARRIVAL_MODE=$$1 ARRIVAL_ROLE=$$2 BLOCK_NETLIST=$(BLOCK_NETLIST) \
+	    BLOCK_SPEF=$(BLOCK_SPEF_DIR)/cetu_$${2%ical}.spef BLOCK_SDC=$(BLOCK_SDC_DIR)/$$1.sdc ARRIVAL_OUT=$@ \
 	    $(PNR) tests/trial_top/block_arrival.tcl > $(TRIAL_DIR)/arrival/$*.log 2>&1 || { tail -20 $(TRIAL_DIR)/arrival/$*.log; exit 1; }
 
 $(TRIAL_DIR)/block_arrival.tcl: $(TRIAL_ARRIVALS)
@@ -91,11 +92,11 @@ TRIAL_FLAT_DIR := $(TRIAL_DIR)/flat
 TRIAL_FLAT := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach way,model flat,$(TRIAL_FLAT_DIR)/$(mode)_$(corner)_$(way).txt)))
 
 $(TRIAL_FLAT_DIR)/%.txt: tests/trial_top/flat_timing.tcl $(TRIAL_DIR)/trial_top.def $(TRIAL_DIR)/block_arrival.tcl \
-	    $(BLOCK_NETLIST) $(BLOCK_SPEF) $(BLOCK_SDC) tests/trial_top/func.sdc tests/trial_top/shift.sdc
+	    $(BLOCK_NETLIST) $(wildcard $(BLOCK_SPEF_DIR)/*.spef) $(BLOCK_SDC) tests/trial_top/func.sdc tests/trial_top/shift.sdc
 	@mkdir -p $(dir $@)
 	set -- $(subst _, ,$*); \
 	env THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLAT_MODE=$$1 SIGNOFF_ROLE=$$2 FLAT_WAY=$$3 \
-	    BLOCK_LIB=$(BLOCK_LIB_DIR)/cetu_$$1_$$2.lib BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_SPEF=$(BLOCK_SPEF) \
+	    BLOCK_LIB=$(BLOCK_LIB_DIR)/cetu_$$1_$$2.lib BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_SPEF=$(BLOCK_SPEF_DIR)/cetu_$$2.spef \
 	    BLOCK_SDC=$(BLOCK_SDC_DIR)/$$1.sdc TOP_SDC=tests/trial_top/$$1.sdc TOP_NETLIST=$(TRIAL_DIR)/trial_top.v \
 	    TOP_SPEF=$(TRIAL_DIR)/trial_top.spef FLAT_OUT=$@.new \
 	    $(PNR) tests/trial_top/flat_timing.tcl > $(TRIAL_FLAT_DIR)/$*.log 2>&1 || { tail -20 $(TRIAL_FLAT_DIR)/$*.log; exit 1; }
