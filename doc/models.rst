@@ -47,6 +47,10 @@ The merge keeps the registered order bits of the specification: head against hea
 
 Between cycles the environment can commit a record on a link (its stamp not below the link's horizon, which then rises to it) or raise a link's horizon with a lower bound. The largest bound is one past the last stamp, which stands for a link that sends nothing more.
 
+Each link has an enable (``CTRL.link_en``) and a member bit that the merge registers from it at every edge. Link 0 is enabled from reset. The environment can clear and set the enable of link 1 between any two cycles, and once link 1 is disabled it can leave it disabled for good. A link commits records and bounds only while both its enable and its member bit are set, because it reaches RUN only after the member bit follows the write. An edge that sees the enable cleared makes the horizon invalid, and it stays invalid after the enable is set again until the next bound or commit. A disabled link keeps its committed records, which still move through the prefetch slots. Only member links take part in the release rule: a head outside the mask never wins, and neither its queue nor its horizon is looked at. The order bits are kept for every link whatever its member bit.
+
+A peer's counter does not go back, so a link enabled again never commits or bounds below the records it still holds. The model keeps the stamp of the youngest held record as the floor of an invalid horizon, and forgets it when the link holds nothing, since the invalid horizon then blocks every release until the next bound or commit.
+
 .. list-table:: Merge pipeline properties
    :header-rows: 1
 
@@ -55,7 +59,10 @@ Between cycles the environment can commit a record on a link (its stamp not belo
      - rule
    * - release order (R1, R2)
      - assertion
-     - releases never go back in (stamp, link) order, and no other link holds or can still deliver a record that is earlier in that order
+     - when a record is released, no other member link holds or can still deliver a record that is earlier in (stamp, link) order
+   * - member mask
+     - assertion
+     - no record is released from a link whose member bit is 0
    * - fresh order bits (R3)
      - invariant and assertion
      - the head-against-head bits of heads taking part equal the order of their stamps, and the bits select the oldest head
@@ -64,12 +71,14 @@ Between cycles the environment can commit a record on a link (its stamp not belo
      - a link that releases with its next and skid entries full has a head taking part and a next entry in the following cycle, so one link can win every cycle
    * - no deadlock
      - liveness
-     - from every reachable state all queues can drain, so the oldest eligible record is always released in the end
+     - from every reachable state all queues can drain, except the queue of a link left disabled for good, which holds nothing back
+
+The release order is checked at the release, against what every member link holds and can still deliver, rather than against earlier releases. Because a member link checked in this way can only release later records, every record leaves after all records released while its own link was a member. Records can leave after later stamps only when they were held, or committed after an enable, across releases made while their link was outside the mask, as the specification allows. The deadlock property covers a link that is never enabled and never connected, and a link disabled with records in any of its slots.
 
 Results
 -------
 
-The figures are from ``make model`` at the commit that adds the models, on the project machine with two threads.
+The link protocol figures are from ``make model`` at the commit that adds the models, and the merge pipeline figures from the run that adds the member mask, on the project machine with two threads.
 
 .. list-table::
    :header-rows: 1
@@ -85,12 +94,12 @@ The figures are from ``make model`` at the commit that adds the models, on the p
      - 6 s
      - pass
    * - merge pipeline
-     - 2 links, stamps 0 and 1, one SRAM record and four prefetch slots per link
-     - 799,555
-     - 37 s
+     - 2 links, stamps 0 and 1, one SRAM record and four prefetch slots per link, enable of link 1 switched
+     - 2,094,780
+     - 67 s
      - pass
 
-The whole target, with the six planted faults, takes about 75 s. A merge run with stamps 0 to 3 and two SRAM records per link passed 170 million states in 30 minutes without finishing, so the stamp range was cut to two values. Equal stamps on two links and a record of one link between two records of another are still reached.
+The whole target, with the eight planted faults, takes 185 s. The merge run with planted fault 3 has to explore the whole state space before the liveness check fails, and takes 86 s for 2,039,676 states. The merge model with ``TOGGLED`` set to 0 switches link 0 instead, which wins ties, and passed with 2,139,060 states in 72 s. With the switched link chosen by the start state instead (4,233,840 states) the check passed in 140 s, but planted fault 3 then took 223 s and the whole target would exceed five minutes, so the target switches one link. A merge run with stamps 0 to 3 and two SRAM records per link passed 170 million states in 30 minutes without finishing, so the stamp range was cut to two values. Equal stamps on two links and a record of one link between two records of another are still reached.
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -116,6 +125,12 @@ The whole target, with the six planted faults, takes about 75 s. A merge run wit
    * - merge pipeline 2
      - a link whose committed records have not reached its head is judged by its horizon
      - release order
+   * - merge pipeline 3
+     - a link outside the member mask still holds back release, as before the mask
+     - no deadlock
+   * - merge pipeline 4
+     - the head of a link outside the member mask can still win
+     - member mask
 
 Decisions for the specification
 -------------------------------
@@ -129,6 +144,7 @@ The models needed the following rules, which the specification must state.
 5. A deframer outside RUN discards frame flits without a flag. Records that reach a framer outside RUN are discarded. The model keeps records already in the framer's buffer and sends them after the next initialization, whereas the design flushes the buffer when the link leaves RUN and sets LINK_STATUS.dropped. The model's rule is the stricter case for credit ownership, since it carries more records across the initialization, so its result holds for the design too.
 6. The order-bit table is updated at each edge as follows. The winner's new head takes its next-against-head bits. Every other link's next-against-head bit toward the winner takes the next-against-next bit. Bits of an entry entering the next slot are compared as it enters. A head that filled from empty gets its bits compared in the following cycle, in which no release can take place.
 7. Records of one link with equal stamps are released in queue order.
+8. A link enabled again with records held takes part with its held head at once, before its horizon is valid again, so release does not stop until the peer's first bound or commit. This keeps the release order only if the peer sends no record or bound older than the records still held, which holds while the peer's counter is not set back. With the floor removed from the model, link 0 releases a record of stamp 1 while link 1, enabled again with a held head of stamp 1, has no valid horizon, and a peer whose counter was set back could then deliver a record of stamp 0 on link 1.
 
 Counterexamples and bench cases
 -------------------------------
@@ -148,14 +164,18 @@ Each counterexample below becomes a case of the testbench.
      - Review case 2: the peer sends eight initialization flits in one round trip. The peer's credit count after initialization must equal 256 minus the records held.
    * - Link variant 3. End 1 is re-initialized while its credit-return counter still holds the grant, and the new grant is added to it, giving 4 credits for 2 entries.
      - CTRL.reinit in the first cycles of RUN and while the merge releases records, checking credits plus pulses and records in flight plus held records against 256.
-   * - Merge variant 1. Link 0 releases and its head is refilled while link 1's next entry still holds a bit computed against the departed head. Link 1's refilled head then carries a wrong head-against-head bit and the merge picks the younger head.
+   * - Merge variant 1. Link 0 holds stamps 0 and 1 and link 1 holds 0 and 0. Link 0 releases its 0 and link 1 then releases its first 0, and link 1's second record takes a head-against-head bit that was computed against link 0's departed head, so the bits rank it after link 0's 1.
      - Review case 3: link 0 with head 10 and next 30, link 1 with head 20 and next 25. Replay must be 10, 20, 25, 30 with one release per cycle.
-   * - Merge variant 2. Link 0's head fills from empty with stamp 1 while a lower bound has raised its horizon to 2, and link 1 releases its record with stamp 1 before link 0's.
-     - R1 with equal stamps: a commit and a lower bound on an empty link in the same cycle as another link's head of equal stamp, in both link orders.
+   * - Merge variant 2. Link 1 commits a 0 and then a 1 while link 0 releases its records of stamp 0 and brings its 1 to the head. With link 1's 0 still in its next entry and its horizon at 1, link 0 releases its 1 before link 1's 0.
+     - R1 with equal stamps: a commit and a lower bound on an empty link in the same cycle as another link's head of equal stamp, in both link orders, and a commit whose record is still in the prefetch while the link's horizon already equals the other head's stamp.
+   * - Merge variant 3. Both links hold records of stamp 0, and link 0 also holds a 1, when link 1 is disabled and left disabled. Link 0 releases its 0 in the cycle before the member bit clears, and then link 1's held head blocks link 0's records of stamp 1 for good. With link 1 never enabled, its invalid horizon blocks link 0's first record in the same way.
+     - ``link_en[1]`` cleared while link 1's queue holds records older than link 0's, and a chip with link 1 never enabled. Every record of link 0 must be replayed.
+   * - Merge variant 4. Link 1 commits a record of stamp 0 and is disabled while the record is in its prefetch. When its head fills and link 0 is empty with horizon 1, link 1's head wins and is released although its member bit is 0.
+     - ``link_en[1]`` cleared while a record of link 1 moves through the prefetch and link 0's horizon is past it. Nothing of link 1 may be replayed until ``link_en[1]`` is set again.
 
 What the models leave out
 -------------------------
 
 The link protocol model sends records in one direction only. The other direction carries initialization flits and credit pulses, which is all the handshake needs because both ends run the same link states. A record is one flit rather than an edge word and a boundary word. A CRC error is only a bad tail, so a bad header count, a protocol error and the gap error are not modelled. Stamps, LINK_INIT_OFFSET, the stale-horizon rule and clearing CTRL.link_en are not modelled, and the link delay is fixed at one cycle.
 
-The merge pipeline model checks two links. With three links and stamps 0 and 1 the run had explored 22.6 million states after 200 s with 7.8 million still queued and no error, so three links are not checked within the time limit. Stamps do not wrap, the stale-horizon rule and CTRL.replay_en are not modelled, and the horizon of an empty link is always valid once set. The read side's stamp rebuild and the SRAM timing beyond the read register are taken as correct.
+The merge pipeline model checks two links. With three links and stamps 0 and 1 the run had explored 22.6 million states after 200 s with 7.8 million still queued and no error, so three links are not checked within the time limit. Only one link's enable changes in a run, and link 0 is switched only in the run made by hand. Stamps do not wrap, and the stale-horizon rule, CTRL.replay_en and the invalidation by a received initialization code are not modelled. A disabled link's commits simply stop, so the frame discarded when ``link_en`` is cleared is not modelled, and the time a link takes to reach RUN after it is enabled is not modelled either. The read side's stamp rebuild and the SRAM timing beyond the read register are taken as correct.

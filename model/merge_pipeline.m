@@ -3,8 +3,13 @@ const
   DEPTH: 1;
   LAST_STAMP: 1;
 
+  -- the link whose enable can change, the other is enabled from reset
+  TOGGLED: 1;
+
   -- 0 for the checked design, 1 to keep the next-vs-head bit when the other head changes,
-  -- 2 to use the horizon of a link whose committed records have not reached its head
+  -- 2 to use the horizon of a link whose committed records have not reached its head,
+  -- 3 to let a link outside the member mask hold back release,
+  -- 4 to let the head of a link outside the member mask win
   VARIANT: 0;
 
 type
@@ -21,16 +26,25 @@ var
   sram: array [LinkId] of array [0..DEPTH - 1] of Stamp;
   stored: array [LinkId] of 0..DEPTH;
   taking_part: array [LinkId] of boolean;
+
+  -- CTRL.link_en and the merge's registered copy
+  enable: array [LinkId] of boolean;
+  member: array [LinkId] of boolean;
+
+  -- an invalid horizon keeps the stamp of the youngest held record, so that a link enabled
+  -- again never commits below the records it still holds. the peer's counter does not go back.
   horizon: array [LinkId] of Bound;
+  horizon_valid: array [LinkId] of boolean;
   horizon_reg: array [LinkId] of Bound;
 
   head_head: Bits;
   next_head: Bits;
   next_next: Bits;
 
-  last_stamp: Stamp;
-  last_link: LinkId;
   steady: array [LinkId] of boolean;
+
+  -- a link left disabled for good, LINKS for none
+  retired: Choice;
 
 function Before(a: Stamp; i: LinkId; b: Stamp; j: LinkId): boolean;
 begin
@@ -45,6 +59,20 @@ end;
 function Holds(i: LinkId): boolean;
 begin
   return stored[i] > 0 | exists k: Slot do Valid(i, k) endexists;
+end;
+
+function Youngest(i: LinkId): Stamp;
+var s: Stamp;
+begin
+  if stored[i] > 0 then
+    return sram[i][stored[i] - 1];
+  endif;
+  for k: Slot do
+    if Valid(i, k) then
+      s := chain[i][k];
+    endif;
+  endfor;
+  return s;
 end;
 
 -- committed records that have not reached a head taking part
@@ -62,10 +90,25 @@ begin
   return h > s | (h = s & j > w);
 end;
 
+function Active(i: LinkId): boolean;
+begin
+  return Valid(i, 0) & taking_part[i] & (member[i] | VARIANT = 4);
+end;
+
+-- the member mask gates the blocking and eligibility terms
+function InRule(j: LinkId): boolean;
+begin
+  return member[j] | VARIANT = 3;
+end;
+
 function MayRelease(w: LinkId): boolean;
 begin
   for j: LinkId do
-    if j != w & !(Valid(j, 0) & taking_part[j]) then
+    if j != w & InRule(j) & !Active(j) then
+      -- a head outside the mask, variant 3 only
+      if Valid(j, 0) & taking_part[j] then
+        return false;
+      endif;
       if Pending(j) & VARIANT != 2 then
         return false;
       endif;
@@ -85,9 +128,9 @@ var w: Choice;
 begin
   w := LINKS;
   for i: LinkId do
-    if Valid(i, 0) & taking_part[i] then
+    if Active(i) then
       if forall j: LinkId do
-           j = i | !(Valid(j, 0) & taking_part[j]) | head_head[i][j]
+           j = i | !Active(j) | head_head[i][j]
          endforall then
         if w != LINKS then error "order bits name two winners"; endif;
         w := i;
@@ -102,7 +145,7 @@ var w: Choice;
 begin
   w := LINKS;
   for i: LinkId do
-    if Valid(i, 0) & taking_part[i] then
+    if Valid(i, 0) & taking_part[i] & member[i] then
       if w = LINKS then
         w := i;
       elsif Before(chain[i][0], i, chain[w][0], w) then
@@ -113,16 +156,14 @@ begin
   return w;
 end;
 
--- no record held by or still to come from another link goes before the released one
+-- no record held by or still to come from another member link goes before the released one
 procedure CheckRelease(w: LinkId);
 var s: Stamp;
 begin
   s := chain[w][0];
-  if !isundefined(last_stamp) then
-    if Before(s, w, last_stamp, last_link) then error "release out of (stamp, link) order"; endif;
-  endif;
+  if !member[w] then error "released from a link outside the member mask"; endif;
   for j: LinkId do
-    if j != w then
+    if j != w & member[j] then
       for k: Slot do
         if Valid(j, k) then
           if Before(chain[j][k], j, s, w) then error "released while an older record is in a prefetch"; endif;
@@ -140,8 +181,6 @@ begin
       endif;
     endif;
   endfor;
-  last_stamp := s;
-  last_link := w;
 end;
 
 startstate
@@ -152,13 +191,15 @@ startstate
   undefine head_head;
   undefine next_head;
   undefine next_next;
-  undefine last_stamp;
-  undefine last_link;
   for i: LinkId do
     stored[i] := 0;
     taking_part[i] := false;
     steady[i] := false;
+    enable[i] := i != TOGGLED;
+    member[i] := false;
+    horizon_valid[i] := false;
   endfor;
+  retired := LINKS;
 endstartstate;
 
 rule "cycle"
@@ -288,26 +329,71 @@ begin
   next_head := nh;
   next_next := nn;
 
-  horizon_reg := horizon;
+  -- horizons reach the merge a cycle late, and a cleared enable invalidates them
+  for i: LinkId do
+    if horizon_valid[i] then
+      horizon_reg[i] := horizon[i];
+    else
+      undefine horizon_reg[i];
+    endif;
+    if !enable[i] then
+      horizon_valid[i] := false;
+    endif;
+    if !horizon_valid[i] then
+      if Holds(i) then
+        horizon[i] := Youngest(i);
+      else
+        undefine horizon[i];
+      endif;
+    endif;
+  endfor;
+  member := enable;
 end;
 
+-- a link reaches RUN only after its member bit is set
 ruleset i: LinkId; s: Stamp do
   rule "commit a record"
-    stored[i] < DEPTH & (isundefined(horizon[i]) | horizon[i] <= s)
+    enable[i] & member[i] & stored[i] < DEPTH & (isundefined(horizon[i]) | horizon[i] <= s)
   ==>
   begin
     sram[i][stored[i]] := s;
     stored[i] := stored[i] + 1;
     horizon[i] := s;
+    horizon_valid[i] := true;
   end;
 endruleset;
 
 ruleset i: LinkId; b: Bound do
   rule "lower bound"
-    isundefined(horizon[i]) | horizon[i] < b
+    enable[i] & member[i] &
+    (isundefined(horizon[i]) | horizon[i] < b | (!horizon_valid[i] & horizon[i] = b))
   ==>
   begin
     horizon[i] := b;
+    horizon_valid[i] := true;
+  end;
+endruleset;
+
+ruleset i: LinkId do
+  rule "enable a link"
+    i = TOGGLED & !enable[i] & retired != i
+  ==>
+  begin
+    enable[i] := true;
+  end;
+
+  rule "disable a link"
+    i = TOGGLED & enable[i]
+  ==>
+  begin
+    enable[i] := false;
+  end;
+
+  rule "leave a link disabled for good"
+    i = TOGGLED & !enable[i] & retired = LINKS
+  ==>
+  begin
+    retired := i;
   end;
 endruleset;
 
@@ -317,5 +403,6 @@ invariant "registered bits match the heads"
       head_head[i][j] = Before(chain[i][0], i, chain[j][0], j)
   endforall endforall;
 
+-- a link left disabled holds nothing back, whatever it still holds itself
 liveness "every record is released"
-  forall i: LinkId do !Holds(i) endforall;
+  forall i: LinkId do i = retired | !Holds(i) endforall;
