@@ -40,7 +40,8 @@ endef
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 finish: $(PNR_DIR)/final.gds
-views: $(VIEWS_DIR)/cetu_slow.lib $(VIEWS_DIR)/cetu_fast.lib
+# the abstract, netlists and layout, which need no sign-off run; make handoff adds the rest
+views: $(PNR_DIR)/final.gds
 eco: $(ECO_DIR)/eco.odb
 
 # clock trees and repair after them
@@ -66,10 +67,6 @@ $(PNR_DIR)/final.gds: $(FINAL_DB)
 	    -rd layer_props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	    -rd picture=$(PNR_DIR)/cetu_layout.png -rd picture_width=$(LAYOUT_PICTURE_WIDTH) \
 	    > $(PNR_DIR)/final_gds.log 2>&1 || { tail -20 $(PNR_DIR)/final_gds.log; exit 1; }
-
-# one corner a session
-$(VIEWS_DIR)/cetu_%.lib: $(FINAL_DB) flow/timing_model.tcl
-	$(call run_stage,flow/timing_model.tcl,VIEW_CORNER=$* FINAL_DIR=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR),$(VIEWS_DIR)/cetu_$*.log)
 
 # last setup and hold repairs on the routed layout, against the parasitics of a sign-off run
 # the copy keeps the ECO from following every later sign-off run, whose layout already holds the ECO

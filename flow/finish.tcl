@@ -20,18 +20,11 @@ detailed_route -check_only -output_drc $reports/final_drc.rpt
 check_antennas -report_file $reports/final_antenna.rpt
 
 # database, layout and netlist
-# the DEF and the database are written ahead of extraction, which drops the router's patches
 write_db $out/final.odb
 write_def $out/final.def
 # decap cells stay in the netlist with supplies, which layout-versus-schematic compares
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8} $views/cetu.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views/cetu_pg.v
-write_sdc $views/cetu.sdc
 
 # abstract for the chip top
 write_abstract_lef -bloat_occupied_layers $views/cetu.lef
-
-# parasitics
-# the kit's rules hold a single nominal model, so one file serves both corners
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $views/cetu.spef
