@@ -12,3 +12,4 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 011,76fbd3a clean clone,whole sign-off,0.239,0.000,0.098,0,0,1189250,"SIGNOFF PASS; IR 0.06%; power 71.2 mW; port traces identical over 4,244 cycles"
 012,be0f465 clean clone,whole sign-off,0.239,0.000,0.098,0,0,1189250,"SIGNOFF PASS, 30 checks, record check against run 011"
 013,flow example design outside the repository,"small routed case, KLayout DRC",,,,,,,"decap cells after detailed routing: M1.b 1 (decap_4 beside a Via1 pad); before: M1.b 0; 6 global density markers and 0 extra-rule markers in both; router 0 in both"
+014,f14d405 with the layout of the current netlist and its sign-off parasitics,hand-off package and model check,,,,,,,"check-views fails: 152 port checks on 14 link 1 inputs whose port buffers sit 0.6 to 1.4 mm from the pins (model hold up to 104 ps optimistic); other ports within +5.2 and -12.6 ps; package constraints within 1.0 ps of the project's"
