@@ -24,12 +24,18 @@ define trial_stage
 	$(TRIAL_ENV) $(PNR) tests/trial_top/$(1).tcl > $(TRIAL_DIR)/$(1).log 2>&1 || { tail -20 $(TRIAL_DIR)/$(1).log; exit 1; }
 endef
 
-.PHONY: trial-top trial-top-signoff trial-top-flat
+.PHONY: trial-top trial-top-signoff trial-top-flat trial-top-sky130
 
 trial-top: $(TRIAL_DIR)/trial_top.gds $(TRIAL_DIR)/trial_top.def
 
+# the package as its manifest lists it
+$(TRIAL_DIR)/manifest.txt: $(HANDOFF_DIR)/MANIFEST
+	@mkdir -p $(dir $@)
+	cd $(HANDOFF_DIR) && sha256sum --check --strict --quiet MANIFEST
+	cp $< $@
+
 # synthesis: the block stays one cell
-$(TRIAL_DIR)/synth.sha: tests/trial_top/trial_top.sv $(BLOCK_LIB_SLOW) $(BLOCK_LEF) tools/trial_top.mk FORCE
+$(TRIAL_DIR)/synth.sha: tests/trial_top/trial_top.sv $(BLOCK_LIB_SLOW) $(BLOCK_LEF) tools/trial_top.mk $(TRIAL_DIR)/manifest.txt FORCE
 	$(call stamp)
 $(TRIAL_DIR)/synth.v: $(TRIAL_DIR)/synth.sha
 	$(call synth_top,trial_top,$(TRIAL_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(BLOCK_LIB_SLOW),\
@@ -105,3 +111,10 @@ $(TRIAL_FLAT_DIR)/%.txt: tests/trial_top/flat_timing.tcl $(TRIAL_DIR)/trial_top.
 trial-top-flat: $(TRIAL_FLAT) tests/trial_top/flat_compare.py
 	python3 tests/trial_top/flat_compare.py $(TRIAL_FLAT) > $(TRIAL_FLAT_DIR)/summary.txt; \
 	    status=$$?; cat $(TRIAL_FLAT_DIR)/summary.txt; exit $$status
+
+# the package's sky130 reference synthesis, run from a copy so that the package stays as it came
+trial-top-sky130: $(HANDOFF_DIR)/sky130/Makefile
+	rm -rf $(TRIAL_DIR)/sky130
+	mkdir -p $(TRIAL_DIR)
+	cp -r $(HANDOFF_DIR)/sky130 $(TRIAL_DIR)/sky130
+	$(MAKE) -C $(TRIAL_DIR)/sky130 THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT)
