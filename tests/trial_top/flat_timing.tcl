@@ -32,22 +32,26 @@ if {$way eq "model"} {
     report_parasitic_annotation
 }
 
-# worst slack over all paths, and over the paths that start or end at a top port
-proc worst {delay {ends {}}} {
-    if {$ends eq ""} {
-        return [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
-    }
-    set least 1e9
-    foreach {side pins} [list -from [all_inputs] -to [all_outputs]] {
-        foreach path [find_timing_paths $side $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-            set least [expr {min($least, [sta::time_sta_ui [$path slack]])}]
-        }
-    }
-    return $least
-}
+# worst slack over all paths, and of each top port's paths
+proc ns {seconds} { format %.4f [sta::time_sta_ui $seconds] }
 
 set file [open $::env(FLAT_OUT) w]
-puts $file [format "%s %s %s %.4f %.4f %.4f %.4f" $mode $role $way [worst max] [worst min] [worst max ports] [worst min ports]]
+puts $file "all $mode $role $way [ns [sta::worst_slack_cmd max]] [ns [sta::worst_slack_cmd min]]"
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    set from [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set slacks {}
+    foreach delay {max min} {
+        set path [lindex [find_timing_paths $from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] 0]
+        lappend slacks [expr {$path eq "" ? "none" : [ns [$path slack]]}]
+    }
+    puts $file "port $name [join $slacks]"
+}
 close $file
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 3
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 3
