@@ -11,6 +11,12 @@ package cetu_ref;
   } rec_t;
 
   typedef struct packed {
+    logic [63:0] cycle;
+    logic [39:0] value;
+    logic valid;
+  } promise_t;
+
+  typedef struct packed {
     longint edge0;
     logic [3:0] domain;
     logic polarity;
@@ -72,16 +78,43 @@ package cetu_ref;
     longint commit_cycle[4][$];
     logic [39:0] promise[4];
     bit promise_valid[4];
+    promise_t trail[4][$];
     logic [39:0] last_stamp;
     int last_link;
     bit last_valid;
     int released_total;
     int committed_total[4];
+    longint now;
+
+    // release rule: links with link_en set, and replay_en
+    bit in_rule[4];
+    bit requested[4];
+    bit settling[4];
+    bit replay;
+    bit replay_requested;
+    bit replay_settling;
+    bit settle_due;
+    longint settle_at;
+    longint rule_changed;
+
+    // records that stayed in a disabled link's queue
+    int held_across[4];
+    bit rejoined[4];
 
     function new();
       last_stamp = 40'h0;
       for (int link = 0; link < 4; link++)
         promise[link] = 40'h0;
+    endfunction
+
+    function void note_promise(int link, longint cycle);
+      promise_t entry;
+      entry.cycle = 64'(cycle);
+      entry.value = promise[link];
+      entry.valid = promise_valid[link];
+      trail[link].push_back(entry);
+      while (trail[link].size() > 1 && longint'(trail[link][1].cycle) + 400 < now)
+        void'(trail[link].pop_front());
     endfunction
 
     function void commit(int link, rec_t rec, longint cycle);
@@ -92,6 +125,7 @@ package cetu_ref;
       committed_total[link]++;
       promise[link] = rec.stamp;
       promise_valid[link] = 1;
+      note_promise(link, cycle);
     endfunction
 
     function void bound(int link, logic [39:0] value);
@@ -99,19 +133,72 @@ package cetu_ref;
         fail($sformatf("peer %0d bound %010h below %010h", link, value, promise[link]));
       promise[link] = value;
       promise_valid[link] = 1;
+      note_promise(link, now);
     endfunction
 
     function void invalidate(int link);
       promise_valid[link] = 0;
+      note_promise(link, now);
     endfunction
 
-    // every record still in the design is lost by rst_n
+    // a CTRL write starts: links and replay_en that change are left unchecked until it has settled
+    function void rule_write(logic [3:0] links, bit replay_en);
+      for (int link = 0; link < 4; link++) begin
+        if (links[link] == requested[link])
+          continue;
+        settling[link] = 1;
+        requested[link] = links[link];
+        if (!links[link]) begin
+          invalidate(link);
+          held_across[link] = committed[link].size();
+          rejoined[link] = 0;
+        end else begin
+          rejoined[link] = 1;
+        end
+      end
+      if (replay_en != replay_requested) begin
+        replay_settling = 1;
+        replay_requested = replay_en;
+      end
+    endfunction
+
+    function void rule_settles(longint cycle);
+      settle_due = 1;
+      settle_at = cycle;
+    endfunction
+
+    function void tick(longint cycle);
+      now = cycle;
+      if (!settle_due || cycle < settle_at)
+        return;
+      for (int link = 0; link < 4; link++) begin
+        in_rule[link] = requested[link];
+        settling[link] = 0;
+      end
+      replay = replay_requested;
+      replay_settling = 0;
+      settle_due = 0;
+      rule_changed = cycle;
+    endfunction
+
+    // every record still in the design is lost by rst_n, and CTRL returns to 0
     function void flush_all();
       for (int link = 0; link < 4; link++) begin
         committed[link].delete();
         commit_cycle[link].delete();
         promise_valid[link] = 0;
+        note_promise(link, now);
+        in_rule[link] = 0;
+        requested[link] = 0;
+        settling[link] = 0;
+        held_across[link] = 0;
+        rejoined[link] = 0;
       end
+      replay = 0;
+      replay_requested = 0;
+      replay_settling = 0;
+      settle_due = 0;
+      rule_changed = now;
       last_valid = 0;
     endfunction
 
@@ -123,10 +210,23 @@ package cetu_ref;
       return held(0) + held(1) + held(2) + held(3);
     endfunction
 
+    function int members();
+      int count;
+      count = 0;
+      for (int link = 0; link < 4; link++)
+        count += in_rule[link];
+      return count;
+    endfunction
+
     function void release_record(int link, rec_t rec, logic [39:0] counter, bit counter_known);
       logic [39:0] age;
+      bit exempt;
       released_total++;
 
+      if (!replay && !replay_settling)
+        fail($sformatf("release on link %0d of %s with replay_en 0", link, rec_text(rec)));
+      if (!in_rule[link] && !settling[link])
+        fail($sformatf("release on link %0d of %s, a link out of the release rule", link, rec_text(rec)));
       if (committed[link].size() == 0) begin
         fail($sformatf("release on link %0d of %s, nothing committed there", link, rec_text(rec)));
         return;
@@ -134,12 +234,19 @@ package cetu_ref;
       if (committed[link][0] != rec)
         fail($sformatf("release on link %0d of %s, expected %s", link, rec_text(rec), rec_text(committed[link][0])));
 
+      // only a record held across a disable may leave behind later stamps, once its link is back
+      exempt = 0;
+      if (held_across[link] > 0) begin
+        held_across[link]--;
+        exempt = rejoined[link];
+      end
+
       // one peer can send several records of one stamp
-      if (last_valid && order_before(rec.stamp, link, last_stamp, last_link))
+      if (last_valid && !exempt && order_before(rec.stamp, link, last_stamp, last_link))
         fail($sformatf("replay went back: (%010h, %0d) after (%010h, %0d)", rec.stamp, link, last_stamp, last_link));
 
       for (int other = 0; other < 4; other++) begin
-        if (other == link)
+        if (other == link || !in_rule[other] || settling[other])
           continue;
         if (committed[other].size() > 0) begin
           if (order_before(committed[other][0].stamp, other, rec.stamp, link))
@@ -162,12 +269,70 @@ package cetu_ref;
       last_valid = 1;
     endfunction
 
-    // steady state: every link holds enough records that reached its head long ago
+    // steady state: every link in the rule holds enough records that reached its head long ago
     function bit steady(longint cycle, int age, int depth);
+      if (members() == 0 || settle_due)
+        return 0;
+      for (int link = 0; link < 4; link++)
+        if (settling[link])
+          return 0;
       for (int link = 0; link < 4; link++) begin
+        if (!in_rule[link])
+          continue;
         if (committed[link].size() < depth)
           return 0;
         if (commit_cycle[link][depth-1] > cycle - age)
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    // the promise of a link that stayed valid from `since` on, at its value of then
+    function bit promise_since(int link, longint since, output logic [39:0] value);
+      value = 40'h0;
+      for (int index = trail[link].size() - 1; index >= 0; index--) begin
+        if (!trail[link][index].valid)
+          return 0;
+        if (longint'(trail[link][index].cycle) <= since) begin
+          value = trail[link][index].value;
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // the first head in (stamp, link) order may leave, judged only on commits and promises that
+    // reached the pins `age` cycles ago or earlier, with the rule unchanged since
+    function bit due(longint cycle, int age, logic [39:0] counter, bit counter_known);
+      int first;
+      logic [39:0] value;
+      logic [39:0] lag;
+      if (!replay || replay_settling || settle_due || cycle - rule_changed < age)
+        return 0;
+      for (int link = 0; link < 4; link++)
+        if (settling[link])
+          return 0;
+      first = -1;
+      for (int link = 0; link < 4; link++)
+        if (in_rule[link] && committed[link].size() > 0 &&
+            (first < 0 || order_before(committed[link][0].stamp, link, committed[first][0].stamp, first)))
+          first = link;
+      if (first < 0 || commit_cycle[first][0] > cycle - age)
+        return 0;
+      for (int other = 0; other < 4; other++) begin
+        if (other == first || !in_rule[other])
+          continue;
+        if (committed[other].size() > 0) begin
+          if (commit_cycle[other][0] > cycle - age)
+            return 0;
+          continue;
+        end
+        if (!promise_since(other, cycle - age, value))
+          return 0;
+        if (!order_before(committed[first][0].stamp, first, value, other))
+          return 0;
+        lag = counter - value;
+        if (!counter_known || lag[39:37] != 0)
           return 0;
       end
       return 1;

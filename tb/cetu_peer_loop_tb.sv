@@ -73,6 +73,9 @@ module cetu_peer_loop_tb;
   task automatic check_board();
     cetu_ref_board merge;
     merge = new();
+    merge.rule_write(4'hF, 1);
+    merge.rule_settles(0);
+    merge.tick(0);
     for (int link = 0; link < 4; link++)
       merge.bound(link, 40'hFF_FFFF_FF00);
     merge.commit(0, make(40'hFF_FFFF_FFFE, 1), 10);
@@ -92,6 +95,71 @@ module cetu_peer_loop_tb;
     merge.release_record(0, make(40'h00_0000_0008, 4), 40'h0, 1);
     expect_count("complaints left after a wrong order", expected_failures, 0, 0);
     expected_failures = 0;
+  endtask
+
+  // links out of the rule neither leave nor hold back, and only records held across a disable may leave late
+  task automatic check_rule();
+    cetu_ref_board merge;
+    int start_errors;
+    logic [39:0] value;
+
+    start_errors = errors;
+    merge = new();
+    merge.rule_write(4'b0011, 1);
+    merge.rule_settles(1);
+    merge.tick(1);
+    merge.bound(1, 40'h060);
+    merge.commit(0, make(40'h050, 1), 1);
+    merge.release_record(0, make(40'h050, 1), 40'h0, 1);
+    expect_count("complaints with links 2 and 3 out of the rule", errors - start_errors, 0, 0);
+
+    // link 1 leaves with two records, a release passes them during the write and after it, and they
+    // leave behind later stamps once link 1 is back
+    merge.commit(1, make(40'h070, 3), 1);
+    merge.commit(1, make(40'h071, 4), 1);
+    merge.rule_write(4'b0001, 1);
+    merge.commit(0, make(40'h080, 5), 1);
+    merge.release_record(0, make(40'h080, 5), 40'h0, 1);
+    merge.rule_settles(7);
+    merge.tick(7);
+    merge.commit(0, make(40'h090, 6), 7);
+    merge.release_record(0, make(40'h090, 6), 40'h0, 1);
+    merge.rule_write(4'b0011, 1);
+    merge.rule_settles(9);
+    merge.tick(9);
+    merge.release_record(1, make(40'h070, 3), 40'h0, 1);
+    merge.release_record(1, make(40'h071, 4), 40'h0, 1);
+    expect_count("complaints on held records leaving after the link came back", errors - start_errors, 0, 0);
+
+    expected_failures = 1;
+    merge.commit(1, make(40'h065, 7), 9);
+    merge.release_record(1, make(40'h065, 7), 40'h0, 1);
+    expect_count("complaints left after a record that was not held went back", expected_failures, 0, 0);
+
+    merge.bound(0, 40'h200);
+    merge.bound(1, 40'h200);
+    expected_failures = 1;
+    merge.commit(2, make(40'h0A0, 8), 9);
+    merge.release_record(2, make(40'h0A0, 8), 40'h0, 1);
+    expect_count("complaints left after a release on a link out of the rule", expected_failures, 0, 0);
+
+    // a head is due once every other link's head or horizon has been past it for the whole age
+    merge = new();
+    merge.rule_write(4'b0011, 1);
+    merge.rule_settles(1);
+    merge.tick(1);
+    merge.tick(2);
+    merge.commit(0, make(40'h010, 1), 2);
+    merge.bound(1, 40'h020);
+    expect_count("due too early", merge.due(30, 40, 40'h100, 1), 0, 0);
+    expect_count("due after the age", merge.due(50, 40, 40'h100, 1), 1, 1);
+    merge.tick(60);
+    merge.invalidate(1);
+    expect_count("due after an invalidation", merge.due(90, 40, 40'h100, 1), 0, 0);
+    merge.tick(61);
+    merge.bound(1, 40'h008);
+    expect_count("due behind a horizon", merge.due(200, 40, 40'h100, 1), 0, 0);
+    expect_count("promise since", merge.promise_since(1, 150, value), 1, 1);
   endtask
 
   initial begin
@@ -148,6 +216,7 @@ module cetu_peer_loop_tb;
 
     // the release scoreboard takes the right order and refuses a wrong one
     check_board();
+    check_rule();
 
     $display("loop: a sent %0d records in %0d frames, %0d bounds, b received %0d records, %0d bounds",
              peer_a.records_tx, peer_a.frames_tx, peer_a.bounds_tx, peer_b.records_rx, peer_b.bounds_rx);

@@ -152,7 +152,7 @@ module cetu_tb;
   logic [31:0] status_seen;
   bit exact_credits;
   bit checking;
-  bit replay_on;
+  logic [31:0] ctrl_value;
   bit link_up [4];
   longint up_since [4];
   int reset_low_cycles;
@@ -196,6 +196,7 @@ module cetu_tb;
     int total;
 
     cycle++;
+    board.tick(cycle);
 
     if (trace_link >= 0 && (tx_valid[trace_link] === 1'b1 || rx_valid[trace_link] === 1'b1 ||
         rx_credit[trace_link] === 1'b1 || tx_credit[trace_link] === 1'b1))
@@ -245,9 +246,9 @@ module cetu_tb;
           release_cycles.push_back(cycle);
       end
 
-      // one release every cycle once every link holds old records
-      if (replay_on && board.steady(cycle, 40, 8) && fpga_rep_valid !== 1'b1)
-        fail($sformatf("merge idle in steady state at cycle %0d (held %0d %0d %0d %0d)", cycle,
+      // a record that every other link has let pass for 40 cycles must leave
+      if (fpga_rep_valid !== 1'b1 && board.due(cycle, 40, capture.counter_at(cycle), capture.offset_known))
+        fail($sformatf("merge idle at cycle %0d with a record due (held %0d %0d %0d %0d)", cycle,
                        board.held(0), board.held(1), board.held(2), board.held(3)));
 
       if (window_left > 0) begin
@@ -483,7 +484,7 @@ module cetu_tb;
     cfg_capture = 0;
     cfg_domain_en = 16'hFFFF;
     cfg_links = '1;
-    replay_on = 0;
+    ctrl_value = 32'h0;
     released_base = board.released_total;
     for (int link = 0; link < 4; link++) begin
       committed_base[link] = board.committed_total[link];
@@ -498,11 +499,20 @@ module cetu_tb;
     wait_base(8);
   endtask
 
+  // the merge takes link_en and replay_en one edge after the performing edge, which comes before pready, and a
+  // release decided just before it still takes four cycles to reach the pins, so the model changes its rule
+  // 8 cycles after the transfer and checks neither rule in between
+  task automatic write_ctrl(logic [31:0] value);
+    board.rule_write(value[7:4], value[1]);
+    write_reg(REG_CTRL, value);
+    board.rule_settles(cycle + 8);
+    ctrl_value = value & 32'hF3;
+  endtask
+
   task automatic set_ctrl(bit capture_en, bit replay_en, logic [3:0] links);
-    write_reg(REG_CTRL, {24'h0, links, 2'b00, replay_en, capture_en});
+    write_ctrl({24'h0, links, 2'b00, replay_en, capture_en});
     wait_base(6);
     cfg_capture = capture_en;
-    replay_on = replay_en;
   endtask
 
   task automatic preset_counter(logic [39:0] value);
@@ -594,7 +604,7 @@ module cetu_tb;
       wait_base(1);
     wait_base(peer[link].delay + 2);
     links_down(4'(1 << link));
-    write_reg(REG_CTRL, {20'h0, 4'(1 << link), 8'hF3});
+    write_ctrl({20'h0, 4'(1 << link), 8'hF3});
     for (int waited = 0; waited < 200 && peer[link].state == RUN; waited++)
       wait_base(1);
     peer[link].hold_tx = 0;
@@ -1022,7 +1032,7 @@ module cetu_tb;
     entries[1] = peer[1].run_entries;
     peer[1].hold_bounds = 1;
     links_down(4'h2);
-    write_reg(REG_CTRL, 32'h0000_02F3);
+    write_ctrl(32'h0000_02F3);
     wait_rerun(4'h2, entries, 2000);
     push(0, mark + 10);
     peer[0].raise_floor(mark + 20);
@@ -1270,11 +1280,11 @@ module cetu_tb;
     peer[link].restart_window = 1;
     if (!from_run) begin
       peer[link].mute();
-      write_reg(REG_CTRL, {20'h0, links, 8'hF3});
+      write_ctrl({20'h0, links, 8'hF3});
       wait_base(30);
     end
     fork
-      write_reg(REG_CTRL, {20'h0, links, 8'hF3});
+      write_ctrl({20'h0, links, 8'hF3});
       begin
         wait_base(offset);
         if (from_run)
@@ -1312,7 +1322,7 @@ module cetu_tb;
       peer[link].design_reset();
     board.flush_all();
     links_down(4'hF);
-    replay_on = 0;
+    ctrl_value = 32'h0;
     cfg_capture = 0;
     fpga_mode = 0;
   endtask
@@ -1638,7 +1648,7 @@ module cetu_tb;
     for (int link = 0; link < 4; link++)
       entries[link] = peer[link].run_entries;
     links_down(4'hF);
-    write_reg(REG_CTRL, 32'h0000_0FF3);
+    write_ctrl(32'h0000_0FF3);
     wait_rerun(4'hF, entries, 3000);
     for (int link = 0; link < 4; link++) begin
       check_reg(link_reg(link, LINK_INIT_OFFSET), 32'h0, 32'hFFFF_FFFF);
@@ -1754,9 +1764,9 @@ module cetu_tb;
     check_reg(REG_DOMAIN_LINKS_HI, 32'h9ABC_DEF0, 32'hFFFF_FFFF);
     check_reg(REG_IRQ_ENABLE, 32'h1ABC, 32'h1FFF);
     check_reg(link_reg(3, LINK_DELAY), 32'h7, 32'hFF);
-    write_reg(REG_CTRL, 32'h0000_0F03);
+    write_ctrl(32'h0000_0F03);
     check_reg(REG_CTRL, 32'h0000_0003, 32'hFFF);
-    write_reg(REG_CTRL, 32'h0);
+    write_ctrl(32'h0);
     write_reg(REG_DOMAIN_EN, 32'hFFFF);
     write_reg(REG_DOMAIN_LINKS_LO, 32'hFFFF_FFFF);
     write_reg(REG_DOMAIN_LINKS_HI, 32'hFFFF_FFFF);
@@ -1785,7 +1795,7 @@ module cetu_tb;
     end
     ctrl_values = '{32'hFFFF_F0F3, 32'h0000_0052, 32'h0000_00A1, 32'h0};
     foreach (ctrl_values[index]) begin
-      write_reg(REG_CTRL, ctrl_values[index]);
+      write_ctrl(ctrl_values[index]);
       for (int link = 0; link < 4; link++)
         peer[link].design_restarted();
       check_full(REG_CTRL, ctrl_values[index] & 32'hF3);
@@ -1949,7 +1959,7 @@ module cetu_tb;
     trace_link = -1;
     exact_credits = 0;
     checking = 0;
-    replay_on = 0;
+    ctrl_value = 32'h0;
     reset_low_cycles = 0;
     cfg_capture = 0;
     cfg_domain_en = 16'hFFFF;
