@@ -84,6 +84,7 @@ package cetu_ref;
     bit last_valid;
     int released_total;
     int committed_total[4];
+    longint released_commit[4];
     longint now;
 
     // release rule: links with link_en set, and replay_en
@@ -103,8 +104,10 @@ package cetu_ref;
 
     function new();
       last_stamp = 40'h0;
-      for (int link = 0; link < 4; link++)
+      for (int link = 0; link < 4; link++) begin
         promise[link] = 40'h0;
+        released_commit[link] = -1;
+      end
     endfunction
 
     function void note_promise(int link, longint cycle);
@@ -138,6 +141,29 @@ package cetu_ref;
 
     function void invalidate(int link);
       promise_valid[link] = 0;
+      note_promise(link, now);
+    endfunction
+
+    // the design stopped accepting frames on a link from cycle `from` on, so the commits and bounds
+    // delivered since are taken back, and their records are returned in order
+    function void cut(int link, longint from, output rec_t dropped[$]);
+      dropped.delete();
+      if (released_commit[link] >= from)
+        fail($sformatf("link %0d released a record whose tail reached it at %0d, after it stopped accepting at %0d",
+                       link, released_commit[link], from));
+      while (commit_cycle[link].size() > 0 && commit_cycle[link][$] >= from) begin
+        dropped.push_front(committed[link].pop_back());
+        void'(commit_cycle[link].pop_back());
+        committed_total[link]--;
+      end
+      while (trail[link].size() > 1 && longint'(trail[link][$].cycle) >= from)
+        void'(trail[link].pop_back());
+      if (trail[link].size() > 0 && longint'(trail[link][$].cycle) < from) begin
+        promise[link] = trail[link][$].value;
+        promise_valid[link] = trail[link][$].valid;
+      end else begin
+        promise_valid[link] = 0;
+      end
       note_promise(link, now);
     endfunction
 
@@ -262,6 +288,7 @@ package cetu_ref;
         end
       end
 
+      released_commit[link] = commit_cycle[link][0];
       committed[link].pop_front();
       commit_cycle[link].pop_front();
       last_stamp = rec.stamp;
@@ -503,6 +530,12 @@ package cetu_ref;
     bit bound_sent_valid;
     bit design_down;
     bit restart_expected;
+    bit cut_expected;
+    longint tail_cycles[$];
+    int cuts;
+    int cut_records;
+    int cut_last_kept;
+    int cut_first_dropped;
     int init_period;
     logic [3:0] code_reserved;
 
@@ -651,6 +684,37 @@ package cetu_ref;
       restart_expected = 1;
     endfunction
 
+    // a re-init is coming, and the design's first INIT1 will tell which frames it still took
+    function void reinit_coming();
+      restart_expected = 1;
+      cut_expected = 1;
+    endfunction
+
+    // the design sends its first INIT1 in the cycle after it leaves RUN, and its deframer took the
+    // last flit in RUN from the pins three cycles before that INIT1 was in its tx_data register.
+    // frames whose tail came later were dropped with the re-init and are sent again.
+    function void stopped_accepting(logic [23:0] low, longint pin_cycle);
+      logic [39:0] now_counter;
+      logic [23:0] delta;
+      longint from;
+      rec_t dropped[$];
+
+      now_counter = capture.counter_at(pin_cycle - 1);
+      delta = low - now_counter[23:0];
+      from = pin_cycle + longint'(signed'(delta)) - 3;
+      board.cut(link, from, dropped);
+      for (int index = dropped.size() - 1; index >= 0; index--)
+        lost.push_front(dropped[index]);
+      foreach (tail_cycles[index]) begin
+        cut_last_kept += tail_cycles[index] == from - 1;
+        cut_first_dropped += tail_cycles[index] == from;
+      end
+      cuts++;
+      cut_records += dropped.size();
+      design_down = 1;
+      cut_expected = 0;
+    endfunction
+
     function int credit_pulses_in_flight();
       int total;
       total = 0;
@@ -660,6 +724,9 @@ package cetu_ref;
     endfunction
 
     function void receive_init(bit second);
+      if (cut_expected)
+        fail($sformatf("link %0d: the first code after a re-init was no INIT1 from RUN", link));
+      cut_expected = 0;
       restart_expected = 0;
       credits = 0;
       rx_phase = 0;
@@ -795,6 +862,8 @@ package cetu_ref;
         if (flit[27:24] != 0)
           fail($sformatf("link %0d init flit %08h has reserved bits set", link, flit));
         capture.init_flit(link, flit[23:0], pin_cycle - 1);
+        if (cut_expected && state == RUN && flit[31:28] == 4'hC)
+          stopped_accepting(flit[23:0], pin_cycle);
         receive_init(flit[31:28] == 4'hD);
         return;
       end
@@ -1004,6 +1073,12 @@ package cetu_ref;
           positions_owed = 2 * flit[27:24] + 1;
         else if (flit[31:28] == 4'hB)
           positions_owed = 1;
+      end
+
+      if (kind == KIND_RECORD_TAIL || kind == KIND_BOUND_TAIL) begin
+        tail_cycles.push_back(cycle);
+        while (tail_cycles.size() > 0 && tail_cycles[0] + 64 < cycle)
+          void'(tail_cycles.pop_front());
       end
 
       // a bad count can be seen at the header already

@@ -100,6 +100,7 @@ module cetu_peer_loop_tb;
   // links out of the rule neither leave nor hold back, and only records held across a disable may leave late
   task automatic check_rule();
     cetu_ref_board merge;
+    rec_t dropped[$];
     int start_errors;
     logic [39:0] value;
 
@@ -142,6 +143,23 @@ module cetu_peer_loop_tb;
     merge.commit(2, make(40'h0A0, 8), 9);
     merge.release_record(2, make(40'h0A0, 8), 40'h0, 1);
     expect_count("complaints left after a release on a link out of the rule", expected_failures, 0, 0);
+
+    // commits and bounds from the cut on are taken back, in order
+    start_errors = errors;
+    merge.tick(20);
+    merge.commit(1, make(40'h210, 9), 20);
+    merge.tick(22);
+    merge.commit(1, make(40'h211, 10), 22);
+    merge.tick(23);
+    merge.bound(1, 40'h215);
+    merge.tick(24);
+    merge.commit(1, make(40'h216, 11), 24);
+    merge.cut(1, 22, dropped);
+    expect_count("records cut", dropped.size(), 2, 2);
+    expect_count("first record cut", int'(dropped[0].stamp), 'h211, 'h211);
+    expect_count("records left", merge.held(1), 1, 1);
+    expect_count("promise after the cut", int'(merge.promise[1]), 'h210, 'h210);
+    expect_count("complaints on the cut", errors - start_errors, 0, 0);
 
     // a head is due once every other link's head or horizon has been past it for the whole age
     merge = new();

@@ -595,20 +595,31 @@ module cetu_tb;
     peer[link].restart();
   endtask
 
-  // hold the peer's frames until the re-init reaches it, because the model cannot tell whether a frame
-  // that meets the design as it leaves RUN was committed
-  task automatic reinit_quiet(int link);
+  // hold the peer's frames and bounds until the last one sent has reached the design
+  task automatic hold_peer(int link);
     peer[link].hold_tx = 1;
     peer[link].hold_bounds = 1;
     for (int waited = 0; waited < 100 && peer[link].tx_flits.size() > 0; waited++)
       wait_base(1);
     wait_base(peer[link].delay + 2);
-    links_down(4'(1 << link));
-    write_ctrl({20'h0, 4'(1 << link), 8'hF3});
-    for (int waited = 0; waited < 200 && peer[link].state == RUN; waited++)
-      wait_base(1);
-    peer[link].hold_tx = 0;
-    peer[link].hold_bounds = 0;
+  endtask
+
+  // a software re-init while the peer keeps sending, whose frames the design takes up to the point that
+  // its first INIT1 gives
+  task automatic reinit_live(int link);
+    link_up[link] = 0;
+    capture.active[link] = 0;
+    capture.lenient[link] = 1;
+    capture.flush(link);
+    peer[link].reinit_coming();
+    write_ctrl(ctrl_value | (32'h100 << link));
+  endtask
+
+  task automatic link_back(int link);
+    link_up[link] = 1;
+    up_since[link] = cycle;
+    capture.active[link] = 1;
+    settle_capture(4'(1 << link));
   endtask
 
   // the design can enter RUN up to a round trip after its peer and drops what it captures until then
@@ -687,6 +698,10 @@ module cetu_tb;
     if (value != 32'(board.released_total - released_base))
       fail($sformatf("RELEASED %0d, replayed %0d", value, board.released_total - released_base));
 
+    for (int link = 0; link < 4; link++)
+      if (peer[link].cuts > 0)
+        $display("link %0d: %0d re-inits under traffic, %0d records dropped, tails at the last cycle taken %0d, at the first cycle dropped %0d",
+                 link, peer[link].cuts, peer[link].cut_records, peer[link].cut_last_kept, peer[link].cut_first_dropped);
     if (capture.measured > 0)
       $display("FIGURE capture_latency_cycles %0d", capture.max_latency);
     $display("run %s: %0d cycles, %0d released, %0d captured edges, %0d latencies measured",
@@ -1682,7 +1697,8 @@ module cetu_tb;
     if (value - expected > 32'd400)
       fail($sformatf("STAMP_LO %08h after preset and adjust, expected just above %08h", value, expected));
 
-    // restarts and re-inits under traffic, with init flits repeated on the longer links
+    // restarts and re-inits under traffic, with init flits repeated on the longer links, and in every round
+    // a re-init of one more link at a random phase of the peer's frames
     traffic(60);
     fpga_sparse(16'hFFFF, 15, 40);
     for (int round = 0; round < 8; round++) begin
@@ -1690,16 +1706,30 @@ module cetu_tb;
       link = (round % 4 == 0) ? 2 : (round % 4 == 1) ? 3 : 0;
       watch_status(link, 400);
       entries[link] = peer[link].run_entries;
-      if (round % 4 == 2) begin
-        reinit_quiet(link);
-      end else begin
+      if (round % 4 == 2)
+        reinit_live(link);
+      else
         restart_peer(link);
-      end
       wait_rerun(4'(1 << link), entries, 3000);
-      link_up[link] = 1;
-      up_since[link] = cycle;
-      capture.active[link] = 1;
-      settle_capture(4'(1 << link));
+      link_back(link);
+
+      link = round % 4;
+      wait_base($urandom_range(17));
+      entries[link] = peer[link].run_entries;
+      reinit_live(link);
+      wait_rerun(4'(1 << link), entries, 3000);
+      link_back(link);
+    end
+
+    // more re-inits under traffic on the farthest and the nearest link
+    for (int round = 0; round < 16; round++) begin
+      int link;
+      link = (round % 2 == 0) ? 0 : 1;
+      watch_status(link, 100 + $urandom_range(17));
+      entries[link] = peer[link].run_entries;
+      reinit_live(link);
+      wait_rerun(4'(1 << link), entries, 3000);
+      link_back(link);
     end
     wait_base(600);
   endtask
