@@ -715,6 +715,12 @@ package cetu_ref;
       cut_expected = 0;
     endfunction
 
+    // a peer whose own link is disabled too drops its unsent records, as the design's framer does
+    function void flush_records();
+      pending.delete();
+      lost.delete();
+    endfunction
+
     function int credit_pulses_in_flight();
       int total;
       total = 0;

@@ -525,6 +525,11 @@ module cetu_tb;
   endtask
 
   task automatic bring_up(logic [3:0] links);
+    enable_links(links, {24'h0, links, 4'h3});
+  endtask
+
+  // LINK_DELAY and CTRL, then the peers' init, and every link in links in RUN
+  task automatic enable_links(logic [3:0] links, logic [31:0] ctrl);
     int entries [4];
     logic [31:0] status;
     for (int link = 0; link < 4; link++) begin
@@ -532,7 +537,9 @@ module cetu_tb;
       if (links[link])
         write_reg(link_reg(link, LINK_DELAY), peer[link].delay);
     end
-    set_ctrl(1, 1, links);
+    write_ctrl(ctrl);
+    wait_base(6);
+    cfg_capture = ctrl[0];
     @(negedge clk_base);
     for (int link = 0; link < 4; link++)
       if (links[link])
@@ -1109,13 +1116,179 @@ module cetu_tb;
     expect_back_to_back(total, $sformatf("merge round %0d", round));
   endtask
 
+  // records only from the peers of links in the rule, the others silent
+  task automatic member_traffic(logic [3:0] links);
+    for (int link = 0; link < 4; link++) begin
+      peer[link].auto_generate = links[link];
+      peer[link].generate_percent = 100;
+      peer[link].floor_follows = 1;
+    end
+  endtask
+
+  // one more link while the others run and the FPGA edges, so the link may send records before the bench
+  // watches it
+  task automatic join_link(int link);
+    capture.lenient[link] = 1;
+    enable_links(4'(1 << link), ctrl_value | (32'h10 << link));
+    settle_capture(4'(1 << link));
+  endtask
+
+  // a link taken out of the rule, with its peer's software doing the same
+  task automatic leave_link(int link);
+    link_up[link] = 0;
+    capture.active[link] = 0;
+    capture.lenient[link] = 1;
+    capture.flush(link);
+    write_ctrl(ctrl_value & ~(32'h10 << link));
+    peer[link].mute();
+    peer[link].flush_records();
+    wait_base(10);
+    check_reg(link_reg(link, LINK_STATUS), 32'h0, 32'h103);
+  endtask
+
+  // releases over 1000 cycles of the workload on the links in the rule, which carry 8 records in 18 cycles
+  // each, up to the merge's one a cycle
+  task automatic measure_rate();
+    int links;
+    int limit;
+    links = board.members();
+    limit = (8000 * links / 18 < 1000) ? 8000 * links / 18 : 1000;
+    wait_base(2000);
+    window_count = 0;
+    window_left = 1000;
+    wait_base(1002);
+    $display("members: %0d links, release_per_kcycle %0d, link limit %0d", links, window_count, limit);
+    if (window_count < limit - 8 * links || window_count > limit + 8 * links)
+      fail($sformatf("%0d links released %0d records in 1000 cycles, expected %0d", links, window_count, limit));
+  endtask
+
+  task automatic expect_no_release(int count, string where);
+    int start_count;
+    start_count = board.released_total;
+    wait_base(count);
+    if (board.released_total != start_count)
+      fail($sformatf("%s: %0d records released", where, board.released_total - start_count));
+  endtask
+
+  task automatic expect_release(int count, int least, string where);
+    int start_count;
+    start_count = board.released_total;
+    wait_base(count);
+    if (board.released_total - start_count < least)
+      fail($sformatf("%s: %0d records released in %0d cycles", where, board.released_total - start_count, count));
+  endtask
+
+  task automatic test_members();
+    int held;
+    int start_count;
+    bit stalled;
+
+    // link 0 alone, the others disabled and their peers silent
+    align_peers(0);
+    member_traffic(4'b0001);
+    bring_up(4'b0001);
+    fpga_sparse(16'hFFFF, 20, 40);
+    measure_rate();
+
+    // link 1 joins while replay runs, and nothing leaves until its peer's first bound
+    peer[1].hold_tx = 1;
+    peer[1].hold_bounds = 1;
+    join_link(1);
+    expect_no_release(300, "link 1 in the rule without a bound");
+    peer[1].hold_tx = 0;
+    peer[1].hold_bounds = 0;
+    member_traffic(4'b0011);
+    expect_release(200, 20, "after link 1's first bound");
+    measure_rate();
+
+    // link 2 joins while replay is held, and counts from the moment replay is set
+    set_ctrl(1, 0, 4'b0011);
+    expect_no_release(100, "replay_en 0");
+    peer[2].hold_tx = 1;
+    peer[2].hold_bounds = 1;
+    join_link(2);
+    member_traffic(4'b0111);
+    expect_no_release(200, "replay_en 0 while link 2 joins");
+    set_ctrl(1, 1, 4'b0111);
+    expect_no_release(300, "replay_en 1 with link 2 in the rule and no bound");
+    peer[2].hold_tx = 0;
+    peer[2].hold_bounds = 0;
+    expect_release(200, 20, "after link 2's first bound");
+    measure_rate();
+
+    // link 3 joins while replay runs
+    join_link(3);
+    member_traffic(4'b1111);
+    wait_base(1000);
+
+    // link 1 leaves with its queue empty while its bound holds the others back
+    peer[1].hold_tx = 1;
+    wait_held(1, 0, 3000);
+    expect_held(1, 0, "link 1 drained");
+    stalled = 0;
+    for (int waited = 0; waited < 2000 && !stalled; waited += 50) begin
+      start_count = board.released_total;
+      wait_base(50);
+      stalled = board.released_total == start_count;
+    end
+    if (!stalled)
+      fail("releases went on past link 1's horizon");
+    leave_link(1);
+    peer[1].hold_tx = 0;
+    member_traffic(4'b1101);
+    expect_release(300, 200, "links 0, 2 and 3 with link 1 out");
+
+    // link 1 comes back with an empty queue while replay runs
+    peer[1].hold_tx = 1;
+    peer[1].hold_bounds = 1;
+    join_link(1);
+    expect_no_release(200, "link 1 back in the rule without a bound");
+    peer[1].hold_tx = 0;
+    peer[1].hold_bounds = 0;
+    member_traffic(4'b1111);
+    expect_release(600, 300, "all four links");
+
+    // link 2 leaves with records in its queue, which stay there while the others go on
+    hold_peer(2);
+    if (board.held(2) == 0)
+      fail("link 2 queue empty before it leaves");
+    leave_link(2);
+    held = board.held(2);
+    $display("members: link 2 left the rule at cycle %0d with %0d records held", cycle, held);
+    member_traffic(4'b1011);
+    expect_release(600, 500, "links 0, 1 and 3 with link 2 out");
+    expect_held(2, held, "link 2 out of the rule");
+
+    // link 2 comes back while replay runs: its held records leave at once, then all waits for its peer
+    $display("members: link 2 back in the rule at cycle %0d", cycle);
+    join_link(2);
+    wait_held(2, 0, 1000);
+    expect_held(2, 0, "link 2 held records after it came back");
+    wait_base(20);
+    expect_no_release(300, "link 2 back in the rule without a bound");
+    peer[2].hold_tx = 0;
+    peer[2].hold_bounds = 0;
+    member_traffic(4'b1111);
+    expect_release(300, 100, "after link 2's first bound");
+  endtask
+
   task automatic test_winrun();
-    logic [39:0] base;
     align_peers(0);
     bring_up(4'hF);
     directed();
-    base = stamp_now() + 100;
+    winrun_cases(stamp_now() + 100);
+  endtask
 
+  function automatic logic [39:0] latest_floor();
+    logic [39:0] latest;
+    latest = peer[0].floor;
+    for (int link = 1; link < 4; link++)
+      if (serial_before(latest, peer[link].floor))
+        latest = peer[link].floor;
+    return latest;
+  endfunction
+
+  task automatic winrun_cases(logic [39:0] base);
     // link 0 wins two, loses one, wins again
     set_ctrl(1, 0, 4'hF);
     for (int index = 0; index < 60; index++) begin
@@ -1968,8 +2141,12 @@ module cetu_tb;
     case (test)
       "workload": test_workload();
       "capture": test_capture();
-      "order": test_order();
+      "order": begin
+        test_order();
+        winrun_cases(latest_floor() + 100);
+      end
       "winrun": test_winrun();
+      "members": test_members();
       "backpressure": test_backpressure();
       "crc": test_crc();
       "reset_base": test_reset_base();
