@@ -5,16 +5,45 @@ read_sdc constraints/func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $signal_layers
 
+# buffers that timing-driven placement left on port nets are taken out first, since a port whose only load is a
+# buffer gets no port buffer of its own, and these stand next to their loads deep in the block
+set block [ord::get_db_block]
+set strays {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[string match rebuffer* $name]} { lappend strays $name }
+    }
+}
+puts "buffers on port nets taken out: [llength $strays]"
+if {[llength $strays] > 0} { remove_buffers {*}$strays }
+
 # a buffer on every switching port
 # clock inputs and the ports held by case analysis are left out, and scan_en gets its tree from repair_design below.
 # this comes first because some scan ports land on the read registers, which are kept untouched from here on
 buffer_ports
 
+# port buffers stay at their pins
+# setup repair would otherwise replace a port buffer by one deep in the block, and the chip top's timing model can
+# hold the long wire from the pin only as pin capacitance
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {[string match input* [$buffer getName]] || [string match output* [$buffer getName]]} {
+            $buffer setDoNotTouch 1
+            $net setDoNotTouch 1
+        }
+    }
+}
+
 # read registers stay at the macro pins
 # setup repair would otherwise move a read register towards its loads or buffer the macro output, and the B_DOUT
 # pins drive at most 60 fF. the registers are kept as they stand, in the stronger size because their outputs run
 # out of the channel
-set block [ord::get_db_block]
 foreach sram [$block getInsts] {
     if {[[$sram getMaster] getName] ne $macro_cell} continue
     foreach iterm [$sram getITerms] {
