@@ -154,10 +154,20 @@ ci-placed: $(PNR_DIR)/timing_placed.txt flow/check_placed.tcl
 ci-early: $(PNR_DIR)/timing_placed.txt
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR_DIR)/cetu_placed.def --out $(CI_DIR)/early
 
-# sign-off: every result from the sources, then the command and the project's own checks
+# sign-off: the block from the sources, its package, the trial chip top, then the project's own checks
+# every step runs, and the last line counts those that failed. SIGNOFF_FLAGS passes --record or --release
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := signoff-run handoff trial-top trial-top-signoff check-floorplan scan-sim xcheck port-traces \
+	port-files check-views trial-top-flat
+
 signoff: finish views
-	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory -k check-floorplan scan-sim xcheck port-traces port-files
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
