@@ -157,3 +157,28 @@ that made the parasitics ended FAIL on checks that this run does not judge.
 hold them by case analysis, as sign-off does. The models' clock-tree
 latencies were not compared with the block's, and the sky130 synthesis was
 not run at four threads.
+
+After the port buffer fix
+-------------------------
+
+Timing-driven placement had left a buffer on 86 port nets next to the loads,
+so ``buffer_ports`` saw a port already buffered and gave it none. The
+placement stage now takes those buffers out ahead of ``buffer_ports`` and
+keeps every port buffer and port net from later repair (commit fc9dd99).
+Every port now reaches its buffer within 100 um of the pin. The layout was
+rebuilt and timed with ``--only slack,electrical,clocks,corners,parasitics``,
+and ``make handoff check-views`` ran on it with those parasitics::
+
+    mode    corner            checks  sdc ps   setup ps                    hold ps                     output late ps              output early ps
+    func    slow_1p08V_125C   998     -1.0     +5.4 scan_in[8]             -13.7 apb_paddr[3]          -7.0 apb_prdata[22]         +5.5 apb_prdata[22]
+    func    typ_1p20V_25C     998     +0.9     +4.4 apb_pwdata[9]          -9.0 apb_pwdata[4]          -5.6 scan_out[8]            +4.1 apb_prdata[30]
+    func    fast_1p32V_m40C   998     +0.9     +3.5 apb_pwrite             -5.7 apb_pwdata[3]          -4.3 apb_pready             +3.5 apb_prdata[2]
+    shift   slow_1p08V_125C   998     -1.0     +5.4 scan_in[8]             -13.7 apb_paddr[3]          -7.0 apb_prdata[22]         +5.4 apb_prdata[22]
+    shift   typ_1p20V_25C     998     -0.9     +4.4 apb_pwdata[9]          -9.0 apb_pwdata[4]          -5.6 scan_out[8]            +4.1 apb_prdata[30]
+    shift   fast_1p32V_m40C   998     -0.9     +3.4 apb_pwrite             -5.7 apb_pwdata[3]          -4.3 apb_pready             +3.5 apb_prdata[2]
+    every port check within tolerance
+
+The most optimistic model error is now +5.5 ps and the most pessimistic
+-13.7 ps, both on APB pins, so ``make check-views`` passes. The sign-off
+slack of the rebuilt layout is +0.608 ns setup and +0.098 ns hold, with a port
+register skew of 39 ps.
