@@ -23,15 +23,15 @@ def worst(values, side):
 
 
 def spread(model, flat, side):
-    """The ports where the model's slack lies furthest above and below flat timing's."""
-    gaps = [(model[name][side] - flat[name][side], name) for name in model
-            if name in flat and model[name][side] is not None and flat[name][side] is not None]
-    return max(gaps), min(gaps)
+    """The two ports where the model's slack lies furthest above flat timing's, and the one furthest below."""
+    gaps = sorted((model[name][side] - flat[name][side], name) for name in model
+                  if name in flat and model[name][side] is not None and flat[name][side] is not None)
+    return gaps[:-3:-1], gaps[0]
 
 
 print("slack in ns over the paths through the top's ports, by the block's model and flat, and flat over the whole design")
 print(f"{'mode':6} {'corner':6} {'side':6} {'model':>8} {'flat':>8} {'diff':>7} {'all flat':>9}  "
-      f"{'most optimistic port':32} {'most pessimistic port':32}")
+      f"{'most optimistic ports':52} {'most pessimistic port':28}")
 failed = []
 for mode, corner in sorted({key[:2] for key in totals}, key=lambda key: (key[0] != "func", key[0], key[1] != "slow")):
     if (mode, corner, "model") not in totals or (mode, corner, "flat") not in totals:
@@ -39,9 +39,10 @@ for mode, corner in sorted({key[:2] for key in totals}, key=lambda key: (key[0] 
     model, flat = ports[mode, corner, "model"], ports[mode, corner, "flat"]
     for side, name in enumerate(("setup", "hold")):
         model_worst, flat_worst, whole = worst(model, side), worst(flat, side), totals[mode, corner, "flat"][side]
-        (high, high_port), (low, low_port) = spread(model, flat, side)
+        highest, (low, low_port) = spread(model, flat, side)
+        optimistic = ", ".join(f"{gap:+.3f} {port}" for gap, port in highest)
         print(f"{mode:6} {corner:6} {name:6} {model_worst:8.3f} {flat_worst:8.3f} {model_worst - flat_worst:+7.3f} {whole:9.3f}  "
-              f"{f'{high:+.3f} {high_port}':32} {f'{low:+.3f} {low_port}':32}")
+              f"{optimistic:52} {low:+.3f} {low_port}")
         if min(flat_worst, whole) < 0:
             failed.append(f"{mode} {corner} {name}")
     only = sorted(set(model) ^ set(flat))

@@ -113,7 +113,7 @@ trial-top-flat: $(TRIAL_FLAT) tests/trial_top/flat_compare.py
 	    status=$$?; cat $(TRIAL_FLAT_DIR)/summary.txt; exit $$status
 
 # the package's sky130 reference synthesis, run from a copy so that the package stays as it came
-trial-top-sky130: $(HANDOFF_DIR)/sky130/Makefile
+trial-top-sky130: $(TRIAL_DIR)/manifest.txt
 	rm -rf $(TRIAL_DIR)/sky130
 	mkdir -p $(TRIAL_DIR)
 	cp -r $(HANDOFF_DIR)/sky130 $(TRIAL_DIR)/sky130
