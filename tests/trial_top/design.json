@@ -58,7 +58,6 @@
       "+test=workload",
       "+test=capture",
       "+test=order",
-      "+test=winrun",
       "+test=backpressure",
       "+test=crc",
       "+test=reset_base",
@@ -66,7 +65,8 @@
       "+test=wrap",
       "+test=stale",
       "+test=realign",
-      "+test=regs"
+      "+test=regs",
+      "+test=members"
     ],
     "timescale": "1ns/1ps"
   },
