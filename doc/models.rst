@@ -41,15 +41,19 @@ A flit that a state does not expect is an error of the model: a header inside a 
 Merge pipeline model
 --------------------
 
-``model/merge_pipeline.m`` is cycle accurate. Each link has its committed records in the SRAM and the four prefetch slots: read register, skid entry, next entry and head. In every cycle each slot moves one place toward the head if the place ahead is free after the release, and a read is issued only when the read register will be free at the edge, so its data is taken at the first edge after the read. No other stall or bypass exists.
+``model/merge_pipeline.m`` is cycle accurate. Each link has its committed records in the SRAM and the four prefetch slots: read register, skid entry, next entry and head. In every cycle each slot moves one place toward the head if the place ahead is free after the pops, and a read is issued only when the read register will be free at the edge, so its data is taken at the first edge after the read. No other stall or bypass exists.
 
-The merge keeps the registered order bits of the specification: head against head, next against head and next against next, for every ordered pair of links. The winner is chosen from the head-against-head bits alone. At the edge the bits of the new heads are selected by the winner from the stored bits, and a comparison is made only for an entry entering the next slot and for a head that has waited its cycle after filling from empty. Eligibility uses the horizons registered in the previous cycle. A head that fills from empty takes part one cycle later and blocks every release until then, and a link with committed records that are not in a head taking part blocks every release.
+The merge keeps the registered order bits of the specification: head against head, next against head and next against next, for every ordered pair of links. The winner is chosen from the head-against-head bits alone. At the edge the bits of the new heads are selected by the pops from the stored bits, and a comparison is made only for an entry entering the next slot and for a head that has waited its cycle after filling from empty. Two heads can be popped in one cycle, the winner's and a discarded one, and the new heads then take the next-against-next bit. Eligibility uses the horizons registered in the previous cycle. A head that fills from empty takes part one cycle later and blocks every release until then, and a member link with committed records that are not in a head taking part blocks every release.
 
 Between cycles the environment can commit a record on a link (its stamp not below the link's horizon, which then rises to it) or raise a link's horizon with a lower bound. The largest bound is one past the last stamp, which stands for a link that sends nothing more.
 
-Each link has an enable (``CTRL.link_en``) and a member bit that the merge registers from it at every edge. Link 0 is enabled from reset. The environment can clear and set the enable of link 1 between any two cycles, and once link 1 is disabled it can leave it disabled for good. A link commits records and bounds only while both its enable and its member bit are set, because it reaches RUN only after the member bit follows the write. An edge that sees the enable cleared makes the horizon invalid, and it stays invalid after the enable is set again until the next bound or commit. A disabled link keeps its committed records, which still move through the prefetch slots. Only member links take part in the release rule: a head outside the mask never wins, and neither its queue nor its horizon is looked at. The order bits are kept for every link whatever its member bit.
+Each link has an enable (``CTRL.link_en``) and a member bit that the merge registers from it at every edge. Link 0 is enabled from reset. The environment can clear and set the enable of link 1 between any two cycles. A link commits records and bounds only while both its enable and its member bit are set, because it reaches RUN only after the member bit follows the write. Only member links take part in the release rule: a head outside the mask never wins, and neither its queue nor its horizon is looked at. A head outside the mask that takes part is popped without release in every cycle, beside the release of the winner, and its slots refill as after a release. It matches the discard of ``cetu_merge`` cycle by cycle. The order bits are kept for every link whatever its member bit.
 
-A peer's counter does not go back, so a link enabled again never commits or bounds below the records it still holds. The model keeps the stamp of the youngest held record as the floor of an invalid horizon, and forgets it when the link holds nothing, since the invalid horizon then blocks every release until the next bound or commit.
+An edge that sees the enable cleared makes the horizon invalid, and it stays invalid after the enable is set again until the next bound or commit. A frame whose tail was at the pins up to the write commits in the cycle after it, as one record that leaves the horizon invalid. Once cleared, the enable is set again six cycles later at the earliest (``OFF_CYCLES``), which is what the discard needs in the model to empty a queue that took such a frame (decision 8).
+
+A link without a valid horizon brings nothing older than a record it still holds, because the peer's counter does not go back, and nothing older than the last released record. The second condition stands for the software rule in the CETU core specification (Known hazards) for enabling a link while replay runs. Without it, link 1 comes back and commits a record of stamp 0 after link 0 has released a 1 while link 1 was out, and the replay goes back as that section describes (a run by hand fails the replay order after 214,818 states).
+
+For the liveness property the environment can fix the enables for good at any point where no frame is left to commit after a write. From then on no record arrives, and every member peer sends its last bound at the first edge it can.
 
 .. list-table:: Merge pipeline properties
    :header-rows: 1
@@ -60,6 +64,9 @@ A peer's counter does not go back, so a link enabled again never commits or boun
    * - release order (R1, R2)
      - assertion
      - when a record is released, no other member link holds or can still deliver a record that is earlier in (stamp, link) order
+   * - replay order
+     - assertion
+     - no released record is earlier in (stamp, link) order than the record released before it
    * - member mask
      - assertion
      - no record is released from a link whose member bit is 0
@@ -68,17 +75,17 @@ A peer's counter does not go back, so a link enabled again never commits or boun
      - the head-against-head bits of heads taking part equal the order of their stamps, and the bits select the oldest head
    * - refill rate
      - assertion
-     - a link that releases with its next and skid entries full has a head taking part and a next entry in the following cycle, so one link can win every cycle
-   * - no deadlock
+     - a link that pops with its next and skid entries full has a head taking part and a next entry in the following cycle, so one link can win every cycle and a queue outside the mask loses one record a cycle
+   * - every record leaves
      - liveness
-     - from every reachable state all queues can drain, except the queue of a link left disabled for good, which holds nothing back
+     - once the enables stay as they are and no record arrives, every queue empties, by release on a member link and by discard on any other
 
-The release order is checked at the release, against what every member link holds and can still deliver, rather than against earlier releases. Because a member link checked in this way can only release later records, every record leaves after all records released while its own link was a member. Records can leave after later stamps only when they were held, or committed after an enable, across releases made while their link was outside the mask, as the specification allows. The deadlock property covers a link that is never enabled and never connected, and a link disabled with records in any of its slots.
+The release order is checked at the release against what every member link holds and can still deliver. A link without a valid horizon can deliver what the environment above allows it. The replay order is checked against the last release across every change of the mask, which the model with held records could not do. With the discard, no record leaves after a record released while its own link was outside the mask, provided the wait of decision 8 is kept. The liveness property covers a link that is never enabled and never connected, and a link disabled with records in any of its slots.
 
 Results
 -------
 
-The link protocol figures are from ``make model`` at the commit that adds the models, and the merge pipeline figures from the run that adds the member mask, on the project machine with two threads.
+The figures are from ``make model`` on the project machine with two threads.
 
 .. list-table::
    :header-rows: 1
@@ -86,20 +93,23 @@ The link protocol figures are from ``make model`` at the commit that adds the mo
    * - model
      - size checked
      - states
+     - rules fired
      - time
      - result
    * - link protocol
      - queue of 2 entries, framer buffer of 2, frames of 1 or 2 records, link delay 1, initialization period 4
      - 338,061
-     - 6 s
+     - 1,426,628
+     - 5 s
      - pass
    * - merge pipeline
      - 2 links, stamps 0 and 1, one SRAM record and four prefetch slots per link, enable of link 1 switched
-     - 2,094,780
-     - 67 s
+     - 2,745,782
+     - 7,319,771
+     - 53 s
      - pass
 
-The whole target, with the eight planted faults, takes 185 s. The merge run with planted fault 3 has to explore the whole state space before the liveness check fails, and takes 86 s for 2,039,676 states. The merge model with ``TOGGLED`` set to 0 switches link 0 instead, which wins ties, and passed with 2,139,060 states in 72 s. With the switched link chosen by the start state instead (4,233,840 states) the check passed in 140 s, but planted fault 3 then took 223 s and the whole target would exceed five minutes, so the target switches one link. A merge run with stamps 0 to 3 and two SRAM records per link passed 170 million states in 30 minutes without finishing, so the stamp range was cut to two values. Equal stamps on two links and a record of one link between two records of another are still reached.
+The whole target, with the nine planted faults, takes 157 s. The merge run with planted fault 3 has to explore the whole state space before the liveness check fails, and takes 56 s for 2,700,971 states. Every other merge fault stops within 2 s, and the link faults take at most 5 s. The merge model with ``TOGGLED`` set to 0 switches link 0 instead, which wins ties, and passed with 2,820,856 states in 53 s. With ``OFF_CYCLES`` set to 5 the replay order fails after 564,308 states (decision 8). With the model before the discard, a merge run with stamps 0 to 3 and two SRAM records per link passed 170 million states in 30 minutes without finishing, so the stamp range was cut to two values. Equal stamps on two links and a record of one link between two records of another are still reached.
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -127,10 +137,13 @@ The whole target, with the eight planted faults, takes 185 s. The merge run with
      - release order
    * - merge pipeline 3
      - a link outside the member mask still holds back release, as before the mask
-     - no deadlock
+     - every record leaves
    * - merge pipeline 4
      - the head of a link outside the member mask can still win
      - member mask
+   * - merge pipeline 5
+     - the records of a link outside the member mask are held instead of discarded, as in the earlier draft of the rule
+     - replay order
 
 Decisions for the specification
 -------------------------------
@@ -144,7 +157,7 @@ The models needed the following rules, which the specification must state.
 5. A deframer outside RUN discards frame flits without a flag. Records that reach a framer outside RUN are discarded. The model keeps records already in the framer's buffer and sends them after the next initialization, whereas the design flushes the buffer when the link leaves RUN and sets LINK_STATUS.dropped. The model's rule is the stricter case for credit ownership, since it carries more records across the initialization, so its result holds for the design too.
 6. The order-bit table is updated at each edge as follows. The winner's new head takes its next-against-head bits. Every other link's next-against-head bit toward the winner takes the next-against-next bit. Bits of an entry entering the next slot are compared as it enters. A head that filled from empty gets its bits compared in the following cycle, in which no release can take place.
 7. Records of one link with equal stamps are released in queue order.
-8. A link enabled again with records held takes part with its held head at once, before its horizon is valid again, so release does not stop until the peer's first bound or commit. This keeps the release order only if the peer sends no record or bound older than the records still held, which holds while the peer's counter is not set back. With the floor removed from the model, link 0 releases a record of stamp 1 while link 1, enabled again with a held head of stamp 1, has no valid horizon, and a peer whose counter was set back could then deliver a record of stamp 0 on link 1.
+8. ``CTRL.link_en[N]`` is set again only once the discard has emptied the queue of link N. Records still in the queue when the member bit returns take part at once, before the horizon is valid again, so release does not stop, and they can leave after records released while the link was out. Since the discard takes one record a cycle once the prefetch is full, a full queue of 256 records is empty a few cycles more than 256 cycles after the member bit clears, which is under 2 µs at 140 MHz. A design that goes on discarding after the enable is set, until the records committed before the write have left, would make this wait unnecessary.
 
 Counterexamples and bench cases
 -------------------------------
@@ -166,16 +179,20 @@ Each counterexample below becomes a case of the testbench.
      - CTRL.reinit in the first cycles of RUN and while the merge releases records, checking credits plus pulses and records in flight plus held records against 256.
    * - Merge variant 1. Link 0 holds stamps 0 and 1 and link 1 holds 0 and 0. Link 0 releases its 0 and link 1 then releases its first 0, and link 1's second record takes a head-against-head bit that was computed against link 0's departed head, so the bits rank it after link 0's 1.
      - Review case 3: link 0 with head 10 and next 30, link 1 with head 20 and next 25. Replay must be 10, 20, 25, 30 with one release per cycle.
-   * - Merge variant 2. Link 1 commits a 0 and then a 1 while link 0 releases its records of stamp 0 and brings its 1 to the head. With link 1's 0 still in its next entry and its horizon at 1, link 0 releases its 1 before link 1's 0.
+   * - Merge variant 2. Link 0's head holds a 1 when link 1, just enabled, commits a 0 and sends a bound of 1. With the 0 still in link 1's read register and its horizon at 1, link 0 releases its 1 before link 1's 0.
      - R1 with equal stamps: a commit and a lower bound on an empty link in the same cycle as another link's head of equal stamp, in both link orders, and a commit whose record is still in the prefetch while the link's horizon already equals the other head's stamp.
-   * - Merge variant 3. Both links hold records of stamp 0, and link 0 also holds a 1, when link 1 is disabled and left disabled. Link 0 releases its 0 in the cycle before the member bit clears, and then link 1's held head blocks link 0's records of stamp 1 for good. With link 1 never enabled, its invalid horizon blocks link 0's first record in the same way.
-     - ``link_en[1]`` cleared while link 1's queue holds records older than link 0's, and a chip with link 1 never enabled. Every record of link 0 must be replayed.
-   * - Merge variant 4. Link 1 commits a record of stamp 0 and is disabled while the record is in its prefetch. When its head fills and link 0 is empty with horizon 1, link 1's head wins and is released although its member bit is 0.
-     - ``link_en[1]`` cleared while a record of link 1 moves through the prefetch and link 0's horizon is past it. Nothing of link 1 may be replayed until ``link_en[1]`` is set again.
+   * - Merge variant 3. Link 1 is disabled and left disabled while link 0 holds records of stamp 1 and link 1 holds records of stamp 0, one of them from the frame committed after the write. Link 1's records are discarded, but its invalid horizon holds back link 0's records for good.
+     - ``link_en[1]`` cleared and left cleared while link 1's queue holds records older than link 0's, and a chip with link 1 never enabled. Every record of link 0 must be replayed, and every record of link 1 discarded with ``LINK_STATUS.dropped`` set.
+   * - Merge variant 4. Link 1 commits a record of stamp 0 and is disabled at once. When the record has reached link 1's head and takes part, link 0 is empty with horizon 1, and link 1's head wins and is released although its member bit is 0.
+     - ``link_en[1]`` cleared while a record of link 1 moves through the prefetch and link 0's horizon is past it. No record of link 1 may be replayed, and ``LINK_STATUS.dropped`` must be set.
+   * - Merge variant 5. Link 1 holds records of stamps 0 and 1 when it is disabled. Link 0 releases its 0 and its 1 while link 1 is out, and when link 1 is enabled again six cycles after the write, its held 0 is released after link 0's 1.
+     - ``link_en[1]`` cleared while link 1's queue holds records older than queued records of link 0, and set again once the queue is empty. No record of link 1 committed before the write may be replayed, and ``fpga_rep_time`` must not go back.
+   * - Decision 8, with ``OFF_CYCLES`` at 5. Link 1 is disabled while link 0 holds a record of stamp 1, and a frame of stamp 0 commits on link 1 in the cycle after the write. Its record reaches link 1's head five cycles after the write and sits out its first cycle there, so it is not discarded. The enable is set again in that cycle, link 0 releases its 1 before the member bit returns, and link 1's 0 then wins and is released after it.
+     - ``link_en[1]`` cleared with a frame at ``link1_rx_data`` and a full queue on link 1, then set again after N cycles for N from 1 to 300, with link 0 holding later records. The test measures the cycle from which no record of link 1 is replayed, and ``fpga_rep_time`` must not go back beyond it.
 
 What the models leave out
 -------------------------
 
 The link protocol model sends records in one direction only. The other direction carries initialization flits and credit pulses, which is all the handshake needs because both ends run the same link states. A record is one flit rather than an edge word and a boundary word. A CRC error is only a bad tail, so a bad header count, a protocol error and the gap error are not modelled. Stamps, LINK_INIT_OFFSET, the stale-horizon rule and clearing CTRL.link_en are not modelled, and the link delay is fixed at one cycle.
 
-The merge pipeline model checks two links. With three links and stamps 0 and 1 the run had explored 22.6 million states after 200 s with 7.8 million still queued and no error, so three links are not checked within the time limit. Only one link's enable changes in a run, and link 0 is switched only in the run made by hand. Stamps do not wrap, and the stale-horizon rule, CTRL.replay_en and the invalidation by a received initialization code are not modelled. A disabled link's commits simply stop, so the frame discarded when ``link_en`` is cleared is not modelled, and the time a link takes to reach RUN after it is enabled is not modelled either. The read side's stamp rebuild and the SRAM timing beyond the read register are taken as correct.
+The merge pipeline model checks two links. With three links and stamps 0 and 1 the run had explored 24.9 million states after 200 s with 8.5 million still queued and no error, so three links are not checked within the time limit. Only one link's enable changes in a run, and link 0 is switched only in the run made by hand. Stamps do not wrap, and the stale-horizon rule, CTRL.replay_en and the invalidation by a received initialization code are not modelled. The frame committed after the write is a single record, a later frame is simply not committed, and ``LINK_STATUS.dropped`` is not modelled. The time a link takes to reach RUN after it is enabled is not modelled either. A link enabled again may send stamps below those it sent before it was disabled, which covers more than a real peer does. A record passes through the next slot even when the head is empty, one cycle more than in the design, and the model has four prefetch slots and one SRAM record, so its wait of six cycles does not carry over to the design, where the wait follows from the queue size. The read side's stamp rebuild and the SRAM timing beyond the read register are taken as correct.

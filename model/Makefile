@@ -6,7 +6,7 @@ MODELS := link_protocol merge_pipeline
 
 # planted faults, each must give a counterexample
 LINK_FAULTS := 1 2 3 4
-MERGE_FAULTS := 1 2 3 4
+MERGE_FAULTS := 1 2 3 4 5
 
 .PHONY: all check faults clean
 .SECONDARY:

@@ -6,10 +6,15 @@ const
   -- the link whose enable can change, the other is enabled from reset
   TOGGLED: 1;
 
+  -- cycles a link stays disabled before its enable is set again, enough for the discard
+  -- to empty its queue
+  OFF_CYCLES: 6;
+
   -- 0 for the checked design, 1 to keep the next-vs-head bit when the other head changes,
   -- 2 to use the horizon of a link whose committed records have not reached its head,
   -- 3 to let a link outside the member mask hold back release,
-  -- 4 to let the head of a link outside the member mask win
+  -- 4 to let the head of a link outside the member mask win,
+  -- 5 to hold the records of a link outside the member mask instead of discarding them
   VARIANT: 0;
 
 type
@@ -27,14 +32,13 @@ var
   stored: array [LinkId] of 0..DEPTH;
   taking_part: array [LinkId] of boolean;
 
-  -- CTRL.link_en and the merge's registered copy
+  -- CTRL.link_en, the merge's registered copy and the cycles since the enable was cleared
   enable: array [LinkId] of boolean;
   member: array [LinkId] of boolean;
+  off: array [LinkId] of 0..OFF_CYCLES;
 
-  -- an invalid horizon keeps the stamp of the youngest held record, so that a link enabled
-  -- again never commits below the records it still holds. the peer's counter does not go back.
+  -- undefined while invalid
   horizon: array [LinkId] of Bound;
-  horizon_valid: array [LinkId] of boolean;
   horizon_reg: array [LinkId] of Bound;
 
   head_head: Bits;
@@ -43,8 +47,12 @@ var
 
   steady: array [LinkId] of boolean;
 
-  -- a link left disabled for good, LINKS for none
-  retired: Choice;
+  -- last record released, undefined before the first
+  last_stamp: Stamp;
+  last_link: LinkId;
+
+  -- the enables no longer change
+  settled: boolean;
 
 function Before(a: Stamp; i: LinkId; b: Stamp; j: LinkId): boolean;
 begin
@@ -90,9 +98,36 @@ begin
   return h > s | (h = s & j > w);
 end;
 
+-- a link without a valid horizon brings nothing older than a record it still holds, since
+-- the peer's counter does not go back, and nothing older than the last release, since
+-- software enables a link only toward a peer that has nothing older to send
+function CanDeliver(b: Bound; i: LinkId): boolean;
+begin
+  if Holds(i) then
+    if Youngest(i) > b then
+      return false;
+    endif;
+  endif;
+  return isundefined(last_stamp) | last_stamp < b | (last_stamp = b & last_link <= i);
+end;
+
+-- a frame committed after the enable was cleared is not older than the horizon it had
+function LateStampOk(i: LinkId; s: Stamp): boolean;
+begin
+  if isundefined(horizon_reg[i]) then
+    return CanDeliver(s, i);
+  endif;
+  return horizon_reg[i] <= s;
+end;
+
 function Active(i: LinkId): boolean;
 begin
   return Valid(i, 0) & taking_part[i] & (member[i] | VARIANT = 4);
+end;
+
+function Discarded(i: LinkId): boolean;
+begin
+  return Valid(i, 0) & taking_part[i] & !member[i] & VARIANT != 5;
 end;
 
 -- the member mask gates the blocking and eligibility terms
@@ -156,7 +191,8 @@ begin
   return w;
 end;
 
--- no record held by or still to come from another member link goes before the released one
+-- no record held by or still to come from another member link goes before the released one,
+-- and the replay never goes back
 procedure CheckRelease(w: LinkId);
 var s: Stamp;
 begin
@@ -175,12 +211,17 @@ begin
         endif;
       endfor;
       if isundefined(horizon[j]) then
-        error "released while a link without a horizon can deliver anything";
+        for t: Stamp do
+          if Before(t, j, s, w) & CanDeliver(t, j) then error "released while a link without a horizon can deliver an older record"; endif;
+        endfor;
       elsif !PastHorizon(j, s, w, horizon[j]) then
         error "released while a link can still deliver an older record";
       endif;
     endif;
   endfor;
+  if !isundefined(last_stamp) then
+    if Before(s, w, last_stamp, last_link) then error "released before the last released record"; endif;
+  endif;
 end;
 
 startstate
@@ -191,15 +232,17 @@ startstate
   undefine head_head;
   undefine next_head;
   undefine next_next;
+  undefine last_stamp;
+  undefine last_link;
   for i: LinkId do
     stored[i] := 0;
     taking_part[i] := false;
     steady[i] := false;
     enable[i] := i != TOGGLED;
     member[i] := false;
-    horizon_valid[i] := false;
+    off[i] := OFF_CYCLES;
   endfor;
-  retired := LINKS;
+  settled := false;
 endstartstate;
 
 rule "cycle"
@@ -209,7 +252,7 @@ var
   w: Choice;
   oldest: Choice;
   release: boolean;
-  old: array [LinkId] of array [Slot] of Stamp;
+  discard: array [LinkId] of boolean;
   old_part: array [LinkId] of boolean;
   head_moved: array [LinkId] of boolean;
   next_moved: array [LinkId] of boolean;
@@ -218,42 +261,48 @@ var
   nh: Bits;
   nn: Bits;
 begin
-  -- winner and release check
+  -- winner, release check and discards
   w := BitsWinner();
   oldest := OldestHead();
   release := false;
   if w != LINKS then
     release := MayRelease(w);
   endif;
+  for i: LinkId do
+    discard[i] := Discarded(i);
+  endfor;
 
-  -- a link that released with a full prefetch still has a head taking part and a next entry
+  -- a link that popped with a full prefetch still has a head taking part and a next entry
   for i: LinkId do
     if steady[i] then
-      if !(Valid(i, 0) & taking_part[i] & Valid(i, 1)) then error "head not refilled in the cycle after a win"; endif;
+      if !(Valid(i, 0) & taking_part[i] & Valid(i, 1)) then error "head not refilled in the cycle after a pop"; endif;
     endif;
   endfor;
 
+  if release then
+    CheckRelease(w);
+    last_stamp := chain[w][0];
+    last_link := w;
+  endif;
   if oldest != LINKS then
     if w = LINKS then error "no winner among heads taking part"; endif;
     if w != oldest then error "order bits select a head that is not the oldest"; endif;
   endif;
-  if release then
-    CheckRelease(w);
-  endif;
 
-  -- prefetch moves one slot per cycle
-  old := chain;
+  -- the winner's head is released and every discarded head is popped beside it
   old_part := taking_part;
   for i: LinkId do
     steady[i] := false;
     head_moved[i] := false;
     next_moved[i] := false;
     from_empty[i] := !Valid(i, 0);
+    if (release & i = w) | discard[i] then
+      steady[i] := Valid(i, 1) & Valid(i, 2);
+      undefine chain[i][0];
+    endif;
   endfor;
-  if release then
-    steady[w] := Valid(w, 1) & Valid(w, 2);
-    undefine chain[w][0];
-  endif;
+
+  -- prefetch moves one slot per cycle
   for i: LinkId do
     for k: 0..2 do
       if isundefined(chain[i][k]) & !isundefined(chain[i][k + 1]) then
@@ -286,7 +335,7 @@ begin
     endif;
   endfor;
 
-  -- order bits, selected by the winner, fresh only where a new entry enters next
+  -- order bits, selected by the pops, fresh only where a new entry enters next
   undefine hh;
   undefine nh;
   undefine nn;
@@ -303,6 +352,8 @@ begin
           hh[i][j] := next_head[i][j];
         elsif head_moved[j] & !head_moved[i] & !from_empty[j] then
           hh[i][j] := !next_head[j][i];
+        elsif head_moved[i] & head_moved[j] & !from_empty[i] & !from_empty[j] then
+          hh[i][j] := next_next[i][j];
         endif;
       endif;
       if i != j & Valid(i, 1) & Valid(j, 0) then
@@ -331,71 +382,94 @@ begin
 
   -- horizons reach the merge a cycle late, and a cleared enable invalidates them
   for i: LinkId do
-    if horizon_valid[i] then
-      horizon_reg[i] := horizon[i];
-    else
+    if isundefined(horizon[i]) then
       undefine horizon_reg[i];
+    else
+      horizon_reg[i] := horizon[i];
     endif;
     if !enable[i] then
-      horizon_valid[i] := false;
-    endif;
-    if !horizon_valid[i] then
-      if Holds(i) then
-        horizon[i] := Youngest(i);
-      else
-        undefine horizon[i];
+      undefine horizon[i];
+      if off[i] < OFF_CYCLES then
+        off[i] := off[i] + 1;
       endif;
     endif;
   endfor;
   member := enable;
+
+  -- last bound of a settled peer
+  for i: LinkId do
+    if settled & enable[i] & member[i] then
+      horizon[i] := LAST_STAMP + 1;
+    endif;
+  endfor;
 end;
 
 -- a link reaches RUN only after its member bit is set
 ruleset i: LinkId; s: Stamp do
   rule "commit a record"
-    enable[i] & member[i] & stored[i] < DEPTH & (isundefined(horizon[i]) | horizon[i] <= s)
+    !settled & enable[i] & member[i] & stored[i] < DEPTH &
+    ((isundefined(horizon[i]) & CanDeliver(s, i)) | (!isundefined(horizon[i]) & horizon[i] <= s))
   ==>
   begin
     sram[i][stored[i]] := s;
     stored[i] := stored[i] + 1;
     horizon[i] := s;
-    horizon_valid[i] := true;
+  end;
+
+  -- a frame whose tail was at the pins up to the clearing write commits in the cycle
+  -- after it, and the horizon stays invalid
+  rule "commit a frame received before the enable was cleared"
+    !enable[i] & off[i] = 1 & stored[i] < DEPTH & LateStampOk(i, s)
+  ==>
+  begin
+    sram[i][stored[i]] := s;
+    stored[i] := stored[i] + 1;
   end;
 endruleset;
 
 ruleset i: LinkId; b: Bound do
   rule "lower bound"
-    enable[i] & member[i] &
-    (isundefined(horizon[i]) | horizon[i] < b | (!horizon_valid[i] & horizon[i] = b))
+    !settled & enable[i] & member[i] &
+    ((isundefined(horizon[i]) & CanDeliver(b, i)) | (!isundefined(horizon[i]) & horizon[i] < b))
   ==>
   begin
     horizon[i] := b;
-    horizon_valid[i] := true;
   end;
 endruleset;
 
 ruleset i: LinkId do
   rule "enable a link"
-    i = TOGGLED & !enable[i] & retired != i
+    i = TOGGLED & !settled & !enable[i] & off[i] = OFF_CYCLES
   ==>
   begin
     enable[i] := true;
   end;
 
   rule "disable a link"
-    i = TOGGLED & enable[i]
+    i = TOGGLED & !settled & enable[i]
   ==>
   begin
     enable[i] := false;
-  end;
-
-  rule "leave a link disabled for good"
-    i = TOGGLED & !enable[i] & retired = LINKS
-  ==>
-  begin
-    retired := i;
+    if member[i] then
+      off[i] := 0;
+    endif;
   end;
 endruleset;
+
+-- from here on the enables stay, no record arrives and every member peer sends its last
+-- bound. the order ghosts are cleared, since the same states were checked before.
+rule "keep the enables as they are"
+  !settled & forall i: LinkId do enable[i] | off[i] > 1 endforall
+==>
+begin
+  settled := true;
+  undefine last_stamp;
+  undefine last_link;
+  for i: LinkId do
+    steady[i] := false;
+    off[i] := OFF_CYCLES;
+  endfor;
+end;
 
 invariant "registered bits match the heads"
   forall i: LinkId do forall j: LinkId do
@@ -403,6 +477,6 @@ invariant "registered bits match the heads"
       head_head[i][j] = Before(chain[i][0], i, chain[j][0], j)
   endforall endforall;
 
--- a link left disabled holds nothing back, whatever it still holds itself
-liveness "every record is released"
-  forall i: LinkId do i = retired | !Holds(i) endforall;
+-- members release, the others discard, whichever way the enables were left
+liveness "every record leaves"
+  settled -> forall i: LinkId do !Holds(i) endforall;
