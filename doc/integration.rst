@@ -1,86 +1,159 @@
 Integration notes
 =================
 
-The block is handed to the chip top as one hard macro named ``cetu``. Every
-view below is rebuilt by ``make finish views`` from a clean checkout, and
-none is committed.
+The block is handed to the chip top as one hard macro named ``cetu``, at R0,
+2,535.84 x 1,281.42 um. ``make handoff`` builds the package in
+``build/handoff/cetu`` after the block's whole sign-off run, and the trial chip
+top in ``tests/trial_top`` is built from that package alone. Figures below name
+the run that measured them; runs are recorded in ``runs/``.
 
-Views
------
+Package
+-------
 
-===============================  =============================================
-file (under ``build/pnr``)       contents
-===============================  =============================================
-``final.gds``                    layout, merged with the standard cells and the
-                                 eight SRAM macros
-``views/cetu.lef``               abstract: outline, pins, obstructions on
-                                 Metal1 to Metal5 and TopMetal1
-``views/cetu_slow.lib``          timing model at slow_1p08V_125C
-``views/cetu_fast.lib``          timing model at fast_1p32V_m40C
-``views/cetu.v``                 routed netlist
-``views/cetu_pg.v``              routed netlist with supply pins
-``views/cetu.spef``              parasitics of the routed layout
-``views/cetu.sdc``               functional constraints as the layout used them
-``final.def``                    routed layout
-===============================  =============================================
+====================  =======================================================
+folder or file        contents
+====================  =======================================================
+``gds/cetu.gds``      layout, merged with the standard cells and the eight
+                      SRAM macros
+``lef/cetu.lef``      abstract: outline, signal pins on their edges and
+                      layers, ``VDD`` and ``VSS`` as supply pins on the
+                      TopMetal1 straps, obstructions on Metal1 to TopMetal1
+``lib/``              ``cetu_MODE_CORNER.lib`` for ``func`` and ``shift`` at
+                      ``slow``, ``typ`` and ``fast``, each written from that
+                      corner's sign-off parasitics and that mode's constraints
+``netlist/``          routed netlist, ``cetu.v`` without and ``cetu_pg.v`` with
+                      supply pins (decap cells only in the second)
+``spef/``             ``cetu_CORNER.spef`` as sign-off extracted it
+``sdc/``              ``func.sdc`` and ``shift.sdc``, which read in plain
+                      OpenSTA
+``pin_order.cfg``     the pin order, one section per edge
+``sky130/``           the sky130 reference: RTL with the sky130 wrappers, the
+                      synthesis script, the reference constraints, the
+                      reference cell count and a Makefile
+``MANIFEST``          the commit and the sha256 of every file
+====================  =======================================================
 
-The timing models are written in one session per corner, from a copy of the
-functional constraints without the driving-cell lines, so that the port
-driver of the block's own budgets is not counted twice at the top. The
-constraints by mode stand in ``constraints/func.sdc`` and
-``constraints/shift.sdc``. Both time the ports from the mean clock arrival
-at the port registers, so the top must give the block's pins the budgets of
-the specification (link pins 3.2 ns in and out, FPGA pins 2.9 ns, APB pins
-8.0 ns, all with a minimum of 0) at the block boundary.
+The corners are the kit's: slow is 1.08 V and 125 C with maximum RC, typ
+1.20 V and 25 C, fast 1.32 V and -40 C with minimum RC and the SRAM's only
+fast view, at -55 C. Each model is written with one corner loaded and without
+the driving-cell lines, so the top's own drivers are counted once. The models
+carry no derate. The top applies its own ``set_timing_derate`` to the block's
+cell, as for any other cell, since without it the clock-to-output comes out
+about 250 ps short at the slow corner (run 014).
+
+``make check-views`` compares every port of every model with the routed block
+under the same parasitics. On the signed-off layout the largest differences
+are +5.5 ps (model optimistic) and -13.7 ps (model pessimistic), both on APB
+pins, against a tolerance of 10 ps optimistic and 20 ps pessimistic or 2% of
+the arc (run 014).
+
+Constraints at the boundary
+---------------------------
+
+The package's constraints give the block's own budgets. Port delays count
+from the mean clock arrival at the port registers, which the constraints name
+as a reference register of the routed layout. The top must meet these budgets
+at the block's pins, with a minimum of 0 on every input and output.
+
+================================  ==========  =============  ==============
+ports                             clock       max in and out  mode
+================================  ==========  =============  ==============
+``link*``                         clk_base    3.2 ns         func
+``fpga_*``                        clk_base    2.9 ns         func
+``apb_*``                         pclk        8.0 ns         func
+``scan_in[7:0]``, ``scan_out``    clk_base    2.0 ns         func (idle)
+``scan_in[8]``, ``scan_out[8]``   pclk        2.0 ns         func (idle)
+scan ports                        own clock   10.0 ns        shift
+================================  ==========  =============  ==============
+
+In ``func`` the constraints hold ``test_mode`` and ``scan_en`` at 0, and in
+``shift`` at 1, with both clocks at 40 ns. ``rst_n`` and ``presetn`` are
+bounded by one base period without clock latency and have no hold check,
+because they only reach the reset synchronizers in ``func``. The clock domain
+crossings are all inside the block.
+
+Clocks
+------
+
+``clk_base`` enters on the south edge and ``pclk`` on the north edge. The top
+balances its own registers against the mean arrival of the block's registers
+below (sign-off slack groups on the signed-off layout, run 015).
+
+==========  ======  ==========  ===========  =======  ==========
+clock       corner  insertion   skew         levels   buffers
+                    (mean)      (max - min)
+==========  ======  ==========  ===========  =======  ==========
+clk_base    slow    2.544 ns    109 ps       21       3,060
+clk_base    typ     1.622 ns    94 ps
+clk_base    fast    1.120 ns    83 ps
+pclk        slow    0.530 ns    10 ps        4        24
+pclk        typ     0.340 ns    8 ps
+pclk        fast    0.236 ns    6 ps
+==========  ======  ==========  ===========  =======  ==========
+
+``clk_base`` reaches 11,284 register clock pins through a trunk along the band
+between the macro rows, 79 clock gates and balanced leaves, and ``pclk`` 90.
+
+Resets
+------
+
+``rst_n`` (base domain) and ``presetn`` (APB domain) are active low, asserted
+asynchronously and released through two-flop synchronizers in the block. The
+chip top can release them in either order. What a reset of one
+domain alone does is given in the specification, section "Resets of one
+domain".
+
+Scan
+----
+
+Nine chains run from ``scan_in[N]`` to ``scan_out[N]``. Chains 0 to 7 are in
+the ``clk_base`` domain, 1,410 to 1,413 flops each, and chain 8 holds the 90 flops
+of the ``pclk`` domain. Shift needs ``test_mode`` and ``scan_en`` at 1 and both
+clocks at 40 ns (25 MHz) or slower. In functional operation both pins are held
+at 0. ``test_mode`` takes the reset pins straight to the flops while scan
+shifts, and ``scan_en`` opens every clock gate. ``scan_en`` has no timing arc
+in either model, so the top holds it stable for a shift period before the first shift
+edge and after the last. The ``shift`` models time ``scan_in`` and ``scan_out``
+against their clocks.
 
 Pins
 ----
 
-The committed pin order is ``flow/pin_order.cfg``, one section per edge
-(``#W``, ``#E``, ``#N``, ``#S``), each from its first to its last pin. The
-link pins sit on the west face of the band between the north and south link
-tiles, link 0 first from the north. The FPGA pins are on the east edge, the
-APB pins with ``pclk`` and ``presetn`` on the north edge east of the macro
-field, and ``clk_base``, ``rst_n``, ``test_mode`` and the scan pins on the
-south edge east of the field. Side pins are on Metal3 and top and bottom pins
-on Metal2.
+The pin order is ``pin_order.cfg``, one section per edge (``#W``, ``#E``,
+``#N``, ``#S``), each from its first to its last pin. The link pins sit on the
+west face of the band between the north and south link tiles, link 0 first
+from the north. The FPGA pins are on the east edge, the APB pins with ``pclk``
+and ``presetn`` on the north edge east of the macro field, and ``clk_base``,
+``rst_n``, ``test_mode`` and the scan pins on the south edge east of the field.
+Side pins are on Metal3 and top and bottom pins on Metal2, each with a port
+buffer within 100 um of the pin.
 
 Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, which
 run north to south, 4 um wide, each net every 60 um and the two nets 30 um
-apart.
-Metal5 straps run east to west over the whole core, the SRAMs included, and
-join the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` bars.
-``VDDARRAY!`` is tied to ``VDD``. TopMetal2 is left to the chip, which joins
-the TopMetal1 straps from its own TopMetal2 straps.
+apart. Metal5 straps run east to west over the whole core, the SRAMs included.
+TopMetal2 is left to the chip, which joins the TopMetal1 straps from its own
+TopMetal2 straps.
 
-The static drop was analysed with the supplies fed where chip TopMetal2
-straps, one for each net every 150 um, cross the block's TopMetal1 straps.
-With that pitch the block's own drop is far inside its share of the 3%
-rail budget (2% for the block, 1% for the chip grid down to the block's
-pins). A chip grid at a coarser pitch must be analysed again with the
-block's current map.
-
-Clocks, resets and scan
------------------------
-
-``clk_base`` (7.14 ns) enters at the south edge and ``pclk`` (20 ns) at the
-north edge. The two clocks are asynchronous, and every crossing between them
-is inside the block. ``rst_n`` and ``presetn`` are asserted asynchronously
-and released through the block's own synchronizers.
-
-The nine scan chains run from ``scan_in[N]`` to ``scan_out[N]``. Chains 0 to
-7 are in the ``clk_base`` domain and chain 8 in the ``pclk`` domain. Shift
-needs ``test_mode`` and ``scan_en`` high and both clocks at 40 ns or slower.
-In functional operation both pins must be held low.
+The sustained workload draws 70.2 mW at the typical corner (run 015), about
+58 mA on each rail at 1.2 V (estimate from the typical corner). The block's
+static drop was analysed with each rail fed where chip TopMetal2 straps, one
+for each net every 150 um, cross the block's TopMetal1 straps, and is 0.10%
+(1.2 mV) against the block's 2% share of the 3% rail budget (run 015). The
+trial top builds exactly that grid and shows its own drop against the chip
+grid's 1% share. A chip grid at a coarser pitch must be analysed again with
+the block's current map. The layout holds decap cells in every free gap of
+four sites or more. Dynamic drop has not been analysed.
 
 sky130 reference
 ----------------
 
 The reference netlist of the old part is synthesized from the same RTL with
 the wrappers in ``rtl/sky130`` and the constraints in
-``constraints/sky130_reference.sdc`` (80 MHz base clock) by
-``make synth-sky130``. It is never placed. Only ``cetu_sram_2p`` and
-``cetu_clock_gate`` differ between the two builds.
+``constraints/sky130_reference.sdc`` (80 MHz base clock). In the package,
+``make`` in ``sky130/`` repeats that synthesis and compares the cell count by
+unit with ``cells_by_unit.reference`` (33,260 cells at ``CAPTURE_DEPTH`` 1,
+run 015). Only ``cetu_sram_2p`` and ``cetu_clock_gate`` differ between the two
+builds.

@@ -369,6 +369,11 @@ Concurrent requests
    * - ``link_en[N]`` cleared while ``replay_en`` is 0
      - the same, the queue is emptied without release, and link N is left out
        of the release rule when ``replay_en`` is set
+   * - ``link_en[N]`` set again less than 300 cycles after it was cleared
+     - records of link N not yet discarded take part in the release rule at
+       once and can leave out of stamp order. Software keeps ``link_en[N]`` at
+       0 for at least 300 ``clk_base`` cycles (2.2 us), which empties a full
+       queue
    * - ``link_en[N]`` set while ``replay_en`` is 1
      - release stops from the second edge after the performing edge until
        link N reaches RUN and its peer's first bound or commit arrives, because

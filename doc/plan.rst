@@ -885,7 +885,7 @@ each with the eight macros (run 015, at commit 82e864c):
 =====  ==========  =================
 depth  IHP build   sky130 reference
 =====  ==========  =================
-1      45,817      33,294
+1      45,817      33,260
 2      51,215      36,229
 3      55,280      40,244
 =====  ==========  =================
@@ -935,6 +935,11 @@ Known hazards
   enables a link while replay runs only toward a peer that has not captured
   since the link was last disabled, and otherwise holds replay on every chip
   of the system first.
+* The discard of a disabled link's queue takes one cycle a record, so a full
+  queue needs about 260 cycles. A link enabled again before that lets the
+  rest of its records take part at once, before its horizon is valid, and they
+  can leave out of stamp order. Software keeps ``link_en`` at 0 for at least
+  300 cycles.
 * A link disabled at one end only leaves the peer in RUN. The peer's frames
   are ignored here and lost without a flag at this end, the peer gets no
   credit and no bound, and once its credits are used its framer holds back
