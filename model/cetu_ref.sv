@@ -98,9 +98,11 @@ package cetu_ref;
     longint settle_at;
     longint rule_changed;
 
-    // records that stayed in a disabled link's queue
-    int held_across[4];
-    bit rejoined[4];
+    // records that the design discarded from the queue of a link out of the rule
+    rec_t discarded[4][$];
+    longint discard_cycle[4][$];
+    int dropped_since[4];
+    int released_link[4];
 
     function new();
       last_stamp = 40'h0;
@@ -120,18 +122,27 @@ package cetu_ref;
         void'(trail[link].pop_front());
     endfunction
 
+    // a link whose link_en is cleared takes no horizon, and its commits go straight to the discarded records
     function void commit(int link, rec_t rec, longint cycle);
+      committed_total[link]++;
+      if (!requested[link] && !settling[link]) begin
+        discard_record(link, rec, cycle);
+        return;
+      end
       if (promise_valid[link] && serial_before(rec.stamp, promise[link]))
         fail($sformatf("peer %0d committed %s below its own promise %010h", link, rec_text(rec), promise[link]));
       committed[link].push_back(rec);
       commit_cycle[link].push_back(cycle);
-      committed_total[link]++;
+      if (!requested[link])
+        return;
       promise[link] = rec.stamp;
       promise_valid[link] = 1;
       note_promise(link, cycle);
     endfunction
 
     function void bound(int link, logic [39:0] value);
+      if (!requested[link])
+        return;
       if (promise_valid[link] && serial_before(value, promise[link]))
         fail($sformatf("peer %0d bound %010h below %010h", link, value, promise[link]));
       promise[link] = value;
@@ -167,20 +178,48 @@ package cetu_ref;
       note_promise(link, now);
     endfunction
 
-    // a CTRL write starts: links and replay_en that change are left unchecked until it has settled
+    function void discard_record(int link, rec_t rec, longint cycle);
+      discarded[link].push_back(rec);
+      discard_cycle[link].push_back(cycle);
+      dropped_since[link]++;
+      if (discarded[link].size() > 4096) begin
+        void'(discarded[link].pop_front());
+        void'(discard_cycle[link].pop_front());
+      end
+    endfunction
+
+    // records of a link that left the rule are discarded, never released
+    function void discard_queue(int link);
+      while (committed[link].size() > 0) begin
+        discard_record(link, committed[link].pop_front(), commit_cycle[link].pop_front());
+      end
+    endfunction
+
+    function bit was_discarded(int link, rec_t rec);
+      foreach (discarded[link][index])
+        if (discarded[link][index] == rec)
+          return 1;
+      return 0;
+    endfunction
+
+    // LINK_STATUS.dropped is due when a record was discarded since software last cleared it
+    function bit dropped_expected(int link);
+      return dropped_since[link] > 0;
+    endfunction
+
+    function void dropped_cleared(int link);
+      dropped_since[link] = 0;
+    endfunction
+
+    // a CTRL write starts: links and replay_en that change are left unchecked until it has settled. a link
+    // enabled again has no horizon until its peer's first bound or commit after RUN.
     function void rule_write(logic [3:0] links, bit replay_en);
       for (int link = 0; link < 4; link++) begin
         if (links[link] == requested[link])
           continue;
         settling[link] = 1;
         requested[link] = links[link];
-        if (!links[link]) begin
-          invalidate(link);
-          held_across[link] = committed[link].size();
-          rejoined[link] = 0;
-        end else begin
-          rejoined[link] = 1;
-        end
+        invalidate(link);
       end
       if (replay_en != replay_requested) begin
         replay_settling = 1;
@@ -200,6 +239,8 @@ package cetu_ref;
       for (int link = 0; link < 4; link++) begin
         in_rule[link] = requested[link];
         settling[link] = 0;
+        if (!in_rule[link])
+          discard_queue(link);
       end
       replay = replay_requested;
       replay_settling = 0;
@@ -217,8 +258,9 @@ package cetu_ref;
         in_rule[link] = 0;
         requested[link] = 0;
         settling[link] = 0;
-        held_across[link] = 0;
-        rejoined[link] = 0;
+        discarded[link].delete();
+        discard_cycle[link].delete();
+        dropped_since[link] = 0;
       end
       replay = 0;
       replay_requested = 0;
@@ -246,13 +288,15 @@ package cetu_ref;
 
     function void release_record(int link, rec_t rec, logic [39:0] counter, bit counter_known);
       logic [39:0] age;
-      bit exempt;
       released_total++;
+      released_link[link]++;
 
       if (!replay && !replay_settling)
         fail($sformatf("release on link %0d of %s with replay_en 0", link, rec_text(rec)));
       if (!in_rule[link] && !settling[link])
         fail($sformatf("release on link %0d of %s, a link out of the release rule", link, rec_text(rec)));
+      if ((committed[link].size() == 0 || committed[link][0] != rec) && was_discarded(link, rec))
+        fail($sformatf("release on link %0d of %s, a record discarded when the link left the rule", link, rec_text(rec)));
       if (committed[link].size() == 0) begin
         fail($sformatf("release on link %0d of %s, nothing committed there", link, rec_text(rec)));
         return;
@@ -260,15 +304,8 @@ package cetu_ref;
       if (committed[link][0] != rec)
         fail($sformatf("release on link %0d of %s, expected %s", link, rec_text(rec), rec_text(committed[link][0])));
 
-      // only a record held across a disable may leave behind later stamps, once its link is back
-      exempt = 0;
-      if (held_across[link] > 0) begin
-        held_across[link]--;
-        exempt = rejoined[link];
-      end
-
       // one peer can send several records of one stamp
-      if (last_valid && !exempt && order_before(rec.stamp, link, last_stamp, last_link))
+      if (last_valid && order_before(rec.stamp, link, last_stamp, last_link))
         fail($sformatf("replay went back: (%010h, %0d) after (%010h, %0d)", rec.stamp, link, last_stamp, last_link));
 
       for (int other = 0; other < 4; other++) begin

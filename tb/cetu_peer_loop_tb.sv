@@ -97,7 +97,7 @@ module cetu_peer_loop_tb;
     expected_failures = 0;
   endtask
 
-  // links out of the rule neither leave nor hold back, and only records held across a disable may leave late
+  // links out of the rule neither leave nor hold back, and records of a link that leaves are discarded
   task automatic check_rule();
     cetu_ref_board merge;
     rec_t dropped[$];
@@ -114,34 +114,44 @@ module cetu_peer_loop_tb;
     merge.release_record(0, make(40'h050, 1), 40'h0, 1);
     expect_count("complaints with links 2 and 3 out of the rule", errors - start_errors, 0, 0);
 
-    // link 1 leaves with two records, a release passes them during the write and after it, and they
-    // leave behind later stamps once link 1 is back
+    // link 1 leaves with two records: one is released while the write settles, the other is discarded
+    merge.bound(0, 40'h065);
+    merge.commit(1, make(40'h062, 2), 1);
     merge.commit(1, make(40'h070, 3), 1);
     merge.commit(1, make(40'h071, 4), 1);
     merge.rule_write(4'b0001, 1);
+    merge.release_record(1, make(40'h062, 2), 40'h0, 1);
     merge.commit(0, make(40'h080, 5), 1);
     merge.release_record(0, make(40'h080, 5), 40'h0, 1);
+    expect_count("held during the write", merge.held(1), 2, 2);
     merge.rule_settles(7);
     merge.tick(7);
+    expect_count("held after the write", merge.held(1), 0, 0);
+    expect_count("dropped expected", merge.dropped_expected(1), 1, 1);
     merge.commit(0, make(40'h090, 6), 7);
     merge.release_record(0, make(40'h090, 6), 40'h0, 1);
+    expect_count("complaints while link 1 is out", errors - start_errors, 0, 0);
+
+    // a discarded record released after the link came back, and one released while it is out
     merge.rule_write(4'b0011, 1);
     merge.rule_settles(9);
     merge.tick(9);
+    expect_count("horizon of a link back in the rule", merge.promise_valid[1], 0, 0);
+    merge.bound(1, 40'h0A0);
+    expected_failures = 2;
     merge.release_record(1, make(40'h070, 3), 40'h0, 1);
-    merge.release_record(1, make(40'h071, 4), 40'h0, 1);
-    expect_count("complaints on held records leaving after the link came back", errors - start_errors, 0, 0);
-
-    expected_failures = 1;
-    merge.commit(1, make(40'h065, 7), 9);
-    merge.release_record(1, make(40'h065, 7), 40'h0, 1);
-    expect_count("complaints left after a record that was not held went back", expected_failures, 0, 0);
+    expect_count("complaints left after a discarded record was released", expected_failures, 0, 0);
+    start_errors = errors;
+    merge.bound(0, 40'h0B0);
+    merge.commit(1, make(40'h0A8, 7), 9);
+    merge.release_record(1, make(40'h0A8, 7), 40'h0, 1);
+    expect_count("complaints on a new record of a link back in the rule", errors - start_errors, 0, 0);
 
     merge.bound(0, 40'h200);
     merge.bound(1, 40'h200);
-    expected_failures = 1;
-    merge.commit(2, make(40'h0A0, 8), 9);
-    merge.release_record(2, make(40'h0A0, 8), 40'h0, 1);
+    expected_failures = 3;
+    merge.commit(2, make(40'h0B0, 8), 9);
+    merge.release_record(2, make(40'h0B0, 8), 40'h0, 1);
     expect_count("complaints left after a release on a link out of the rule", expected_failures, 0, 0);
 
     // commits and bounds from the cut on are taken back, in order

@@ -1133,8 +1133,35 @@ module cetu_tb;
     settle_capture(4'(1 << link));
   endtask
 
-  // a link taken out of the rule, with its peer's software doing the same
+  // the domains go to these links only, with the fpga quiet around the write
+  task automatic route_domains(logic [3:0] links);
+    bit sparse;
+    sparse = fpga_mode == 1;
+    fpga_quiet();
+    set_links({8{links}}, {8{links}});
+    if (sparse)
+      fpga_sparse(fpga_domains, fpga_gap_min, fpga_gap_max);
+  endtask
+
+  task automatic clear_dropped(int link);
+    write_reg(link_reg(link, LINK_STATUS), 32'h10);
+    board.dropped_cleared(link);
+  endtask
+
+  // state, dropped as the model expects it, and horizon_valid
+  task automatic check_status(int link, logic [1:0] state, bit horizon_valid, string where);
+    logic [31:0] value;
+    logic [31:0] expected;
+    expected = {23'h0, horizon_valid, 3'h0, board.dropped_expected(link), 2'h0, state};
+    read_reg(link_reg(link, LINK_STATUS), value);
+    if ((value & 32'h113) != expected)
+      fail($sformatf("%s: link %0d LINK_STATUS %08h, expected %08h", where, link, value & 32'h113, expected));
+  endtask
+
+  // a link taken out of the rule after its domains were routed elsewhere, with its peer's software doing the
+  // same, so the peer captures nothing more for this chip
   task automatic leave_link(int link);
+    clear_dropped(link);
     link_up[link] = 0;
     capture.active[link] = 0;
     capture.lenient[link] = 1;
@@ -1142,8 +1169,43 @@ module cetu_tb;
     write_ctrl(ctrl_value & ~(32'h10 << link));
     peer[link].mute();
     peer[link].flush_records();
+    peer[link].auto_generate = 0;
     wait_base(10);
     check_reg(link_reg(link, LINK_STATUS), 32'h0, 32'h103);
+  endtask
+
+  // the link enters RUN with its whole queue granted, and nothing leaves until its peer's first bound
+  task automatic rejoin_held(int link, logic [31:0] ctrl, string where);
+    int granted;
+    peer[link].hold_tx = 1;
+    peer[link].hold_bounds = 1;
+    capture.lenient[link] = 1;
+    enable_links(4'(1 << link), ctrl);
+    settle_capture(4'(1 << link));
+    for (int waited = 0; waited < 600; waited += 10) begin
+      granted = peer[link].credits + peer[link].credit_pulses_in_flight();
+      if (granted >= QUEUE_ENTRIES)
+        break;
+      wait_base(10);
+    end
+    wait_base(20);
+    granted = peer[link].credits + peer[link].credit_pulses_in_flight();
+    if (granted != QUEUE_ENTRIES)
+      fail($sformatf("%s: link %0d granted %0d credits on entering RUN", where, link, granted));
+    check_status(link, 2'd3, 0, where);
+    expect_no_release(200, $sformatf("%s without a bound", where));
+    peer[link].hold_tx = 0;
+    peer[link].hold_bounds = 0;
+  endtask
+
+  // full queues on the other links hold about a thousand cycles of records older than the link's new ones
+  task automatic wait_link_release(int link, int count, string where);
+    int start_count;
+    start_count = board.released_link[link];
+    for (int waited = 0; waited < 3000 && board.released_link[link] - start_count < count; waited += 10)
+      wait_base(10);
+    if (board.released_link[link] - start_count < count)
+      fail($sformatf("%s: link %0d released %0d new records in 3000 cycles", where, link, board.released_link[link] - start_count));
   endtask
 
   // releases over 1000 cycles of the workload on the links in the rule, which carry 8 records in 18 cycles
@@ -1179,7 +1241,6 @@ module cetu_tb;
   endtask
 
   task automatic test_members();
-    int held;
     int start_count;
     bit stalled;
 
@@ -1221,7 +1282,8 @@ module cetu_tb;
     member_traffic(4'b1111);
     wait_base(1000);
 
-    // link 1 leaves with its queue empty while its bound holds the others back
+    // link 1 leaves with its queue empty while its bound holds the others back, so nothing is dropped
+    route_domains(4'b1101);
     peer[1].hold_tx = 1;
     wait_held(1, 0, 3000);
     expect_held(1, 0, "link 1 drained");
@@ -1237,39 +1299,36 @@ module cetu_tb;
     peer[1].hold_tx = 0;
     member_traffic(4'b1101);
     expect_release(300, 200, "links 0, 2 and 3 with link 1 out");
+    check_status(1, 2'd0, 0, "link 1 left with an empty queue");
 
     // link 1 comes back with an empty queue while replay runs
-    peer[1].hold_tx = 1;
-    peer[1].hold_bounds = 1;
-    join_link(1);
-    expect_no_release(200, "link 1 back in the rule without a bound");
-    peer[1].hold_tx = 0;
-    peer[1].hold_bounds = 0;
+    rejoin_held(1, ctrl_value | 32'h20, "link 1 back in the rule");
     member_traffic(4'b1111);
     expect_release(600, 300, "all four links");
+    route_domains(4'hF);
 
-    // link 2 leaves with records in its queue, which stay there while the others go on
+    // link 2 leaves with records in its queue, which are discarded and never released, while the others go on
+    route_domains(4'b1011);
     hold_peer(2);
     if (board.held(2) == 0)
       fail("link 2 queue empty before it leaves");
     leave_link(2);
-    held = board.held(2);
-    $display("members: link 2 left the rule at cycle %0d with %0d records held", cycle, held);
+    $display("members: link 2 left the rule at cycle %0d, %0d records discarded", cycle, board.dropped_since[2]);
+    if (!board.dropped_expected(2))
+      fail("link 2 left the rule with an empty queue");
     member_traffic(4'b1011);
     expect_release(600, 500, "links 0, 1 and 3 with link 2 out");
-    expect_held(2, held, "link 2 out of the rule");
+    check_status(2, 2'd0, 0, "link 2 left with records");
 
-    // link 2 comes back while replay runs: its held records leave at once, then all waits for its peer
+    // link 2 comes back while replay runs with all 256 entries free, and its new records leave in order
     $display("members: link 2 back in the rule at cycle %0d", cycle);
-    join_link(2);
-    wait_held(2, 0, 1000);
-    expect_held(2, 0, "link 2 held records after it came back");
-    wait_base(20);
-    expect_no_release(300, "link 2 back in the rule without a bound");
-    peer[2].hold_tx = 0;
-    peer[2].hold_bounds = 0;
+    rejoin_held(2, ctrl_value | 32'h40, "link 2 back in the rule");
     member_traffic(4'b1111);
     expect_release(300, 100, "after link 2's first bound");
+    wait_link_release(2, 50, "link 2 back in the rule");
+    check_status(2, 2'd3, 1, "link 2 running again");
+    route_domains(4'hF);
+    wait_base(1000);
   endtask
 
   task automatic test_winrun();
