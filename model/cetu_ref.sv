@@ -195,6 +195,25 @@ package cetu_ref;
       end
     endfunction
 
+    // the design took no frame whose tail reached its pins from cycle `from` on, after link_en was cleared
+    function void cut_disabled(int link, longint from);
+      if (released_commit[link] >= from)
+        fail($sformatf("link %0d released a record whose tail reached it at %0d, after link_en was cleared at %0d",
+                       link, released_commit[link], from));
+      while (commit_cycle[link].size() > 0 && commit_cycle[link][$] >= from) begin
+        void'(committed[link].pop_back());
+        void'(commit_cycle[link].pop_back());
+        committed_total[link]--;
+      end
+      while (discard_cycle[link].size() > 0 && discard_cycle[link][$] >= from) begin
+        void'(discarded[link].pop_back());
+        void'(discard_cycle[link].pop_back());
+        committed_total[link]--;
+        if (dropped_since[link] > 0)
+          dropped_since[link]--;
+      end
+    endfunction
+
     function bit was_discarded(int link, rec_t rec);
       foreach (discarded[link][index])
         if (discarded[link][index] == rec)
@@ -509,6 +528,16 @@ package cetu_ref;
       return expected[link].size();
     endfunction
 
+    // edges still owed after capture_en was cleared were never captured, and the first of them gives the
+    // performing edge of that write
+    function int withdraw(int link, output longint first_edge0);
+      first_edge0 = -1;
+      withdraw = expected[link].size();
+      if (withdraw > 0)
+        first_edge0 = expected[link][0].edge0;
+      expected[link].delete();
+    endfunction
+
   endclass
 
   // one peer chip as seen from one link, with its own wire delay each way
@@ -752,10 +781,20 @@ package cetu_ref;
       cut_expected = 0;
     endfunction
 
-    // a peer whose own link is disabled too drops its unsent records, as the design's framer does
+    // a peer whose own link is disabled too drops its unsent records and the frame it abandoned, as the
+    // design's framer does
     function void flush_records();
       pending.delete();
       lost.delete();
+      if (tx_kind.size() > 0 && tx_kind[0] == KIND_ABORT) begin
+        repeat (tx_count[0])
+          void'(sent.pop_back());
+        tx_flits.delete();
+        tx_kind.delete();
+        tx_count.delete();
+        tx_bound.delete();
+        tx_bad.delete();
+      end
     endfunction
 
     function int credit_pulses_in_flight();

@@ -154,6 +154,22 @@ module cetu_peer_loop_tb;
     merge.release_record(2, make(40'h0B0, 8), 40'h0, 1);
     expect_count("complaints left after a release on a link out of the rule", expected_failures, 0, 0);
 
+    // frames after the performing edge were never committed, and the earlier ones are discarded
+    start_errors = errors;
+    merge.dropped_cleared(2);
+    merge.rule_write(4'b0011, 1);
+    merge.rule_settles(12);
+    merge.tick(12);
+    merge.commit(2, make(40'h0B8, 9), 13);
+    merge.commit(2, make(40'h0B9, 10), 14);
+    merge.cut_disabled(2, 14);
+    expect_count("records of link 2 committed", merge.committed_total[2], 2, 2);
+    expect_count("dropped expected after the cut", merge.dropped_expected(2), 1, 1);
+    merge.dropped_cleared(2);
+    merge.cut_disabled(2, 13);
+    expect_count("dropped expected with every commit cut", merge.dropped_expected(2), 0, 0);
+    expect_count("complaints on a cut of a disabled link", errors - start_errors, 0, 0);
+
     // commits and bounds from the cut on are taken back, in order
     start_errors = errors;
     merge.tick(20);

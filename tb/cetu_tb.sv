@@ -1198,6 +1198,73 @@ module cetu_tb;
     peer[link].hold_bounds = 0;
   endtask
 
+  // link_en cleared while the peer still sends, in a write that also clears capture_en while one domain a
+  // cycle edges, so the last edge captured gives the performing edge. frames whose tail reached the pins in
+  // the cycle that ends there or earlier were committed and then discarded, later ones never committed.
+  task automatic cut_link(int link, inout int kept, inout int late);
+    longint performing;
+    longint first_edge0;
+    int owed;
+    int start_count;
+    logic [31:0] value;
+
+    clear_dropped(link);
+    wait_base($urandom_range(7));
+    link_up[link] = 0;
+    capture.active[link] = 0;
+    capture.lenient[link] = 1;
+    capture.flush(link);
+    fork
+      write_ctrl(ctrl_value & ~(32'h10 << link) & ~32'h1);
+      for (int domain = 0; domain < 16; domain++)
+        force_edges(16'h1 << domain);
+    join
+    start_count = board.released_total;
+    peer[link].mute();
+    peer[link].flush_records();
+    peer[link].auto_generate = 0;
+    cfg_capture = 0;
+    wait_base(100);
+
+    performing = -1;
+    for (int other = 0; other < 4; other++) begin
+      if (other == link)
+        continue;
+      owed = capture.withdraw(other, first_edge0);
+      if (owed == 0 || owed == 16)
+        fail($sformatf("link %0d took %0d of 16 probe edges, so the performing edge is outside the probe", other, 16 - owed));
+      else if (performing < 0)
+        performing = first_edge0;
+      else if (first_edge0 != performing)
+        fail($sformatf("link %0d gives the performing edge at %0d, another link at %0d", other, first_edge0, performing));
+    end
+
+    if (performing > 0) begin
+      foreach (board.discard_cycle[link][index]) begin
+        kept += board.discard_cycle[link][index] == performing - 1;
+        late += board.discard_cycle[link][index] == performing;
+      end
+      board.cut_disabled(link, performing);
+    end
+    read_reg(link_reg(link, LINK_RX_RECORDS), value);
+    if (value != 32'(board.committed_total[link] - committed_base[link]))
+      fail($sformatf("link %0d LINK_RX_RECORDS %0d after link_en was cleared at edge %0d, committed %0d", link, value,
+                     performing, board.committed_total[link] - committed_base[link]));
+
+    wait_base(300);
+    if (board.released_total - start_count < 300)
+      fail($sformatf("%0d records released while link %0d was out", board.released_total - start_count, link));
+    check_status(link, 2'd0, 0, "link_en cleared under traffic");
+    if (!board.dropped_expected(link))
+      fail($sformatf("link %0d queue was empty when link_en was cleared under traffic", link));
+
+    rejoin_held(link, ctrl_value | (32'h10 << link) | 32'h1, "link back after a cut");
+    peer[link].auto_generate = 1;
+    expect_release(300, 100, "after the first bound of a link back from a cut");
+    wait_link_release(link, 50, "a link back from a cut");
+    wait_base(200 + $urandom_range(400));
+  endtask
+
   // full queues on the other links hold about a thousand cycles of records older than the link's new ones
   task automatic wait_link_release(int link, int count, string where);
     int start_count;
@@ -1240,8 +1307,12 @@ module cetu_tb;
       fail($sformatf("%s: %0d records released in %0d cycles", where, board.released_total - start_count, count));
   endtask
 
+  localparam int MEMBER_CUTS = 12;
+
   task automatic test_members();
     int start_count;
+    int kept;
+    int late;
     bit stalled;
 
     // link 0 alone, the others disabled and their peers silent
@@ -1327,7 +1398,17 @@ module cetu_tb;
     expect_release(300, 100, "after link 2's first bound");
     wait_link_release(2, 50, "link 2 back in the rule");
     check_status(2, 2'd3, 1, "link 2 running again");
+
+    // link 2 leaves while its peer keeps sending, at random phases of the peer's frames
+    fpga_quiet();
+    kept = 0;
+    late = 0;
+    for (int round = 0; round < MEMBER_CUTS; round++)
+      cut_link(2, kept, late);
+    $display("members: %0d cuts under traffic, records with their tail in the last cycle taken %0d, in the first cycle dropped %0d",
+             MEMBER_CUTS, kept, late);
     route_domains(4'hF);
+    fpga_sparse(16'hFFFF, 20, 40);
     wait_base(1000);
   endtask
 
