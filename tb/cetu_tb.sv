@@ -153,6 +153,7 @@ module cetu_tb;
   bit exact_credits;
   bit checking;
   logic [31:0] ctrl_value;
+  longint ctrl_started;
   bit link_up [4];
   longint up_since [4];
   int reset_low_cycles;
@@ -503,6 +504,7 @@ module cetu_tb;
   // release decided just before it still takes four cycles to reach the pins, so the model changes its rule
   // 8 cycles after the transfer and checks neither rule in between
   task automatic write_ctrl(logic [31:0] value);
+    ctrl_started = cycle;
     board.rule_write(value[7:4], value[1]);
     write_reg(REG_CTRL, value);
     board.rule_settles(cycle + 8);
@@ -1201,7 +1203,9 @@ module cetu_tb;
   // link_en cleared while the peer still sends, in a write that also clears capture_en while one domain a
   // cycle edges, so the last edge captured gives the performing edge. frames whose tail reached the pins in
   // the cycle that ends there or earlier were committed and then discarded, later ones never committed.
-  task automatic cut_link(int link, inout int kept, inout int late);
+  // on the earliest return the write that sets link_en again starts 300 cycles after that edge, the
+  // shortest wait software keeps, and the full queue must be discarded by then.
+  task automatic cut_link(int link, bit earliest);
     longint performing;
     longint first_edge0;
     int owed;
@@ -1241,8 +1245,8 @@ module cetu_tb;
 
     if (performing > 0) begin
       foreach (board.discard_cycle[link][index]) begin
-        kept += board.discard_cycle[link][index] == performing - 1;
-        late += board.discard_cycle[link][index] == performing;
+        cut_kept += board.discard_cycle[link][index] == performing - 1;
+        cut_late += board.discard_cycle[link][index] == performing;
       end
       board.cut_disabled(link, performing);
     end
@@ -1251,14 +1255,24 @@ module cetu_tb;
       fail($sformatf("link %0d LINK_RX_RECORDS %0d after link_en was cleared at edge %0d, committed %0d", link, value,
                      performing, board.committed_total[link] - committed_base[link]));
 
-    wait_base(300);
-    if (board.released_total - start_count < 300)
+    if (earliest) begin
+      check_status(link, 2'd0, 0, "link_en cleared under traffic");
+      while (cycle < performing + 283)
+        wait_base(1);
+    end else begin
+      wait_base(300);
+      check_status(link, 2'd0, 0, "link_en cleared under traffic");
+    end
+    if (board.released_total - start_count < 200)
       fail($sformatf("%0d records released while link %0d was out", board.released_total - start_count, link));
-    check_status(link, 2'd0, 0, "link_en cleared under traffic");
     if (!board.dropped_expected(link))
       fail($sformatf("link %0d queue was empty when link_en was cleared under traffic", link));
 
     rejoin_held(link, ctrl_value | (32'h10 << link) | 32'h1, "link back after a cut");
+    if (ctrl_started - performing < 300)
+      fail($sformatf("link %0d enabled again %0d cycles after it was disabled", link, ctrl_started - performing));
+    if (earliest && (cut_shortest < 0 || ctrl_started - performing < cut_shortest))
+      cut_shortest = ctrl_started - performing;
     peer[link].auto_generate = 1;
     expect_release(300, 100, "after the first bound of a link back from a cut");
     wait_link_release(link, 50, "a link back from a cut");
@@ -1308,11 +1322,12 @@ module cetu_tb;
   endtask
 
   localparam int MEMBER_CUTS = 12;
+  int cut_kept;
+  int cut_late;
+  longint cut_shortest;
 
   task automatic test_members();
     int start_count;
-    int kept;
-    int late;
     bit stalled;
 
     // link 0 alone, the others disabled and their peers silent
@@ -1401,12 +1416,11 @@ module cetu_tb;
 
     // link 2 leaves while its peer keeps sending, at random phases of the peer's frames
     fpga_quiet();
-    kept = 0;
-    late = 0;
     for (int round = 0; round < MEMBER_CUTS; round++)
-      cut_link(2, kept, late);
+      cut_link(2, round % 2);
     $display("members: %0d cuts under traffic, records with their tail in the last cycle taken %0d, in the first cycle dropped %0d",
-             MEMBER_CUTS, kept, late);
+             MEMBER_CUTS, cut_kept, cut_late);
+    $display("members: link_en set again %0d cycles after it was cleared at the earliest", cut_shortest);
     route_domains(4'hF);
     fpga_sparse(16'hFFFF, 20, 40);
     wait_base(1000);
@@ -2321,6 +2335,10 @@ module cetu_tb;
     edges_captured = 0;
     apb_noise = 1;
     log_releases = 0;
+    ctrl_started = 0;
+    cut_kept = 0;
+    cut_late = 0;
+    cut_shortest = -1;
     window_left = 0;
     window_count = 0;
     released_base = 0;
