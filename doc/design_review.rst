@@ -6,8 +6,18 @@ Each finding below is a case in which the plan, as first written, fails. The
 fix column gives the change, and the specification states the result. Rows R1
 to R15 come from the review of the first plan and rows S1 to S5 from the
 review of the changed plan. Rows M1, M2 and B1 are faults that the link
-protocol model and the testbench found in the implementation. Bench runs are
-named by their test, and layout runs are recorded in ``runs/``.
+protocol model and the testbench found in the implementation. Row F1 is a fault
+found after RTL freeze, and rows L1 to L9 come from the review of the release
+rule that fixed it, which worked cases through the requirements and the changed
+specification alone. Bench runs are named by their test, and layout runs are
+recorded in ``runs/``.
+
+The review of the changed release rule found these points sound: the winner
+loop, which gains one input and no comparison, the member register one cycle
+behind the write, re-initialization against disabling, enabling a link while
+replay is held, credits across a disable and enable, stale horizons, a reset of
+either domain, the fixed capture latency, and equal stamps against a
+horizon.
 
 The review found these points sound: the IHP macro mapping, the read path
 margin of about 0.9 ns once OCV is counted, the pin counts per edge, the
@@ -72,7 +82,7 @@ fanout-limited clock trees.
      - high
      - The read register takes every read at the first edge after it, with a
        skid entry in the prefetch.
-     - ``bench run test=winrun``, port traces of the sky130 reference and
+     - ``bench run test=order`` (its winning-run cases), port traces of the sky130 reference and
        the placed IHP netlist (4,244 cycles, no mismatch)
    * - R8
      - A one-cycle tournament of 40-bit compares over 16 domain queues needs
@@ -188,3 +198,90 @@ fanout-limited clock trees.
      - ``tx_credit`` passes two register stages, the same delay as a code
        through the deframer, so the pulse is counted after the clear.
      - ``bench run test=backpressure``, ``bench run test=realign``
+   * - F1
+     - A board with three FPGAs enables links 0 and 1 only. Links 2 and 3 stay
+       DISABLED, their horizons never become valid, and the merge never
+       releases a record, so replay stops for good.
+     - high
+     - Only links with ``CTRL.link_en`` set take part in the release rule. The
+       merge registers the enables as a member mask outside the compare loop.
+     - ``bench run test=members`` (one, two and three links), merge model
+       (``make model``) planted fault 3
+   * - L1
+     - Link 1 is disabled while its head of stamp 1000 waits, link 0's head
+       1010 is released, and when link 1 is enabled again its held 1000 leaves
+       after 1010.
+     - high
+     - The records of a non-member link are discarded from its head, one a
+       cycle, and set ``LINK_STATUS.dropped``.
+     - ``bench run test=members`` (244 records discarded, 12 disables under
+       full traffic), merge model planted fault 5
+   * - L2
+     - A peer captured a record of stamp 1000 that it could not send while the
+       link was disabled (held by a third chip's credit). Stamps up to 1500 are
+       released meanwhile, and the record arrives after the link is enabled
+       again and leaves out of order.
+     - high
+     - None in hardware, since the block cannot know what its peer holds. The
+       specification lists it as a hazard, and software enables a link while
+       replay runs only toward a peer that has not captured since the link was
+       last disabled, or holds replay on every chip first.
+     - stated in the specification's known hazards, no run
+   * - L3
+     - Records held in a disabled link's queue for 2^27 cycles or more make
+       the link's next frame fail the gap rule, and after 2^39 cycles read as
+       later than every live stamp.
+     - medium
+     - Removed by the fix of L1, since no record is held.
+     - ``bench run test=members``
+   * - L4
+     - The interface manual's release rule left out the pending condition, so
+       a bench written from it would release a head while an older committed
+       record of another link was still in its prefetch.
+     - medium
+     - The interface manual now names the pending condition as the
+       specification does.
+     - ``bench run test=order``, merge model planted fault 2
+   * - L5
+     - Two rows of the outcome table gave different outcomes for a link
+       enabled again with records held.
+     - medium
+     - Rows rewritten for the discard rule, one row per change of ``link_en``.
+     - ``bench run test=members``
+   * - L6
+     - A link disabled at one end leaves the peer in RUN, whose frames are lost
+       without a flag and whose framer stops once its credits are used.
+     - medium
+     - The specification states the peer's outcome and the bring-down order
+       for both ends.
+     - stated only, no run
+   * - L7
+     - The cut-off for a frame in flight when ``link_en`` is cleared was not
+       given.
+     - low
+     - A frame whose tail is at the pins up to the performing edge is
+       committed, a later one is discarded.
+     - ``bench run test=members``
+   * - L8
+     - "Invalid while ``link_en`` is 0" read as a gate, under which the old
+       horizon would come back valid on enable.
+     - low
+     - Clearing ``link_en`` clears the valid bit, which stays clear until the
+       first bound or commit after RUN.
+     - ``bench run test=members``
+   * - L9
+     - The link state table had no transition to DISABLED.
+     - low
+     - The specification states that clearing ``link_en`` moves the link to
+       DISABLED from any state.
+     - ``bench run test=members`` (links leave and return)
+   * - L10
+     - The merge pipeline model found that a link enabled again before the
+       discard has emptied its queue lets the remaining records take part at
+       once, before its horizon is valid, so they can leave out of order.
+     - medium
+     - Software keeps ``link_en`` at 0 for at least 300 cycles, which empties
+       a full queue. The specification and the outcome table state the rule.
+     - merge model (``make model``), planted fault 5, and ``bench run
+       test=members``, which enables a link again 302 cycles after the
+       disable with about 250 records in the queue
