@@ -9,6 +9,9 @@ if {[info exists ::env(NETLIST_DROP_PORTS)]} {
     foreach bterm [$block getBTerms] {
         foreach pattern $::env(NETLIST_DROP_PORTS) {
             if {[string match $pattern [$bterm getName]]} {
+                # the layout keeps port nets from repair, which also refuses the disconnect in this copy
+                set net [$bterm getNet]
+                if {$net ne "NULL"} { $net setDoNotTouch 0 }
                 $bterm disconnect
                 odb::dbBTerm_destroy $bterm
                 incr dropped
