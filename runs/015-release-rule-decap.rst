@@ -62,3 +62,12 @@ placed cells                    61,242     61,856      not run
 
 Not run on the fc9dd99 layout: DRC, LVS, power, IR and the function checks.
 The whole sign-off of the final commit covers them.
+
+Floorplan check on a moved outline
+----------------------------------
+
+The floorplan script now holds the die to the fixed outline. Given the
+settings copy ``tests/cases/settings_outline_moved.tcl``, whose core is
+2,400.00 um wide, it fails on the placed layout of this run and exits 1::
+
+    FAIL core 2512.80 x 1258.74 um, fixed outline 2400.00 x 1258.74 um
