@@ -1,3 +1,4 @@
+# generated from flow/settings.tcl by: sed 's/^set core_width 2512.80/set core_width 2400.00/' (a moved outline for the floorplan script)
 # floorplan
 # the outline was fixed at RTL freeze (333 rows of 5,235 sites), so a change
 # of the netlist moves the utilization and never the die
