@@ -20,8 +20,10 @@ The block is hardened as one flat level. The top module, the sign-off
 configuration and the design name are all ``cetu``. At about 45,700 cells and
 eight macros the block places and routes quickly, and a partition would only
 add boundary budgets on the hardest paths (the head paths into the merge and
-the capture path across the die). Because there is no hierarchy, no flat
-timing run across partition boundaries is needed, and none is made.
+the capture path across the die). Inside the block there is no hierarchy.
+The trial chip top of the hand-off (``tests/trial_top``) places the block as
+a hard macro, and its flat timing across both levels is compared with the
+top's timing through the block's models.
 
 =================  ============================================================
 item               value
