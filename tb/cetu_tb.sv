@@ -446,6 +446,11 @@ module cetu_tb;
 
   // reset and configuration
   task automatic start();
+    // both resets fall at 1 ps, so that flops with an asynchronous reset are
+    // cleared from any start state before the first clock edge
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #0.001;
     rst_n = 1'b0;
     presetn = 1'b0;
     apb_psel = 1'b0;
