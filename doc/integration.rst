@@ -66,6 +66,25 @@ ports                             clock       max in and out  mode
 scan ports                        own clock   10.0 ns        shift
 ================================  ==========  =============  ==============
 
+The timing models hold the block's clock tree inside every arc, while the
+budgets count from the reference registers that the package's constraints
+name. A top timed through the models therefore gives its port budgets virtual
+clocks with the arrival of those registers, early and late with OCV, as the
+trial top does (``tests/trial_top/block_arrival.tcl`` reads them from the
+package's netlist, SPEF and constraints; run 016):
+
+==========  =================  =================  =================
+clock       slow               typ                fast
+==========  =================  =================  =================
+clk_base    2.394 / 2.695 ns   1.520 / 1.720 ns   1.047 / 1.190 ns
+pclk        0.497 / 0.564 ns   0.316 / 0.361 ns   0.219 / 0.251 ns
+==========  =================  =================  =================
+
+``rst_n`` and ``presetn`` are bounded by one base period without clock
+latency, while the models' recovery arcs carry the insertion delay, so timing
+through the models reads these two pins up to 2.4 ns optimistic. The top judges
+them by flat timing across both levels, as the trial top does.
+
 In ``func`` the constraints hold ``test_mode`` and ``scan_en`` at 0, and in
 ``shift`` at 1, with both clocks at 40 ns. ``rst_n`` and ``presetn`` are
 bounded by one base period without clock latency and have no hold check,
@@ -77,7 +96,7 @@ Clocks
 
 ``clk_base`` enters on the south edge and ``pclk`` on the north edge. The top
 balances its own registers against the mean arrival of the block's registers
-below (sign-off slack groups on the signed-off layout, run 015).
+below (run 016).
 
 ==========  ======  ==========  ===========  =======  ==========
 clock       corner  insertion   skew         levels   buffers
@@ -137,13 +156,13 @@ apart. Metal5 straps run east to west over the whole core, the SRAMs included.
 TopMetal2 is left to the chip, which joins the TopMetal1 straps from its own
 TopMetal2 straps.
 
-The sustained workload draws 70.2 mW at the typical corner (run 015), about
-58 mA on each rail at 1.2 V (estimate from the typical corner). The block's
+The sustained workload draws 72.4 mW at the typical corner (run 016), about
+60 mA on each rail at 1.2 V (estimate from the typical corner). The block's
 static drop was analysed with each rail fed where chip TopMetal2 straps, one
-for each net every 150 um, cross the block's TopMetal1 straps, and is 0.10%
-(1.2 mV) against the block's 2% share of the 3% rail budget (run 015). The
-trial top builds exactly that grid and shows its own drop against the chip
-grid's 1% share. A chip grid at a coarser pitch must be analysed again with
+for each net every 150 um, cross the block's TopMetal1 straps, and is 0.08%
+(0.97 mV) against the block's 2% share of the 3% rail budget (run 016). The
+trial top builds exactly that grid, and its own drop is 0.031% (0.38 mV)
+against the chip grid's 1% share (run 016). A chip grid at a coarser pitch must be analysed again with
 the block's current map. The layout holds decap cells in every free gap of
 four sites or more. Dynamic drop has not been analysed.
 
@@ -155,5 +174,5 @@ the wrappers in ``rtl/sky130`` and the constraints in
 ``constraints/sky130_reference.sdc`` (80 MHz base clock). In the package,
 ``make`` in ``sky130/`` repeats that synthesis and compares the cell count by
 unit with ``cells_by_unit.reference`` (33,260 cells at ``CAPTURE_DEPTH`` 1,
-run 015). Only ``cetu_sram_2p`` and ``cetu_clock_gate`` differ between the two
+run 016). Only ``cetu_sram_2p`` and ``cetu_clock_gate`` differ between the two
 builds.
