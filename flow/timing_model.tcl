@@ -23,3 +23,20 @@ read_sdc $::env(MODEL_SDC)
 read_spef $::env(SPEF)
 
 write_timing_model -cell_name cetu -library_name $::env(LIBRARY_NAME) $::env(LIB_OUT)
+
+# the model's area is the outline's
+# the writer gives the area of the rows, and a chip top reserves the whole die for the block
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set outline [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+set model [open $::env(LIB_OUT)]
+set text [read $model]
+close $model
+if {![regsub {(cell \("cetu"\) \{\s*area : )[0-9.]+;} $text "\\1$outline;" text]} {
+    error "no area of cell cetu in $::env(LIB_OUT)"
+}
+set model [open $::env(LIB_OUT) w]
+puts -nonewline $model $text
+close $model
+puts "model area $outline um2"
