@@ -744,6 +744,40 @@ module cetu_tb;
     peer[link].push(stamp, 4'($urandom_range(15)), 1'($urandom_range(1)), $urandom());
   endtask
 
+  // a one-record frame whose boundary word equals the tail the frame would have there
+  task automatic push_tail_lookalike(int link, logic [39:0] stamp);
+    logic [3:0] domain;
+    logic polarity;
+    logic [15:0] crc;
+    domain = 4'($urandom_range(15));
+    polarity = 1'($urandom_range(1));
+    if (peer[link].pending.size() != 0)
+      fail($sformatf("link %0d peer has records waiting, so the frame would not hold one record", link));
+    crc = crc_flit(16'hFFFF, {4'hA, 4'd1, 11'b0, stamp[39:27]});
+    crc = crc_flit(crc, {polarity, domain, stamp[26:0]});
+    peer[link].push(stamp, domain, polarity, {16'h0, crc_half(crc, 16'h0)});
+  endtask
+
+  task automatic check_horizon(int link, logic [39:0] expected, string where);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] status;
+    read_reg(link_reg(link, LINK_HORIZON_LO), low);
+    read_reg(link_reg(link, LINK_HORIZON_HI), high);
+    read_reg(link_reg(link, LINK_STATUS), status);
+    if (!status[8] || {high[7:0], low} != expected)
+      fail($sformatf("%s: link %0d horizon %02h%08h valid %0d, expected %010h", where, link, high[7:0], low,
+                     status[8], expected));
+  endtask
+
+  task automatic check_rx_records(int link, string where);
+    logic [31:0] value;
+    read_reg(link_reg(link, LINK_RX_RECORDS), value);
+    if (value != 32'(board.committed_total[link] - committed_base[link]))
+      fail($sformatf("%s: link %0d LINK_RX_RECORDS %0d, committed %0d", where, link, value,
+                     board.committed_total[link] - committed_base[link]));
+  endtask
+
   task automatic expect_held(int link, int count, string where);
     if (board.held(link) != count)
       fail($sformatf("%s: link %0d holds %0d records, expected %0d", where, link, board.held(link), count));
@@ -913,6 +947,53 @@ module cetu_tb;
     peer[0].raise_floor(mark + 1);
     wait_base(80);
     expect_held(1, 0, "R2 link 1 released at last");
+
+    // a horizon set by a commit, and a lower link's head held behind it (R4)
+    mark = base + 5000;
+    peer[0].raise_floor(mark + 1000);
+    peer[3].raise_floor(mark + 1000);
+    peer[1].raise_floor(mark + 30);
+    peer[2].hold_bounds = 1;
+    wait_base(60);
+    push(2, mark + 20);
+    wait_base(80);
+    expect_held(2, 0, "R4 link 2 released below link 1 horizon");
+    check_horizon(2, mark + 20, "R4 horizon from a commit");
+    push(1, mark + 50);
+    wait_base(100);
+    expect_held(1, 1, "R4 link 1 behind link 2 horizon from a commit");
+    peer[2].hold_bounds = 0;
+    peer[2].raise_floor(mark + 100);
+    wait_base(80);
+    expect_held(1, 0, "R4 link 1 released after link 2 bound");
+
+    // a boundary word that reads as a good tail is still frame data
+    for (int link = 1; link < 4; link++)
+      peer[link].raise_floor(mark + 2000);
+    wait_base(40);
+    push_tail_lookalike(0, mark + 1010);
+    peer[0].raise_floor(mark + 1020);
+    wait_base(100);
+    expect_held(0, 0, "record with a tail as boundary word");
+    check_rx_records(0, "record with a tail as boundary word");
+
+    // a head waits for the bound of every higher empty link
+    mark = base + 7000;
+    for (int low = 0; low < 3; low++)
+      for (int high = low + 1; high < 4; high++) begin
+        mark = mark + 200;
+        for (int link = 0; link < 4; link++)
+          if (link != low && link != high)
+            peer[link].raise_floor(mark + 150);
+        peer[high].raise_floor(mark + 20);
+        wait_base(60);
+        push(low, mark + 50);
+        wait_base(100);
+        expect_held(low, 1, $sformatf("head of link %0d behind the horizon of link %0d", low, high));
+        peer[high].raise_floor(mark + 100);
+        wait_base(80);
+        expect_held(low, 0, $sformatf("head of link %0d after the bound of link %0d", low, high));
+      end
 
     // a head that fills from empty while another link wins (R3)
     for (int offset = 0; offset < 12; offset++) begin
@@ -1418,6 +1499,8 @@ module cetu_tb;
     expect_release(300, 100, "after link 2's first bound");
     wait_link_release(2, 50, "link 2 back in the rule");
     check_status(2, 2'd3, 1, "link 2 running again");
+    clear_dropped(2);
+    check_status(2, 2'd3, 1, "dropped cleared while link 2 runs");
 
     // link 2 leaves while its peer keeps sending, at random phases of the peer's frames
     fpga_quiet();
@@ -2064,6 +2147,15 @@ module cetu_tb;
       link_back(link);
     end
     wait_base(600);
+
+    // every link lost records while it was out under traffic, and software clears dropped while it runs
+    for (int link = 0; link < 4; link++) begin
+      read_reg(link_reg(link, LINK_STATUS), value);
+      if (!value[4])
+        fail($sformatf("link %0d LINK_STATUS %08h, dropped not set after re-inits under traffic", link, value));
+      clear_dropped(link);
+      check_reg(link_reg(link, LINK_STATUS), 32'h3, 32'h13);
+    end
   endtask
 
   task automatic test_regs();
