@@ -15,3 +15,4 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 014,f14d405 with the layout of the current netlist and its sign-off parasitics,hand-off package and model check,,,,,,,"check-views fails: 152 port checks on 14 link 1 inputs whose port buffers sit 0.6 to 1.4 mm from the pins (model hold up to 104 ps optimistic); other ports within +5.2 and -12.6 ps; package constraints within 1.0 ps of the project's"
 015,82e864c to fc9dd99 (release-rule change, fixed outline, decap before detailed routing, port buffers at the pins),whole sign-off then slack groups,0.608,0.000,0.098,0,0,1190032,"whole sign-off at e2d5f0f: every check passes but record (setup 0.534 against 0.239 recorded); 77,626 decap_8 and 10,974 decap_4 with DRC 0; after fc9dd99 slack groups give setup 0.608, hold 0.098, port skew 39 ps"
 016,98ba2c6 clean checkout,make signoff: block to GDS and sign-off; package; trial top and its sign-off; own checks,0.608,0.000,0.098,0,0,1191772,"cetu SIGNOFF PASS recorded; trial_top SIGNOFF FAIL on gatesim (bench reset at time 0) and mutants 80%; check-views, flat timing and own checks pass; IR 0.08%; power 72.4 mW"
+017,98ba2c6 clean checkout (the build of run 016),release run (--release),0.608,0.000,0.098,0,0,1191772,"cetu SIGNOFF PASS, 30 checks; extra DRC rules and density not run at a release; record within 2% of run 016"
