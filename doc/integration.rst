@@ -55,16 +55,16 @@ from the mean clock arrival at the port registers, which the constraints name
 as a reference register of the routed layout. The top must meet these budgets
 at the block's pins, with a minimum of 0 on every input and output.
 
-================================  ==========  =============  ==============
-ports                             clock       max in and out  mode
-================================  ==========  =============  ==============
-``link*``                         clk_base    3.2 ns         func
-``fpga_*``                        clk_base    2.9 ns         func
-``apb_*``                         pclk        8.0 ns         func
-``scan_in[7:0]``, ``scan_out``    clk_base    2.0 ns         func (idle)
-``scan_in[8]``, ``scan_out[8]``   pclk        2.0 ns         func (idle)
-scan ports                        own clock   10.0 ns        shift
-================================  ==========  =============  ==============
+======================================  ==========  ==============  ===========
+ports                                   clock       max in and out  mode
+======================================  ==========  ==============  ===========
+``link*``                               clk_base    3.2 ns          func
+``fpga_*``                              clk_base    2.9 ns          func
+``apb_*``                               pclk        8.0 ns          func
+``scan_in[7:0]``, ``scan_out[7:0]``     clk_base    2.0 ns          func (idle)
+``scan_in[8]``, ``scan_out[8]``         pclk        2.0 ns          func (idle)
+scan ports                              own clock   10.0 ns         shift
+======================================  ==========  ==============  ===========
 
 The timing models hold the block's clock tree inside every arc, while the
 budgets count from the reference registers that the package's constraints

@@ -16,3 +16,4 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 015,82e864c to fc9dd99 (release-rule change, fixed outline, decap before detailed routing, port buffers at the pins),whole sign-off then slack groups,0.608,0.000,0.098,0,0,1190032,"whole sign-off at e2d5f0f: every check passes but record (setup 0.534 against 0.239 recorded); 77,626 decap_8 and 10,974 decap_4 with DRC 0; after fc9dd99 slack groups give setup 0.608, hold 0.098, port skew 39 ps"
 016,98ba2c6 clean checkout,make signoff: block to GDS and sign-off; package; trial top and its sign-off; own checks,0.608,0.000,0.098,0,0,1191772,"cetu SIGNOFF PASS recorded; trial_top SIGNOFF FAIL on gatesim (bench reset at time 0) and mutants 80%; check-views, flat timing and own checks pass; IR 0.08%; power 72.4 mW"
 017,98ba2c6 clean checkout (the build of run 016),release run (--release),0.608,0.000,0.098,0,0,1191772,"cetu SIGNOFF PASS, 30 checks; extra DRC rules and density not run at a release; record within 2% of run 016"
+018,4ae3ba1 clean checkout (release 1.0),make signoff: block; package; trial top; own checks,0.608,0.000,0.098,0,0,1191772,"cetu SIGNOFF PASS and trial_top SIGNOFF PASS, both recorded; 11 of 11 steps pass; trial top mutants 90%; same routed DEF as run 016"
