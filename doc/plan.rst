@@ -758,7 +758,7 @@ core outline              2,512.80 x 1,258.74 um  fixed at RTL freeze
 die outline               2,535.84 x 1,281.42 um  fixed at RTL freeze
 synthesized cell area     0.876 mm2               layout run 015
 starting utilization      52.04%                  layout run 015
-utilization after repair  @UTIL_FINAL@            sign-off run 015
+utilization after repair  62.0%                   sign-off run 018
 ========================  ======================  ==========================
 
 Scan, the clock tree, hold repair and the port buffers raise the utilization
