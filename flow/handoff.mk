@@ -15,6 +15,7 @@ corner_role = $(word 1,$(subst _, ,$(1)))
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARASITICS)/$(corner).spef)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(mode)/constraints.sdc)
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(mode)/$(corner)/model.lib))
+HANDOFF_CLOCKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(mode)/$(corner)/clocks.sdc))
 HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(foreach view,project block model,$(HANDOFF_WORK)/$(mode)/$(corner)/$(view).tsv)))
 HANDOFF_SKY130 := $(RTL_FILES_SKY130) constraints/sky130_reference.sdc tools/synth.tcl tools/sky130_reference.mk \
@@ -44,6 +45,15 @@ $(HANDOFF_WORK)/$(1)/$(2)/model.lib: $(HANDOFF_WORK)/$(1)/constraints.sdc $(HAND
 	    SPEF=$(HANDOFF_PARASITICS)/$(2).spef LIBRARY_NAME=cetu_$(1)_$(call corner_role,$(2)) LIB_OUT=$$@ \
 	    $$(PNR) flow/timing_model.tcl > $$(dir $$@)model.log 2>&1 || { tail -20 $$(dir $$@)model.log; exit 1; }
 
+# the virtual clocks of the budgets for a top timed through the models, as the reference registers see the clock
+$(HANDOFF_WORK)/$(1)/$(2)/clocks.sdc: $(HANDOFF_WORK)/$(1)/constraints.sdc $(HANDOFF_LAYOUT)/views/cetu.v \
+	    $(HANDOFF_PARASITICS)/$(2).spef flow/model_clocks.tcl flow/handoff_libraries.tcl
+	@mkdir -p $$(dir $$@)
+	$$(HANDOFF_ENV) MODE=$(1) CORNER=$(2) NETLIST=$(HANDOFF_LAYOUT)/views/cetu.v SDC=$$< \
+	    SPEF=$(HANDOFF_PARASITICS)/$(2).spef CLOCKS_OUT=$$@.new \
+	    $$(PNR) flow/model_clocks.tcl > $$(dir $$@)clocks.log 2>&1 || { tail -20 $$(dir $$@)clocks.log; exit 1; }
+	mv $$@.new $$@
+
 $(HANDOFF_WORK)/$(1)/$(2)/project.tsv: constraints/$(1).sdc $(HANDOFF_LAYOUT)/final.def $(HANDOFF_PARASITICS)/$(2).spef \
 	    flow/port_timing.tcl flow/handoff_libraries.tcl
 	@mkdir -p $$(dir $$@)
@@ -71,7 +81,7 @@ check-views: $(HANDOFF_TIMING)
 	    --table $(HANDOFF_WORK)/check_views.txt
 
 # the package the chip top receives, built afresh each time
-handoff: $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_SDCS) $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_SKY130) flow/pin_order.cfg
+handoff: $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_SDCS) $(HANDOFF_CLOCKS) $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_SKY130) flow/pin_order.cfg
 	python3 scripts/check_abstract.py $(HANDOFF_LAYOUT)/views/cetu.lef --pin-order flow/pin_order.cfg --settings flow/settings.tcl
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc sky130)
@@ -80,6 +90,8 @@ handoff: $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_SDCS) $(HANDOFF_MODELS) $(HANDOFF
 	cp $(HANDOFF_LAYOUT)/views/cetu.v $(HANDOFF_LAYOUT)/views/cetu_pg.v $(HANDOFF_DIR)/netlist/
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_PARASITICS)/$(corner).spef $(HANDOFF_DIR)/spef/cetu_$(call corner_role,$(corner)).spef;)
 	$(foreach mode,$(HANDOFF_MODES),cp $(HANDOFF_WORK)/$(mode)/constraints.sdc $(HANDOFF_DIR)/sdc/$(mode).sdc;)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    cp $(HANDOFF_WORK)/$(mode)/$(corner)/clocks.sdc $(HANDOFF_DIR)/sdc/model_$(mode)_$(call corner_role,$(corner)).sdc;))
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	    cp $(HANDOFF_WORK)/$(mode)/$(corner)/model.lib $(HANDOFF_DIR)/lib/cetu_$(mode)_$(call corner_role,$(corner)).lib;))
 	cp flow/pin_order.cfg $(HANDOFF_DIR)/pin_order.cfg

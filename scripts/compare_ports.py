@@ -47,6 +47,7 @@ def compare(mode, corner, work, args, failures):
 
     # the package's constraints give the project's port slacks
     sdc_worst = (0.0, "")
+    budgets = []
     for key in sorted(set(project) | set(block)):
         if key not in project or key not in block:
             failures.append(f"{where}: {key[0]} {key[1]} is timed in only one of the project and block sessions")
@@ -56,6 +57,14 @@ def compare(mode, corner, work, args, failures):
                 failures.append(f"{where}: {key[0]} {key[1]} is constrained by only one of the two constraint sets")
             continue
         difference = (block[key]["slack"] - project[key]["slack"]) * 1000
+        # where the project bounds a pin without clock latency, the package gives it a budget at the reference
+        # register instead, which may be stricter than the bound but never looser
+        if project[key]["kind"] == "path_delay" and block[key]["kind"] != "path_delay":
+            budgets.append(f"{key[0]} {key[1]} {difference:+.1f}")
+            if difference > args.sdc_ps:
+                failures.append(f"{where}: the package's budget for {key[0]} {key[1]} gives {difference:+.1f} ps more "
+                                f"slack than the project's bound (limit {args.sdc_ps} ps)")
+            continue
         if abs(difference) > abs(sdc_worst[0]):
             sdc_worst = (difference, f"{key[0]} {key[1]}")
         if abs(difference) > args.sdc_ps:
@@ -77,10 +86,6 @@ def compare(mode, corner, work, args, failures):
         found, expected = model[key], block[key]
         check = CHECKS[(expected["direction"], key[1])]
         block_slack = expected["slack"]
-        # a latency-free bound (asynchronous inputs) gets the capture latency that the model's arcs hold, which is the
-        # block's less the part that the top's session puts ahead of the model's clock pin
-        if expected["kind"] == "path_delay":
-            block_slack += expected["latency"] - found["latency"]
         # positive: the model promises more slack than the block has
         difference = (found["slack"] - block_slack) * 1000
         arc = found["margin"] if expected["direction"] == "input" else found["arrival"]
@@ -92,7 +97,7 @@ def compare(mode, corner, work, args, failures):
         if abs(difference) > limit:
             failures.append(f"{where}: {check} of {key[0]}: the model is {'optimistic' if difference > 0 else 'pessimistic'} "
                             f"by {abs(difference):.1f} ps (arc {arc:.3f} ns, limit {limit:.1f} ps, block path to {expected['other']})")
-    return sdc_worst, worst, compared
+    return sdc_worst, worst, compared, budgets
 
 
 parser = argparse.ArgumentParser(description=__doc__)
@@ -107,13 +112,15 @@ parser.add_argument("--table", help="also write the table here")
 args = parser.parse_args()
 
 failures = []
+budget_lines = []
 lines = []
 widths = (6, 16, 6, 7, 26, 26, 26, 26)
 header = ("mode", "corner", "checks", "sdc ps") + tuple(f"{name} ps" for name in CHECKS.values())
 lines.append("  ".join(f"{name:<{width}}" for name, width in zip(header, widths)).rstrip())
 for mode in args.modes:
     for corner in args.corners:
-        sdc_worst, worst, compared = compare(mode, corner, args.work, args, failures)
+        sdc_worst, worst, compared, budgets = compare(mode, corner, args.work, args, failures)
+        budget_lines.extend(f"{mode} {corner}: {budget}" for budget in budgets)
         cells = [mode, corner, str(compared), f"{sdc_worst[0]:+.1f}"]
         for check in CHECKS.values():
             difference, port, _ = worst[check]
@@ -121,6 +128,10 @@ for mode in args.modes:
         lines.append("  ".join(f"{cell:<{width}}" for cell, width in zip(cells, widths)).rstrip())
 
 lines.append("")
+if budget_lines:
+    lines.append("budgets in place of the project's latency-free bounds, package less project slack in ps:")
+    lines.extend(f"  {line}" for line in budget_lines)
+    lines.append("")
 lines.append(f"tolerance: package constraints {args.sdc_ps} ps; models the larger of {args.share:.0%} of the arc and "
              f"{args.optimistic_ps} ps optimistic or {args.pessimistic_ps} ps pessimistic (positive: the model is optimistic)")
 lines.extend(f"FAIL {failure}" for failure in failures)
