@@ -114,6 +114,21 @@ output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# the package's reset budgets, against the clock of the flops each pin clears
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 3.57]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "presetn"
+modes = ["func"]
+input_ns = [0.0, 12.86]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -155,6 +170,21 @@ load_ff = 20
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# the package's reset budgets, against the clock of the flops each pin clears
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "presetn"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

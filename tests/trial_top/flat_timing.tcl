@@ -8,7 +8,8 @@ set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $role]
 
 # the block by its timing model and the top's constraints, or both netlists with each level's parasitics and the
 # block's own constraints, which its ports share with the top's
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+# cells as sign-off reads them, from the flow's platform
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
 if {$way eq "model"} {
     read_liberty $::env(BLOCK_LIB)
     read_verilog $::env(TOP_NETLIST)

@@ -4,16 +4,9 @@ create_clock -name pclk -period 20.0 [get_ports pclk]
 
 # clocks of the budgets
 # the block's timing model folds its clock tree into every arc, and the budgets count from the clock at the
-# register that the block's constraints name, so the ports are timed against virtual clocks that arrive there
-source build/trial_top/block_arrival.tcl
-create_clock -name clk_base_io -period 7.14
-lassign [dict get $block_arrival func $::env(SIGNOFF_ROLE) clk_base] early late
-set_clock_latency -source -early $early [get_clocks clk_base_io]
-set_clock_latency -source -late $late [get_clocks clk_base_io]
-create_clock -name pclk_io -period 20.0
-lassign [dict get $block_arrival func $::env(SIGNOFF_ROLE) pclk] early late
-set_clock_latency -source -early $early [get_clocks pclk_io]
-set_clock_latency -source -late $late [get_clocks pclk_io]
+# register that the block's constraints name, so the ports are timed against the package's virtual clocks
+set package_sdc [expr {[info exists ::env(BLOCK_SDC_DIR)] ? $::env(BLOCK_SDC_DIR) : "build/handoff/cetu/sdc"}]
+source $package_sdc/model_func_[string map {typical typ} $::env(SIGNOFF_ROLE)].sdc
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -69,7 +62,10 @@ set_output_delay -clock pclk_io -max 8.0 $apb_outputs
 set_output_delay -clock pclk_io -min 0.0 $apb_outputs
 
 # asynchronous resets
-# rst_n and presetn only reach the block's reset synchronizers, so one base period bounds them as it does in the block
-set_max_delay 7.14 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# each reset pin has the package's budget against the clock of the flops it clears
+set_input_delay -clock clk_base_io -max 3.57 [get_ports rst_n]
+set_input_delay -clock clk_base_io -min 0.0 [get_ports rst_n]
+set_input_delay -clock pclk_io -max 12.86 [get_ports presetn]
+set_input_delay -clock pclk_io -min 0.0 [get_ports presetn]
 # removal at the synchronizers is absorbed by them, so there is no hold check from these pins
 set_false_path -hold -from [get_ports {rst_n presetn}]

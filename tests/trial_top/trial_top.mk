@@ -16,7 +16,7 @@ BLOCK_SDC ?= $(BLOCK_SDC_DIR)/func.sdc $(BLOCK_SDC_DIR)/shift.sdc
 
 TRIAL_IHP = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 TRIAL_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
-TRIAL_ENV = env THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) TRIAL_DIR=$(TRIAL_DIR) \
+TRIAL_ENV = env THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) TRIAL_DIR=$(TRIAL_DIR) BLOCK_SDC_DIR=$(BLOCK_SDC_DIR) \
 	BLOCK_LEF=$(BLOCK_LEF) BLOCK_LIB_SLOW=$(BLOCK_LIB_SLOW) BLOCK_PIN_ORDER=$(BLOCK_PIN_ORDER) \
 	NETLIST=$(TRIAL_DIR)/synth.v TOP_SDC=tests/trial_top/func.sdc SIGNOFF_ROLE=slow
 
@@ -42,26 +42,15 @@ $(TRIAL_DIR)/synth.v: $(TRIAL_DIR)/synth.sha
 	    $(TRIAL_IHP)/lef/sg13g2_tech.lef $(TRIAL_IHP)/lef/sg13g2_stdcell.lef $(BLOCK_LEF),$@,tests/trial_top/trial_top.sv) \
 	    > $(TRIAL_DIR)/synth.log 2>&1 || { tail -20 $(TRIAL_DIR)/synth.log; exit 1; }
 
-# the block's clock arrival at the registers that its budgets count from, by mode and corner
-TRIAL_ARRIVALS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(TRIAL_DIR)/arrival/$(mode)_$(corner).tcl))
-
-# the package's files name the typical corner typ
-$(TRIAL_DIR)/arrival/%.tcl: tests/trial_top/block_arrival.tcl $(BLOCK_NETLIST) $(BLOCK_SDC) $(wildcard $(BLOCK_SPEF_DIR)/*.spef)
-	@mkdir -p $(dir $@)
-	set -- $(subst _, ,$*); \
-	env THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) ARRIVAL_MODE=$$1 ARRIVAL_ROLE=$$2 BLOCK_NETLIST=$(BLOCK_NETLIST) \
-	    BLOCK_SPEF=$(BLOCK_SPEF_DIR)/cetu_$${2%ical}.spef BLOCK_SDC=$(BLOCK_SDC_DIR)/$$1.sdc ARRIVAL_OUT=$@ \
-	    $(PNR) tests/trial_top/block_arrival.tcl > $(TRIAL_DIR)/arrival/$*.log 2>&1 || { tail -20 $(TRIAL_DIR)/arrival/$*.log; exit 1; }
-
-$(TRIAL_DIR)/block_arrival.tcl: $(TRIAL_ARRIVALS)
-	cat $^ > $@
+# the virtual clocks of the budgets, by mode and corner, as the package gives them
+BLOCK_CLOCKS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(BLOCK_SDC_DIR)/model_$(mode)_$(corner).sdc))
 
 # layout stages, each from the database of the one before
 $(TRIAL_DIR)/1_floorplan.sha: $(TRIAL_DIR)/synth.sha tests/trial_top/setup.tcl tests/trial_top/floorplan.tcl $(BLOCK_PIN_ORDER) FORCE
 	$(call stamp)
 $(TRIAL_DIR)/2_grid.sha: $(TRIAL_DIR)/1_floorplan.sha tests/trial_top/grid.tcl FORCE
 	$(call stamp)
-$(TRIAL_DIR)/3_place.sha: $(TRIAL_DIR)/2_grid.sha tests/trial_top/place.tcl tests/trial_top/func.sdc $(TRIAL_DIR)/block_arrival.tcl FORCE
+$(TRIAL_DIR)/3_place.sha: $(TRIAL_DIR)/2_grid.sha tests/trial_top/place.tcl tests/trial_top/func.sdc $(BLOCK_CLOCKS) FORCE
 	$(call stamp)
 $(TRIAL_DIR)/4_route.sha: $(TRIAL_DIR)/3_place.sha tests/trial_top/route.tcl FORCE
 	$(call stamp)
@@ -94,19 +83,29 @@ trial-top-signoff: trial-top
 	signoff run signoff/trial_top.toml -j $(THREADS) -D handoff=$(HANDOFF_DIR) $(TRIAL_SIGNOFF_ARGS)
 
 # flat timing across both levels against the top's timing by the block's model, each mode at the slow and fast corner
+# each level's parasitics are its sign-off run's at the corner timed, the top's from the trial top's own run
 TRIAL_FLAT_DIR := $(TRIAL_DIR)/flat
+TRIAL_PARASITICS ?= build/signoff/trial_top/parasitics
 TRIAL_FLAT := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach way,model flat,$(TRIAL_FLAT_DIR)/$(mode)_$(corner)_$(way).txt)))
+trial_spef = $(TRIAL_PARASITICS)/$(if $(filter shift,$(1)),shift_)$(if $(filter slow,$(2)),slow_1p08V_125C,fast_1p32V_m40C).spef
 
-$(TRIAL_FLAT_DIR)/%.txt: tests/trial_top/flat_timing.tcl $(TRIAL_DIR)/trial_top.def $(TRIAL_DIR)/block_arrival.tcl \
-	    $(BLOCK_NETLIST) $(wildcard $(BLOCK_SPEF_DIR)/*.spef) $(BLOCK_SDC) tests/trial_top/func.sdc tests/trial_top/shift.sdc
-	@mkdir -p $(dir $@)
-	set -- $(subst _, ,$*); \
-	env THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLAT_MODE=$$1 SIGNOFF_ROLE=$$2 FLAT_WAY=$$3 \
-	    BLOCK_LIB=$(BLOCK_LIB_DIR)/cetu_$$1_$$2.lib BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_SPEF=$(BLOCK_SPEF_DIR)/cetu_$$2.spef \
-	    BLOCK_SDC=$(BLOCK_SDC_DIR)/$$1.sdc TOP_SDC=tests/trial_top/$$1.sdc TOP_NETLIST=$(TRIAL_DIR)/trial_top.v \
-	    TOP_SPEF=$(TRIAL_DIR)/trial_top.spef FLAT_OUT=$@.new \
-	    $(PNR) tests/trial_top/flat_timing.tcl > $(TRIAL_FLAT_DIR)/$*.log 2>&1 || { tail -20 $(TRIAL_FLAT_DIR)/$*.log; exit 1; }
-	mv $@.new $@
+$(TRIAL_PARASITICS)/%.spef:
+	@echo "$@ is missing: flat timing takes the parasitics of the trial top's whole sign-off run"; exit 1
+
+define trial_flat
+$(TRIAL_FLAT_DIR)/$(1)_$(2)_$(3).txt: tests/trial_top/flat_timing.tcl $(TRIAL_DIR)/trial_top.def $(BLOCK_CLOCKS) \
+	    $(BLOCK_NETLIST) $(BLOCK_SPEF_DIR)/cetu_$(2).spef $(BLOCK_SDC) tests/trial_top/$(1).sdc $(call trial_spef,$(1),$(2))
+	@mkdir -p $$(dir $$@)
+	env THREADS=$$(THREADS) PDK_ROOT=$$(PDK_ROOT) FLOW_HOME=$$(FLOW_HOME) BLOCK_SDC_DIR=$$(BLOCK_SDC_DIR) \
+	    FLAT_MODE=$(1) SIGNOFF_ROLE=$(2) FLAT_WAY=$(3) \
+	    BLOCK_LIB=$$(BLOCK_LIB_DIR)/cetu_$(1)_$(2).lib BLOCK_NETLIST=$$(BLOCK_NETLIST) BLOCK_SPEF=$$(BLOCK_SPEF_DIR)/cetu_$(2).spef \
+	    BLOCK_SDC=$$(BLOCK_SDC_DIR)/$(1).sdc TOP_SDC=tests/trial_top/$(1).sdc TOP_NETLIST=$$(TRIAL_DIR)/trial_top.v \
+	    TOP_SPEF=$(call trial_spef,$(1),$(2)) FLAT_OUT=$$@.new \
+	    $$(PNR) tests/trial_top/flat_timing.tcl > $$(TRIAL_FLAT_DIR)/$(1)_$(2)_$(3).log 2>&1 \
+	    || { tail -20 $$(TRIAL_FLAT_DIR)/$(1)_$(2)_$(3).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(foreach way,model flat,$(eval $(call trial_flat,$(mode),$(corner),$(way))))))
 
 trial-top-flat: $(TRIAL_FLAT) tests/trial_top/flat_compare.py
 	python3 tests/trial_top/flat_compare.py $(TRIAL_FLAT) > $(TRIAL_FLAT_DIR)/summary.txt; \
