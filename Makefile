@@ -121,6 +121,7 @@ include verify.mk
 include tools/verify.mk
 -include flow/handoff.mk
 -include tests/trial_top/trial_top.mk
+include flow/antenna.mk
 
 # protocol models, outside continuous integration
 .PHONY: model ci ci-function ci-place ci-placed ci-early signoff signoff-run
@@ -156,15 +157,27 @@ ci-early: $(PNR_DIR)/timing_placed.txt
 
 # sign-off: the block from the sources, its package, the trial chip top, then the project's own checks
 # every step runs, and the last line counts those that failed. SIGNOFF_FLAGS passes --record or --release
+# a step written @NAME starts NAME in the background, on layouts already built, and NAME later waits for it
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-run handoff trial-top trial-top-signoff check-floorplan scan-sim xcheck port-traces \
-	port-files check-views trial-top-flat
+SIGNOFF_STEPS := @antenna-block signoff-run handoff trial-top @trial-top-antenna trial-top-signoff check-floorplan \
+	scan-sim xcheck port-traces port-files check-views trial-top-flat antenna-block trial-top-antenna
+STEP_DIR := build/steps
+BACKGROUND_MAKE = $(MAKE) --no-print-directory -o $(PNR_DIR)/final.gds -o $(TRIAL_DIR)/trial_top.gds
 
 signoff: finish views
-	@passed=0; failed=0; \
+	@rm -rf $(STEP_DIR); mkdir -p $(STEP_DIR); passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
+	    case $$step in @*) \
+	        step=$${step#@}; echo "signoff: $$step started"; \
+	        $(BACKGROUND_MAKE) $$step > $(STEP_DIR)/$$step.log 2>&1 & echo $$! > $(STEP_DIR)/$$step.pid; continue;; \
+	    esac; \
 	    echo "signoff: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	    if [ -f $(STEP_DIR)/$$step.pid ]; then \
+	        wait $$(cat $(STEP_DIR)/$$step.pid); status=$$?; cat $(STEP_DIR)/$$step.log; \
+	    else \
+	        $(MAKE) --no-print-directory $$step; status=$$?; \
+	    fi; \
+	    if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
