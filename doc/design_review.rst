@@ -9,8 +9,9 @@ review of the changed plan. Rows M1, M2 and B1 are faults that the link
 protocol model and the testbench found in the implementation. Row F1 is a fault
 found after RTL freeze, and rows L1 to L9 come from the review of the release
 rule that fixed it, which worked cases through the requirements and the changed
-specification alone. Bench runs are named by their test, and layout runs are
-recorded in ``runs/``.
+specification alone. Rows G1 to G3 are faults of the hand-off package found
+when it was read as a chip top reads it. Bench runs are named by their test,
+and layout runs are recorded in ``runs/``.
 
 The review of the changed release rule found these points sound: the winner
 loop, which gains one input and no comparison, the member register one cycle
@@ -285,3 +286,35 @@ fanout-limited clock trees.
      - merge model (``make model``), planted fault 5, and ``bench run
        test=members``, which enables a link again 302 cycles after the
        disable with about 250 records in the queue
+   * - G1
+     - The kit's antenna deck and the router's check count a diffusion that
+       only a higher metal joins as the net's diode, so a net from the chip top
+       into the block can break the antenna rule unseen. The stricter copy of
+       the deck had not been run.
+     - medium
+     - A stricter copy of the deck counts a diode for a layer only where the
+       net reaches it on that layer or below, and is seen to find the case
+       that the kit's deck passes. It runs on the block's and the trial top's
+       GDS in ``make signoff``, and the integration notes say what a chip top
+       must do at the block's pins.
+     - runs 019 and 020 (``make antenna-block``, ``make trial-top-antenna``)
+   * - G2
+     - The package gave no arrival for the reference registers that its
+       budgets count from, so every chip top had to derive the virtual clocks
+       of a top timed through the models. The reset pins were bounded without
+       clock latency, which the models cannot carry, so such a top read them up
+       to 2.4 ns optimistic. The trial top's flat timing read its own nets at
+       nominal RC at both corners.
+     - medium
+     - The package holds the virtual clocks by mode and corner, written from
+       the sign-off parasitics, and the trial top takes them from it. Each
+       reset pin has a budget against the clock of the flops it clears, and
+       ``make check-views`` holds it like every other pin. Flat timing reads
+       each level's sign-off parasitics at the corner it times.
+     - runs 019 and 020 (``make check-views``, ``make trial-top-flat``)
+   * - G3
+     - The release run of release 1.0 ran on the build of an earlier commit
+       than the release commit.
+     - low
+     - The release run runs on the clean build of the release commit itself.
+     - run 021

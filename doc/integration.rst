@@ -25,7 +25,9 @@ folder or file        contents
                       supply pins (decap cells only in the second)
 ``spef/``             ``cetu_CORNER.spef`` as sign-off extracted it
 ``sdc/``              ``func.sdc`` and ``shift.sdc``, which read in plain
-                      OpenSTA
+                      OpenSTA, and ``model_MODE_CORNER.sdc``, the virtual
+                      clocks of the budgets for a top timed through the
+                      models
 ``pin_order.cfg``     the pin order, one section per edge
 ``sky130/``           the sky130 reference: RTL with the sky130 wrappers, the
                       synthesis script, the reference constraints, the
@@ -66,30 +68,49 @@ ports                                   clock       max in and out  mode
 scan ports                              own clock   10.0 ns         shift
 ======================================  ==========  ==============  ===========
 
+``rst_n`` and ``presetn`` get a budget like every other input, against the
+clock of the flops they clear, with a minimum of 0. The block's own
+constraints bound them without clock latency, by one base period in ``func``
+and half a shift period in ``shift``. The package's budget is that clock's
+period less the bound, or half the period where that is more, so the block is
+held to its own bound at least, and keeps half a period for its reset tree.
+The pins have no hold check.
+
+======================================  ==========  ===========  ===========
+ports                                   clock       max in       mode
+======================================  ==========  ===========  ===========
+``rst_n``                               clk_base    3.57 ns      func
+``presetn``                             pclk        12.86 ns     func
+``rst_n``                               clk_base    20.0 ns      shift
+``presetn``                             pclk        20.0 ns      shift
+======================================  ==========  ===========  ===========
+
 The timing models hold the block's clock tree inside every arc, while the
 budgets count from the reference registers that the package's constraints
-name. A top timed through the models therefore gives its port budgets virtual
-clocks with the arrival of those registers, early and late with OCV, as the
-trial top does (``tests/trial_top/block_arrival.tcl`` reads them from the
-package's netlist, SPEF and constraints; run 016):
+name. A top timed through the models therefore times its port budgets against
+virtual clocks that arrive as those registers' clock does, early and late with
+OCV. ``sdc/model_MODE_CORNER.sdc`` creates them as ``clk_base_io`` and
+``pclk_io``, written from the same netlist, constraints and sign-off parasitics
+as the models. The top sources the file of the mode and corner that it times
+and gives its ports' delays against these clocks, as the trial top does. The
+arrivals are the same in both modes (run 019):
 
 ==========  =================  =================  =================
 clock       slow               typ                fast
 ==========  =================  =================  =================
-clk_base    2.394 / 2.695 ns   1.520 / 1.720 ns   1.047 / 1.190 ns
-pclk        0.497 / 0.564 ns   0.316 / 0.361 ns   0.219 / 0.251 ns
+clk_base    2.418 / 2.673 ns   1.540 / 1.702 ns   1.064 / 1.176 ns
+pclk        0.504 / 0.557 ns   0.322 / 0.356 ns   0.223 / 0.247 ns
 ==========  =================  =================  =================
 
-``rst_n`` and ``presetn`` are bounded by one base period without clock
-latency, while the models' recovery arcs carry the insertion delay, so timing
-through the models reads these two pins up to 2.4 ns optimistic. The top judges
-them by flat timing across both levels, as the trial top does.
+A virtual clock takes its early arrival for every setup check it captures, so
+an output timed against it reads up to the spread between the two arrivals
+pessimistic (255 ps at the slow corner). ``make check-views`` holds every pin
+of every model, the reset pins included, within 10 ps optimistic and 20 ps
+pessimistic of the routed block under the package's constraints (run 019).
 
 In ``func`` the constraints hold ``test_mode`` and ``scan_en`` at 0, and in
-``shift`` at 1, with both clocks at 40 ns. ``rst_n`` and ``presetn`` are
-bounded by one base period without clock latency and have no hold check,
-because they only reach the reset synchronizers in ``func``. The clock domain
-crossings are all inside the block.
+``shift`` at 1, with both clocks at 40 ns. The clock domain crossings are
+all inside the block.
 
 Clocks
 ------
@@ -146,6 +167,26 @@ and ``presetn`` on the north edge east of the macro field, and ``clk_base``,
 ``rst_n``, ``test_mode`` and the scan pins on the south edge east of the field.
 Side pins are on Metal3 and top and bottom pins on Metal2, each with a port
 buffer within 100 um of the pin.
+
+Antennas
+--------
+
+The LEF gives each input pin the gate area behind it, each output pin the
+diffusion area of its driver, and every pin the partial metal area of the
+block's own wire, so the top's router can repair antennas across the edge. The
+abstract does not show which metal joins the block's driver to a top wire, and
+the kit's antenna deck and the router's check both count a diffusion that only
+a higher metal joins as the net's diode. Within one layer's ratio such a diode
+gives no protection while the lower layers are being processed.
+
+The block and the trial top were therefore run through a stricter copy of the
+kit's deck (``make antenna-block`` and ``make trial-top-antenna``), which
+counts a diode for a layer only where the net reaches it on that layer or
+below. Neither has a marker (run 019). The trial top places a buffer at each
+of its ports next to the block's pin and lets the router add diodes on the
+nets it finds long, and a chip top should do the same: keep the first gate or
+diode of every net that enters the block close to the pin, on Metal3 or below,
+and run the stricter deck on the merged GDS.
 
 Power
 -----

@@ -19,13 +19,12 @@ trial_top,bench_release_per_kcycle,1000
 trial_top,cell_area_um2,3688.68
 trial_top,core_area_um2,3.96938e+06
 trial_top,die_area_um2,4.06515e+06
-trial_top,excepted_endpoints,8
-trial_top,exceptions,8
-trial_top,hold_slack_ns,0.128599
-trial_top,max_delays_ns,27.14
+trial_top,excepted_endpoints,4
+trial_top,exceptions,6
+trial_top,hold_slack_ns,0.143099
 trial_top,period_ns,7.14
 trial_top,power_mw,72.6447
-trial_top,setup_slack_ns,1.29904
+trial_top,setup_slack_ns,1.32174
 trial_top,synth_cells,0
 trial_top,timed_endpoints,1000
 trial_top,wire_length_um,61009.5
