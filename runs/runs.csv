@@ -18,3 +18,5 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 017,98ba2c6 clean checkout (the build of run 016),release run (--release),0.608,0.000,0.098,0,0,1191772,"cetu SIGNOFF PASS, 30 checks; extra DRC rules and density not run at a release; record within 2% of run 016"
 018,4ae3ba1 clean checkout (release 1.0),make signoff: block; package; trial top; own checks,0.608,0.000,0.098,0,0,1191772,"cetu SIGNOFF PASS and trial_top SIGNOFF PASS, both recorded; 11 of 11 steps pass; trial top mutants 90%; same routed DEF as run 016"
 019,225a9da to a722d07 with the build of run 018,strict antenna deck on the block and the trial top; package budgets and virtual clocks; trial top sign-off recorded,0.608,0.000,0.098,0,0,1191772,"strict antenna deck: 0 markers on the block (16 min) and the trial top (19 min) of release 1.0, the small case caught; check-views within +7.5/-13.7 ps with the reset pins held; trial_top SIGNOFF PASS recorded (setup +1.322 ns, hold +0.143 ns through the models); FLAT PASS, most optimistic port +26 ps"
+020,1478f9a clean checkout (release 1.0.1),make signoff: block; package; trial top; own checks; stricter antenna deck,0.608,0.000,0.098,0,0,1191772,"cetu SIGNOFF PASS and trial_top SIGNOFF PASS; 13 of 13 steps pass in 87 min; routed DEF equal to run 018; antenna markers 0 (block) and 0 (trial top); check-views within +7.5/-13.7 ps with the reset pins; FLAT PASS"
+021,1478f9a clean checkout (the build of run 020),release run (--release),0.608,0.000,0.098,0,0,1191772,"cetu SIGNOFF PASS, 30 checks, 28 min; figures equal to run 020; extra DRC rules and density not run at a release"
