@@ -9,6 +9,8 @@ review of the changed plan. Rows M1, M2 and B1 are faults that the link
 protocol model and the testbench found in the implementation. Row F1 is a fault
 found after RTL freeze, and rows L1 to L9 come from the review of the release
 rule that fixed it, which worked cases through the requirements and the changed
+specification alone. Rows L11 to L16 come from the review of the ``link_en``
+interlock, which likewise worked cases through the requirements and the changed
 specification alone. Rows G1 to G3 are faults of the hand-off package found
 when it was read as a chip top reads it. Bench runs are named by their test,
 and layout runs are recorded in ``runs/``.
@@ -281,11 +283,70 @@ fanout-limited clock trees.
        discard has emptied its queue lets the remaining records take part at
        once, before its horizon is valid, so they can leave out of order.
      - medium
-     - Software keeps ``link_en`` at 0 for at least 300 cycles, which empties
-       a full queue. The specification and the outcome table state the rule.
+     - First a software rule, ``link_en`` kept at 0 for at least 300 cycles,
+       which empties a full queue. An interlock has replaced the rule: a
+       ``link_en`` bit set during the discard takes effect only once the
+       discard has emptied the queue, read stages and head.
      - merge model (``make model``), planted fault 5, and ``bench run
        test=members``, which enables a link again 302 cycles after the
        disable with about 250 records in the queue
+   * - L11
+     - Every outcome of a write of 1 during the discard is counted from edge
+       e, at which the last record leaves the head, but the interface manual
+       said only "one a cycle", so a testbench could not predict the INIT1
+       edge of a write near e.
+     - medium
+     - The interface manual gives the discard timing: first record at edge
+       P + 2 at the earliest, a head loaded from the skid entry not discarded
+       in its first cycle, record j of a frame with its tail at the pins in
+       cycle T at edge T + 9 + j at the earliest, e = P + 1 + Q for a queue
+       at rest and between P + 1 + Q and P + 7 + Q in every case.
+     - ``bench run test=members,reenable``
+   * - L12
+     - Records written but not committed at the clear are outside the hold
+       term, and the specification did not list leaving RUN as a roll-back
+       cause, so a first good tail of the new session could commit them and
+       the first grant would fall short of 256.
+     - medium
+     - The specification states that leaving RUN drops the partial frame, with
+       the last flit taken in the cycle that ends at the performing edge and
+       the write pointer back at edge P + 3, long before the next write. The
+       hold term is unchanged.
+     - ``bench run test=members,reenable``
+   * - L13
+     - The interface manual said that ``fpga_rep_time`` never goes back, while
+       the outcome table and the known hazards allow it for a link enabled
+       during replay toward a peer that captured while the link was off.
+     - medium
+     - The sentence names that exception.
+     - stated only, no run
+   * - L14
+     - The CTRL table and the specification gave different precedence for
+       ``reinit`` written together with a clear of ``link_en``, so a link in
+       RUN could be read as going to INIT1 or to DISABLED.
+     - low
+     - One rule in both: ``reinit`` acts only when ``link_en`` is 1 after the
+       write and the link is not DISABLED, so the clear wins. The outcome
+       table gives the cut-off of that write, one edge before a clear alone.
+     - stated only, no run
+   * - L15
+     - Read literally, "every other enabled link" in the release rule took in
+       a waiting link, whose records still being discarded would then hold
+       back every release.
+     - low
+     - Member link is defined once in each document and used in the release
+       rule and in the known hazard on unconnected links.
+     - stated only, no run
+   * - L16
+     - A frame committed at the clear reaches the commit pointer at edge
+       P + 2, so a write of 1 performed by then would take its records into
+       the new session. The specification relied on the bridge's spacing with
+       no figure and counted two crossings instead of four.
+     - low
+     - The specification derives the least spacing of two performing edges
+       from the four crossings, 17 ``clk_base`` cycles, and states that the
+       interlock needs 3.
+     - merge model (``make model``)
    * - G1
      - The kit's antenna deck and the router's check count a diffusion that
        only a higher metal joins as the net's diode, so a net from the chip top

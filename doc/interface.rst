@@ -123,16 +123,22 @@ credit and has a delay of one cycle. The record's stamp is the counter value
 of the cycle between edges 0 and 1, and its boundary word is ``fpga_bnd_in``
 sampled at edge 0.
 
-Records are replayed in (stamp, link) order. Only links with ``CTRL.link_en``
-set take part, so a chip with fewer than four peers replays with its unused
-links disabled. A record is released once every other enabled link either
-holds a later record at its head, or holds no record at all (none committed and
-still in the queue) and has a valid horizon after the record's stamp. An
-enabled link with committed records not yet at its head holds back every
-release. For a release decided in cycle m,
+Records are replayed in (stamp, link) order, and only member links take part.
+Link N is a member link from the edge after the performing edge of the write
+that sets ``CTRL.link_en[N]``, or from edge e + 1 when that write waits for the
+discard of the link's queue (see Queue discard), up to the edge after the
+performing edge of the write that clears it. A link that waits
+(``LINK_STATUS.waiting``) is not a member link, and a chip with fewer than four
+peers replays with its unused links disabled. A record is released once every
+other member link either holds a later record at its head, or holds no record
+at all (none committed and still in the queue) and has a valid horizon after
+the record's stamp. A member link with committed records not yet at its head
+holds back every release. For a release decided in cycle m,
 ``fpga_rep_valid`` and the record fields are valid in cycle m + 4 for one
-cycle. ``fpga_rep_time`` never goes back in serial order, and records with
-equal stamps leave in increasing link order.
+cycle. Records with equal stamps leave in increasing link order.
+``fpga_rep_time`` never goes back in serial order, except when a link is
+enabled while replay runs toward a peer that captured records while the link
+was off (see Concurrent requests and the specification's known hazards).
 
 APB transfers
 =============
@@ -222,9 +228,14 @@ bits     name        meaning
 [0]      capture_en  1 captures edges
 [1]      replay_en   1 allows release, 0 holds the queues
 [7:4]    link_en     bit N set moves link N from DISABLED to INIT1 and
-                     adds it to the release rule, cleared moves it to
-                     DISABLED at once and leaves it out of the rule
-[11:8]   reinit      writing 1 moves an enabled link N to INIT1, reads 0
+                     adds it to the release rule, once the discard of
+                     its queue has ended (``LINK_STATUS.waiting``),
+                     cleared moves it to DISABLED at once and leaves it
+                     out of the rule. Reads back as written
+[11:8]   reinit      writing 1 moves link N to INIT1 when
+                     ``link_en[N]`` is 1 after the write and the link
+                     is not DISABLED, so a clear in the same write
+                     wins. Reads 0
 =======  ==========  ==================================================
 
 IRQ_STATUS
@@ -255,6 +266,11 @@ bits     name           type  meaning
                               flushed when the link left RUN, or received
                               records were discarded from the queue of a
                               disabled link
+[5]      waiting        RO    ``link_en[N]`` is 1 while ``state`` is
+                              DISABLED, both taken in the same cycle. Read
+                              after the write that sets ``link_en[N]``, it
+                              is 1 only while link N waits for the discard
+                              of its queue (see Concurrent requests)
 [8]      horizon_valid  RO    the horizon of link N is valid. Clearing
                               ``link_en[N]`` clears it, and it stays 0 until
                               the first bound or commit after RUN
@@ -295,8 +311,34 @@ Configuration timing
 
 A write to CTRL, DOMAIN_EN, DOMAIN_LINKS or LINK_DELAY applies to decisions
 made after the performing edge. An edge detected at the performing edge itself
-uses the old values. The link mask of a record is read at issue, so records
-already issued keep their old mask.
+uses the old values. A ``link_en`` bit set while the discard of its link's
+queue runs waits for the discard to end (see Concurrent requests). The link
+mask of a record is read at issue, so records already issued keep their old
+mask.
+
+Queue discard
+-------------
+
+When ``CTRL.link_en[N]`` is cleared at performing edge P, every record of link
+N that is not released by edge P + 1 is discarded from the head in queue order.
+This includes a frame whose tail is at ``linkN_rx_data`` in cycle P - 1, which
+commits after the write. The first discard is decided in cycle P + 1. A head
+loaded from the skid entry is not discarded in its first cycle, as it takes no
+part in release then. Each record therefore leaves the head at the first edge
+that meets three bounds:
+
+* edge P + 2 or later,
+* at least one edge after the record before it,
+* for record j of a frame whose tail was at ``linkN_rx_data`` in cycle T
+  (j = 0 for the first), edge T + 9 + j or later. The commit pointer moves at
+  edge T + 3 and the first record reaches the head at edge T + 7.
+
+Edge e is the edge at which the last record leaves the head, and each record
+sets ``LINK_STATUS.dropped``. For Q records discarded, e = P + 1 + Q when every
+tail was at ``linkN_rx_data`` in cycle P - 7 or earlier, as in a queue at rest.
+In every case e is at least P + 1 + Q and at most P + 7 + Q. The upper bound
+is reached by a frame of n records whose tail is at ``linkN_rx_data`` in cycle
+P - 1 in an otherwise empty queue, which gives e = P + 7 + n, at most P + 15.
 
 Concurrent requests
 ===================
@@ -357,32 +399,76 @@ Concurrent requests
    * - ``link_en`` cleared while a frame is being sent
      - link DISABLED at once, frame abandoned and buffer flushed
    * - ``reinit`` and ``link_en`` set in one write
-     - the link goes to INIT1, ``reinit`` has no effect on a link whose
-       ``link_en`` is 0
+     - the link goes to INIT1 (after the discard of its queue, when one
+       runs), ``reinit`` has no effect on a link whose ``link_en`` is 0
+   * - ``reinit[N]`` written with ``link_en[N]`` cleared in one write, link
+       N in RUN
+     - the clear wins, link N is DISABLED from the edge after the performing
+       edge and sends no code. It leaves RUN at the performing edge itself,
+       one edge earlier than for a clear alone, so a tail at
+       ``linkN_rx_data`` in the cycle that ends at the performing edge is
+       discarded with its frame
    * - ``link_en[N]`` cleared while ``replay_en`` is 1
      - from the second ``clk_base`` edge after the performing edge, releases
        no longer wait for link N and its horizon reads invalid. A frame whose
        tail is at ``linkN_rx_data`` in the cycle that ends at the performing
        edge, or earlier, is committed; a later tail is discarded with its frame.
        Every record in link N's queue is discarded from the head, one a cycle,
-       and sets ``LINK_STATUS.dropped``
+       and sets ``LINK_STATUS.dropped`` (see Queue discard)
    * - ``link_en[N]`` cleared while ``replay_en`` is 0
      - the same, the queue is emptied without release, and link N is left out
        of the release rule when ``replay_en`` is set
-   * - ``link_en[N]`` set again less than 300 cycles after it was cleared
-     - records of link N not yet discarded take part in the release rule at
-       once and can leave out of stamp order. Software keeps ``link_en[N]`` at
-       0 for at least 300 ``clk_base`` cycles (2.2 us), which empties a full
-       queue
-   * - ``link_en[N]`` set while ``replay_en`` is 1
-     - release stops from the second edge after the performing edge until
-       link N reaches RUN and its peer's first bound or commit arrives, because
-       its horizon is invalid until then. Records that the peer captured while
-       the link was off can be older than records already released and then
-       leave out of stamp order (see the specification's known hazards)
-   * - ``link_en[N]`` set while ``replay_en`` is 0
-     - link N initializes, and is in the release rule when ``replay_en`` is
-       set
+   * - ``link_en[N]`` set while ``replay_en`` is 1, with nothing of link N
+       left to discard
+     - no wait, link N goes to INIT1 at the next edge. Release stops from the
+       second edge after the performing edge until link N reaches RUN and its
+       peer's first bound or commit arrives, because its horizon is invalid
+       until then. Records that the peer captured while the link was off can
+       be older than records already released and then leave out of stamp
+       order (see the specification's known hazards)
+   * - ``link_en[N]`` set while ``replay_en`` is 0, with nothing of link N
+       left to discard
+     - no wait, link N initializes, and is in the release rule when
+       ``replay_en`` is set
+   * - ``link_en[N]`` set while ``replay_en`` is 1 and link N's discard runs
+       (records of link N left in its queue, read stages or head after
+       ``link_en[N]`` was cleared). Edge e is the edge at which the discard
+       takes the last of them from the head (see Queue discard)
+     - ``CTRL.link_en`` reads back 1, but link N waits in DISABLED: it sends
+       nothing, ignores every flit including initialization codes, grants no
+       credit, LINK_CREDITS reads 0, its horizon reads invalid, and releases
+       do not wait for it. The discard goes on, one record a cycle, setting
+       ``LINK_STATUS.dropped``. Link N then acts as if the write had been
+       performed at edge e: it goes to INIT1 at edge e + 1, and release stops
+       from edge e + 2 as in the row for nothing left to discard. A read of
+       LINK_STATUS performed after the write and at edge e + 1 or earlier
+       shows ``state`` 0 and ``waiting`` 1, a later one shows the new state
+       and ``waiting`` 0. No record committed after the write is discarded
+   * - ``link_en[N]`` set while ``replay_en`` is 0 and link N's discard runs
+     - the same, the discard goes on without release, link N goes to INIT1 at
+       edge e + 1 and initializes, and is in the release rule when
+       ``replay_en`` is set
+   * - ``link_en[N]`` set at edge e, or at edge e - 1, with ``replay_en`` 0
+       or 1
+     - at edge e no wait, link N goes to INIT1 at edge e + 1 as with nothing
+       left to discard. At edge e - 1 the link waits one cycle and also goes
+       to INIT1 at edge e + 1
+   * - ``link_en[N]`` cleared again while link N waits, with ``replay_en`` 0
+       or 1
+     - link N stays DISABLED and out of the release rule, reads after the
+       write show ``waiting`` 0, and the discard goes on. A later write of 1
+       waits again while records are left, or takes effect at once
+   * - ``reinit[N]`` written while link N waits (``link_en[N]`` kept at 1),
+       with ``replay_en`` 0 or 1
+     - no effect, ``reinit`` has no effect on a link that is DISABLED. Link N
+       still goes to INIT1 at edge e + 1
+   * - ``replay_en`` set or cleared while link N waits (``link_en[N]`` kept
+       at 1)
+     - the wait and the discard go on unchanged, since the discard does not
+       depend on ``replay_en``, and link N goes to INIT1 at edge e + 1. Set:
+       the other member links release without waiting for link N, and
+       release stops from edge e + 2 as above. Cleared: no further release,
+       and link N is in the release rule when ``replay_en`` is set again
    * - every ``link_en`` bit 0 while ``replay_en`` is 1
      - nothing is released, and the queues are emptied without release
    * - ``replay_en`` cleared with records in the replay stages

@@ -3,7 +3,7 @@ Protocol and merge models
 
 Two Murphi models check the parts of the design whose failures depend on the order of events rather than on data: the link protocol between two chips and the merge pipeline of the receive side. Both are checked exhaustively by rumur at the smallest size at which requests collide. ``make model`` generates the verifiers, compiles them with ``-O2 -mcx16 -pthread``, runs each with two threads and writes everything to ``build/model``. The models are not run in CI.
 
-Each model has a constant ``VARIANT``. Variant 0 is the design as specified here. The other variants plant one known fault each, and the Makefile requires each of them to stop with a counterexample on a property, so every property is seen to fail once.
+Each model has a constant ``VARIANT``. Variant 0 is the design as specified here. The other variants plant one known fault each, and the Makefile requires each of them to stop with a counterexample on a property, so every property is seen to fail once. Merge variant 6 is kept for runs by hand and is not in the Makefile.
 
 Link protocol model
 -------------------
@@ -47,11 +47,11 @@ The merge keeps the registered order bits of the specification: head against hea
 
 Between cycles the environment can commit a record on a link (its stamp not below the link's horizon, which then rises to it) or raise a link's horizon with a lower bound. The largest bound is one past the last stamp, which stands for a link that sends nothing more.
 
-Each link has an enable (``CTRL.link_en``) and a member bit that the merge registers from it at every edge. Link 0 is enabled from reset. The environment can clear and set the enable of link 1 between any two cycles. A link commits records and bounds only while both its enable and its member bit are set, because it reaches RUN only after the member bit follows the write. Only member links take part in the release rule: a head outside the mask never wins, and neither its queue nor its horizon is looked at. A head outside the mask that takes part is popped without release in every cycle, beside the release of the winner, and its slots refill as after a release. It matches the discard of ``cetu_merge`` cycle by cycle. The order bits are kept for every link whatever its member bit.
+Each link has an enable (``CTRL.link_en``), an effective enable and a member bit that the merge loads from the effective enable at every edge. The effective enable is the enable held low while the member bit is 0 and either the head is valid or the merge's copy of the pending bit is set. That copy is one cycle old, and the pending bit is set while a record is in the SRAM or in a slot behind the head. Link 0 is enabled from reset. The environment can clear and set the enable of link 1 in any cycle at least three edges after its previous write (``WRITE_SPACING``), so a write of 1 can come while the discard still runs. A link commits records and bounds only while both its enable and its member bit are set, because it reaches RUN only after its member bit is set. Only member links take part in the release rule: a head outside the mask never wins, and neither its queue nor its horizon is looked at. A head outside the mask that takes part is popped without release in every cycle, beside the release of the winner, and its slots refill as after a release. It matches the discard of ``cetu_merge`` cycle by cycle. The order bits are kept for every link whatever its member bit.
 
-An edge that sees the enable cleared makes the horizon invalid, and it stays invalid after the enable is set again until the next bound or commit. A frame whose tail was at the pins up to the write commits in the cycle after it, as one record that leaves the horizon invalid. Once cleared, the enable is set again six cycles later at the earliest (``OFF_CYCLES``), which is what the discard needs in the model to empty a queue that took such a frame (decision 8).
+An edge that sees the effective enable low makes the horizon invalid, and it stays invalid after the link returns until the next bound or commit. A frame whose tail was at the pins up to the write commits in the cycle after it, as one record that leaves the horizon invalid. The record is readable from the edge after the commit, two edges after the write, as the commit pointer moves in the design. The pending bit shows it from then on and the merge's copy one edge later, which is why the writes must be three edges apart (decision 8).
 
-A link without a valid horizon brings nothing older than a record it still holds, because the peer's counter does not go back, and nothing older than the last released record. The second condition stands for the software rule in the CETU core specification (Known hazards) for enabling a link while replay runs. Without it, link 1 comes back and commits a record of stamp 0 after link 0 has released a 1 while link 1 was out, and the replay goes back as that section describes (a run by hand fails the replay order after 214,818 states).
+A link without a valid horizon brings nothing older than a record it still holds, because the peer's counter does not go back, and nothing older than the last released record. The second condition stands for the software rule in the CETU core specification (Known hazards) for enabling a link while replay runs. Without it, link 1 comes back and commits a record of stamp 0 after link 0 has released a 1 while link 1 was out, and the replay goes back as that section describes (a run by hand fails the replay order after 247,861 states).
 
 For the liveness property the environment can fix the enables for good at any point where no frame is left to commit after a write. From then on no record arrives, and every member peer sends its last bound at the first edge it can.
 
@@ -80,7 +80,7 @@ For the liveness property the environment can fix the enables for good at any po
      - liveness
      - once the enables stay as they are and no record arrives, every queue empties, by release on a member link and by discard on any other
 
-The release order is checked at the release against what every member link holds and can still deliver. A link without a valid horizon can deliver what the environment above allows it. The replay order is checked against the last release across every change of the mask, which the model with held records could not do. With the discard, no record leaves after a record released while its own link was outside the mask, provided the wait of decision 8 is kept. The liveness property covers a link that is never enabled and never connected, and a link disabled with records in any of its slots.
+The release order is checked at the release against what every member link holds and can still deliver. A link without a valid horizon can deliver what the environment above allows it. The replay order is checked against the last release across every change of the mask, which the model with held records could not do. With the discard and the interlock of decision 8, no record leaves after a record released while its own link was outside the mask, at whatever cycle the enable is set again. The liveness property covers a link that is never enabled and never connected, and a link disabled with records in any of its slots.
 
 Results
 -------
@@ -103,13 +103,13 @@ The figures are from ``make model`` on the project machine with two threads.
      - 5 s
      - pass
    * - merge pipeline
-     - 2 links, stamps 0 and 1, one SRAM record and four prefetch slots per link, enable of link 1 switched
-     - 2,745,782
-     - 7,319,771
-     - 53 s
+     - 2 links, stamps 0 and 1, one SRAM record and four prefetch slots per link, writes to the enable of link 1 at least 3 edges apart
+     - 3,095,908
+     - 8,365,971
+     - 59 s
      - pass
 
-The whole target, with the nine planted faults, takes 157 s. The merge run with planted fault 3 has to explore the whole state space before the liveness check fails, and takes 56 s for 2,700,971 states. Every other merge fault stops within 2 s, and the link faults take at most 5 s. The merge model with ``TOGGLED`` set to 0 switches link 0 instead, which wins ties, and passed with 2,820,856 states in 53 s. With ``OFF_CYCLES`` set to 5 the replay order fails after 564,308 states (decision 8). With the model before the discard, a merge run with stamps 0 to 3 and two SRAM records per link passed 170 million states in 30 minutes without finishing, so the stamp range was cut to two values. Equal stamps on two links and a record of one link between two records of another are still reached.
+The whole target, with the nine planted faults, takes 171 s. The merge run with planted fault 3 has to explore the whole state space before the liveness check fails, and takes 67 s for 3,006,443 states. Every other merge fault stops within 3 s, and the link faults take at most 5 s. The merge model with ``TOGGLED`` set to 0 switches link 0 instead, which wins ties, and passed with 3,228,404 states in 60 s. With ``WRITE_SPACING`` set to 2 the replay order fails after 362,923 states (decision 8). Merge variant 6 holds the records of a link outside the mask, as variant 5 did before the interlock. The interlock then keeps the link out for as long as it holds records, so the replay order no longer fails, and the run fails the liveness check after 3,159,649 states in 70 s. Runs by hand with an added error statement showed that variant 0 reaches a waiting link, also one held by the pending bit alone with its head empty, and a release by link 0 while link 1 waits. With the model before the discard, a merge run with stamps 0 to 3 and two SRAM records per link passed 170 million states in 30 minutes without finishing, so the stamp range was cut to two values. Equal stamps on two links and a record of one link between two records of another are still reached.
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -142,8 +142,11 @@ The whole target, with the nine planted faults, takes 157 s. The merge run with 
      - the head of a link outside the member mask can still win
      - member mask
    * - merge pipeline 5
-     - the records of a link outside the member mask are held instead of discarded, as in the earlier draft of the rule
+     - the member bit loads ``CTRL.link_en`` without the interlock, so a write of 1 takes effect while the discard runs
      - replay order
+   * - merge pipeline 6, by hand
+     - the records of a link outside the member mask are held instead of discarded, as in the earlier draft of the rule
+     - every record leaves
 
 Decisions for the specification
 -------------------------------
@@ -157,7 +160,7 @@ The models needed the following rules, which the specification must state.
 5. A deframer outside RUN discards frame flits without a flag. Records that reach a framer outside RUN are discarded. The model keeps records already in the framer's buffer and sends them after the next initialization, whereas the design flushes the buffer when the link leaves RUN and sets LINK_STATUS.dropped. The model's rule is the stricter case for credit ownership, since it carries more records across the initialization, so its result holds for the design too.
 6. The order-bit table is updated at each edge as follows. The winner's new head takes its next-against-head bits. Every other link's next-against-head bit toward the winner takes the next-against-next bit. Bits of an entry entering the next slot are compared as it enters. A head that filled from empty gets its bits compared in the following cycle, in which no release can take place.
 7. Records of one link with equal stamps are released in queue order.
-8. ``CTRL.link_en[N]`` is set again only once the discard has emptied the queue of link N. Records still in the queue when the member bit returns take part at once, before the horizon is valid again, so release does not stop, and they can leave after records released while the link was out. Since the discard takes one record a cycle once the prefetch is full, a full queue of 256 records is empty a few cycles more than 256 cycles after the member bit clears, which is under 2 µs at 140 MHz. A design that goes on discarding after the enable is set, until the records committed before the write have left, would make this wait unnecessary.
+8. A link whose ``CTRL.link_en[N]`` is set again returns to the member mask only once the discard has emptied its queue. Records still in the queue when the member bit returns would take part at once, before the horizon is valid again, so release would not stop, and they could leave after records released while the link was out. The design keeps this wait in hardware. An interlock holds the link's effective enable low while the discard still has a record in the queue, the read stages or the head, and a write of 1 takes effect at the edge after the discard takes the last record (CETU core specification, Discard and re-enable). The interlock replaces the earlier rule under which software kept ``link_en`` at 0 for at least 300 cycles. It needs two writes of ``CTRL`` to be performed at least three edges apart, because a frame committed after the clear reaches the pending bit two edges after the write and the merge's copy of it one edge later. The bridge keeps them at least 17 cycles apart.
 
 Counterexamples and bench cases
 -------------------------------
@@ -185,14 +188,14 @@ Each counterexample below becomes a case of the testbench.
      - ``link_en[1]`` cleared and left cleared while link 1's queue holds records older than link 0's, and a chip with link 1 never enabled. Every record of link 0 must be replayed, and every record of link 1 discarded with ``LINK_STATUS.dropped`` set.
    * - Merge variant 4. Link 1 commits a record of stamp 0 and is disabled at once. When the record has reached link 1's head and takes part, link 0 is empty with horizon 1, and link 1's head wins and is released although its member bit is 0.
      - ``link_en[1]`` cleared while a record of link 1 moves through the prefetch and link 0's horizon is past it. No record of link 1 may be replayed, and ``LINK_STATUS.dropped`` must be set.
-   * - Merge variant 5. Link 1 holds records of stamps 0 and 1 when it is disabled. Link 0 releases its 0 and its 1 while link 1 is out, and when link 1 is enabled again six cycles after the write, its held 0 is released after link 0's 1.
-     - ``link_en[1]`` cleared while link 1's queue holds records older than queued records of link 0, and set again once the queue is empty. No record of link 1 committed before the write may be replayed, and ``fpga_rep_time`` must not go back.
-   * - Decision 8, with ``OFF_CYCLES`` at 5. Link 1 is disabled while link 0 holds a record of stamp 1, and a frame of stamp 0 commits on link 1 in the cycle after the write. Its record reaches link 1's head five cycles after the write and sits out its first cycle there, so it is not discarded. The enable is set again in that cycle, link 0 releases its 1 before the member bit returns, and link 1's 0 then wins and is released after it.
-     - ``link_en[1]`` cleared with a frame at ``link1_rx_data`` and a full queue on link 1, then set again after N cycles for N from 1 to 300, with link 0 holding later records. The test measures the cycle from which no record of link 1 is replayed, and ``fpga_rep_time`` must not go back beyond it.
+   * - Merge variant 5. Link 1 commits a record of stamp 0 in the cycle before it is disabled. While the record moves through link 1's prefetch, link 0 releases its 0 and its 1. The enable of link 1 is set again three edges after the clear, in the cycle in which the 0 has just reached link 1's head and sits out its first cycle there. Without the interlock the member bit returns at the next edge, before the discard can take the record, and link 1's 0 is released after link 0's 1.
+     - ``link_en[1]`` cleared while link 1's queue holds records older than queued records of link 0, and set again at the first write the bridge allows. Link 1 must stay DISABLED with ``LINK_STATUS.waiting`` set until the discard ends, no record of link 1 committed before the clear may be replayed, and ``fpga_rep_time`` must not go back.
+   * - Decision 8, with ``WRITE_SPACING`` at 2. Link 1 is in the mask with an empty queue and link 0 holds two records of stamp 1. Link 1 is disabled, and a frame of stamp 0 commits on link 1 in the cycle after the write and is readable from the edge after that. The enable is set again at that edge, when the pending bit is set but the merge's copy is not yet, so the member bit returns at the next edge. Link 0 releases a 1 in the meantime, and link 1's 0 then reaches its head as a member record and is released after it.
+     - ``link_en[1]`` cleared with a frame at ``link1_rx_data`` and a full queue on link 1, then set again during the discard, at edges e - 1, e and e + 1 and at the earliest performing edge after the clear (e is the edge at which the discard takes the last record, CETU interface, Queue discard), with link 0 holding later records. The interlock replaces the 300-cycle rule, so no record of link 1 committed before the clear may be replayed, link 1 must enter INIT1 at edge e + 1 or at the edge after the write, whichever is later, and ``fpga_rep_time`` must not go back.
 
 What the models leave out
 -------------------------
 
 The link protocol model sends records in one direction only. The other direction carries initialization flits and credit pulses, which is all the handshake needs because both ends run the same link states. A record is one flit rather than an edge word and a boundary word. A CRC error is only a bad tail, so a bad header count, a protocol error and the gap error are not modelled. Stamps, LINK_INIT_OFFSET, the stale-horizon rule and clearing CTRL.link_en are not modelled, and the link delay is fixed at one cycle.
 
-The merge pipeline model checks two links. With three links and stamps 0 and 1 the run had explored 24.9 million states after 200 s with 8.5 million still queued and no error, so three links are not checked within the time limit. Only one link's enable changes in a run, and link 0 is switched only in the run made by hand. Stamps do not wrap, and the stale-horizon rule, CTRL.replay_en and the invalidation by a received initialization code are not modelled. The frame committed after the write is a single record, a later frame is simply not committed, and ``LINK_STATUS.dropped`` is not modelled. The time a link takes to reach RUN after it is enabled is not modelled either. A link enabled again may send stamps below those it sent before it was disabled, which covers more than a real peer does. A record passes through the next slot even when the head is empty, one cycle more than in the design, and the model has four prefetch slots and one SRAM record, so its wait of six cycles does not carry over to the design, where the wait follows from the queue size. The read side's stamp rebuild and the SRAM timing beyond the read register are taken as correct.
+The merge pipeline model checks two links. With three links and stamps 0 and 1 the run had explored 24.9 million states after 200 s with 8.5 million still queued and no error, so three links are not checked within the time limit. Only one link's enable changes in a run, and link 0 is switched only in the run made by hand. Stamps do not wrap, and the stale-horizon rule, CTRL.replay_en and the invalidation by a received initialization code are not modelled. The frame committed after the write is a single record, a later frame is simply not committed, and ``LINK_STATUS.dropped`` and ``LINK_STATUS.waiting`` are not modelled. The time a link takes to reach RUN after it is enabled is not modelled either. A link enabled again may send stamps below those it sent before it was disabled, which covers more than a real peer does. A record passes through the next slot even when the head is empty, one cycle more than in the design, and the model has four prefetch slots and one SRAM record. The interlock follows the head and pending bits rather than a count of cycles, so its result does not depend on the queue size. The read side's stamp rebuild and the SRAM timing beyond the read register are taken as correct.

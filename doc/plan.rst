@@ -284,10 +284,17 @@ macros of its link at the write pointer (8 bits). The edge macro stores the
 edge word as received and the boundary macro stores the boundary word. A good
 tail moves the commit pointer to the write pointer, which makes the frame's
 records readable, and raises the horizon to the last record's stamp. A bad
-tail, a protocol error or a gap error returns the write pointer to the commit
-pointer, so the records of a bad frame are never committed. Reads go only up
-to the commit pointer, so an address is never read in the cycle in which it is
-written.
+tail, a protocol error, a gap error or the link leaving RUN returns the write
+pointer to the commit pointer, so the records of a bad or cut frame are never
+committed. Reads go only up to the commit pointer, so an address is never read
+in the cycle in which it is written.
+
+When ``CTRL.link_en[N]`` is cleared at performing edge P, the last flit taken
+is the one at the ``rx`` pins in the cycle that ends at P. A tail there still
+commits its frame. A boundary word there is still written, and the write
+pointer moves at edge P + 2. The link is DISABLED from edge P + 1, the
+partial frame is dropped, and the write pointer returns to the commit pointer
+at edge P + 3.
 
 ===========================  ================================================
 event                        cycles after the flit is at the ``rx`` pins
@@ -358,8 +365,8 @@ Horizon
 =======
 
 Each peer link has a 40-bit horizon with a valid bit. It is invalid after
-``rst_n``, after every received initialization code and while
-``CTRL.link_en[N]`` is 0. A good lower-bound
+``rst_n``, after every received initialization code and while the link's
+effective enable (see Discard and re-enable) is 0. A good lower-bound
 frame sets it to the bound, and a commit sets it to the last committed stamp. A
 code received in the same cycle as a bound or commit leaves the horizon
 invalid. Values from one link never decrease in serial order.
@@ -375,13 +382,14 @@ Merge and release
 
 Each link queue presents its head (valid, 40-bit stamp, domain, polarity,
 boundary word), its next entry, and a pending bit that is set when committed
-records exist that have not reached the head. Only enabled links take part in
-the release rule. The merge copies ``CTRL.link_en`` into a member register one
-cycle after the write, and a link whose member bit is 0 has no peer, so its
-head never wins and neither its queue nor its horizon holds back a release.
-Records still in the queue of a non-member link are discarded from its head,
-one a cycle, and set ``LINK_STATUS.dropped``. Released later they could leave
-after records with later stamps, and held they would age past the stamp rules.
+records exist that have not reached the head. Only member links take part in
+the release rule. The merge loads each link's effective enable (see Discard and
+re-enable) into a member register at every edge, and a member link is a link
+whose member bit is set. A link whose member bit is 0 has no peer, so its head
+never wins and neither its queue nor its horizon holds back a release. Records
+still in the queue of a non-member link are discarded from its head, one a
+cycle, and set ``LINK_STATUS.dropped``. Released later they could leave after
+records with later stamps, and held they would age past the stamp rules.
 The winner is the valid, participating head of a member link that is first in
 (stamp, link) order. It is released when, for every other member link j, one
 of these holds:
@@ -401,6 +409,55 @@ because a commit raises it while those records are still in the prefetch.
 Records of one link with equal stamps leave in queue order. At most one record
 is released a cycle, and ``CTRL.replay_en`` low stops release while the queues
 hold their records.
+
+Discard and re-enable
+---------------------
+
+The discard takes at most one record a cycle, the first at the second edge
+after the performing edge P of the clear at the earliest, so a full queue of
+256 records at rest is empty at edge P + 257. The interface manual gives the
+edge at which the last record leaves (Queue discard). The effective enable of
+link N is ``CTRL.link_en[N]``, held low while the link's member bit is 0 and
+its head is valid or its pending bit is set, that is while the discard still
+has a record in the queue, the read stages (the read in the macro, the read
+register, the skid entries and the next entry) or the head. Everything that
+follows the link's enable follows the effective enable: the link state of
+framer and deframer, the credit count, the horizon's valid bit and the member
+bit. Clearing ``CTRL.link_en[N]`` lowers the effective enable at once, the link
+is DISABLED at the next edge, and the member bit clears at the same edge.
+
+A ``CTRL.link_en[N]`` written to 1 with nothing left to discard takes effect
+at once: the link enters INIT1 and its member bit sets at the edge after the
+performing edge. Written to 1 while the discard runs, it waits. The link stays
+DISABLED, takes no initialization code, grants no credit, keeps its horizon
+invalid and stays out of the release rule, while ``CTRL.link_en`` reads back 1
+and ``LINK_STATUS.waiting`` (bit 5) reads 1. The discard goes on, and when it
+takes the last record from the head at an edge, the effective enable rises in
+the cycle that follows, and the link enters INIT1 and its member bit sets at
+the next edge. A write of 1 performed at that very edge therefore does not
+wait, and one performed an edge earlier waits one cycle. A write of 0 while the
+link waits withdraws the enable: the link stays DISABLED,
+``LINK_STATUS.waiting`` reads 0 and the discard goes on. ``CTRL.replay_en`` has
+no part in this, because the discard runs whatever its value.
+
+Once the member bit is set the hold no longer applies, so the records of the
+new session, which are committed only after the link has passed INIT1 and
+INIT2 and reached RUN, are never discarded. Records written but not committed
+at the clear are not in the hold term. They are rolled back by edge P + 3 (see
+Receive path), and the next write of ``CTRL`` is performed 17 cycles after P
+at the earliest (see Bridge handshake). The queue is therefore empty when a
+re-enabled link enters RUN, and its first grant is the full 256 entries.
+
+A frame whose tail is at the ``rx`` pins in the cycle that ends at P is still
+committed, and the commit pointer moves at edge P + 2. Until then neither the
+head nor the pending bit shows its records, and the merge's copy of the
+pending bit is a cycle later still, so the interlock needs the next write of
+``CTRL`` to be performed at edge P + 3 or later. The bridge's spacing of 17
+cycles covers this, and a later write of 1 either waits for these records or
+finds them already discarded. The interlock adds no register: the member
+register already holds the effective enable of the cycle before, and
+``LINK_STATUS.waiting`` is ``CTRL.link_en[N]`` and the DISABLED state read
+together.
 
 Merge loop
 ----------
@@ -460,7 +517,8 @@ after the state is entered.
 state     sends                                      leaves on
 ========  =========================================  =========================
 DISABLED  nothing, grants no credit, ignores flits   ``CTRL.link_en[N]`` set,
-                                                     to INIT1
+                                                     to INIT1 once the discard
+                                                     of its queue has ended
 INIT1     INIT1 every 4th cycle                      a received INIT1 or INIT2
                                                      once one INIT1 was sent,
                                                      to INIT2
@@ -473,7 +531,11 @@ RUN       frames and credits                         a received INIT1, to
 ========  =========================================  =========================
 
 Clearing ``CTRL.link_en[N]`` moves the link to DISABLED from any state at the
-next edge.
+next edge. Setting it moves the link from DISABLED to INIT1 at the next edge,
+or, while the discard of the link's queue runs (see Discard and re-enable), at
+the edge after the one at which the discard takes the last record from the
+head. Until then ``LINK_STATUS.waiting`` reads 1 and ``CTRL.reinit[N]`` has no
+effect, as on every DISABLED link.
 
 The exchange was checked with the link protocol model. A code received in
 INIT1 before the first INIT1 has been sent is kept, and the link moves to INIT2
@@ -523,7 +585,9 @@ that nothing later is released, and moves the link to INIT1. After an error the
 deframer reports nothing more until the link has left RUN. A peer that restarts
 in the middle of a frame shows up as a crc, gap or protocol error before its
 INIT1 is seen, because its codes fill the remaining positions of the frame.
-``CTRL.reinit[N]`` moves an enabled link to INIT1 from any state.
+``CTRL.reinit[N]`` acts only when ``CTRL.link_en[N]`` is 1 after the write and
+the link is not DISABLED, and then moves the link to INIT1, so a clear in the
+same write wins.
 
 Stamp realignment
 =================
@@ -593,6 +657,15 @@ After ``presetn`` a transfer waits with ``apb_pready`` low until ``base_ready``
 is seen. While the bridge sees ``base_reset``, a transfer ends with
 ``apb_pslverr``. Because of the synchronizer this also holds for the first 2
 ``pclk`` edges after ``rst_n`` is released.
+
+Between the performing edges of two accesses the handshake makes four
+crossings: the acknowledge rises, the request falls, the acknowledge falls and
+the next request rises. Each passes the two synchronizer flops of the receiving
+clock, and the receiving side answers at its next edge, so each takes more than
+two periods of the receiving clock and the four take more than 108 ns. With
+``pclk`` at 20 ns and ``clk_base`` at 7.14 ns, in any phase, the performing
+edges of two accesses are at least 17 ``clk_base`` cycles (121 ns) apart.
+The discard interlock needs at least 3 (see Discard and re-enable).
 
 Crossings
 =========
@@ -926,9 +999,9 @@ Known hazards
 
 * The merge loop and its order bits. The one-cycle selection and refill hold
   only with the registered bits and the update rule described above.
-* Only enabled links take part in the release rule. An enabled link that is
-  not connected never gets a valid horizon and blocks every release, so every
-  enabled link must reach RUN and send a bound before anything is replayed.
+* Only member links take part in the release rule. A member link that is not
+  connected never gets a valid horizon and blocks every release, so every
+  member link must reach RUN and send a bound before anything is replayed.
 * A link enabled while replay runs can carry records older than stamps
   already released, when its peer captured records for this chip that it
   could not send while the link was off (for example records held back by a
@@ -937,11 +1010,6 @@ Known hazards
   enables a link while replay runs only toward a peer that has not captured
   since the link was last disabled, and otherwise holds replay on every chip
   of the system first.
-* The discard of a disabled link's queue takes one cycle a record, so a full
-  queue needs about 260 cycles. A link enabled again before that lets the
-  rest of its records take part at once, before its horizon is valid, and they
-  can leave out of stamp order. Software keeps ``link_en`` at 0 for at least
-  300 cycles.
 * A link disabled at one end only leaves the peer in RUN. The peer's frames
   are ignored here and lost without a flag at this end, the peer gets no
   credit and no bound, and once its credits are used its framer holds back

@@ -6,15 +6,15 @@ const
   -- the link whose enable can change, the other is enabled from reset
   TOGGLED: 1;
 
-  -- cycles a link stays disabled before its enable is set again, enough for the discard
-  -- to empty its queue
-  OFF_CYCLES: 6;
+  -- edges between two writes of the enable, the least the interlock needs
+  WRITE_SPACING: 3;
 
   -- 0 for the checked design, 1 to keep the next-vs-head bit when the other head changes,
   -- 2 to use the horizon of a link whose committed records have not reached its head,
   -- 3 to let a link outside the member mask hold back release,
   -- 4 to let the head of a link outside the member mask win,
-  -- 5 to hold the records of a link outside the member mask instead of discarding them
+  -- 5 to load the member bit from the enable without the interlock,
+  -- 6 to hold the records of a link outside the member mask instead of discarding them
   VARIANT: 0;
 
 type
@@ -32,10 +32,18 @@ var
   stored: array [LinkId] of 0..DEPTH;
   taking_part: array [LinkId] of boolean;
 
-  -- CTRL.link_en, the merge's registered copy and the cycles since the enable was cleared
+  -- CTRL.link_en, the member bit and the merge's copy of the pending bit
   enable: array [LinkId] of boolean;
   member: array [LinkId] of boolean;
-  off: array [LinkId] of 0..OFF_CYCLES;
+  pending_reg: array [LinkId] of boolean;
+
+  -- edges since the last write of the enable, and whether a frame can still commit
+  -- after a clear
+  since_write: array [LinkId] of 0..WRITE_SPACING;
+  cut: array [LinkId] of boolean;
+
+  -- a frame committed after the clear, at the commit pointer from the next edge
+  late: array [LinkId] of Stamp;
 
   -- undefined while invalid
   horizon: array [LinkId] of Bound;
@@ -127,7 +135,22 @@ end;
 
 function Discarded(i: LinkId): boolean;
 begin
-  return Valid(i, 0) & taking_part[i] & !member[i] & VARIANT != 5;
+  return Valid(i, 0) & taking_part[i] & !member[i] & VARIANT != 6;
+end;
+
+-- the queue's pending bit, set by a record in the SRAM or in a slot behind the head
+function QueuePending(i: LinkId): boolean;
+begin
+  return stored[i] > 0 | Valid(i, 1) | Valid(i, 2) | Valid(i, 3);
+end;
+
+-- a link outside the mask keeps its enable low while the discard has records left
+function Effective(i: LinkId): boolean;
+begin
+  if VARIANT = 5 then
+    return enable[i];
+  endif;
+  return enable[i] & (member[i] | !(Valid(i, 0) | pending_reg[i]));
 end;
 
 -- the member mask gates the blocking and eligibility terms
@@ -234,13 +257,16 @@ startstate
   undefine next_next;
   undefine last_stamp;
   undefine last_link;
+  undefine late;
   for i: LinkId do
     stored[i] := 0;
     taking_part[i] := false;
     steady[i] := false;
     enable[i] := i != TOGGLED;
     member[i] := false;
-    off[i] := OFF_CYCLES;
+    pending_reg[i] := false;
+    since_write[i] := WRITE_SPACING;
+    cut[i] := false;
   endfor;
   settled := false;
 endstartstate;
@@ -257,10 +283,17 @@ var
   head_moved: array [LinkId] of boolean;
   next_moved: array [LinkId] of boolean;
   from_empty: array [LinkId] of boolean;
+  effective: array [LinkId] of boolean;
   hh: Bits;
   nh: Bits;
   nn: Bits;
 begin
+  -- effective enables and pending bits of this cycle
+  for i: LinkId do
+    effective[i] := Effective(i);
+    pending_reg[i] := QueuePending(i);
+  endfor;
+
   -- winner, release check and discards
   w := BitsWinner();
   oldest := OldestHead();
@@ -322,6 +355,11 @@ begin
       stored[i] := stored[i] - 1;
       undefine sram[i][stored[i]];
     endif;
+    if !isundefined(late[i]) then
+      sram[i][stored[i]] := late[i];
+      stored[i] := stored[i] + 1;
+      undefine late[i];
+    endif;
   endfor;
 
   -- a head that fills from empty waits one cycle for its bits
@@ -380,21 +418,21 @@ begin
   next_head := nh;
   next_next := nn;
 
-  -- horizons reach the merge a cycle late, and a cleared enable invalidates them
+  -- horizons reach the merge a cycle late, and a low effective enable invalidates them
   for i: LinkId do
     if isundefined(horizon[i]) then
       undefine horizon_reg[i];
     else
       horizon_reg[i] := horizon[i];
     endif;
-    if !enable[i] then
+    if !effective[i] then
       undefine horizon[i];
-      if off[i] < OFF_CYCLES then
-        off[i] := off[i] + 1;
-      endif;
+    endif;
+    if since_write[i] < WRITE_SPACING then
+      since_write[i] := since_write[i] + 1;
     endif;
   endfor;
-  member := enable;
+  member := effective;
 
   -- last bound of a settled peer
   for i: LinkId do
@@ -417,13 +455,14 @@ ruleset i: LinkId; s: Stamp do
   end;
 
   -- a frame whose tail was at the pins up to the clearing write commits in the cycle
-  -- after it, and the horizon stays invalid
+  -- after it, its record is readable from the edge that follows, and the horizon stays
+  -- invalid
   rule "commit a frame received before the enable was cleared"
-    !enable[i] & off[i] = 1 & stored[i] < DEPTH & LateStampOk(i, s)
+    !enable[i] & cut[i] & since_write[i] = 1 & isundefined(late[i]) & stored[i] < DEPTH &
+    LateStampOk(i, s)
   ==>
   begin
-    sram[i][stored[i]] := s;
-    stored[i] := stored[i] + 1;
+    late[i] := s;
   end;
 endruleset;
 
@@ -439,27 +478,28 @@ endruleset;
 
 ruleset i: LinkId do
   rule "enable a link"
-    i = TOGGLED & !settled & !enable[i] & off[i] = OFF_CYCLES
+    i = TOGGLED & !settled & !enable[i] & since_write[i] = WRITE_SPACING
   ==>
   begin
     enable[i] := true;
+    since_write[i] := 0;
+    cut[i] := false;
   end;
 
   rule "disable a link"
-    i = TOGGLED & !settled & enable[i]
+    i = TOGGLED & !settled & enable[i] & since_write[i] = WRITE_SPACING
   ==>
   begin
     enable[i] := false;
-    if member[i] then
-      off[i] := 0;
-    endif;
+    since_write[i] := 0;
+    cut[i] := member[i];
   end;
 endruleset;
 
 -- from here on the enables stay, no record arrives and every member peer sends its last
 -- bound. the order ghosts are cleared, since the same states were checked before.
 rule "keep the enables as they are"
-  !settled & forall i: LinkId do enable[i] | off[i] > 1 endforall
+  !settled & forall i: LinkId do !cut[i] | since_write[i] > 1 endforall
 ==>
 begin
   settled := true;
@@ -467,7 +507,8 @@ begin
   undefine last_link;
   for i: LinkId do
     steady[i] := false;
-    off[i] := OFF_CYCLES;
+    since_write[i] := WRITE_SPACING;
+    cut[i] := false;
   endfor;
 end;
 
