@@ -62,7 +62,7 @@ xcheck: $(SIM_NETLIST) $(IHP_GATE_MODELS) tests/xcheck_tb.sv
 	    [ $$status -eq 0 ] && tail -1 $(VERIFY_DIR)/xcheck.log | grep -q '^XCHECK PASS'
 
 # port traces of the workload on both netlists, compared cycle by cycle
-BENCH_FILES := model/cetu_ref.sv tb/cetu_tb.sv
+BENCH_FILES := $(addprefix $(SOURCE_DIR)/,model/cetu_ref.sv tb/cetu_tb.sv)
 BENCH_ARGS ?= +test=workload +period_ns=7.14
 TRACE_DIR := $(VERIFY_DIR)/traces
 
@@ -105,6 +105,6 @@ $(VERIFY_DIR)/files_ihp.txt $(VERIFY_DIR)/files_sky130.txt: FORCE
 
 PORT_FILES_SKY130 ?= $(VERIFY_DIR)/files_sky130.txt
 
-port-files: $(VERIFY_DIR)/files_ihp.txt $(VERIFY_DIR)/files_sky130.txt $(SYNTH_DIR)/cetu.v $(SKY130_DIR)/cetu.v
+port-files: $(VERIFY_DIR)/files_ihp.txt $(VERIFY_DIR)/files_sky130.txt $(RELEASE_SYNTH) $(SKY130_DIR)/cetu.v
 	python3 scripts/compare_builds.py --files $(VERIFY_DIR)/files_ihp.txt $(PORT_FILES_SKY130) \
-	    --netlists $(SYNTH_DIR)/cetu.v $(SKY130_DIR)/cetu.v
+	    --netlists $(RELEASE_SYNTH) $(SKY130_DIR)/cetu.v

@@ -18,7 +18,7 @@ HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 HANDOFF_CLOCKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(mode)/$(corner)/clocks.sdc))
 HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(foreach view,project block model,$(HANDOFF_WORK)/$(mode)/$(corner)/$(view).tsv)))
-HANDOFF_SKY130 := $(RTL_FILES_SKY130) constraints/sky130_reference.sdc tools/synth.tcl tools/sky130_reference.mk \
+HANDOFF_SKY130 := $(SKY130_SOURCES) constraints/sky130_reference.sdc tools/synth.tcl tools/sky130_reference.mk \
 	scripts/cells_by_unit.py $(SKY130_DIR)/cetu.v
 
 .PHONY: handoff check-views
@@ -95,7 +95,8 @@ handoff: $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_SDCS) $(HANDOFF_CLOCKS) $(HANDOFF
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	    cp $(HANDOFF_WORK)/$(mode)/$(corner)/model.lib $(HANDOFF_DIR)/lib/cetu_$(mode)_$(call corner_role,$(corner)).lib;))
 	cp flow/pin_order.cfg $(HANDOFF_DIR)/pin_order.cfg
-	tar -cf - $(RTL_FILES_SKY130) constraints/sky130_reference.sdc | tar -xf - -C $(HANDOFF_DIR)/sky130
+	tar -C $(SOURCE_DIR) -cf - $(RTL_FILES_SKY130) | tar -xf - -C $(HANDOFF_DIR)/sky130
+	tar -cf - constraints/sky130_reference.sdc | tar -xf - -C $(HANDOFF_DIR)/sky130
 	cp tools/sky130_reference.mk $(HANDOFF_DIR)/sky130/Makefile
 	cp tools/synth.tcl $(HANDOFF_DIR)/sky130/synth.tcl
 	cp scripts/cells_by_unit.py $(HANDOFF_DIR)/sky130/cells_by_unit.py
