@@ -4,8 +4,13 @@ Integration notes
 The block is handed to the chip top as one hard macro named ``cetu``, at R0,
 2,535.84 x 1,281.42 um. ``make handoff`` builds the package in
 ``build/handoff/cetu`` after the block's whole sign-off run, and the trial chip
-top in ``tests/trial_top`` is built from that package alone. Figures below name
-the run that measured them; runs are recorded in ``runs/``.
+top in ``tests/trial_top`` is built from that package alone. The package is
+built from the block as the ``link_en`` interlock ECO changes it
+(``build/eco/pnr``), with that ECO's sign-off parasitics and its patched
+sources. The ECO keeps the outline, pins, pin order, clock tree and the place
+of every cell, so the figures below, measured on the block before the ECO,
+stand for it unless a run of the ECO gives others. Figures below name the run
+that measured them; runs are recorded in ``runs/``.
 
 Package
 -------
