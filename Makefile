@@ -135,6 +135,7 @@ include tools/verify.mk
 -include tests/trial_top/trial_top.mk
 include flow/antenna.mk
 include eco/eco.mk
+include tests/bench_faults.mk
 
 # protocol models, outside continuous integration
 .PHONY: model ci ci-function ci-eco-function ci-place ci-placed ci-early signoff signoff-run
@@ -144,7 +145,7 @@ model:
 
 # continuous integration: function checks, the flow through placement and the checks on its result
 CI_DIR := build/ci
-CI_STEPS := ci-function ci-eco-function ci-place ci-placed equiv ci-early check-floorplan
+CI_STEPS := ci-function ci-eco-function bench-fault-horizon-valid ci-place ci-placed equiv ci-early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -1,0 +1,44 @@
+BENCH_FAULT_DIR := build/bench_faults
+BENCH_FAULT_ARGS ?= +test=members +seed=1
+BENCH_FAULT_TIMEOUT_S ?= 300
+BENCH_FAULT_MODELS = tests/models/sg13g2_slgcp_1.v $(IHP_SRAM_MODELS)
+HORIZON_VALID_CASES ?= tests/cases/status_horizon_valid_low.sed tests/cases/status_horizon_valid_high.sed
+
+.PHONY: bench-fault-horizon-valid
+
+# horizon_valid of LINK_STATUS planted low and high in copies of the frozen and the patched rtl, where the
+# members test is the only one that calls check_status
+# the simulator exits 0 on a failing bench, so a run is judged by its closing BENCH line. A faulted run must
+# also print a check_status line whose two words differ in bit 8, and an unfaulted copy must pass.
+bench-fault-horizon-valid: $(ECO_SRC)/patched $(RTL_FILES) model/cetu_ref.sv tb/cetu_tb.sv $(HORIZON_VALID_CASES)
+	@failed=0; \
+	for source in frozen patched; do \
+	    root=.; [ $$source = patched ] && root=$(ECO_SRC); \
+	    for case in clean $(HORIZON_VALID_CASES); do \
+	        run=$(BENCH_FAULT_DIR)/horizon_valid/$$source/$$(basename $$case .sed); \
+	        rm -rf $$run; mkdir -p $$run; cp -r $$root/rtl $$run/; \
+	        if [ $$case != clean ]; then \
+	            sed -i -f $$case $$run/rtl/cetu_regs.sv; \
+	            if cmp -s $$root/rtl/cetu_regs.sv $$run/rtl/cetu_regs.sv; then \
+	                echo "$$source $$case: FAIL, the sed changed nothing"; failed=$$((failed + 1)); continue; \
+	            fi; \
+	        fi; \
+	        start=$$(date +%s); \
+	        timeout $(BENCH_FAULT_TIMEOUT_S) $(call simulate,cetu_tb,$$root/model/cetu_ref.sv $$root/tb/cetu_tb.sv \
+	            $(addprefix $$run/,$(RTL_FILES)) $(BENCH_FAULT_MODELS) $(BENCH_FAULT_ARGS)) > $$run/bench.log 2>&1; \
+	        status=$$?; seconds=$$(($$(date +%s) - start)); \
+	        closing=$$(grep '^BENCH' $$run/bench.log 2>/dev/null | tail -1); \
+	        hits=$$(sed -nE 's/^BENCH FAIL [0-9]+ (.*: link [0-3] LINK_STATUS ([0-9a-f]{8}), expected ([0-9a-f]{8}))$$/\2 \3 \1/p' \
+	            $$run/bench.log 2>/dev/null | while read value expected line; do \
+	                [ $$(((0x$$value ^ 0x$$expected) & 0x100)) -eq 0 ] || echo "$$line"; done); \
+	        if [ $$case = clean ]; then \
+	            [ $$status -eq 0 ] && [ "$$closing" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$run/bench.log; \
+	        else \
+	            [ $$status -eq 0 ] && echo "$$closing" | grep -qE '^BENCH FAIL [0-9]+ errors$$' && [ -n "$$hits" ]; \
+	        fi; \
+	        if [ $$? -eq 0 ]; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	        echo "$$source $$case: $$verdict, exit $$status, $$seconds s, $${closing:-no closing line}"; \
+	        [ -z "$$hits" ] || echo "$$hits" | head -3 | sed 's/^/    /'; \
+	    done; \
+	done; \
+	test $$failed -eq 0
