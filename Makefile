@@ -145,7 +145,7 @@ model:
 
 # continuous integration: function checks, the flow through placement and the checks on its result
 CI_DIR := build/ci
-CI_STEPS := ci-function ci-eco-function bench-fault-horizon-valid ci-place ci-placed equiv ci-early check-floorplan
+CI_STEPS := ci-function ci-eco-function bench-fault-horizon-valid horizon-status ci-place ci-placed equiv ci-early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

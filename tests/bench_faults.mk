@@ -4,7 +4,7 @@ BENCH_FAULT_TIMEOUT_S ?= 300
 BENCH_FAULT_MODELS = tests/models/sg13g2_slgcp_1.v $(IHP_SRAM_MODELS)
 HORIZON_VALID_CASES ?= tests/cases/status_horizon_valid_low.sed tests/cases/status_horizon_valid_high.sed
 
-.PHONY: bench-fault-horizon-valid
+.PHONY: bench-fault-horizon-valid horizon-status
 
 # horizon_valid of LINK_STATUS planted low and high in copies of the frozen and the patched rtl, where the
 # members test is the only one that calls check_status
@@ -35,6 +35,45 @@ bench-fault-horizon-valid: $(ECO_SRC)/patched $(RTL_FILES) model/cetu_ref.sv tb/
 	            [ $$status -eq 0 ] && [ "$$closing" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$run/bench.log; \
 	        else \
 	            [ $$status -eq 0 ] && echo "$$closing" | grep -qE '^BENCH FAIL [0-9]+ errors$$' && [ -n "$$hits" ]; \
+	        fi; \
+	        if [ $$? -eq 0 ]; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	        echo "$$source $$case: $$verdict, exit $$status, $$seconds s, $${closing:-no closing line}"; \
+	        [ -z "$$hits" ] || echo "$$hits" | head -3 | sed 's/^/    /'; \
+	    done; \
+	done; \
+	test $$failed -eq 0
+
+HORIZON_STATUS_TB ?= tests/horizon_status_tb.sv
+HORIZON_STATUS_TIMEOUT_S ?= 120
+HORIZON_STATUS_CASES ?= tests/cases/status_horizon_valid_all_links.sed $(HORIZON_VALID_CASES)
+
+# the directed status test with links 0 and 1 in RUN and links 2 and 3 disabled, on copies of the frozen and the
+# patched rtl, clean and with horizon_valid planted low, high and as the AND over all links
+# a faulted run must end in HSTAT FAIL with an error on bit 8, and one ended by the watchdog counts as a failure
+horizon-status: $(ECO_SRC)/patched $(RTL_FILES) $(HORIZON_STATUS_TB) $(HORIZON_STATUS_CASES)
+	@failed=0; \
+	for source in frozen patched; do \
+	    root=.; [ $$source = patched ] && root=$(ECO_SRC); \
+	    for case in clean $(HORIZON_STATUS_CASES); do \
+	        run=$(BENCH_FAULT_DIR)/horizon_status/$$source/$$(basename $$case .sed); \
+	        rm -rf $$run; mkdir -p $$run; cp -r $$root/rtl $$run/; \
+	        if [ $$case != clean ]; then \
+	            sed -i -f $$case $$run/rtl/cetu_regs.sv; \
+	            if cmp -s $$root/rtl/cetu_regs.sv $$run/rtl/cetu_regs.sv; then \
+	                echo "$$source $$case: FAIL, the sed changed nothing"; failed=$$((failed + 1)); continue; \
+	            fi; \
+	        fi; \
+	        start=$$(date +%s); \
+	        timeout $(HORIZON_STATUS_TIMEOUT_S) $(call simulate,horizon_status_tb,$(HORIZON_STATUS_TB) \
+	            $(addprefix $$run/,$(RTL_FILES)) $(BENCH_FAULT_MODELS)) > $$run/test.log 2>&1; \
+	        status=$$?; seconds=$$(($$(date +%s) - start)); \
+	        closing=$$(grep -E '^HSTAT (PASS|FAIL)' $$run/test.log 2>/dev/null | tail -1); \
+	        hits=$$(grep -E '^HSTAT ERROR .*bit 8 horizon_valid' $$run/test.log 2>/dev/null); \
+	        if [ $$case = clean ]; then \
+	            [ $$status -eq 0 ] && [ "$$closing" = "HSTAT PASS" ] && ! grep -q '^HSTAT ERROR' $$run/test.log; \
+	        else \
+	            [ $$status -eq 0 ] && echo "$$closing" | grep -qE '^HSTAT FAIL [0-9]+ errors$$' && [ -n "$$hits" ] && \
+	                ! grep -q '^HSTAT ERROR .*watchdog' $$run/test.log; \
 	        fi; \
 	        if [ $$? -eq 0 ]; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	        echo "$$source $$case: $$verdict, exit $$status, $$seconds s, $${closing:-no closing line}"; \
