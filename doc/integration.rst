@@ -212,6 +212,32 @@ against the chip grid's 1% share (run 016). A chip grid at a coarser pitch must 
 the block's current map. The layout holds decap cells in every free gap of
 four sites or more. Dynamic drop has not been analysed.
 
+Fill
+----
+
+The block holds no metal fill. The kit's density deck on the GDS of the ECO
+block (run 025) passes Activ, GatPoly and Metal1. The other metals are below
+their minimum density over the whole block, and Metal2 to Metal5 also below
+the 25% that any 800 x 800 um window needs:
+
+=========  =========  ==========
+layer      density    minimum
+=========  =========  ==========
+Activ      39.5%      35%
+GatPoly    23.7%      15%
+Metal1     39.3%      35%
+Metal2     15.5%      35%
+Metal3     19.7%      35%
+Metal4     16.5%      35%
+Metal5     11.7%      35%
+TopMetal1  13.0%      25%
+TopMetal2  0.0%       25%
+=========  =========  ==========
+
+The chip top must fill Metal2 to TopMetal2 over the block's area and run the
+density deck on the merged GDS. The fill must keep the spacing rules to the
+block's wires, and its effect on timing was not analysed.
+
 sky130 reference
 ----------------
 

@@ -23,3 +23,4 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 022,3adb494 with the build of run 020,link_en interlock ECO on the routed block: edit; ECO sign-off recorded; package and trial top from the ECO; own checks,0.432,0.000,0.098,0,0,1192200,"cetu-eco SIGNOFF PASS recorded (equiv with the patched RTL, frozen, goals: 33 cells added, 0 removed or moved, 92 nets rerouted); earlier tries: loop through the enable gate, setup -1.626 ns with weak drivers, +0.183 ns with a double crossing; trial_top SIGNOFF PASS recorded from the ECO package; FLAT PASS; own checks pass; strict antenna 0 markers on the ECO"
 023,4fd51ba clean checkout (release 1.1),make signoff: frozen block; ECO; package and trial top from the ECO; own checks; stricter antenna deck,0.432,0.000,0.098,0,0,1192190,"cetu SIGNOFF PASS (setup +0.608 ns), cetu-eco SIGNOFF PASS and trial_top SIGNOFF PASS; 15 of 15 steps pass in 127 min; both routed DEFs equal to the development build's; ECO 33 cells added, 0 removed or moved, 92 nets rerouted; antenna markers 0, 0 and 0; check-views within +7.5/-13.7 ps; FLAT PASS; figures equal to runs 020 and 022"
 024,4fd51ba clean checkout (the build of run 023),release run of the ECO (--release),0.432,0.000,0.098,0,0,1192190,"cetu-eco SIGNOFF PASS, 31 checks, 21 min; figures equal to runs 022 and 023; extra DRC rules and density not run at a release"
+025,4fd51ba clean checkout (the build of run 023),kit's density deck on the ECO block's GDS,,,,,,1192190,"no fill in the block: Activ, GatPoly and Metal1 pass; Metal2 to Metal5 below 35% (15.5 to 19.7%) and in 18 windows each below 25%; TopMetal1 13.0% and TopMetal2 0% against 25%; left to the chip top's fill"
