@@ -16,17 +16,9 @@ UNITS := $(filter-out rtl/cetu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_FILES ?= rtl/cetu_pkg.sv $(UNITS) $(sort $(wildcard rtl/ihp/*.sv))
 RTL_FILES_SKY130 ?= rtl/cetu_pkg.sv $(UNITS) $(sort $(wildcard rtl/sky130/*.sv))
 
-# the change after the freeze: the frozen block is built from rtl/ and changed on its routed database, and the
-# package, the trial top, the sky130 reference and the project's checks take the changed block and its patched sources
-ECO_SRC := build/eco/src
-ECO_SYNTH := build/eco/synth
-ECO_PNR := build/eco/pnr
-SOURCE_DIR := $(ECO_SRC)
-RELEASE_SYNTH := $(ECO_SYNTH)/cetu.v
-SKY130_SOURCES = $(addprefix $(SOURCE_DIR)/,$(RTL_FILES_SKY130))
-HANDOFF_LAYOUT := $(ECO_PNR)
-HANDOFF_PARASITICS := build/signoff/cetu-eco/parasitics
-SIM_NETLIST := $(ECO_PNR)/views/cetu.v
+SOURCE_DIR := .
+RELEASE_SYNTH := $(SYNTH_DIR)/cetu.v
+SKY130_SOURCES = $(RTL_FILES_SKY130)
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl constraints/func.sdc tools/tools.mk
 
@@ -134,18 +126,17 @@ include tools/verify.mk
 -include flow/handoff.mk
 -include tests/trial_top/trial_top.mk
 include flow/antenna.mk
-include eco/eco.mk
 include tests/bench_faults.mk
 
 # protocol models, outside continuous integration
-.PHONY: model ci ci-function ci-eco-function ci-place ci-placed ci-early signoff signoff-run
+.PHONY: model ci ci-function ci-place ci-placed ci-early signoff signoff-run
 model:
 	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model
 
 # continuous integration: function checks, the flow through placement and the checks on its result
 CI_DIR := build/ci
-CI_STEPS := ci-function ci-eco-function bench-fault-horizon-valid horizon-status ci-place ci-placed equiv ci-early check-floorplan
+CI_STEPS := ci-function bench-fault-horizon-valid horizon-status ci-place ci-placed equiv ci-early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -159,10 +150,6 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
-# the same checks on the patched sources of the change
-ci-eco-function: $(ECO_SRC)/patched
-	signoff run signoff/cetu_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco_function
-
 ci-place: $(PNR_DIR)/timing_placed.txt
 
 ci-placed: $(PNR_DIR)/timing_placed.txt flow/check_placed.tcl
@@ -173,17 +160,16 @@ ci-placed: $(PNR_DIR)/timing_placed.txt flow/check_placed.tcl
 ci-early: $(PNR_DIR)/timing_placed.txt
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR_DIR)/cetu_placed.def --out $(CI_DIR)/early
 
-# sign-off: the frozen block from the sources, the change on its layout, the package and the trial chip top from
-# the changed block, then the project's own checks
+# sign-off: the block from the sources, the package and the trial chip top from it, then the project's own checks
 # every step runs, and the last line counts those that failed. SIGNOFF_FLAGS passes --record or --release
 # a step written @NAME starts NAME in the background, on layouts already built, and NAME later waits for it
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := @antenna-block @antenna-eco signoff-run eco-signoff handoff trial-top @trial-top-antenna trial-top-signoff \
-	check-floorplan scan-sim xcheck port-traces port-files check-views trial-top-flat antenna-block antenna-eco trial-top-antenna
+SIGNOFF_STEPS := @antenna-block signoff-run handoff trial-top @trial-top-antenna trial-top-signoff \
+	check-floorplan scan-sim xcheck port-traces port-files check-views trial-top-flat antenna-block trial-top-antenna
 STEP_DIR := build/steps
-BACKGROUND_MAKE = $(MAKE) --no-print-directory -o $(PNR_DIR)/final.gds -o $(ECO_PNR)/final.gds -o $(TRIAL_DIR)/trial_top.gds
+BACKGROUND_MAKE = $(MAKE) --no-print-directory -o $(PNR_DIR)/final.gds -o $(TRIAL_DIR)/trial_top.gds
 
-signoff: finish views eco-layout eco-synth
+signoff: finish views synth
 	@rm -rf $(STEP_DIR); mkdir -p $(STEP_DIR); passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    case $$step in @*) \

@@ -3,7 +3,7 @@ ANTENNA_KIT_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/
 ANTENNA_DECK := $(ANTENNA_DIR)/strict.drc
 PYTHON_EXE ?= python3
 
-.PHONY: antenna-block antenna-eco trial-top-antenna
+.PHONY: antenna-block trial-top-antenna
 
 # the kit's antenna deck, with a diode counted only on the layers that reach it
 $(ANTENNA_DECK): scripts/strict_antenna_deck.py
@@ -38,13 +38,9 @@ $(ANTENNA_DIR)/$(1).lyrdb: $(2) $(ANTENNA_DECK)
 endef
 $(eval $(call antenna_run,cetu,$(PNR_DIR)/final.gds,cetu))
 $(eval $(call antenna_run,trial_top,$(TRIAL_DIR)/trial_top.gds,trial_top))
-$(eval $(call antenna_run,cetu_eco,$(ECO_PNR)/final.gds,cetu))
 
 antenna-block: $(ANTENNA_DIR)/cetu.lyrdb scripts/antenna_markers.py $(ANTENNA_CASE)/checked
 	python3 scripts/antenna_markers.py $< --top cetu --table $(ANTENNA_DIR)/cetu.txt
-
-antenna-eco: $(ANTENNA_DIR)/cetu_eco.lyrdb scripts/antenna_markers.py $(ANTENNA_CASE)/checked
-	python3 scripts/antenna_markers.py $< --top cetu --table $(ANTENNA_DIR)/cetu_eco.txt
 
 trial-top-antenna: $(ANTENNA_DIR)/trial_top.lyrdb scripts/antenna_markers.py $(ANTENNA_CASE)/checked
 	python3 scripts/antenna_markers.py $< --top trial_top --table $(ANTENNA_DIR)/trial_top.txt

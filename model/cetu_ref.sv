@@ -103,12 +103,30 @@ package cetu_ref;
     longint discard_cycle[4][$];
     int dropped_since[4];
     int released_link[4];
+    int frame_released[4];
+
+    // links whose membership changes at known decision cycles (member_from). until the performing edge of a
+    // clear is known the link stays a member, and a release that only its rule forbids is kept as a doubt.
+    bit exact[4];
+    longint member_from[4][$];
+    bit member_value[4][$];
+    bit leave_open[4];
+    longint leave_doubts[4][$];
+    longint own_releases[4][$];
+    longint discard_end[4];
+    longint valid_since[4];
+    bit replay_open;
+    bit replay_before;
+    longint replay_change;
+    longint replay_doubts[$];
 
     function new();
       last_stamp = 40'h0;
       for (int link = 0; link < 4; link++) begin
         promise[link] = 40'h0;
         released_commit[link] = -1;
+        valid_since[link] = -1;
+        discard_end[link] = -1;
       end
     endfunction
 
@@ -125,7 +143,7 @@ package cetu_ref;
     // a link whose link_en is cleared takes no horizon, and its commits go straight to the discarded records
     function void commit(int link, rec_t rec, longint cycle);
       committed_total[link]++;
-      if (!requested[link] && !settling[link]) begin
+      if (exact[link] ? !in_rule[link] && !leave_open[link] : !requested[link] && !settling[link]) begin
         discard_record(link, rec, cycle);
         return;
       end
@@ -133,18 +151,22 @@ package cetu_ref;
         fail($sformatf("peer %0d committed %s below its own promise %010h", link, rec_text(rec), promise[link]));
       committed[link].push_back(rec);
       commit_cycle[link].push_back(cycle);
-      if (!requested[link])
+      if (!requested[link] && !exact[link])
         return;
+      if (!promise_valid[link])
+        valid_since[link] = cycle;
       promise[link] = rec.stamp;
       promise_valid[link] = 1;
       note_promise(link, cycle);
     endfunction
 
     function void bound(int link, logic [39:0] value);
-      if (!requested[link])
+      if (exact[link] ? !in_rule[link] && !leave_open[link] : !requested[link])
         return;
       if (promise_valid[link] && serial_before(value, promise[link]))
         fail($sformatf("peer %0d bound %010h below %010h", link, value, promise[link]));
+      if (!promise_valid[link])
+        valid_since[link] = now;
       promise[link] = value;
       promise_valid[link] = 1;
       note_promise(link, now);
@@ -195,17 +217,29 @@ package cetu_ref;
       end
     endfunction
 
+    // records of frames whose tail was in the last cycle taken, and in the first cycle dropped
+    int kept_at_cut[4];
+    int lost_at_cut[4];
+
     // the design took no frame whose tail reached its pins from cycle `from` on, after link_en was cleared
     function void cut_disabled(int link, longint from);
       if (released_commit[link] >= from)
         fail($sformatf("link %0d released a record whose tail reached it at %0d, after link_en was cleared at %0d",
                        link, released_commit[link], from));
+      kept_at_cut[link] = 0;
+      lost_at_cut[link] = 0;
+      for (int index = 0; index < commit_cycle[link].size(); index++)
+        kept_at_cut[link] += commit_cycle[link][index] == from - 1;
+      for (int index = 0; index < discard_cycle[link].size(); index++)
+        kept_at_cut[link] += discard_cycle[link][index] == from - 1;
       while (commit_cycle[link].size() > 0 && commit_cycle[link][$] >= from) begin
+        lost_at_cut[link] += commit_cycle[link][$] == from;
         void'(committed[link].pop_back());
         void'(commit_cycle[link].pop_back());
         committed_total[link]--;
       end
       while (discard_cycle[link].size() > 0 && discard_cycle[link][$] >= from) begin
+        lost_at_cut[link] += discard_cycle[link][$] == from;
         void'(discarded[link].pop_back());
         void'(discard_cycle[link].pop_back());
         committed_total[link]--;
@@ -305,14 +339,21 @@ package cetu_ref;
       return count;
     endfunction
 
+    // a release at the pins in cycle `now` was decided five cycles before
     function void release_record(int link, rec_t rec, logic [39:0] counter, bit counter_known);
-      logic [39:0] age;
+      longint decision;
+      string why;
       released_total++;
       released_link[link]++;
+      decision = now - 5;
 
-      if (!replay && !replay_settling)
+      if (replay_open)
+        replay_doubts.push_back(decision);
+      else if (!replay_at(decision) && !replay_settling)
         fail($sformatf("release on link %0d of %s with replay_en 0", link, rec_text(rec)));
-      if (!in_rule[link] && !settling[link])
+      if (leave_open[link])
+        own_releases[link].push_back(decision);
+      else if (!member_at(link, decision) && !settling[link])
         fail($sformatf("release on link %0d of %s, a link out of the release rule", link, rec_text(rec)));
       if ((committed[link].size() == 0 || committed[link][0] != rec) && was_discarded(link, rec))
         fail($sformatf("release on link %0d of %s, a record discarded when the link left the rule", link, rec_text(rec)));
@@ -328,28 +369,192 @@ package cetu_ref;
         fail($sformatf("replay went back: (%010h, %0d) after (%010h, %0d)", rec.stamp, link, last_stamp, last_link));
 
       for (int other = 0; other < 4; other++) begin
-        if (other == link || !in_rule[other] || settling[other])
+        if (other == link || !member_at(other, decision) || settling[other])
           continue;
-        if (committed[other].size() > 0) begin
-          if (order_before(committed[other][0].stamp, other, rec.stamp, link))
-            fail($sformatf("(%010h, %0d) released while link %0d holds older %010h", rec.stamp, link, other, committed[other][0].stamp));
-        end else if (!promise_valid[other]) begin
-          fail($sformatf("(%010h, %0d) released while link %0d has no horizon", rec.stamp, link, other));
-        end else begin
-          if (order_before(promise[other], other, rec.stamp, link) || (promise[other] == rec.stamp && other < link))
-            fail($sformatf("(%010h, %0d) released past link %0d horizon %010h", rec.stamp, link, other, promise[other]));
-          age = counter - promise[other];
-          if (counter_known && age[39:38] == 2'b01 && age[37:5] != 0)
-            fail($sformatf("(%010h, %0d) released past stale horizon %010h of link %0d", rec.stamp, link, promise[other], other));
-        end
+        why = held_by(other, link, rec, counter, counter_known);
+        if (why == "")
+          continue;
+        if (leave_open[other])
+          leave_doubts[other].push_back(decision);
+        else
+          fail(why);
       end
 
+      frame_released[link] = (commit_cycle[link][0] == released_commit[link]) ? frame_released[link] + 1 : 1;
       released_commit[link] = commit_cycle[link][0];
       committed[link].pop_front();
       commit_cycle[link].pop_front();
       last_stamp = rec.stamp;
       last_link = link;
       last_valid = 1;
+    endfunction
+
+    // why link `other` forbids releasing rec from link, or nothing
+    function string held_by(int other, int link, rec_t rec, logic [39:0] counter, bit counter_known);
+      logic [39:0] age;
+      if (committed[other].size() > 0) begin
+        if (order_before(committed[other][0].stamp, other, rec.stamp, link))
+          return $sformatf("(%010h, %0d) released while link %0d holds older %010h", rec.stamp, link, other, committed[other][0].stamp);
+        return "";
+      end
+      if (!promise_valid[other])
+        return $sformatf("(%010h, %0d) released while link %0d has no horizon", rec.stamp, link, other);
+      if (order_before(promise[other], other, rec.stamp, link) || (promise[other] == rec.stamp && other < link))
+        return $sformatf("(%010h, %0d) released past link %0d horizon %010h", rec.stamp, link, other, promise[other]);
+      age = counter - promise[other];
+      if (counter_known && age[39:38] == 2'b01 && age[37:5] != 0)
+        return $sformatf("(%010h, %0d) released past stale horizon %010h of link %0d", rec.stamp, link, promise[other], other);
+      return "";
+    endfunction
+
+    function bit member_at(int link, longint decision);
+      for (int item = member_from[link].size() - 1; item >= 0; item--)
+        if (member_from[link][item] <= decision)
+          return member_value[link][item];
+      return in_rule[link];
+    endfunction
+
+    // a change learned late goes before the later ones already known
+    function void member_change(int link, longint from, bit value);
+      longint later_from[$];
+      bit later_value[$];
+      while (member_from[link].size() > 2 && member_from[link][1] + 2000 < now) begin
+        void'(member_from[link].pop_front());
+        void'(member_value[link].pop_front());
+      end
+      while (member_from[link].size() > 0 && member_from[link][member_from[link].size() - 1] > from) begin
+        later_from.push_front(member_from[link].pop_back());
+        later_value.push_front(member_value[link].pop_back());
+      end
+      member_from[link].push_back(from);
+      member_value[link].push_back(value);
+      while (later_from.size() > 0) begin
+        member_from[link].push_back(later_from.pop_front());
+        member_value[link].push_back(later_value.pop_front());
+      end
+      in_rule[link] = member_value[link][member_value[link].size() - 1];
+      rule_changed = now;
+    endfunction
+
+    function bit replay_at(longint decision);
+      if (decision < replay_change)
+        return replay_before;
+      return replay;
+    endfunction
+
+    // link_en of the link is cleared by a write in flight
+    function void leave_opens(int link);
+      if (!exact[link])
+        member_change(link, 0, in_rule[link]);
+      exact[link] = 1;
+      leave_open[link] = 1;
+      leave_doubts[link].delete();
+      own_releases[link].delete();
+    endfunction
+
+    // that write was performed at edge `performed`: the link is out of the rule from decision performed + 1,
+    // frames whose tail reached the pins from then on were never committed, and the rest is discarded from
+    // the head. discards gives the edge at which each record leaves, last_discard the last of them or -1.
+    function void leave_at(int link, longint performed, output longint last_discard, output int left, output longint discards[$]);
+      longint tail;
+      int index;
+      member_change(link, performed + 1, 0);
+      leave_open[link] = 0;
+      for (int item = 0; item < leave_doubts[link].size(); item++)
+        if (member_at(link, leave_doubts[link][item]))
+          fail($sformatf("release decided in cycle %0d breaks the rule of link %0d, whose link_en was cleared at edge %0d",
+                         leave_doubts[link][item], link, performed));
+      for (int item = 0; item < own_releases[link].size(); item++)
+        if (own_releases[link][item] > performed)
+          fail($sformatf("link %0d released a record decided in cycle %0d, after link_en was cleared at edge %0d",
+                         link, own_releases[link][item], performed));
+      cut_disabled(link, performed);
+
+      // one record a cycle from edge performed + 2, and record j of a frame with its tail at the pins in cycle
+      // T from edge T + 9 + j
+      last_discard = -1;
+      discards.delete();
+      left = committed[link].size();
+      for (int item = 0; item < commit_cycle[link].size(); item++) begin
+        tail = commit_cycle[link][item];
+        if (item > 0 && commit_cycle[link][item - 1] == tail)
+          index++;
+        else
+          index = (tail == released_commit[link]) ? frame_released[link] : 0;
+        last_discard = (last_discard < 0) ? performed + 2 : last_discard + 1;
+        if (last_discard < tail + 9 + index)
+          last_discard = tail + 9 + index;
+        discards.push_back(last_discard);
+      end
+      discard_queue(link);
+      if (!in_rule[link])
+        invalidate(link);
+    endfunction
+
+    // the link enters INIT1 at edge `entered` and is a member for decisions from then on
+    function void join_at(int link, longint entered);
+      if (!exact[link])
+        member_change(link, 0, in_rule[link]);
+      exact[link] = 1;
+      member_change(link, entered, 1);
+      requested[link] = 1;
+      settling[link] = 0;
+      valid_since[link] = -1;
+      invalidate(link);
+    endfunction
+
+    // a CTRL write performed at a known edge: links that leave are judged once the write is done, links that
+    // join are members from the edge after, or after the discard of their queue. without a known edge (-1)
+    // the rule changes 8 cycles after the transfer, and neither rule is checked in between.
+    function void ctrl_opens(logic [31:0] old_value, logic [31:0] value, longint performed);
+      if (performed < 0) begin
+        rule_write(value[7:4], value[1]);
+        return;
+      end
+      for (int link = 0; link < 4; link++) begin
+        if (old_value[4 + link] && !value[4 + link])
+          leave_opens(link);
+        if (!old_value[4 + link] && value[4 + link])
+          join_at(link, performed < discard_end[link] ? discard_end[link] + 1 : performed + 1);
+      end
+      if (old_value[1] != value[1])
+        replay_opens(value[1]);
+    endfunction
+
+    // -2 for a write that missed the pclk edge its performing edge was planned from
+    function void ctrl_closes(logic [31:0] old_value, logic [31:0] value, longint performed, longint cycle);
+      longint discards[$];
+      int left;
+      if (performed == -1) begin
+        rule_settles(cycle + 8);
+        return;
+      end
+      if (performed < 0)
+        fail("CTRL write missed its pclk edge");
+      for (int link = 0; link < 4; link++)
+        if (old_value[4 + link] && !value[4 + link])
+          leave_at(link, performed, discard_end[link], left, discards);
+      if (old_value[1] != value[1])
+        replay_at_edge(performed);
+    endfunction
+
+    // replay_en changes in a write in flight
+    function void replay_opens(bit value);
+      replay_open = 1;
+      replay_requested = value;
+      replay_doubts.delete();
+    endfunction
+
+    // a decision in the cycle of the performing edge may take either value
+    function void replay_at_edge(longint performed);
+      foreach (replay_doubts[item])
+        if (replay_doubts[item] > performed && !replay_requested || replay_doubts[item] < performed && !replay)
+          fail($sformatf("release decided in cycle %0d with replay_en 0, written at edge %0d", replay_doubts[item], performed));
+      replay_before = replay;
+      replay_change = performed + 1;
+      replay = replay_requested;
+      replay_open = 0;
+      rule_changed = now;
     endfunction
 
     // steady state: every link in the rule holds enough records that reached its head long ago
@@ -390,8 +595,11 @@ package cetu_ref;
       int first;
       logic [39:0] value;
       logic [39:0] lag;
-      if (!replay || replay_settling || settle_due || cycle - rule_changed < age)
+      if (!replay || replay_settling || replay_open || settle_due || cycle - rule_changed < age)
         return 0;
+      for (int link = 0; link < 4; link++)
+        if (leave_open[link])
+          return 0;
       for (int link = 0; link < 4; link++)
         if (settling[link])
           return 0;
@@ -423,6 +631,63 @@ package cetu_ref;
 
   endclass
 
+  // performing edges of APB accesses, from the pclk edge of their setup: an access performs `lag` base edges
+  // after the first base edge that follows its setup by `edges` pclk periods, edge n of clk_base being at
+  // (n - 0.5) periods. writes take `write_lag` instead once a probe has timed one.
+  class cetu_ref_bridge;
+
+    longint first_ps;
+    longint pclk_ps;
+    longint period;
+    int edges;
+    int lag;
+    int write_lag;
+    bit writes_known;
+
+    function new(longint first, longint step);
+      first_ps = first;
+      pclk_ps = step;
+      period = 7140;
+      edges = 2;
+    endfunction
+
+    function longint edge_after(longint moment);
+      return (2 * moment + period) / (2 * period) + 1;
+    endfunction
+
+    function longint performing(longint setup, bit write);
+      return edge_after(first_ps + pclk_ps * (setup + edges)) + (write ? write_lag : lag);
+    endfunction
+
+    // the one pclk delay that gives every read the same lag
+    function bit fit(longint setups[$], longint performed[$]);
+      bit steady;
+      for (int count = 1; count <= 5; count++) begin
+        edges = count;
+        lag = 0;
+        steady = 1;
+        foreach (performed[index])
+          if (performed[index] - performing(setups[index], 0) != performed[0] - performing(setups[0], 0))
+            steady = 0;
+        lag = int'(performed[0] - performing(setups[0], 0));
+        write_lag = lag;
+        if (steady)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // accesses start on pclk edges, so two performing edges k pclk periods apart lie k * 2.8 cycles apart,
+    // rounded down or up, and some distances are never reached
+    function bit reachable(longint distance);
+      for (longint count = 1; count * pclk_ps <= (distance + 1) * period; count++)
+        if (count * pclk_ps / period == distance || (count * pclk_ps / period + 1 == distance && count * pclk_ps % period != 0))
+          return 1;
+      return 0;
+    endfunction
+
+  endclass
+
   // capture scoreboard: edges driven at the east pins against records taken at the west pins
   class cetu_ref_capture;
 
@@ -436,6 +701,10 @@ package cetu_ref;
     int max_latency;
     int measured;
     int received;
+
+    // edge0 of every edge a link sent, while a probe watches
+    bit keep_log;
+    longint kept[4][$];
 
     function new();
       offset = 40'h0;
@@ -493,8 +762,11 @@ package cetu_ref;
           offset_known = 1;
         end
         stamp = counter_at(item.edge0);
-        if (item.domain == rec.domain && item.polarity == rec.polarity && item.bnd == rec.bnd && stamp == rec.stamp)
+        if (item.domain == rec.domain && item.polarity == rec.polarity && item.bnd == rec.bnd && stamp == rec.stamp) begin
+          if (keep_log)
+            kept[link].push_back(item.edge0);
           break;
+        end
         if (!lenient[link]) begin
           fail($sformatf("link %0d sent %s, expected stamp %010h domain %0d pol %0d bnd %08h",
                          link, rec_text(rec), stamp, item.domain, item.polarity, item.bnd));

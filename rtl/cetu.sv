@@ -264,6 +264,7 @@ module cetu
   logic [3:0][39:0] skid_stamp;
   logic [3:0] pending;
   logic [3:0] pop;
+  logic [3:0] effective_en;
 
   assign rx_error = crc_err | proto_err | gap_err;
 
@@ -276,7 +277,7 @@ module cetu
       .rst_n(rst_base_n),
       .scan_en(scan_en),
       .stamp(stamp[23:0]),
-      .link_en(link_en[link]),
+      .link_en(effective_en[link]),
       .link_reinit(link_reinit[link]),
       .approach(stage1_valid & stage1_links[link]),
       .rec_valid(stage2_valid & stage2_links[link]),
@@ -355,7 +356,7 @@ module cetu
     .clk(clk_base),
     .rst_n(rst_base_n),
     .stamp(stamp),
-    .init_clear(rx_init1 | rx_init2 | ~link_en),
+    .init_clear(rx_init1 | rx_init2 | ~effective_en),
     .bound_valid(bound_valid),
     .bound_value(bound_value),
     .commit(commit),
@@ -385,6 +386,7 @@ module cetu
     .horizon_valid(horizon_valid),
     .pop(pop),
     .discard(discarded),
+    .effective_en(effective_en),
     .release_valid(release_valid),
     .release_link(release_link),
     .release_record(release_record)

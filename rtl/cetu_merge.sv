@@ -18,6 +18,7 @@ module cetu_merge
 
   output logic [3:0] pop,
   output logic [3:0] discard,
+  output logic [3:0] effective_en,
   output logic release_valid,
   output logic [1:0] release_link,
   output record_t release_record
@@ -99,11 +100,17 @@ module cetu_merge
   // winner loop.
   logic [3:0] member;
 
+  // an enable set while the discard still holds records of the link waits
+  // until they are gone, to keep them out of the new session. pending_q lags
+  // the queue by a cycle and a commit at the clear shows two edges late, so
+  // the hold relies on control writes being at least three edges apart.
+  assign effective_en = link_en & (member | ~(head_valid | pending_q));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       member <= '0;
     else
-      member <= link_en;
+      member <= effective_en;
   end
 
   // winner from the registered bits
@@ -270,5 +277,6 @@ module cetu_merge
   a_one_winner: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(winner));
   a_some_winner: assert property (@(posedge clk) disable iff (!rst_n) (|active) |-> (|winner));
   a_member_pop: assert property (@(posedge clk) disable iff (!rst_n) (pop & ~member) == discard);
+  a_enable_hold: assert property (@(posedge clk) disable iff (!rst_n) (effective_en & ~member & (head_valid | pending_q)) == 4'b0000);
 
 endmodule

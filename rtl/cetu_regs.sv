@@ -380,10 +380,13 @@ module cetu_regs #(
   logic [31:0] read_value;
   logic mapped;
   logic [31:0] link_value;
+  logic link_waiting;
+
+  assign link_waiting = link_en[link_index] && link_state[link_index] == 2'd0;
 
   always_comb begin
     case (bus_addr[2:0])
-      3'd0: link_value = {23'd0, horizon_valid[link_index], 3'd0, dropped_status[link_index], 2'd0, link_state[link_index]};
+      3'd0: link_value = {23'd0, horizon_valid[link_index], 2'd0, link_waiting, dropped_status[link_index], 2'd0, link_state[link_index]};
       3'd1: link_value = {23'd0, tx_credits[link_index]};
       3'd2: link_value = horizon[link_index][31:0];
       3'd3: link_value = {24'd0, horizon[link_index][39:32]};

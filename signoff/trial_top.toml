@@ -1,6 +1,5 @@
 include = "signoff/trial_top.limits.toml"
-# the block's sources and bench as the change patches them
-design = "build/eco/trial_top_design.json"
+design = "tests/trial_top/design.json"
 patience = 3
 # the synthesized top holds the block alone, and its port buffers come with the layout
 cells = 1
@@ -19,7 +18,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # the block's timing models differ by mode, so the shift mode has corners of its own that take the shift models
 [[macro]]
 name = "cetu"
-report = "build/signoff/cetu-eco/report.json"
+report = "build/signoff/cetu/report.json"
 lef = "$handoff/lef/cetu.lef"
 gds = "$handoff/gds/cetu.gds"
 lib = { slow_1p08V_125C = "$handoff/lib/cetu_func_slow.lib", typ_1p20V_25C = "$handoff/lib/cetu_func_typ.lib", fast_1p32V_m40C = "$handoff/lib/cetu_func_fast.lib", shift_slow_1p08V_125C = "$handoff/lib/cetu_shift_slow.lib", shift_fast_1p32V_m40C = "$handoff/lib/cetu_shift_fast.lib" }

@@ -145,6 +145,7 @@ module cetu_tb;
 
   cetu_ref_board board;
   cetu_ref_capture capture;
+  cetu_ref_bridge bridge;
   cetu_link_peer peer [4];
 
   longint cycle;
@@ -176,6 +177,19 @@ module cetu_tb;
 
   // apb bus between transfers
   bit apb_noise;
+  longint apb_setup_edge;
+  logic psel_seen;
+  longint pclk_falls;
+  bit exact_rule;
+  longint ctrl_edge;
+
+  // the toggled link's pins after a clear of its link_en
+  int watch_link;
+  longint watch_from;
+  longint watch_init;
+  longint watch_credits[$];
+  longint watch_codes[$];
+  logic [31:0] watch_code_flits[$];
 
   // release log
   bit log_releases;
@@ -227,6 +241,25 @@ module cetu_tb;
           fail($sformatf("link %0d not quiet in reset", link));
       if (fpga_rep_valid !== 1'b0)
         fail("replay not quiet in reset");
+    end
+
+    // nothing leaves a disabled link before its INIT1, at which it joins the rule again
+    if (watch_link >= 0 && cycle >= watch_from && rst_n) begin
+      if (rx_credit[watch_link] === 1'b1)
+        watch_credits.push_back(cycle);
+      if (tx_valid[watch_link] === 1'b1 && watch_init < 0) begin
+        if (tx_data[watch_link][31:24] !== 8'hC0) begin
+          fail($sformatf("link %0d sent %08h at %0d while disabled", watch_link, tx_data[watch_link], cycle));
+        end else begin
+          watch_init = cycle - 2;
+          board.join_at(watch_link, watch_init);
+        end
+      end
+      if (tx_valid[watch_link] === 1'b1 && watch_credits.size() == 0 &&
+          (tx_data[watch_link][31:24] === 8'hC0 || tx_data[watch_link][31:24] === 8'hD0)) begin
+        watch_codes.push_back(cycle);
+        watch_code_flits.push_back(tx_data[watch_link]);
+      end
     end
 
     if (checking && rst_n) begin
@@ -334,6 +367,20 @@ module cetu_tb;
       5: return link_reg($urandom_range(3), LINK_DELAY);
       default: return 12'($urandom());
     endcase
+  endfunction
+
+  // falling edges of pclk, and the setup edge of the last transfer that followed an idle bus, read half a
+  // period after the edge because the master's bus assignments act at once in some simulators
+  always @(negedge pclk) begin
+    pclk_falls++;
+    if (apb_psel === 1'b1 && apb_penable !== 1'b1 && psel_seen !== 1'b1)
+      apb_setup_edge = pclk_falls - 1;
+    psel_seen = apb_psel;
+  end
+
+  // index of the last rising edge of pclk, the first being 0
+  function automatic longint pclk_last();
+    return pclk_falls + longint'(pclk === 1'b1) - 1;
   endfunction
 
   always @(negedge pclk)
@@ -506,13 +553,18 @@ module cetu_tb;
   endtask
 
   // the merge takes link_en and replay_en one edge after the performing edge, which comes before pready, and a
-  // release decided just before it still takes four cycles to reach the pins, so the model changes its rule
-  // 8 cycles after the transfer and checks neither rule in between
+  // release decided just before it still takes four cycles to reach the pins. until the bridge is timed the
+  // model changes its rule 8 cycles after the transfer and checks neither rule in between. once it is, the
+  // write starts on a pclk edge whose performing edge is known, and the rule changes exactly there.
   task automatic write_ctrl(logic [31:0] value);
+    longint setup;
     ctrl_started = cycle;
-    board.rule_write(value[7:4], value[1]);
+    // the access starts at the next pclk edge
+    setup = pclk_last() + 1;
+    ctrl_edge = exact_rule ? bridge.performing(setup, 1) : -1;
+    board.ctrl_opens(ctrl_value, value, ctrl_edge);
     write_reg(REG_CTRL, value);
-    board.rule_settles(cycle + 8);
+    board.ctrl_closes(ctrl_value, value, exact_rule && apb_setup_edge != setup ? -2 : ctrl_edge, cycle);
     ctrl_value = value & 32'hF3;
   endtask
 
@@ -1286,11 +1338,16 @@ module cetu_tb;
     peer[link].hold_bounds = 0;
   endtask
 
+  localparam int MEMBER_CUTS = 12;
+  int cut_kept;
+  int cut_late;
+  longint cut_shortest;
+
   // link_en cleared while the peer still sends, in a write that also clears capture_en while one domain a
   // cycle edges, so the last edge captured gives the performing edge. frames whose tail reached the pins in
   // the cycle that ends there or earlier were committed and then discarded, later ones never committed.
-  // on the earliest return the write that sets link_en again starts 300 cycles after that edge, the
-  // shortest wait software keeps, and the full queue must be discarded by then.
+  // on the earliest return the write that sets link_en again starts 300 cycles after that edge, by when a
+  // full queue has been discarded.
   task automatic cut_link(int link, bit earliest);
     longint performing;
     longint first_edge0;
@@ -1329,7 +1386,14 @@ module cetu_tb;
         fail($sformatf("link %0d gives the performing edge at %0d, another link at %0d", other, first_edge0, performing));
     end
 
-    if (performing > 0) begin
+    // with the bridge timed the rule changed at the edge planned for the write, which the probe confirms
+    if (performing > 0 && exact_rule) begin
+      if (performing != ctrl_edge)
+        fail($sformatf("link %0d: the probe gives the performing edge at %0d, the bridge timing %0d", link, performing, ctrl_edge));
+      cut_kept += board.kept_at_cut[link];
+      cut_late += board.lost_at_cut[link];
+      board.cut_disabled(link, performing);
+    end else if (performing > 0) begin
       foreach (board.discard_cycle[link][index]) begin
         cut_kept += board.discard_cycle[link][index] == performing - 1;
         cut_late += board.discard_cycle[link][index] == performing;
@@ -1407,11 +1471,6 @@ module cetu_tb;
       fail($sformatf("%s: %0d records released in %0d cycles", where, board.released_total - start_count, count));
   endtask
 
-  localparam int MEMBER_CUTS = 12;
-  int cut_kept;
-  int cut_late;
-  longint cut_shortest;
-
   task automatic test_members();
     int start_count;
     bit stalled;
@@ -1420,6 +1479,8 @@ module cetu_tb;
     align_peers(0);
     member_traffic(4'b0001);
     bring_up(4'b0001);
+    calibrate_bridge();
+    exact_rule = 1;
     fpga_sparse(16'hFFFF, 20, 40);
     measure_rate();
 
@@ -1510,6 +1571,767 @@ module cetu_tb;
              MEMBER_CUTS, cut_kept, cut_late);
     $display("members: link_en set again %0d cycles after it was cleared at the earliest", cut_shortest);
     route_domains(4'hF);
+    fpga_sparse(16'hFFFF, 20, 40);
+    wait_base(1000);
+  endtask
+
+  // link_en set again while the discard of the link's queue runs
+  localparam int TOGGLED = 2;
+  localparam int FROZEN = 3;
+
+  // rising edges of pclk, as the clock process above makes them
+  localparam longint PCLK_FIRST_PS = 23320;
+  localparam longint PCLK_PS = 20000;
+
+  localparam int FOLLOW_EARLIEST = 0;
+  localparam int FOLLOW_GAP = 1;
+  localparam int FOLLOW_EDGE = 2;
+
+  localparam int EXTRA_NONE = 0;
+  localparam int EXTRA_FRAME = 1;
+  localparam int EXTRA_CUT = 2;
+  localparam int EXTRA_WITHDRAW = 3;
+  localparam int EXTRA_WITHDRAW_LATE = 4;
+  localparam int EXTRA_REINIT = 5;
+  localparam int EXTRA_REPLAY = 6;
+
+  // probe of the CTRL writes in flight
+  longint probe_first;
+  longint probe_last;
+  longint probe_forced[$];
+  longint probe_predicted;
+  logic [31:0] probe_ctrl;
+  logic [31:0] probe_values[$];
+  int probe_skipped[16];
+  bit probe_lenient[4];
+
+  // the case in progress
+  string case_name;
+  longint case_clear;
+  longint case_last_discard;
+  int case_left;
+  longint case_discards[$];
+  longint case_edges[$];
+  bit case_enables[$];
+  longint status_edges[$];
+  logic [31:0] status_values[$];
+  longint credit_edges[$];
+  logic [31:0] credit_values[$];
+  longint clear_edges[$];
+  int reenable_cases;
+
+  task automatic calibrate_bridge();
+    longint setups [$];
+    longint edges [$];
+    logic [31:0] value;
+    if (!capture.offset_known)
+      fail("counter offset unknown when the bridge is timed");
+    repeat (16) begin
+      repeat ($urandom_range(1, 9)) @(posedge pclk);
+      read_reg(REG_STAMP_LO, value);
+      setups.push_back(apb_setup_edge);
+      edges.push_back(longint'(value - capture.offset[31:0]) + 1);
+    end
+    bridge.period = longint'(period_ns * 1000.0);
+    if (!bridge.fit(setups, edges))
+      fail("STAMP_LO reads give no fixed bridge latency");
+    $display("bridge: accesses perform %0d base edges after the first one %0d pclk periods past setup",
+             bridge.lag, bridge.edges);
+  endtask
+
+  // the pclk edge from `earliest` on whose access performs at `target`, or -1 when the edges skip it.
+  // `side` -1 or 1 takes the nearest edge before or after instead.
+  function automatic longint setup_for(longint target, longint earliest, bit write, int side);
+    longint setup;
+    longint previous;
+    setup = earliest > pclk_last() ? earliest : pclk_last() + 1;
+    previous = -1;
+    while (bridge.performing(setup, write) < target) begin
+      previous = setup;
+      setup++;
+    end
+    if (bridge.performing(setup, write) == target || side > 0)
+      return setup;
+    return side < 0 ? previous : -1;
+  endfunction
+
+  // a write and a later single access whose performing edges are `distance` apart
+  task automatic setup_pair(longint earliest, longint distance, bit write, output longint first, output longint second);
+    first = earliest;
+    for (int offset = 0; offset < 40; offset++) begin
+      second = setup_for(bridge.performing(first, 1) + distance, first + 8, write, 0);
+      if (second >= 0)
+        return;
+      first++;
+    end
+    fail($sformatf("no pair of pclk edges gives writes %0d cycles apart", distance));
+  endtask
+
+  // return after pclk edge `setup` - 1, so that the next access starts at `setup`
+  task automatic wait_setup(longint setup);
+    while (pclk_last() < setup - 1)
+      @(posedge pclk);
+  endtask
+
+  task automatic expect_setup(longint setup, string what);
+    if (apb_setup_edge != setup)
+      fail($sformatf("%s: %s started at pclk edge %0d, planned for %0d", case_name, what, apb_setup_edge, setup));
+  endtask
+
+  // one edge a cycle on the domains of the running links, from edge0 `first` to `last`, so that the records
+  // of the edges captured show where capture_en changed
+  task automatic probe_edges(longint first, longint last);
+    probe_first = first;
+    probe_last = last;
+    probe_forced.delete();
+    probe_skipped = capture.skipped;
+    for (int link = 0; link < 4; link++) begin
+      probe_lenient[link] = capture.lenient[link];
+      capture.kept[link].delete();
+      if (link != TOGGLED)
+        capture.lenient[link] = 1;
+    end
+    capture.keep_log = 1;
+    cfg_capture = 1;
+    for (longint edge0 = first; edge0 <= last; edge0++) begin
+      while (cycle < edge0 - 2)
+        @(negedge clk_base);
+      if (cycle == edge0 - 2) begin
+        fpga_force = 16'(1 << (edge0 % 16));
+        probe_forced.push_back(edge0);
+      end
+    end
+  endtask
+
+  // the performing edges, where the edges captured change from kept to lost or back
+  function automatic void probe_close(bit captured_before, int writes, output longint edges [$]);
+    bit current;
+    bit seen;
+    edges.delete();
+    current = captured_before;
+    foreach (probe_forced[index]) begin
+      seen = 0;
+      for (int item = 0; item < capture.kept[0].size(); item++)
+        if (capture.kept[0][item] == probe_forced[index])
+          seen = 1;
+      if (seen != current) begin
+        edges.push_back(probe_forced[index]);
+        current = seen;
+      end
+    end
+    for (int link = 1; link < 4; link++)
+      if (link != TOGGLED && capture.kept[link] != capture.kept[0])
+        fail($sformatf("%s: links 0 and %0d took different probe edges", case_name, link));
+    if (edges.size() != writes)
+      fail($sformatf("%s: probe from %0d to %0d shows %0d changes of capture_en, expected %0d", case_name,
+                     probe_first, probe_last, edges.size(), writes));
+    capture.keep_log = 0;
+    for (int link = 0; link < 4; link++) begin
+      if (link == TOGGLED)
+        continue;
+      capture.flush(link);
+      capture.lenient[link] = probe_lenient[link];
+    end
+    capture.skipped = probe_skipped;
+    cfg_capture = ctrl_value[0];
+  endfunction
+
+  // every CTRL write of the run toggles capture_en, and the probe gives its performing edge. the board
+  // follows link_en and replay_en exactly once that edge is known.
+  task automatic ctrl_probed(logic [31:0] values [$], longint setup);
+    ctrl_send(values, setup);
+    probe_settle();
+  endtask
+
+  task automatic ctrl_send(logic [31:0] values [$], longint setup);
+    logic [31:0] previous;
+    bit write [];
+    logic [11:0] addr [];
+    logic [31:0] wdata [];
+    logic [31:0] rdata [];
+    bit error [];
+
+    if (setup < 0)
+      setup = pclk_last() + 2;
+    previous = ctrl_value;
+    foreach (values[index]) begin
+      if (previous[4 + TOGGLED] && !values[index][4 + TOGGLED])
+        board.leave_opens(TOGGLED);
+      if (previous[1] != values[index][1])
+        board.replay_opens(values[index][1]);
+      previous = values[index];
+    end
+    probe_ctrl = ctrl_value;
+    probe_values = values;
+    probe_predicted = bridge.performing(setup, 1);
+    fork
+      probe_edges(probe_predicted - 6, probe_predicted + (values.size() > 1 ? 30 : 9));
+      begin
+        wait_setup(setup);
+        if (values.size() == 1) begin
+          write_reg(REG_CTRL, values[0]);
+        end else begin
+          write = new[values.size()];
+          addr = new[values.size()];
+          wdata = new[values.size()];
+          foreach (values[index]) begin
+            write[index] = 1;
+            addr[index] = REG_CTRL;
+            wdata[index] = values[index];
+          end
+          apb_burst(write, addr, wdata, rdata, error);
+          foreach (error[index])
+            if (error[index])
+              fail($sformatf("%s: CTRL write %08h gave pslverr", case_name, values[index]));
+        end
+        expect_setup(setup, "CTRL write");
+        ctrl_value = values[values.size() - 1] & 32'hF3;
+      end
+    join
+  endtask
+
+  task automatic probe_settle();
+    while (cycle < probe_last + 50)
+      wait_base(1);
+    probe_apply();
+  endtask
+
+  function automatic void probe_apply();
+    longint edges [$];
+    logic [31:0] previous;
+    longint last_discard;
+    longint discards [$];
+    int left;
+    probe_close(probe_ctrl[0], probe_values.size(), edges);
+    if (edges.size() == probe_values.size()) begin
+      if (!bridge.writes_known) begin
+        bridge.write_lag += int'(edges[0] - probe_predicted);
+        bridge.writes_known = 1;
+        if (edges[0] != probe_predicted)
+          $display("reenable: writes perform %0d cycles from reads", edges[0] - probe_predicted);
+      end else if (edges[0] != probe_predicted) begin
+        fail($sformatf("%s: CTRL write performed at %0d, the bridge timing gives %0d", case_name, edges[0], probe_predicted));
+      end
+      if (edges.size() > 1 && edges[1] - edges[0] < 17)
+        fail($sformatf("%s: CTRL writes performed %0d cycles apart", case_name, edges[1] - edges[0]));
+      previous = probe_ctrl;
+      foreach (probe_values[index]) begin
+        if (previous[4 + TOGGLED] != probe_values[index][4 + TOGGLED]) begin
+          case_edges.push_back(edges[index]);
+          case_enables.push_back(probe_values[index][4 + TOGGLED]);
+        end
+        if (previous[4 + TOGGLED] && !probe_values[index][4 + TOGGLED]) begin
+          board.leave_at(TOGGLED, edges[index], last_discard, left, discards);
+          if (case_clear < 0) begin
+            case_clear = edges[index];
+            case_last_discard = last_discard;
+            case_left = left;
+            case_discards = discards;
+          end else if (last_discard >= 0) begin
+            fail($sformatf("%s: records left to discard at a second clear", case_name));
+          end
+        end
+        if (previous[1] != probe_values[index][1])
+          board.replay_at_edge(edges[index]);
+        previous = probe_values[index];
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] ctrl_next(logic [3:0] links, bit replay_en);
+    return {24'h0, links, 2'b00, replay_en, ~ctrl_value[0]};
+  endfunction
+
+  // reads judged at the end of the case
+  task automatic read_status();
+    logic [31:0] value;
+    read_reg(link_reg(TOGGLED, LINK_STATUS), value);
+    status_edges.push_back(bridge.performing(apb_setup_edge, 0));
+    status_values.push_back(value);
+  endtask
+
+  task automatic read_status_at(longint setup);
+    wait_setup(setup);
+    read_status();
+    expect_setup(setup, "LINK_STATUS read");
+  endtask
+
+  task automatic read_credits();
+    logic [31:0] value;
+    read_reg(link_reg(TOGGLED, LINK_CREDITS), value);
+    credit_edges.push_back(bridge.performing(apb_setup_edge, 0));
+    credit_values.push_back(value);
+  endtask
+
+  task automatic clear_status();
+    write_reg(link_reg(TOGGLED, LINK_STATUS), 32'h10);
+    clear_edges.push_back(bridge.performing(apb_setup_edge, 1));
+    board.dropped_cleared(TOGGLED);
+  endtask
+
+  // link_en of the toggled link as CTRL holds it in a cycle
+  function automatic bit enabled_in(longint at);
+    bit value;
+    value = 1;
+    foreach (case_edges[index])
+      if (case_edges[index] <= at)
+        value = case_enables[index];
+    return value;
+  endfunction
+
+  // the edge at which the link enters INIT1: the effective enable rises in the first cycle from e on
+  // in which link_en is 1, or at once when nothing is left to discard
+  function automatic longint expected_init();
+    longint from;
+    for (int index = 0; index < case_edges.size(); index++) begin
+      if (!case_enables[index])
+        continue;
+      from = case_edges[index] > case_last_discard ? case_edges[index] : case_last_discard;
+      if (index + 1 == case_edges.size() || from < case_edges[index + 1])
+        return from + 1;
+    end
+    return -1;
+  endfunction
+
+  // the reads nearest the INIT1 entry, on either side
+  longint read_before;
+  longint read_after;
+
+  function automatic void check_case(longint enter);
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    longint cleared;
+    longint horizon_from;
+    bit sure;
+    bit any;
+    int count;
+
+    if (watch_init != enter)
+      fail($sformatf("%s: link entered INIT1 at edge %0d, expected %0d (clear at %0d, last discard at %0d)",
+                     case_name, watch_init, enter, case_clear, case_last_discard));
+
+    // no credit until the grant, which follows the final INIT2 within the code period, one pulse a cycle
+    if (watch_credits.size() == 0 || watch_codes.size() == 0) begin
+      fail($sformatf("%s: no grant after the init", case_name));
+    end else begin
+      if (watch_code_flits[watch_code_flits.size() - 1][31:28] != 4'hD || watch_credits[0] <= watch_codes[watch_codes.size() - 1] ||
+          watch_credits[0] > watch_codes[watch_codes.size() - 1] + 3)
+        fail($sformatf("%s: first credit at %0d, final code %08h at %0d", case_name, watch_credits[0],
+                       watch_code_flits[watch_code_flits.size() - 1], watch_codes[watch_codes.size() - 1]));
+      count = 0;
+      foreach (watch_credits[index])
+        if (watch_credits[index] < watch_credits[0] + QUEUE_ENTRIES) begin
+          count++;
+          if (watch_credits[index] != watch_credits[0] + index)
+            fail($sformatf("%s: grant pulse %0d at %0d", case_name, index, watch_credits[index]));
+        end
+      if (count != QUEUE_ENTRIES)
+        fail($sformatf("%s: first grant of %0d credits", case_name, count));
+    end
+
+    // state and waiting change between reads performed at enter and enter + 1, dropped follows the
+    // discard and the clears, and horizon_valid comes with the first bound or commit after RUN
+    horizon_from = board.valid_since[TOGGLED];
+    foreach (status_edges[index]) begin
+      value = status_values[index];
+      mask = 32'h23;
+      expected = 32'h0;
+      if (status_edges[index] <= case_clear + 1) begin
+        expected[1:0] = 2'd3;
+      end else if (status_edges[index] <= enter) begin
+        expected[5] = enabled_in(status_edges[index] - 1);
+        mask[8] = 1;
+      end else begin
+        expected[1:0] = value[1:0] == 2'd0 ? 2'd1 : value[1:0];
+        if (horizon_from < 0 || status_edges[index] <= horizon_from + 1) begin
+          mask[8] = 1;
+        end else if (status_edges[index] >= horizon_from + 6) begin
+          mask[8] = 1;
+          expected[8] = 1;
+        end
+      end
+      cleared = -1;
+      foreach (clear_edges[item])
+        if (clear_edges[item] <= status_edges[index] - 1)
+          cleared = clear_edges[item];
+      sure = 0;
+      any = 0;
+      foreach (case_discards[item]) begin
+        if (case_discards[item] >= cleared && case_discards[item] <= status_edges[index] - 3)
+          sure = 1;
+        if (case_discards[item] >= cleared - 1 && case_discards[item] <= status_edges[index] - 1)
+          any = 1;
+      end
+      if (sure || !any) begin
+        mask[4] = 1;
+        expected[4] = sure;
+      end
+      if ((value & mask) != (expected & mask))
+        fail($sformatf("%s: LINK_STATUS read at edge %0d gives %08h, expected %08h under %08h (enter %0d, clear %0d, last discard %0d)",
+                       case_name, status_edges[index], value, expected, mask, enter, case_clear, case_last_discard));
+    end
+    foreach (credit_edges[index])
+      if (credit_edges[index] <= enter && credit_values[index] != 0)
+        fail($sformatf("%s: LINK_CREDITS %0d at edge %0d while disabled", case_name, credit_values[index], credit_edges[index]));
+
+    read_before = -1;
+    read_after = -1;
+    foreach (status_edges[index]) begin
+      if (status_edges[index] > case_clear + 1 && status_edges[index] <= enter)
+        read_before = status_edges[index];
+      if (status_edges[index] > enter && read_after < 0)
+        read_after = status_edges[index];
+    end
+  endfunction
+
+  // a frame from the toggled link's peer whose tail is at the pins in cycle `tail`
+  task automatic frame_at(longint tail, int records);
+    logic [39:0] stamp;
+    while (cycle < tail - 2 * records - 2)
+      @(negedge clk_base);
+    if (cycle != tail - 2 * records - 2 || peer[TOGGLED].tx_flits.size() != 0 || peer[TOGGLED].credits < records)
+      fail($sformatf("%s: frame for tail %0d not placed", case_name, tail));
+    stamp = peer[TOGGLED].floor;
+    peer[TOGGLED].hold_tx = 0;
+    for (int index = 0; index < records; index++)
+      peer[TOGGLED].push(stamp + 40'(index), 4'($urandom_range(15)), 1'($urandom_range(1)), $urandom());
+  endtask
+
+  // CTRL writes of a case after its clear
+  logic [3:0] later_links[$];
+  bit later_replays[$];
+  bit later_reinits[$];
+  longint later_setups[$];
+  longint later_from[$];
+
+  function automatic void plan_write(logic [3:0] links, bit replay_en, bit reinit, longint setup, longint from);
+    later_links.push_back(links);
+    later_replays.push_back(replay_en);
+    later_reinits.push_back(reinit);
+    later_setups.push_back(setup);
+    later_from.push_back(from);
+  endfunction
+
+  // the toggled link is disabled with `fill` committed records in its queue and enabled again as `follow`
+  // says, `amount` cycles after the clear or after e. with replay running, the frozen link's horizon keeps
+  // the queue from being released before the clear.
+  task automatic reenable_case(string name, bit replay, int fill, int follow, int amount, int extra, int frame_size,
+                               int frame_tail);
+    longint clear_setup;
+    longint enable_setup;
+    longint read_setup;
+    logic [31:0] on;
+    logic [31:0] off;
+    logic [31:0] values [$];
+    logic [39:0] stamp;
+    longint predicted;
+    longint started;
+    longint distance;
+    bit aimed;
+    int entries;
+
+    case_name = name;
+    case_clear = -1;
+    case_last_discard = -1;
+    case_left = 0;
+    case_discards.delete();
+    case_edges.delete();
+    case_enables.delete();
+    status_edges.delete();
+    status_values.delete();
+    credit_edges.delete();
+    credit_values.delete();
+    clear_edges.delete();
+    started = cycle;
+    reenable_cases++;
+
+    if (ctrl_value[1] != replay) begin
+      values = '{ctrl_next(4'hF, replay)};
+      ctrl_probed(values, -1);
+    end
+    clear_status();
+    read_status();
+
+    // the nearest distances that the bridge reaches: above the gap, or a queue that puts e where wanted.
+    // a queue at rest with a write of 1 soon after the clear also takes a read at e + 1 or e + 2.
+    distance = amount;
+    if (follow == FOLLOW_GAP)
+      while (!bridge.reachable(distance))
+        distance++;
+    if (follow == FOLLOW_EDGE)
+      while (!bridge.reachable(1 + fill + amount))
+        fill++;
+    aimed = follow == FOLLOW_EARLIEST && fill > 0 && extra != EXTRA_FRAME && extra != EXTRA_WITHDRAW &&
+            extra != EXTRA_WITHDRAW_LATE;
+    if (aimed)
+      while (!bridge.reachable(2 + fill + reenable_cases % 2))
+        fill--;
+
+    // the queue, held at rest
+    if (fill > 0) begin
+      if (replay)
+        hold_peer(FROZEN);
+      wait_base(10);
+      stamp = peer[TOGGLED].floor;
+      for (int index = 0; index < fill; index++)
+        peer[TOGGLED].push(stamp + 40'(index), 4'($urandom_range(15)), 1'($urandom_range(1)), $urandom());
+      wait_held(TOGGLED, fill, 1500);
+      expect_held(TOGGLED, fill, $sformatf("%s: queue filled", name));
+    end
+    hold_peer(TOGGLED);
+    wait_base($urandom_range(20, 40));
+
+    // the writes, planned on the bridge timing
+    enable_setup = -1;
+    read_setup = -1;
+    case (follow)
+      FOLLOW_GAP:
+        setup_pair(pclk_last() + 3, distance, 1, clear_setup, enable_setup);
+      FOLLOW_EDGE:
+        setup_pair(pclk_last() + 3, 1 + fill + amount, 1, clear_setup, enable_setup);
+      default:
+        if (aimed)
+          setup_pair(pclk_last() + (extra == EXTRA_CUT ? 14 : 3), 2 + fill + reenable_cases % 2, 0, clear_setup, read_setup);
+        else
+          clear_setup = pclk_last() + (extra == EXTRA_FRAME || extra == EXTRA_CUT ? 14 : 3);
+    endcase
+    predicted = bridge.performing(clear_setup, 1);
+    off = ctrl_next(4'hF & ~4'(1 << TOGGLED), replay);
+    on = {off[31:1], ~off[0]} | (32'h10 << TOGGLED);
+    watch_link = TOGGLED;
+    watch_from = predicted + 3;
+    watch_init = -1;
+    watch_credits.delete();
+    watch_codes.delete();
+    watch_code_flits.delete();
+    link_up[TOGGLED] = 0;
+    capture.active[TOGGLED] = 0;
+
+    if (follow == FOLLOW_EARLIEST)
+      values = '{off, on};
+    else
+      values = '{off};
+
+    // the peer's end goes down too, once its last frame is out
+    fork
+      if (extra == EXTRA_FRAME || extra == EXTRA_CUT)
+        frame_at(extra == EXTRA_FRAME ? predicted - 1 : predicted + frame_tail, frame_size);
+      ctrl_send(values, clear_setup);
+      begin
+        while (cycle < predicted + 3 || peer[TOGGLED].tx_flits.size() > 0)
+          wait_base(1);
+        peer[TOGGLED].mute();
+        peer[TOGGLED].flush_records();
+        peer[TOGGLED].auto_generate = 0;
+        peer[TOGGLED].hold_tx = 0;
+        peer[TOGGLED].hold_bounds = 0;
+        if (fill > 0 && replay) begin
+          peer[FROZEN].hold_tx = 0;
+          peer[FROZEN].hold_bounds = 0;
+        end
+      end
+    join
+    probe_settle();
+
+    // the writes after the clear: the write of 1 unless it came with the clear, then the case's own
+    later_links.delete();
+    later_replays.delete();
+    later_reinits.delete();
+    later_setups.delete();
+    later_from.delete();
+    if (follow != FOLLOW_EARLIEST)
+      plan_write(on[7:4], replay, 0, enable_setup, 0);
+    case (extra)
+      EXTRA_WITHDRAW, EXTRA_WITHDRAW_LATE: begin
+        plan_write(on[7:4] & ~4'(1 << TOGGLED), replay, 0, -1, 0);
+        plan_write(on[7:4], replay, 0, -1, extra == EXTRA_WITHDRAW_LATE ? case_last_discard + 20 : 0);
+      end
+      EXTRA_REINIT:
+        plan_write(on[7:4], replay, 1, -1, 0);
+      EXTRA_REPLAY:
+        plan_write(on[7:4], !replay, 0, -1, 0);
+      default: ;
+    endcase
+    entries = peer[TOGGLED].run_entries;
+    if (follow == FOLLOW_EARLIEST)
+      peer[TOGGLED].enable();
+    foreach (later_links[index]) begin
+      while (cycle < later_from[index])
+        wait_base(1);
+      if (later_setups[index] >= 0 && bridge.performing(later_setups[index], 1) > cycle + 80)
+        read_status();
+      values = '{ctrl_next(later_links[index], later_replays[index]) | (later_reinits[index] ? 32'h100 << TOGGLED : 0)};
+      ctrl_probed(values, later_setups[index]);
+      peer[TOGGLED].enable();
+      read_status();
+    end
+
+    // reads while the link waits, as long as they leave the planned read its pclk edge
+    for (int step = 0; step < 5 && case_last_discard > cycle + 60; step++) begin
+      if (read_setup >= 0 && pclk_last() + 8 >= read_setup)
+        break;
+      case (step)
+        0: check_reg(REG_CTRL, ctrl_value, 32'hFFF);
+        1: read_credits();
+        3: clear_status();
+        default: read_status();
+      endcase
+    end
+
+    // one read at e + 1 or e + 2 on the side the case number picks, planned or the nearest the bridge reaches
+    if (read_setup < 0 && case_last_discard > cycle + 20)
+      read_setup = setup_for(case_last_discard + 1 + reenable_cases % 2, pclk_last() + 1, 0, reenable_cases % 2 ? 1 : -1);
+    if (read_setup > pclk_last())
+      read_status_at(read_setup);
+
+    // INIT1, RUN and the grant
+    for (int waited = 0; waited < 3000 && watch_init < 0; waited += 5)
+      wait_base(5);
+    if (watch_init < 0)
+      fail($sformatf("%s: link never left DISABLED", name));
+    read_status();
+    for (int waited = 0; waited < 2000 && (peer[TOGGLED].state != RUN || peer[TOGGLED].run_entries <= entries); waited += 10)
+      wait_base(10);
+    if (watch_init >= 0 && cycle < watch_init + 40)
+      wait_base(int'(watch_init + 40 - cycle));
+    clear_status();
+    while (watch_credits.size() == 0 && cycle < watch_init + 2000)
+      wait_base(10);
+    if (watch_credits.size() > 0)
+      while (cycle < watch_credits[0] + QUEUE_ENTRIES + 40)
+        wait_base(10);
+    if (peer[TOGGLED].credits + peer[TOGGLED].credit_pulses_in_flight() != QUEUE_ENTRIES)
+      fail($sformatf("%s: peer holds %0d credits after the first grant", name, peer[TOGGLED].credits));
+    read_status();
+    read_credits();
+
+    // the new session's records all leave
+    link_up[TOGGLED] = 1;
+    up_since[TOGGLED] = cycle;
+    peer[TOGGLED].generate_percent = 20;
+    peer[TOGGLED].auto_generate = 1;
+    if (!ctrl_value[1]) begin
+      values = '{ctrl_next(ctrl_value[7:4], 1)};
+      ctrl_probed(values, -1);
+    end
+    wait_base(300);
+    peer[TOGGLED].auto_generate = 0;
+    wait_held(TOGGLED, 0, 3000);
+    expect_held(TOGGLED, 0, $sformatf("%s: new session", name));
+    read_status();
+
+    check_case(expected_init());
+    watch_link = -1;
+    $display("reenable: %s: clear at %0d, %0d records discarded, the last at %0d, last link_en write at %0d, INIT1 at %0d, reads at %0d and %0d, %0d cycles",
+             name, case_clear, case_left, case_last_discard, case_edges[case_edges.size() - 1], watch_init, read_before,
+             read_after, cycle - started);
+  endtask
+
+  // the cases, run from one call so that the simulator builds the case once
+  string plan_names[$];
+  bit plan_replays[$];
+  int plan_fills[$];
+  int plan_follows[$];
+  int plan_amounts[$];
+  int plan_extras[$];
+  int plan_sizes[$];
+  int plan_tails[$];
+
+  function automatic void plan_case(string name, bit replay, int fill, int follow, int amount, int extra, int size, int tail);
+    plan_names.push_back(name);
+    plan_replays.push_back(replay);
+    plan_fills.push_back(fill);
+    plan_follows.push_back(follow);
+    plan_amounts.push_back(amount);
+    plan_extras.push_back(extra);
+    plan_sizes.push_back(size);
+    plan_tails.push_back(tail);
+  endfunction
+
+  // the cases run in a process of their own, which keeps the simulator's code for each process smaller
+  bit reenable_start;
+  bit reenable_done;
+
+  initial begin
+    reenable_start = 0;
+    forever begin
+      while (!reenable_start)
+        @(negedge clk_base);
+      reenable_start = 0;
+      reenable_cases_all();
+      reenable_done = 1;
+    end
+  end
+
+  task automatic test_reenable();
+    reenable_done = 0;
+    reenable_start = 1;
+    while (!reenable_done)
+      @(negedge clk_base);
+  endtask
+
+  task automatic reenable_cases_all();
+    int gaps [5];
+
+    if (!link_up[0] && !link_up[1] && !link_up[2] && !link_up[3]) begin
+      align_peers(0);
+      bring_up(4'hF);
+    end else if (!(link_up[0] && link_up[1] && link_up[2] && link_up[3])) begin
+      enable_links(~{link_up[3], link_up[2], link_up[1], link_up[0]}, ctrl_value | 32'hF3);
+    end
+    fpga_quiet();
+    for (int link = 0; link < 4; link++) begin
+      peer[link].auto_generate = link != TOGGLED;
+      peer[link].generate_percent = 10;
+      peer[link].floor_follows = 1;
+    end
+    set_links({8{4'hF & ~4'(1 << TOGGLED)}}, {8{4'hF & ~4'(1 << TOGGLED)}});
+    wait_held(TOGGLED, 0, 3000);
+    calibrate_bridge();
+
+    // the clear with a full queue, and the write of 1 after 1, 2, 10, 100 and 259 cycles. below the
+    // bridge's spacing of 17 cycles the write of 1 follows the clear back to back, the earliest the bridge
+    // performs it. the bridge cannot place two writes 259 cycles apart (258 or 260), so that case takes 260.
+    gaps = '{1, 2, 10, 100, 259};
+    foreach (gaps[index])
+      for (int replay = 1; replay >= 0; replay--)
+        plan_case($sformatf("gap %0d, replay_en %0d", gaps[index], replay), replay, QUEUE_ENTRIES,
+             gaps[index] < 17 ? FOLLOW_EARLIEST : FOLLOW_GAP, gaps[index], EXTRA_NONE, 0, 0);
+
+    // writes of 1 at e - 1, e and e + 1
+    for (int offset = -1; offset <= 1; offset++)
+      for (int replay = 1; replay >= 0; replay--)
+        plan_case($sformatf("write at e%s, replay_en %0d", offset < 0 ? " - 1" : offset > 0 ? " + 1" : "", replay),
+             replay, 250, FOLLOW_EDGE, offset, EXTRA_NONE, 0, 0);
+
+    // a frame whose tail is taken in the cycle that ends at the clear
+    plan_case("frame committed at the clear", 1, 0, FOLLOW_EARLIEST, 0, EXTRA_FRAME, 8, 0);
+    plan_case("short frame committed at the clear", 0, 0, FOLLOW_EARLIEST, 0, EXTRA_FRAME, 3, 0);
+    plan_case("frame committed at the clear, full queue", 1, 240, FOLLOW_EARLIEST, 0, EXTRA_FRAME, 8, 0);
+
+    // a frame cut by the clear
+    plan_case("tail just after the clear", 1, 0, FOLLOW_EARLIEST, 0, EXTRA_CUT, 8, 0);
+    plan_case("clear in mid-frame", 1, 0, FOLLOW_EARLIEST, 0, EXTRA_CUT, 8, 6);
+    plan_case("clear in mid-frame, full queue", 0, 200, FOLLOW_EARLIEST, 0, EXTRA_CUT, 8, 3);
+
+    // link_en cleared while the link waits, then set during the discard or after it
+    plan_case("withdrawn, set again during the discard", 1, QUEUE_ENTRIES, FOLLOW_EARLIEST, 0, EXTRA_WITHDRAW, 0, 0);
+    plan_case("withdrawn, set again after the discard", 0, QUEUE_ENTRIES, FOLLOW_EARLIEST, 0, EXTRA_WITHDRAW_LATE, 0, 0);
+
+    // reinit and replay_en written while the link waits
+    plan_case("reinit while waiting", 1, QUEUE_ENTRIES, FOLLOW_EARLIEST, 0, EXTRA_REINIT, 0, 0);
+    plan_case("replay_en set while waiting", 0, QUEUE_ENTRIES, FOLLOW_EARLIEST, 0, EXTRA_REPLAY, 0, 0);
+    plan_case("replay_en cleared while waiting", 1, QUEUE_ENTRIES, FOLLOW_EARLIEST, 0, EXTRA_REPLAY, 0, 0);
+
+    foreach (plan_names[index])
+      reenable_case(plan_names[index], plan_replays[index], plan_fills[index], plan_follows[index], plan_amounts[index],
+                    plan_extras[index], plan_sizes[index], plan_tails[index]);
+
+    set_links(32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    capture.active[TOGGLED] = 1;
+    settle_capture(4'(1 << TOGGLED));
+    traffic(50);
     fpga_sparse(16'hFFFF, 20, 40);
     wait_base(1000);
   endtask
@@ -2397,7 +3219,7 @@ module cetu_tb;
         winrun_cases(latest_floor() + 100);
       end
       "winrun": test_winrun();
-      "members": test_members();
+      "members", "members,reenable": test_members();
       "backpressure": test_backpressure();
       "crc": test_crc();
       "reset_base": test_reset_base();
@@ -2406,8 +3228,11 @@ module cetu_tb;
       "stale": test_stale();
       "realign": test_realign();
       "regs": test_regs();
+      "reenable": ;
       default: fail($sformatf("unknown test %s", test));
     endcase
+    if (test == "reenable" || test == "members,reenable")
+      test_reenable();
     finish_run();
   endtask
 
@@ -2436,6 +3261,24 @@ module cetu_tb;
     cut_kept = 0;
     cut_late = 0;
     cut_shortest = -1;
+    apb_setup_edge = 0;
+    psel_seen = 1'b0;
+    pclk_falls = 0;
+    exact_rule = 0;
+    ctrl_edge = 0;
+    watch_link = -1;
+    watch_from = 0;
+    watch_init = -1;
+    probe_first = 0;
+    probe_last = 0;
+    probe_predicted = 0;
+    probe_ctrl = 32'h0;
+    case_clear = -1;
+    case_last_discard = -1;
+    case_left = 0;
+    reenable_cases = 0;
+    read_before = -1;
+    read_after = -1;
     window_left = 0;
     window_count = 0;
     released_base = 0;
@@ -2448,6 +3291,7 @@ module cetu_tb;
     last_edge = -100;
     board = new();
     capture = new();
+    bridge = new(PCLK_FIRST_PS, PCLK_PS);
     for (int link = 0; link < 4; link++)
       peer[link] = new(link, board, capture);
 

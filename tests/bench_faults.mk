@@ -6,14 +6,14 @@ HORIZON_VALID_CASES ?= tests/cases/status_horizon_valid_low.sed tests/cases/stat
 
 .PHONY: bench-fault-horizon-valid horizon-status
 
-# horizon_valid of LINK_STATUS planted low and high in copies of the frozen and the patched rtl, where the
-# members test is the only one that calls check_status
+# horizon_valid of LINK_STATUS planted low and high in copies of the rtl, where the members test is the only one
+# that calls check_status
 # the simulator exits 0 on a failing bench, so a run is judged by its closing BENCH line. A faulted run must
 # also print a check_status line whose two words differ in bit 8, and an unfaulted copy must pass.
-bench-fault-horizon-valid: $(ECO_SRC)/patched $(RTL_FILES) model/cetu_ref.sv tb/cetu_tb.sv $(HORIZON_VALID_CASES)
+bench-fault-horizon-valid: $(RTL_FILES) model/cetu_ref.sv tb/cetu_tb.sv $(HORIZON_VALID_CASES)
 	@failed=0; \
-	for source in frozen patched; do \
-	    root=.; [ $$source = patched ] && root=$(ECO_SRC); \
+	for source in main; do \
+	    root=.; \
 	    for case in clean $(HORIZON_VALID_CASES); do \
 	        run=$(BENCH_FAULT_DIR)/horizon_valid/$$source/$$(basename $$case .sed); \
 	        rm -rf $$run; mkdir -p $$run; cp -r $$root/rtl $$run/; \
@@ -47,13 +47,13 @@ HORIZON_STATUS_TB ?= tests/horizon_status_tb.sv
 HORIZON_STATUS_TIMEOUT_S ?= 120
 HORIZON_STATUS_CASES ?= tests/cases/status_horizon_valid_all_links.sed $(HORIZON_VALID_CASES)
 
-# the directed status test with links 0 and 1 in RUN and links 2 and 3 disabled, on copies of the frozen and the
-# patched rtl, clean and with horizon_valid planted low, high and as the AND over all links
+# the directed status test with links 0 and 1 in RUN and links 2 and 3 disabled, on copies of the rtl, clean and
+# with horizon_valid planted low, high and as the AND over all links
 # a faulted run must end in HSTAT FAIL with an error on bit 8, and one ended by the watchdog counts as a failure
-horizon-status: $(ECO_SRC)/patched $(RTL_FILES) $(HORIZON_STATUS_TB) $(HORIZON_STATUS_CASES)
+horizon-status: $(RTL_FILES) $(HORIZON_STATUS_TB) $(HORIZON_STATUS_CASES)
 	@failed=0; \
-	for source in frozen patched; do \
-	    root=.; [ $$source = patched ] && root=$(ECO_SRC); \
+	for source in main; do \
+	    root=.; \
 	    for case in clean $(HORIZON_STATUS_CASES); do \
 	        run=$(BENCH_FAULT_DIR)/horizon_status/$$source/$$(basename $$case .sed); \
 	        rm -rf $$run; mkdir -p $$run; cp -r $$root/rtl $$run/; \

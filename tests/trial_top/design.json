@@ -66,7 +66,7 @@
       "+test=stale",
       "+test=realign",
       "+test=regs",
-      "+test=members"
+      "+test=members,reenable"
     ],
     "timescale": "1ns/1ps"
   },
