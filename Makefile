@@ -11,6 +11,7 @@ export PDK_ROOT ?= /opt/pdk
 SYNTH_DIR := build/synth
 SKY130_DIR := build/synth_sky130
 PNR_DIR := build/pnr
+export PNR_DIR
 
 UNITS := $(filter-out rtl/cetu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_FILES ?= rtl/cetu_pkg.sv $(UNITS) $(sort $(wildcard rtl/ihp/*.sv))

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/setup.tcl
-read_db build/pnr/7_stitch.odb
+read_db $::env(PNR_DIR)/7_stitch.odb
 read_sdc constraints/func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $signal_layers
@@ -84,5 +84,5 @@ check_placement -verbose
 # supplies of the port and repair buffers
 global_connect
 
-write_db build/pnr/8_placed.odb
-write_def build/pnr/cetu_placed.def
+write_db $::env(PNR_DIR)/8_placed.odb
+write_def $::env(PNR_DIR)/cetu_placed.def

@@ -39,7 +39,7 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-set report [open build/pnr/floorplan.txt w]
+set report [open $::env(PNR_DIR)/floorplan.txt w]
 puts $report "cell_area_um2 [format %.1f $cell_area]"
 puts $report "macro_area_um2 [format %.1f $macro_area]"
 puts $report "core_um [format %.2f $core_width] [format %.2f $core_height]"
@@ -48,4 +48,4 @@ puts $report "aspect [format %.3f [expr {$core_width / $core_height}]]"
 puts $report "utilization_pct [format %.2f $utilization]"
 close $report
 
-write_db build/pnr/1_floorplan.odb
+write_db $::env(PNR_DIR)/1_floorplan.odb

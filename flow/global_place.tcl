@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/setup.tcl
-read_db build/pnr/5_pdn.odb
+read_db $::env(PNR_DIR)/5_pdn.odb
 read_sdc constraints/func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $signal_layers
@@ -220,4 +220,4 @@ foreach blockage [$block getBlockages] {
     $blockage setMaxDensity 0
 }
 
-write_db build/pnr/6_global.odb
+write_db $::env(PNR_DIR)/6_global.odb

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/setup.tcl
-read_db build/pnr/1_floorplan.odb
+read_db $::env(PNR_DIR)/1_floorplan.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -87,7 +87,7 @@ foreach {row_y1 row_y2} [list $y0 $band_bottom $band_top $y1] {
     partial_blockage $block $dbu $x0 $row_y1 [expr {$column(west) - $macro_halo}] $row_y2 $corridor_density
 }
 
-set report [open build/pnr/macros.txt w]
+set report [open $::env(PNR_DIR)/macros.txt w]
 foreach name [lsort [array names sram]] {
     set inst $sram($name)
     set box [$inst getBBox]
@@ -97,4 +97,4 @@ puts $report "field_east_um [format %.2f $field_east]"
 puts $report "band_um [format %.2f $band_bottom] [format %.2f $band_top]"
 close $report
 
-write_db build/pnr/2_macros.odb
+write_db $::env(PNR_DIR)/2_macros.odb

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/setup.tcl
-read_db build/pnr/4_scan.odb
+read_db $::env(PNR_DIR)/4_scan.odb
 
 # supplies
 # the array supply of the srams runs from the core supply
@@ -40,4 +40,4 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db build/pnr/5_pdn.odb
+write_db $::env(PNR_DIR)/5_pdn.odb

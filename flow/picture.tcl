@@ -6,7 +6,7 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $pdk/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 # placed: cells, macros and blockages
-read_def build/pnr/cetu_placed.def
+read_def $::env(PNR_DIR)/cetu_placed.def
 set picture doc/layout_placed.png
 set settings {
     Layers/* false

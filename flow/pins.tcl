@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/setup.tcl
-read_db build/pnr/2_macros.odb
+read_db $::env(PNR_DIR)/2_macros.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -88,4 +88,4 @@ if {$placed != $ports} {
     error "pin order places $placed of $ports ports"
 }
 
-write_db build/pnr/3_pins.odb
+write_db $::env(PNR_DIR)/3_pins.odb

@@ -1,13 +1,13 @@
 source flow/settings.tcl
 source flow/setup.tcl
-read_db build/pnr/8_placed.odb
+read_db $::env(PNR_DIR)/8_placed.odb
 read_sdc constraints/func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
 # slow corner, ideal clocks, derates and uncertainty from the constraints
-set report build/pnr/timing_placed.txt
+set report $::env(PNR_DIR)/timing_placed.txt
 report_worst_slack -max -digits 3 > $report
 report_tns -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report

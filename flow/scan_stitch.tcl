@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/setup.tcl
-read_db build/pnr/6_global.odb
+read_db $::env(PNR_DIR)/6_global.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -120,7 +120,7 @@ foreach clock {clk_base pclk} count [list $scan_base_chains $scan_apb_chains] {
 set clocks [concat [lrepeat $scan_base_chains clk_base] [lrepeat $scan_apb_chains pclk]]
 
 # stitch
-set report [open build/pnr/scan_chains.txt w]
+set report [open $::env(PNR_DIR)/scan_chains.txt w]
 set index 0
 foreach chain $chains clock $clocks {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -148,4 +148,4 @@ foreach chain $chains clock $clocks {
 }
 close $report
 
-write_db build/pnr/7_stitch.odb
+write_db $::env(PNR_DIR)/7_stitch.odb

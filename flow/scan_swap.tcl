@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/setup.tcl
-read_db build/pnr/3_pins.odb
+read_db $::env(PNR_DIR)/3_pins.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -43,4 +43,4 @@ if {$swapped == 0} {
     error "no flop was swapped"
 }
 
-write_db build/pnr/4_scan.odb
+write_db $::env(PNR_DIR)/4_scan.odb
