@@ -747,16 +747,92 @@ Clocks and scan
 about 11,300 flops, the sixteen SRAM clock pins and the clock gates. The port
 registers at the west link pins and at the east FPGA pins are about 2.5 mm
 apart and both must lie within the sign-off skew window of the mean arrival.
-The tree is therefore built as a trunk along the band with balanced leaves at
-both edges, with the SRAM clock pins on the register tree and a fanout of at
-most 8. ``pclk`` enters at the north edge and stays in the APB block.
+``pclk`` enters at the north edge and stays in the APB block.
 
-Clock gates are placed through ``cetu_clock_gate`` on every capture queue entry
-(``16 * CAPTURE_DEPTH``), every framer buffer entry (12 per framer), the
-register banks and the read register of each link queue. The test enable of
-each gate is ``scan_en``. Each gate's enable is ORed with the domain's reset,
-so the gated registers also take their reset in a simulator that starts with
-the reset already low.
+Clock gating
+------------
+
+On the sustained workload nearly all of the block's power goes into clocking
+registers that hold. A register group whose load condition is false in most
+cycles is therefore clocked through a ``cetu_clock_gate``, whose enable is the
+load condition or a superset of it, so that every gated register takes exactly
+the values it took with a free clock. The test enable of every gate is
+``scan_en``, so the gates are open while scan shifts. A gate in front of
+registers with an asynchronous reset has its enable ORed with the reset, so
+that those registers also take their reset in a simulator that starts with the
+reset already low.
+
+===========================  ======  =========================================
+register group               gates   enable
+===========================  ======  =========================================
+capture queue entries        16      the entry's write
+framer record buffer         48      the entry's write
+register banks               11      the bank's write, or reset
+link queue read register     4       a read in the macro
+link queue head, next,       16      ``may_pop`` of the link, or the move of
+skid and spare records               that entry when the link does not pop
+link queue write register    4       ``wr_valid``
+link queue stamp base        4       a first write into an empty queue, a
+                                     record in the read register, or reset
+deframer fields              20      the flit kind that the group takes:
+                                     header, edge word, boundary word, tail;
+                                     the last stamp on a boundary word or a
+                                     tail, or a frame cut by the link leaving
+                                     RUN; all but the edge and boundary words
+                                     also on reset
+horizon, per peer            4       a bound, a commit or reset
+framer last bound sent       4       the framer idle, or reset
+framer change flags and      4       a buffer write or pop, or reset
+last stamp_hi
+framer head snapshot         4       a buffer write, pop or pointer reset in
+                                     the cycle before, or reset
+capture-order store          1       a push
+event counters               9       a nonzero count, or reset
+===========================  ======  =========================================
+
+Every enable comes from registers through a few levels of logic, in the
+cycle before the edge that it gates. The gate's clock pin sits above its
+registers in the tree and is reached earlier, so each enable path has the
+period less that difference, and the gating check of sign-off times it.
+
+The merge loop (winner selection and head refill in one cycle) drives no
+enable. The merge decides ``pop`` about 2.5 to 3.3 ns into the cycle, too late
+for a gate, so the merge also gives each link ``may_pop``: the link's head is
+the winner among the active heads or is being discarded. It is formed from
+the registered order bits, the head valid, fresh and member registers, with no
+eligibility or release term, and it is true whenever ``pop`` is, so the record
+gates of a link open in every cycle in which the link can pop. In a cycle in
+which the link does not pop, the head gate also opens while the head is empty,
+the next gate while the next entry is empty, the skid gate while the skid entry
+may refill, and the spare gate while the spare entry may move. An assertion in
+the link queue holds ``pop`` to ``may_pop`` in every run of the bench.
+
+The gates on the capture path (capture queue entries, the order store and the
+framer record buffer) open in exactly the cycle of their write, and the input
+registers, the edge detection, the order record register, the transport stages
+and the framer's output register load in every cycle as before. The 8-cycle
+capture latency is therefore unchanged. No gate is in the ``pclk`` domain or in front of a
+synchronizer, and the crossings are as before.
+
+After a reset of ``rst_n`` alone the gated registers with a reset are cleared
+by the reset itself, and those without one hold stale data that no valid bit
+selects: each is loaded before it is read, by the same condition that gates it.
+
+Clock tree
+----------
+
+The tree is built as a trunk from the south pin to the middle of the band,
+where the west link registers and the east FPGA registers lie the same
+distance away, and a balanced tree from there. The trunk is two ``buf_16``
+stages, one at the pin and one at the band centre. The tree's leaves drive at
+most eight sinks (IHP's fanout limit) within 150 um, the repeaters stand at
+most 450 um apart, and the leaves aim at a slew of about 115 ps at the slow
+corner, below the sign-off limit of 150 ps at the typical one. Clock gates are
+sinks of the tree, and each gate drives a subtree of its own, balanced against
+the free branches. The SRAM clock pins are taken off the clock before the tree
+is built and hung on the nearest leaf that has room, because the builder would
+give the macros a branch of their own that arrives well before the flops and
+costs hold cells on all 336 macro inputs.
 
 Full scan uses mux-D scan flops swapped in after the floorplan and stitched by
 location after the first global placement. Chains 0 to 7 are in the
