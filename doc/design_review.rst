@@ -12,7 +12,11 @@ rule that fixed it, which worked cases through the requirements and the changed
 specification alone. Rows L11 to L16 come from the review of the ``link_en``
 interlock, which likewise worked cases through the requirements and the changed
 specification alone. Rows G1 to G3 are faults of the hand-off package found
-when it was read as a chip top reads it. Bench runs are named by their test,
+when it was read as a chip top reads it. Rows H1 to H5 are findings on release
+1.1 that release 1.2 answers, and rows C1 to C9 come from the review of the
+changed clock plan of release 1.2 (clock gating and the planned tree), which
+worked cases through the requirements and the changed specification alone,
+before the gated RTL was committed. Bench runs are named by their test,
 and layout runs are recorded in ``runs/``.
 
 The review of the changed release rule found these points sound: the winner
@@ -379,3 +383,120 @@ fanout-limited clock trees.
      - low
      - The release run runs on the clean build of the release commit itself.
      - run 021
+   * - H1
+     - The sustained workload drew 72.3 mW, 40.0 mW of it in flops clocked in
+       nearly every cycle and 20.1 mW in a clock tree of 21 levels and 3,192
+       buffers.
+     - medium
+     - Clock gates on the register groups that hold in most cycles, found by
+       the load rates of the workload, and a tree planned for the outline.
+     - runs 026 to 028 (power by unit and group, the tree before and after)
+   * - H2
+     - The block held no spare cells, so no fix could be metal-only.
+     - medium
+     - A pool of tied-off spare cells placed at the floorplan by the data
+       flow, in kinds and counts derived from the interlock's gate list.
+     - ``make check-floorplan`` in CI counts the pool; run 028
+   * - H3
+     - The chip top's metal fill over the block was never timed.
+     - medium
+     - A copy of the routed block gets the kit's fill, is extracted and timed
+       at the sign-off corners against the unfilled block.
+     - run 030 (``make fill-timing``)
+   * - H4
+     - Rows L13 and L14 stood without a run, though both are visible at the
+       ports and registers.
+     - low
+     - Directed tests outside the locked bench, each seen to fail on planted
+       faults.
+     - ``make directed-tests`` in CI
+   * - H5
+     - The ECO formed each link's enable from merge registers through two
+       gates across about 400 um, costing 0.18 ns of setup slack.
+     - low
+     - The interlock is part of the RTL and is synthesized and placed with
+       the rest of the merge, so the path is no longer a patch.
+     - run 028 (slow-corner setup)
+   * - C1
+     - The gate of a peer's horizon opens on a bound, a commit or reset, but
+       the valid bit also clears on an initialization code, a disable and the
+       stale rule. Read as one group, a reinit after a negative stamp
+       adjustment would leave an old horizon valid and release records out of
+       order.
+     - high
+     - Only the 40-bit stamp of the horizon is gated. Its valid bit stays on
+       the free clock with all its clears, and the specification says so.
+     - ``test=stale``, ``test=realign``, ``test=crc``; the proof of the gated
+       RTL against the ungated one (run 027)
+   * - C2
+     - The spare entry's enable, given as "may move", would miss the cycle in
+       which a held skid entry leaves the read register's record to the empty
+       spare entry, losing the record.
+     - high
+     - Not a fault of the design. The spare gate opens while the spare entry's
+       full flag equals the skid entry's free flag, which covers that cycle.
+       The specification now gives the move condition of each entry.
+     - the proof of the gated RTL against the ungated one (run 027);
+       ``test=workload``, ``test=backpressure``
+   * - C3
+     - An SRAM clock pin hung on the nearest leaf with room can land on a leaf
+       behind a write or read register gate, so the macro's clock stops with
+       the gate.
+     - high
+     - The first layout of the revision did exactly this, and equivalence of
+       the routed netlist failed on the macros' clock pins. The tree script
+       now offers a macro pin only leaves whose registers all hang on the root
+       before the tree is built.
+     - run 027 (equivalence and gate-level runs of the routed netlist)
+   * - C4
+     - Only the pop enable had a check, and the bench would pass a gate that
+       misses a rare load.
+     - medium
+     - The gated RTL is proved equal, from reset, to the RTL before the gates,
+       so every gated register takes the value it took with a free clock. A
+       head gate without its refill term is seen to fail the proof.
+     - ``make equiv-gating`` and ``make equiv-gating-check`` (run 027)
+   * - C5
+     - A register bank gate on "the bank's write" would miss status and
+       interrupt bits that hardware sets, and an enable decoded from the APB
+       address is a crossing.
+     - medium
+     - The banks hold only configuration that software writes. Status,
+       interrupt, overflow and dropped bits stay on the free clock. The bank
+       enables are the base domain's decode of the synchronized request and
+       the held address, as in earlier releases, under the qualified crossing
+       scheme. The counters have gates of their own, open on a nonzero count.
+     - crossings check; ``test=regs``; the proof of the gated RTL (run 027)
+   * - C6
+     - The reason given for hanging the SRAM clock pins on register leaves was
+       stated the wrong way round: a macro branch that arrives early eases hold
+       at the macro inputs.
+     - medium
+     - The specification gives the reason as the builder's branch for the
+       macros, whose arrival it does not balance with the flops. A planned
+       early branch for the macros was not tried in this release, and the hold
+       cells near the macros are counted in run 028.
+     - run 028 (hold cells near the macros)
+   * - C7
+     - A trunk of two stages cannot keep the plan's 450 um between repeaters
+       from the south pin to the band centre.
+     - low
+     - The pin lies east of the macro field, so the trunk runs north clear of
+       the macros, and its two ``buf_16`` stages stand about 640 um apart. The
+       specification gives the repeater distance of 650 um and the measured
+       insertion delay and slew.
+     - run 028 (clock report)
+   * - C8
+     - With clock gates as sinks of the tree, gated branches could arrive a
+       subtree later than free ones and cost hold or setup between them.
+     - low
+     - The tree builder balances the branches behind the gates against the
+       free ones, and the clock report gives the arrival of gated and free
+       sinks.
+     - run 028 (clock report)
+   * - C9
+     - The plan's power claim carried no figure.
+     - low
+     - The run records give the power by unit and register group before and
+       after, from sign-off's power check on the same workload.
+     - runs 026 to 028

@@ -767,7 +767,8 @@ register group               gates   enable
 ===========================  ======  =========================================
 capture queue entries        16      the entry's write
 framer record buffer         48      the entry's write
-register banks               11      the bank's write, or reset
+register banks               11      the bank's write, or reset (bank
+                                     registers hold configuration only)
 link queue read register     4       a read in the macro
 link queue head, next,       16      ``may_pop`` of the link, or the move of
 skid and spare records               that entry when the link does not pop
@@ -780,7 +781,7 @@ deframer fields              20      the flit kind that the group takes:
                                      tail, or a frame cut by the link leaving
                                      RUN; all but the edge and boundary words
                                      also on reset
-horizon, per peer            4       a bound, a commit or reset
+horizon stamp, per peer      4       a bound, a commit or reset
 framer last bound sent       4       the framer idle, or reset
 framer change flags and      4       a buffer write or pop, or reset
 last stamp_hi
@@ -802,10 +803,30 @@ the winner among the active heads or is being discarded. It is formed from
 the registered order bits, the head valid, fresh and member registers, with no
 eligibility or release term, and it is true whenever ``pop`` is, so the record
 gates of a link open in every cycle in which the link can pop. In a cycle in
-which the link does not pop, the head gate also opens while the head is empty,
-the next gate while the next entry is empty, the skid gate while the skid entry
-may refill, and the spare gate while the spare entry may move. An assertion in
-the link queue holds ``pop`` to ``may_pop`` in every run of the bench.
+which the link does not pop, an entry takes a new value only as follows, and
+its gate also opens then:
+
+=============  ================================================================
+entry          loads without a pop
+=============  ================================================================
+head           the skid entry, while the head is empty
+next           the skid entry, while the head is full and the next entry empty
+skid           the spare entry or the rebuilt read register, while the skid
+               entry is free (empty, or head and next not both full)
+spare          the rebuilt read register, while its full flag equals the skid
+               entry's free flag
+=============  ================================================================
+
+An assertion in the link queue holds ``pop`` to ``may_pop`` in every run of the
+bench, and the gated RTL is proved equal, from reset, to the RTL before the
+gates (``make equiv-gating``), so no enable misses a load.
+
+The register banks hold only configuration that software writes. Status,
+interrupt, overflow and dropped bits, which hardware sets, stay on the free
+clock. Each bank enable is the base domain's decode of the synchronized
+request and the held address, as in earlier releases. Of each peer's horizon
+only the 40-bit stamp is gated, and its valid bit, with its clears on an
+initialization code, a disable and the stale rule, stays on the free clock.
 
 The gates on the capture path (capture queue entries, the order store and the
 framer record buffer) open in exactly the cycle of their write, and the input
@@ -823,16 +844,18 @@ Clock tree
 
 The tree is built as a trunk from the south pin to the middle of the band,
 where the west link registers and the east FPGA registers lie the same
-distance away, and a balanced tree from there. The trunk is two ``buf_16``
-stages, one at the pin and one at the band centre. The tree's leaves drive at
-most eight sinks (IHP's fanout limit) within 150 um, the repeaters stand at
-most 450 um apart, and the leaves aim at a slew of about 115 ps at the slow
-corner, below the sign-off limit of 150 ps at the typical one. Clock gates are
-sinks of the tree, and each gate drives a subtree of its own, balanced against
-the free branches. The SRAM clock pins are taken off the clock before the tree
-is built and hung on the nearest leaf that has room, because the builder would
-give the macros a branch of their own that arrives well before the flops and
-costs hold cells on all 336 macro inputs.
+distance away, and a balanced tree from there. The pin lies east of the macro
+field, so the trunk runs north clear of the macros. It has two ``buf_16``
+stages, one at the pin and one at the band centre, about 640 um apart. The
+tree's leaves drive at most eight sinks (IHP's fanout limit) within 150 um,
+the repeaters stand at most 650 um apart, and the leaves aim at a slew of about
+115 ps at the slow corner, below the sign-off limit of 150 ps at the typical
+one. Clock gates are sinks of the tree, and the builder balances the branch
+behind each gate against the free branches. The SRAM clock pins are taken off
+the clock before the tree is built, because the builder would give the macros
+a branch of their own whose arrival it does not balance with the flops. Each
+is hung on the nearest leaf that has room and whose registers all hang on the
+root before the tree is built, so no macro clock sits behind a gate.
 
 Full scan uses mux-D scan flops swapped in after the floorplan and stitched by
 location after the first global placement. Chains 0 to 7 are in the
