@@ -182,6 +182,7 @@ module cetu
   ) u_order (
     .clk(clk_base),
     .rst_n(rst_base_n),
+    .scan_en(scan_en),
     .domain_links(domain_links),
     .framer_ready(framer_ready),
     .stamp(stamp),
@@ -263,6 +264,7 @@ module cetu
   logic [3:0] skid_valid;
   logic [3:0][39:0] skid_stamp;
   logic [3:0] pending;
+  logic [3:0] may_pop;
   logic [3:0] pop;
   logic [3:0] effective_en;
 
@@ -299,6 +301,7 @@ module cetu
     cetu_rx_deframer u_deframer (
       .clk(clk_base),
       .rst_n(rst_base_n),
+      .scan_en(scan_en),
       .rx_data(rx_data[link]),
       .rx_valid(rx_valid[link]),
       .link_state(link_state[link]),
@@ -345,6 +348,7 @@ module cetu
       .skid_valid(skid_valid[link]),
       .skid_stamp(skid_stamp[link]),
       .pending(pending[link]),
+      .may_pop(may_pop[link]),
       .pop(pop[link])
     );
 
@@ -355,6 +359,7 @@ module cetu
   cetu_horizon u_horizon (
     .clk(clk_base),
     .rst_n(rst_base_n),
+    .scan_en(scan_en),
     .stamp(stamp),
     .init_clear(rx_init1 | rx_init2 | ~effective_en),
     .bound_valid(bound_valid),
@@ -384,6 +389,7 @@ module cetu
     .pending(pending),
     .horizon(horizon),
     .horizon_valid(horizon_valid),
+    .may_pop(may_pop),
     .pop(pop),
     .discard(discarded),
     .effective_en(effective_en),

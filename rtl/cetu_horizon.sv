@@ -3,6 +3,7 @@ module cetu_horizon
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [39:0] stamp,
   input  logic [3:0] init_clear,
   input  logic [3:0] bound_valid,
@@ -34,16 +35,35 @@ module cetu_horizon
     end
   end
 
+  // one clock gate per peer, open on a bound or a commit
+  for (genvar i = 0; i < 4; i++) begin : g_peer
+    logic horizon_clk;
+    logic [39:0] horizon_q;
+
+    cetu_clock_gate u_gate (
+      .clk(clk),
+      .enable(bound_valid[i] || commit[i] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(horizon_clk)
+    );
+
+    always_ff @(posedge horizon_clk or negedge rst_n) begin
+      if (!rst_n)
+        horizon_q <= '0;
+      else if (bound_valid[i])
+        horizon_q <= bound_value[i];
+      else
+        horizon_q <= commit_stamp[i];
+    end
+
+    assign horizon[i] = horizon_q;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      horizon <= '0;
       horizon_valid <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        if (bound_valid[i])
-          horizon[i] <= bound_value[i];
-        else if (commit[i])
-          horizon[i] <= commit_stamp[i];
         if (init_clear[i])
           horizon_valid[i] <= 1'b0;
         else if (bound_valid[i] || commit[i])

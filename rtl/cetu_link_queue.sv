@@ -23,6 +23,7 @@ module cetu_link_queue
   output logic skid_valid,
   output logic [39:0] skid_stamp,
   output logic pending,
+  input  logic may_pop,
   input  logic pop
 );
 
@@ -97,12 +98,19 @@ module cetu_link_queue
       write_valid_q <= wr_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      write_addr_q <= write_ptr[7:0];
-      write_edge_q <= wr_edge;
-      write_bnd_q <= wr_bnd;
-    end
+  logic write_clk;
+
+  cetu_clock_gate u_gate_write (
+    .clk(clk),
+    .enable(wr_valid),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_addr_q <= write_ptr[7:0];
+    write_edge_q <= wr_edge;
+    write_bnd_q <= wr_bnd;
   end
 
   cetu_sram_2p u_edge_ram (
@@ -226,15 +234,70 @@ module cetu_link_queue
   assign skid_held = skid_free ? skid_refill : skid_record;
   assign spare_held = (spare_full ? skid_free : !skid_free) ? read_record : spare_record;
 
-  always_ff @(posedge clk) begin
+  // record clocks
+  // pop comes late in the cycle from the merge, so the gates open on may_pop,
+  // which covers every pop and is formed from registers only. each enable
+  // also covers the cycles in which the held value of its entry changes.
+  logic head_clk;
+  logic next_clk;
+  logic skid_clk;
+  logic spare_clk;
+
+  cetu_clock_gate u_gate_head (
+    .clk(clk),
+    .enable(may_pop || !head_valid),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  cetu_clock_gate u_gate_next (
+    .clk(clk),
+    .enable(may_pop || !next_valid),
+    .test_enable(scan_en),
+    .gated_clk(next_clk)
+  );
+
+  cetu_clock_gate u_gate_skid (
+    .clk(clk),
+    .enable(may_pop || skid_free),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  cetu_clock_gate u_gate_spare (
+    .clk(clk),
+    .enable(may_pop || (spare_full == skid_free)),
+    .test_enable(scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     head_record <= pop ? (next_valid ? next_record : skid_record) : head_held;
+  end
+
+  always_ff @(posedge next_clk) begin
     next_record <= pop ? skid_record : next_held;
+  end
+
+  always_ff @(posedge skid_clk) begin
     skid_record <= pop ? skid_refill : skid_held;
+  end
+
+  always_ff @(posedge spare_clk) begin
     spare_record <= pop ? read_record : spare_held;
   end
 
   // the base follows every rebuilt stamp and restarts with an empty queue
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic base_clk;
+
+  cetu_clock_gate u_gate_base (
+    .clk(clk),
+    .enable((wr_valid && queue_empty) || read_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(base_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
     if (!rst_n)
       base_stamp <= '0;
     else if (wr_valid && queue_empty)
@@ -281,6 +344,7 @@ module cetu_link_queue
   a_read_known: assert property (@(posedge clk) disable iff (!rst_n) macro_valid |-> !$isunknown({edge_dout, bnd_dout}));
   a_read_slot: assert property (@(posedge clk) disable iff (!rst_n) macro_valid && read_valid |-> read_move);
   a_pop_head: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  a_pop_allowed: assert property (@(posedge clk) disable iff (!rst_n) pop |-> may_pop);
   a_no_overrun: assert property (@(posedge clk) disable iff (!rst_n) wr_valid |-> !queue_full || rollback);
   a_commit_or_rollback: assert property (@(posedge clk) disable iff (!rst_n) !(commit && rollback));
 

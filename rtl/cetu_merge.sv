@@ -16,6 +16,7 @@ module cetu_merge
   input  logic [3:0][39:0] horizon,
   input  logic [3:0] horizon_valid,
 
+  output logic [3:0] may_pop,
   output logic [3:0] pop,
   output logic [3:0] discard,
   output logic [3:0] effective_en,
@@ -141,6 +142,9 @@ module cetu_merge
   assign release_now = replay_en && !(|blocking) && (|(winner & eligible));
   assign discard = head_valid & ~fresh & ~member;
   assign pop = (release_now ? winner : 4'b0000) | discard;
+
+  // every pop without the release check, for the record clock gates
+  assign may_pop = winner | discard;
 
   // where each head and next entry comes from at this edge
   logic [3:0][1:0] head_from;

@@ -5,6 +5,7 @@ module cetu_order
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [15:0][3:0] domain_links,
   input  logic [3:0] framer_ready,
   input  logic [39:0] stamp,
@@ -115,10 +116,17 @@ module cetu_order
 
   // the slot is written on every push, also when the mask goes straight to the head, to keep
   // the issue decision off the store enables. the pointer advances only on a real push.
-  always_ff @(posedge clk) begin
-    if (push) begin
-      store[write_pointer] <= edge_mask;
-    end
+  logic store_clk;
+
+  cetu_clock_gate u_gate_store (
+    .clk(clk),
+    .enable(push),
+    .test_enable(scan_en),
+    .gated_clk(store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    store[write_pointer] <= edge_mask;
   end
 
   // record register and floor

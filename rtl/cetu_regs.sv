@@ -352,17 +352,67 @@ module cetu_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       released_total <= 32'd0;
-      captured_total <= 32'd0;
-      tx_total <= '0;
-      rx_total <= '0;
     end else begin
       released_total <= released_total + {31'd0, released};
+    end
+  end
+
+  // counters that move in few cycles, each behind a gate open on its count
+  logic captured_clk;
+
+  cetu_clock_gate u_gate_captured (
+    .clk(clk),
+    .enable(captured_count != 5'd0 || in_reset),
+    .test_enable(scan_en),
+    .gated_clk(captured_clk)
+  );
+
+  always_ff @(posedge captured_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured_total <= 32'd0;
+    end else begin
       captured_total <= captured_total + {27'd0, captured_count};
-      for (int n = 0; n < 4; n++) begin
-        tx_total[n] <= tx_total[n] + {31'd0, tx_record[n]};
-        rx_total[n] <= rx_total[n] + {28'd0, rx_records[n]};
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_link_count
+    logic tx_clk;
+    logic rx_clk;
+    logic [31:0] tx_count;
+    logic [31:0] rx_count;
+
+    cetu_clock_gate u_gate_tx (
+      .clk(clk),
+      .enable(tx_record[n] || in_reset),
+      .test_enable(scan_en),
+      .gated_clk(tx_clk)
+    );
+
+    cetu_clock_gate u_gate_rx (
+      .clk(clk),
+      .enable(rx_records[n] != 4'd0 || in_reset),
+      .test_enable(scan_en),
+      .gated_clk(rx_clk)
+    );
+
+    always_ff @(posedge tx_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tx_count <= 32'd0;
+      end else begin
+        tx_count <= tx_count + {31'd0, tx_record[n]};
       end
     end
+
+    always_ff @(posedge rx_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rx_count <= 32'd0;
+      end else begin
+        rx_count <= rx_count + {28'd0, rx_records[n]};
+      end
+    end
+
+    assign tx_total[n] = tx_count;
+    assign rx_total[n] = rx_count;
   end
 
   // stamp high byte, latched by a read of STAMP_LO

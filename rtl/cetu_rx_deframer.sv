@@ -3,6 +3,7 @@ module cetu_rx_deframer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [31:0] rx_data,
   input  logic rx_valid,
   input  logic [1:0] link_state,
@@ -236,14 +237,50 @@ module cetu_rx_deframer
     end
   end
 
+  // field clocks
+  // each gate opens on the flit kind that its registers take, a superset of
+  // their load conditions, which keeps the crc and gap decisions off the
+  // enables
+  logic start_clk;
+  logic edge_clk;
+  logic bnd_clk;
+  logic tail_clk;
+
+  cetu_clock_gate u_gate_start (
+    .clk(clk),
+    .enable((flit_valid && parse == EXPECT_START) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(start_clk)
+  );
+
+  cetu_clock_gate u_gate_edge (
+    .clk(clk),
+    .enable(flit_valid && parse == EXPECT_EDGE),
+    .test_enable(scan_en),
+    .gated_clk(edge_clk)
+  );
+
+  cetu_clock_gate u_gate_bnd (
+    .clk(clk),
+    .enable(flit_valid && parse == EXPECT_BND),
+    .test_enable(scan_en),
+    .gated_clk(bnd_clk)
+  );
+
+  cetu_clock_gate u_gate_tail (
+    .clk(clk),
+    .enable((flit_valid && (parse == EXPECT_TAIL || parse == EXPECT_BOUND_TAIL)) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(tail_clk)
+  );
+
   // frame fields
-  always_ff @(posedge clk) begin
-    if (flit_valid && parse == EXPECT_START) begin
-      start_field <= flit[27:0];
-    end
-    if (flit_valid && parse == EXPECT_EDGE) begin
-      edge_word <= flit;
-    end
+  always_ff @(posedge start_clk) begin
+    start_field <= flit[27:0];
+  end
+
+  always_ff @(posedge edge_clk) begin
+    edge_word <= flit;
   end
 
   // write register
@@ -255,7 +292,7 @@ module cetu_rx_deframer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bnd_clk) begin
     if (record_write) begin
       wr_bnd <= flit;
     end
@@ -268,33 +305,54 @@ module cetu_rx_deframer
   assign wr_stamp = record_stamp;
 
   // commit, rollback and bound
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the last stamp moves on a record write or a frame drop, both of which need a
+  // boundary word or a tail at the pins, or a frame cut by the link leaving RUN
+  logic last_clk;
+
+  cetu_clock_gate u_gate_last (
+    .clk(clk),
+    .enable((flit_valid && (parse == EXPECT_BND || parse == EXPECT_TAIL || parse == EXPECT_BOUND_TAIL)) || (parse != EXPECT_START && !running) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(last_clk)
+  );
+
+  always_ff @(posedge last_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_stamp <= 40'd0;
+    end else if (record_write) begin
+      last_stamp <= record_stamp;
+    end else if (frame_drop) begin
+      last_stamp <= commit_stamp;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       commit <= 1'b0;
-      commit_stamp <= 40'd0;
       rollback <= 1'b0;
       rx_records <= 4'd0;
       bound_valid <= 1'b0;
-      bound_low <= 12'd0;
     end else begin
       commit <= frame_good && live && running;
       rollback <= frame_drop;
       bound_valid <= bound_good && live && running;
 
-      if (record_write) begin
-        last_stamp <= record_stamp;
-      end else if (frame_drop) begin
-        last_stamp <= commit_stamp;
-      end
-
       if (frame_good && live && running) begin
-        commit_stamp <= last_stamp;
         rx_records <= frame_count;
       end else begin
         rx_records <= 4'd0;
       end
+    end
+  end
 
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_stamp <= 40'd0;
+      bound_low <= 12'd0;
+    end else begin
+      if (frame_good && live && running) begin
+        commit_stamp <= last_stamp;
+      end
       if (bound_good && live && running) begin
         bound_low <= flit[31:20];
       end
@@ -321,13 +379,17 @@ module cetu_rx_deframer
     if (!rst_n) begin
       rx_init1 <= 1'b0;
       rx_init2 <= 1'b0;
-      init_offset <= 24'd0;
     end else begin
       rx_init1 <= init1_seen;
       rx_init2 <= init2_seen;
-      if (init1_seen || init2_seen) begin
-        init_offset <= flit[23:0] + {16'd0, link_delay} - stamp;
-      end
+    end
+  end
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_offset <= 24'd0;
+    end else if (init1_seen || init2_seen) begin
+      init_offset <= flit[23:0] + {16'd0, link_delay} - stamp;
     end
   end
 

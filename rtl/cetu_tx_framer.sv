@@ -134,6 +134,7 @@ module cetu_tx_framer
   logic buffer_write;
   logic buffer_pop;
   logic recent_write;
+  logic head_moved;
   record_t head;
 
   assign buffer_write = rec_valid && run;
@@ -152,11 +153,11 @@ module cetu_tx_framer
       write_pointer <= '0;
       read_pointer <= '0;
       buffer_count <= '0;
-      last_high <= '0;
-      head_break <= '0;
       recent_write <= 1'b0;
+      head_moved <= 1'b1;
     end else begin
       recent_write <= buffer_write;
+      head_moved <= buffer_write || buffer_pop || !run;
       if (!run) begin
         write_pointer <= '0;
         read_pointer <= '0;
@@ -170,6 +171,24 @@ module cetu_tx_framer
         end
         buffer_count <= buffer_count + 4'(buffer_write) - 4'(buffer_pop);
       end
+    end
+  end
+
+  // change flags and the last stamp_hi move only with a write or a pop
+  logic flags_clk;
+
+  cetu_clock_gate u_gate_flags (
+    .clk(clk),
+    .enable(buffer_write || buffer_pop || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(flags_clk)
+  );
+
+  always_ff @(posedge flags_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_high <= '0;
+      head_break <= '0;
+    end else begin
       head_break <= head_break_next;
       if (buffer_write) begin
         last_high <= rec.stamp[39:27];
@@ -245,12 +264,28 @@ module cetu_tx_framer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_floor <= '0;
-      snapshot_head <= '0;
       snapshot_filled <= 1'b0;
     end else begin
       snapshot_floor <= floor_stamp;
-      snapshot_head <= head.stamp;
       snapshot_filled <= buffer_count != '0;
+    end
+  end
+
+  // the head stamp only changes in the cycle after a write, a pop or a pointer reset
+  logic snapshot_clk;
+
+  cetu_clock_gate u_gate_snapshot (
+    .clk(clk),
+    .enable(head_moved || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_head <= '0;
+    end else begin
+      snapshot_head <= head.stamp;
     end
   end
 
@@ -330,12 +365,29 @@ module cetu_tx_framer
 
   assign init_flit = {(state == LINK_INIT1) ? FLIT_INIT1 : FLIT_INIT2, 4'h0, init_stamp};
 
+  // the last bound sent only changes when a frame starts from idle
+  logic bound_clk;
+
+  cetu_clock_gate u_gate_bound (
+    .clk(clk),
+    .enable(frame_state == FRAME_IDLE || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(bound_clk)
+  );
+
+  always_ff @(posedge bound_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bound_sent <= '0;
+    end else if (run && bound_start) begin
+      bound_sent <= bound;
+    end
+  end
+
   // frame state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_state <= FRAME_IDLE;
       frame_left <= '0;
-      bound_sent <= '0;
       bound_sent_valid <= 1'b0;
     end else if (!run) begin
       frame_state <= FRAME_IDLE;
@@ -349,7 +401,6 @@ module cetu_tx_framer
             frame_left <= frame_count;
           end else if (bound_start) begin
             frame_state <= FRAME_BOUND_TAIL;
-            bound_sent <= bound;
             bound_sent_valid <= 1'b1;
           end
         end
