@@ -66,7 +66,7 @@ puts [format "band from %.1f to %.1f um, trunk root at x %.1f um" \
 set pin_box [[$block findBTerm clk_base] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set trunk_step [expr {300 * $dbu}]
+set trunk_step [expr {700 * $dbu}]
 set corner_points [list [list $center_x $band_y] [list $pin_x $band_y] [list $pin_x $pin_y]]
 set trunk_points {}
 foreach from [lrange $corner_points 0 end-1] to [lrange $corner_points 1 end] {
@@ -90,22 +90,34 @@ foreach point $trunk_points {
 }
 set root_net [get_nets -of_objects [get_pins -of_objects [lindex $trunk 0] -filter "direction == output"]]
 puts "trunk: [llength $trunk] buffers, root net [get_full_name $root_net]"
+
+# registers on the free clock
+# only leaves whose registers all hang on the root before the tree is built may take an sram clock pin. a leaf
+# behind a clock gate would stop the macro's clock whenever the gate is closed
+set free_registers [dict create]
+foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_sequential]} { dict set free_registers [get_full_name $cell] 1 }
+}
+puts "registers on the free clock: [dict size $free_registers]"
 # no legalization here. the buffers land on legal sites already, and a legalization right after buffering the clock
 # port pulled some 3,000 cells out of the sram channels towards the west ports
 set_dont_touch $trunk
 
 # register tree
 # the builder is left to find the clocks from their pins, so that the nets behind the clock gates are balanced against
-# the rest. the trunk is dont_touch and stays as built. leaf clusters stay at six, below the IHP fanout limit of eight
-# that sign-off also holds the clock nets to
+# the rest. the trunk is dont_touch and stays as built. leaves take up to eight sinks, the IHP fanout limit that
+# sign-off also holds the clock nets to, within 150 um. repeaters up to 650 um apart keep the tree at about ten
+# levels on this outline, and the slew aim of about 115 ps at the slow corner stays below the 150 ps that sign-off
+# allows at the typical one
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 6 -sink_clustering_max_diameter 120 -distance_between_buffers 250 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 150 -distance_between_buffers 650 -load_ratio 0.75 \
   -max_skew 0.15 -apply_ndr none
 detailed_placement
 
-# sram clock pins onto the nearest leaves
-# a leaf keeps at most six registers, so the two pins of one macro still leave it within the fanout limit of eight
+# sram clock pins onto the nearest free leaves
+# a leaf takes pins while it stays within the fanout limit of eight
 set leaves {}
 foreach net [get_nets -hierarchical *] {
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -116,11 +128,11 @@ foreach net [get_nets -hierarchical *] {
   if {![llength $loads]} continue
   set registers 0
   foreach load $loads {
-    if {[get_property [get_cells -of_objects $load] is_sequential]} { incr registers }
+    if {[dict exists $free_registers [get_full_name [get_cells -of_objects $load]]]} { incr registers }
   }
   if {$registers != [llength $loads]} continue
   set db_net [$block findNet [get_full_name $net]]
-  if {[llength $loads] > 6 || [$db_net getSigType] ne "CLOCK"} continue
+  if {[$db_net getSigType] ne "CLOCK"} continue
   lappend leaves [list $db_net [llength $loads]]
 }
 puts "register leaves open for sram clock pins: [llength $leaves]"
