@@ -1,0 +1,306 @@
+`timescale 1ns/1ps
+
+package link_peer_pkg;
+
+  typedef struct {
+    logic [39:0] stamp;
+    logic [3:0] domain;
+    logic polarity;
+    logic [31:0] bnd;
+  } peer_record_t;
+
+  // a record frame as the design sees it, with the edge at which its tail enters the design's input register
+  typedef struct {
+    longint tail_edge;
+    int count;
+    logic [39:0] first_stamp;
+  } peer_frame_t;
+
+  localparam int PEER_DISABLED = 0;
+  localparam int PEER_INIT1 = 1;
+  localparam int PEER_INIT2 = 2;
+  localparam int PEER_RUN = 3;
+
+  function automatic bit stamp_before(logic [39:0] a, logic [39:0] b);
+    logic [39:0] difference;
+    difference = a - b;
+    return difference[39];
+  endfunction
+
+  // crc-16/ccitt-false over the top bits of a word, most significant first
+  function automatic logic [15:0] crc_add(logic [15:0] crc, logic [31:0] word, int bits);
+    for (int bit_index = 31; bit_index >= 32 - bits; bit_index--) begin
+      if (crc[15] ^ word[bit_index])
+        crc = {crc[14:0], 1'b0} ^ 16'h1021;
+      else
+        crc = {crc[14:0], 1'b0};
+    end
+    return crc;
+  endfunction
+
+endpackage
+
+// a peer chip at the far end of one link, joined register to register in both directions
+module link_peer
+  import link_peer_pkg::*;
+(
+  input  logic clk,
+  input  logic [31:0] in_data,
+  input  logic in_valid,
+  input  logic credit_in,
+  output logic [31:0] out_data,
+  output logic out_valid,
+  output logic credit_out
+);
+
+  int state = PEER_DISABLED;
+  longint cycle;
+
+  // initialization
+  int code_timer;
+  bit init1_sent;
+  bit init2_sent;
+  bit code_kept;
+  bit final_due;
+
+  // credits granted by the design, and entries granted to it at each initialization
+  int credits;
+  int grant = 16;
+  int grant_left;
+
+  // what the peer sends
+  peer_record_t records [$];
+  logic [39:0] bound;
+  bit bound_set;
+  logic [39:0] last_bound;
+  bit bound_sent;
+  bit paused;
+  int max_count = 8;
+  int frame_period;
+  int tail_phase;
+  logic [31:0] flits [$];
+  bit flits_end_record;
+  peer_frame_t frame_now;
+  peer_frame_t frames [$];
+  longint first_frame_edge = -1;
+
+  // where the peer is in the design's frames
+  int in_left;
+
+  initial begin
+    out_data = 32'h0;
+    out_valid = 1'b0;
+    credit_out = 1'b0;
+  end
+
+  task automatic enable();
+    state = PEER_INIT1;
+    code_timer = 0;
+    init1_sent = 0;
+    init2_sent = 0;
+    code_kept = 0;
+    final_due = 0;
+    credits = 0;
+    flits.delete();
+    in_left = 0;
+    bound_sent = 0;
+    first_frame_edge = -1;
+  endtask
+
+  task automatic disable_link();
+    state = PEER_DISABLED;
+    credits = 0;
+    grant_left = 0;
+    flits.delete();
+  endtask
+
+  task automatic push(logic [39:0] stamp, logic [3:0] domain, logic polarity, logic [31:0] bnd);
+    records.push_back('{stamp, domain, polarity, bnd});
+  endtask
+
+  task automatic set_bound(logic [39:0] value);
+    bound = value;
+    bound_set = 1;
+  endtask
+
+  // frames of one record, with every tail at the design on an edge congruent to phase modulo 4
+  task automatic stream(int phase);
+    max_count = 1;
+    frame_period = 4;
+    tail_phase = phase;
+    paused = 0;
+  endtask
+
+  function automatic void enter(int next);
+    state = next;
+    code_timer = 0;
+  endfunction
+
+  function automatic void code_received(bit init2);
+    credits = 0;
+    case (state)
+      PEER_INIT1:
+        if (init1_sent)
+          enter(PEER_INIT2);
+        else
+          code_kept = 1;
+      PEER_INIT2:
+        if (init2 && init2_sent)
+          final_due = 1;
+      PEER_RUN:
+        if (!init2) begin
+          flits.delete();
+          init1_sent = 0;
+          init2_sent = 0;
+          enter(PEER_INIT2);
+        end
+      default: ;
+    endcase
+  endfunction
+
+  // the design's flits are followed by position, so that frame data is never taken for a code
+  function automatic void receive(logic valid, logic [31:0] data, logic credit);
+    if (state == PEER_DISABLED) begin
+      in_left = 0;
+      return;
+    end
+    if (valid !== 1'b1) begin
+      in_left = 0;
+    end else if (in_left > 0) begin
+      in_left--;
+    end else begin
+      case (data[31:28])
+        4'hA: in_left = 2 * int'(data[27:24]) + 1;
+        4'hB: in_left = 1;
+        4'hC, 4'hD:
+          if (data[27:24] == 4'h0)
+            code_received(data[31:28] == 4'hD);
+        default: ;
+      endcase
+    end
+    if (credit === 1'b1)
+      credits++;
+  endfunction
+
+  // the bound promises that nothing older follows, so it never passes the oldest record still to send
+  function automatic logic [39:0] bound_now();
+    if (records.size() > 0 && stamp_before(records[0].stamp, bound))
+      return records[0].stamp;
+    return bound;
+  endfunction
+
+  function automatic void build_record_frame();
+    int count;
+    logic [15:0] crc;
+    logic [31:0] word;
+    count = 1;
+    while (count < max_count && count < records.size() && count < credits &&
+           records[count].stamp[39:27] == records[0].stamp[39:27])
+      count++;
+    word = {4'hA, 4'(count), 11'h0, records[0].stamp[39:27]};
+    crc = crc_add(16'hFFFF, word, 32);
+    flits.push_back(word);
+    frame_now = '{0, count, records[0].stamp};
+    for (int index = 0; index < count; index++) begin
+      word = {records[0].polarity, records[0].domain, records[0].stamp[26:0]};
+      crc = crc_add(crc, word, 32);
+      flits.push_back(word);
+      crc = crc_add(crc, records[0].bnd, 32);
+      flits.push_back(records[0].bnd);
+      void'(records.pop_front());
+    end
+    crc = crc_add(crc, 32'h0, 16);
+    flits.push_back({16'h0, crc});
+    credits -= count;
+    flits_end_record = 1;
+  endfunction
+
+  function automatic void build_bound_frame(logic [39:0] value);
+    logic [15:0] crc;
+    logic [31:0] word;
+    word = {4'hB, value[39:12]};
+    crc = crc_add(16'hFFFF, word, 32);
+    flits.push_back(word);
+    crc = crc_add(crc, {value[11:0], 20'h0}, 16);
+    flits.push_back({value[11:0], 4'h0, crc});
+    last_bound = value;
+    bound_sent = 1;
+    flits_end_record = 0;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [31:0] data;
+    logic valid;
+    logic credit;
+    bit phase_ok;
+
+    cycle++;
+    receive(in_valid, in_data, credit_in);
+    data = 32'h0;
+    valid = 1'b0;
+    credit = 1'b0;
+
+    case (state)
+      PEER_INIT1, PEER_INIT2: begin
+        if (final_due) begin
+          data = {4'hD, 4'h0, cycle[23:0]};
+          valid = 1'b1;
+          final_due = 0;
+          state = PEER_RUN;
+          grant_left = grant;
+          bound_sent = 0;
+        end else if (code_timer == 0) begin
+          data = {state == PEER_INIT1 ? 4'hC : 4'hD, 4'h0, cycle[23:0]};
+          valid = 1'b1;
+          code_timer = 3;
+          if (state == PEER_INIT1) begin
+            init1_sent = 1;
+            if (code_kept)
+              enter(PEER_INIT2);
+          end else begin
+            init2_sent = 1;
+          end
+        end else begin
+          code_timer--;
+        end
+      end
+
+      PEER_RUN: begin
+        // the grant starts in the cycle after the final code
+        if (grant_left > 0) begin
+          credit = 1'b1;
+          grant_left--;
+        end
+
+        if (flits.size() == 0 && !paused) begin
+          // a tail driven at edge cycle + 3 enters the design at edge cycle + 4
+          phase_ok = frame_period == 0 || (cycle - tail_phase) % frame_period == 0;
+          if (records.size() > 0 && credits > 0 && phase_ok)
+            build_record_frame();
+          else if (records.size() == 0 && bound_set && (!bound_sent || bound_now() != last_bound))
+            build_bound_frame(bound_now());
+        end
+
+        if (flits.size() > 0) begin
+          data = flits.pop_front();
+          valid = 1'b1;
+          if (flits.size() == 0) begin
+            if (first_frame_edge < 0)
+              first_frame_edge = cycle + 1;
+            if (flits_end_record) begin
+              frame_now.tail_edge = cycle + 1;
+              frames.push_back(frame_now);
+            end
+          end
+        end
+      end
+
+      default: ;
+    endcase
+
+    out_data <= data;
+    out_valid <= valid;
+    credit_out <= credit;
+  end
+
+endmodule
