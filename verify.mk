@@ -13,7 +13,7 @@ SKY130_CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primit
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SKY130_SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
-.PHONY: verify equiv scan-sim xcheck port-traces port-files
+.PHONY: verify equiv equiv-gating equiv-gating-check scan-sim xcheck port-traces port-files
 
 verify: equiv scan-sim xcheck port-traces port-files
 
@@ -42,6 +42,37 @@ equiv: $(EQUIV_DB) $(RTL_FILES) flow/write_netlist.tcl tools/equiv.yaml.in
 	    || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	$(call equiv_job,$(EQUIV_DIR),$(EQUIV_BUDGET_S))
 	$(call equiv_run,$(EQUIV_DIR))
+
+# the clock gates keep every register's values: the rtl before the gates, as reference, against the synthesized
+# netlist of the rtl now. GATING_CASE plants a change in a copy of the rtl now, which is synthesized on its own,
+# and the proof must then fail
+GATING_BASE ?= f947f7c
+GATING_DIR := $(shell realpath -m build)/verify/gating
+GATING_CASE ?=
+GATING_CASE_FILE ?= rtl/cetu_link_queue.sv
+GATING_NETLIST = $(if $(GATING_CASE),$(GATING_DIR)/synth/cetu.v,$(SYNTH_DIR)/cetu.v)
+
+equiv-gating: $(RTL_FILES) tools/equiv.yaml.in $(if $(GATING_CASE),,$(SYNTH_DIR)/cetu.v)
+	rm -rf $(GATING_DIR)
+	mkdir -p $(GATING_DIR)/in $(GATING_DIR)/base $(GATING_DIR)/now $(GATING_DIR)/synth
+	git archive $(GATING_BASE) rtl | tar -xf - -C $(GATING_DIR)/base
+	$(if $(GATING_CASE),tar -cf - $(RTL_FILES) | tar -xf - -C $(GATING_DIR)/now)
+	$(if $(GATING_CASE),sed -i -f $(GATING_CASE) $(GATING_DIR)/now/$(GATING_CASE_FILE))
+	$(if $(GATING_CASE),! cmp -s $(GATING_CASE_FILE) $(GATING_DIR)/now/$(GATING_CASE_FILE))
+	$(if $(GATING_CASE),env SYNTH_PLATFORM=ihp SYNTH_OUT=$(GATING_DIR)/synth SYNTH_SDC=constraints/func.sdc \
+	    SYNTH_FILES="$(addprefix $(GATING_DIR)/now/,$(RTL_FILES))" CAPTURE_DEPTH=$(CAPTURE_DEPTH) \
+	    $(SYNTH) > $(GATING_DIR)/synth/synth.log 2>&1 || { tail -20 $(GATING_DIR)/synth/synth.log; exit 1; })
+	cp $(GATING_NETLIST) $(GATING_DIR)/in/net.v
+	$(call equiv_reference,$(addprefix $(GATING_DIR)/base/,$(RTL_FILES)),,$(GATING_DIR)/in/ref.v) \
+	    > $(GATING_DIR)/reference.log 2>&1 || { tail -20 $(GATING_DIR)/reference.log; exit 1; }
+	$(call equiv_job,$(GATING_DIR),$(EQUIV_BUDGET_S))
+	$(call equiv_run,$(GATING_DIR))
+
+# a head entry clocked only on may_pop must fail the proof
+equiv-gating-check: tests/cases/gating_head_enable_short.sed
+	if $(MAKE) --no-print-directory equiv-gating GATING_CASE=tests/cases/gating_head_enable_short.sed; then \
+	    echo "equiv-gating-check: a short head enable passed"; exit 1; fi
+	@echo "equiv-gating-check: a short head enable failed the proof as it must"
 
 # scan shift through all nine chains in shift conditions
 scan-sim: $(SIM_NETLIST) $(IHP_GATE_MODELS) $(CHAIN_REPORT) tests/scan_shift_tb.sv

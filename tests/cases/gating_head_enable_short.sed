@@ -1,0 +1,1 @@
+s/    .enable(may_pop || !head_valid),/    .enable(may_pop),/
