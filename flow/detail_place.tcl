@@ -42,8 +42,10 @@ foreach bterm [$block getBTerms] {
 
 # read registers stay at the macro pins
 # setup repair would otherwise move a read register towards its loads or buffer the macro output, and the B_DOUT
-# pins drive at most 60 fF. the registers are kept as they stand, in the stronger size because their outputs run
-# out of the channel
+# pins drive at most 60 fF. the registers are kept as they stand, in the stronger size that global placement gave
+# them, and held in place while the repair buffers are legalized around them, since a crowded channel otherwise
+# pushes them a hundred microns and more away
+set read_registers {}
 foreach sram [$block getInsts] {
     if {[[$sram getMaster] getName] ne $macro_cell} continue
     foreach iterm [$sram getITerms] {
@@ -56,10 +58,19 @@ foreach sram [$block getInsts] {
                 $register swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
             }
             $register setDoNotTouch 1
+            lappend read_registers $register
         }
         $net setDoNotTouch 1
     }
 }
+
+
+# the packing put them on the macro's grid, so they are legalized once onto the rows before they are held
+detailed_placement
+foreach register $read_registers {
+    $register setPlacementStatus FIRM
+}
+puts "read registers held: [llength $read_registers]"
 
 # design rules
 # scan_en is held by case analysis in the functional constraints, so its buffer tree must be asked for
@@ -80,6 +91,10 @@ repair_timing -setup
 repair_design -case_ports
 detailed_placement
 check_placement -verbose
+
+foreach register $read_registers {
+    $register setPlacementStatus PLACED
+}
 
 # supplies of the port and repair buffers
 global_connect

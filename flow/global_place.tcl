@@ -166,7 +166,8 @@ dict for {name net} $old_nets {
 
 # registers at the sram pins
 # the read data leaves the macro 5.6 ns after the clock and its pins drive at most 60 fF, so the read and write
-# registers stand in the channel right at their pins. address registers serve both srams of a tile and take the
+# registers stand in the channel right at their pins. the read registers take the stronger size here, before they
+# are packed, because their outputs run out of the channel. address registers serve both srams of a tile and take the
 # rows in the middle of the channel
 set registers 0
 set shared {}
@@ -181,6 +182,9 @@ foreach sram $srams {
         foreach other [$net getITerms] {
             set flop [$other getInst]
             if {![string match sg13g2_sdf* [[$flop getMaster] getName]]} continue
+            if {$bus eq "B_DOUT" && [[$flop getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+                $flop swapMaster [$db findMaster sg13g2_sdfrbpq_2]
+            }
             if {$bus in {A_ADDR B_ADDR}} {
                 dict lappend shared [$flop getName] [list $flop $x $sram]
             } else {
