@@ -74,7 +74,9 @@ $(PNR_DIR)/5_pdn.sha: $(PNR_DIR)/4_scan.sha flow/pdn.tcl FORCE
 	$(call stamp)
 $(PNR_DIR)/6_global.sha: $(PNR_DIR)/5_pdn.sha flow/global_place.tcl FORCE
 	$(call stamp)
-$(PNR_DIR)/7_stitch.sha: $(PNR_DIR)/6_global.sha flow/scan_stitch.tcl FORCE
+$(PNR_DIR)/6_spares.sha: $(PNR_DIR)/6_global.sha flow/spares.tcl FORCE
+	$(call stamp)
+$(PNR_DIR)/7_stitch.sha: $(PNR_DIR)/6_spares.sha flow/scan_stitch.tcl FORCE
 	$(call stamp)
 $(PNR_DIR)/8_placed.sha: $(PNR_DIR)/7_stitch.sha flow/detail_place.tcl FORCE
 	$(call stamp)
@@ -93,7 +95,9 @@ $(PNR_DIR)/5_pdn.odb: $(PNR_DIR)/5_pdn.sha | $(PNR_DIR)/4_scan.odb
 	$(PNR) flow/pdn.tcl > $(PNR_DIR)/5_pdn.log 2>&1 || { tail -20 $(PNR_DIR)/5_pdn.log; exit 1; }
 $(PNR_DIR)/6_global.odb: $(PNR_DIR)/6_global.sha | $(PNR_DIR)/5_pdn.odb
 	$(PNR) flow/global_place.tcl > $(PNR_DIR)/6_global.log 2>&1 || { tail -20 $(PNR_DIR)/6_global.log; exit 1; }
-$(PNR_DIR)/7_stitch.odb: $(PNR_DIR)/7_stitch.sha | $(PNR_DIR)/6_global.odb
+$(PNR_DIR)/6_spares.odb: $(PNR_DIR)/6_spares.sha | $(PNR_DIR)/6_global.odb
+	$(PNR) flow/spares.tcl > $(PNR_DIR)/6_spares.log 2>&1 || { tail -20 $(PNR_DIR)/6_spares.log; exit 1; }
+$(PNR_DIR)/7_stitch.odb: $(PNR_DIR)/7_stitch.sha | $(PNR_DIR)/6_spares.odb
 	$(PNR) flow/scan_stitch.tcl > $(PNR_DIR)/7_stitch.log 2>&1 || { tail -20 $(PNR_DIR)/7_stitch.log; exit 1; }
 $(PNR_DIR)/8_placed.odb: $(PNR_DIR)/8_placed.sha | $(PNR_DIR)/7_stitch.odb
 	$(PNR) flow/detail_place.tcl > $(PNR_DIR)/8_placed.log 2>&1 || { tail -20 $(PNR_DIR)/8_placed.log; exit 1; }
@@ -105,9 +109,32 @@ $(PNR_DIR)/timing_placed.txt: $(PNR_DIR)/report.sha | $(PNR_DIR)/8_placed.odb
 early: $(PNR_DIR)/timing_placed.txt
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR_DIR)/cetu_placed.def --out build/signoff_early
 
-check-floorplan: $(PNR_DIR)/timing_placed.txt
+# each spare case is a bad copy of the placed DEF, which the check must fail with the finding that the case names
+SPARE_CASES := tests/cases/spares_merge_flop_removed.sed tests/cases/spares_regs_nor4_moved.sed \
+	tests/cases/spares_capture_clock_open.sed
+FLOORPLAN_CASE_DIR = $(PNR_DIR)/floorplan_cases
+
+check-floorplan: $(PNR_DIR)/timing_placed.txt $(SPARE_CASES)
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/cetu_placed.def --settings flow/settings.tcl \
 		    --pin-order flow/pin_order.cfg --netlist $(SYNTH_DIR)/cetu.v
+	@mkdir -p $(FLOORPLAN_CASE_DIR); failed=0; \
+	for case in $(SPARE_CASES); do \
+	    name=$$(basename $$case .sed); def=$(FLOORPLAN_CASE_DIR)/$$name.def; \
+	    finding=$$(sed -n 's/^# finding: //p' $$case); \
+	    sed -f $$case $(PNR_DIR)/cetu_placed.def > $$def; \
+	    if [ -z "$$finding" ] || cmp -s $$def $(PNR_DIR)/cetu_placed.def; then \
+	        echo "$$name: FAIL, the case names no finding or changes nothing"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    python3 scripts/check_floorplan.py --def $$def --settings flow/settings.tcl --pin-order flow/pin_order.cfg \
+	        --netlist $(SYNTH_DIR)/cetu.v > $$def.log 2>&1; status=$$?; \
+	    if [ $$status -eq 1 ] && grep -qF "FAIL $$finding" $$def.log; then \
+	        echo "$$name: refused as expected, $$(grep -F "FAIL $$finding" $$def.log | head -1)"; \
+	    else \
+	        echo "$$name: FAIL, exit $$status without '$$finding'"; tail -3 $$def.log; failed=$$((failed + 1)); \
+	    fi; \
+	    rm -f $$def; \
+	done; \
+	test $$failed -eq 0
 
 picture: $(PNR_DIR)/timing_placed.txt
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
@@ -126,6 +153,10 @@ include verify.mk
 include tools/verify.mk
 -include flow/handoff.mk
 -include tests/trial_top/trial_top.mk
+-include flow/power.mk
+include flow/clock.mk
+-include tests/directed.mk
+-include flow/fill.mk
 include flow/antenna.mk
 include tests/bench_faults.mk
 
@@ -137,7 +168,8 @@ model:
 
 # continuous integration: function checks, the flow through placement and the checks on its result
 CI_DIR := build/ci
-CI_STEPS := ci-function bench-fault-horizon-valid horizon-status ci-place ci-placed equiv ci-early check-floorplan
+CI_STEPS := ci-function bench-fault-horizon-valid horizon-status directed-tests register-activity-check ci-place ci-placed \
+	clock-report-check equiv ci-early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

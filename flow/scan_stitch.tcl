@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/setup.tcl
-read_db $::env(PNR_DIR)/6_global.odb
+read_db $::env(PNR_DIR)/6_spares.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

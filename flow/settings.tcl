@@ -31,6 +31,31 @@ set strap_metal5_rail 2
 set strap_top_width 4.0
 set strap_top_pitch 60.0
 
+# spare cells
+# each site holds the gates that run 022's link_en interlock needed there, at the sizes that met timing, and the
+# common reserve. counts by cell, and the logic that each site serves
+set spare_sites {merge framer0 framer1 framer2 framer3 regs capture queue0 queue1 queue2 queue3}
+set spare_reserve {sg13g2_inv_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_mux2_1 1 sg13g2_buf_8 1 sg13g2_dfrbpq_1 2}
+set spare_cells(merge) {sg13g2_or2_1 4 sg13g2_nor2b_2 4}
+set spare_cells(framer) {sg13g2_nor2b_2 1 sg13g2_buf_8 1}
+set spare_cells(regs) {sg13g2_nor2_1 5 sg13g2_and2_1 5 sg13g2_mux4_1 1 sg13g2_nor4_1 1 sg13g2_nor3_1 1 sg13g2_and4_1 2 sg13g2_or2_1 1}
+set spare_cells(capture) {}
+set spare_cells(queue) {}
+set spare_logic(merge) u_merge.
+set spare_logic(regs) u_regs.
+set spare_logic(capture) u_capture.
+set spare_logic(framer0) g_link\[0\].u_framer.
+set spare_logic(framer1) g_link\[1\].u_framer.
+set spare_logic(framer2) g_link\[2\].u_framer.
+set spare_logic(framer3) g_link\[3\].u_framer.
+set spare_logic(queue0) g_link\[0\].u_queue.
+set spare_logic(queue1) g_link\[1\].u_queue.
+set spare_logic(queue2) g_link\[2\].u_queue.
+set spare_logic(queue3) g_link\[3\].u_queue.
+set spare_row_width 40.0
+set spare_radius 40.0
+set spare_tie_loads 8
+
 # routing
 set signal_layers Metal1-Metal5
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Holds the placed design and the flow's settings to the floorplan and scan targets."""
+"""Holds the placed design and the flow's settings to the floorplan, spare cell and scan targets."""
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -9,6 +10,7 @@ from collections import defaultdict
 
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+TIE_PINS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 failures = []
@@ -33,9 +35,9 @@ def section(text, name):
 def read_settings(path):
     settings = {}
     for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+        match = re.match(r"\s*set\s+(\w+(?:\(\w+\))?)\s+(\{[^{}]*\}|\S+)\s*$", line)
         if match:
-            settings[match.group(1)] = match.group(2)
+            settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -43,6 +45,23 @@ def number(settings, name):
     if name not in settings:
         sys.exit(f"error: the flow's settings have no {name}")
     return float(settings[name])
+
+
+def cell_counts(settings, name):
+    if name not in settings:
+        sys.exit(f"error: the flow's settings have no {name}")
+    words = settings[name].split()
+    if len(words) % 2 or not all(count.isdigit() for count in words[1::2]):
+        sys.exit(f"error: {name} is not a list of cells and counts: {settings[name]}")
+    return [(master, int(count)) for master, count in zip(words[::2], words[1::2])]
+
+
+def read_lef_pins(path):
+    pins = {}
+    text = open(path).read()
+    for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+        pins[name] = dict(re.findall(r"PIN (\S+)\s+DIRECTION (\S+)", body))
+    return pins
 
 
 def read_lef_sizes(paths):
@@ -69,6 +88,7 @@ def parse_def(path):
         halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", rest)
         components[name] = {
             "master": master,
+            "status": place.group(1) if place else None,
             "x": int(place.group(2)) / units if place else None,
             "y": int(place.group(3)) / units if place else None,
             "orient": place.group(4) if place else None,
@@ -126,6 +146,7 @@ def main():
     units, die, components, pins, nets, blockages, special = parse_def(args.def_file)
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref")
     sizes = read_lef_sizes([f"{kit}/sg13g2_stdcell/lef/sg13g2_stdcell.lef", f"{kit}/sg13g2_sram/lef/{MACRO}.lef"])
+    cell_pins = read_lef_pins(f"{kit}/sg13g2_stdcell/lef/sg13g2_stdcell.lef")
 
     # outline
     margin_x = number(settings, "core_margin_x")
@@ -257,6 +278,95 @@ def main():
         fail("the power grid uses TopMetal2")
     else:
         passed("signal pins on Metal1 to Metal5, power grid below TopMetal2")
+
+    # spare cells: each site's pool counted by cell against the settings, tied off, open at the outputs, fixed, in
+    # one place and beside the logic it serves, so that a later change reaches it on short wires. legalization and
+    # repair move that logic after the stage has set the pool, so the check asks for a cell of the logic within
+    # the radius of the pool's middle, and each spare within the radius of that middle
+    sites = settings.get("spare_sites", "").split()
+    if not sites:
+        sys.exit("error: the flow's settings have no spare_sites")
+    reserve = cell_counts(settings, "spare_reserve")
+    radius = number(settings, "spare_radius")
+
+    logic = {}
+    for site in sites:
+        prefix = settings.get(f"spare_logic({site})", "").replace("\\", "")
+        if not prefix:
+            sys.exit(f"error: the flow's settings name no logic for the spare site {site}")
+        logic[site] = [(comp["x"], comp["y"]) for name, comp in components.items()
+                       if name.replace("\\", "").startswith(prefix) and comp["x"] is not None]
+        if not logic[site]:
+            sys.exit(f"error: no placed cell of {prefix} for the spare site {site}")
+
+    spare_net = defaultdict(dict)
+    for net, members in nets.items():
+        for owner, pin in members:
+            if owner.startswith("spare_"):
+                spare_net[owner][pin] = net
+    pools = defaultdict(lambda: defaultdict(list))
+    for name, comp in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = re.fullmatch(r"spare_([a-z]+\d?)_(\w+)_(\d+)", name)
+        if not match or match.group(1) not in sites:
+            fail(f"spare {name} names no site")
+            continue
+        if comp["master"] != "sg13g2_" + match.group(2):
+            fail(f"spare {name} is a {comp['master']}")
+        pools[match.group(1)][comp["master"]].append(name)
+    for site in sites:
+        kind = re.match(r"[a-z]+", site).group(0)
+        expected = defaultdict(int)
+        for master, count in cell_counts(settings, f"spare_cells({kind})") + reserve:
+            expected[master] += count
+        pool = pools.get(site, {})
+        wrong = [f"{len(pool.get(master, []))} of {count} {master}" for master, count in expected.items()
+                 if len(pool.get(master, [])) != count]
+        wrong += [f"{len(names)} {master} not in the settings" for master, names in pool.items()
+                  if master not in expected and master not in TIE_PINS]
+        if wrong:
+            fail(f"spares at {site}: {', '.join(wrong)}")
+        placed = [components[name] for names in pool.values() for name in names if components[name]["x"] is not None]
+        if not placed:
+            fail(f"spares at {site}: none placed")
+            continue
+        x = sum(comp["x"] for comp in placed) / len(placed)
+        y = sum(comp["y"] for comp in placed) / len(placed)
+        nearest = min(math.hypot(cell_x - x, cell_y - y) for cell_x, cell_y in logic[site])
+        if nearest > radius:
+            fail(f"spares at {site}: the nearest cell of the logic they serve lies {nearest:.1f} um from them, {radius:.0f} allowed")
+        problems = len(failures)
+        for master, names in pool.items():
+            width, height = sizes[master]
+            for name in names:
+                comp = components[name]
+                if comp["status"] != "FIXED":
+                    fail(f"spare {name} is {comp['status'] or 'unplaced'}, not fixed")
+                    continue
+                distance = math.hypot(comp["x"] - x, comp["y"] - y)
+                if distance > radius:
+                    fail(f"spare {name} lies {distance:.1f} um from the middle of its pool at {site}, {radius:.0f} allowed")
+                for pin, direction in cell_pins[master].items():
+                    net = spare_net[name].get(pin)
+                    if master in TIE_PINS:
+                        if pin != TIE_PINS[master]:
+                            continue
+                        strangers = [owner for owner, _ in nets.get(net, []) if not owner.startswith(f"spare_{site}_")]
+                        if net is None or strangers:
+                            fail(f"tie cell {name} drives {strangers[:3] if net else 'nothing'}")
+                    elif direction == "INPUT":
+                        drivers = [owner for owner, other in nets.get(net, []) if owner.startswith(f"spare_{site}_")
+                                   and TIE_PINS.get(components.get(owner, {}).get("master")) == other]
+                        if not drivers:
+                            fail(f"spare {name} input {pin} is not tied at its site")
+                    elif direction == "OUTPUT" and net is not None and len(nets[net]) > 1:
+                        fail(f"spare {name} output {pin} drives net {net}")
+        if len(failures) == problems and not wrong:
+            ties = sum(len(names) for master, names in pool.items() if master in TIE_PINS)
+            cells = sum(len(names) for names in pool.values()) - ties
+            passed(f"spares at {site}: {cells} cells and {ties} tie cells, fixed within {radius:.0f} um of "
+                   f"{x:.1f} {y:.1f} um, inputs tied, outputs open")
 
     # scan chains, traced from each scan output back to its input
     driver = {}
