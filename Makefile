@@ -197,7 +197,7 @@ ci-early: $(PNR_DIR)/timing_placed.txt
 # every step runs, and the last line counts those that failed. SIGNOFF_FLAGS passes --record or --release
 # a step written @NAME starts NAME in the background, on layouts already built, and NAME later waits for it
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := @antenna-block signoff-run handoff trial-top @trial-top-antenna trial-top-signoff \
+SIGNOFF_STEPS := @antenna-block signoff-run clock-report handoff trial-top @trial-top-antenna trial-top-signoff \
 	check-floorplan scan-sim xcheck port-traces port-files check-views trial-top-flat antenna-block trial-top-antenna
 STEP_DIR := build/steps
 BACKGROUND_MAKE = $(MAKE) --no-print-directory -o $(PNR_DIR)/final.gds -o $(TRIAL_DIR)/trial_top.gds
