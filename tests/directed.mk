@@ -1,6 +1,6 @@
 DIRECTED_DIR := build/directed
 DIRECTED_TIMEOUT_S ?= 60
-DIRECTED_SOURCES = tests/link_peer.sv tests/replay_order_tb.sv tests/reinit_disable_tb.sv
+DIRECTED_SOURCES = tests/link_peer.sv tests/replay_order_tb.sv tests/reinit_disable_tb.sv tests/stamp_break_tb.sv
 
 # test, case and the error tags that the case must raise, where a case is clean, a sed script planted in a copy of
 # the rtl or a plusarg that breaks the run
@@ -16,7 +16,10 @@ DIRECTED_CASES ?= \
 	reinit_disable:tests/cases/ctrl_reinit_wins.sed:pins,status,credits,ctrl,disabled \
 	reinit_disable:tests/cases/ctrl_reinit_masked.sed:records \
 	reinit_disable:+max_trials=1:coverage \
-	reinit_disable:+watchdog_ns=3000:watchdog
+	reinit_disable:+watchdog_ns=3000:watchdog \
+	stamp_break:clean: \
+	stamp_break:tests/cases/framer_last_high_on_pop.sed:stamp \
+	stamp_break:+watchdog_ns=3000:watchdog
 
 DIRECTED_SEDS = $(filter %.sed,$(subst :, ,$(DIRECTED_CASES)))
 
@@ -29,7 +32,7 @@ directed-tests: $(RTL_FILES) $(DIRECTED_SOURCES) $(DIRECTED_SEDS)
 	@failed=0; \
 	for entry in $(DIRECTED_CASES); do \
 	    test=$${entry%%:*}; rest=$${entry#*:}; case=$${rest%%:*}; tags=$${rest#*:}; \
-	    case $$test in replay_order) prefix=ORDER;; reinit_disable) prefix=REINIT;; *) prefix=UNKNOWN;; esac; \
+	    case $$test in replay_order) prefix=ORDER;; reinit_disable) prefix=REINIT;; stamp_break) prefix=BREAK;; *) prefix=UNKNOWN;; esac; \
 	    name=$$(basename $$case .sed | tr -d '+' | tr '=' '_'); \
 	    run=$(DIRECTED_DIR)/$$test/$$name; \
 	    rm -rf $$run; mkdir -p $$run; cp -r rtl $$run/; \

@@ -16,6 +16,15 @@ package link_peer_pkg;
     logic [39:0] first_stamp;
   } peer_frame_t;
 
+  // a record frame sent by the design, as the peer parses it
+  typedef struct {
+    int count;
+    logic [12:0] stamp_high;
+    bit reserved_zero;
+    bit crc_good;
+    int first_record;
+  } peer_rx_frame_t;
+
   localparam int PEER_DISABLED = 0;
   localparam int PEER_INIT1 = 1;
   localparam int PEER_INIT2 = 2;
@@ -116,6 +125,11 @@ module link_peer
 
   task automatic push(logic [39:0] stamp, logic [3:0] domain, logic polarity, logic [31:0] bnd);
     records.push_back('{stamp, domain, polarity, bnd});
+  endtask
+
+  // credits beyond the grant, also sent one a cycle in RUN
+  task automatic give(int count);
+    grant_left += count;
   endtask
 
   task automatic set_bound(logic [39:0] value);
@@ -301,6 +315,60 @@ module link_peer
     out_data <= data;
     out_valid <= valid;
     credit_out <= credit;
+  end
+
+  // the design's frames, parsed by position as above, with each record's stamp rebuilt from its header
+  peer_rx_frame_t rx_frames [$];
+  peer_record_t rx_records [$];
+  int rx_bounds;
+  int rx_bad_bounds;
+  int rx_cut;
+  int parse_left;
+  int parse_word;
+  bit parse_bound;
+  logic [15:0] parse_crc;
+  logic [31:0] parse_edge;
+
+  always @(posedge clk) begin
+    if (state == PEER_DISABLED || in_valid !== 1'b1) begin
+      if (parse_left > 0)
+        rx_cut++;
+      parse_left = 0;
+    end else if (parse_left == 0) begin
+      parse_word = 0;
+      parse_crc = crc_add(16'hFFFF, in_data, 32);
+      case (in_data[31:28])
+        4'hA: begin
+          rx_frames.push_back('{int'(in_data[27:24]), in_data[12:0], in_data[23:13] == 11'h0, 0, rx_records.size()});
+          parse_left = 2 * int'(in_data[27:24]) + 1;
+          parse_bound = 0;
+        end
+        4'hB: begin
+          parse_left = 1;
+          parse_bound = 1;
+        end
+        default: ;
+      endcase
+    end else begin
+      parse_left--;
+      parse_word++;
+      if (parse_left == 0) begin
+        if (parse_bound) begin
+          rx_bounds++;
+          if (crc_add(parse_crc, in_data, 16) != in_data[15:0] || in_data[19:16] != 4'h0)
+            rx_bad_bounds++;
+        end else begin
+          rx_frames[$].crc_good = crc_add(parse_crc, in_data, 16) == in_data[15:0];
+          rx_frames[$].reserved_zero &= in_data[31:16] == 16'h0;
+        end
+      end else if (parse_word % 2 == 1) begin
+        parse_edge = in_data;
+        parse_crc = crc_add(parse_crc, in_data, 32);
+      end else begin
+        rx_records.push_back('{{rx_frames[$].stamp_high, parse_edge[26:0]}, parse_edge[30:27], parse_edge[31], in_data});
+        parse_crc = crc_add(parse_crc, in_data, 32);
+      end
+    end
   end
 
 endmodule
