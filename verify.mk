@@ -13,7 +13,7 @@ SKY130_CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primit
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SKY130_SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
-.PHONY: verify equiv equiv-gating equiv-gating-check scan-sim xcheck port-traces port-files
+.PHONY: verify equiv equiv-gating equiv-gating-check gating-traces gating-traces-check scan-sim xcheck port-traces port-files
 
 verify: equiv scan-sim xcheck port-traces port-files
 
@@ -67,6 +67,41 @@ equiv-gating: $(RTL_FILES) tools/equiv.yaml.in $(if $(GATING_CASE),,$(SYNTH_DIR)
 	    > $(GATING_DIR)/reference.log 2>&1 || { tail -20 $(GATING_DIR)/reference.log; exit 1; }
 	$(call equiv_job,$(GATING_DIR),$(EQUIV_BUDGET_S))
 	$(call equiv_run,$(GATING_DIR))
+
+# port traces of every bench run on the rtl before the gates and on the rtl now, compared cycle by cycle, which is
+# the ungated design against the gated one on the same stimulus. GATING_TRACE_CASE plants a change in the rtl now
+GATING_TRACE_DIR := $(VERIFY_DIR)/gating_traces
+GATING_TRACE_TESTS ?= workload capture order backpressure crc reset_base reset_apb wrap stale realign regs members,reenable
+GATING_TRACE_CASE ?=
+GATING_TRACE_MODELS = tests/models/sg13g2_slgcp_1.v $(IHP_SRAM_MODELS)
+
+gating-traces: $(RTL_FILES) $(BENCH_FILES) tests/port_monitor.sv scripts/compare_traces.py $(GATING_TRACE_CASE)
+	rm -rf $(GATING_TRACE_DIR)
+	mkdir -p $(GATING_TRACE_DIR)/base $(GATING_TRACE_DIR)/now
+	git archive $(GATING_BASE) rtl | tar -xf - -C $(GATING_TRACE_DIR)/base
+	tar -cf - $(RTL_FILES) | tar -xf - -C $(GATING_TRACE_DIR)/now
+	$(if $(GATING_TRACE_CASE),sed -i -f $(GATING_TRACE_CASE) $(GATING_TRACE_DIR)/now/$(GATING_CASE_FILE))
+	$(if $(GATING_TRACE_CASE),! cmp -s $(GATING_CASE_FILE) $(GATING_TRACE_DIR)/now/$(GATING_CASE_FILE))
+	@failed=0; \
+	for test in $(GATING_TRACE_TESTS); do \
+	    for side in base now; do \
+	        run=$(GATING_TRACE_DIR)/$$side/$$test; \
+	        $(call simulate,cetu_tb,$(BENCH_FILES) tests/port_monitor.sv \
+	            $(addprefix $(GATING_TRACE_DIR)/$$side/,$(RTL_FILES)) $(GATING_TRACE_MODELS) \
+	            +test=$$test +seed=1 +period_ns=7.14 +port_trace=$$run.trace) > $$run.log 2>&1; \
+	        test -s $$run.trace || { echo "$$side $$test: no trace"; failed=$$((failed + 1)); }; \
+	    done; \
+	    if python3 scripts/compare_traces.py $(GATING_TRACE_DIR)/base/$$test.trace $(GATING_TRACE_DIR)/now/$$test.trace \
+	        > $(GATING_TRACE_DIR)/$$test.compare 2>&1; then verdict=same; else verdict=DIFFERENT; failed=$$((failed + 1)); fi; \
+	    echo "$$test: $$verdict, $$(tail -1 $(GATING_TRACE_DIR)/$$test.compare), base $$(grep -h '^BENCH' $(GATING_TRACE_DIR)/base/$$test.log | tail -1), now $$(grep -h '^BENCH' $(GATING_TRACE_DIR)/now/$$test.log | tail -1)"; \
+	done; \
+	test $$failed -eq 0
+
+# a head entry clocked only on may_pop must change the traces
+gating-traces-check: tests/cases/gating_head_enable_short.sed
+	if $(MAKE) --no-print-directory gating-traces GATING_TRACE_CASE=tests/cases/gating_head_enable_short.sed \
+	    GATING_TRACE_TESTS=workload; then echo "gating-traces-check: a short head enable passed"; exit 1; fi
+	@echo "gating-traces-check: a short head enable changed the traces as it must"
 
 # a head entry clocked only on may_pop must fail the proof
 equiv-gating-check: tests/cases/gating_head_enable_short.sed

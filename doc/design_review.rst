@@ -426,8 +426,8 @@ fanout-limited clock trees.
      - high
      - Only the 40-bit stamp of the horizon is gated. Its valid bit stays on
        the free clock with all its clears, and the specification says so.
-     - ``test=stale``, ``test=realign``, ``test=crc``; the proof of the gated
-       RTL against the ungated one (run 027)
+     - ``test=stale``, ``test=realign``, ``test=crc``; the port traces of the
+       gated against the ungated RTL (run 027)
    * - C2
      - The spare entry's enable, given as "may move", would miss the cycle in
        which a held skid entry leaves the read register's record to the empty
@@ -436,7 +436,7 @@ fanout-limited clock trees.
      - Not a fault of the design. The spare gate opens while the spare entry's
        full flag equals the skid entry's free flag, which covers that cycle.
        The specification now gives the move condition of each entry.
-     - the proof of the gated RTL against the ungated one (run 027);
+     - the port traces of the gated against the ungated RTL (run 027);
        ``test=workload``, ``test=backpressure``
    * - C3
      - An SRAM clock pin hung on the nearest leaf with room can land on a leaf
@@ -452,10 +452,11 @@ fanout-limited clock trees.
      - Only the pop enable had a check, and the bench would pass a gate that
        misses a rare load.
      - medium
-     - The gated RTL is proved equal, from reset, to the RTL before the gates,
-       so every gated register takes the value it took with a free clock. A
-       head gate without its refill term is seen to fail the proof.
-     - ``make equiv-gating`` and ``make equiv-gating-check`` (run 027)
+     - Every run of the bench gives the same port trace, cycle by cycle, on
+       the gated RTL as on the RTL before the gates, and a head gate without
+       its refill term is seen to change the trace. A formal proof of the two
+       RTLs from reset (``make equiv-gating``) ended undecided and stays open.
+     - ``make gating-traces`` and ``make gating-traces-check`` (run 027)
    * - C5
      - A register bank gate on "the bank's write" would miss status and
        interrupt bits that hardware sets, and an enable decoded from the APB
@@ -466,7 +467,8 @@ fanout-limited clock trees.
        enables are the base domain's decode of the synchronized request and
        the held address, as in earlier releases, under the qualified crossing
        scheme. The counters have gates of their own, open on a nonzero count.
-     - crossings check; ``test=regs``; the proof of the gated RTL (run 027)
+     - crossings check; ``test=regs``; the port traces of the gated RTL (run
+       027)
    * - C6
      - The reason given for hanging the SRAM clock pins on register leaves was
        stated the wrong way round: a macro branch that arrives early eases hold

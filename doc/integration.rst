@@ -4,13 +4,10 @@ Integration notes
 The block is handed to the chip top as one hard macro named ``cetu``, at R0,
 2,535.84 x 1,281.42 um. ``make handoff`` builds the package in
 ``build/handoff/cetu`` after the block's whole sign-off run, and the trial chip
-top in ``tests/trial_top`` is built from that package alone. The package is
-built from the block as the ``link_en`` interlock ECO changes it
-(``build/eco/pnr``), with that ECO's sign-off parasitics and its patched
-sources. The ECO keeps the outline, pins, pin order, clock tree and the place
-of every cell, so the figures below, measured on the block before the ECO,
-stand for it unless a run of the ECO gives others. Figures below name the run
-that measured them; runs are recorded in ``runs/``.
+top in ``tests/trial_top`` is built from that package alone. Release 1.2 keeps
+the outline, macro placement, pins, pin order and pin layers of release 1.1, so
+a chip top takes the new block in the same place. Figures below name the run
+that measured them, and runs are recorded in ``runs/``.
 
 Package
 -------
@@ -192,6 +189,18 @@ of its ports next to the block's pin and lets the router add diodes on the
 nets it finds long, and a chip top should do the same: keep the first gate or
 diode of every net that enters the block close to the pin, on Metal3 or below,
 and run the stricter deck on the merged GDS.
+
+Spare cells
+-----------
+
+The block holds 142 spare cells and 45 tie cells for later changes in the
+metal layers alone, in eleven pools beside the logic of the merge, each framer,
+the register block, the capture unit and each link queue. They are named
+``spare_SITE_CELL_N`` and ``spare_SITE_tielo_N``. Every input is tied low and
+every output is open, and the flops are held in reset and never clocked. They
+stand in both netlists and in the GDS like any other cell, fixed at their
+places, and the chip top needs nothing for them. The specification lists the
+kinds and counts and how a change uses them.
 
 Power
 -----

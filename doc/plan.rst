@@ -818,8 +818,8 @@ spare          the rebuilt read register, while its full flag equals the skid
 =============  ================================================================
 
 An assertion in the link queue holds ``pop`` to ``may_pop`` in every run of the
-bench, and the gated RTL is proved equal, from reset, to the RTL before the
-gates (``make equiv-gating``), so no enable misses a load.
+bench, and every bench run gives the same port trace, cycle by cycle, on the
+gated RTL as on the RTL before the gates (``make gating-traces``).
 
 The register banks hold only configuration that software writes. Status,
 interrupt, overflow and dropped bits, which hardware sets, stay on the free
@@ -982,6 +982,57 @@ into the corridor and cross the inner tiles on Metal5. The capture unit, domain
 queues and order select are at the east pins, and the east region is
 2,513 - 1,576 = 937 um wide. The layout runs in ``runs/`` record how the
 channel and corridor widths were checked against the congestion map.
+
+Spare cells
+-----------
+
+The block holds pools of spare cells, so that a later fix can be made in the
+metal layers alone. The ``link_en`` interlock of release 1.1 found no spares,
+and its new cells took the sites of decap cells, which changed the base
+layers. Each pool holds the gates that the interlock needed at its site, at the
+sizes that met timing in its last try, and a reserve. The enable gates are
+``nor2b_2``, since a ``nor2b_1`` drove the interlock's long wire too slowly,
+and each framer pool has a ``buf_8``. The reserve at every site is two
+``inv_2``, two ``nand2_1``, two ``nor2_1``, a ``mux2_1``, a ``buf_8`` and two
+``dfrbpq_1``, which gives a small function, an inverter pair, a repeater and a
+register.
+
+============  =========================  ===========================  ========
+site          the interlock needed       pool besides the reserve     cells
+============  =========================  ===========================  ========
+merge         4 or2, 4 nor2b             4 ``or2_1``, 4 ``nor2b_2``   18
+framer (4)    1 nor2b, 1 buf_8 or an     1 ``nor2b_2``, 1 ``buf_8``   12
+              inverter pair
+registers     5 nor2, 5 and2, mux4,      5 ``nor2_1``, 5 ``and2_1``,  26
+              nor4, nor3, 2 and4, or2    ``mux4_1``, ``nor4_1``,
+                                         ``nor3_1``, 2 ``and4_1``,
+                                         ``or2_1``
+capture       none                       none                         10
+queue (4)     none                       none                         10
+============  =========================  ===========================  ========
+
+The 142 cells and 45 tie cells take 2,752 um2, 0.24% of the placed cell
+area. Every input is tied low through an ``sg13g2_tielo`` of the same pool,
+at most eight inputs to a tie cell, and every output is open. The spare flops are plain
+``dfrbpq_1`` with ``D``, ``CLK`` and ``RESET_B`` tied low, so they sit in reset,
+are never clocked and are no sinks of the tree or members of a scan chain. A
+fix that uses one joins its clock pin to a free leaf with room under the fanout
+limit and its reset to the synchronized reset of its domain.
+
+The pools follow the data flow, so they are placed where the logic they serve
+actually stands, which is known only after global placement. A first pool set
+at the floorplan, at the places that this specification gives the framers and
+queues, stood 0.7 to 1.7 mm from that logic, because global placement draws
+most of each framer and queue towards the merge. The spare stage therefore
+runs after global placement. For each site it takes the cell of the served
+unit that is nearest that unit's mean position (``spare_logic`` in the flow's
+settings), moves off a macro to its nearer edge where that cell is in the
+channel, and fills the rows there, at most 40 um wide, with the pool. The
+cells are fixed and the pool's cells and nets are ``dont_touch``, so
+legalization, repair and the tree leave them as they stand. The floorplan check
+of CI counts each pool by cell, and fails when a spare is missing, not fixed,
+more than 40 um from the middle of its pool, not tied at its site or driving a
+net, or when no cell of the logic it serves lies within 40 um of the pool.
 
 Power grid
 ==========
