@@ -11,25 +11,25 @@ after reset release, seed 1) and from the clock report on its routed block
 By unit
 -------
 
-==============================  ======  ========  ============
-unit                            cells   power mW  of it flops
-==============================  ======  ========  ============
-clock tree buffers              3,216   19.89
-link queues, four               9,296   12.26     11.56
-framers, four                   12,503  9.04      7.61
-deframers, four                 5,452   9.00      7.67
-hold and repair buffers         13,709  4.52
-SRAMs                           8       2.93
-capture                         2,059   2.84      2.77
-registers                       2,411   2.39      2.36
-order select                    2,319   2.38      2.37
-replay stages                   240     1.76      1.76
-transport stages                244     1.51      1.51
-merge                           7,106   1.44      1.00
-horizon                         1,171   1.25      1.19
-port buffers, bridge, rest      984     1.04      0.21
-total                           180,144 72.30     39.99
-==============================  ======  ========  ============
+==============================  =======  ========  ============
+unit                            cells    power mW  of it flops
+==============================  =======  ========  ============
+clock tree buffers              3,216    19.89
+link queues, four               9,296    12.26     11.56
+framers, four                   12,503   9.04      7.61
+deframers, four                 5,452    9.00      7.67
+hold and repair buffers         13,709   4.52
+SRAMs                           8        2.93
+capture                         2,059    2.84      2.77
+registers                       2,411    2.39      2.36
+order select                    2,319    2.38      2.37
+replay stages                   240      1.76      1.76
+transport stages                244      1.51      1.51
+merge                           7,106    1.44      1.00
+horizon                         1,171    1.25      1.19
+port buffers, bridge, rest      984      1.04      0.21
+total                           180,144  72.30     39.99
+==============================  =======  ========  ============
 
 Flops are 40.0 mW, of which 38.3 mW is internal power. In the typical Liberty
 an ``sdfrbpq_1`` that holds draws about 21 fJ a cycle on its clock pin, and a
