@@ -1,0 +1,2 @@
+read_db $::env(FILL_LAYOUT)
+write_def $::env(FILL_DEF)
