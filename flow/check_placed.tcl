@@ -27,10 +27,29 @@ foreach sdc $::env(CHECK_SDC) {
 
 # unconstrained endpoints, clocks and loops in the main mode
 read_sdc [lindex $::env(CHECK_SDC) 0]
-if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks]} {
     puts "timing setup is incomplete"
     incr failures
 }
+
+# registers without a clock
+# the spare flops have their clock pins tied low on purpose and are left out by name. any other register clock
+# pin without a clock fails
+with_output_to_variable unclocked {check_setup -verbose -no_clock}
+set spare_pins 0
+set other_pins 0
+foreach line [split $unclocked "\n"] {
+    set pin [string trim $line]
+    if {![string match */* $pin] || [llength $pin] != 1} continue
+    if {[string match spare_* $pin]} {
+        incr spare_pins
+    } else {
+        incr other_pins
+        puts "register without a clock: $pin"
+    }
+}
+puts "register clock pins without a clock: $other_pins, and $spare_pins of tied-off spare flops"
+incr failures $other_pins
 
 # macros legal
 set block [ord::get_db_block]
