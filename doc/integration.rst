@@ -224,8 +224,9 @@ four sites or more. Dynamic drop has not been analysed.
 Fill
 ----
 
-The block holds no metal fill. The kit's density deck on the GDS of the ECO
-block (run 025) passes Activ, GatPoly and Metal1. The other metals are below
+The block holds no metal fill. The kit's density deck on the GDS of release
+1.1's block (run 025) passes Activ, GatPoly and Metal1, and the layout of
+release 1.2 reads alike (run 030). The other metals are below
 their minimum density over the whole block, and Metal2 to Metal5 also below
 the 25% that any 800 x 800 um window needs:
 
@@ -245,7 +246,13 @@ TopMetal2  0.0%       25%
 
 The chip top must fill Metal2 to TopMetal2 over the block's area and run the
 density deck on the merged GDS. The fill must keep the spacing rules to the
-block's wires, and its effect on timing was not analysed.
+block's wires. A fill of squares of 3, 2 and 1 um, 0.6 um apart and 0.42 um
+from any metal, brings Metal2 to Metal5 to 40 to 52% and passes the density
+and fill spacing rules. Timed with every square grounded, which bounds the
+effect from above, the block keeps +0.266 ns of setup slack at the slow corner
+(+0.386 ns without fill) and +0.094 ns of hold at the fast one (+0.101 ns),
+run 030. Coupling through floating fill and fill over the SRAMs' own circuits
+are not analysed.
 
 sky130 reference
 ----------------
