@@ -156,6 +156,7 @@ include tools/verify.mk
 -include flow/power.mk
 include flow/clock.mk
 -include tests/directed.mk
+-include tests/trial_top/extra_bench.mk
 -include flow/fill.mk
 include flow/antenna.mk
 include tests/bench_faults.mk
@@ -168,7 +169,7 @@ model:
 
 # continuous integration: function checks, the flow through placement and the checks on its result
 CI_DIR := build/ci
-CI_STEPS := ci-function bench-fault-horizon-valid horizon-status directed-tests register-activity-check ci-place ci-placed \
+CI_STEPS := ci-function bench-fault-horizon-valid horizon-status directed-tests extra-bench register-activity-check ci-place ci-placed \
 	clock-report-check equiv ci-early check-floorplan
 
 ci:

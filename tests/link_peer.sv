@@ -329,6 +329,12 @@ module link_peer
   logic [15:0] parse_crc;
   logic [31:0] parse_edge;
 
+  // lower-bound values and the cycles in which bounds and records arrived
+  logic [39:0] rx_bound_values [$];
+  longint rx_bound_cycles [$];
+  longint rx_record_cycles [$];
+  logic [27:0] parse_bound_high;
+
   always @(posedge clk) begin
     if (state == PEER_DISABLED || in_valid !== 1'b1) begin
       if (parse_left > 0)
@@ -346,6 +352,7 @@ module link_peer
         4'hB: begin
           parse_left = 1;
           parse_bound = 1;
+          parse_bound_high = in_data[27:0];
         end
         default: ;
       endcase
@@ -357,6 +364,8 @@ module link_peer
           rx_bounds++;
           if (crc_add(parse_crc, in_data, 16) != in_data[15:0] || in_data[19:16] != 4'h0)
             rx_bad_bounds++;
+          rx_bound_values.push_back({parse_bound_high, in_data[31:20]});
+          rx_bound_cycles.push_back(cycle);
         end else begin
           rx_frames[$].crc_good = crc_add(parse_crc, in_data, 16) == in_data[15:0];
           rx_frames[$].reserved_zero &= in_data[31:16] == 16'h0;
@@ -366,6 +375,7 @@ module link_peer
         parse_crc = crc_add(parse_crc, in_data, 32);
       end else begin
         rx_records.push_back('{{rx_frames[$].stamp_high, parse_edge[26:0]}, parse_edge[30:27], parse_edge[31], in_data});
+        rx_record_cycles.push_back(cycle);
         parse_crc = crc_add(parse_crc, in_data, 32);
       end
     end
