@@ -47,9 +47,9 @@ about 250 ps short at the slow corner (run 014).
 
 ``make check-views`` compares every port of every model with the routed block
 under the same parasitics. On the signed-off layout the largest differences
-are +5.5 ps (model optimistic) and -13.7 ps (model pessimistic), both on APB
-pins, against a tolerance of 10 ps optimistic and 20 ps pessimistic or 2% of
-the arc (run 014).
+are +8.6 ps (model optimistic, ``presetn`` in shift) and -14.0 ps (model
+pessimistic, ``apb_paddr[2]``), against a tolerance of 10 ps optimistic and
+20 ps pessimistic or 2% of the arc (run 028).
 
 Constraints at the boundary
 ---------------------------
@@ -95,20 +95,20 @@ OCV. ``sdc/model_MODE_CORNER.sdc`` creates them as ``clk_base_io`` and
 ``pclk_io``, written from the same netlist, constraints and sign-off parasitics
 as the models. The top sources the file of the mode and corner that it times
 and gives its ports' delays against these clocks, as the trial top does. The
-arrivals are the same in both modes (run 019):
+arrivals are the same in both modes (run 028):
 
 ==========  =================  =================  =================
 clock       slow               typ                fast
 ==========  =================  =================  =================
-clk_base    2.418 / 2.673 ns   1.540 / 1.702 ns   1.064 / 1.176 ns
-pclk        0.504 / 0.557 ns   0.322 / 0.356 ns   0.223 / 0.247 ns
+clk_base    1.790 / 1.978 ns   1.136 / 1.256 ns   0.766 / 0.847 ns
+pclk        0.453 / 0.501 ns   0.288 / 0.319 ns   0.197 / 0.217 ns
 ==========  =================  =================  =================
 
 A virtual clock takes its early arrival for every setup check it captures, so
 an output timed against it reads up to the spread between the two arrivals
-pessimistic (255 ps at the slow corner). ``make check-views`` holds every pin
+pessimistic (188 ps at the slow corner). ``make check-views`` holds every pin
 of every model, the reset pins included, within 10 ps optimistic and 20 ps
-pessimistic of the routed block under the package's constraints (run 019).
+pessimistic of the routed block under the package's constraints (run 028).
 
 In ``func`` the constraints hold ``test_mode`` and ``scan_en`` at 0, and in
 ``shift`` at 1, with both clocks at 40 ns. The clock domain crossings are
@@ -119,22 +119,26 @@ Clocks
 
 ``clk_base`` enters on the south edge and ``pclk`` on the north edge. The top
 balances its own registers against the mean arrival of the block's registers
-below (run 016).
+below (run 028).
 
 ==========  ======  ==========  ===========  =======  ==========
 clock       corner  insertion   skew         levels   buffers
                     (mean)      (max - min)
 ==========  ======  ==========  ===========  =======  ==========
-clk_base    slow    2.544 ns    109 ps       21       3,060
-clk_base    typ     1.622 ns    94 ps
-clk_base    fast    1.120 ns    83 ps
-pclk        slow    0.530 ns    10 ps        4        24
-pclk        typ     0.340 ns    8 ps
-pclk        fast    0.236 ns    6 ps
+clk_base    slow    1.884 ns    203 ps       11       2,328
+clk_base    typ     1.195 ns
+clk_base    fast    0.807 ns    108 ps
+pclk        slow    0.477 ns                 3        17
+pclk        typ     0.304 ns
+pclk        fast    0.207 ns
 ==========  ======  ==========  ===========  =======  ==========
 
-``clk_base`` reaches 11,284 register clock pins through a trunk along the band
-between the macro rows, 79 clock gates and balanced leaves, and ``pclk`` 90.
+``clk_base`` reaches 11,288 register clock pins and the sixteen SRAM clock
+pins through a two-stage trunk from the south pin to the middle of the band,
+149 clock gates and balanced leaves, and ``pclk`` 90. 8,907 of the registers
+sit behind a clock gate. The skew at the port registers is 104 ps at the slow
+corner and 52 ps at the fast one, against a window of 300 ps about the mean.
+The skew of ``pclk`` was not measured in this release.
 
 Resets
 ------
@@ -184,7 +188,7 @@ gives no protection while the lower layers are being processed.
 The block and the trial top were therefore run through a stricter copy of the
 kit's deck (``make antenna-block`` and ``make trial-top-antenna``), which
 counts a diode for a layer only where the net reaches it on that layer or
-below. Neither has a marker (run 019). The trial top places a buffer at each
+below. Neither has a marker (runs 019 and 028). The trial top places a buffer at each
 of its ports next to the block's pin and lets the router add diodes on the
 nets it finds long, and a chip top should do the same: keep the first gate or
 diode of every net that enters the block close to the pin, on Metal3 or below,
@@ -211,12 +215,12 @@ apart. Metal5 straps run east to west over the whole core, the SRAMs included.
 TopMetal2 is left to the chip, which joins the TopMetal1 straps from its own
 TopMetal2 straps.
 
-The sustained workload draws 72.4 mW at the typical corner (run 016), about
-60 mA on each rail at 1.2 V (estimate from the typical corner). The block's
+The sustained workload draws 49.8 mW at the typical corner (run 028), about
+42 mA on each rail at 1.2 V (estimate from the typical corner). The block's
 static drop was analysed with each rail fed where chip TopMetal2 straps, one
-for each net every 150 um, cross the block's TopMetal1 straps, and is 0.08%
-(0.97 mV) against the block's 2% share of the 3% rail budget (run 016). The
-trial top builds exactly that grid, and its own drop is 0.031% (0.38 mV)
+for each net every 150 um, cross the block's TopMetal1 straps, and is 0.07%
+(0.81 mV) against the block's 2% share of the 3% rail budget (run 028). The
+trial top builds exactly that grid, and its own drop is @TRIALIR@
 against the chip grid's 1% share (run 016). A chip grid at a coarser pitch must be analysed again with
 the block's current map. The layout holds decap cells in every free gap of
 four sites or more. Dynamic drop has not been analysed.
@@ -261,6 +265,6 @@ The reference netlist of the old part is synthesized from the same RTL with
 the wrappers in ``rtl/sky130`` and the constraints in
 ``constraints/sky130_reference.sdc`` (80 MHz base clock). In the package,
 ``make`` in ``sky130/`` repeats that synthesis and compares the cell count by
-unit with ``cells_by_unit.reference`` (33,260 cells at ``CAPTURE_DEPTH`` 1,
-run 016). Only ``cetu_sram_2p`` and ``cetu_clock_gate`` differ between the two
+unit with ``cells_by_unit.reference`` (33,480 cells at ``CAPTURE_DEPTH`` 1,
+run 028). Only ``cetu_sram_2p`` and ``cetu_clock_gate`` differ between the two
 builds.

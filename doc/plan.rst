@@ -17,7 +17,7 @@ Level and names
 ===============
 
 The block is hardened as one flat level. The top module, the sign-off
-configuration and the design name are all ``cetu``. At about 45,700 cells and
+configuration and the design name are all ``cetu``. At about 44,500 cells and
 eight macros the block places and routes quickly, and a partition would only
 add boundary budgets on the hardest paths (the head paths into the merge and
 the capture path across the die). Inside the block there is no hierarchy.
@@ -1143,6 +1143,11 @@ total                                      32,000   45,690
 The unit column gives the first synthesis at depth 1 (run 008, before the
 release-rule change), in which the framers and the merge with the horizon
 account for 12,225 of the 13,690 cells above the plan.
+
+The clock gates of release 1.2 take the hold multiplexers off the gated
+registers, so its synthesis at depth 1 gives 44,497 cells for the IHP build and
+33,480 for the sky130 reference (run 028). The spare pool is added at
+placement and is not in that count.
 
 Known hazards
 =============

@@ -24,3 +24,6 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 023,4fd51ba clean checkout (release 1.1),make signoff: frozen block; ECO; package and trial top from the ECO; own checks; stricter antenna deck,0.432,0.000,0.098,0,0,1192190,"cetu SIGNOFF PASS (setup +0.608 ns), cetu-eco SIGNOFF PASS and trial_top SIGNOFF PASS; 15 of 15 steps pass in 127 min; both routed DEFs equal to the development build's; ECO 33 cells added, 0 removed or moved, 92 nets rerouted; antenna markers 0, 0 and 0; check-views within +7.5/-13.7 ps; FLAT PASS; figures equal to runs 020 and 022"
 024,4fd51ba clean checkout (the build of run 023),release run of the ECO (--release),0.432,0.000,0.098,0,0,1192190,"cetu-eco SIGNOFF PASS, 31 checks, 21 min; figures equal to runs 022 and 023; extra DRC rules and density not run at a release"
 025,4fd51ba clean checkout (the build of run 023),kit's density deck on the ECO block's GDS,,,,,,1192190,"no fill in the block: Activ, GatPoly and Metal1 pass; Metal2 to Metal5 below 35% (15.5 to 19.7%) and in 18 windows each below 25%; TopMetal1 13.0% and TopMetal2 0% against 25%; left to the chip top's fill"
+026,4fd51ba build of run 023 and the RTL of f947f7c,power analysis: power by unit and register group; load rates on the workload; clock report,0.432,0.000,0.098,,,1192190,"72.30 mW: flops 40.0 mW, clock buffers 19.7 mW in 21 levels and 3,192 buffers; 3,624 flops in groups loading in 0 to 44% of cycles per link, expected saving 11.8 mW from flops and 4 to 6 mW from the leaves (estimates)"
+027,development builds of 8b49625 and earlier,gated layouts: four layouts to final DEF; power; equivalence; gatesim; electrical; slack; tree settings at CTS,0.386,0.000,0.101,0,not run,1162268,"first gated layout: SRAM clock pins on gated leaves, workload fails on the netlist and equivalence fails on A_CLK; 54.06 mW with free leaves; 50.11 mW with all gates but 17 B_DOUT pins over 64 fF; 49.80 mW with the read registers held; tree 10 to 11 levels; gating traces match on all twelve runs, proof undecided"
+030,the development build (routed DEF equal to run 028),fill timing: kit-rule fill on Metal2 to Metal5; extraction with grounded fill; slow and fast timing,0.266,0.000,0.094,,,1162268,"density 39.9/39.7/51.6/45.5% on Metal2 to Metal5, no density or spacing marker; setup +0.386 to +0.266 ns slow, hold +0.101 to +0.094 ns fast; capacitance +9.1%; upper bound, coupling through floating fill not modelled"
