@@ -220,8 +220,8 @@ The sustained workload draws 49.8 mW at the typical corner (run 028), about
 static drop was analysed with each rail fed where chip TopMetal2 straps, one
 for each net every 150 um, cross the block's TopMetal1 straps, and is 0.07%
 (0.81 mV) against the block's 2% share of the 3% rail budget (run 028). The
-trial top builds exactly that grid, and its own drop is @TRIALIR@
-against the chip grid's 1% share (run 016). A chip grid at a coarser pitch must be analysed again with
+trial top builds exactly that grid, and its own drop is 0.022% (0.26 mV)
+against the chip grid's 1% share (run 028). A chip grid at a coarser pitch must be analysed again with
 the block's current map. The layout holds decap cells in every free gap of
 four sites or more. Dynamic drop has not been analysed.
 
