@@ -31,7 +31,10 @@ trial top has +1.160 ns of setup slack and +0.149 ns of hold, draws 50.15 mW,
 and its grid drops 0.022% (0.26 mV).
 
 The routed DEF of this build equals that of the development build (sha256
-``7232e5dea2ac...``), so runs 027 and 030 hold for it.
+``7232e5dea2ac...``), so runs 027 and 030 hold for it. The package's
+``MANIFEST`` names edf3ec5 and reads the work tree as dirty in one file,
+``runs/signoff.csv``, which the block's sign-off run had just written with
+``--record`` before the package was built.
 
 =============================  ==============  ============
 figure                         release 1.1     release 1.2

@@ -27,3 +27,5 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 026,4fd51ba build of run 023 and the RTL of f947f7c,power analysis: power by unit and register group; load rates on the workload; clock report,0.432,0.000,0.098,,,1192190,"72.30 mW: flops 40.0 mW, clock buffers 19.7 mW in 21 levels and 3,192 buffers; 3,624 flops in groups loading in 0 to 44% of cycles per link, expected saving 11.8 mW from flops and 4 to 6 mW from the leaves (estimates)"
 027,development builds of 8b49625 and earlier,gated layouts: four layouts to final DEF; power; equivalence; gatesim; electrical; slack; tree settings at CTS,0.386,0.000,0.101,0,not run,1162268,"first gated layout: SRAM clock pins on gated leaves, workload fails on the netlist and equivalence fails on A_CLK; 54.06 mW with free leaves; 50.11 mW with all gates but 17 B_DOUT pins over 64 fF; 49.80 mW with the read registers held; tree 10 to 11 levels; gating traces match on all twelve runs, proof undecided"
 030,the development build (routed DEF equal to run 028),fill timing: kit-rule fill on Metal2 to Metal5; extraction with grounded fill; slow and fast timing,0.266,0.000,0.094,,,1162268,"density 39.9/39.7/51.6/45.5% on Metal2 to Metal5, no density or spacing marker; setup +0.386 to +0.266 ns slow, hold +0.101 to +0.094 ns fast; capacitance +9.1%; upper bound, coupling through floating fill not modelled"
+028,edf3ec5 clean checkout (block build of release 1.2); trial top again at 584e0cb,make signoff: block; clock report; package; trial top; own checks; stricter antenna deck,0.386,0.000,0.101,0,0,1162268,"cetu SIGNOFF PASS 29 checks recorded (power 49.80 mW, DRC 0, LVS clean); trial_top SIGNOFF FAIL on mutants 24/30 at edf3ec5, SIGNOFF PASS at 584e0cb with its second bench (26/30); 13 of 14 steps, then trial top and flat timing again; check-views within +8.6/-14.0 ps; FLAT PASS; antenna 0 and 0; 73 min"
+029,584e0cb clean checkout (the build of run 028),release run (--release),0.386,0.000,0.101,0,0,1162268,"cetu SIGNOFF PASS, 30 checks, 24 min; record passes against run 028's figures; extra DRC rules not run at a release"
