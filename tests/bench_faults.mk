@@ -50,7 +50,7 @@ HORIZON_STATUS_CASES ?= tests/cases/status_horizon_valid_all_links.sed $(HORIZON
 # the directed status test with links 0 and 1 in RUN and links 2 and 3 disabled, on copies of the rtl, clean and
 # with horizon_valid planted low, high and as the AND over all links
 # a faulted run must end in HSTAT FAIL with an error on bit 8, and one ended by the watchdog counts as a failure
-horizon-status: $(RTL_FILES) $(HORIZON_STATUS_TB) $(HORIZON_STATUS_CASES)
+horizon-status: $(RTL_FILES) $(HORIZON_STATUS_TB) tests/cetu_harness.svh $(HORIZON_STATUS_CASES)
 	@failed=0; \
 	for source in main; do \
 	    root=.; \

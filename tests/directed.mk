@@ -1,6 +1,7 @@
 DIRECTED_DIR := build/directed
 DIRECTED_TIMEOUT_S ?= 60
-DIRECTED_SOURCES = tests/link_peer.sv tests/replay_order_tb.sv tests/reinit_disable_tb.sv tests/stamp_break_tb.sv
+DIRECTED_SOURCES = tests/cetu_harness.svh tests/link_peer.sv tests/replay_order_tb.sv tests/reinit_disable_tb.sv \
+	tests/stamp_break_tb.sv
 
 # test, case and the error tags that the case must raise, where a case is clean, a sed script planted in a copy of
 # the rtl or a plusarg that breaks the run

@@ -3,18 +3,7 @@
 module stamp_break_tb;
   import link_peer_pkg::*;
 
-  localparam logic [11:0] REG_CTRL = 12'h004;
-  localparam logic [11:0] REG_IRQ_STATUS = 12'h008;
-  localparam logic [11:0] REG_STAMP_PRESET_LO = 12'h018;
-  localparam logic [11:0] REG_STAMP_PRESET_HI = 12'h01C;
-  localparam logic [11:0] REG_STAMP_CMD = 12'h020;
-  localparam logic [11:0] REG_OVERFLOW = 12'h02C;
-  localparam logic [11:0] REG_DOMAIN_LINKS_LO = 12'h030;
-  localparam logic [11:0] REG_DOMAIN_LINKS_HI = 12'h034;
-  localparam logic [11:0] REG_CAPTURED = 12'h03C;
-  localparam int LINK_STATUS = 'h00;
-  localparam int LINK_CREDITS = 'h04;
-  localparam int LINK_TX_RECORDS = 'h18;
+  localparam string LOG_PREFIX = "BREAK";
 
   // capture and links 0 and 1 on, replay off
   localparam logic [31:0] CTRL_UP = 32'h0000_0031;
@@ -43,152 +32,9 @@ module stamp_break_tb;
     peer_record_t record;
   } expected_t;
 
-  function automatic logic [11:0] link_reg(int link, int offset);
-    return 12'(12'h100 + 12'h20 * link + offset);
-  endfunction
+  `include "cetu_harness.svh"
 
-  logic clk_base = 0;
-  logic pclk = 0;
-  logic rst_n;
-  logic presetn;
-
-  logic [31:0] tx_data [4];
-  logic tx_valid [4];
-  logic rx_credit [4];
-  logic [31:0] rx_data [2];
-  logic rx_valid [2];
-  logic tx_credit [2];
-  logic [15:0] fpga_clk_in = 16'h0;
-  logic [31:0] fpga_bnd_in = 32'h0;
-
-  logic fpga_rep_valid;
-  logic [1:0] fpga_rep_link;
-  logic [3:0] fpga_rep_domain;
-  logic fpga_rep_polarity;
-  logic [39:0] fpga_rep_time;
-  logic [31:0] fpga_rep_bnd;
-
-  logic apb_psel;
-  logic apb_penable;
-  logic apb_pwrite;
-  logic [11:0] apb_paddr;
-  logic [31:0] apb_pwdata;
-  logic [31:0] apb_prdata;
-  logic apb_pready;
-  logic apb_pslverr;
-  logic apb_irq;
-  logic [8:0] scan_out;
-
-  int errors;
-  bit finished;
   longint cycle;
-
-  cetu dut (
-    .clk_base(clk_base),
-    .rst_n(rst_n),
-    .pclk(pclk),
-    .presetn(presetn),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(9'h0),
-    .scan_out(scan_out),
-    .link0_tx_data(tx_data[0]),
-    .link0_tx_valid(tx_valid[0]),
-    .link0_tx_credit(tx_credit[0]),
-    .link0_rx_data(rx_data[0]),
-    .link0_rx_valid(rx_valid[0]),
-    .link0_rx_credit(rx_credit[0]),
-    .link1_tx_data(tx_data[1]),
-    .link1_tx_valid(tx_valid[1]),
-    .link1_tx_credit(tx_credit[1]),
-    .link1_rx_data(rx_data[1]),
-    .link1_rx_valid(rx_valid[1]),
-    .link1_rx_credit(rx_credit[1]),
-    .link2_tx_data(tx_data[2]),
-    .link2_tx_valid(tx_valid[2]),
-    .link2_tx_credit(1'b0),
-    .link2_rx_data(32'h0),
-    .link2_rx_valid(1'b0),
-    .link2_rx_credit(rx_credit[2]),
-    .link3_tx_data(tx_data[3]),
-    .link3_tx_valid(tx_valid[3]),
-    .link3_tx_credit(1'b0),
-    .link3_rx_data(32'h0),
-    .link3_rx_valid(1'b0),
-    .link3_rx_credit(rx_credit[3]),
-    .fpga_clk_in(fpga_clk_in),
-    .fpga_bnd_in(fpga_bnd_in),
-    .fpga_rep_valid(fpga_rep_valid),
-    .fpga_rep_link(fpga_rep_link),
-    .fpga_rep_domain(fpga_rep_domain),
-    .fpga_rep_polarity(fpga_rep_polarity),
-    .fpga_rep_time(fpga_rep_time),
-    .fpga_rep_bnd(fpga_rep_bnd),
-    .apb_psel(apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite(apb_pwrite),
-    .apb_paddr(apb_paddr),
-    .apb_pwdata(apb_pwdata),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .apb_irq(apb_irq)
-  );
-
-  link_peer peer0 (
-    .clk(clk_base),
-    .in_data(tx_data[0]),
-    .in_valid(tx_valid[0]),
-    .credit_in(rx_credit[0]),
-    .out_data(rx_data[0]),
-    .out_valid(rx_valid[0]),
-    .credit_out(tx_credit[0])
-  );
-
-  link_peer peer1 (
-    .clk(clk_base),
-    .in_data(tx_data[1]),
-    .in_valid(tx_valid[1]),
-    .credit_in(rx_credit[1]),
-    .out_data(rx_data[1]),
-    .out_valid(rx_valid[1]),
-    .credit_out(tx_credit[1])
-  );
-
-  // clocks
-  always #3.57 clk_base = ~clk_base;
-
-  // pclk edges sit on even multiples of 10 ps and rising clk_base edges on odd ones, so the two never meet
-  initial begin
-    #13.32;
-    forever #10 pclk = ~pclk;
-  end
-
-  task automatic fail(string tag, string message);
-    errors++;
-    $display("BREAK ERROR %0.1f ns %s: %s", $realtime, tag, message);
-  endtask
-
-  task automatic finish();
-    if (finished)
-      return;
-    finished = 1;
-    if (errors == 0)
-      $display("BREAK PASS");
-    else
-      $display("BREAK FAIL %0d errors", errors);
-    $finish;
-  endtask
-
-  // watchdog
-  initial begin
-    real watchdog_ns;
-    watchdog_ns = WATCHDOG_NS;
-    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
-    #(watchdog_ns);
-    fail("watchdog", $sformatf("watchdog expired after %0.0f ns", watchdog_ns));
-    finish();
-  end
 
   always @(posedge clk_base)
     cycle++;
@@ -196,7 +42,7 @@ module stamp_break_tb;
   // pin changes, each planned for the cycle that ends at a given edge
   // the boundary word names that edge, so that every record shows where it was captured
   logic [15:0] planned [longint];
-  logic [15:0] level;
+  logic [15:0] level = 16'h0;
   int toggles;
 
   always @(negedge clk_base) begin
@@ -213,50 +59,6 @@ module stamp_break_tb;
     toggles++;
     return '{stamp, 4'(domain), level[domain], {8'hB5, 24'(pin_edge)}};
   endfunction
-
-  // apb
-  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata);
-    int waited;
-    @(posedge pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= wdata;
-    @(posedge pclk);
-    apb_penable <= 1'b1;
-    waited = 0;
-    do begin
-      @(posedge pclk);
-      waited++;
-    end while (apb_pready !== 1'b1 && waited < 100);
-    rdata = apb_prdata;
-    if (waited >= 100)
-      fail("apb", $sformatf("apb access to %03h never completed", address));
-    else if (apb_pslverr !== 1'b0)
-      fail("apb", $sformatf("apb access to %03h gave pslverr %b", address, apb_pslverr));
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-  endtask
-
-  task automatic write_reg(logic [11:0] address, logic [31:0] value);
-    logic [31:0] unused;
-    apb_access(1, address, value, unused);
-  endtask
-
-  task automatic read_reg(logic [11:0] address, output logic [31:0] value);
-    apb_access(0, address, 32'h0, value);
-  endtask
-
-  task automatic wait_run(int link);
-    logic [31:0] value;
-    for (int count = 0; count < 40; count++) begin
-      read_reg(link_reg(link, LINK_STATUS), value);
-      if (value[1:0] === 2'd3 && (link == 0 ? peer0.state : peer1.state) == PEER_RUN)
-        return;
-    end
-    fail("run", $sformatf("link %0d LINK_STATUS %08h, RUN not reached in 40 reads", link, value));
-  endtask
 
   task automatic wait_credits(int link, logic [31:0] count, string where);
     logic [31:0] value;
@@ -454,35 +256,14 @@ module stamp_break_tb;
     logic [31:0] value;
     int sent [2];
 
-    // reset
-    rst_n = 1'b1;
-    presetn = 1'b1;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = 12'h0;
-    apb_pwdata = 32'h0;
-    level = 16'h0;
-    #0.001;
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    repeat (12) @(negedge clk_base);
-    @(negedge pclk);
-    presetn = 1'b1;
-    @(negedge clk_base);
-    rst_n = 1'b1;
-    repeat (10) @(negedge clk_base);
+    reset_design();
 
     // link 0 gets its credits one trial at a time, link 1 enough for the whole run
     write_reg(REG_DOMAIN_LINKS_LO, LINKS_LO);
     write_reg(REG_DOMAIN_LINKS_HI, 32'h0);
     peer0.grant = 0;
     peer1.grant = 128;
-    write_reg(REG_CTRL, CTRL_UP);
-    peer0.enable();
-    peer1.enable();
-    wait_run(0);
-    wait_run(1);
+    bring_up(CTRL_UP, 4'b0011);
 
     foreach (HIGHS[index])
       trial(index, HIGHS[index]);

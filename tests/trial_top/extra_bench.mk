@@ -1,6 +1,7 @@
 EXTRA_BENCH_DIR := build/extra_bench
 EXTRA_BENCH_TIMEOUT_S ?= 60
 EXTRA_BENCH_SOURCES = tests/link_peer.sv tests/trial_top/extra_bench_tb.sv
+EXTRA_BENCH_INCLUDES = tests/cetu_harness.svh
 
 # test and case, where a case is clean or a sed script planted in a copy of the rtl
 EXTRA_BENCH_CASES ?= \
@@ -14,7 +15,8 @@ EXTRA_BENCH_CASES ?= \
 
 # the simulator exits 0 on a failing bench, so a run is judged by its closing line. A clean copy must pass and a
 # planted one must fail on its own checks, not by the watchdog or the time limit.
-extra-bench: $(RTL_FILES) $(EXTRA_BENCH_SOURCES) $(filter %.sed,$(subst :, ,$(EXTRA_BENCH_CASES)))
+extra-bench: $(RTL_FILES) $(EXTRA_BENCH_SOURCES) $(EXTRA_BENCH_INCLUDES) \
+		$(filter %.sed,$(subst :, ,$(EXTRA_BENCH_CASES)))
 	@failed=0; \
 	for entry in $(EXTRA_BENCH_CASES); do \
 	    test=$${entry%%:*}; case=$${entry#*:}; \

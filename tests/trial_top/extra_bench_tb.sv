@@ -1,21 +1,9 @@
 `timescale 1ns/1ps
 
-`ifndef CETU_DUT
-`define CETU_DUT cetu
-`endif
-
 module cetu_extra_tb;
   import link_peer_pkg::*;
 
-  localparam logic [11:0] REG_CTRL = 12'h004;
-  localparam logic [11:0] REG_IRQ_STATUS = 12'h008;
-  localparam logic [11:0] REG_STAMP_LO = 12'h010;
-  localparam logic [11:0] REG_STAMP_HI = 12'h014;
-  localparam logic [11:0] REG_DOMAIN_LINKS_LO = 12'h030;
-  localparam logic [11:0] REG_DOMAIN_LINKS_HI = 12'h034;
-  localparam int LINK_STATUS = 'h00;
-  localparam int LINK_HORIZON_LO = 'h08;
-  localparam int LINK_HORIZON_HI = 'h0C;
+  localparam string LOG_PREFIX = "BENCH";
 
   localparam logic [31:0] CTRL_CAPTURE = 32'h0000_0001;
   localparam logic [31:0] CTRL_REPLAY = 32'h0000_0002;
@@ -26,168 +14,9 @@ module cetu_extra_tb;
   localparam int IDLE_CYCLES = 1000;
   localparam real WATCHDOG_NS = 100_000.0;
 
-  logic clk_base = 0;
-  logic pclk = 0;
-  logic rst_n;
-  logic presetn;
+  `include "../cetu_harness.svh"
 
-  logic [31:0] tx_data [4];
-  logic tx_valid [4];
-  logic tx_credit [4];
-  logic [31:0] rx_data [4];
-  logic rx_valid [4];
-  logic rx_credit [4];
-  logic [15:0] fpga_clk_in = 16'h0;
-  logic [31:0] fpga_bnd_in = 32'h0;
-
-  logic fpga_rep_valid;
-  logic [1:0] fpga_rep_link;
-  logic [3:0] fpga_rep_domain;
-  logic fpga_rep_polarity;
-  logic [39:0] fpga_rep_time;
-  logic [31:0] fpga_rep_bnd;
-
-  logic apb_psel;
-  logic apb_penable;
-  logic apb_pwrite;
-  logic [11:0] apb_paddr;
-  logic [31:0] apb_pwdata;
-  logic [31:0] apb_prdata;
-  logic apb_pready;
-  logic apb_pslverr;
-  logic apb_irq;
-  logic [8:0] scan_out;
-
-  int errors;
-  bit finished;
   longint cycle;
-
-  `CETU_DUT dut (
-    .clk_base(clk_base),
-    .rst_n(rst_n),
-    .pclk(pclk),
-    .presetn(presetn),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(9'h0),
-    .scan_out(scan_out),
-    .link0_tx_data(tx_data[0]),
-    .link0_tx_valid(tx_valid[0]),
-    .link0_tx_credit(tx_credit[0]),
-    .link0_rx_data(rx_data[0]),
-    .link0_rx_valid(rx_valid[0]),
-    .link0_rx_credit(rx_credit[0]),
-    .link1_tx_data(tx_data[1]),
-    .link1_tx_valid(tx_valid[1]),
-    .link1_tx_credit(tx_credit[1]),
-    .link1_rx_data(rx_data[1]),
-    .link1_rx_valid(rx_valid[1]),
-    .link1_rx_credit(rx_credit[1]),
-    .link2_tx_data(tx_data[2]),
-    .link2_tx_valid(tx_valid[2]),
-    .link2_tx_credit(tx_credit[2]),
-    .link2_rx_data(rx_data[2]),
-    .link2_rx_valid(rx_valid[2]),
-    .link2_rx_credit(rx_credit[2]),
-    .link3_tx_data(tx_data[3]),
-    .link3_tx_valid(tx_valid[3]),
-    .link3_tx_credit(tx_credit[3]),
-    .link3_rx_data(rx_data[3]),
-    .link3_rx_valid(rx_valid[3]),
-    .link3_rx_credit(rx_credit[3]),
-    .fpga_clk_in(fpga_clk_in),
-    .fpga_bnd_in(fpga_bnd_in),
-    .fpga_rep_valid(fpga_rep_valid),
-    .fpga_rep_link(fpga_rep_link),
-    .fpga_rep_domain(fpga_rep_domain),
-    .fpga_rep_polarity(fpga_rep_polarity),
-    .fpga_rep_time(fpga_rep_time),
-    .fpga_rep_bnd(fpga_rep_bnd),
-    .apb_psel(apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite(apb_pwrite),
-    .apb_paddr(apb_paddr),
-    .apb_pwdata(apb_pwdata),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .apb_irq(apb_irq)
-  );
-
-  link_peer peer0 (
-    .clk(clk_base),
-    .in_data(tx_data[0]),
-    .in_valid(tx_valid[0]),
-    .credit_in(rx_credit[0]),
-    .out_data(rx_data[0]),
-    .out_valid(rx_valid[0]),
-    .credit_out(tx_credit[0])
-  );
-
-  link_peer peer1 (
-    .clk(clk_base),
-    .in_data(tx_data[1]),
-    .in_valid(tx_valid[1]),
-    .credit_in(rx_credit[1]),
-    .out_data(rx_data[1]),
-    .out_valid(rx_valid[1]),
-    .credit_out(tx_credit[1])
-  );
-
-  link_peer peer2 (
-    .clk(clk_base),
-    .in_data(tx_data[2]),
-    .in_valid(tx_valid[2]),
-    .credit_in(rx_credit[2]),
-    .out_data(rx_data[2]),
-    .out_valid(rx_valid[2]),
-    .credit_out(tx_credit[2])
-  );
-
-  link_peer peer3 (
-    .clk(clk_base),
-    .in_data(tx_data[3]),
-    .in_valid(tx_valid[3]),
-    .credit_in(rx_credit[3]),
-    .out_data(rx_data[3]),
-    .out_valid(rx_valid[3]),
-    .credit_out(tx_credit[3])
-  );
-
-  // clocks
-  always #3.57 clk_base = ~clk_base;
-
-  // pclk edges sit on even multiples of 10 ps and rising clk_base edges on odd ones, so the two never meet
-  initial begin
-    #13.32;
-    forever #10 pclk = ~pclk;
-  end
-
-  task automatic fail(string tag, string message);
-    errors++;
-    $display("BENCH ERROR %0.1f ns %s: %s", $realtime, tag, message);
-  endtask
-
-  task automatic finish();
-    if (finished)
-      return;
-    finished = 1;
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %0d errors", errors);
-    $finish;
-  endtask
-
-  // watchdog
-  initial begin
-    real watchdog_ns;
-    watchdog_ns = WATCHDOG_NS;
-    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
-    #(watchdog_ns);
-    fail("watchdog", $sformatf("watchdog expired after %0.0f ns", watchdog_ns));
-    finish();
-  end
 
   always @(posedge clk_base)
     cycle++;
@@ -206,63 +35,7 @@ module cetu_extra_tb;
       releases.push_back('{cycle, int'(fpga_rep_link),
                           '{fpga_rep_time, fpga_rep_domain, fpga_rep_polarity, fpga_rep_bnd}});
 
-  // apb
-  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata);
-    int waited;
-    @(posedge pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= wdata;
-    @(posedge pclk);
-    apb_penable <= 1'b1;
-    waited = 0;
-    do begin
-      @(posedge pclk);
-      waited++;
-    end while (apb_pready !== 1'b1 && waited < 100);
-    rdata = apb_prdata;
-    if (waited >= 100)
-      fail("apb", $sformatf("apb access to %03h never completed", address));
-    else if (apb_pslverr !== 1'b0)
-      fail("apb", $sformatf("apb access to %03h gave pslverr %b", address, apb_pslverr));
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-  endtask
-
-  task automatic write_reg(logic [11:0] address, logic [31:0] value);
-    logic [31:0] unused;
-    apb_access(1, address, value, unused);
-  endtask
-
-  task automatic read_reg(logic [11:0] address, output logic [31:0] value);
-    apb_access(0, address, 32'h0, value);
-  endtask
-
-  function automatic logic [11:0] link_reg(int link, int offset);
-    return 12'(12'h100 + 12'h20 * link + offset);
-  endfunction
-
   // peers by number
-  function automatic int peer_state(int link);
-    case (link)
-      0: return peer0.state;
-      1: return peer1.state;
-      2: return peer2.state;
-      default: return peer3.state;
-    endcase
-  endfunction
-
-  task automatic enable_peer(int link);
-    case (link)
-      0: peer0.enable();
-      1: peer1.enable();
-      2: peer2.enable();
-      default: peer3.enable();
-    endcase
-  endtask
-
   function automatic int bound_count(int link);
     case (link)
       0: return peer0.rx_bound_values.size();
@@ -326,16 +99,6 @@ module cetu_extra_tb;
     endcase
   endfunction
 
-  task automatic wait_run(int link);
-    logic [31:0] value;
-    for (int count = 0; count < 40; count++) begin
-      read_reg(link_reg(link, LINK_STATUS), value);
-      if (value[1:0] === 2'd3 && peer_state(link) == PEER_RUN)
-        return;
-    end
-    fail("run", $sformatf("link %0d LINK_STATUS %08h, RUN not reached in 40 reads", link, value));
-  endtask
-
   task automatic read_stamp(output logic [39:0] stamp);
     logic [31:0] low;
     logic [31:0] high;
@@ -398,25 +161,6 @@ module cetu_extra_tb;
                                 trial, link, cycle - 1 - change_edge));
   endtask
 
-  task automatic reset_design();
-    rst_n = 1'b1;
-    presetn = 1'b1;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = 12'h0;
-    apb_pwdata = 32'h0;
-    #0.001;
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    repeat (12) @(negedge clk_base);
-    @(negedge pclk);
-    presetn = 1'b1;
-    @(negedge clk_base);
-    rst_n = 1'b1;
-    repeat (10) @(negedge clk_base);
-  endtask
-
   // the horizon of a peer raised by a committed frame, with no bound after it. Link 1 is enabled after link 0's
   // records have left, so its peer can hold records older than those, which the horizon of link 0 alone releases
   task automatic commit_horizon();
@@ -432,9 +176,7 @@ module cetu_extra_tb;
 
     write_reg(REG_DOMAIN_LINKS_LO, 32'h0);
     write_reg(REG_DOMAIN_LINKS_HI, 32'h0);
-    write_reg(REG_CTRL, CTRL_REPLAY | 32'h10);
-    enable_peer(0);
-    wait_run(0);
+    bring_up(CTRL_REPLAY | 32'h10, 4'b0001);
 
     // the last stamp of the frame ends in binary 111
     read_stamp(now);
@@ -457,9 +199,7 @@ module cetu_extra_tb;
                                 stamp));
 
     // below the horizon the record of link 1 leaves, at the horizon it waits because link 1 is above link 0
-    write_reg(REG_CTRL, CTRL_REPLAY | 32'h30);
-    enable_peer(1);
-    wait_run(1);
+    bring_up(CTRL_REPLAY | 32'h30, 4'b0010);
     older = '{stamp - 40'd1, 4'd7, 1'b1, 32'hC0DE_0011};
     equal = '{stamp, 4'd8, 1'b0, 32'hC0DE_0012};
     peer1.push(older.stamp, older.domain, older.polarity, older.bnd);
@@ -496,11 +236,7 @@ module cetu_extra_tb;
     // domain 0 to link 0 and domain 1 to link 2
     write_reg(REG_DOMAIN_LINKS_LO, 32'h0000_0041);
     write_reg(REG_DOMAIN_LINKS_HI, 32'h0);
-    write_reg(REG_CTRL, CTRL_CAPTURE | 32'hF0);
-    for (int link = 0; link < 4; link++)
-      enable_peer(link);
-    for (int link = 0; link < 4; link++)
-      wait_run(link);
+    bring_up(CTRL_CAPTURE | 32'hF0, 4'b1111);
     repeat (100) @(posedge clk_base);
 
     // one edge for each, link 0 first
@@ -577,11 +313,7 @@ module cetu_extra_tb;
     write_reg(REG_DOMAIN_LINKS_LO, 32'h0000_3333);
     write_reg(REG_DOMAIN_LINKS_HI, 32'h0);
     peer1.grant = 0;
-    write_reg(REG_CTRL, CTRL_CAPTURE | 32'h30);
-    enable_peer(0);
-    enable_peer(1);
-    wait_run(0);
-    wait_run(1);
+    bring_up(CTRL_CAPTURE | 32'h30, 4'b0011);
     repeat (50) @(posedge clk_base);
 
     for (int index = 0; index < 12; index++) begin
