@@ -59,11 +59,11 @@ min = 1000
 figure = "bench_max_capture_latency_cycles"
 max = 8
 
-# power of the sustained workload at the typical corner, about 14% below release 1.1 (72.3 mW), of which
-# 60 mW were flop clock pins and the clock tree with nearly every flop clocked in every cycle
+# power of the sustained workload at the typical corner: release 1.2 brought it from 72.3 to 49.8 mW with
+# clock gating and a planned tree; the bound keeps that saving with about 4% of room
 [[goal]]
 figure = "power_mw"
-max = 62
+max = 52
 
 # outline fixed at RTL freeze: die 2535.84 x 1281.42 um, about 2:1 at 52% starting utilization
 [[goal]]
