@@ -22,6 +22,9 @@ read_sdc $::env(MODEL_SDC)
 # the corner's sign-off parasitics, read after the loads are set
 read_spef $::env(SPEF)
 
+# the writer folds the derates of the constraints into the setup, hold, pulse width and period checks, and leaves
+# the clock-to-output and clock tree arcs underated for the top to derate as any cell, so the model's constraints
+# keep the derates
 write_timing_model -cell_name cetu -library_name $::env(LIBRARY_NAME) $::env(LIB_OUT)
 
 # the model's area is the outline's

@@ -21,8 +21,9 @@ ROW_SHAPES = {
     "power_kind": 2,
     "power_flops": 3,
 }
-REQUIRED = ["database", "clock", "parasitics", "power", "arrival", "port_arrival", "levels", "sink_level",
-            "cell", "stage_level", "gates", "wire"]
+COMMON = ["database", "constraints", "parasitics", "power"]
+REQUIRED = ["database", "parasitics", "power"]
+REQUIRED_BY_CLOCK = ["arrival", "port_arrival", "levels", "sink_level", "gates", "wire"]
 
 
 def fail(message):
@@ -30,8 +31,9 @@ def fail(message):
     sys.exit(1)
 
 
-def read_report(path):
-    rows = {}
+def read_report(path, clocks):
+    common = {}
+    sections = []
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -44,11 +46,36 @@ def read_report(path):
         shape = ROW_SHAPES[kind]
         if shape is not None and len(values) != shape:
             fail(f"{path} line {number}: {kind} has {len(values)} fields, not {shape}")
-        rows.setdefault(kind, []).append(values)
+        if kind == "clock":
+            sections.append((values[0], {}))
+        elif kind in COMMON:
+            common.setdefault(kind, []).append(values)
+        elif not sections:
+            fail(f"{path} line {number}: {kind} row ahead of any clock row")
+        else:
+            sections[-1][1].setdefault(kind, []).append(values)
     for kind in REQUIRED:
-        if kind not in rows:
+        if kind not in common:
             fail(f"{path} has no {kind} rows")
-    return rows
+    if not sections:
+        fail(f"{path} has no clock rows")
+    names = [name for name, rows in sections]
+    for name in set(names):
+        if names.count(name) > 1:
+            fail(f"{path} has clock {name} more than once")
+    for name in clocks:
+        if name not in names:
+            fail(f"{path} has no section for clock {name}")
+    for name, rows in sections:
+        for kind in REQUIRED_BY_CLOCK:
+            if kind not in rows:
+                fail(f"{path}: clock {name} has no {kind} rows")
+        # a clock straight from its port to the sinks has no stages
+        if int(rows["levels"][0][0]) > 0:
+            for kind in ("cell", "stage_level"):
+                if kind not in rows:
+                    fail(f"{path}: clock {name} has no {kind} rows")
+    return common, sections
 
 
 def table(header, body):
@@ -65,22 +92,29 @@ def milliwatts(watts):
     return f"{float(watts) * 1e3:.3f}"
 
 
-def summary(rows, title):
+def summary(common, sections, title):
     out = [title, "=" * len(title), ""]
-    clock = rows["clock"][0][0]
-    parasitics = {values[0]: " ".join(values[1:]) for values in rows["parasitics"]}
+    names = " and ".join(f"``{name}``" for name, rows in sections)
+    parasitics = {values[0]: " ".join(values[1:]) for values in common["parasitics"]}
     estimated = [corner for corner, source in parasitics.items() if not source.startswith("spef")]
-    out.append(f"Clock ``{clock}`` in ``{rows['database'][0][0]}``.")
+    out.append(f"{'Clocks' if len(sections) > 1 else 'Clock'} {names} in ``{common['database'][0][0]}``.")
     for corner, source in parasitics.items():
         out.append(f"Parasitics at the {corner} corner: {source}.")
     if estimated:
         out.append("Arrivals at " + " and ".join(estimated) +
                    " rest on estimated parasitics, not on extraction, and are estimates.")
     out.append("")
-
     out.append("Arrival in ns of the rising clock edge at the sinks. Mid is the mean of early and late arrival,")
     out.append("late is the derated arrival that setup sees. Skew is the largest minus the smallest arrival.")
-    out.append("")
+    out.append("Level n counts the stages from the port, so a sink at level n has n stages ahead of it.")
+    for name, rows in sections:
+        out.append("")
+        out.extend(clock_section(name, rows, common))
+    return "\n".join(out)
+
+
+def clock_section(clock, rows, common):
+    out = [f"``{clock}``", "-" * (len(clock) + 4), ""]
     body = []
     for kind in ("arrival", "port_arrival"):
         for values in rows[kind]:
@@ -99,13 +133,14 @@ def summary(rows, title):
 
     levels, sinks, registers, srams, others = rows["levels"][0]
     gates, gated, gate_low, gate_mean, gate_high = rows["gates"][0]
-    buffers = sum(int(count) for master, count in rows["cell"] if "lgcp" not in master)
+    buffers = sum(int(count) for master, count in rows.get("cell", []) if "lgcp" not in master)
     body = [["levels, port to sink", levels],
             ["sinks", f"{sinks} ({registers} registers, {srams} sram pins)"],
             ["other loads on the tree", others],
             ["buffers and inverters", buffers],
-            ["clock gates", f"{gates}, driving {gated} sinks ({gate_low} to {gate_high}, mean {gate_mean})"]]
-    for master, count in rows["cell"]:
+            ["clock gates", f"{gates}, driving {gated} sinks ({gate_low} to {gate_high}, mean {gate_mean})"
+             if int(gates) else "none"]]
+    for master, count in rows.get("cell", []):
         body.append([f"cells {master}", count])
     nets, routed, unrouted, length = rows["wire"][0]
     body.append(["clock nets", f"{nets} ({unrouted} unrouted)"])
@@ -117,7 +152,7 @@ def summary(rows, title):
         groups, internal, clock_share = rows["power_flops"][0]
         body.append(["power, flop internal", f"{milliwatts(internal)} mW"])
         body.append(["power, flop clock pins", f"{milliwatts(clock_share)} mW (estimate)"])
-    if rows["power"][0][0] == "none":
+    if common["power"][0][0] == "none":
         body.append(["power", "no power table given"])
     out.append(table(["tree", "value"], body))
     out.append("")
@@ -126,24 +161,24 @@ def summary(rows, title):
     wire_at = {level: length for level, length in rows.get("wire_level", [])}
     power_at = {values[0]: values[4] for values in rows.get("power_level", [])}
     body = []
-    for values in rows["stage_level"]:
+    for values in rows.get("stage_level", []):
         level, count = values[0], values[1]
         cells = values[2] if len(values) > 2 else ""
         body.append([level, count, cells.replace("sg13g2_", "") or "-", sinks_at.get(level, "0"),
                      f"{float(wire_at[level]):.0f}" if level in wire_at else "-",
                      milliwatts(power_at[level]) if level in power_at else "-"])
-    out.append("Level n counts the stages from the port, so a sink at level n has n stages ahead of it.")
-    out.append("")
     out.append(table(["level", "stages", "cells", "sinks", "wire um", "power mW"], body))
-    return "\n".join(out)
+    return out
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("--title", default="Clock tree")
+    parser.add_argument("--clocks", nargs="*", default=[], help="clocks that the report must cover")
     arguments = parser.parse_args()
-    print(summary(read_report(arguments.report), arguments.title))
+    common, sections = read_report(arguments.report, arguments.clocks)
+    print(summary(common, sections, arguments.title))
 
 
 if __name__ == "__main__":
