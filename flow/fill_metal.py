@@ -1,4 +1,5 @@
 import json
+import re
 
 import pya
 
@@ -25,6 +26,51 @@ def shapes(pair):
     return pya.Region(top.begin_shapes_rec(index))
 
 
+# macro sizes from their abstracts
+sizes = {}
+for path in lefs.split():
+    with open(path) as handle:
+        for name, width, height in re.findall(r"^\s*MACRO (\S+)\s.*?^\s*SIZE (\S+) BY (\S+) ;", handle.read(),
+                                              re.MULTILINE | re.DOTALL):
+            sizes[name] = (float(width), float(height))
+
+# macro outlines from the placement, each checked against the macro's boundary in the GDS
+with open(layout_def) as handle:
+    text = handle.read()
+units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.MULTILINE)
+components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.MULTILINE | re.DOTALL)
+if not units or not components:
+    raise RuntimeError("%s: no units or no components" % layout_def)
+del text
+boundary = source.find_layer(*config["boundary"])
+macro_outlines = pya.Region()
+for macro, rule in config["macros"].items():
+    if macro not in sizes:
+        raise RuntimeError("%s: no SIZE in %s" % (macro, lefs))
+    found = pya.Region()
+    for statement in components.group(1).split(";"):
+        fields = statement.split()
+        if len(fields) < 3 or fields[0] != "-" or fields[2] != macro:
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if not place:
+            raise RuntimeError("%s: %s is not placed" % (layout_def, fields[1]))
+        width, height = sizes[macro]
+        if place.group(3) in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        left, bottom = (int(value) / int(units.group(1)) for value in place.group(1, 2))
+        found.insert(pya.DBox(left, bottom, left + width, bottom + height).to_itype(source.dbu))
+    drawn = pya.Region()
+    for instance in top.each_inst():
+        if instance.cell.name == macro and boundary is not None:
+            drawn.insert(instance.bbox_per_layer(boundary))
+    if found.is_empty() or (found ^ drawn).count():
+        raise RuntimeError("%s: %d placed in %s, %d drawn in %s, not the same" % (macro, found.count(), layout_def,
+                                                                                drawn.count(), gds))
+    if layer in rule["no_fill"]:
+        macro_outlines += found.sized(to_dbu(rule["keep_out_um"]))
+    print("%s: %d placed, %s" % (macro, found.count(), "kept free of fill" if layer in rule["no_fill"] else "filled over"))
+
 # what the fill must keep away from
 drawing = shapes(settings["drawing"])
 earlier = shapes(settings["fill"])
@@ -32,7 +78,7 @@ slits = shapes(settings["slit"])
 blocked = drawing.sized(to_dbu(config["keep_out_um"]))
 blocked += earlier.sized(to_dbu(config["space_um"]))
 blocked += shapes(config["trans"]).sized(to_dbu(config["trans_keep_out_um"]))
-blocked += shapes(config["no_metal_fill"]) + shapes(settings["no_fill"]) + slits
+blocked += shapes(config["no_metal_fill"]) + shapes(settings["no_fill"]) + slits + macro_outlines
 
 # the block's outline is its extent, as for the density deck
 # fill keeps the same distance from the edge as from metal, so that the chip top's wires at the edge keep it too

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Compares the block's timing without and with metal fill, and judges the filled copy by the kit's density deck."""
 import argparse
+import json
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -11,6 +12,9 @@ parser.add_argument("run", type=Path, help="the folder of a fill-timing run")
 parser.add_argument("--layers", nargs="+", required=True, help="the filled layers")
 parser.add_argument("--top", required=True, help="the layout's top cell")
 parser.add_argument("--nets", type=int, default=10, help="nets to list for each corner")
+parser.add_argument("--def", dest="layout", type=Path, required=True, help="the routed block's DEF")
+parser.add_argument("--lefs", nargs="+", type=Path, required=True, help="the LEFs, macro abstracts among them")
+parser.add_argument("--kit-rules", type=Path, required=True, help="the kit's rule values (JSON), for MFil.c")
 args = parser.parse_args()
 
 COPIES = ("unfilled", "filled")
@@ -135,6 +139,91 @@ def read_markers(path, expected=()):
     return markers
 
 
+def read_abstracts(paths):
+    abstracts = {}
+    for path in paths:
+        text = read_text(path)
+        if text is None:
+            continue
+        for name, body in re.findall(r"^\s*MACRO (\S+)\s*$(.*?)^\s*END \1\s*$", text, re.MULTILINE | re.DOTALL):
+            if not re.search(r"^\s*CLASS BLOCK\b", body, re.MULTILINE):
+                continue
+            size = re.search(rf"^\s*SIZE {NUMBER} BY {NUMBER} ;", body, re.MULTILINE)
+            if not size:
+                problem(f"{path}: {name} has no SIZE")
+                continue
+            layers = set(re.findall(r"^\s*LAYER (\S+)", body, re.MULTILINE))
+            abstracts[name] = (float(size.group(1)), float(size.group(2)), layers)
+    if not abstracts:
+        problem(f"no block macro in {' '.join(map(str, paths))}")
+    return abstracts
+
+
+def read_placements(path, abstracts):
+    text = read_text(path)
+    if text is None:
+        return None
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.MULTILINE)
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.MULTILINE | re.DOTALL)
+    if not units or not components:
+        problem(f"{path}: no units or no components")
+        return None
+    scale = 1000.0 / int(units.group(1))
+    outlines = []
+    for statement in components.group(1).split(";"):
+        fields = statement.split()
+        if len(fields) < 3 or fields[2] not in abstracts:
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if not place:
+            problem(f"{path}: {fields[1]} is not placed")
+            continue
+        width, height, _ = abstracts[fields[2]]
+        if place.group(3) in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        left, bottom = (round(int(value) * scale) for value in place.group(1, 2))
+        outlines.append((fields[2], left, bottom, left + round(width * 1000.0), bottom + round(height * 1000.0)))
+    if not outlines:
+        problem(f"{path}: no macro of {', '.join(sorted(abstracts))} is placed")
+    return outlines
+
+
+def read_kit_space(path):
+    try:
+        with open(path, encoding="utf-8") as handle:
+            return float(json.load(handle)["drc_rules"]["MFil_c"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        problem(f"{path}: no MFil_c ({error})")
+        return None
+
+
+# squares of a layer in all, and those over a macro's outline or within the space of it, in nanometres
+def count_over_macros(path, layer, outlines, space):
+    text = read_text(path)
+    if text is None or outlines is None or space is None:
+        return None
+    reach = round(space * 1000.0)
+    grown = [(name, left - reach, bottom - reach, right + reach, top + reach)
+             for name, left, bottom, right, top in outlines]
+    total = 0
+    over = {}
+    for number, line in enumerate(text.splitlines(), 1):
+        fields = line.split()
+        try:
+            if len(fields) != 5 or fields[0] != layer:
+                raise ValueError
+            left, bottom, right, top = map(int, fields[1:])
+        except ValueError:
+            problem(f"{path}:{number}: cannot read '{line.strip()}'")
+            return None
+        total += 1
+        for name, low_x, low_y, high_x, high_y in grown:
+            if left < high_x and right > low_x and bottom < high_y and top > low_y:
+                over[name] = over.get(name, 0) + 1
+                break
+    return total, over
+
+
 def level(layer):
     found = re.fullmatch(r"Metal([2-5])", layer)
     if not found:
@@ -174,6 +263,10 @@ deck = read_deck_log(run / "density" / f"filled_{args.top}_density.log")
 markers = read_markers(run / "density" / f"filled_{args.top}_density.lyrdb")
 spacing = read_markers(run / "spacing" / f"filled_{args.top}_metalnfiller.lyrdb",
                        [rule for layer in args.layers for rule in spacing_rules(layer)])
+abstracts = read_abstracts(args.lefs)
+outlines = read_placements(args.layout, abstracts)
+space = read_kit_space(args.kit_rules)
+covered = {layer: count_over_macros(run / "fill" / f"{layer}.rects", layer, outlines, space) for layer in args.layers}
 for corner in CORNERS:
     unfilled, filled = stages[("unfilled", corner)], stages[("filled", corner)]
     if unfilled is not None and filled is not None and unfilled.keys() != filled.keys():
@@ -210,6 +303,24 @@ if others:
     named = [f"{rule} ({markers[rule]})" for rule in others]
     listed = named[0] if len(named) == 1 else ", ".join(named[:-1]) + " and " + named[-1]
     print(f"The deck also marks {listed} on layers that this run does not fill.\n")
+
+# fill over the macros
+# a layer that a macro's abstract obstructs or pins must hold no fill over the macro nor within MFil.c of its outline
+print("Fill over the macros")
+print("--------------------\n")
+rows = []
+for layer in args.layers:
+    total, over = covered[layer]
+    if total != fills[layer]["squares"]:
+        problem(f"{layer}: {total:,} squares in the extraction's list but {fills[layer]['squares']:,} in the fill table")
+    for macro, (_, _, layers) in sorted(abstracts.items()):
+        placed = sum(1 for outline in outlines if outline[0] == macro)
+        banned = layer in layers
+        rows.append([layer, macro, placed, "yes" if banned else "no", f"{total:,}", f"{over.get(macro, 0):,}"])
+        if banned and over.get(macro, 0):
+            problem(f"{layer} has {over[macro]:,} fill squares over the {macro} macros or within {space} um of them, "
+                    f"on a layer that their abstract obstructs")
+print(table(["layer", "macro", "placed", "obstructed", "squares", f"over or within {space} um"], rows))
 
 # timing
 print("Timing")
@@ -255,8 +366,8 @@ print("The extractor reads no fill shapes, so each square is extracted as metal 
       "as much capacitance with the fill grounded as with the same fill floating, so the filled stage delays are "
       "estimates from above. Slack can move either way, since the clock paths slow down as well. "
       "Not modelled are coupling from net to net through floating fill, fill on Metal1, TopMetal1 and TopMetal2, the "
-      "effect of fill inside the SRAM macros on their own timing, and the chip top's own fill pattern. Only the "
-      "functional mode is timed.\n")
+      "effect of the Metal5 fill over the SRAM macros on their own timing, and the chip top's own fill pattern. Only "
+      "the functional mode is timed.\n")
 
 if problems:
     print("\n".join(f"error: {text}" for text in problems))
