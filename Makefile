@@ -154,6 +154,7 @@ include tools/verify.mk
 -include flow/handoff.mk
 -include tests/trial_top/trial_top.mk
 -include flow/power.mk
+-include flow/em.mk
 include flow/clock.mk
 -include tests/directed.mk
 -include tests/trial_top/extra_bench.mk
