@@ -13,7 +13,7 @@ SKY130_CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primit
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SKY130_SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
-.PHONY: verify equiv equiv-gating equiv-gating-check gating-traces gating-traces-check scan-sim xcheck port-traces port-files
+.PHONY: scan-enable-report scan-enable-report-check verify equiv equiv-gating equiv-gating-check gating-traces gating-traces-check scan-sim xcheck port-traces port-files
 
 verify: equiv scan-sim xcheck port-traces port-files
 
@@ -116,6 +116,41 @@ scan-sim: $(SIM_NETLIST) $(IHP_GATE_MODELS) $(CHAIN_REPORT) tests/scan_shift_tb.
 	    +chain_report=$(CHAIN_REPORT)) > $(VERIFY_DIR)/scan_shift.log 2>&1; \
 	    status=$$?; grep '^chain\|^SCAN\|rror' $(VERIFY_DIR)/scan_shift.log | head -30; \
 	    [ $$status -eq 0 ] && tail -1 $(VERIFY_DIR)/scan_shift.log | grep -q '^SCAN PASS'
+
+# the scan enable tree on the routed layout: levels, slew and arrival at every scan pin, and its budget, at both
+# corners, each in a session of its own
+SCAN_ENABLE_DIR := build/scan_enable
+SCAN_ENABLE_DB ?= $(PNR_DIR)/final.odb
+SCAN_ENABLE_PARASITICS ?= build/signoff/cetu/parasitics
+SCAN_ENABLE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+# a scan enable pin with no buffer tree behind it
+SCAN_ENABLE_BAD_DB ?= $(PNR_DIR)/7_stitch.odb
+
+scan_enable_report = env THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) SCAN_ENABLE_DB=$(1) \
+	SCAN_ENABLE_CORNER=$(2) SCAN_ENABLE_SPEF=$(3) SCAN_ENABLE_OUT=$(4) $(PNR) flow/scan_enable_report.tcl
+
+scan-enable-report: $(SCAN_ENABLE_DB) flow/scan_enable_report.tcl constraints/shift.sdc
+	@mkdir -p $(SCAN_ENABLE_DIR); rm -f $(SCAN_ENABLE_DIR)/*.tsv; failed=0; \
+	for corner in $(SCAN_ENABLE_CORNERS); do \
+	    $(call scan_enable_report,$(SCAN_ENABLE_DB),$$corner,$(SCAN_ENABLE_PARASITICS)/$$corner.spef,$(SCAN_ENABLE_DIR)/$$corner.tsv) \
+	        > $(SCAN_ENABLE_DIR)/$$corner.log 2>&1 || { tail -1 $(SCAN_ENABLE_DIR)/$$corner.log; failed=1; }; \
+	done; \
+	for corner in $(SCAN_ENABLE_CORNERS); do \
+	    test -f $(SCAN_ENABLE_DIR)/$$corner.tsv || { echo "scan-enable-report: no table for $$corner"; failed=1; continue; }; \
+	    sed -n '2p' $(SCAN_ENABLE_DIR)/$$corner.tsv; \
+	done > $(SCAN_ENABLE_DIR)/rows.tsv; \
+	{ head -1 $(SCAN_ENABLE_DIR)/$(firstword $(SCAN_ENABLE_CORNERS)).tsv 2>/dev/null; cat $(SCAN_ENABLE_DIR)/rows.tsv; } \
+	    | column -t -s "$$(printf '\t')" | tee $(SCAN_ENABLE_DIR)/scan_enable.txt; \
+	test $$failed -eq 0
+
+scan-enable-report-check: $(SCAN_ENABLE_BAD_DB) flow/scan_enable_report.tcl constraints/shift.sdc
+	@mkdir -p $(SCAN_ENABLE_DIR)/check
+	@if $(call scan_enable_report,$(SCAN_ENABLE_BAD_DB),fast_1p32V_m40C,,$(SCAN_ENABLE_DIR)/check/unbuffered.tsv) \
+	    > $(SCAN_ENABLE_DIR)/check/unbuffered.log 2>&1; then \
+	    echo "scan-enable-report-check: a scan enable with no tree passed"; exit 1; fi
+	@grep -q "^scan enable report: .*misses\|^scan enable report: .*exceeds" $(SCAN_ENABLE_DIR)/check/unbuffered.log \
+	    || { echo "scan-enable-report-check: refused without a timing finding"; tail -2 $(SCAN_ENABLE_DIR)/check/unbuffered.log; exit 1; }
+	@echo "scan-enable-report-check: refused as expected, $$(tail -1 $(SCAN_ENABLE_DIR)/check/unbuffered.log)"
 
 # no control output unknown after reset, from an unknown start
 XCHECK_ARGS ?=

@@ -12,8 +12,6 @@ set_timing_derate -late 1.05 -net_delay
 
 # shift mode: the reset pins reach the flops directly, bypassing the synchronizers
 set_case_analysis 1 [get_ports test_mode]
-# shift mode: every flop takes its scan input and every clock gate is held open
-set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -23,6 +21,14 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set base [at_mean_arrival clk_base]
 set apb [at_mean_arrival pclk]
+
+# scan enable
+# scan_en switches between the last shift and the capture pulse, and back after it, so it is timed against both shift
+# clocks with the test controller's budget rather than held by case analysis
+set_input_delay {*}$base -max 20.0 [get_ports scan_en]
+set_input_delay {*}$base -min 0.0 [get_ports scan_en]
+set_input_delay {*}$apb -max 20.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0.0 -add_delay [get_ports scan_en]
 
 # scan chains: eight on clk_base, the last on pclk
 set base_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]

@@ -865,6 +865,32 @@ synchronizer. The scan shift check counts 11,366 flops on the placed netlist.
 In ``shift`` both clocks run at 25 MHz from their own pins, and ``test_mode``
 takes the reset pins straight to the flops.
 
+Scan enable
+-----------
+
+``scan_en`` reaches the scan-enable pin of every scan flop and the test enable
+of every clock gate, about 11,500 pins in both clock domains. A pattern raises
+it for the shift, lowers it for the capture pulse and raises it again, so it
+switches between shift clock edges and is timed in ``shift`` as an input of
+both clocks. The chip's test controller drives it from a register on the shift
+clock, and across the chip it may take up to half the shift period, which
+leaves the other half to the block's buffer tree and the flops' setup.
+
+==========  ==============================  ==============  ==============
+port        clocks                          external delay  minimum
+==========  ==============================  ==============  ==============
+``scan_en``  ``clk_base`` and ``pclk``      20.0 ns         0 ns
+==========  ==============================  ==============  ==============
+
+The minimum of 0 means the block holds its own scan-enable pins against a
+change at the shift clock edge, so the pin has a buffer of its own and no
+flop sits on the pin's net. In ``func`` the pin is held at 0.
+
+``test_mode`` stays a static mode pin under case analysis in both modes. The
+tester sets it once before the first pattern and holds it for the whole test,
+so it has no edge to time, and it only selects the reset bypass, which
+``shift`` times from the reset pins themselves.
+
 Timing budgets
 ==============
 

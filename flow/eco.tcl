@@ -64,6 +64,19 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# scan_en port buffer
+# design-rule repair built the scan enable tree from the pin itself, so in shift two flops beside the pin missed
+# hold against the input budget, and the pin met logic with no buffer between
+set pin_box [[$block findBTerm scan_en] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set core [$block getCoreArea]
+set place_y [expr {min(max($pin_y, [$core yMin] / double($dbu) + 2.0), [$core yMax] / double($dbu) - 2.0)}]
+insert_buffer -net scan_en -buffer_cell sg13g2_buf_4 -location [list $pin_x $place_y] \
+  -buffer_name scan_en_port -net_name scan_en_buffered
+puts "scan_en port buffer at $pin_x $place_y"
+
 # setup, then hold
 # sizing does most of it. cells stay where they are, so only the changed nets are routed again
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
