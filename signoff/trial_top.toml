@@ -174,6 +174,13 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]

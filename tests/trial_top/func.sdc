@@ -5,6 +5,12 @@ create_clock -name pclk -period 20.0 [get_ports pclk]
 # clocks of the budgets
 # the block's timing model folds its clock tree into every arc, and the budgets count from the clock at the
 # register that the block's constraints name, so the ports are timed against the package's virtual clocks
+# those count from the block's clock pins, and the arrivals of the top's clocks there are measured on its routed layout
+set clock_pins [expr {[info exists ::env(TRIAL_CLOCK_PINS)] ? $::env(TRIAL_CLOCK_PINS) : "build/trial_top/clock_pins.tcl"}]
+if {![file exists $clock_pins]} {
+    error "$clock_pins is missing: the arrivals at the block's clock pins come from the routed trial top"
+}
+source $clock_pins
 set package_sdc [expr {[info exists ::env(BLOCK_SDC_DIR)] ? $::env(BLOCK_SDC_DIR) : "build/handoff/cetu/sdc"}]
 source $package_sdc/model_func_[string map {typical typ} $::env(SIGNOFF_ROLE)].sdc
 set_clock_uncertainty -setup 0.2 [all_clocks]

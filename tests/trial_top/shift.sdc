@@ -5,6 +5,12 @@ create_clock -name pclk -period 40.0 [get_ports pclk]
 # clocks of the budgets
 # the block's timing model folds its clock tree into every arc, and the budgets count from the clock at the
 # register that the block's constraints name, so the ports are timed against the package's virtual clocks
+# those count from the block's clock pins, and the arrivals of the top's clocks there are measured on its routed layout
+set clock_pins [expr {[info exists ::env(TRIAL_CLOCK_PINS)] ? $::env(TRIAL_CLOCK_PINS) : "build/trial_top/clock_pins.tcl"}]
+if {![file exists $clock_pins]} {
+    error "$clock_pins is missing: the arrivals at the block's clock pins come from the routed trial top"
+}
+source $clock_pins
 set package_sdc [expr {[info exists ::env(BLOCK_SDC_DIR)] ? $::env(BLOCK_SDC_DIR) : "build/handoff/cetu/sdc"}]
 source $package_sdc/model_shift_[string map {typical typ} $::env(SIGNOFF_ROLE)].sdc
 set_clock_uncertainty -setup 0.2 [all_clocks]
@@ -18,8 +24,6 @@ set_timing_derate -late 1.05 -net_delay
 
 # shift mode: the reset pins reach the flops directly, bypassing the synchronizers
 set_case_analysis 1 [get_ports test_mode]
-# shift mode: every flop takes its scan input and every clock gate is held open
-set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -40,6 +44,12 @@ set_input_delay -clock clk_base_io -max 2.9 $fpga_inputs
 set_input_delay -clock clk_base_io -min 0.0 $fpga_inputs
 set_output_delay -clock clk_base_io -max 2.9 $fpga_outputs
 set_output_delay -clock clk_base_io -min 0.0 $fpga_outputs
+
+# scan enable, with the package's budget against both shift clocks
+set_input_delay -clock clk_base_io -max 20.0 [get_ports scan_en]
+set_input_delay -clock clk_base_io -min 0.0 [get_ports scan_en]
+set_input_delay -clock pclk_io -max 20.0 -add_delay [get_ports scan_en]
+set_input_delay -clock pclk_io -min 0.0 -add_delay [get_ports scan_en]
 
 # scan chains: eight on clk_base, the last on pclk
 set base_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
@@ -69,3 +79,10 @@ set_input_delay -clock pclk_io -max 20.0 [get_ports presetn]
 set_input_delay -clock pclk_io -min 0.0 [get_ports presetn]
 # removal at the synchronizers is absorbed by them, so there is no hold check from these pins
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# clock domain crossings
+# hold between the unrelated shift clocks is not a real check, as in the block's own shift constraints, and each
+# virtual clock stands for its domain at the ports (scan_en is launched by both and captured in both)
+set_false_path -hold -from [get_clocks {pclk pclk_io}] -to [get_clocks {clk_base clk_base_io}]
+# as above, from the base clock's domain into the apb domain
+set_false_path -hold -from [get_clocks {clk_base clk_base_io}] -to [get_clocks {pclk pclk_io}]
