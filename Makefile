@@ -157,6 +157,7 @@ include tools/verify.mk
 -include flow/em.mk
 include flow/clock.mk
 -include tests/directed.mk
+include tests/gate_proofs.mk
 -include tests/trial_top/extra_bench.mk
 -include flow/fill.mk
 include flow/antenna.mk
@@ -171,7 +172,8 @@ model:
 # continuous integration: function checks, the flow through placement and the checks on its result
 CI_DIR := build/ci
 CI_STEPS := ci-function bench-fault-horizon-valid horizon-status directed-tests extra-bench register-activity-check ci-place ci-placed \
-	clock-report-check equiv ci-early check-floorplan
+	clock-report-check scan-enable-report-check trial-bench-faults gate-proofs gate-proofs-check equiv ci-early \
+	check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -199,8 +201,9 @@ ci-early: $(PNR_DIR)/timing_placed.txt
 # every step runs, and the last line counts those that failed. SIGNOFF_FLAGS passes --record or --release
 # a step written @NAME starts NAME in the background, on layouts already built, and NAME later waits for it
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := @antenna-block signoff-run clock-report handoff trial-top @trial-top-antenna trial-top-signoff \
-	check-floorplan scan-sim xcheck port-traces port-files check-views trial-top-flat antenna-block trial-top-antenna
+SIGNOFF_STEPS := @antenna-block signoff-run clock-report scan-enable-report @fill-timing handoff trial-top @trial-top-antenna \
+	trial-top-signoff check-floorplan scan-sim xcheck port-traces port-files check-views trial-top-flat trial-top-flat-check \
+	grid-em dynamic-drop em-drop-check fill-timing antenna-block trial-top-antenna
 STEP_DIR := build/steps
 BACKGROUND_MAKE = $(MAKE) --no-print-directory -o $(PNR_DIR)/final.gds -o $(TRIAL_DIR)/trial_top.gds
 
