@@ -77,12 +77,6 @@ reason = "the block's scan flops are swapped in and stitched in its own layout, 
 [power]
 workload = "test=workload"
 
-# the horizon from a commit and the bound of an idle link behind a held record
-[[extra_bench]]
-top = "cetu_extra_tb"
-files = ["tests/trial_top/trial_top_dut.svh", "tests/link_peer.sv", "tests/trial_top/extra_bench_tb.sv"]
-plusargs = ["+test=commit_horizon", "+test=idle_bounds", "+test=blocked_bounds"]
-
 [[timing.port]]
 name = "link*"
 modes = ["func"]

@@ -49,7 +49,7 @@
     "files": [
       "tests/trial_top/trial_top_dut.svh",
       "model/cetu_ref.sv",
-      "tb/cetu_tb.sv"
+      "tests/trial_top/trial_top_tb.sv"
     ],
     "inc": [],
     "data": [],
