@@ -16,8 +16,9 @@ when it was read as a chip top reads it. Rows H1 to H5 are findings on release
 1.1 that release 1.2 answers, and rows C1 to C9 come from the review of the
 changed clock plan of release 1.2 (clock gating and the planned tree), which
 worked cases through the requirements and the changed specification alone,
-before the gated RTL was committed. Bench runs are named by their test,
-and layout runs are recorded in ``runs/``.
+before the gated RTL was committed. Rows J1 to J7 are findings on release 1.2
+that release 1.2.1 answers. Bench runs are named by their test, and layout
+runs are recorded in ``runs/``.
 
 The review of the changed release rule found these points sound: the winner
 loop, which gains one input and no comparison, the member register one cycle
@@ -456,7 +457,9 @@ fanout-limited clock trees.
        the gated RTL as on the RTL before the gates, and a head gate without
        its refill term is seen to change the trace. A formal proof of the two
        RTLs from reset (``make equiv-gating``) ended undecided and stays open.
-     - ``make gating-traces`` and ``make gating-traces-check`` (run 027)
+       Release 1.2.1 proves each gate on its own unit (row J2).
+     - ``make gating-traces`` and ``make gating-traces-check`` (run 027),
+       ``make gate-proofs`` (run 032)
    * - C5
      - A register bank gate on "the bank's write" would miss status and
        interrupt bits that hardware sets, and an enable decoded from the APB
@@ -502,3 +505,70 @@ fanout-limited clock trees.
      - The run records give the power by unit and register group before and
        after, from sign-off's power check on the same workload.
      - runs 026 to 028
+   * - J1
+     - ``scan_en`` was a case constant in both modes, so its tree to about
+       11,500 scan-enable pins and gate test enables was timed nowhere, and
+       the models had no arc for it.
+     - medium
+     - In ``shift`` it is an input of both clocks with the specification's
+       budget of 20 ns and a minimum of 0, and ``test_mode`` stays a static
+       mode pin. Timed so, two flops on the pin's own net missed hold by
+       1.4 ps at the fast corner and the pin met logic directly, so the ECO
+       stage puts a buffer at the pin. The shift models carry its arcs, and
+       the trial top buffers and times its own ``scan_en``.
+     - run 031 (shift timing, ``make scan-enable-report``), ``make
+       check-views``, trial top sign-off (run 037)
+   * - J2
+     - The proof of the gated RTL against the RTL before the gates ended
+       undecided, so a gate that misses a rare load was caught only if a bench
+       run reached that load.
+     - medium
+     - Each gate is proved on its own unit: with its enable low, every
+       register of its group keeps its value, by induction, with each
+       assumption on a unit's inputs proved where that input is formed.
+     - ``make gate-proofs`` and ``make gate-proofs-check`` (run 032)
+   * - J3
+     - Grid current density was never compared with the kit's limits, and
+       the drop in the cycle in which the gated branches open together was
+       not analysed.
+     - medium
+     - Grid EM against the process specification's DC limits at the workload
+       and with every gate open, and a worst-cycle drop estimate against the
+       specification's budget of 5%. EM passes. The drop with every gate open
+       misses the budget (8.5%) and stands open in the pending list, and the
+       workload's own busiest cycle gives 4.8%.
+     - ``make grid-em``, ``make dynamic-drop``, ``make em-drop-check``
+       (run 033)
+   * - J4
+     - The trial top's own bench caught 24 of 30 mutants, and a release run
+       does not count its second bench.
+     - low
+     - The trial top's bench is the block's locked bench with the second
+       bench's two killing cases added (a horizon set by a commit alone, and
+       an idle link's bound behind a held record), so it no longer needs the
+       second bench at sign-off. The second bench stays as a directed test.
+     - ``make trial-bench-faults``, trial top ``--release`` (runs 034, 037)
+   * - J5
+     - Release 1.2's package was built from a dirty tree of another commit.
+     - low
+     - The release build runs on a clean checkout of the release commit, with
+       no run writing into the tree before the package is built.
+     - MANIFEST of run 037
+   * - J6
+     - The ``pclk`` tree was not measured, and flat timing read the models up
+       to 26.8 ps optimistic against the tolerance of 10 ps.
+     - low
+     - The clock report covers ``pclk``. The optimism came from the virtual
+       clocks, measured with the package's driver at the block's clock pin,
+       so they now count from that pin and the top adds its own arrival
+       there. Flat timing fails beyond 10 ps.
+     - ``make clock-report``, ``make trial-top-flat``, ``make
+       trial-top-flat-check`` (run 035)
+   * - J7
+     - The fill copy put squares over the SRAMs on layers that their abstract
+       obstructs.
+     - low
+     - Fill is barred over the macros on Metal1 to Metal4, from their
+       abstract, in the fill copy and in the integration notes, and the
+       comparison counts squares over them.
+     - ``make fill-timing`` (run 036)

@@ -40,10 +40,12 @@ folder or file        contents
 The corners are the kit's: slow is 1.08 V and 125 C with maximum RC, typ
 1.20 V and 25 C, fast 1.32 V and -40 C with minimum RC and the SRAM's only
 fast view, at -55 C. Each model is written with one corner loaded and without
-the driving-cell lines, so the top's own drivers are counted once. The models
-carry no derate. The top applies its own ``set_timing_derate`` to the block's
-cell, as for any other cell, since without it the clock-to-output comes out
-about 250 ps short at the slow corner (run 014).
+the driving-cell lines, so the top's own drivers are counted once. The
+setup, hold, pulse-width and period checks of each model hold the block's
+derates, and its clock-to-output and clock tree arcs hold none (run 035). The
+top applies its own ``set_timing_derate`` to the block's cell, as for any
+other cell, since without it the clock-to-output comes out about 250 ps short
+at the slow corner (run 014).
 
 ``make check-views`` compares every port of every model with the routed block
 under the same parasitics. On the signed-off layout the largest differences
@@ -94,15 +96,31 @@ virtual clocks that arrive as those registers' clock does, early and late with
 OCV. ``sdc/model_MODE_CORNER.sdc`` creates them as ``clk_base_io`` and
 ``pclk_io``, written from the same netlist, constraints and sign-off parasitics
 as the models. The top sources the file of the mode and corner that it times
-and gives its ports' delays against these clocks, as the trial top does. The
-arrivals are the same in both modes (run 028):
+and gives its ports' delays against these clocks, as the trial top does.
+
+The virtual clocks count from the block's clock pins. Before it sources the
+file, the top sets ``cetu_clock_pin(clk_base)`` and ``cetu_clock_pin(pclk)``
+to its own early and late arrival at those pins, in ns, at the corner it
+times, and the file stops with an error if either is missing. Left out, the
+top's delay to the pins would make every input's setup and every output's hold
+read optimistic by that delay. The latency inside the block, from its pin to
+the reference register, is the same in both modes (run 035):
 
 ==========  =================  =================  =================
 clock       slow               typ                fast
 ==========  =================  =================  =================
-clk_base    1.790 / 1.978 ns   1.136 / 1.256 ns   0.766 / 0.847 ns
-pclk        0.453 / 0.501 ns   0.288 / 0.319 ns   0.197 / 0.217 ns
+clk_base    1.737 / 1.919 ns   1.105 / 1.221 ns   0.747 / 0.826 ns
+pclk        0.405 / 0.448 ns   0.260 / 0.287 ns   0.180 / 0.199 ns
 ==========  =================  =================  =================
+
+The trial top extracts its routed layout as sign-off does and measures its
+arrivals at the block's pins into the file that its constraints source, about
+70 ps late at the slow corner and 30 ps at the fast one. Flat timing of both
+levels then reads the models at most 9.1 ps optimistic (slow) and 3.2 ps
+(fast), against the tolerance of 10 ps, where the block-alone latency had read
+26.8 and 12.8 ps (run 035). The rest comes from the slower clock edge at the
+block's first clock buffer (about 5 ps) and the models' setup arcs (about
+4 ps).
 
 A virtual clock takes its early arrival for every setup check it captures, so
 an output timed against it reads up to the spread between the two arrivals
@@ -110,9 +128,11 @@ pessimistic (188 ps at the slow corner). ``make check-views`` holds every pin
 of every model, the reset pins included, within 10 ps optimistic and 20 ps
 pessimistic of the routed block under the package's constraints (run 028).
 
-In ``func`` the constraints hold ``test_mode`` and ``scan_en`` at 0, and in
-``shift`` at 1, with both clocks at 40 ns. The clock domain crossings are
-all inside the block.
+In ``func`` the constraints hold ``test_mode`` and ``scan_en`` at 0. In
+``shift`` they hold ``test_mode`` at 1 and time ``scan_en`` as an input of
+both clocks, with both clocks at 40 ns. The clock domain crossings are all
+inside the block, and in ``shift`` hold between the two clocks is not checked,
+in the package's constraints as at a top.
 
 Clocks
 ------
@@ -128,9 +148,9 @@ clock       corner  insertion   skew         levels   buffers
 clk_base    slow    1.884 ns    203 ps       11       2,328
 clk_base    typ     1.195 ns
 clk_base    fast    0.807 ns    108 ps
-pclk        slow    0.477 ns                 3        17
+pclk        slow    0.477 ns    9.8 ps       3        17
 pclk        typ     0.304 ns
-pclk        fast    0.207 ns
+pclk        fast    0.207 ns    9.8 ps
 ==========  ======  ==========  ===========  =======  ==========
 
 ``clk_base`` reaches 11,288 register clock pins and the sixteen SRAM clock
@@ -138,7 +158,8 @@ pins through a two-stage trunk from the south pin to the middle of the band,
 149 clock gates and balanced leaves, and ``pclk`` 90. 8,907 of the registers
 sit behind a clock gate. The skew at the port registers is 104 ps at the slow
 corner and 52 ps at the fast one, against a window of 300 ps about the mean.
-The skew of ``pclk`` was not measured in this release.
+The ``pclk`` tree has 17 ``buf_16`` in 3 levels, and its 90 sinks lie within
+9.8 ps of each other at both corners (run 035).
 
 Resets
 ------
@@ -157,10 +178,29 @@ the ``clk_base`` domain, 1,410 to 1,413 flops each, and chain 8 holds the 90 flo
 of the ``pclk`` domain. Shift needs ``test_mode`` and ``scan_en`` at 1 and both
 clocks at 40 ns (25 MHz) or slower. In functional operation both pins are held
 at 0. ``test_mode`` takes the reset pins straight to the flops while scan
-shifts, and ``scan_en`` opens every clock gate. ``scan_en`` has no timing arc
-in either model, so the top holds it stable for a shift period before the first shift
-edge and after the last. The ``shift`` models time ``scan_in`` and ``scan_out``
+shifts, and ``scan_en`` opens every clock gate. ``test_mode`` is a static mode
+pin that the top sets before the first pattern and holds, and no model times
+it. The ``shift`` models time ``scan_in``, ``scan_out`` and ``scan_en``
 against their clocks.
+
+``scan_en`` has a budget against each shift clock: it may arrive up to 20 ns
+after the clock at the block's registers, and no earlier than that clock edge
+(a minimum of 0). The ``shift`` models carry its setup and hold arcs against
+``clk_base`` and ``pclk``, so a top times the path from its test controller to
+the pin like any other input. The pin has its own buffer, and behind it the
+tree reaches every scan flop and clock gate:
+
+======  ======  =======  ======  ==============  ==========  ======  ======
+corner  pins    buffers  levels  delay from pin  worst slew  setup   hold
+                                                             slack   slack
+======  ======  =======  ======  ==============  ==========  ======  ======
+slow    11,527  2,051    1 - 16  0.21 - 5.84 ns  1.39 ns     13.19   0.180
+fast    11,527  2,051    1 - 16  0.09 - 2.14 ns  0.50 ns     17.35   0.042
+======  ======  =======  ======  ==============  ==========  ======  ======
+
+The tree was built by design-rule repair rather than as a balanced tree, so
+its depth and slew vary widely, well within the shift period (``make
+scan-enable-report``, run 031).
 
 Pins
 ----
@@ -223,7 +263,20 @@ for each net every 150 um, cross the block's TopMetal1 straps, and is 0.07%
 trial top builds exactly that grid, and its own drop is 0.022% (0.26 mV)
 against the chip grid's 1% share (run 028). A chip grid at a coarser pitch must be analysed again with
 the block's current map. The layout holds decap cells in every free gap of
-four sites or more. Dynamic drop has not been analysed.
+four sites or more, 3.29 nF of gate oxide in all (estimate from the kit's
+netlist).
+
+Grid current density stays within the kit's DC limits on every layer and cut:
+the worst shape, a Metal1 cell pin, carries 21% of its limit at the workload
+and 57% in the peak case, in which every clock gate opens in the workload's
+busiest cycle (run 033, estimate). The worst-cycle drop, estimated as the
+charge that the on-die capacitance must supply above the cycle's mean current,
+is 57.7 mV (4.8%) in the workload's busiest cycle and 101.9 mV (8.5%) in the
+peak case, against the block's budget of 60 mV (run 033). The estimate counts
+no charge from the package or from the chip's own decap within a cycle. In the
+peak case the block stays within its budget only if the chip supplies the
+charge of about 2.8 nF more, for example decap of its own beside the block.
+Every gate opens at once only in shift, where the setup slack is 13.95 ns.
 
 Fill
 ----
@@ -250,13 +303,30 @@ TopMetal2  0.0%       25%
 
 The chip top must fill Metal2 to TopMetal2 over the block's area and run the
 density deck on the merged GDS. The fill must keep the spacing rules to the
-block's wires. A fill of squares of 3, 2 and 1 um, 0.6 um apart and 0.42 um
-from any metal, brings Metal2 to Metal5 to 40 to 52% and passes the density
-and fill spacing rules. Timed with every square grounded, which bounds the
-effect from above, the block keeps +0.266 ns of setup slack at the slow corner
-(+0.386 ns without fill) and +0.094 ns of hold at the fast one (+0.101 ns),
-run 030. Coupling through floating fill and fill over the SRAMs' own circuits
-are not analysed.
+block's wires, and must leave the eight SRAM macros alone on the layers that
+their abstract obstructs:
+
+=========  ======================================  ====================
+layer      macro abstract over its outline         fill over the macro
+=========  ======================================  ====================
+Metal1     obstruction, whole outline              none
+Metal2     obstructions and signal pins, 99.9%     none
+Metal3     obstruction, whole outline              none
+Metal4     obstructions and supply pins, 94.1%     none
+Metal5     nothing                                 allowed
+=========  ======================================  ====================
+
+On Metal1 to Metal4 no fill may lie over a macro's outline or within 0.42 um
+of it (MFil.c). The macro's layout draws no Metal5 or Via4, and over the
+macros the block leaves its own Metal5 straps and signal wires (12.8% of the
+macro area), which Metal5 fill keeps its usual spacing from. A fill of squares
+of 3, 2 and 1 um, 0.6 um apart, 0.42 um from any metal and kept off the macros
+as above, brings Metal2 to Metal5 to 39.4 to 45.5% and passes the density and
+fill spacing rules. Timed with every square grounded, which bounds the effect
+from above, the block keeps +0.261 ns of setup slack at the slow corner
+(+0.386 ns without fill) and +0.095 ns of hold at the fast one (+0.101 ns),
+run 036. Coupling through floating fill and the effect of Metal5 fill on the
+macros' own timing are not analysed.
 
 sky130 reference
 ----------------

@@ -819,7 +819,11 @@ spare          the rebuilt read register, while its full flag equals the skid
 
 An assertion in the link queue holds ``pop`` to ``may_pop`` in every run of the
 bench, and every bench run gives the same port trace, cycle by cycle, on the
-gated RTL as on the RTL before the gates (``make gating-traces``).
+gated RTL as on the RTL before the gates (``make gating-traces``). Each gate
+is also proved on its own unit: a group whose next-state logic holds its value
+keeps it in every cycle whose enable is low, and a group that loads on every
+edge has an enable equal to its load condition before the gates (``make
+gate-proofs``).
 
 The register banks hold only configuration that software writes. Status,
 interrupt, overflow and dropped bits, which hardware sets, stay on the free
@@ -1076,6 +1080,17 @@ and must stay within the specification's 3%. The design aims at 2% (24 mV) for
 the block and leaves 1% (12 mV) for the chip's TopMetal2 straps. The
 integration notes state the strap pitch that this split assumes, once the
 first grid analysis gives the block's drop.
+
+The slow corner times the cells at 1.08 V, 10% below nominal. Half of that
+margin is left to the chip's supply, package and grid, and the other half,
+5% (60 mV), is the block's: the drop in its worst cycle, VDD drop and VSS rise
+together, static and dynamic, must stay within it. The worst cycle is the
+workload's busiest cycle with every clock gate open. The static limit above is
+part of this budget.
+
+Grid current density must stay within the DC average limits of the "SG13G2
+Process Specification", section 2.15, on every layer and cut of both nets, at
+the workload and at that worst cycle.
 
 Memories
 ========
