@@ -28,10 +28,11 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl constraints/func.sdc tools/tools
 all: synth synth-sky130 place check-floorplan
 
 # a stage runs again only when the sha of its inputs changes
+# a step that runs in the background can take the same stamp at once, so each writes a temporary file of its own
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # synthesis
