@@ -535,8 +535,8 @@ fanout-limited clock trees.
      - Grid EM against the process specification's DC limits at the workload
        and with every gate open, and a worst-cycle drop estimate against the
        specification's budget of 5%. EM passes. The drop with every gate open
-       misses the budget (8.5%) and stands open in the pending list, and the
-       workload's own busiest cycle gives 4.8%.
+       misses the budget (8.6%) and stands open in the pending list, and the
+       workload's own busiest cycle gives 5.0%, 0.2 mV over it.
      - ``make grid-em``, ``make dynamic-drop``, ``make em-drop-check``
        (run 033)
    * - J4

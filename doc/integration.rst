@@ -271,11 +271,11 @@ the worst shape, a Metal1 cell pin, carries 21% of its limit at the workload
 and 57% in the peak case, in which every clock gate opens in the workload's
 busiest cycle (run 033, estimate). The worst-cycle drop, estimated as the
 charge that the on-die capacitance must supply above the cycle's mean current,
-is 57.7 mV (4.8%) in the workload's busiest cycle and 101.9 mV (8.5%) in the
-peak case, against the block's budget of 60 mV (run 033). The estimate counts
+is 60.2 mV (5.0%) in the workload's busiest cycle and 103.6 mV (8.6%) in the
+peak case, against the block's budget of 60 mV (runs 033 and 037). The estimate counts
 no charge from the package or from the chip's own decap within a cycle. In the
 peak case the block stays within its budget only if the chip supplies the
-charge of about 2.8 nF more, for example decap of its own beside the block.
+charge of about 2.9 nF more, for example decap of its own beside the block.
 Every gate opens at once only in shift, where the setup slack is 13.95 ns.
 
 Fill
