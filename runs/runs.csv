@@ -13,7 +13,7 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 012,be0f465 clean clone,whole sign-off,0.239,0.000,0.098,0,0,1189250,"SIGNOFF PASS, 30 checks, record check against run 011"
 013,flow example design outside the repository,"small routed case, KLayout DRC",,,,,,,"decap cells after detailed routing: M1.b 1 (decap_4 beside a Via1 pad); before: M1.b 0; 6 global density markers and 0 extra-rule markers in both; router 0 in both"
 014,f14d405 with the layout of the current netlist and its sign-off parasitics,hand-off package and model check,,,,,,,"check-views fails: 152 port checks on 14 link 1 inputs whose port buffers sit 0.6 to 1.4 mm from the pins (model hold up to 104 ps optimistic); other ports within +5.2 and -12.6 ps; package constraints within 1.0 ps of the project's"
-015,82e864c to fc9dd99 (release-rule change, fixed outline, decap before detailed routing, port buffers at the pins),whole sign-off then slack groups,0.608,0.000,0.098,0,0,1190032,"whole sign-off at e2d5f0f: every check passes but record (setup 0.534 against 0.239 recorded); 77,626 decap_8 and 10,974 decap_4 with DRC 0; after fc9dd99 slack groups give setup 0.608, hold 0.098, port skew 39 ps"
+015,"82e864c to fc9dd99 (release-rule change, fixed outline, decap before detailed routing, port buffers at the pins)",whole sign-off then slack groups,0.608,0.000,0.098,0,0,1190032,"whole sign-off at e2d5f0f: every check passes but record (setup 0.534 against 0.239 recorded); 77,626 decap_8 and 10,974 decap_4 with DRC 0; after fc9dd99 slack groups give setup 0.608, hold 0.098, port skew 39 ps"
 016,98ba2c6 clean checkout,make signoff: block to GDS and sign-off; package; trial top and its sign-off; own checks,0.608,0.000,0.098,0,0,1191772,"cetu SIGNOFF PASS recorded; trial_top SIGNOFF FAIL on gatesim (bench reset at time 0) and mutants 80%; check-views, flat timing and own checks pass; IR 0.08%; power 72.4 mW"
 017,98ba2c6 clean checkout (the build of run 016),release run (--release),0.608,0.000,0.098,0,0,1191772,"cetu SIGNOFF PASS, 30 checks; extra DRC rules and density not run at a release; record within 2% of run 016"
 018,4ae3ba1 clean checkout (release 1.0),make signoff: block; package; trial top; own checks,0.608,0.000,0.098,0,0,1191772,"cetu SIGNOFF PASS and trial_top SIGNOFF PASS, both recorded; 11 of 11 steps pass; trial top mutants 90%; same routed DEF as run 016"
@@ -29,3 +29,11 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 030,the development build (routed DEF equal to run 028),fill timing: kit-rule fill on Metal2 to Metal5; extraction with grounded fill; slow and fast timing,0.266,0.000,0.094,,,1162268,"density 39.9/39.7/51.6/45.5% on Metal2 to Metal5, no density or spacing marker; setup +0.386 to +0.266 ns slow, hold +0.101 to +0.094 ns fast; capacitance +9.1%; upper bound, coupling through floating fill not modelled"
 028,edf3ec5 clean checkout (block build of release 1.2); trial top again at 584e0cb,make signoff: block; clock report; package; trial top; own checks; stricter antenna deck,0.386,0.000,0.101,0,0,1162268,"cetu SIGNOFF PASS 29 checks recorded (power 49.80 mW, DRC 0, LVS clean); trial_top SIGNOFF FAIL on mutants 24/30 at edf3ec5, SIGNOFF PASS at 584e0cb with its second bench (26/30); 13 of 14 steps, then trial top and flat timing again; check-views within +8.6/-14.0 ps; FLAT PASS; antenna 0 and 0; 73 min"
 029,584e0cb clean checkout (the build of run 028),release run (--release),0.386,0.000,0.101,0,0,1162268,"cetu SIGNOFF PASS, 30 checks, 24 min; record passes against run 028's figures; extra DRC rules not run at a release"
+031,routed DEF of run 028 and its ECO with the scan_en port buffer (development build),shift timing with scan_en timed; ECO; scan enable report,0.386,0.000,0.042,,,1162283,"before the ECO: port_buffers fails on scan_en and shift hold -0.0014 ns at the fast corner on two flops on the pin's net; after: shift hold +0.042 ns, tree 11,527 pins, 2,051 buffers, 1 to 16 levels, worst slew 1.39 ns at slow; full sign-off stopped after power, repeated by run 037 on the same DEF"
+032,c0ae8b3 (RTL of release 1.2),per-gate proofs of the clock gates,,,,,,,"149 of 149 gates proved (53 hold, 92 load, 4 both) by k-induction to depth 12, 62 to 66 s at three threads; two planted short enables fail at steps 2 and 1"
+033,build of run 028 (release 1.2 layout),grid EM and worst-cycle drop,,,,,,1162268,"EM worst 0.207 of the limit at the workload and 0.573 with every gate open (Metal1 cell pin); drop 60.2 mV in the busiest cycle and 103.6 mV with every gate open against 60 mV (estimates); three planted inputs refused"
+034,build of run 028 with the trial top's own bench,trial top function checks (lock design bench coverage mutants),,,,,,,"own bench alone 26/30 (86.7%), control 18/20; block bench alone 24/30; the two moved cases fail on their planted faults"
+035,build of run 028 and the trial top of run 028,clock report with pclk; models against flat timing,,,,,,,"pclk 3 levels, 17 buffers, 9.8 ps skew; flat against models +26.8 ps before, +9.1 ps after counting the virtual clocks from the block's clock pins; +9.2 ps on a trial top placed again with its scan_en buffer"
+036,routed DEF of run 028,fill timing with fill kept off the SRAMs on Metal1 to Metal4,0.261,0.000,0.095,,,1162268,"squares over the macros on Metal2 to Metal4: 0 (46,040 in run 030); density 39.7/39.4/44.6/45.5%; setup +0.386 to +0.261 ns slow, hold +0.101 to +0.095 ns fast; grounded fill, upper bound"
+037,6f4ebfb clean checkout on an empty build folder (release 1.2.1),make signoff: block; clock and scan enable reports; package; trial top; own checks; fill timing; grid EM and drop; stricter antenna deck,0.386,0.000,0.042,0,0,1162283,"cetu SIGNOFF PASS 30 checks (record check against runs/signoff.csv passes; power 49.80 mW, DRC 0, LVS clean; shift setup +13.181 ns); trial_top SIGNOFF PASS 30 checks, own bench 26/30; 20 of 20 steps; MANIFEST names 6f4ebfb, work tree clean; routed DEF sha256 564413ed...; check-views +8.6/-14.0 ps; FLAT PASS +9.2 ps; EM 0.573 of the limit; drop 103.6 mV open in pending; 72 min"
+038,6f4ebfb (the build of run 037),release runs (--release) of cetu and trial_top,0.386,0.000,0.042,0,0,1162283,"cetu SIGNOFF PASS 30 checks, 22 min (kit's extra DRC rules not run at a release); trial_top SIGNOFF PASS 30 checks, 11 min, mutants 26/30 and 18/20 by its own bench"
