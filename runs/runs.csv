@@ -37,3 +37,4 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 036,routed DEF of run 028,fill timing with fill kept off the SRAMs on Metal1 to Metal4,0.261,0.000,0.095,,,1162268,"squares over the macros on Metal2 to Metal4: 0 (46,040 in run 030); density 39.7/39.4/44.6/45.5%; setup +0.386 to +0.261 ns slow, hold +0.101 to +0.095 ns fast; grounded fill, upper bound"
 037,6f4ebfb clean checkout on an empty build folder (release 1.2.1),make signoff: block; clock and scan enable reports; package; trial top; own checks; fill timing; grid EM and drop; stricter antenna deck,0.386,0.000,0.042,0,0,1162283,"cetu SIGNOFF PASS 30 checks (record check against runs/signoff.csv passes; power 49.80 mW, DRC 0, LVS clean; shift setup +13.181 ns); trial_top SIGNOFF PASS 30 checks, own bench 26/30; 20 of 20 steps; MANIFEST names 6f4ebfb, work tree clean; routed DEF sha256 564413ed...; check-views +8.6/-14.0 ps; FLAT PASS +9.2 ps; EM 0.573 of the limit; drop 103.6 mV open in pending; 72 min"
 038,6f4ebfb (the build of run 037),release runs (--release) of cetu and trial_top,0.386,0.000,0.042,0,0,1162283,"cetu SIGNOFF PASS 30 checks, 22 min (kit's extra DRC rules not run at a release); trial_top SIGNOFF PASS 30 checks, 11 min, mutants 26/30 and 18/20 by its own bench"
+039,6f4ebfb (the build of run 037),sign-off runs with --record of cetu and trial_top,0.386,0.000,0.042,0,0,1162283,"cetu SIGNOFF PASS 29 checks, 15 figures written, 45 min; trial_top SIGNOFF PASS 29 checks, 14 figures written, 11 min; runs/signoff.csv left byte for byte as committed in 07a240a"
