@@ -547,7 +547,7 @@ fanout-limited clock trees.
        bench's two killing cases added (a horizon set by a commit alone, and
        an idle link's bound behind a held record), so it no longer needs the
        second bench at sign-off. The second bench stays as a directed test.
-     - ``make trial-bench-faults``, trial top ``--release`` (runs 034, 037)
+     - ``make trial-bench-faults``, trial top ``--release`` (runs 034, 038)
    * - J5
      - Release 1.2's package was built from a dirty tree of another commit.
      - low
