@@ -112,7 +112,8 @@ adjustment performed in the two cycles before the flit is not reflected in it.
 
 While ``rst_n`` is low, ``tx_valid``, ``rx_credit`` and ``fpga_rep_valid`` are
 low. After release the links are DISABLED and stay silent until
-``CTRL.link_en`` is set.
+``CTRL.link_en`` is set. A flit that reaches a DISABLED link is ignored and
+sets ``LINK_STATUS.rx_lost`` (see Lost flits).
 
 Capture and replay
 ==================
@@ -185,8 +186,7 @@ link N. Bits not listed read 0. Offsets not in the map give an error.
 ========  ================  ======  ============  ==========================
 offset    name              access  reset         fields
 ========  ================  ======  ============  ==========================
-0x000     ID                RO      0xCE70_0101   0xCE70_010D, D =
-                                                  CAPTURE_DEPTH in [3:0]
+0x000     ID                RO      0xCE70_0141   see ID
 0x004     CTRL              RW      0x0000_0000   see CTRL
 0x008     IRQ_STATUS        W1C     0x0000_0000   see IRQ_STATUS
 0x00C     IRQ_ENABLE        RW      0x0000_0000   same layout as IRQ_STATUS
@@ -218,6 +218,20 @@ offset    name              access  reset         fields
 0x11C     LINK_RX_RECORDS   RO      0x0000_0000   records committed, wraps at
                                                   2^32
 ========  ================  ======  ============  ==========================
+
+ID
+--
+
+=======  ==========  ==================================================
+bits     name        value
+=======  ==========  ==================================================
+[3:0]    depth       ``CAPTURE_DEPTH``
+[5:4]    ..          0
+[7:6]    revision    0 up to release 1.2.1, 1 from release 1.3, which
+                     adds ``LINK_STATUS.rx_lost``
+[15:8]   major       0x01
+[31:16]  part        0xCE70
+=======  ==========  ==================================================
 
 CTRL
 ----
@@ -271,6 +285,8 @@ bits     name           type  meaning
                               after the write that sets ``link_en[N]``, it
                               is 1 only while link N waits for the discard
                               of its queue (see Concurrent requests)
+[6]      rx_lost        W1C   a flit at ``linkN_rx_valid`` was ignored
+                              because link N was DISABLED (see Lost flits)
 [8]      horizon_valid  RO    the horizon of link N is valid. Clearing
                               ``link_en[N]`` clears it, and it stays 0 until
                               the first bound or commit after RUN
@@ -314,7 +330,10 @@ made after the performing edge. An edge detected at the performing edge itself
 uses the old values. A ``link_en`` bit set while the discard of its link's
 queue runs waits for the discard to end (see Concurrent requests). The link
 mask of a record is read at issue, so records already issued keep their old
-mask.
+mask. A record issued with an empty mask, after a write that took every link of
+its domain away, goes to no link and is lost. CAPTURED counts it, no
+LINK_TX_RECORDS does, and no status bit is set (see the specification's known
+hazards).
 
 Queue discard
 -------------
@@ -340,6 +359,71 @@ In every case e is at least P + 1 + Q and at most P + 7 + Q. The upper bound
 is reached by a frame of n records whose tail is at ``linkN_rx_data`` in cycle
 P - 1 in an otherwise empty queue, which gives e = P + 7 + n, at most P + 15.
 
+Lost flits
+----------
+
+A flit at ``linkN_rx_valid`` in cycle T enters the deframer's input register at
+edge T + 1. When link N is DISABLED in cycle T + 1, which is the state that a
+read of LINK_STATUS performed at edge T + 2 returns, the flit is ignored and
+sets ``LINK_STATUS.rx_lost`` at edge T + 2. A read performed at edge T + 3 or
+later returns 1. Every ignored flit sets the bit, initialization codes and the
+flits that arrive while link N waits for its discard included. A flit taken in
+INIT1, INIT2 or RUN never sets it, and an idle cycle never does.
+
+The bit raises no interrupt, so software polls it. A write of 1 to bit 6
+performed at edge C clears it, and a write of 0 leaves it. When an ignored flit
+sets the bit at edge C as well, the set wins (see Concurrent requests). The bit
+is 0 after ``rst_n`` and keeps its value through ``presetn``. When ``rst_n``
+rises in cycle R, the first flit that can set it is the one at
+``linkN_rx_valid`` in cycle R + 2, because the base domain leaves reset
+through its synchronizer.
+
+The state moves with the writes of ``CTRL.link_en[N]`` as given in Concurrent
+requests, so a flit at ``linkN_rx_valid`` in cycle T around a write performed
+at edge P counts as follows. Edge e is the edge at which the discard takes the
+last record of link N from the head (see Queue discard).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - write performed at edge P
+     - flit in cycle T
+     - ``rx_lost``
+   * - clears ``link_en[N]``
+     - P - 1 or earlier
+     - not set, the link takes the flit
+   * - clears ``link_en[N]``
+     - P or later
+     - set at edge T + 2, the first at P + 2
+   * - sets ``link_en[N]`` with nothing left to discard
+     - P - 1 or earlier
+     - set at edge T + 2, the last at P + 1
+   * - sets ``link_en[N]`` with nothing left to discard
+     - P or later
+     - not set, taken in INIT1
+   * - sets ``link_en[N]`` while the discard runs, or at edge e - 1 or e
+     - e - 1 or earlier
+     - set at edge T + 2, the last at e + 1
+   * - sets ``link_en[N]`` while the discard runs, or at edge e - 1 or e
+     - e or later
+     - not set, taken in INIT1
+
+A write at edge e - 1 therefore counts the flit of cycle P = e - 1, which a
+write with nothing left to discard would take. A ``reinit[N]`` written with the
+clear, link N in RUN, moves link N to INIT1 at edge P itself, so the flit of
+cycle P - 1 is neither taken nor counted: its frame is discarded (see
+Concurrent requests) and the bit stays 0. Flits from cycle P on set the bit as
+for a clear alone, since link N is DISABLED from edge P + 1 in both cases. A
+clear written while link N waits leaves it DISABLED, so every flit keeps
+setting the bit.
+
+A link whose peer was enabled first is DISABLED while the peer sends its
+initialization codes, and a peer in RUN sends bounds while this end's base
+domain is in reset, so the bit can read 1 after a normal bring-up. Software
+clears it once both ends are in RUN, and from then on a 1 means that frames
+were lost.
+
 Concurrent requests
 ===================
 
@@ -352,6 +436,10 @@ Concurrent requests
    * - W1C write to IRQ_STATUS, OVERFLOW or LINK_STATUS.dropped at the edge
        where hardware sets the same bit
      - the bit stays set
+   * - W1C write to LINK_STATUS.rx_lost performed at edge C, with an ignored
+       flit at ``linkN_rx_valid`` in cycle C - 2
+     - the bit stays set. The clear removes only the sets of flits up to
+       cycle C - 3, and a flit in cycle C - 1 sets the bit again at edge C + 1
    * - STAMP_CMD and STAMP_ADJUST in one cycle
      - cannot occur, the bridge performs one access per request
    * - STAMP_CMD then STAMP_ADJUST, or the reverse, in consecutive transfers

@@ -157,7 +157,7 @@ The models needed the following rules, which the specification must state.
 2. An end in INIT2 that receives INIT2 after sending one sends one more INIT2 as its next flit, then enters RUN and starts its grant. An end in RUN that receives INIT2 clears its credit count and stays in RUN without a reply.
 3. No credit pulse is sent in a cycle in which the same end sends an initialization flit, because the peer clears its credit count on that flit and would lose the pulse.
 4. Entering RUN loads the credit-return counter with the free entries. It is not added to the count that the counter held, since records released during initialization are already free entries.
-5. A deframer outside RUN discards frame flits without a flag. Records that reach a framer outside RUN are discarded. The model keeps records already in the framer's buffer and sends them after the next initialization, whereas the design flushes the buffer when the link leaves RUN and sets LINK_STATUS.dropped. The model's rule is the stricter case for credit ownership, since it carries more records across the initialization, so its result holds for the design too.
+5. A deframer outside RUN discards frame flits, and a DISABLED one sets LINK_STATUS.rx_lost for each, which the protocol model does not track. Records that reach a framer outside RUN are discarded. The model keeps records already in the framer's buffer and sends them after the next initialization, whereas the design flushes the buffer when the link leaves RUN and sets LINK_STATUS.dropped. The model's rule is the stricter case for credit ownership, since it carries more records across the initialization, so its result holds for the design too.
 6. The order-bit table is updated at each edge as follows. The winner's new head takes its next-against-head bits. Every other link's next-against-head bit toward the winner takes the next-against-next bit. Bits of an entry entering the next slot are compared as it enters. A head that filled from empty gets its bits compared in the following cycle, in which no release can take place.
 7. Records of one link with equal stamps are released in queue order.
 8. A link whose ``CTRL.link_en[N]`` is set again returns to the member mask only once the discard has emptied its queue. Records still in the queue when the member bit returns would take part at once, before the horizon is valid again, so release would not stop, and they could leave after records released while the link was out. The design keeps this wait in hardware. An interlock holds the link's effective enable low while the discard still has a record in the queue, the read stages or the head, and a write of 1 takes effect at the edge after the discard takes the last record (CETU core specification, Discard and re-enable). The interlock replaces the earlier rule under which software kept ``link_en`` at 0 for at least 300 cycles. It needs two writes of ``CTRL`` to be performed at least three edges apart, because a frame committed after the clear reaches the pending bit two edges after the write and the merge's copy of it one edge later. The bridge keeps them at least 17 cycles apart.

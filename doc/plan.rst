@@ -116,7 +116,9 @@ the same edge. A queue is full when it holds ``CAPTURE_DEPTH`` entries at the
 start of the cycle. A record that order select issues in the same cycle does
 not make room. A full queue drops the edge and sets ``OVERFLOW[d]`` and the
 overflow interrupt cause. This is the only place where an edge can be lost
-while the links are up.
+while its domain keeps a link. A record that order select issues after
+``DOMAIN_LINKS`` took every link of its domain goes to no link and is lost
+without a flag (see Known hazards).
 
 Order select
 ------------
@@ -294,7 +296,9 @@ is the one at the ``rx`` pins in the cycle that ends at P. A tail there still
 commits its frame. A boundary word there is still written, and the write
 pointer moves at edge P + 2. The link is DISABLED from edge P + 1, the
 partial frame is dropped, and the write pointer returns to the commit pointer
-at edge P + 3.
+at edge P + 3. Every later flit is ignored while the link stays DISABLED and
+sets ``LINK_STATUS.rx_lost``, with the cycles given in the interface manual
+(Lost flits).
 
 ===========================  ================================================
 event                        cycles after the flit is at the ``rx`` pins
@@ -517,8 +521,8 @@ after the state is entered.
 state     sends                                      leaves on
 ========  =========================================  =========================
 DISABLED  nothing, grants no credit, ignores flits   ``CTRL.link_en[N]`` set,
-                                                     to INIT1 once the discard
-                                                     of its queue has ended
+          and flags them in                          to INIT1 once the discard
+          ``LINK_STATUS.rx_lost``                    of its queue has ended
 INIT1     INIT1 every 4th cycle                      a received INIT1 or INIT2
                                                      once one INIT1 was sent,
                                                      to INIT2
@@ -826,8 +830,8 @@ edge has an enable equal to its load condition before the gates (``make
 gate-proofs``).
 
 The register banks hold only configuration that software writes. Status,
-interrupt, overflow and dropped bits, which hardware sets, stay on the free
-clock. Each bank enable is the base domain's decode of the synchronized
+interrupt, overflow, dropped and rx_lost bits, which hardware sets, stay on the
+free clock. Each bank enable is the base domain's decode of the synchronized
 request and the held address, as in earlier releases. Of each peer's horizon
 only the 40-bit stamp is gated, and its valid bit, with its clears on an
 initialization code, a disable and the stale rule, stays on the free clock.
@@ -1207,11 +1211,23 @@ Known hazards
   since the link was last disabled, and otherwise holds replay on every chip
   of the system first.
 * A link disabled at one end only leaves the peer in RUN. The peer's frames
-  are ignored here and lost without a flag at this end, the peer gets no
+  are ignored and lost here, which ``LINK_STATUS.rx_lost`` shows at this end.
+  The bit raises no interrupt, so software must poll it. The peer gets no
   credit and no bound, and once its credits are used its framer holds back
-  every record of the domains mapped to the link. A link is therefore taken
-  down on both ends: first removed from ``DOMAIN_LINKS`` on both chips, then
-  ``link_en`` cleared on both.
+  every record of the domains mapped to the link. A link is therefore still
+  taken down on both ends: first removed from ``DOMAIN_LINKS`` on both chips,
+  then ``link_en`` cleared on both. The peer's bounds between the two clears
+  of ``link_en`` set the bit too, so software clears it once both ends are
+  down. Bringing a link up also sets it at the end enabled second, from the
+  first end's initialization codes, and a reset of one chip's base domain
+  sets it from the peer's bounds, so software clears it once both ends are in
+  RUN and reads it as a sign of lost frames only from then on.
+* Records of a domain still waiting in the capture queue when ``DOMAIN_LINKS``
+  takes the domain's last link away are issued to no link. CAPTURED counts
+  them, no LINK_TX_RECORDS does, and no bit is set. Up to 16 times
+  ``CAPTURE_DEPTH`` records can be lost so, and more while a framer is not
+  ready. Software removes a domain's last link only after clearing the domain
+  in ``DOMAIN_EN`` and seeing the link's LINK_TX_RECORDS stop moving.
 * The stamp counter fans out to every domain queue and the fanout limit of 8
   binds. The counter is replicated near the queues.
 * Hold on the 128 receive data bits at the fast corner, with a minimum input

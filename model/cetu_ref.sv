@@ -3,6 +3,19 @@ package cetu_ref;
   localparam int QUEUE_ENTRIES = 256;
   localparam int LATENCY_BOUND = 8;
 
+  // ID: part, major version, revision 1 from release 1.3, CAPTURE_DEPTH
+  localparam logic [15:0] ID_PART = 16'hCE70;
+  localparam logic [7:0] ID_MAJOR = 8'h01;
+  localparam logic [1:0] ID_REVISION = 2'h1;
+
+  // link state as LINK_STATUS.rx_lost judges a flit by it, and the value of a read that the writes around
+  // it leave open
+  localparam int STATE_TAKES = 0;
+  localparam int STATE_DISABLED = 1;
+  localparam int STATE_UNKNOWN = 2;
+  localparam int LOST_OPEN = 2;
+  localparam longint NEVER = -(64'sd1 <<< 60);
+
   typedef struct packed {
     logic [39:0] stamp;
     logic [3:0] domain;
@@ -71,6 +84,10 @@ package cetu_ref;
     return $sformatf("stamp %010h domain %0d pol %0d bnd %08h", rec.stamp, rec.domain, rec.polarity, rec.bnd);
   endfunction
 
+  function automatic logic [31:0] id_value(int depth);
+    return {ID_PART, ID_MAJOR, ID_REVISION, 2'd0, 4'(depth)};
+  endfunction
+
   // release scoreboard: what every peer has committed and promised at the DUT pins
   class cetu_ref_board;
 
@@ -120,6 +137,18 @@ package cetu_ref;
     longint replay_change;
     longint replay_doubts[$];
 
+    // LINK_STATUS.rx_lost: the link state by edge, the valid flits at the design's rx pins by cycle, and the
+    // W1C writes of the bit, each performed at an edge from clear_first to clear_last
+    longint state_from[4][$];
+    int state_value[4][$];
+    longint state_origin[4][$];
+    longint state_open[4];
+    longint lost_flits[4][$];
+    longint old_sure[4];
+    longint old_maybe[4];
+    longint clear_first[4][$];
+    longint clear_last[4][$];
+
     function new();
       last_stamp = 40'h0;
       for (int link = 0; link < 4; link++) begin
@@ -127,6 +156,128 @@ package cetu_ref;
         released_commit[link] = -1;
         valid_since[link] = -1;
         discard_end[link] = -1;
+        state_from[link].push_back(NEVER);
+        state_value[link].push_back(STATE_DISABLED);
+        state_origin[link].push_back(NEVER);
+        state_open[link] = -1;
+        old_sure[link] = NEVER;
+        old_maybe[link] = NEVER;
+      end
+    endfunction
+
+    // the state loaded at edge `from` and after, as a write performed at edge `origin` makes it. it replaces
+    // what earlier writes made of the edges from there on, and goes before what later writes, learned first,
+    // made of the later edges.
+    function void lost_state(int link, longint from, int value, longint origin);
+      int place;
+      for (int index = state_from[link].size() - 1; index >= 1; index--)
+        if (state_from[link][index] >= from && state_origin[link][index] <= origin) begin
+          state_from[link].delete(index);
+          state_value[link].delete(index);
+          state_origin[link].delete(index);
+        end
+      place = state_from[link].size();
+      while (place > 1 && (state_from[link][place - 1] > from ||
+                           state_from[link][place - 1] == from && state_origin[link][place - 1] > origin))
+        place--;
+      state_from[link].insert(place, from);
+      state_value[link].insert(place, value);
+      state_origin[link].insert(place, origin);
+      while (state_from[link].size() > 2 && state_from[link][1] + 4000 < now) begin
+        void'(state_from[link].pop_front());
+        void'(state_value[link].pop_front());
+        void'(state_origin[link].pop_front());
+      end
+    endfunction
+
+    function int state_at(int link, longint loaded);
+      if (state_open[link] >= 0 && loaded >= state_open[link])
+        return STATE_UNKNOWN;
+      for (int index = state_from[link].size() - 1; index >= 0; index--)
+        if (state_from[link][index] <= loaded)
+          return state_value[link][index];
+      return STATE_DISABLED;
+    endfunction
+
+    // a flit at the pins in cycle T is in the input register in cycle T + 1 and sets the bit at edge T + 2.
+    // a flit 2000 cycles old, older than any state learned late, is kept only as the last set it can have made.
+    function void lost_flit(int link, longint pin_cycle);
+      longint old_cycle;
+      lost_flits[link].push_back(pin_cycle);
+      while (lost_flits[link][0] + 2000 < pin_cycle) begin
+        old_cycle = lost_flits[link].pop_front();
+        case (state_at(link, old_cycle + 1))
+          STATE_DISABLED: begin
+            old_sure[link] = old_cycle + 2;
+            old_maybe[link] = old_cycle + 2;
+          end
+          STATE_UNKNOWN: old_maybe[link] = old_cycle + 2;
+          default: ;
+        endcase
+      end
+    endfunction
+
+    // a write of 1 to bit 6, and the clears that it follows for sure are dropped
+    function void lost_clear(int link, longint first, longint last);
+      for (int index = clear_first[link].size() - 1; index >= 0; index--)
+        if (clear_last[link][index] <= first) begin
+          clear_first[link].delete(index);
+          clear_last[link].delete(index);
+        end
+      clear_first[link].push_back(first);
+      clear_last[link].push_back(last);
+    endfunction
+
+    // what a read performed at an edge from first to last returns: the bit as set and cleared at the edges
+    // before, 1 when some flit set it for sure after the latest clear it may follow, 0 when no flit can have
+    // set it after the earliest clear it surely follows, and LOST_OPEN otherwise
+    function int lost_expected(int link, longint first, longint last);
+      longint latest;
+      longint earliest;
+      longint candidate;
+      longint set_edge;
+      int state;
+      bit sure;
+      bit maybe;
+      bit all_sure;
+      bit any_maybe;
+      all_sure = 1;
+      any_maybe = 0;
+      for (longint read = first; read <= last; read++) begin
+        latest = NEVER;
+        earliest = NEVER;
+        foreach (clear_first[link][index]) begin
+          candidate = clear_last[link][index] < read - 1 ? clear_last[link][index] : read - 1;
+          if (clear_first[link][index] <= read - 1 && latest < candidate)
+            latest = candidate;
+          if (clear_last[link][index] <= read - 1 && earliest < clear_first[link][index])
+            earliest = clear_first[link][index];
+        end
+        sure = old_sure[link] != NEVER && old_sure[link] >= latest && old_sure[link] <= read - 1;
+        maybe = old_maybe[link] != NEVER && old_maybe[link] >= earliest && old_maybe[link] <= read - 1;
+        foreach (lost_flits[link][index]) begin
+          set_edge = lost_flits[link][index] + 2;
+          if (set_edge > read - 1)
+            break;
+          state = state_at(link, set_edge - 1);
+          if (state == STATE_DISABLED && set_edge >= latest)
+            sure = 1;
+          if (state != STATE_TAKES && set_edge >= earliest)
+            maybe = 1;
+        end
+        all_sure &= sure;
+        any_maybe |= maybe;
+      end
+      return all_sure ? 1 : any_maybe ? LOST_OPEN : 0;
+    endfunction
+
+    // rst_n clears the bit while it is low, and after its rise in cycle R the first flit that counts is the
+    // one at the pins in cycle R + 2, which sets the bit at edge R + 4
+    function void reset_released(longint cycle);
+      for (int link = 0; link < 4; link++) begin
+        clear_first[link].delete();
+        clear_last[link].delete();
+        lost_clear(link, cycle + 4, cycle + 4);
       end
     endfunction
 
@@ -273,6 +424,7 @@ package cetu_ref;
         settling[link] = 1;
         requested[link] = links[link];
         invalidate(link);
+        lost_state(link, now, STATE_UNKNOWN, now);
       end
       if (replay_en != replay_requested) begin
         replay_settling = 1;
@@ -314,6 +466,15 @@ package cetu_ref;
         discarded[link].delete();
         discard_cycle[link].delete();
         dropped_since[link] = 0;
+        // rx_lost is held at 0 until reset_released gives the release, and the links are DISABLED
+        lost_flits[link].delete();
+        old_sure[link] = NEVER;
+        old_maybe[link] = NEVER;
+        clear_first[link].delete();
+        clear_last[link].delete();
+        lost_clear(link, now, -NEVER);
+        state_open[link] = -1;
+        lost_state(link, now, STATE_DISABLED, now);
       end
       replay = 0;
       replay_requested = 0;
@@ -450,6 +611,7 @@ package cetu_ref;
       leave_open[link] = 1;
       leave_doubts[link].delete();
       own_releases[link].delete();
+      state_open[link] = now;
     endfunction
 
     // that write was performed at edge `performed`: the link is out of the rule from decision performed + 1,
@@ -460,6 +622,8 @@ package cetu_ref;
       int index;
       member_change(link, performed + 1, 0);
       leave_open[link] = 0;
+      state_open[link] = -1;
+      lost_state(link, performed + 1, STATE_DISABLED, performed);
       for (int item = 0; item < leave_doubts[link].size(); item++)
         if (member_at(link, leave_doubts[link][item]))
           fail($sformatf("release decided in cycle %0d breaks the rule of link %0d, whose link_en was cleared at edge %0d",
@@ -491,12 +655,14 @@ package cetu_ref;
         invalidate(link);
     endfunction
 
-    // the link enters INIT1 at edge `entered` and is a member for decisions from then on
-    function void join_at(int link, longint entered);
+    // the link enters INIT1 at edge `entered` and is a member for decisions from then on. `performed` is the
+    // edge of the write that set link_en, at entered - 1 or before.
+    function void join_at(int link, longint entered, longint performed = -1);
       if (!exact[link])
         member_change(link, 0, in_rule[link]);
       exact[link] = 1;
       member_change(link, entered, 1);
+      lost_state(link, entered, STATE_TAKES, performed < 0 ? entered - 1 : performed);
       requested[link] = 1;
       settling[link] = 0;
       valid_since[link] = -1;
@@ -515,7 +681,7 @@ package cetu_ref;
         if (old_value[4 + link] && !value[4 + link])
           leave_opens(link);
         if (!old_value[4 + link] && value[4 + link])
-          join_at(link, performed < discard_end[link] ? discard_end[link] + 1 : performed + 1);
+          join_at(link, performed < discard_end[link] ? discard_end[link] + 1 : performed + 1, performed);
       end
       if (old_value[1] != value[1])
         replay_opens(value[1]);
@@ -527,6 +693,9 @@ package cetu_ref;
       int left;
       if (performed == -1) begin
         rule_settles(cycle + 8);
+        for (int link = 0; link < 4; link++)
+          if (old_value[4 + link] != value[4 + link])
+            lost_state(link, cycle + 1, value[4 + link] ? STATE_TAKES : STATE_DISABLED, cycle);
         return;
       end
       if (performed < 0)
@@ -643,6 +812,7 @@ package cetu_ref;
     int lag;
     int write_lag;
     bit writes_known;
+    bit timed;
 
     function new(longint first, longint step);
       first_ps = first;
@@ -671,6 +841,7 @@ package cetu_ref;
             steady = 0;
         lag = int'(performed[0] - performing(setups[0], 0));
         write_lag = lag;
+        timed = steady;
         if (steady)
           return 1;
       end

@@ -134,6 +134,7 @@ module cetu
   logic [3:0] horizon_valid;
   logic [3:0][23:0] init_offset;
   logic [3:0][3:0] rx_records;
+  logic [3:0] flit_ignored;
 
   // east: capture and order select
 
@@ -324,7 +325,8 @@ module cetu
       .queue_full(queue_full[link]),
       .bound_valid(bound_valid[link]),
       .bound_value(bound_value[link]),
-      .rx_records(rx_records[link])
+      .rx_records(rx_records[link]),
+      .flit_ignored(flit_ignored[link])
     );
 
     cetu_link_queue u_queue (
@@ -509,7 +511,8 @@ module cetu
     .horizon(horizon),
     .horizon_valid(horizon_valid),
     .init_offset(init_offset),
-    .rx_records(rx_records)
+    .rx_records(rx_records),
+    .flit_ignored(flit_ignored)
   );
 
 endmodule

@@ -44,8 +44,12 @@ module cetu_regs #(
   input  logic [3:0][39:0] horizon,
   input  logic [3:0] horizon_valid,
   input  logic [3:0][23:0] init_offset,
-  input  logic [3:0][3:0] rx_records
+  input  logic [3:0][3:0] rx_records,
+  input  logic [3:0] flit_ignored
 );
+
+  // ID[7:6], the revision: 0 up to release 1.2.1, 1 from release 1.3, which adds LINK_STATUS.rx_lost
+  localparam logic [1:0] ID_REVISION = 2'd1;
 
   // request and bridge state from pclk
   logic request_sync;
@@ -320,6 +324,8 @@ module cetu_regs #(
   logic [15:0] overflow_clear;
   logic [3:0] dropped_status;
   logic [3:0] dropped_clear;
+  logic [3:0] rx_lost;
+  logic [3:0] rx_lost_clear;
 
   assign irq_set = {|overflow_set, gap_err, proto_err, crc_err};
   assign irq_clear = write_irq_status ? bus_wdata[12:0] : 13'd0;
@@ -327,6 +333,7 @@ module cetu_regs #(
 
   for (genvar n = 0; n < 4; n++) begin : g_dropped_clear
     assign dropped_clear[n] = write_link_status[n] && bus_wdata[4];
+    assign rx_lost_clear[n] = write_link_status[n] && bus_wdata[6];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -340,6 +347,15 @@ module cetu_regs #(
       overflow <= (overflow & ~overflow_clear) | overflow_set;
       dropped_status <= (dropped_status & ~dropped_clear) | dropped;
       irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  // flits lost on a DISABLED link, release 1.3: on flops of their own, as the metal-only change places them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_lost <= 4'd0;
+    end else begin
+      rx_lost <= (rx_lost & ~rx_lost_clear) | flit_ignored;
     end
   end
 
@@ -436,7 +452,7 @@ module cetu_regs #(
 
   always_comb begin
     case (bus_addr[2:0])
-      3'd0: link_value = {23'd0, horizon_valid[link_index], 2'd0, link_waiting, dropped_status[link_index], 2'd0, link_state[link_index]};
+      3'd0: link_value = {23'd0, horizon_valid[link_index], 1'd0, rx_lost[link_index], link_waiting, dropped_status[link_index], 2'd0, link_state[link_index]};
       3'd1: link_value = {23'd0, tx_credits[link_index]};
       3'd2: link_value = horizon[link_index][31:0];
       3'd3: link_value = {24'd0, horizon[link_index][39:32]};
@@ -452,7 +468,7 @@ module cetu_regs #(
     mapped = 1'b1;
     if (global_space) begin
       case (bus_addr[3:0])
-        4'h0: read_value = {28'hCE70_010, 4'(CAPTURE_DEPTH)};
+        4'h0: read_value = {24'hCE70_01, ID_REVISION, 2'd0, 4'(CAPTURE_DEPTH)};
         4'h1: read_value = {24'd0, link_en, 2'd0, replay_en, capture_en};
         4'h2: read_value = {19'd0, irq_status};
         4'h3: read_value = {19'd0, irq_enable};

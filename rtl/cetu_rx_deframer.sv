@@ -26,7 +26,8 @@ module cetu_rx_deframer
   input  logic queue_full,
   output logic bound_valid,
   output logic [39:0] bound_value,
-  output logic [3:0] rx_records
+  output logic [3:0] rx_records,
+  output logic flit_ignored
 );
 
   typedef enum logic [2:0] {
@@ -69,6 +70,9 @@ module cetu_rx_deframer
   logic running;
 
   assign enabled = link_state != LINK_DISABLED;
+
+  // a valid flit in the input register of a DISABLED link is ignored, and LINK_STATUS.rx_lost records it
+  assign flit_ignored = flit_valid && !enabled;
   assign running = (link_state == LINK_RUN) && !error_hold;
 
   // flit decode at a frame start

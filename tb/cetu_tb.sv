@@ -195,6 +195,10 @@ module cetu_tb;
   bit log_releases;
   longint release_cycles[$];
 
+  // flits of no frame forced onto a silent link's rx pins, by cycle
+  localparam logic [31:0] PLANTED_FLIT = 32'h0000_0000;
+  longint planted[4][$];
+
   // figures and counters since the last rst_n
   int window_left;
   int window_count;
@@ -222,6 +226,15 @@ module cetu_tb;
 
     for (int link = 0; link < 4; link++) begin
       peer[link].step(cycle, tx_data[link], tx_valid[link] === 1'b1, rx_credit[link] === 1'b1, data, valid, credit);
+      if (planted[link].size() > 0 && planted[link][0] == cycle) begin
+        void'(planted[link].pop_front());
+        if (valid)
+          fail($sformatf("link %0d: flit planted in cycle %0d over one of its peer", link, cycle));
+        data = PLANTED_FLIT;
+        valid = 1;
+      end
+      if (valid)
+        board.lost_flit(link, cycle);
       rx_data[link] <= data;
       rx_valid[link] <= valid;
       tx_credit[link] <= credit;
@@ -529,8 +542,8 @@ module cetu_tb;
   task automatic check_id();
     logic [31:0] value;
     read_reg(REG_ID, value);
-    if (value[31:4] != 28'hCE7_0010 || value[3:0] < 1 || value[3:0] > 3)
-      fail($sformatf("ID reads %08h", value));
+    if (value != id_value(int'(value[3:0])) || value[3:0] < 1 || value[3:0] > 3)
+      fail($sformatf("ID reads %08h, expected %08h", value, id_value(int'(value[3:0]))));
   endtask
 
   function automatic void configure_defaults();
@@ -1288,14 +1301,30 @@ module cetu_tb;
     board.dropped_cleared(link);
   endtask
 
-  // state, dropped as the model expects it, and horizon_valid
+  // rx_lost of the LINK_STATUS read that started in cycle `started` and has just completed, at its performing
+  // edge once the bridge is timed
+  function automatic int lost_read(int link, longint started);
+    longint performed;
+    if (!bridge.timed)
+      return board.lost_expected(link, started + 1, cycle);
+    performed = bridge.performing(apb_setup_edge, 0);
+    return board.lost_expected(link, performed, performed);
+  endfunction
+
+  // state, dropped and rx_lost as the model expects them, and horizon_valid
   task automatic check_status(int link, logic [1:0] state, bit horizon_valid, string where);
     logic [31:0] value;
     logic [31:0] expected;
-    expected = {23'h0, horizon_valid, 3'h0, board.dropped_expected(link), 2'h0, state};
+    logic [31:0] mask;
+    longint started;
+    int lost;
+    started = cycle;
     read_reg(link_reg(link, LINK_STATUS), value);
-    if ((value & 32'h113) != expected)
-      fail($sformatf("%s: link %0d LINK_STATUS %08h, expected %08h", where, link, value & 32'h113, expected));
+    lost = lost_read(link, started);
+    expected = {23'h0, horizon_valid, 1'b0, lost == 1, 1'b0, board.dropped_expected(link), 2'h0, state};
+    mask = lost == LOST_OPEN ? 32'h113 : 32'h153;
+    if ((value & mask) != expected)
+      fail($sformatf("%s: link %0d LINK_STATUS %08h, expected %08h", where, link, value & mask, expected));
   endtask
 
   // a link taken out of the rule after its domains were routed elsewhere, with its peer's software doing the
@@ -1615,6 +1644,7 @@ module cetu_tb;
   bit case_enables[$];
   longint status_edges[$];
   logic [31:0] status_values[$];
+  int status_lost[$];
   longint credit_edges[$];
   logic [31:0] credit_values[$];
   longint clear_edges[$];
@@ -1848,6 +1878,7 @@ module cetu_tb;
     read_reg(link_reg(TOGGLED, LINK_STATUS), value);
     status_edges.push_back(bridge.performing(apb_setup_edge, 0));
     status_values.push_back(value);
+    status_lost.push_back(board.lost_expected(TOGGLED, status_edges[$], status_edges[$]));
   endtask
 
   task automatic read_status_at(longint setup);
@@ -1863,10 +1894,12 @@ module cetu_tb;
     credit_values.push_back(value);
   endtask
 
-  task automatic clear_status();
-    write_reg(link_reg(TOGGLED, LINK_STATUS), 32'h10);
+  task automatic clear_status(logic [31:0] value);
+    write_reg(link_reg(TOGGLED, LINK_STATUS), value);
     clear_edges.push_back(bridge.performing(apb_setup_edge, 1));
     board.dropped_cleared(TOGGLED);
+    if (value[6])
+      board.lost_clear(TOGGLED, clear_edges[$], clear_edges[$]);
   endtask
 
   // link_en of the toggled link as CTRL holds it in a cycle
@@ -1967,6 +2000,10 @@ module cetu_tb;
         mask[4] = 1;
         expected[4] = sure;
       end
+      if (status_lost[index] != LOST_OPEN) begin
+        mask[6] = 1;
+        expected[6] = status_lost[index] == 1;
+      end
       if ((value & mask) != (expected & mask))
         fail($sformatf("%s: LINK_STATUS read at edge %0d gives %08h, expected %08h under %08h (enter %0d, clear %0d, last discard %0d)",
                        case_name, status_edges[index], value, expected, mask, enter, case_clear, case_last_discard));
@@ -2040,6 +2077,7 @@ module cetu_tb;
     case_enables.delete();
     status_edges.delete();
     status_values.delete();
+    status_lost.delete();
     credit_edges.delete();
     credit_values.delete();
     clear_edges.delete();
@@ -2050,7 +2088,7 @@ module cetu_tb;
       values = '{ctrl_next(4'hF, replay)};
       ctrl_probed(values, -1);
     end
-    clear_status();
+    clear_status(32'h50);
     read_status();
 
     // the nearest distances that the bridge reaches: above the gap, or a queue that puts e where wanted.
@@ -2174,7 +2212,7 @@ module cetu_tb;
       case (step)
         0: check_reg(REG_CTRL, ctrl_value, 32'hFFF);
         1: read_credits();
-        3: clear_status();
+        3: clear_status(32'h10);
         default: read_status();
       endcase
     end
@@ -2195,7 +2233,7 @@ module cetu_tb;
       wait_base(10);
     if (watch_init >= 0 && cycle < watch_init + 40)
       wait_base(int'(watch_init + 40 - cycle));
-    clear_status();
+    clear_status(32'h50);
     while (watch_credits.size() == 0 && cycle < watch_init + 2000)
       wait_base(10);
     if (watch_credits.size() > 0)
@@ -2976,7 +3014,7 @@ module cetu_tb;
       if (!value[4])
         fail($sformatf("link %0d LINK_STATUS %08h, dropped not set after re-inits under traffic", link, value));
       clear_dropped(link);
-      check_reg(link_reg(link, LINK_STATUS), 32'h3, 32'h13);
+      check_reg(link_reg(link, LINK_STATUS), 32'h3, 32'h53);
     end
   endtask
 
@@ -3009,7 +3047,7 @@ module cetu_tb;
     check_reg(REG_STAMP_PRESET_LO, 32'h0, 32'hFFFF_FFFF);
     check_reg(REG_STAMP_PRESET_HI, 32'h0, 32'hFF);
     for (int link = 0; link < 4; link++) begin
-      check_reg(link_reg(link, LINK_STATUS), 32'h0, 32'h113);
+      check_reg(link_reg(link, LINK_STATUS), 32'h0, 32'h153);
       check_reg(link_reg(link, LINK_CREDITS), 32'h0, 32'h1FF);
       check_reg(link_reg(link, LINK_DELAY), 32'h1, 32'hFF);
     end
@@ -3079,7 +3117,7 @@ module cetu_tb;
 
     // read-only and write-only registers ignore writes, and write-only ones read 0
     write_reg(REG_ID, 32'hFFFF_FFFF);
-    check_full(REG_ID, {28'hCE7_0010, id_depth});
+    check_full(REG_ID, id_value(int'(id_depth)));
     write_reg(REG_STAMP_HI, 32'hFFFF_FFFF);
     check_full(REG_STAMP_HI, 32'h0);
     check_full(REG_STAMP_CMD, 32'h0);
@@ -3209,6 +3247,305 @@ module cetu_tb;
     settle_capture(4'hF);
   endtask
 
+  // LINK_STATUS.rx_lost
+  localparam int LOST_QUEUE = 40;
+
+  function automatic string cycle_text(string base, int offset);
+    if (offset == 0)
+      return base;
+    return $sformatf("%s %s %0d", base, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  task automatic plant(int link, longint at);
+    if (at <= cycle)
+      fail($sformatf("%s: flit for cycle %0d planned in cycle %0d", case_name, at, cycle));
+    planted[link].push_back(at);
+  endtask
+
+  // the bit of one link against the case and the model, the read judged at its performing edge
+  task automatic lost_check(int link, bit expected, string where);
+    logic [31:0] value;
+    longint started;
+    int model;
+    started = cycle;
+    read_reg(link_reg(link, LINK_STATUS), value);
+    model = lost_read(link, started);
+    if (model != int'(expected))
+      fail($sformatf("%s: the model gives rx_lost %0d for link %0d at edge %0d, the case %0d", where, model, link,
+                     bridge.performing(apb_setup_edge, 0), expected));
+    if (value[6] !== expected)
+      fail($sformatf("%s: link %0d LINK_STATUS %08h at edge %0d, rx_lost expected %0d", where, link, value,
+                     bridge.performing(apb_setup_edge, 0), expected));
+  endtask
+
+  task automatic lost_check_at(int link, longint setup, bit expected, string where);
+    wait_setup(setup);
+    lost_check(link, expected, where);
+    expect_setup(setup, "LINK_STATUS read");
+  endtask
+
+  task automatic lost_all(logic [3:0] expected, string where);
+    for (int link = 0; link < 4; link++)
+      lost_check(link, expected[link], where);
+  endtask
+
+  task automatic lost_write(int link, logic [31:0] value);
+    longint performed;
+    write_reg(link_reg(link, LINK_STATUS), value);
+    performed = bridge.performing(apb_setup_edge, 1);
+    if (value[4])
+      board.dropped_cleared(link);
+    if (value[6])
+      board.lost_clear(link, performed, performed);
+  endtask
+
+  task automatic lost_write_at(int link, longint setup, logic [31:0] value);
+    wait_setup(setup);
+    lost_write(link, value);
+    expect_setup(setup, "LINK_STATUS write");
+  endtask
+
+  // link_en of one link written at the next pclk edge, whose performing edge comes back
+  task automatic lost_ctrl(int link, bit enable, output longint performed);
+    longint setup;
+    setup = pclk_last() + 1;
+    performed = bridge.performing(setup, 1);
+    write_ctrl(enable ? ctrl_value | (32'h10 << link) : ctrl_value & ~(32'h10 << link));
+    if (ctrl_edge != performed || apb_setup_edge != setup)
+      fail($sformatf("%s: CTRL write planned at edge %0d performed at %0d", case_name, performed, ctrl_edge));
+  endtask
+
+  // INIT1 entry, from the first INIT1 at the tx pins
+  task automatic lost_watch(int link, longint from);
+    watch_link = link;
+    watch_from = from;
+    watch_init = -1;
+    watch_credits.delete();
+    watch_codes.delete();
+    watch_code_flits.delete();
+  endtask
+
+  task automatic lost_entered(longint enter, string where);
+    for (int waited = 0; waited < 400 && watch_init < 0; waited += 5)
+      wait_base(5);
+    if (watch_init != enter)
+      fail($sformatf("%s: link %0d entered INIT1 at edge %0d, expected %0d", where, watch_link, watch_init, enter));
+    watch_link = -1;
+  endtask
+
+  // a link disabled at this end only while its peer stays in RUN and sends bounds
+  task automatic lost_one_end(int link);
+    longint performed;
+    link_up[link] = 0;
+    capture.active[link] = 0;
+    capture.lenient[link] = 1;
+    capture.flush(link);
+    lost_ctrl(link, 0, performed);
+    wait_base(100);
+    lost_all(4'(1 << link), $sformatf("link %0d disabled at this end", link));
+    peer[link].mute();
+    peer[link].flush_records();
+    wait_base(10);
+    lost_write(link, 32'h10);
+    lost_all(4'(1 << link), $sformatf("link %0d after a write of 0", link));
+    lost_write(link, 32'h40);
+    lost_all(4'h0, $sformatf("link %0d after a write of 1", link));
+  endtask
+
+  // the queue of the toggled link holds LOST_QUEUE records at rest, replay held, then link_en is cleared and set
+  // again `distance` cycles later, during the discard or at e - 1, with a flit in cycle e + `offset`
+  task automatic lost_waiting(int distance, int offset, string where);
+    longint clear_setup;
+    longint set_setup;
+    longint performed;
+    longint last;
+    logic [39:0] stamp;
+    int entries [4];
+
+    stamp = peer[TOGGLED].floor;
+    for (int index = 0; index < LOST_QUEUE; index++)
+      peer[TOGGLED].push(stamp + 40'(index), 4'($urandom_range(15)), 1'($urandom_range(1)), $urandom());
+    wait_held(TOGGLED, LOST_QUEUE, 1500);
+    expect_held(TOGGLED, LOST_QUEUE, where);
+    hold_peer(TOGGLED);
+    lost_write(TOGGLED, 32'h50);
+
+    setup_pair(pclk_last() + 3, distance, 1, clear_setup, set_setup);
+    wait_setup(clear_setup);
+    lost_ctrl(TOGGLED, 0, performed);
+    peer[TOGGLED].mute();
+    peer[TOGGLED].flush_records();
+    last = board.discard_end[TOGGLED];
+    if (last != performed + 1 + LOST_QUEUE)
+      fail($sformatf("%s: last discard at edge %0d after a clear at %0d, expected %0d", where, last, performed,
+                     performed + 1 + LOST_QUEUE));
+    plant(TOGGLED, last + offset);
+    lost_watch(TOGGLED, performed + 3);
+    wait_setup(set_setup);
+    lost_ctrl(TOGGLED, 1, performed);
+    lost_entered(last + 1, where);
+    wait_base(10);
+    lost_check(TOGGLED, offset < 0, where);
+
+    entries[TOGGLED] = peer[TOGGLED].run_entries;
+    peer[TOGGLED].hold_tx = 0;
+    peer[TOGGLED].hold_bounds = 0;
+    peer[TOGGLED].enable();
+    wait_rerun(4'(1 << TOGGLED), entries, 2000);
+    lost_check(TOGGLED, offset < 0, $sformatf("%s, back in RUN", where));
+  endtask
+
+  task automatic test_lost();
+    longint setup;
+    longint planned;
+    longint performed;
+    int distance;
+    int entries [4];
+
+    case_name = "rx_lost";
+    if (!link_up[0] && !link_up[1] && !link_up[2] && !link_up[3]) begin
+      align_peers(0);
+      bring_up(4'hF);
+    end
+    traffic(30);
+    fpga_sparse(16'hFFFF, 20, 40);
+    calibrate_bridge();
+    exact_rule = 1;
+    wait_base(400);
+    lost_all(4'h0, "every link through INIT1 and INIT2 into RUN, with traffic");
+
+    // each link on its own, its peer in RUN sending bounds, and back in RUN through INIT1 and INIT2
+    fpga_quiet();
+    traffic(0);
+    wait_drained(3000);
+    for (int link = 0; link < 4; link++) begin
+      lost_one_end(link);
+      enable_links(4'(1 << link), ctrl_value | (32'h10 << link));
+      settle_capture(4'(1 << link));
+      lost_all(4'h0, $sformatf("link %0d back in RUN", link));
+    end
+
+    // the toggled link disabled, its peer silent
+    link_up[TOGGLED] = 0;
+    capture.active[TOGGLED] = 0;
+    capture.lenient[TOGGLED] = 1;
+    capture.flush(TOGGLED);
+    peer[TOGGLED].hold_tx = 1;
+    peer[TOGGLED].hold_bounds = 1;
+    lost_ctrl(TOGGLED, 0, performed);
+    peer[TOGGLED].mute();
+    peer[TOGGLED].flush_records();
+    peer[TOGGLED].design_restarted();
+    wait_base(20);
+    lost_write(TOGGLED, 32'h50);
+    lost_check(TOGGLED, 0, "toggled link silent");
+
+    // a flit in cycle T sets the bit at edge T + 2: reads at T + 2 and T + 3
+    for (int offset = 2; offset <= 3; offset++) begin
+      setup = pclk_last() + 2;
+      plant(TOGGLED, bridge.performing(setup, 0) - offset);
+      lost_check_at(TOGGLED, setup, offset == 3, $sformatf("read at edge T + %0d", offset));
+      wait_base(10);
+      lost_write(TOGGLED, 32'h40);
+    end
+
+    // a write of 1 at edge C against a flit in cycle C - 3, C - 2 and C - 1, and a write of 0 at C against
+    // one in C - 3
+    for (int offset = 3; offset >= 0; offset--) begin
+      setup = pclk_last() + 2;
+      plant(TOGGLED, bridge.performing(setup, 1) - (offset == 0 ? 3 : offset));
+      lost_write_at(TOGGLED, setup, offset == 0 ? 32'h10 : 32'h40);
+      wait_base(10);
+      lost_check(TOGGLED, offset != 3, offset == 0 ? "write of 0 at C, flit in C - 3" :
+                 $sformatf("write of 1 at C, flit in %s", cycle_text("C", -offset)));
+      lost_write(TOGGLED, 32'h40);
+    end
+
+    // link_en set at edge P with nothing to discard, with a flit in cycle P - 2 to P + 1
+    for (int offset = -2; offset <= 1; offset++) begin
+      setup = pclk_last() + 1;
+      planned = bridge.performing(setup, 1);
+      plant(TOGGLED, planned + offset);
+      lost_watch(TOGGLED, cycle);
+      lost_ctrl(TOGGLED, 1, performed);
+      lost_entered(performed + 1, $sformatf("link_en set, flit in %s", cycle_text("P", offset)));
+      wait_base(10);
+      lost_check(TOGGLED, offset < 0, $sformatf("link_en set, flit in %s", cycle_text("P", offset)));
+
+      // link_en cleared at edge P from INIT1, the same flits
+      wait_base(20);
+      lost_write(TOGGLED, 32'h40);
+      setup = pclk_last() + 1;
+      planned = bridge.performing(setup, 1);
+      plant(TOGGLED, planned + offset);
+      lost_ctrl(TOGGLED, 0, performed);
+      peer[TOGGLED].design_restarted();
+      wait_base(10);
+      lost_check(TOGGLED, offset >= 0, $sformatf("link_en cleared, flit in %s", cycle_text("P", offset)));
+      lost_write(TOGGLED, 32'h40);
+    end
+
+    // link_en set while the discard runs, with flits in cycles e - 1 and e, and set at edge e - 1 itself
+    entries[TOGGLED] = peer[TOGGLED].run_entries;
+    peer[TOGGLED].hold_tx = 0;
+    peer[TOGGLED].hold_bounds = 0;
+    lost_watch(TOGGLED, cycle);
+    lost_ctrl(TOGGLED, 1, performed);
+    lost_entered(performed + 1, "toggled link back");
+    peer[TOGGLED].enable();
+    wait_rerun(4'(1 << TOGGLED), entries, 2000);
+    write_ctrl(ctrl_value & ~32'h2);
+    distance = 24;
+    while (!bridge.reachable(distance))
+      distance++;
+    lost_waiting(distance, -1, "link_en set during the discard, flit in e - 1");
+    lost_waiting(distance, 0, "link_en set during the discard, flit in e");
+    if (!bridge.reachable(LOST_QUEUE))
+      fail($sformatf("the bridge places no writes %0d cycles apart", LOST_QUEUE));
+    lost_waiting(LOST_QUEUE, -1, "link_en set at e - 1, flit in e - 1");
+    lost_waiting(LOST_QUEUE, 0, "link_en set at e - 1, flit in e");
+    write_ctrl(ctrl_value | 32'h2);
+    link_up[TOGGLED] = 1;
+    up_since[TOGGLED] = cycle;
+    settle_capture(4'(1 << TOGGLED));
+
+    // presetn leaves the bit, set here on link 3
+    lost_one_end(3);
+    plant(3, cycle + 5);
+    wait_base(20);
+    lost_check(3, 1, "link 3 before presetn");
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    wait_base(40);
+    lost_check(3, 1, "link 3 after presetn");
+
+    // rst_n clears it, and after its rise in cycle R a flit in cycle R + 1 is not taken and one in R + 2 is
+    for (int link = 0; link < 4; link++) begin
+      peer[link].mute();
+      peer[link].flush_records();
+    end
+    wait_base(20);
+    for (int offset = 1; offset <= 2; offset++) begin
+      base_reset_fall();
+      wait_base(20);
+      @(negedge clk_base);
+      rst_n = 1'b1;
+      board.reset_released(cycle);
+      capture.set_approx(-40'(cycle + 2));
+      configure_defaults();
+      plant(1, cycle + offset);
+      wait_base(60);
+      lost_all(offset == 2 ? 4'b0010 : 4'b0000, $sformatf("after rst_n, flit in %s", cycle_text("R", offset)));
+    end
+  endtask
+
+  // cases that a bench built from this one adds, such as the trial top's
+`ifdef CETU_OWN_CASES
+  `include `CETU_OWN_CASES
+`endif
+
   task automatic run_test();
     start();
     case (test)
@@ -3228,9 +3565,17 @@ module cetu_tb;
       "stale": test_stale();
       "realign": test_realign();
       "regs": test_regs();
+      "regs,rx_lost": begin
+        test_regs();
+        test_lost();
+      end
+      "rx_lost": test_lost();
       "reenable": ;
       default: fail($sformatf("unknown test %s", test));
     endcase
+`ifdef CETU_OWN_CASES
+    own_cases(test);
+`endif
     if (test == "reenable" || test == "members,reenable")
       test_reenable();
     finish_run();

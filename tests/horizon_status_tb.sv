@@ -34,7 +34,7 @@ module horizon_status_tb;
         end
 
   // status checks
-  task automatic check_status(int link, logic [1:0] state, bit horizon_valid, string where);
+  task automatic check_status(int link, logic [1:0] state, bit horizon_valid, bit rx_lost, string where);
     logic [31:0] value;
     read_reg(link_reg(link, LINK_STATUS), value);
     $display("link %0d LINK_STATUS %08h %s", link, value, where);
@@ -44,14 +44,18 @@ module horizon_status_tb;
     if (value[8] !== horizon_valid)
       fail("", $sformatf("%s: link %0d LINK_STATUS %08h, bit 8 horizon_valid %b, expected %b", where, link, value,
                          value[8], horizon_valid));
-    if ((value & ~32'h103) !== 32'h0)
-      fail("", $sformatf("%s: link %0d LINK_STATUS %08h, expected 0 outside state and horizon_valid", where, link,
-                         value));
+    if (value[6] !== rx_lost)
+      fail("", $sformatf("%s: link %0d LINK_STATUS %08h, bit 6 rx_lost %b, expected %b", where, link, value,
+                         value[6], rx_lost));
+    if ((value & ~32'h143) !== 32'h0)
+      fail("", $sformatf("%s: link %0d LINK_STATUS %08h, expected 0 outside state, rx_lost and horizon_valid", where,
+                         link, value));
   endtask
 
-  task automatic check_all(logic [3:0] running, string where);
+  // a disabled link whose peer still runs loses the peer's bounds
+  task automatic check_all(logic [3:0] running, logic [3:0] lost, string where);
     for (int link = 0; link < 4; link++)
-      check_status(link, running[link] ? RUN : DISABLED, running[link], where);
+      check_status(link, running[link] ? RUN : DISABLED, running[link], lost[link], where);
   endtask
 
   task automatic wait_state(int link, logic [1:0] state);
@@ -95,11 +99,11 @@ module horizon_status_tb;
     reset_design();
 
     read_reg(REG_ID, value);
-    if (value[31:4] !== 28'hCE7_0010)
+    if (value[31:4] !== 28'hCE7_0014)
       fail("", $sformatf("ID reads %08h", value));
 
     for (int link = 0; link < 4; link++)
-      check_status(link, DISABLED, 0, "after reset");
+      check_status(link, DISABLED, 0, 0, "after reset");
 
     // bring-up of links 0 and 1
     for (int link = 0; link < 4; link++)
@@ -117,18 +121,18 @@ module horizon_status_tb;
     for (int link = 0; link < 4; link++)
       if (RUNNING[link])
         check_horizon_moves(link);
-    check_all(RUNNING, "links 0 and 1 in RUN");
+    check_all(RUNNING, 4'b0000, "links 0 and 1 in RUN");
 
     repeat (200) @(posedge clk_base);
-    check_all(RUNNING, "200 cycles later");
+    check_all(RUNNING, 4'b0000, "200 cycles later");
 
     // link 1 taken down
     // link 0 keeps RUN and its last horizon, because a silent peer neither ends the session nor sends a code
     write_reg(REG_CTRL, {24'h0, 4'b0001, 4'b0010});
     repeat (10) @(posedge clk_base);
-    check_all(4'b0001, "link 1 disabled");
+    check_all(4'b0001, 4'b0010, "link 1 disabled");
     repeat (200) @(posedge clk_base);
-    check_all(4'b0001, "link 1 disabled, 200 cycles later");
+    check_all(4'b0001, 4'b0010, "link 1 disabled, 200 cycles later");
 
     finish();
   end
