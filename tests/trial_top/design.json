@@ -49,9 +49,11 @@
     "files": [
       "tests/trial_top/trial_top_dut.svh",
       "model/cetu_ref.sv",
-      "tests/trial_top/trial_top_tb.sv"
+      "tb/cetu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tests/trial_top"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -65,7 +67,7 @@
       "+test=wrap",
       "+test=stale",
       "+test=realign",
-      "+test=regs",
+      "+test=regs,rx_lost",
       "+test=members,reenable"
     ],
     "timescale": "1ns/1ps"

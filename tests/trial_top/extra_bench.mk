@@ -45,10 +45,11 @@ extra-bench: $(RTL_FILES) $(EXTRA_BENCH_SOURCES) $(EXTRA_BENCH_INCLUDES) \
 	done; \
 	test $$failed -eq 0
 
-TRIAL_BENCH ?= tests/trial_top/trial_top_tb.sv
+# the block's bench, with the trial top as its design and the trial top's own cases
+TRIAL_BENCH ?= tb/cetu_tb.sv
 TRIAL_BENCH_DIR := build/trial_bench_faults
 TRIAL_BENCH_TIMEOUT_S ?= 120
-TRIAL_BENCH_SOURCES = tests/trial_top/trial_top_dut.svh model/cetu_ref.sv $(TRIAL_BENCH)
+TRIAL_BENCH_SOURCES = tests/trial_top/trial_top_dut.svh tests/trial_top/trial_top_cases.svh model/cetu_ref.sv $(TRIAL_BENCH)
 
 # run and case of the trial top's own bench, for the cases taken over from the second bench
 TRIAL_BENCH_CASES ?= \
@@ -74,7 +75,8 @@ trial-bench-faults: $(RTL_FILES) tests/trial_top/trial_top.sv $(TRIAL_BENCH_SOUR
 	        fi; \
 	    fi; \
 	    start=$$(date +%s%N); \
-	    timeout $(TRIAL_BENCH_TIMEOUT_S) $(call simulate,cetu_tb,$(TRIAL_BENCH_SOURCES) \
+	    timeout $(TRIAL_BENCH_TIMEOUT_S) $(call simulate,cetu_tb,+incdir+tests/trial_top \
+	        $(filter-out %_cases.svh,$(TRIAL_BENCH_SOURCES)) \
 	        $(addprefix $$run/,$(RTL_FILES)) tests/trial_top/trial_top.sv $(BENCH_FAULT_MODELS) \
 	        +test=$$test +seed=1) > $$run/bench.log 2>&1; \
 	    status=$$?; tenths=$$((($$(date +%s%N) - start) / 100000000)); seconds=$$((tenths / 10)).$$((tenths % 10)); \
