@@ -158,6 +158,7 @@ include tools/verify.mk
 -include flow/em.mk
 include flow/clock.mk
 -include tests/directed.mk
+-include tests/peer_loop.mk
 include tests/gate_proofs.mk
 -include tests/trial_top/extra_bench.mk
 -include flow/fill.mk
@@ -172,7 +173,7 @@ model:
 
 # continuous integration: function checks, the flow through placement and the checks on its result
 CI_DIR := build/ci
-CI_STEPS := ci-function bench-fault-horizon-valid horizon-status directed-tests extra-bench register-activity-check ci-place ci-placed \
+CI_STEPS := ci-function bench-fault-horizon-valid horizon-status directed-tests peer-loop extra-bench register-activity-check ci-place ci-placed \
 	clock-report-check scan-enable-report-check trial-bench-faults gate-proofs gate-proofs-check equiv ci-early \
 	check-floorplan
 

@@ -1,0 +1,1 @@
+s/assign flit_ignored = flit_valid \&\& !enabled;/assign flit_ignored = flit_valid;/

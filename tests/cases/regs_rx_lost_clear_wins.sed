@@ -1,0 +1,1 @@
+s/rx_lost <= (rx_lost \& ~rx_lost_clear) | flit_ignored;/rx_lost <= (rx_lost | flit_ignored) \& ~rx_lost_clear;/
