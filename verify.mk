@@ -28,7 +28,7 @@ $(VERIFY_DIR)/placed.v: $(PLACED_DB) flow/write_netlist.tcl
 # equivalence of the placed netlist with the rtl, in functional mode
 # the checker refuses a path through a link and inputs in its own folder, so it runs in the real folder with
 # its inputs one level below
-EQUIV_DB ?= $(PLACED_DB)
+EQUIV_DB ?= $(PNR_DIR)/final.odb
 EQUIV_DIR := $(shell realpath -m build)/verify/equiv
 EQUIV_BUDGET_S ?= 1800
 EQUIV_EDIT ?=
@@ -124,7 +124,7 @@ SCAN_ENABLE_DB ?= $(PNR_DIR)/final.odb
 SCAN_ENABLE_PARASITICS ?= build/signoff/cetu/parasitics
 SCAN_ENABLE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 # a scan enable pin with no buffer tree behind it
-SCAN_ENABLE_BAD_DB ?= $(PNR_DIR)/7_stitch.odb
+SCAN_ENABLE_BAD_DB ?= $(BASE_PNR)/7_stitch.odb
 
 scan_enable_report = env THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) SCAN_ENABLE_DB=$(1) \
 	SCAN_ENABLE_CORNER=$(2) SCAN_ENABLE_SPEF=$(3) SCAN_ENABLE_OUT=$(4) $(PNR) flow/scan_enable_report.tcl

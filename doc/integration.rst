@@ -183,6 +183,20 @@ pin that the top sets before the first pattern and holds, and no model times
 it. The ``shift`` models time ``scan_in``, ``scan_out`` and ``scan_en``
 against their clocks.
 
+The four ``LINK_STATUS.rx_lost`` flops of release 1.3 are spare flops of the
+layout (``spare_regs_dfrbpq_1_1``, ``spare_queue1_dfrbpq_1_2``,
+``spare_queue3_dfrbpq_1_1`` and ``spare_capture_dfrbpq_1_1`` for links 0 to 3)
+and are on no chain. While scan shifts they load from logic that the chains
+drive, so their value after a test is unknown until ``rst_n`` clears them.
+Patterns must be generated again for release 1.3, with these four flops as
+non-scan cells: a capture that decodes a LINK_STATUS read loads one of them
+into ``bus_rdata[6]``, and a capture that decodes an ID read now loads 1 there,
+so release 1.2.1's patterns fail good parts. No pattern sets or observes the
+flops themselves, so a fault on their D, clock or reset pin or on the set and
+clear gates before them is found only by a functional test through the APB
+port. The read gates between them and ``bus_rdata[6]`` are observed by the
+chains for their address and decode inputs.
+
 ``scan_en`` has a budget against each shift clock: it may arrive up to 20 ns
 after the clock at the block's registers, and no earlier than that clock edge
 (a minimum of 0). The ``shift`` models carry its setup and hold arcs against

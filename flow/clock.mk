@@ -5,6 +5,7 @@ CLOCK_SDC ?= constraints/func.sdc
 CLOCK_OUT ?= build/clock_report
 CLOCK_TITLE ?= Clock trees
 CLOCK_NAMES ?= clk_base pclk
+CLOCK_ADDED ?= $(PNR_DIR)/patch/added_flops.txt
 
 # inputs left at their defaults are used where they exist, so that a layout without extraction or power gets a report
 # on estimated parasitics. one given on the command line must exist
@@ -21,6 +22,7 @@ clock-report:
 	@mkdir -p $(CLOCK_OUT)
 	$(CLOCK_ENV) CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) CLOCK_OUT=$(CLOCK_OUT) CLOCK_NAMES="$(CLOCK_NAMES)" \
 	    CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST) CLOCK_POWER=$(CLOCK_POWER_TABLE) \
+	    CLOCK_ADDED=$(CLOCK_ADDED) \
 	    $(PNR) flow/clock_report.tcl > $(CLOCK_OUT)/clock_report.log 2>&1 || { tail -5 $(CLOCK_OUT)/clock_report.log; exit 1; }
 	python3 scripts/clock_summary.py $(CLOCK_OUT)/clock_report.tsv --title "$(CLOCK_TITLE)" --clocks $(CLOCK_NAMES) \
 	    > $(CLOCK_OUT)/clock_report.rst
@@ -47,6 +49,7 @@ clock-report-check:
 	$(call clock_bad_case,$(CLOCK_CHECK_DB),$(CLOCK_CASES)/clock_report_power_no_total.tsv,power_no_total,has no column total_w)
 	$(call clock_bad_case,$(CLOCK_CHECK_DB),$(CLOCK_CASES)/clock_report_power_short_row.tsv,power_short_row,line 3 has 5 fields)
 	$(call clock_bad_case,$(CLOCK_CHECK_DB),,no_pclk_clock,creates no clock pclk,CLOCK_SDC=$(CLOCK_CASES)/clock_report_no_pclk.sdc)
+	$(call clock_bad_case,$(CLOCK_CHECK_DB),,added_unknown,no instance spare_regs_dfrbpq_1_9,CLOCK_ADDED=$(CLOCK_CASES)/clock_report_added_unknown.txt)
 	@if python3 scripts/clock_summary.py $(CLOCK_CASES)/clock_report_no_levels.tsv > $(CLOCK_CHECK_DIR)/no_levels.log 2>&1; then \
 	    echo "clock-report-check: no_levels passed a bad report"; exit 1; fi
 	@grep -q "has no levels rows" $(CLOCK_CHECK_DIR)/no_levels.log || { echo "clock-report-check: no_levels failed otherwise"; cat $(CLOCK_CHECK_DIR)/no_levels.log; exit 1; }

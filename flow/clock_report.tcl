@@ -397,6 +397,37 @@ foreach clock_name $clock_names {
     row power_flops [array size group_count] [format %.4e $flop_internal] [format %.4e $flop_clock]
   }
 
+  # flops that a metal-only change joined to a leaf, against the other sinks of that leaf
+  set added_file [setting CLOCK_ADDED]
+  if {$clock_name eq "clk_base" && $added_file ne ""} {
+    if {![file readable $added_file]} { fail "no list of added flops at $added_file" }
+    set added [split [string trim [read [set handle [open $added_file]]]] \n]
+    close $handle
+    if {![llength $added]} { fail "$added_file lists no flop" }
+    foreach name $added {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { fail "no instance $name of $added_file" }
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$leaf eq "NULL"} { fail "$name has no clock" }
+      set others {}
+      foreach iterm [$leaf getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} continue
+        lappend others "[sta_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+      }
+      if {![llength $others]} { fail "$name is alone on [$leaf getName]" }
+      foreach corner $corners {
+        lassign [sink_arrival $clock_name [get_pins [sta_name $name]/CLK] $corner] early late
+        set mids {}
+        foreach pin $others {
+          lassign [sink_arrival $clock_name [get_pins $pin] $corner] other_early other_late
+          lappend mids [expr {($other_early + $other_late) / 2.0}]
+        }
+        lassign [stats $mids] low mean high
+        row added_flop $corner $name [$leaf getName] [format %.4f [expr {($early + $late) / 2.0}]] [llength $others] \
+          [format %.4f $low] [format %.4f $high]
+      }
+    }
+  }
 }
 close $gate_file
 close $report

@@ -20,6 +20,7 @@ ROW_SHAPES = {
     "power_level": 5,
     "power_kind": 2,
     "power_flops": 3,
+    "added_flop": 7,
 }
 COMMON = ["database", "constraints", "parasitics", "power"]
 REQUIRED = ["database", "parasitics", "power"]
@@ -168,6 +169,13 @@ def clock_section(clock, rows, common):
                      f"{float(wire_at[level]):.0f}" if level in wire_at else "-",
                      milliwatts(power_at[level]) if level in power_at else "-"])
     out.append(table(["level", "stages", "cells", "sinks", "wire um", "power mW"], body))
+    if "added_flop" in rows:
+        out.append("")
+        out.append("Flops joined to the tree by the metal-only change, with the other sinks of their leaf (mid arrival, ns).")
+        out.append("")
+        body = [[corner, flop, leaf, mid, count, low, high]
+                for corner, flop, leaf, mid, count, low, high in rows["added_flop"]]
+        out.append(table(["corner", "flop", "leaf", "flop", "leaf sinks", "leaf min", "leaf max"], body))
     return out
 
 
