@@ -4,16 +4,16 @@ cetu,bench_release_per_kcycle,1000
 cetu,cell_area_um2,1.16228e+06
 cetu,core_area_um2,3.16296e+06
 cetu,die_area_um2,3.24948e+06
-cetu,excepted_endpoints,35310
+cetu,excepted_endpoints,35334
 cetu,exceptions,15
-cetu,hold_slack_ns,0.041875
+cetu,hold_slack_ns,0.0419
 cetu,max_delays_ns,67.14
 cetu,period_ns,7.14
-cetu,power_mw,49.8
-cetu,setup_slack_ns,0.385736
-cetu,synth_cells,44497
-cetu,timed_endpoints,66071
-cetu,wire_length_um,4.379e+06
+cetu,power_mw,49.8506
+cetu,setup_slack_ns,0.38561
+cetu,synth_cells,44427
+cetu,timed_endpoints,66087
+cetu,wire_length_um,4.39036e+06
 trial_top,bench_capture_latency_cycles,8
 trial_top,bench_release_per_kcycle,1000
 trial_top,cell_area_um2,3686.86
