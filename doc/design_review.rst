@@ -17,8 +17,11 @@ when it was read as a chip top reads it. Rows H1 to H5 are findings on release
 changed clock plan of release 1.2 (clock gating and the planned tree), which
 worked cases through the requirements and the changed specification alone,
 before the gated RTL was committed. Rows J1 to J7 are findings on release 1.2
-that release 1.2.1 answers. Bench runs are named by their test, and layout
-runs are recorded in ``runs/``.
+that release 1.2.1 answers. Rows K1 to K3 and K6 to K9 come from the review of
+release 1.3's specification change and gate-level plan, which worked cases at
+the limits and mode changes through them before the patch was signed off, and
+rows K4 and K5 are the benches that release 1.3 asks for. Bench runs are
+named by their test, and layout runs are recorded in ``runs/``.
 
 The review of the changed release rule found these points sound: the winner
 loop, which gains one input and no comparison, the member register one cycle
@@ -26,6 +29,14 @@ behind the write, re-initialization against disabling, enabling a link while
 replay is held, credits across a disable and enable, stale horizons, a reset of
 either domain, the fixed capture latency, and equal stamps against a
 horizon.
+
+The review of release 1.3 found these points sound: the edge at which the flag
+sets against the RTL, a set against a clear of one link and of another, a write
+of 0, every row of the table of flits around ``link_en`` writes but the one of
+K6, both resets, the address decode of the gate-level OR terms, which fire
+only on a LINK_STATUS or ID read, the functions of the spare cells as the plan
+uses them, and the flag flops' clock, which no gate stops, and reset, which is
+``rst_base_n`` with its polarity.
 
 The review found these points sound: the IHP macro mapping, the read path
 margin of about 0.9 ns once OCV is counted, the pin counts per edge, the
@@ -572,3 +583,83 @@ fanout-limited clock trees.
        abstract, in the fill copy and in the integration notes, and the
        comparison counts squares over them.
      - ``make fill-timing`` (run 036)
+   * - K1
+     - A record whose domain loses its last link by a ``DOMAIN_LINKS`` write
+       while the record waits in the capture queue is issued with an empty
+       mask and lost. CAPTURED counts it, no LINK_TX_RECORDS does, no bit is
+       set, and the plan said a full queue was the only place an edge could
+       be lost. The bring-down order of the known hazards meets this case.
+     - medium
+     - The specification states the loss (Configuration timing, Capture
+       path) and adds a known hazard: a domain's last link is removed only
+       after the domain is cleared in ``DOMAIN_EN`` and the link's
+       LINK_TX_RECORDS stops moving. A flag for it would change base layers
+       and is not in this release.
+     - ``make peer-loop``, which counts records issued to no link and fails
+       on one more than 32 edges after a ``DOMAIN_LINKS`` write
+   * - K2
+     - The router's check of the patched layout reported opens and dead ends
+       on three branches that joined a base net at a patch shape, so it could
+       no longer show a real open.
+     - medium
+     - Branches join their base net at a via between routing layers. The
+       check leaves two overlaps, each of a branch with a collinear wire of
+       its own base net. Sign-off's routing check and LVS pass.
+     - ``make finish`` (``build/pnr/reports/final_drc.rpt``), run 040
+   * - K3
+     - The flag reads 1 after a normal bring-up, at the end enabled second,
+       from the first end's initialization codes, and after a reset of one
+       chip's base domain, from the peer's bounds, and nothing told software
+       to clear it.
+     - low
+     - The specification says that software clears the flag once both ends
+       are in RUN and reads it as a sign of lost frames only from then on.
+     - ``make peer-loop`` (bring-up one end at a time), bench
+       ``regs,rx_lost`` (reset)
+   * - K4
+     - The trial top's bench was a copy of the block bench, so the new cases
+       would not run at the trial top.
+     - low
+     - The trial top's bench is ``tb/cetu_tb.sv`` built with the trial top as
+       its design and the trial top's two own cases in one included file.
+     - trial top sign-off, ``make trial-bench-faults`` (run 042)
+   * - K5
+     - The two-chip bench ran under no target.
+     - low
+     - Two RTL blocks joined on one link bring it up, take it down at one end
+       only and in the right order, and check the flag at its edges, the
+       peer's held framer and the record counts. It runs in CI with four
+       planted faults.
+     - ``make peer-loop``
+   * - K6
+     - With ``reinit[N]`` written with the clear of ``link_en[N]``, the flit
+       of cycle P - 1 is neither taken nor counted, while the table said the
+       link takes it.
+     - low
+     - The specification gives the exception: the frame is discarded as the
+       concurrent requests say and the flag stays 0. No test places a single
+       flit in that cycle, which stays open.
+     - none (open)
+   * - K7
+     - The leaf rule let two flag flops join leaves that also drive clock
+       gates, and the skew figures of the integration notes became stale.
+     - low
+     - A flag flop joins only a leaf whose sinks are all registers, and the
+       clock report lists each flag flop against the other sinks of its leaf.
+       The integration notes give the release's clock figures.
+     - ``make clock-report`` (run 042)
+   * - K8
+     - The integration notes did not say that scan patterns must be made
+       again, although a capture of a LINK_STATUS or ID read now loads a new
+       value into ``bus_rdata[6]``.
+     - low
+     - The notes name the four non-scan flag flops, ask for new patterns with
+       them as non-scan cells, and say which faults only a functional test
+       finds.
+     - integration notes, Scan
+   * - K9
+     - The clear gate of link 0 stood in the merge pool, so its clear line ran
+       about 700 um away from the register pool and back.
+     - low
+     - It is a NOR2 of the register pool fed by the inverted write decode.
+     - ``build/pnr/patch/patch_cells.txt``, run 040

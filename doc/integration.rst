@@ -139,13 +139,13 @@ Clocks
 
 ``clk_base`` enters on the south edge and ``pclk`` on the north edge. The top
 balances its own registers against the mean arrival of the block's registers
-below (run 028).
+below (run 042).
 
 ==========  ======  ==========  ===========  =======  ==========
 clock       corner  insertion   skew         levels   buffers
                     (mean)      (max - min)
 ==========  ======  ==========  ===========  =======  ==========
-clk_base    slow    1.884 ns    203 ps       11       2,328
+clk_base    slow    1.884 ns    202 ps       11       2,328
 clk_base    typ     1.195 ns
 clk_base    fast    0.807 ns    108 ps
 pclk        slow    0.477 ns    9.8 ps       3        17
@@ -153,11 +153,13 @@ pclk        typ     0.304 ns
 pclk        fast    0.207 ns    9.8 ps
 ==========  ======  ==========  ===========  =======  ==========
 
-``clk_base`` reaches 11,288 register clock pins and the sixteen SRAM clock
+``clk_base`` reaches 11,292 register clock pins and the sixteen SRAM clock
 pins through a two-stage trunk from the south pin to the middle of the band,
 149 clock gates and balanced leaves, and ``pclk`` 90. 8,907 of the registers
-sit behind a clock gate. The skew at the port registers is 104 ps at the slow
-corner and 52 ps at the fast one, against a window of 300 ps about the mean.
+sit behind a clock gate. The four ``rx_lost`` flops of release 1.3 sit on
+leaves of registers alone, within 5 ps of the leaves' other sinks. The skew at
+the port registers is 104 ps at the slow corner and 52 ps at the fast one,
+against a window of 300 ps about the mean.
 The ``pclk`` tree has 17 ``buf_16`` in 3 levels, and its 90 sinks lie within
 9.8 ps of each other at both corners (run 035).
 

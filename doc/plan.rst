@@ -884,11 +884,11 @@ both clocks. The chip's test controller drives it from a register on the shift
 clock, and across the chip it may take up to half the shift period, which
 leaves the other half to the block's buffer tree and the flops' setup.
 
-==========  ==============================  ==============  ==============
-port        clocks                          external delay  minimum
-==========  ==============================  ==============  ==============
-``scan_en``  ``clk_base`` and ``pclk``      20.0 ns         0 ns
-==========  ==============================  ==============  ==============
+===========  ==============================  ==============  ==============
+port         clocks                          external delay  minimum
+===========  ==============================  ==============  ==============
+``scan_en``  ``clk_base`` and ``pclk``       20.0 ns         0 ns
+===========  ==============================  ==============  ==============
 
 The minimum of 0 means the block holds its own scan-enable pins against a
 change at the shift clock edge, so the pin has a buffer of its own and no
