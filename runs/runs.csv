@@ -38,3 +38,7 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 037,6f4ebfb clean checkout on an empty build folder (release 1.2.1),make signoff: block; clock and scan enable reports; package; trial top; own checks; fill timing; grid EM and drop; stricter antenna deck,0.386,0.000,0.042,0,0,1162283,"cetu SIGNOFF PASS 30 checks (record check against runs/signoff.csv passes; power 49.80 mW, DRC 0, LVS clean; shift setup +13.181 ns); trial_top SIGNOFF PASS 30 checks, own bench 26/30; 20 of 20 steps; MANIFEST names 6f4ebfb, work tree clean; routed DEF sha256 564413ed...; check-views +8.6/-14.0 ps; FLAT PASS +9.2 ps; EM 0.573 of the limit; drop 103.6 mV open in pending; 72 min"
 038,6f4ebfb (the build of run 037),release runs (--release) of cetu and trial_top,0.386,0.000,0.042,0,0,1162283,"cetu SIGNOFF PASS 30 checks, 22 min (kit's extra DRC rules not run at a release); trial_top SIGNOFF PASS 30 checks, 11 min, mutants 26/30 and 18/20 by its own bench"
 039,6f4ebfb (the build of run 037),sign-off runs with --record of cetu and trial_top,0.386,0.000,0.042,0,0,1162283,"cetu SIGNOFF PASS 29 checks, 15 figures written, 45 min; trial_top SIGNOFF PASS 29 checks, 14 figures written, 11 min; runs/signoff.csv left byte for byte as committed in 07a240a"
+040,development builds of c187588 to 7c16d6e,metal-only patch of release 1.2.1's routed layout: nets by function; spare cells; routing on Metal1 to Metal3 with other wires held; frozen; equivalence; slack; decks,0.386,0.000,0.042,0,0,1162283,"36 spare cells, 56 nets routed whole, 28 base nets with a branch; frozen 13/13; setup -0.541 ns when a tap took a 500 um branch of the access decode, +0.025 ns with the ID revision at bit 4, +0.386 ns with it at bit 6 ([7:6]); DRC 0 on the layout of try 7"
+041,7c16d6e clean checkout on an empty build folder,make signoff: base from 6f4ebfb; patch; block sign-off; package; trial top; own checks,0.386,0.000,0.042,0,0,1162283,"cetu SIGNOFF FAIL on record alone (excepted endpoints 35,334 against 35,310); trial_top fails levels, which reads the block's report; 18 of 20 steps; --record of the figure checks wrote the block's 15 figures"
+042,d9946cb clean checkout on an empty build folder (release 1.3),make signoff: base from 6f4ebfb; patch; block sign-off with frozen; clock and scan enable reports; package; trial top; own checks; fill timing; grid EM and drop; stricter antenna deck,0.386,0.000,0.042,0,0,1162283,"cetu SIGNOFF PASS 31 checks, frozen 13/13 (0 cells added, removed, resized or moved; 84 nets rerouted), record against runs/signoff.csv; trial_top SIGNOFF PASS 30 checks; 20 of 20 steps, 66 min; routed DEF sha256 33a64556; drop 60.19/103.59 mV open; fill setup +0.230 ns"
+043,d9946cb (the build of run 042),release runs (--release) of cetu and trial_top,0.386,0.000,0.042,0,0,1162283,"cetu SIGNOFF PASS 31 checks, 16 min (kit's extra DRC rules not run at a release); trial_top SIGNOFF PASS 30 checks, 5 min, mutants 26/30 and 19/20 by the block bench with its own two cases"
