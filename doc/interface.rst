@@ -186,7 +186,7 @@ link N. Bits not listed read 0. Offsets not in the map give an error.
 ========  ================  ======  ============  ==========================
 offset    name              access  reset         fields
 ========  ================  ======  ============  ==========================
-0x000     ID                RO      0xCE70_0141   see ID
+0x000     ID                RO      0xCE70_0181   see ID
 0x004     CTRL              RW      0x0000_0000   see CTRL
 0x008     IRQ_STATUS        W1C     0x0000_0000   see IRQ_STATUS
 0x00C     IRQ_ENABLE        RW      0x0000_0000   same layout as IRQ_STATUS
@@ -197,8 +197,8 @@ offset    name              access  reset         fields
 0x01C     STAMP_PRESET_HI   RW      0x0000_0000   [7:0] preset[39:32]
 0x020     STAMP_CMD         WO      ..            [0] 1 loads the preset
 0x024     STAMP_ADJUST      WO      ..            signed 32-bit addend
-0x028     DOMAIN_EN         RW      0x0000_FFFF   [15:0] one bit per domain
-0x02C     OVERFLOW          W1C     0x0000_0000   [15:0] one bit per domain
+0x028     DOMAIN_EN         RW/RO   0x0000_FFFF   see DOMAIN_EN
+0x02C     OVERFLOW          W1C     0x0000_0000   see OVERFLOW
 0x030     DOMAIN_LINKS_LO   RW      0xFFFF_FFFF   domain d (0 to 7) link mask
                                                   at [4d+3:4d]
 0x034     DOMAIN_LINKS_HI   RW      0xFFFF_FFFF   domain d (8 to 15) link mask
@@ -222,16 +222,22 @@ offset    name              access  reset         fields
 ID
 --
 
-=======  ==========  ==================================================
-bits     name        value
-=======  ==========  ==================================================
-[3:0]    depth       ``CAPTURE_DEPTH``
-[5:4]    ..          0
-[7:6]    revision    0 up to release 1.2.1, 1 from release 1.3, which
-                     adds ``LINK_STATUS.rx_lost``
-[15:8]   major       0x01
-[31:16]  part        0xCE70
-=======  ==========  ==================================================
+=======  ==============  ==================================================
+bits     name            value
+=======  ==============  ==================================================
+[3:0]    depth           ``CAPTURE_DEPTH``
+[5:4]    metal revision  0 in release 1.4, raised by each later change of
+                         the metal layers alone
+[7:6]    base revision   2 from release 1.4
+[15:8]   major           0x01
+[31:16]  part            0xCE70
+=======  ==============  ==================================================
+
+Release 1.4 reads 0xCE70_0181. The base revision changes with the base layers
+and the metal revision with a change of the metal layers alone, so software
+can tell every build apart. Up to release 1.2.1 ID[7:4] read 0, and release
+1.3, a metal-only change of release 1.2.1, read 1 in ID[7:6]
+(0xCE70_0141).
 
 CTRL
 ----
@@ -265,8 +271,39 @@ bits     name        set by
 [12]     overflow    any domain queue dropping an edge
 =======  ==========  ==================================================
 
-The overflow bit and the OVERFLOW register are set by the same event and are
+The overflow bit and ``OVERFLOW[15:0]`` are set by the same event and are
 cleared independently.
+
+DOMAIN_EN
+---------
+
+=======  ==========  ====  ==================================================
+bits     name        type  meaning
+=======  ==========  ====  ==================================================
+[15:0]   enable      RW    1 captures the edges of domain d (bit d)
+[31:16]  queued      RO    domain d's capture queue holds a record that order
+                           select has not issued (bit 16 + d)
+=======  ==========  ====  ==================================================
+
+A read performed at edge E returns the queue state of the cycle before E. A
+record counted in ``queued`` is issued with the link mask of its issue cycle,
+so once ``enable[d]`` is cleared and ``queued[d]`` reads 0, no record of domain
+d waits and its last link can be removed without loss (see Unsent records).
+
+OVERFLOW
+--------
+
+=======  ==========  ==================================================
+bits     name        set by
+=======  ==========  ==================================================
+[15:0]   overflow    domain d's queue dropping an edge (bit d)
+[31:16]  unsent      a record of domain d issued with an empty link
+                     mask, which goes to no link (bit 16 + d, see
+                     Unsent records)
+=======  ==========  ==================================================
+
+Both fields are W1C, reset by ``rst_n`` and kept through ``presetn``. Only the
+overflow field raises an interrupt, through ``IRQ_STATUS.overflow``.
 
 LINK_STATUS
 -----------
@@ -331,9 +368,8 @@ uses the old values. A ``link_en`` bit set while the discard of its link's
 queue runs waits for the discard to end (see Concurrent requests). The link
 mask of a record is read at issue, so records already issued keep their old
 mask. A record issued with an empty mask, after a write that took every link of
-its domain away, goes to no link and is lost. CAPTURED counts it, no
-LINK_TX_RECORDS does, and no status bit is set (see the specification's known
-hazards).
+its domain away, goes to no link and is lost, and sets ``OVERFLOW.unsent`` (see
+Unsent records).
 
 Queue discard
 -------------
@@ -424,6 +460,30 @@ domain is in reset, so the bit can read 1 after a normal bring-up. Software
 clears it once both ends are in RUN, and from then on a 1 means that frames
 were lost.
 
+Unsent records
+--------------
+
+A record leaves its domain queue at edge I and takes the link mask of the
+cycle before edge I, so a DOMAIN_LINKS write performed at edge W gives its new
+mask to the records that leave at edge W + 1 or later. A record of domain d
+whose mask is empty goes to no link. CAPTURED has counted it, no
+LINK_TX_RECORDS counts it, and it sets ``OVERFLOW.unsent[d]`` (bit 16 + d) at
+edge I + 1. A read performed at edge I + 2 or later returns 1.
+
+Only records captured before the write can be issued with an empty mask,
+because an edge of a domain without links is not captured. An edge detected at
+edge W itself still uses the old mask and is captured, so it can be lost and
+set the bit. Up to ``CAPTURE_DEPTH`` records a domain can be lost, 8 times
+``CAPTURE_DEPTH`` after one write of DOMAIN_LINKS_LO or DOMAIN_LINKS_HI and 16
+times in all, each setting its domain's bit again. Software avoids the loss by
+clearing the domain in DOMAIN_EN and waiting for ``DOMAIN_EN.queued`` to read
+0 before it removes the domain's last link.
+
+The bit raises no interrupt, so software polls it. A write of 1 to bit 16 + d
+performed at edge C clears it, and a write of 0 leaves it. When a record sets
+the bit at edge C as well, the set wins (see Concurrent requests). The bit is
+0 after ``rst_n`` and keeps its value through ``presetn``.
+
 Concurrent requests
 ===================
 
@@ -436,6 +496,14 @@ Concurrent requests
    * - W1C write to IRQ_STATUS, OVERFLOW or LINK_STATUS.dropped at the edge
        where hardware sets the same bit
      - the bit stays set
+   * - W1C write to ``OVERFLOW.unsent[d]`` performed at edge C, with a record
+       of domain d issued with an empty mask at edge C - 1
+     - the bit stays set. A record issued at edge C sets it again at edge
+       C + 1
+   * - DOMAIN_LINKS write performed at edge W that empties domain d's mask,
+       with a record of domain d leaving its queue at edge W
+     - the record takes the old mask and is sent. A record leaving at edge
+       W + 1 or later is unsent and sets ``OVERFLOW.unsent[d]``
    * - W1C write to LINK_STATUS.rx_lost performed at edge C, with an ignored
        flit at ``linkN_rx_valid`` in cycle C - 2
      - the bit stays set. The clear removes only the sets of flits up to

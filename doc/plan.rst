@@ -79,6 +79,9 @@ SRAM wrapper        cetu_sram_2p         differs between the IHP build and
                                          the sky130 reference
 clock gate wrapper  cetu_clock_gate      differs between the IHP build and
                                          the sky130 reference
+revision bit        cetu_revision_bit    a constant set in the metal layers,
+                                         differs between the IHP build and
+                                         the sky130 reference
 ==================  ===================  =====================================
 
 Stamps
@@ -117,8 +120,10 @@ start of the cycle. A record that order select issues in the same cycle does
 not make room. A full queue drops the edge and sets ``OVERFLOW[d]`` and the
 overflow interrupt cause. This is the only place where an edge can be lost
 while its domain keeps a link. A record that order select issues after
-``DOMAIN_LINKS`` took every link of its domain goes to no link and is lost
-without a flag (see Known hazards).
+``DOMAIN_LINKS`` took every link of its domain goes to no link, is lost and
+sets ``OVERFLOW.unsent[d]`` (see Order select and Known hazards). A domain whose
+queue holds a record reads 1 in ``DOMAIN_EN.queued[d]``, from the queue's valid
+flag, so software can see the queue drain before it removes the last link.
 
 Order select
 ------------
@@ -135,7 +140,11 @@ A record is issued only when every framer in its link mask shows ready. Each
 framer returns ready through a register, and the record buffer behind it covers
 the round trip, so backlog waits in the capture queues and never at a framer.
 Order select loads the record register with the stamp, domain, polarity,
-boundary word and the link mask read from ``DOMAIN_LINKS`` at issue.
+boundary word and the link mask read from ``DOMAIN_LINKS`` at issue. A record
+whose mask is empty at issue needs no framer, so it is issued at once and goes
+to no link. The record register with an empty mask sets the domain's
+``OVERFLOW.unsent`` bit in the register unit at the next edge, one edge after
+issue, on the free clock like the other status bits.
 
 Floor stamp
 -----------
@@ -830,8 +839,8 @@ edge has an enable equal to its load condition before the gates (``make
 gate-proofs``).
 
 The register banks hold only configuration that software writes. Status,
-interrupt, overflow, dropped and rx_lost bits, which hardware sets, stay on the
-free clock. Each bank enable is the base domain's decode of the synchronized
+interrupt, overflow, unsent, dropped and rx_lost bits, which hardware sets, stay
+on the free clock. Each bank enable is the base domain's decode of the synchronized
 request and the held address, as in earlier releases. Of each peer's horizon
 only the 40-bit stamp is gated, and its valid bit, with its clears on an
 initialization code, a disable and the stale rule, stays on the free clock.
@@ -866,7 +875,9 @@ is hung on the nearest leaf that has room and whose registers all hang on the
 root before the tree is built, so no macro clock sits behind a gate.
 
 Full scan uses mux-D scan flops swapped in after the floorplan and stitched by
-location after the first global placement. Chains 0 to 7 are in the
+location after the first global placement. Every flop of the function is on a
+chain, the status flags of release 1.3 and 1.4 included. Only the spare flops,
+which sit in reset and are never clocked, are left off. Chains 0 to 7 are in the
 ``clk_base`` domain (about 1,410 flops each) and chain 8 in the ``pclk`` domain
 (90 flops), so no chain mixes clocks, and no chain ends on the first stage of a
 synchronizer. The scan shift check counts 11,366 flops on the placed netlist.
@@ -893,6 +904,56 @@ port         clocks                          external delay  minimum
 The minimum of 0 means the block holds its own scan-enable pins against a
 change at the shift clock edge, so the pin has a buffer of its own and no
 flop sits on the pin's net. In ``func`` the pin is held at 0.
+
+The ``scan_en`` tree is planned and built after detailed placement and before
+the clock tree, in a stage of its own. The buffers that placement put on the
+net are taken out first. The tree has a buffer at the pin, a delay chain, a
+trunk driver at the centre of the scan pins and four levels of drivers below it,
+so every scan-enable pin lies behind the same number of ``sg13g2_buf_*`` cells.
+The tree is ``dont_touch`` from then on, because the clock tree and the repairs
+after it time ``func``, where ``scan_en`` is held at 0.
+
+================================  ===========  ===========
+target                            fast corner  slow corner
+================================  ===========  ===========
+earliest arrival at a scan pin    1.06 ns      2.28 ns
+latest arrival at a scan pin                   18.0 ns
+slew, routed                                   0.6 ns
+loads per driver                  8            8
+levels of drivers below the pin   5            5
+================================  ===========  ===========
+
+The latest arrival follows from the 20 ns budget: 20 ns less the setup
+uncertainty (0.2 ns), the largest scan-enable setup time of the scan flops and
+clock gates (0.78 ns at the slow corner) and the lead of the earliest clock pin
+on the mean arrival that the constraints count from (0.95 ns), rounded down.
+The earliest arrival follows from hold at the fast corner. ``scan_en`` may
+change at the shift clock edge as it enters the block, so its delay to each
+scan pin must exceed the clock insertion at that flop (0.92 ns fast, 2.09 ns
+slow, release 1.2.1's tree with sign-off parasitics), the largest scan-enable
+hold time (0.09 ns fast, 0.14 ns slow) and the 50 ps hold uncertainty. The
+constraints count from the mean clock arrival, so a tree that meets this
+target passes sign-off with the whole insertion to spare, and it still holds
+against a test controller whose clock runs ahead of the block's tree.
+
+Eight loads a driver is the library's fanout limit, which the electrical check
+holds every net to, so the pins need five levels of drivers and at least 1,441
+leaves. The pins are cut in two across the longer side of their box, by count,
+until a group holds eight or fewer, and each driver stands at the centre of its
+loads. A clock gate's test enable is grouped at the centre of the registers
+that the gate clocks, where the clock tree builder moves the gate. Each driver
+is sized up from ``sg13g2_buf_1`` until its loads meet 0.4 ns on estimated
+wires, and the stage fails above 0.54 ns, which routing's 10% would take to the
+0.6 ns target. A chain of ``sg13g2_buf_1`` ahead of the trunk driver adds the
+delay for the earliest arrival in one place. Its length is set until the hold
+slack on ideal clocks and estimated wires is the insertion plus 0.2 ns at each
+corner, since estimated wires overstate the tree's delay and routing takes back
+about half of that margin.
+
+The planned tree needs about 1,650 cells against the 2,050 that repair built in
+release 1.2.1, so it frees about 400 sites, scattered where the old buffers
+stood. Filled with decap they add about 10 pF, so the tree is no real source of
+decoupling, and the drop is met as Power grid gives it.
 
 ``test_mode`` stays a static mode pin under case analysis in both modes. The
 tester sets it once before the first pattern and holds it for the whole test,
@@ -1021,32 +1082,52 @@ Spare cells
 -----------
 
 The block holds pools of spare cells, so that a later fix can be made in the
-metal layers alone. The ``link_en`` interlock of release 1.1 found no spares,
-and its new cells took the sites of decap cells, which changed the base
-layers. Each pool holds the gates that the interlock needed at its site, at the
-sizes that met timing in its last try, and a reserve. The enable gates are
-``nor2b_2``, since a ``nor2b_1`` drove the interlock's long wire too slowly,
-and each framer pool has a ``buf_8``. The reserve at every site is two
-``inv_2``, two ``nand2_1``, two ``nor2_1``, a ``mux2_1``, a ``buf_8`` and two
-``dfrbpq_1``, which gives a small function, an inverter pair, a repeater and a
-register.
+metal layers alone. The pools of release 1.4 are planned from what the change of
+release 1.3 took from the pools of release 1.2 (36 cells, 15 of them at the
+registers). Each pool holds at least twice what that change took at its site, by
+cell, plus the reserve, and the pools of the four link queues are alike, since
+the change took its flag cells from three of them. The merge and framer pools
+keep the cells that the ``link_en`` interlock of release 1.1 needed. The reserve
+at every site is two ``inv_2``, two ``nand2_1``, two ``nor2_1``, a ``mux2_1``, a
+``buf_8`` and two ``dfrbpq_1``, which gives a small function, an inverter pair,
+a repeater and a register.
 
-============  =========================  ===========================  ========
-site          the interlock needed       pool besides the reserve     cells
-============  =========================  ===========================  ========
-merge         4 or2, 4 nor2b             4 ``or2_1``, 4 ``nor2b_2``   18
-framer (4)    1 nor2b, 1 buf_8 or an     1 ``nor2b_2``, 1 ``buf_8``   12
-              inverter pair
-registers     5 nor2, 5 and2, mux4,      5 ``nor2_1``, 5 ``and2_1``,  26
-              nor4, nor3, 2 and4, or2    ``mux4_1``, ``nor4_1``,
-                                         ``nor3_1``, 2 ``and4_1``,
-                                         ``or2_1``
-capture       none                       none                         10
-queue (4)     none                       none                         10
-============  =========================  ===========================  ========
+=============  ==========================  ==============================  =====
+site           release 1.3 took            pool besides the reserve        cells
+=============  ==========================  ==============================  =====
+merge          ``buf_8``                   4 ``or2_1``, 4 ``nor2b_2``,     20
+                                           2 ``buf_8``
+framer (4)     none                        ``nor2b_2``, ``buf_8``          12
+registers      3 ``nor2``, 2 ``inv_2``,    6 ``nor2_1``, 4 ``inv_2``,      42
+               3 ``and2``, 2 ``and4``,     6 ``and2_1``, 4 ``and4_1``,
+               ``mux4``, ``or2``,          2 ``mux4_1``, 2 ``or2_1``,
+               ``mux2``, ``nand2``,        2 ``mux2_1``, 2 ``nand2_1``,
+               ``dfrbpq``                  2 ``dfrbpq_1``, ``nor4_1``,
+                                           ``nor3_1``
+capture        ``mux2``, ``inv_2``,        2 ``mux2_1``, 2 ``inv_2``,      18
+               ``nand2``, ``dfrbpq``       2 ``nand2_1``, 2 ``dfrbpq_1``
+queue (4)      at one queue at most        4 ``nand2_1``, 2 ``mux2_1``,    26
+               2 ``nand2``, ``mux2``,      4 ``inv_2``, 2 ``nor2_1``,
+               2 ``inv_2``, ``nor2``,      2 ``buf_8``, 2 ``dfrbpq_1``
+               ``buf_8``, ``dfrbpq``
+read (1 to 3)  the read terms of bits 4    4 ``nor2_1``, 4 ``inv_2``,      22
+               and 6: ``nor2``,            2 ``and4_1``, 2 ``buf_8``
+               2 ``inv_2``, ``buf_8``,
+               ``and4``
+=============  ==========================  ==============================  =====
 
-The 142 cells and 45 tie cells take 2,752 um2, 0.24% of the placed cell
-area. Every input is tied low through an ``sg13g2_tielo`` of the same pool,
+A change of a status bit ends in the read data of the APB path, which leaves the
+``pclk`` to ``clk_base`` crossing less than its 7.14 ns. Release 1.3 met it with
+a term 257 um (Manhattan) from its read-data register at +0.424 ns, and with a
+term 442 um away by only +0.025 ns. The reach of a pool is therefore 250 um, and
+the read pools are placed so that every read-data register of the register unit
+(``bus_rdata``) and every ``LINK_STATUS`` flag (``dropped`` and ``rx_lost``) and
+``OVERFLOW.unsent`` flag lies within 250 um of a pool that holds the read terms.
+The spare stage places a read pool at the register that covers most of the
+uncovered ones, and repeats until all are covered, at most three times.
+
+The stage prints the count and area of every pool, and the floorplan check
+counts them. Every input is tied low through an ``sg13g2_tielo`` of the same pool,
 at most eight inputs to a tie cell, and every output is open. The spare flops are plain
 ``dfrbpq_1`` with ``D``, ``CLK`` and ``RESET_B`` tied low, so they sit in reset,
 are never clocked and are no sinks of the tree or members of a scan chain. A
@@ -1066,7 +1147,32 @@ cells are fixed and the pool's cells and nets are ``dont_touch``, so
 legalization, repair and the tree leave them as they stand. The floorplan check
 of CI counts each pool by cell, and fails when a spare is missing, not fixed,
 more than 40 um from the middle of its pool, not tied at its site or driving a
-net, or when no cell of the logic it serves lies within 40 um of the pool.
+net, when no cell of the logic it serves lies within 40 um of the pool, or when
+a read-data register or status flag lies more than 250 um from every read pool.
+
+Revision cells
+--------------
+
+The metal revision field ``ID[5:4]`` comes from two ``cetu_revision_bit``
+wrappers. In the IHP build each holds an ``sg13g2_tielo`` and an
+``sg13g2_tiehi`` side by side, and the bit's net is joined to the one that gives
+its value, 0 in release 1.4. The other output stays open. A later metal-only
+change raises the revision by moving the net from one cell of a pair to the
+other on Metal1, Via1 and Metal2, so the masks of such a change always include
+those three. In the sky130 reference the wrapper holds two of the kit's
+constant cells in the same way, and both builds read the same value, so the
+port traces and the file comparison see no difference beyond the wrappers. The
+value is one constant of the package (``METAL_REVISION``), which both wrappers,
+the reference model and the testbench take, so the RTL change that goes with a
+later metal-only change is that one line.
+
+The pairs are ``dont_touch`` through synthesis. After global placement the spare
+stage finds the cells that take each bit, which form the ID term of the read
+data, by query, and places the pair in the row beside the nearest of them,
+fixed, within 10 um. The routed layout is checked to hold each bit's net on
+Metal1, Via1 and Metal2 only, driven by its pair's tie cell and loaded by the ID
+term of the read data, so that synthesis has not folded the constant away and
+the change of a revision needs no other layer.
 
 Power grid
 ==========
@@ -1087,14 +1193,82 @@ first grid analysis gives the block's drop.
 
 The slow corner times the cells at 1.08 V, 10% below nominal. Half of that
 margin is left to the chip's supply, package and grid, and the other half,
-5% (60 mV), is the block's: the drop in its worst cycle, VDD drop and VSS rise
-together, static and dynamic, must stay within it. The worst cycle is the
-workload's busiest cycle with every clock gate open. The static limit above is
-part of this budget.
+5% (60 mV), is the block's: the drop in its worst functional cycle, VDD drop
+and VSS rise together, static and dynamic, must stay within it. The static
+limit above is part of this budget.
+
+Worst-cycle drop
+----------------
+
+The supply is taken to deliver the cycle's mean current and the on-die
+capacitance between ``VDD`` and ``VSS`` the rest, so the dynamic drop is the
+deepest fall of the running balance of charge drawn less mean current, over
+that capacitance. The static part is sign-off's static drop scaled by the
+cycle's power over the workload's. The method is an estimate with one voltage
+for the whole block.
+
+The charge of each instance comes from the power table at the typical corner.
+The clock tree below a clock gate and the clock pins of its registers draw
+charge only in the cycles in which the gate opens, and an SRAM macro only at
+an edge that finds a port enabled. The rest scales with the register toggles
+of the cycle against the workload's mean, no cell toggling more than once a
+cycle. The charge is drawn when the cells switch: the clock tree at the rising
+edge over 1.40 ns (mean arrival plus skew), and data, logic and macro accesses
+from 1.20 ns to 4.68 ns (the period less the setup slack at the typical
+corner). The cells settle as fast at the shift period as at 7.14 ns, so the
+same windows hold in ``shift``, where the longer period leaves more of the
+charge to the on-die capacitance.
+
+The on-die capacitance is counted from the kit's transistor netlists with the
+gate oxide of the "SG13G2 Process Specification", section 2.16, taken at 0.91,
+which the kit's device models give for a decap cell in inversion. Decap cells
+count their whole gate oxide. A cell that holds in the cycle counts half, since
+one device of each complementary pair conducts and holds the next gate across
+the rails, and a cell that toggles with probability p counts (1 - p) of it. A
+register on an open clock counts only the devices that do not follow the clock,
+and in ``shift`` no register counts. A net that holds counts half its wire
+capacitance. Each SRAM macro counts its fill capacitors and half the latch
+devices of its bit cells (23.7 pF). A circuit simulation of the supply
+capacitance of the 25 most used cells over their input states gives 1.10 to
+1.77 times the held-cell count, the rest being junction and overlap, which is
+not counted.
+
+The functional worst cycle is the cycle of most charge over the whole register
+dump of two benches. One is the workload. The other is built to be busiest: it
+loops every link back onto itself, maps all 16 domains to all four links, and
+after bring-up runs all 16 domains edging together, staggered, and in every
+cycle, with a boundary word that inverts all 32 bits each cycle and the stamp
+counter carrying out of bit 39 inside the dump. It requires one release a cycle
+and a flit on each link in at least 80% of the cycles.
+
+Every clock gate opens together only in ``shift``, where ``scan_en`` holds
+every gate's test enable. That case is a simulation of the routed netlist in
+``shift`` with the chains loaded with an alternating pattern, which toggles
+every scan register in every cycle. Each output toggle of the dump is charged
+the energy of the cell's arc in the typical library plus its net's switching
+charge, and the case is judged at the shift period of 40 ns against the shift
+budget. In ``shift`` the worst path is
+the ``scan_en`` tree, of which the block holds 5.75 ns with 13.18 ns of slack
+at the slow corner (release 1.3), so the delay inside the block may grow 3.29
+times. The kit's device models (``mos_ss``, 125 C) give that growth for a
+buffer chain at 0.729 V, so the shift budget is 1.14 - 0.729 = 411 mV. A drop
+that is the same over the block cannot reduce hold between registers, since
+every delay of such a path, both clocks included, scales by the same factor.
+A drop that differs between regions can, and the lumped estimate cannot show
+it, which stays a limitation. The ports launched outside the block are the
+exception: at the fast corner a uniform slowing of 6.2%, about 40 mV, would use
+0.042 ns of ``scan_en`` hold slack, which the planned tree's trunk delay
+covers with its margin.
+
+The planned ``scan_en`` tree frees about 400 sites, so more decap must come
+from area, not from the tree. The eco stage fills the free sites of the 100 um
+bins that draw more of the busiest cycle's charge than their share of the
+capacitance with decap first, in order of charge over capacitance
+(``flow/drop_regions.csv``), and the filler then fills every other site.
 
 Grid current density must stay within the DC average limits of the "SG13G2
 Process Specification", section 2.15, on every layer and cut of both nets, at
-the workload and at that worst cycle.
+the workload and at the worst functional cycle.
 
 Memories
 ========
@@ -1224,10 +1398,14 @@ Known hazards
   RUN and reads it as a sign of lost frames only from then on.
 * Records of a domain still waiting in the capture queue when ``DOMAIN_LINKS``
   takes the domain's last link away are issued to no link. CAPTURED counts
-  them, no LINK_TX_RECORDS does, and no bit is set. Up to 16 times
-  ``CAPTURE_DEPTH`` records can be lost so, and more while a framer is not
-  ready. Software removes a domain's last link only after clearing the domain
-  in ``DOMAIN_EN`` and seeing the link's LINK_TX_RECORDS stop moving.
+  them and no LINK_TX_RECORDS does. Each sets ``OVERFLOW.unsent`` of its
+  domain, so the loss is seen, but the records are gone. Up to
+  ``CAPTURE_DEPTH`` records a domain can be lost so. Software therefore clears
+  the domain in ``DOMAIN_EN``, waits until ``DOMAIN_EN.queued`` of the domain
+  reads 0, and only then removes the domain's last link. A record issued
+  before that read already carries its mask, so none is lost. A count such as
+  LINK_TX_RECORDS is no guide, because other domains keep a shared link's
+  count moving and a framer without credit stops it while a record waits.
 * The stamp counter fans out to every domain queue and the fanout limit of 8
   binds. The counter is replicated near the queues.
 * Hold on the 128 receive data bits at the fast corner, with a minimum input
