@@ -8,7 +8,7 @@ RELEASE_NETLIST ?=
 RELEASE_ALIASES ?= u_horizon.horizon=u_horizon.g_peer[*].horizon_q u_regs.tx_total=u_regs.g_link_count[*].tx_count \
 	u_regs.rx_total=u_regs.g_link_count[*].rx_count
 TYPICAL_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-ACTIVITY_MODELS = tests/models/sg13g2_slgcp_1.v $(IHP_SRAM_MODELS)
+ACTIVITY_MODELS = tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_tielo.v tests/models/sg13g2_tiehi.v $(IHP_SRAM_MODELS)
 ACTIVITY_KNOWN_CASE ?= tests/cases/register_activity_three_of_ten.vcd
 ACTIVITY_BROKEN_CASES ?= tests/cases/register_activity_no_clock.vcd tests/cases/register_activity_truncated.vcd
 

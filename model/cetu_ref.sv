@@ -3,10 +3,11 @@ package cetu_ref;
   localparam int QUEUE_ENTRIES = 256;
   localparam int LATENCY_BOUND = 8;
 
-  // ID: part, major version, revision 1 from release 1.3, CAPTURE_DEPTH
+  // ID: part, major version, base revision 2 from release 1.4, metal revision, CAPTURE_DEPTH
   localparam logic [15:0] ID_PART = 16'hCE70;
   localparam logic [7:0] ID_MAJOR = 8'h01;
-  localparam logic [1:0] ID_REVISION = 2'h1;
+  localparam logic [1:0] ID_REVISION = 2'h2;
+  localparam logic [1:0] ID_METAL = cetu_pkg::METAL_REVISION;
 
   // link state as LINK_STATUS.rx_lost judges a flit by it, and the value of a read that the writes around
   // it leave open
@@ -85,7 +86,7 @@ package cetu_ref;
   endfunction
 
   function automatic logic [31:0] id_value(int depth);
-    return {ID_PART, ID_MAJOR, ID_REVISION, 2'd0, 4'(depth)};
+    return {ID_PART, ID_MAJOR, ID_REVISION, ID_METAL, 4'(depth)};
   endfunction
 
   // release scoreboard: what every peer has committed and promised at the DUT pins
@@ -148,6 +149,15 @@ package cetu_ref;
     longint old_maybe[4];
     longint clear_first[4][$];
     longint clear_last[4][$];
+
+    // OVERFLOW.unsent: the sets of each domain's bit, each at one edge from its first to its last, sets that may
+    // not happen at all, and the W1C writes of the bit
+    longint unsent_first[16][$];
+    longint unsent_last[16][$];
+    longint unsent_maybe_first[16][$];
+    longint unsent_maybe_last[16][$];
+    longint unsent_clear_first[16][$];
+    longint unsent_clear_last[16][$];
 
     function new();
       last_stamp = 40'h0;
@@ -279,6 +289,61 @@ package cetu_ref;
         clear_last[link].delete();
         lost_clear(link, cycle + 4, cycle + 4);
       end
+    endfunction
+
+    // a record of the domain issued with an empty mask at an edge from first to last sets the bit one edge later
+    function void unsent_issued(int domain, longint first, longint last);
+      unsent_first[domain].push_back(first + 1);
+      unsent_last[domain].push_back(last + 1);
+    endfunction
+
+    function void unsent_maybe(int domain, longint first, longint last);
+      unsent_maybe_first[domain].push_back(first + 1);
+      unsent_maybe_last[domain].push_back(last + 1);
+    endfunction
+
+    function void unsent_clear(int domain, longint first, longint last);
+      unsent_clear_first[domain].push_back(first);
+      unsent_clear_last[domain].push_back(last);
+    endfunction
+
+    // a read performed at edge P returns the bit after edge P - 1. a clear at edge C removes the sets before C
+    // only, so a set at C itself stays.
+    function int unsent_expected(int domain, longint first, longint last);
+      longint latest;
+      longint earliest;
+      longint candidate;
+      bit sure;
+      bit maybe;
+      bit all_sure;
+      bit any_maybe;
+      all_sure = 1;
+      any_maybe = 0;
+      for (longint read = first; read <= last; read++) begin
+        latest = NEVER;
+        earliest = NEVER;
+        foreach (unsent_clear_first[domain][index]) begin
+          candidate = unsent_clear_last[domain][index] < read - 1 ? unsent_clear_last[domain][index] : read - 1;
+          if (unsent_clear_first[domain][index] <= read - 1 && latest < candidate)
+            latest = candidate;
+          if (unsent_clear_last[domain][index] <= read - 1 && earliest < unsent_clear_first[domain][index])
+            earliest = unsent_clear_first[domain][index];
+        end
+        sure = 0;
+        maybe = 0;
+        foreach (unsent_first[domain][index]) begin
+          if (unsent_first[domain][index] >= latest && unsent_last[domain][index] <= read - 1)
+            sure = 1;
+          if (unsent_first[domain][index] <= read - 1 && unsent_last[domain][index] >= earliest)
+            maybe = 1;
+        end
+        foreach (unsent_maybe_first[domain][index])
+          if (unsent_maybe_first[domain][index] <= read - 1 && unsent_maybe_last[domain][index] >= earliest)
+            maybe = 1;
+        all_sure &= sure;
+        any_maybe |= maybe;
+      end
+      return all_sure ? 1 : any_maybe ? LOST_OPEN : 0;
     endfunction
 
     function void note_promise(int link, longint cycle);
@@ -475,6 +540,14 @@ package cetu_ref;
         lost_clear(link, now, -NEVER);
         state_open[link] = -1;
         lost_state(link, now, STATE_DISABLED, now);
+      end
+      for (int domain = 0; domain < 16; domain++) begin
+        unsent_first[domain].delete();
+        unsent_last[domain].delete();
+        unsent_maybe_first[domain].delete();
+        unsent_maybe_last[domain].delete();
+        unsent_clear_first[domain].delete();
+        unsent_clear_last[domain].delete();
       end
       replay = 0;
       replay_requested = 0;

@@ -135,6 +135,7 @@ module cetu
   logic [3:0][23:0] init_offset;
   logic [3:0][3:0] rx_records;
   logic [3:0] flit_ignored;
+  logic [15:0] unsent;
 
   // east: capture and order select
 
@@ -196,7 +197,8 @@ module cetu
     .order_valid(order_valid),
     .order_record(order_record),
     .order_links(order_links),
-    .order_floor(order_floor)
+    .order_floor(order_floor),
+    .unsent(unsent)
   );
 
   // transport east to west, two stages
@@ -512,7 +514,9 @@ module cetu
     .horizon_valid(horizon_valid),
     .init_offset(init_offset),
     .rx_records(rx_records),
-    .flit_ignored(flit_ignored)
+    .flit_ignored(flit_ignored),
+    .queue_valid(queue_valid),
+    .unsent_set(unsent)
   );
 
 endmodule

@@ -18,7 +18,8 @@ module cetu_order
   output logic order_valid,
   output record_t order_record,
   output logic [3:0] order_links,
-  output logic [39:0] order_floor
+  output logic [39:0] order_floor,
+  output logic [15:0] unsent
 );
 
   // every stored mask names at least one queued edge, so the head register and
@@ -146,6 +147,9 @@ module cetu_order
     order_links <= select_links;
     order_floor <= head_valid ? select_stamp : stamp;
   end
+
+  // a record issued with an empty mask goes to no link
+  assign unsent = (order_valid && order_links == 4'd0) ? 16'd1 << order_record.domain : 16'd0;
 
   store_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
     store_push |-> store_count != COUNT_BITS'(STORE_DEPTH) || store_pop);

@@ -5,6 +5,9 @@ package cetu_pkg;
   localparam int LINKS = 4;
   localparam int DOMAINS = 16;
 
+  // ID[5:4], raised by a change of the metal layers alone
+  localparam logic [1:0] METAL_REVISION = 2'd0;
+
   // link states
   localparam logic [1:0] LINK_DISABLED = 2'd0;
   localparam logic [1:0] LINK_INIT1 = 2'd1;

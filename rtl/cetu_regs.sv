@@ -45,11 +45,28 @@ module cetu_regs #(
   input  logic [3:0] horizon_valid,
   input  logic [3:0][23:0] init_offset,
   input  logic [3:0][3:0] rx_records,
-  input  logic [3:0] flit_ignored
+  input  logic [3:0] flit_ignored,
+  input  logic [15:0] queue_valid,
+  input  logic [15:0] unsent_set
 );
 
-  // ID[7:6], the revision: 0 up to release 1.2.1, 1 from release 1.3, which adds LINK_STATUS.rx_lost
-  localparam logic [1:0] ID_REVISION = 2'd1;
+  // ID[7:6], the base revision: 0 up to release 1.2.1, 1 in release 1.3, 2 from release 1.4
+  localparam logic [1:0] ID_REVISION = 2'd2;
+
+  // ID[5:4], the metal revision, each bit from a pair of constant cells
+  logic [1:0] metal_revision;
+
+  cetu_revision_bit #(
+    .LEVEL(cetu_pkg::METAL_REVISION[0])
+  ) u_metal_revision_0 (
+    .value(metal_revision[0])
+  );
+
+  cetu_revision_bit #(
+    .LEVEL(cetu_pkg::METAL_REVISION[1])
+  ) u_metal_revision_1 (
+    .value(metal_revision[1])
+  );
 
   // request and bridge state from pclk
   logic request_sync;
@@ -326,10 +343,13 @@ module cetu_regs #(
   logic [3:0] dropped_clear;
   logic [3:0] rx_lost;
   logic [3:0] rx_lost_clear;
+  logic [15:0] unsent;
+  logic [15:0] unsent_clear;
 
   assign irq_set = {|overflow_set, gap_err, proto_err, crc_err};
   assign irq_clear = write_irq_status ? bus_wdata[12:0] : 13'd0;
   assign overflow_clear = write_overflow ? bus_wdata[15:0] : 16'd0;
+  assign unsent_clear = write_overflow ? bus_wdata[31:16] : 16'd0;
 
   for (genvar n = 0; n < 4; n++) begin : g_dropped_clear
     assign dropped_clear[n] = write_link_status[n] && bus_wdata[4];
@@ -356,6 +376,15 @@ module cetu_regs #(
       rx_lost <= 4'd0;
     end else begin
       rx_lost <= (rx_lost & ~rx_lost_clear) | flit_ignored;
+    end
+  end
+
+  // records issued to no link
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unsent <= 16'd0;
+    end else begin
+      unsent <= (unsent & ~unsent_clear) | unsent_set;
     end
   end
 
@@ -468,7 +497,7 @@ module cetu_regs #(
     mapped = 1'b1;
     if (global_space) begin
       case (bus_addr[3:0])
-        4'h0: read_value = {24'hCE70_01, ID_REVISION, 2'd0, 4'(CAPTURE_DEPTH)};
+        4'h0: read_value = {24'hCE70_01, ID_REVISION, metal_revision, 4'(CAPTURE_DEPTH)};
         4'h1: read_value = {24'd0, link_en, 2'd0, replay_en, capture_en};
         4'h2: read_value = {19'd0, irq_status};
         4'h3: read_value = {19'd0, irq_enable};
@@ -478,8 +507,8 @@ module cetu_regs #(
         4'h7: read_value = {24'd0, preset_high};
         4'h8: read_value = 32'd0;
         4'h9: read_value = 32'd0;
-        4'hA: read_value = {16'd0, domain_en};
-        4'hB: read_value = {16'd0, overflow};
+        4'hA: read_value = {queue_valid, domain_en};
+        4'hB: read_value = {unsent, overflow};
         4'hC: read_value = links_low;
         4'hD: read_value = links_high;
         4'hE: read_value = released_total;

@@ -14,7 +14,7 @@ import re
 import sys
 from collections import Counter
 
-WRAPPERS = ("cetu_sram_2p", "cetu_clock_gate")
+WRAPPERS = ("cetu_sram_2p", "cetu_clock_gate", "cetu_revision_bit")
 
 MODULE = re.compile(r"^\s*(?:module|package)\s+(\w+)", re.M)
 INSTANCE = re.compile(r"^\s*(\w+)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|\w+)\s*\(", re.M | re.S)

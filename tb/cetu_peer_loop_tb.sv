@@ -22,7 +22,7 @@ module cetu_peer_loop_tb;
   localparam int LINK_TX_RECORDS = 'h18;
   localparam int LINK_RX_RECORDS = 'h1C;
 
-  localparam logic [31:0] ID_VALUE = 32'hCE70_0141;
+  localparam logic [31:0] ID_VALUE = {24'hCE70_01, 2'd2, cetu_pkg::METAL_REVISION, 4'd1};
   localparam logic [31:0] CAPTURE = 32'h1;
   localparam logic [31:0] REPLAY = 32'h2;
   localparam logic [31:0] LINK_ON = 32'h10 << LINK;
@@ -233,6 +233,9 @@ module cetu_peer_loop_tb;
   wire [63:0] probe_links [2];
   wire probe_unmapped [2];
   wire [31:0] probe_issue_bnd [2];
+  wire [3:0] probe_issue_domain [2];
+  wire probe_issue [2];
+  wire probe_links_write [2];
 
   for (genvar chip = 0; chip < 2; chip++) begin : g_probe
     assign probe_lost[chip] = g_chip[chip].dut.u_regs.rx_lost[LINK];
@@ -242,6 +245,9 @@ module cetu_peer_loop_tb;
     assign probe_links[chip] = g_chip[chip].dut.domain_links;
     assign probe_unmapped[chip] = g_chip[chip].dut.u_order.issue && g_chip[chip].dut.u_order.select_links == 4'd0;
     assign probe_issue_bnd[chip] = g_chip[chip].dut.u_order.select_bnd;
+    assign probe_issue_domain[chip] = g_chip[chip].dut.u_order.select_domain;
+    assign probe_issue[chip] = g_chip[chip].dut.u_order.issue;
+    assign probe_links_write[chip] = g_chip[chip].dut.u_regs.write_links_low;
   end
 
   // clocks
@@ -336,6 +342,7 @@ module cetu_peer_loop_tb;
       apb_pwrite[chip] = 1'b0;
       apb_paddr[chip] = 12'h0;
       apb_pwdata[chip] = 32'h0;
+      unsent_owed[chip] = 16'h0;
     end
     #0.001;
     rst_n = 1'b0;
@@ -425,6 +432,12 @@ module cetu_peer_loop_tb;
   logic [63:0] links_before [2];
   longint links_edge [2];
   int unmapped [2];
+  logic [15:0] unsent_owed [2];
+
+  // case 4: the edges at which B issues a record of the watched domain and performs a DOMAIN_LINKS_LO write
+  localparam int WATCHED = 6;
+  longint watched_issue;
+  longint links_written;
 
   function automatic void window_start();
     for (int chip = 0; chip < 2; chip++)
@@ -509,11 +522,17 @@ module cetu_peer_loop_tb;
         end
       end
 
+      if (chip == 1 && probe_issue[1] === 1'b1 && probe_issue_domain[1] == 4'(WATCHED))
+        watched_issue = cycle + 1;
+      if (chip == 1 && probe_links_write[1] === 1'b1)
+        links_written = cycle + 1;
+
       // records issued to no link
       if (probe_links[chip] !== links_before[chip])
         links_edge[chip] = cycle;
       if (probe_unmapped[chip] === 1'b1) begin
         unmapped[chip]++;
+        unsent_owed[chip][probe_issue_domain[chip]] = 1'b1;
         $display("%s edge %0d: record bnd %08h issued with an empty link mask", name(chip), cycle + 1,
                  probe_issue_bnd[chip]);
         if (cycle + 1 - links_edge[chip] > UNMAPPED_EDGES)
@@ -706,9 +725,12 @@ module cetu_peer_loop_tb;
       if (int'(now[chip].pins - start[chip].pins) != sent)
         fail("pins", $sformatf("%s: %0d edge words at the tx pins of %s, LINK_TX_RECORDS rose by %0d", where,
                                int'(now[chip].pins - start[chip].pins), name(chip), sent));
-      if (now[chip].overflow !== 32'h0 || now[chip].irq !== 32'h0)
-        fail("irq", $sformatf("%s: %s OVERFLOW %04h IRQ_STATUS %04h", where, name(chip), now[chip].overflow,
+      if (now[chip].overflow[15:0] !== 16'h0 || now[chip].irq !== 32'h0)
+        fail("irq", $sformatf("%s: %s OVERFLOW %08h IRQ_STATUS %04h", where, name(chip), now[chip].overflow,
                               now[chip].irq));
+      if (now[chip].overflow[31:16] !== unsent_owed[chip])
+        fail("unsent", $sformatf("%s: %s OVERFLOW %08h, records of domains %04h issued to no link", where,
+                                 name(chip), now[chip].overflow, unsent_owed[chip]));
 
       // releases in driven order
       first = start[peer].releases;
@@ -773,6 +795,9 @@ module cetu_peer_loop_tb;
     int lost;
     int collisions;
     counts_t counts;
+    logic [31:0] rx_after;
+    logic [2:0] seen_offsets;
+    int offset;
 
     void'($value$plusargs("seed=%d", seed));
     $display("loop: link %0d, seed %0d", LINK, seed);
@@ -879,9 +904,13 @@ module cetu_peer_loop_tb;
     read_counts(1, counts);
     show_counts("recovery", 1, counts);
     show_ignored("recovery, both ends down");
+    if (counts.overflow[31:16] !== unsent_owed[1])
+      fail("unsent", $sformatf("recovery: B OVERFLOW %08h, records of domains %04h issued to no link",
+                               counts.overflow, unsent_owed[1]));
     for (int chip = 0; chip < 2; chip++) begin
       clear_lost(chip, "recovery");
-      write_reg(chip, REG_OVERFLOW, 32'hFFFF);
+      write_reg(chip, REG_OVERFLOW, 32'hFFFF_FFFF);
+      unsent_owed[chip] = 16'h0;
       write_reg(chip, REG_IRQ_STATUS, 32'h1FFF);
     end
     repeat (40) @(negedge clk_base);
@@ -963,6 +992,53 @@ module cetu_peer_loop_tb;
     clear_lost(0, "case 3, both ends down");
     repeat (100) @(negedge clk_base);
     expect_lost(0, 0, "case 3, after the clear");
+
+    // case 4, B removes the watched domain's last link, performed at edge W, with a record of it issued at
+    // W - 1, W or W + 1. the record of W + 1 goes to no link and sets unsent, the others reach A
+    write_reg(0, REG_CTRL, CAPTURE | REPLAY | LINK_ON);
+    repeat (40) @(negedge clk_base);
+    write_reg(1, REG_CTRL, CAPTURE | REPLAY | LINK_ON);
+    wait_run(0);
+    wait_run(1);
+    wait_credits(0, FULL_CREDITS, "case 4");
+    wait_credits(1, FULL_CREDITS, "case 4");
+    write_both(REG_DOMAIN_LINKS_LO, LINKS_MAPPED);
+    write_both(REG_DOMAIN_LINKS_HI, LINKS_MAPPED);
+    seen_offsets = 0;
+    for (int delay = 0; delay < 60 && seen_offsets != 3'b111; delay++) begin
+      write_reg(1, REG_DOMAIN_LINKS_LO, LINKS_MAPPED);
+      write_reg(1, REG_OVERFLOW, 32'hFFFF_0000);
+      unsent_owed[1] = 16'h0;
+      read_reg(0, link_reg(LINK_RX_RECORDS), rx_before);
+      watched_issue = -1;
+      links_written = -1;
+      fork
+        write_reg(1, REG_DOMAIN_LINKS_LO, LINKS_MAPPED & ~(32'hF << (4 * WATCHED)));
+        begin
+          repeat (delay) @(negedge clk_base);
+          fpga_clk_in[1][WATCHED] = ~fpga_clk_in[1][WATCHED];
+        end
+      join
+      repeat (100) @(negedge clk_base);
+      read_reg(0, link_reg(LINK_RX_RECORDS), rx_after);
+      read_reg(1, REG_OVERFLOW, overflow);
+      offset = int'(watched_issue - links_written);
+      if (watched_issue < 0 || links_written < 0)
+        fail("unsent", $sformatf("case 4: no issue (%0d) or no write (%0d) seen with the edge %0d cycles on",
+                                 watched_issue, links_written, delay));
+      $display("case 4: record issued at W %s %0d, A LINK_RX_RECORDS %0d to %0d, B OVERFLOW %08h",
+               offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, rx_before, rx_after, overflow);
+      if (overflow[16 + WATCHED] !== (offset >= 1))
+        fail("unsent", $sformatf("case 4: record issued at W %s %0d, B OVERFLOW %08h", offset < 0 ? "-" : "+",
+                                 offset < 0 ? -offset : offset, overflow));
+      if (rx_after - rx_before != 32'(offset < 1))
+        fail("received", $sformatf("case 4: record issued at W %s %0d, A LINK_RX_RECORDS %0d to %0d",
+                                   offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, rx_before, rx_after));
+      if (offset >= -1 && offset <= 1)
+        seen_offsets[offset + 1] = 1'b1;
+    end
+    if (seen_offsets != 3'b111)
+      fail("unsent", $sformatf("case 4: issues at W - 1, W and W + 1 seen as %03b", seen_offsets));
 
     finish();
   end

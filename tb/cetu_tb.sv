@@ -2460,7 +2460,7 @@ module cetu_tb;
     if (skipped == 0)
       fail("backpressure provoked no overflow");
     check_reg(link_reg(0, LINK_STATUS), 32'h0, 32'h10);
-    check_reg(REG_OVERFLOW, 32'h0, 32'hFFFF);
+    overflow_check(16'h0, "backpressure, OVERFLOW cleared");
     check_reg(REG_IRQ_STATUS, 32'h0, 32'h1000);
 
     set_links(32'hFFFF_FFFF, 32'hFFFF_FFFF);
@@ -2469,12 +2469,60 @@ module cetu_tb;
     wait_base(800);
   endtask
 
+  // the performing edge of the access that started in cycle `started` and has just completed, or the edges it
+  // can have been performed at while the bridge is not timed
+  function automatic void access_edges(longint started, bit write, output longint first, output longint last);
+    if (bridge.timed) begin
+      first = bridge.performing(apb_setup_edge, write);
+      last = first;
+    end else begin
+      first = started + 1;
+      last = cycle;
+    end
+  endfunction
+
+  // OVERFLOW, its unsent field against the model
+  task automatic overflow_read(output logic [31:0] value, input string where);
+    longint started;
+    longint first;
+    longint last;
+    int model;
+    started = cycle;
+    read_reg(REG_OVERFLOW, value);
+    access_edges(started, 0, first, last);
+    for (int domain = 0; domain < 16; domain++) begin
+      model = board.unsent_expected(domain, first, last);
+      if (model != LOST_OPEN && value[16 + domain] !== 1'(model))
+        fail($sformatf("%s: OVERFLOW %08h read at edge %0d, unsent[%0d] expected %0d", where, value, first, domain,
+                       model));
+    end
+  endtask
+
+  task automatic overflow_check(logic [15:0] expected, string where);
+    logic [31:0] value;
+    overflow_read(value, where);
+    if (value[15:0] !== expected)
+      fail($sformatf("%s: OVERFLOW %08h, overflow expected %04h", where, value, expected));
+  endtask
+
+  task automatic overflow_write(logic [31:0] value);
+    longint started;
+    longint first;
+    longint last;
+    started = cycle;
+    write_reg(REG_OVERFLOW, value);
+    access_edges(started, 1, first, last);
+    for (int domain = 0; domain < 16; domain++)
+      if (value[16 + domain])
+        board.unsent_clear(domain, first, last);
+  endtask
+
   task automatic check_overflow(output int skipped);
     logic [31:0] overflow;
     for (int link = 0; link < 4; link++)
       if (capture.lenient[link])
         capture.drop_outstanding(link);
-    read_reg(REG_OVERFLOW, overflow);
+    overflow_read(overflow, "overflow after backpressure");
     skipped = 0;
     for (int domain = 0; domain < 16; domain++) begin
       skipped += capture.skipped[domain];
@@ -2484,7 +2532,7 @@ module cetu_tb;
     end
     if (skipped > 0)
       check_reg(REG_IRQ_STATUS, 32'h1000, 32'h1000);
-    write_reg(REG_OVERFLOW, 32'hFFFF);
+    overflow_write(32'hFFFF_FFFF);
     write_reg(REG_IRQ_STATUS, 32'h1000);
   endtask
 
@@ -2710,7 +2758,7 @@ module cetu_tb;
       if (error && value == new_value)
         fail("write after presetn failed but took effect");
       for (int index = 0; index < 8; index++)
-        check_reg(kept[index], saved[index], 32'hFFFF_FFFF);
+        check_reg(kept[index], saved[index], kept[index] == REG_DOMAIN_EN ? 32'hFFFF : 32'hFFFF_FFFF);
     end
 
     // a write cut by presetn at every phase of its handshake
@@ -2735,7 +2783,7 @@ module cetu_tb;
       if (value != old_value && value != new_value)
         fail($sformatf("write cut by presetn at step %0d left %08h", step, value));
       for (int index = 0; index < 8; index++)
-        check_reg(kept[index], saved[index], 32'hFFFF_FFFF);
+        check_reg(kept[index], saved[index], kept[index] == REG_DOMAIN_EN ? 32'hFFFF : 32'hFFFF_FFFF);
       check_reg(REG_STAMP_PRESET_HI, 32'h2, 32'hFFFF_FFFF);
     end
     wait_base(300);
@@ -3040,8 +3088,8 @@ module cetu_tb;
     check_reg(REG_CTRL, 32'h0, 32'hFFFF_FFFF);
     check_reg(REG_IRQ_STATUS, 32'h0, 32'h1FFF);
     check_reg(REG_IRQ_ENABLE, 32'h0, 32'h1FFF);
-    check_reg(REG_DOMAIN_EN, 32'hFFFF, 32'hFFFF);
-    check_reg(REG_OVERFLOW, 32'h0, 32'hFFFF);
+    check_reg(REG_DOMAIN_EN, 32'hFFFF, 32'hFFFF_FFFF);
+    overflow_check(16'h0, "reset value");
     check_reg(REG_DOMAIN_LINKS_LO, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
     check_reg(REG_DOMAIN_LINKS_HI, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
     check_reg(REG_STAMP_PRESET_LO, 32'h0, 32'hFFFF_FFFF);
@@ -3127,9 +3175,9 @@ module cetu_tb;
     check_full(REG_RELEASED, 32'h0);
     check_full(REG_CAPTURED, 32'h0);
     write_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF);
-    write_reg(REG_OVERFLOW, 32'hAAAA_AAAA);
+    overflow_write(32'hAAAA_AAAA);
     check_full(REG_IRQ_STATUS, 32'h0);
-    check_full(REG_OVERFLOW, 32'h0);
+    overflow_check(16'h0, "after a write of AAAA_AAAA");
     for (int link = 0; link < 4; link++) begin
       for (int offset = 'h00; offset <= 'h1C; offset += 4)
         if (offset != LINK_DELAY)
@@ -3541,6 +3589,387 @@ module cetu_tb;
     end
   endtask
 
+  // OVERFLOW.unsent and DOMAIN_EN.queued
+  localparam int HELD = 3;
+  localparam int AHEAD = 2;
+  localparam int SHARING = 5;
+  localparam int ROUND_REACH = 60;
+
+  localparam int PROBE_QUEUED = 0;
+  localparam int PROBE_OVERFLOW = 1;
+  localparam int PROBE_CLEAR = 2;
+  localparam int PROBE_LINKS = 3;
+
+  function automatic logic [31:0] links_low_with(int domain, logic [3:0] mask);
+    logic [31:0] value;
+    value = cfg_links[7:0];
+    value[4 * domain +: 4] = mask;
+    return value;
+  endfunction
+
+  task automatic queued_read(output logic [15:0] queued, input string where);
+    logic [31:0] value;
+    read_reg(REG_DOMAIN_EN, value);
+    if (value[15:0] !== cfg_domain_en)
+      fail($sformatf("%s: DOMAIN_EN %08h, enable expected %04h", where, value, cfg_domain_en));
+    queued = value[31:16];
+  endtask
+
+  // single edges of the domain on held link 0, until one waits in the domain's queue
+  task automatic fill_until_queued(int domain, string where);
+    logic [15:0] queued;
+    for (int tries = 0; tries < 40; tries++) begin
+      force_edges(16'(1 << domain));
+      wait_base(40);
+      queued_read(queued, where);
+      if (queued[domain])
+        return;
+    end
+    fail($sformatf("%s: domain %0d never waits for link 0", where, domain));
+  endtask
+
+  task automatic links_running();
+    if (!link_up[0] && !link_up[1] && !link_up[2] && !link_up[3]) begin
+      align_peers(0);
+      bring_up(4'hF);
+    end
+  endtask
+
+  // link 0's peer grants credits only as the case hands them out, and HELD's edges use up what the design holds
+  task automatic hold_link0();
+    peer[0].drain_percent = 0;
+    peer[0].withhold = 1;
+    set_links(32'h2222_1122, 32'h2222_2222);
+    for (int tries = 0; tries < 400 && peer[0].design_credits > 3; tries++) begin
+      force_edges(16'(1 << HELD));
+      wait_base(6);
+    end
+    wait_base(40);
+  endtask
+
+  task automatic grant_link0(int count);
+    peer[0].occupancy -= count;
+    peer[0].grant_count += count;
+    peer[0].withhold = 0;
+  endtask
+
+  // one round: link 0 held with a record of HELD waiting, behind one of AHEAD with HELD's link already taken
+  // when `behind`. one credit goes out at cycle `release_at` and the probe's access performs `offset` edges
+  // later. a read returns its value, a write the unsent field read after it.
+  task automatic unsent_round(bit behind, int probe, int offset, output logic [31:0] value, output longint release_at);
+    longint setup;
+    longint performed;
+    bit write;
+    logic [31:0] word;
+    logic [11:0] address;
+    logic [15:0] queued;
+
+    set_links(32'h2222_1122, 32'h2222_2222);
+    if (behind) begin
+      fill_until_queued(AHEAD, "round setup");
+      force_edges(16'(1 << HELD));
+      wait_base(20);
+      queued_read(queued, "round setup");
+      if (queued[AHEAD] !== 1'b1 || queued[HELD] !== 1'b1)
+        fail($sformatf("round setup: DOMAIN_EN.queued %04h, domains %0d and %0d expected", queued, AHEAD, HELD));
+      set_links(links_low_with(HELD, 4'h0), cfg_links[15:8]);
+    end else begin
+      fill_until_queued(HELD, "round setup");
+    end
+
+    write = probe == PROBE_CLEAR || probe == PROBE_LINKS;
+    address = probe == PROBE_QUEUED ? REG_DOMAIN_EN : probe == PROBE_LINKS ? REG_DOMAIN_LINKS_LO : REG_OVERFLOW;
+    word = probe == PROBE_CLEAR ? 32'(1 << (16 + HELD)) : probe == PROBE_LINKS ? links_low_with(HELD, 4'h0) : 32'h0;
+    setup = pclk_last() + 4;
+    while (bridge.performing(setup, write) - offset < cycle + 8)
+      setup++;
+    performed = bridge.performing(setup, write);
+    release_at = performed - offset;
+    fork
+      begin
+        while (cycle < release_at - 1)
+          @(negedge clk_base);
+        grant_link0(1);
+      end
+      begin
+        wait_setup(setup);
+        if (write)
+          write_reg(address, word);
+        else
+          read_reg(address, value);
+        expect_setup(setup, "round access");
+      end
+    join
+    if (probe == PROBE_LINKS)
+      cfg_links[HELD] = 4'h0;
+    wait_base(ROUND_REACH);
+    if (write) begin
+      read_reg(REG_OVERFLOW, value);
+      value = value >> 16;
+    end
+  endtask
+
+  // a lost record is no longer owed by link 0, and the field is cleared for the next round
+  task automatic round_settle(bit lost);
+    longint started;
+    longint first;
+    longint last;
+    if (lost)
+      void'(capture.expected[0].pop_back());
+    started = cycle;
+    write_reg(REG_OVERFLOW, 32'hFFFF_0000);
+    access_edges(started, 1, first, last);
+    for (int domain = 0; domain < 16; domain++)
+      board.unsent_clear(domain, first, last);
+  endtask
+
+  // the first offset from `from` at which the round's bit changes from `start_value`
+  task automatic round_sweep(bit behind, int probe, int bit_index, bit start_value, int from, output int found);
+    logic [31:0] value;
+    longint release_at;
+    found = -1;
+    for (int offset = from; offset < from + ROUND_REACH - 10; offset++) begin
+      unsent_round(behind, probe, offset, value, release_at);
+      board.unsent_maybe(HELD, release_at, release_at + ROUND_REACH);
+      round_settle(behind);
+      if (value[bit_index] !== start_value) begin
+        found = offset;
+        return;
+      end
+    end
+    fail($sformatf("%s: round bit %0d stays %0d", case_name, bit_index, start_value));
+  endtask
+
+  task automatic test_unsent();
+    logic [31:0] value;
+    logic [31:0] captured;
+    logic [31:0] sent;
+    logic [15:0] queued;
+    longint release_at;
+    longint issue;
+    int found;
+    int edges;
+
+    case_name = "unsent";
+    links_running();
+    traffic(0);
+    fpga_quiet();
+    calibrate_bridge();
+    wait_drained(3000);
+    queued_read(queued, "idle");
+    if (queued != 16'h0)
+      fail($sformatf("idle: DOMAIN_EN.queued %04h", queued));
+    hold_link0();
+    read_reg(REG_CAPTURED, captured);
+    edges = edges_captured - int'(captured);
+
+    // a record of HELD waits for link 0 behind one of AHEAD while its link is taken, then one credit lets both go
+    unsent_round(1, PROBE_OVERFLOW, ROUND_REACH, value, release_at);
+    void'(capture.expected[0].pop_back());
+    board.unsent_issued(HELD, release_at, release_at + ROUND_REACH);
+    if (value[16 + HELD] !== 1'b1)
+      fail($sformatf("unsent: OVERFLOW %08h after a record left with an empty mask", value));
+    read_reg(REG_CAPTURED, captured);
+    if (captured != 32'(edges_captured - edges))
+      fail($sformatf("unsent: CAPTURED %0d, expected %0d", captured, edges_captured - edges));
+    read_reg(link_reg(0, LINK_TX_RECORDS), sent);
+    if (sent != 32'(peer[0].records_rx - sent_base[0]))
+      fail($sformatf("unsent: LINK_TX_RECORDS %0d, the peer of link 0 received %0d", sent,
+                     peer[0].records_rx - sent_base[0]));
+
+    // writes of 0 and to [15:0] leave the bit, a write of 1 clears it
+    overflow_write(32'h0);
+    overflow_read(value, "write of 0");
+    if (value[16 + HELD] !== 1'b1)
+      fail($sformatf("write of 0: OVERFLOW %08h", value));
+    overflow_write(32'h0000_FFFF);
+    overflow_read(value, "write to [15:0]");
+    if (value[16 + HELD] !== 1'b1)
+      fail($sformatf("write to [15:0]: OVERFLOW %08h", value));
+    overflow_write(32'(1 << (16 + HELD)));
+    overflow_check(16'h0, "write of 1");
+
+    // the issue edge I from the queue, where a read at I shows the record and one at I + 1 does not
+    round_sweep(1, PROBE_QUEUED, 16 + HELD, 1, 0, found);
+    issue = found - 1;
+    $display("unsent: the record behind issues %0d edges after its credit", issue);
+
+    // the bit sets at I + 1, so a read there returns 0 and one at I + 2 returns 1
+    for (int offset = 1; offset <= 2; offset++) begin
+      unsent_round(1, PROBE_OVERFLOW, int'(issue) + offset, value, release_at);
+      if (value[16 + HELD] !== (offset == 2))
+        fail($sformatf("unsent: read at I + %0d gives OVERFLOW %08h", offset, value));
+      board.unsent_issued(HELD, release_at + issue, release_at + issue);
+      round_settle(1);
+    end
+
+    // a clear at I, I + 1 and I + 2 against the set at I + 1, which wins
+    for (int offset = 0; offset <= 2; offset++) begin
+      unsent_round(1, PROBE_CLEAR, int'(issue) + offset, value, release_at);
+      board.unsent_issued(HELD, release_at + issue, release_at + issue);
+      board.unsent_clear(HELD, release_at + issue + offset, release_at + issue + offset);
+      if (value[HELD] !== (offset < 2))
+        fail($sformatf("unsent: clear at I + %0d leaves unsent %04h", offset, value[15:0]));
+      overflow_read(value, $sformatf("clear at I + %0d", offset));
+      round_settle(1);
+    end
+
+    // HELD alone on link 0: its issue edge, then DOMAIN_LINKS written at I - 1, I and I + 1
+    round_sweep(0, PROBE_QUEUED, 16 + HELD, 1, 0, found);
+    issue = found - 1;
+    for (int offset = -1; offset <= 1; offset++) begin
+      unsent_round(0, PROBE_LINKS, int'(issue) + offset, value, release_at);
+      if (value[HELD] !== (offset < 0))
+        fail($sformatf("unsent: DOMAIN_LINKS written at I %s gives unsent %04h", offset < 0 ? "- 1" :
+                       offset == 0 ? "" : "+ 1", value[15:0]));
+      if (offset < 0)
+        board.unsent_issued(HELD, release_at + issue, release_at + issue);
+      round_settle(offset < 0);
+      overflow_check(16'h0, "after DOMAIN_LINKS at the issue edge");
+    end
+
+    // presetn keeps the bit, rst_n clears it
+    unsent_round(1, PROBE_OVERFLOW, ROUND_REACH, value, release_at);
+    void'(capture.expected[0].pop_back());
+    board.unsent_issued(HELD, release_at, release_at + ROUND_REACH);
+    set_links(32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    peer[0].drain_percent = 100;
+    peer[0].withhold = 0;
+    wait_drained(3000);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    wait_base(40);
+    overflow_read(value, "after presetn");
+    if (value[16 + HELD] !== 1'b1)
+      fail($sformatf("unsent: OVERFLOW %08h after presetn", value));
+    base_reset_fall();
+    wait_base(20);
+    @(negedge clk_base);
+    rst_n = 1'b1;
+    board.reset_released(cycle);
+    capture.set_approx(-40'(cycle + 2));
+    configure_defaults();
+    wait_base(20);
+    overflow_check(16'h0, "after rst_n");
+  endtask
+
+  // domains HELD and SHARING on link 0 alone, link 0 held without credit: removing HELD's link while its
+  // record waits loses it, and the software rule loses nothing
+  task automatic test_unsent_drain();
+    logic [31:0] value;
+    logic [15:0] queued;
+    int polls;
+    longint started;
+
+    case_name = "unsent_drain";
+    links_running();
+    traffic(0);
+    fpga_quiet();
+    calibrate_bridge();
+    wait_drained(3000);
+    hold_link0();
+    set_links(32'h2212_1222, 32'h2222_2222);
+
+    // the last link removed while the record waits
+    fill_until_queued(HELD, "last link removed early");
+    force_edges(16'(1 << SHARING));
+    wait_base(20);
+    write_reg(REG_DOMAIN_EN, 32'(16'hFFFF & ~(16'h1 << HELD)));
+    cfg_domain_en[HELD] = 1'b0;
+    queued_read(queued, "DOMAIN_EN cleared");
+    if (!queued[HELD])
+      fail($sformatf("unsent_drain: DOMAIN_EN.queued %04h while link 0 holds the record", queued));
+    started = cycle;
+    set_links(links_low_with(HELD, 4'h0), cfg_links[15:8]);
+    wait_base(20);
+    for (int index = capture.expected[0].size() - 1; index >= 0; index--)
+      if (capture.expected[0][index].domain == HELD) begin
+        capture.expected[0].delete(index);
+        break;
+      end
+    board.unsent_issued(HELD, started, cycle);
+    overflow_read(value, "last link removed early");
+    if (value[16 + HELD] !== 1'b1)
+      fail($sformatf("unsent_drain: OVERFLOW %08h after the last link went with a record waiting", value));
+    overflow_write(32'hFFFF_0000);
+
+    // the rule: DOMAIN_EN cleared, queued polled until 0 while link 0 gets credit again, then the link removed
+    write_reg(REG_DOMAIN_EN, 32'hFFFF);
+    cfg_domain_en = 16'hFFFF;
+    set_links(links_low_with(HELD, 4'h1), cfg_links[15:8]);
+    fill_until_queued(HELD, "the rule");
+    write_reg(REG_DOMAIN_EN, 32'(16'hFFFF & ~(16'h1 << HELD)));
+    cfg_domain_en[HELD] = 1'b0;
+    polls = 0;
+    do begin
+      queued_read(queued, "the rule");
+      polls++;
+      if (polls == 4) begin
+        peer[0].drain_percent = 100;
+        peer[0].withhold = 0;
+      end
+    end while (queued[HELD] && polls < 200);
+    if (polls < 5)
+      fail($sformatf("unsent_drain: DOMAIN_EN.queued[%0d] fell after %0d polls with link 0 held", HELD, polls));
+    set_links(links_low_with(HELD, 4'h0), cfg_links[15:8]);
+    wait_drained(3000);
+    overflow_check(16'h0, "the rule");
+    write_reg(REG_DOMAIN_EN, 32'hFFFF);
+    cfg_domain_en = 16'hFFFF;
+    set_links(32'hFFFF_FFFF, 32'hFFFF_FFFF);
+  endtask
+
+  // CTRL clears link_en[N] and writes reinit[N] at edge P while link N runs: the flit of cycle P - 1 is neither
+  // taken nor counted
+  task automatic test_reinit_clear();
+    longint setup;
+    longint planned;
+    int entries [4];
+
+    case_name = "reinit_clear";
+    links_running();
+    traffic(0);
+    fpga_quiet();
+    calibrate_bridge();
+    exact_rule = 1;
+    wait_drained(3000);
+    hold_peer(TOGGLED);
+    write_reg(REG_IRQ_STATUS, 32'hFFF);
+    lost_write(TOGGLED, 32'h50);
+    lost_check(TOGGLED, 0, "reinit_clear, before");
+
+    link_up[TOGGLED] = 0;
+    capture.active[TOGGLED] = 0;
+    capture.lenient[TOGGLED] = 1;
+    capture.flush(TOGGLED);
+    setup = pclk_last() + 1;
+    planned = bridge.performing(setup, 1);
+    plant(TOGGLED, planned - 1);
+    write_ctrl(ctrl_value & ~(32'h10 << TOGGLED) | (32'h100 << TOGGLED));
+    if (ctrl_edge != planned)
+      fail($sformatf("reinit_clear: CTRL write planned at edge %0d performed at %0d", planned, ctrl_edge));
+    peer[TOGGLED].mute();
+    peer[TOGGLED].flush_records();
+    peer[TOGGLED].design_restarted();
+    wait_base(20);
+    lost_check(TOGGLED, 0, "reinit_clear, flit in P - 1");
+    check_reg(REG_IRQ_STATUS, 32'h0, 32'(32'h111 << TOGGLED));
+
+    entries[TOGGLED] = peer[TOGGLED].run_entries;
+    peer[TOGGLED].hold_tx = 0;
+    peer[TOGGLED].hold_bounds = 0;
+    lost_watch(TOGGLED, cycle);
+    lost_ctrl(TOGGLED, 1, planned);
+    lost_entered(planned + 1, "reinit_clear, back");
+    peer[TOGGLED].enable();
+    wait_rerun(4'(1 << TOGGLED), entries, 2000);
+    link_up[TOGGLED] = 1;
+    up_since[TOGGLED] = cycle;
+    settle_capture(4'(1 << TOGGLED));
+  endtask
+
   // cases that a bench built from this one adds, such as the trial top's
 `ifdef CETU_OWN_CASES
   `include `CETU_OWN_CASES
@@ -3570,6 +3999,19 @@ module cetu_tb;
         test_lost();
       end
       "rx_lost": test_lost();
+      "regs,reinit_clear,rx_lost": begin
+        test_regs();
+        test_reinit_clear();
+        test_lost();
+      end
+      "reinit_clear": test_reinit_clear();
+      "backpressure,unsent_drain,unsent": begin
+        test_backpressure();
+        test_unsent_drain();
+        test_unsent();
+      end
+      "unsent": test_unsent();
+      "unsent_drain": test_unsent_drain();
       "reenable": ;
       default: fail($sformatf("unknown test %s", test));
     endcase

@@ -1,7 +1,7 @@
 BENCH_FAULT_DIR := build/bench_faults
 BENCH_FAULT_ARGS ?= +test=members +seed=1
 BENCH_FAULT_TIMEOUT_S ?= 300
-BENCH_FAULT_MODELS = tests/models/sg13g2_slgcp_1.v $(IHP_SRAM_MODELS)
+BENCH_FAULT_MODELS = tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_tielo.v tests/models/sg13g2_tiehi.v $(IHP_SRAM_MODELS)
 HORIZON_VALID_CASES ?= tests/cases/status_horizon_valid_low.sed tests/cases/status_horizon_valid_high.sed
 
 .PHONY: bench-fault-horizon-valid horizon-status
@@ -79,5 +79,43 @@ horizon-status: $(RTL_FILES) $(HORIZON_STATUS_TB) tests/cetu_harness.svh $(HORIZ
 	        echo "$$source $$case: $$verdict, exit $$status, $$seconds s, $${closing:-no closing line}"; \
 	        [ -z "$$hits" ] || echo "$$hits" | head -3 | sed 's/^/    /'; \
 	    done; \
+	done; \
+	test $$failed -eq 0
+
+UNSENT_FAULT_ARGS ?= +test=unsent +seed=1
+UNSENT_CASES ?= tests/cases/regs_unsent_never_set.sed:unsent tests/cases/regs_unsent_clear_ignored.sed:unsent \
+	tests/cases/regs_unsent_clear_wins.sed:unsent tests/cases/regs_unsent_set_late.sed:unsent \
+	tests/cases/regs_queued_zero.sed:queued tests/cases/order_links_late.sed:DOMAIN_LINKS
+
+.PHONY: bench-fault-unsent
+
+# OVERFLOW.unsent and DOMAIN_EN.queued planted wrong in copies of the rtl, each with the word that its errors
+# must name. A faulted run must end in BENCH FAIL with such an error, and an unfaulted copy must pass.
+bench-fault-unsent: $(RTL_FILES) model/cetu_ref.sv tb/cetu_tb.sv $(foreach entry,$(UNSENT_CASES),$(firstword $(subst :, ,$(entry))))
+	@failed=0; \
+	for entry in clean: $(UNSENT_CASES); do \
+	    case=$${entry%%:*}; word=$${entry#*:}; \
+	    run=$(BENCH_FAULT_DIR)/unsent/$$(basename $$case .sed); \
+	    rm -rf $$run; mkdir -p $$run; cp -r rtl $$run/; \
+	    if [ $$case != clean ]; then \
+	        for file in $$run/rtl/*.sv $$run/rtl/*/*.sv; do sed -i -f $$case $$file; done; \
+	        if diff -rq rtl $$run/rtl > /dev/null; then \
+	            echo "$$case: FAIL, the sed changed nothing"; failed=$$((failed + 1)); continue; \
+	        fi; \
+	    fi; \
+	    start=$$(date +%s); \
+	    timeout $(BENCH_FAULT_TIMEOUT_S) $(call simulate,cetu_tb,model/cetu_ref.sv tb/cetu_tb.sv \
+	        $(addprefix $$run/,$(RTL_FILES)) $(BENCH_FAULT_MODELS) $(UNSENT_FAULT_ARGS)) > $$run/bench.log 2>&1; \
+	    status=$$?; seconds=$$(($$(date +%s) - start)); \
+	    closing=$$(grep '^BENCH' $$run/bench.log 2>/dev/null | tail -1); \
+	    hits=$$(grep -E "^BENCH FAIL [0-9]+ .*$$word" $$run/bench.log 2>/dev/null | head -3); \
+	    if [ $$case = clean ]; then \
+	        [ $$status -eq 0 ] && [ "$$closing" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$run/bench.log; \
+	    else \
+	        [ $$status -eq 0 ] && echo "$$closing" | grep -qE '^BENCH FAIL [0-9]+ errors$$' && [ -n "$$hits" ]; \
+	    fi; \
+	    if [ $$? -eq 0 ]; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    echo "$$case: $$verdict, exit $$status, $$seconds s, $${closing:-no closing line}"; \
+	    [ -z "$$hits" ] || echo "$$hits" | cut -c 1-160 | sed 's/^/    /'; \
 	done; \
 	test $$failed -eq 0

@@ -2,7 +2,7 @@ PEER_LOOP_DIR ?= build/peer_loop
 PEER_LOOP_TIMEOUT_S ?= 60
 PEER_LOOP_SEED ?= 2
 PEER_LOOP_BENCH = tb/cetu_peer_loop_tb.sv
-PEER_LOOP_MODELS = tests/models/sg13g2_slgcp_1.v $(IHP_SRAM_MODELS)
+PEER_LOOP_MODELS = tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_tielo.v tests/models/sg13g2_tiehi.v $(IHP_SRAM_MODELS)
 
 # case and the error tags that it must raise, where a case is clean, a sed script planted in a copy of the rtl or
 # a plusarg that breaks the run
@@ -12,6 +12,9 @@ PEER_LOOP_CASES ?= \
 	tests/cases/regs_rx_lost_clear_ignored.sed:clear \
 	tests/cases/regs_rx_lost_clear_wins.sed:edge \
 	tests/cases/deframer_rx_lost_in_run.sed:lost,edge \
+	tests/cases/regs_unsent_never_set.sed:unsent \
+	tests/cases/regs_unsent_clear_ignored.sed:unsent \
+	tests/cases/order_links_late.sed:unsent,received \
 	+watchdog_ns=3000:watchdog
 
 PEER_LOOP_SEDS = $(filter %.sed,$(subst :, ,$(PEER_LOOP_CASES)))

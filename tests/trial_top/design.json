@@ -7,6 +7,7 @@
     "rtl/cetu_pipe.sv",
     "rtl/ihp/cetu_sram_2p.sv",
     "rtl/ihp/cetu_clock_gate.sv",
+    "rtl/ihp/cetu_revision_bit.sv",
     "rtl/cetu_capture.sv",
     "rtl/cetu_order.sv",
     "rtl/cetu_tx_framer.sv",
@@ -67,7 +68,7 @@
       "+test=wrap",
       "+test=stale",
       "+test=realign",
-      "+test=regs,rx_lost",
+      "+test=regs,reinit_clear,rx_lost",
       "+test=members,reenable"
     ],
     "timescale": "1ns/1ps"

@@ -1,0 +1,5 @@
+module sg13g2_tielo (L_LO);
+  output L_LO;
+
+  assign L_LO = 1'b0;
+endmodule
