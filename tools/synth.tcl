@@ -40,6 +40,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # the instantiated clock gates must survive even where an enable is constant
 set_dont_touch [get_cells -hierarchical *u_gate*]
 
+# both cells of each metal revision pair stay, the open one included, so a later metal change can take either
+set_dont_touch [get_cells -hierarchical *u_metal_revision*]
+
 synthesize -effort medium
 report_results
 report_cell_usage > $out/cell_usage.txt
