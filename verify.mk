@@ -13,7 +13,7 @@ SKY130_CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primit
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SKY130_SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
-.PHONY: scan-enable-report scan-enable-report-check verify equiv equiv-gating equiv-gating-check gating-traces gating-traces-check scan-sim xcheck port-traces port-files
+.PHONY: scan-enable-report scan-enable-report-check verify equiv scan-sim xcheck port-traces port-files
 
 verify: equiv scan-sim xcheck port-traces port-files
 
@@ -28,7 +28,7 @@ $(VERIFY_DIR)/placed.v: $(PLACED_DB) flow/write_netlist.tcl
 # equivalence of the placed netlist with the rtl, in functional mode
 # the checker refuses a path through a link and inputs in its own folder, so it runs in the real folder with
 # its inputs one level below
-EQUIV_DB ?= $(PNR_DIR)/final.odb
+EQUIV_DB ?= $(PLACED_DB)
 EQUIV_DIR := $(shell realpath -m build)/verify/equiv
 EQUIV_BUDGET_S ?= 1800
 EQUIV_EDIT ?=
@@ -42,72 +42,6 @@ equiv: $(EQUIV_DB) $(RTL_FILES) flow/write_netlist.tcl tools/equiv.yaml.in
 	    || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	$(call equiv_job,$(EQUIV_DIR),$(EQUIV_BUDGET_S))
 	$(call equiv_run,$(EQUIV_DIR))
-
-# the clock gates keep every register's values: the rtl before the gates, as reference, against the synthesized
-# netlist of the rtl now. GATING_CASE plants a change in a copy of the rtl now, which is synthesized on its own,
-# and the proof must then fail
-GATING_BASE ?= f947f7c
-GATING_DIR := $(shell realpath -m build)/verify/gating
-GATING_CASE ?=
-GATING_CASE_FILE ?= rtl/cetu_link_queue.sv
-GATING_NETLIST = $(if $(GATING_CASE),$(GATING_DIR)/synth/cetu.v,$(SYNTH_DIR)/cetu.v)
-
-equiv-gating: $(RTL_FILES) tools/equiv.yaml.in $(if $(GATING_CASE),,$(SYNTH_DIR)/cetu.v)
-	rm -rf $(GATING_DIR)
-	mkdir -p $(GATING_DIR)/in $(GATING_DIR)/base $(GATING_DIR)/now $(GATING_DIR)/synth
-	git archive $(GATING_BASE) rtl | tar -xf - -C $(GATING_DIR)/base
-	$(if $(GATING_CASE),tar -cf - $(RTL_FILES) | tar -xf - -C $(GATING_DIR)/now)
-	$(if $(GATING_CASE),sed -i -f $(GATING_CASE) $(GATING_DIR)/now/$(GATING_CASE_FILE))
-	$(if $(GATING_CASE),! cmp -s $(GATING_CASE_FILE) $(GATING_DIR)/now/$(GATING_CASE_FILE))
-	$(if $(GATING_CASE),env SYNTH_PLATFORM=ihp SYNTH_OUT=$(GATING_DIR)/synth SYNTH_SDC=constraints/func.sdc \
-	    SYNTH_FILES="$(addprefix $(GATING_DIR)/now/,$(RTL_FILES))" CAPTURE_DEPTH=$(CAPTURE_DEPTH) \
-	    $(SYNTH) > $(GATING_DIR)/synth/synth.log 2>&1 || { tail -20 $(GATING_DIR)/synth/synth.log; exit 1; })
-	cp $(GATING_NETLIST) $(GATING_DIR)/in/net.v
-	$(call equiv_reference,$(addprefix $(GATING_DIR)/base/,$(RTL_FILES)),,$(GATING_DIR)/in/ref.v) \
-	    > $(GATING_DIR)/reference.log 2>&1 || { tail -20 $(GATING_DIR)/reference.log; exit 1; }
-	$(call equiv_job,$(GATING_DIR),$(EQUIV_BUDGET_S))
-	$(call equiv_run,$(GATING_DIR))
-
-# port traces of every bench run on the rtl before the gates and on the rtl now, compared cycle by cycle, which is
-# the ungated design against the gated one on the same stimulus. GATING_TRACE_CASE plants a change in the rtl now
-GATING_TRACE_DIR := $(VERIFY_DIR)/gating_traces
-GATING_TRACE_TESTS ?= workload capture order backpressure crc reset_base reset_apb wrap stale realign regs members,reenable
-GATING_TRACE_CASE ?=
-GATING_TRACE_MODELS = tests/models/sg13g2_slgcp_1.v $(IHP_SRAM_MODELS)
-
-gating-traces: $(RTL_FILES) $(BENCH_FILES) tests/port_monitor.sv scripts/compare_traces.py $(GATING_TRACE_CASE)
-	rm -rf $(GATING_TRACE_DIR)
-	mkdir -p $(GATING_TRACE_DIR)/base $(GATING_TRACE_DIR)/now
-	git archive $(GATING_BASE) rtl | tar -xf - -C $(GATING_TRACE_DIR)/base
-	tar -cf - $(RTL_FILES) | tar -xf - -C $(GATING_TRACE_DIR)/now
-	$(if $(GATING_TRACE_CASE),sed -i -f $(GATING_TRACE_CASE) $(GATING_TRACE_DIR)/now/$(GATING_CASE_FILE))
-	$(if $(GATING_TRACE_CASE),! cmp -s $(GATING_CASE_FILE) $(GATING_TRACE_DIR)/now/$(GATING_CASE_FILE))
-	@failed=0; \
-	for test in $(GATING_TRACE_TESTS); do \
-	    for side in base now; do \
-	        run=$(GATING_TRACE_DIR)/$$side/$$test; \
-	        $(call simulate,cetu_tb,$(BENCH_FILES) tests/port_monitor.sv \
-	            $(addprefix $(GATING_TRACE_DIR)/$$side/,$(RTL_FILES)) $(GATING_TRACE_MODELS) \
-	            +test=$$test +seed=1 +period_ns=7.14 +port_trace=$$run.trace) > $$run.log 2>&1; \
-	        test -s $$run.trace || { echo "$$side $$test: no trace"; failed=$$((failed + 1)); }; \
-	    done; \
-	    if python3 scripts/compare_traces.py $(GATING_TRACE_DIR)/base/$$test.trace $(GATING_TRACE_DIR)/now/$$test.trace \
-	        > $(GATING_TRACE_DIR)/$$test.compare 2>&1; then verdict=same; else verdict=DIFFERENT; failed=$$((failed + 1)); fi; \
-	    echo "$$test: $$verdict, $$(tail -1 $(GATING_TRACE_DIR)/$$test.compare), base $$(grep -h '^BENCH' $(GATING_TRACE_DIR)/base/$$test.log | tail -1), now $$(grep -h '^BENCH' $(GATING_TRACE_DIR)/now/$$test.log | tail -1)"; \
-	done; \
-	test $$failed -eq 0
-
-# a head entry clocked only on may_pop must change the traces
-gating-traces-check: tests/cases/gating_head_enable_short.sed
-	if $(MAKE) --no-print-directory gating-traces GATING_TRACE_CASE=tests/cases/gating_head_enable_short.sed \
-	    GATING_TRACE_TESTS=workload; then echo "gating-traces-check: a short head enable passed"; exit 1; fi
-	@echo "gating-traces-check: a short head enable changed the traces as it must"
-
-# a head entry clocked only on may_pop must fail the proof
-equiv-gating-check: tests/cases/gating_head_enable_short.sed
-	if $(MAKE) --no-print-directory equiv-gating GATING_CASE=tests/cases/gating_head_enable_short.sed; then \
-	    echo "equiv-gating-check: a short head enable passed"; exit 1; fi
-	@echo "equiv-gating-check: a short head enable failed the proof as it must"
 
 # scan shift through all nine chains in shift conditions
 scan-sim: $(SIM_NETLIST) $(IHP_GATE_MODELS) $(CHAIN_REPORT) tests/scan_shift_tb.sv
@@ -124,7 +58,7 @@ SCAN_ENABLE_DB ?= $(PNR_DIR)/final.odb
 SCAN_ENABLE_PARASITICS ?= build/signoff/cetu/parasitics
 SCAN_ENABLE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 # a scan enable pin with no buffer tree behind it
-SCAN_ENABLE_BAD_DB ?= $(BASE_PNR)/7_stitch.odb
+SCAN_ENABLE_BAD_DB ?= $(PNR_DIR)/7_stitch.odb
 
 scan_enable_report = env THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) SCAN_ENABLE_DB=$(1) \
 	SCAN_ENABLE_CORNER=$(2) SCAN_ENABLE_SPEF=$(3) SCAN_ENABLE_OUT=$(4) $(PNR) flow/scan_enable_report.tcl

@@ -5,7 +5,7 @@ CLOCK_SDC ?= constraints/func.sdc
 CLOCK_OUT ?= build/clock_report
 CLOCK_TITLE ?= Clock trees
 CLOCK_NAMES ?= clk_base pclk
-CLOCK_ADDED ?= $(PNR_DIR)/patch/added_flops.txt
+CLOCK_ADDED ?=
 
 # inputs left at their defaults are used where they exist, so that a layout without extraction or power gets a report
 # on estimated parasitics. one given on the command line must exist

@@ -21,7 +21,7 @@ puts "buffers on port nets taken out: [llength $strays]"
 if {[llength $strays] > 0} { remove_buffers {*}$strays }
 
 # a buffer on every switching port
-# clock inputs and the ports held by case analysis are left out, and scan_en gets its tree from repair_design below.
+# clock inputs and the ports held by case analysis are left out. scan_en gets its buffer with its tree after this stage
 # this comes first because some scan ports land on the read registers, which are kept untouched from here on
 buffer_ports
 
@@ -73,9 +73,9 @@ foreach register $read_registers {
 puts "read registers held: [llength $read_registers]"
 
 # design rules
-# scan_en is held by case analysis in the functional constraints, so its buffer tree must be asked for
+# scan_en is held by case analysis in the functional constraints and left to its own tree after this stage
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 
 detailed_placement
 
@@ -88,7 +88,7 @@ estimate_parasitics -placement
 repair_timing -setup
 
 # timing repair shrinks drivers and loads the sram pins, so slew and load are mended once more before the last legalization
-repair_design -case_ports
+repair_design
 detailed_placement
 check_placement -verbose
 

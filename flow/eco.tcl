@@ -64,19 +64,6 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# scan_en port buffer
-# design-rule repair built the scan enable tree from the pin itself, so in shift two flops beside the pin missed
-# hold against the input budget, and the pin met logic with no buffer between
-set pin_box [[$block findBTerm scan_en] getBBox]
-set dbu [$block getDbUnitsPerMicron]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-set core [$block getCoreArea]
-set place_y [expr {min(max($pin_y, [$core yMin] / double($dbu) + 2.0), [$core yMax] / double($dbu) - 2.0)}]
-insert_buffer -net scan_en -buffer_cell sg13g2_buf_4 -location [list $pin_x $place_y] \
-  -buffer_name scan_en_port -net_name scan_en_buffered
-puts "scan_en port buffer at $pin_x $place_y"
-
 # setup, then hold
 # sizing does most of it. cells stay where they are, so only the changed nets are routed again
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
@@ -131,6 +118,7 @@ global_route -end_incremental
 
 # decoupling and fill ahead of the router, as in the routing stage
 set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+source flow/decap.tcl
 filler_placement $fill_cells
 global_connect
 
@@ -140,12 +128,19 @@ detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {[check_antennas -report_file $reports/eco_antenna.rpt] > 0} {
   remove_fillers
   repair_antennas sg13g2_antennanp -ratio_margin 30
+  source flow/decap.tcl
   filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
   check_antennas -report_file $reports/eco_antenna.rpt
 }
 check_placement -verbose
+
+# the revision blockages served routing alone
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  set layer [[[$obstruction getBBox] getTechLayer] getName]
+  if {$layer in {Metal2 Metal3}} { odb::dbObstruction_destroy $obstruction }
+}
 
 write_db $::env(DB_OUT)
 write_def [file rootname $::env(DB_OUT)].def

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/setup.tcl
-read_db $::env(PNR_DIR)/8_placed.odb
+read_db $::env(PNR_DIR)/8_scan_enable.odb
 read_sdc constraints/func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $signal_layers

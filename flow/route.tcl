@@ -32,6 +32,8 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.15
 
+source flow/revision_blockages.tcl
+
 # global route
 # the router writes its congestion reports only when there is congestion, so stale ones go first
 file delete $reports/route_congestion.rpt $reports/route_congestion_repair.rpt

@@ -16,6 +16,8 @@ set out_file [setting SCAN_ENABLE_OUT build/scan_enable/scan_enable.tsv]
 set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
 set corner [setting SCAN_ENABLE_CORNER slow_1p08V_125C]
 set spef_file [setting SCAN_ENABLE_SPEF]
+set clocks [setting SCAN_ENABLE_CLOCKS propagated]
+if {$clocks ni {propagated ideal}} { fail "clocks must be propagated or ideal, not '$clocks'" }
 if {$spef_file ne "" && ![file readable $spef_file]} { fail "no parasitics at $spef_file" }
 file mkdir [file dirname $out_file]
 set_thread_count [setting THREADS 4]
@@ -36,9 +38,15 @@ if {$limit eq ""} { fail "$cell_lib gives no default_max_transition" }
 
 if {[catch {read_db $database} message]} { fail "cannot read $database as a database: $message" }
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+
+# a placed layout has no clock tree yet, so it is timed on ideal clocks and its port delay counts from the edge
+if {$clocks eq "propagated"} {
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $sdc_file
+}
 if {$spef_file ne ""} {
   read_spef $spef_file
   set parasitics extracted
@@ -126,11 +134,11 @@ set hold [get_property [get_ports scan_en] slack_min]
 
 set output [open $out_file w]
 puts $output [join {corner sinks buffers levels_min levels_max port_arrival_ns delay_min_ns delay_max_ns spread_ns
-  worst_slew_ns worst_slew_pin slew_limit_ns setup_slack_ns hold_slack_ns parasitics} "\t"]
+  worst_slew_ns worst_slew_pin slew_limit_ns setup_slack_ns hold_slack_ns parasitics clocks} "\t"]
 puts $output [join [list $corner [dict size $level_of] $buffers [lindex $levels 0] [lindex $levels end] \
   [format %.3f $port_arrival] [format %.3f [expr {$low - $port_arrival}]] [format %.3f [expr {$high - $port_arrival}]] \
   [format %.3f [expr {$high - $low}]] [format %.3f $worst_slew] $worst_pin $limit [format %.3f $setup] [format %.3f $hold] \
-  $parasitics] "\t"]
+  $parasitics $clocks] "\t"]
 close $output
 
 if {$worst_slew > $limit} { fail "$corner: slew [format %.3f $worst_slew] ns at $worst_pin exceeds the library limit of $limit ns" }

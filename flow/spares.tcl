@@ -41,6 +41,57 @@ foreach site $spare_sites {
     }
 }
 
+# read pools
+# each stands at the register that brings most of the uncovered read-data registers and flags within reach, less
+# the pool's own radius, until every one is covered
+set targets {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] findMTerm CLK] eq "NULL"} continue
+    foreach prefix $spare_reach_registers {
+        if {[string first $prefix $name] == 0} {
+            lassign [$inst getLocation] x y
+            lappend targets [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            break
+        }
+    }
+}
+if {![llength $targets]} {
+    error "no register of $spare_reach_registers for the read pools"
+}
+set cover [expr {$spare_reach - $spare_radius}]
+set read_count 0
+while {[llength $targets]} {
+    if {$read_count == $spare_read_pools} {
+        error "[llength $targets] read-data registers and flags out of reach of $spare_read_pools read pools"
+    }
+    set best_count -1
+    foreach candidate $targets {
+        lassign $candidate cx cy
+        set count 0
+        foreach target $targets {
+            lassign $target tx ty
+            if {abs($tx - $cx) + abs($ty - $cy) <= $cover} { incr count }
+        }
+        if {$count > $best_count} {
+            set best_count $count
+            set best $candidate
+        }
+    }
+    set site read$read_count
+    incr read_count
+    lappend spare_sites $site
+    set anchor($site) $best
+    lassign $best cx cy
+    set rest {}
+    foreach target $targets {
+        lassign $target tx ty
+        if {abs($tx - $cx) + abs($ty - $cy) > $cover} { lappend rest $target }
+    }
+    set targets $rest
+    puts [format "read pool %s at %.1f %.1f um covers %d registers" $site $cx $cy $best_count]
+}
+
 # fixed cells and macros, which the pools must not cover
 set taken {}
 foreach inst [$block getInsts] {
@@ -85,7 +136,7 @@ proc covers_taken {x1 y1 x2 y2} {
 # cells are fixed (FIRM) so that legalization and the later stages leave them where they stand, and the placed
 # logic under them is legalized around them
 proc place_pool {block site cells x y} {
-    global spare_row_width spare_radius
+    global spare_row_width spare_radius taken
     set dbu [$block getDbUnitsPerMicron]
     set left [expr {round(($x - $spare_row_width / 2) * $dbu)}]
     set right [expr {round(($x + $spare_row_width / 2) * $dbu)}]
@@ -111,6 +162,7 @@ proc place_pool {block site cells x y} {
             $inst setOrient [$row getOrient]
             $inst setLocation $at $origin_y
             $inst setPlacementStatus FIRM
+            lappend taken [list $at $origin_y [expr {$at + [$master getWidth]}] [expr {$origin_y + [$master getHeight]}]]
             set centre_x [expr {($at + [$master getWidth] / 2.0) / $dbu}]
             set centre_y [expr {($origin_y + [$master getHeight] / 2.0) / $dbu}]
             if {hypot($centre_x - $x, $centre_y - $y) > $spare_radius} {
@@ -185,13 +237,110 @@ foreach site $spare_sites {
 }
 puts [format "spare and tie cells: %d, %.1f um2" [llength $cells] $total_area]
 
+# revision cells
+# each pair stands in the row of the nearest cell that takes its bit, beside it, so that the bit's net stays on
+# Metal1 and Metal2 and a later change can move it to the other cell of the pair
+set revision_insts {}
+set revision_nets {}
+foreach prefix $revision_cells {
+    set low [$block findInst $prefix.u_tie_low]
+    set high [$block findInst $prefix.u_tie_high]
+    if {$low eq "NULL" || $high eq "NULL"} {
+        error "no revision cell pair $prefix"
+    }
+    set driven {}
+    foreach {inst pin} [list $low L_LO $high L_HI] {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+            lappend driven $net
+            set used_cell $inst
+        }
+    }
+    if {[llength $driven] != 1} {
+        error "$prefix drives [llength $driven] nets, one expected"
+    }
+    set net [lindex $driven 0]
+    lassign [$low getLocation] pair_x pair_y
+    set best 1e18
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $low || $inst eq $high} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pair_x) + abs($y - $pair_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set sink $inst
+            set sink_pin $iterm
+        }
+    }
+    lassign [$sink getLocation] sink_x sink_y
+
+    # the pair goes on the side of the sink's input pin, so that the path from that pin to either cell of the pair
+    # crosses no other pin of the sink
+    set sink_box [$sink getBBox]
+    set pin_box [$sink_pin getBBox]
+    set sides {west east}
+    if {[$pin_box xMin] + [$pin_box xMax] > [$sink_box xMin] + [$sink_box xMax]} {
+        set sides {east west}
+    }
+    # the sink stands fixed in the group as well, since legalization and repair would otherwise move it off
+    set open_cell [expr {$used_cell eq $low ? $high : $low}]
+    if {[lindex $sides 0] eq "west"} {
+        set group [list $open_cell $used_cell $sink]
+    } else {
+        set group [list $sink $used_cell $open_cell]
+    }
+    set width 0
+    foreach inst $group {
+        incr width [[$inst getMaster] getWidth]
+    }
+    set placed 0
+    set rows {}
+    foreach row [$block getRows] {
+        lappend rows [list [expr {abs([[$row getBBox] yMin] - $sink_y)}] $row]
+    }
+    foreach entry [lrange [lsort -integer -index 0 $rows] 0 2] {
+        set row [lindex $entry 1]
+        set step [[$row getSite] getWidth]
+        lassign [$row getOrigin] row_x row_y
+        set start [expr {$row_x + (($sink_x - $row_x) / $step) * $step}]
+        if {[lindex $sides 0] eq "west"} {
+            set start [expr {$start - $width + [[$sink getMaster] getWidth]}]
+        }
+        for {set offset 0} {$offset * $step < $revision_distance * $dbu} {incr offset} {
+            foreach at [list [expr {$start - $offset * $step}] [expr {$start + $offset * $step}]] {
+                if {[covers_taken $at $row_y [expr {$at + $width}] [expr {$row_y + [[$low getMaster] getHeight]}]]} continue
+                set next $at
+                foreach inst $group {
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation $next $row_y
+                    $inst setPlacementStatus FIRM
+                    lappend taken [list $next $row_y [expr {$next + [[$inst getMaster] getWidth]}] [expr {$row_y + [[$inst getMaster] getHeight]}]]
+                    set next [expr {$next + [[$inst getMaster] getWidth]}]
+                }
+                set placed 1
+                break
+            }
+            if {$placed} break
+        }
+        if {$placed} break
+    }
+    if {!$placed} {
+        error "no room for $prefix within $revision_distance um of [$sink getName]"
+    }
+    puts [format "revision cells %s beside %s at %.2f %.2f um" $prefix [$sink getName] \
+        [expr {double([lindex [$low getLocation] 0]) / $dbu}] [expr {double($row_y) / $dbu}]]
+    lappend revision_insts $low $high $sink
+    lappend revision_nets $net
+}
+
 # supplies of the new cells, then no repair or buffering on the pool
 # odb refuses a connection to a dont_touch net or cell, so this comes last
 global_connect
-foreach inst $cells {
+foreach inst [concat $cells $revision_insts] {
     $inst setDoNotTouch 1
 }
-foreach net $nets {
+foreach net [concat $nets $revision_nets] {
     $net setDoNotTouch 1
 }
 

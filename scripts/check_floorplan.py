@@ -288,6 +288,14 @@ def main():
         sys.exit("error: the flow's settings have no spare_sites")
     reserve = cell_counts(settings, "spare_reserve")
     radius = number(settings, "spare_radius")
+    reach = number(settings, "spare_reach")
+    read_limit = int(number(settings, "spare_read_pools"))
+    read_sites = sorted({re.match(r"spare_(read\d+)_", name).group(1) for name in components
+                         if re.match(r"spare_read\d+_", name)})
+    if not read_sites:
+        fail("no read pool")
+    elif len(read_sites) > read_limit:
+        fail(f"{len(read_sites)} read pools, at most {read_limit} planned")
 
     logic = {}
     for site in sites:
@@ -309,13 +317,14 @@ def main():
         if not name.startswith("spare_"):
             continue
         match = re.fullmatch(r"spare_([a-z]+\d?)_(\w+)_(\d+)", name)
-        if not match or match.group(1) not in sites:
+        if not match or match.group(1) not in sites + read_sites:
             fail(f"spare {name} names no site")
             continue
         if comp["master"] != "sg13g2_" + match.group(2):
             fail(f"spare {name} is a {comp['master']}")
         pools[match.group(1)][comp["master"]].append(name)
-    for site in sites:
+    middles = {}
+    for site in sites + read_sites:
         kind = re.match(r"[a-z]+", site).group(0)
         expected = defaultdict(int)
         for master, count in cell_counts(settings, f"spare_cells({kind})") + reserve:
@@ -333,7 +342,8 @@ def main():
             continue
         x = sum(comp["x"] for comp in placed) / len(placed)
         y = sum(comp["y"] for comp in placed) / len(placed)
-        nearest = min(math.hypot(cell_x - x, cell_y - y) for cell_x, cell_y in logic[site])
+        middles[site] = (x, y)
+        nearest = min(math.hypot(cell_x - x, cell_y - y) for cell_x, cell_y in logic[site]) if site in logic else 0.0
         if nearest > radius:
             fail(f"spares at {site}: the nearest cell of the logic they serve lies {nearest:.1f} um from them, {radius:.0f} allowed")
         problems = len(failures)
@@ -367,6 +377,29 @@ def main():
             cells = sum(len(names) for names in pool.values()) - ties
             passed(f"spares at {site}: {cells} cells and {ties} tie cells, fixed within {radius:.0f} um of "
                    f"{x:.1f} {y:.1f} um, inputs tied, outputs open")
+
+    # every read-data register and status flag within reach of a read pool, Manhattan from the pool's middle
+    prefixes = settings.get("spare_reach_registers", "").split()
+    if not prefixes:
+        sys.exit("error: the flow's settings have no spare_reach_registers")
+    for prefix in prefixes:
+        registers = [(name, comp) for name, comp in components.items() if name.replace("\\", "").startswith(prefix)
+                     and comp["x"] is not None and "df" in comp["master"]]
+        if not registers:
+            fail(f"no register of {prefix} to hold in reach of a read pool")
+            continue
+        far = []
+        worst = 0.0
+        for name, comp in registers:
+            distance = min((abs(comp["x"] - x) + abs(comp["y"] - y) for site, (x, y) in middles.items()
+                            if site in read_sites), default=math.inf)
+            worst = max(worst, distance)
+            if distance > reach:
+                far.append(f"{name} {distance:.0f} um")
+        if far:
+            fail(f"{len(far)} registers of {prefix} out of reach of every read pool ({reach:.0f} um): {', '.join(far[:3])}")
+        else:
+            passed(f"{len(registers)} registers of {prefix} within {worst:.0f} um of a read pool, {reach:.0f} allowed")
 
     # scan chains, traced from each scan output back to its input
     driver = {}
