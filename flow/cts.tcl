@@ -136,6 +136,8 @@ foreach net [get_nets -hierarchical *] {
   lappend leaves [list $db_net [llength $loads]]
 }
 puts "register leaves open for sram clock pins: [llength $leaves]"
+set macro_clock_reach 150.0
+set far_pins [dict create]
 foreach iterm $sram_clock_pins {
   lassign [$iterm getAvgXY] ok pin_x pin_y
   set best ""
@@ -159,6 +161,35 @@ foreach iterm $sram_clock_pins {
   lset leaves $best_index 1 [expr {[lindex $leaves $best_index 1] + 1}]
   puts [format "%s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$best getName] [expr {$best_distance / $dbu}]]
+  if {$best_distance > $macro_clock_reach * $dbu} {
+    dict lappend far_pins [$best getName] $iterm
+  }
+}
+
+# sram clock pins beyond a leaf's reach get a buffer of their own beside the leaf's driver, which drives the long
+# wire, since the wire and the macro's pin capacitance would otherwise slow the leaf's edge at its registers too
+set far_count 0
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+dict for {leaf pins} $far_pins {
+  incr far_count
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$far_count]
+  set net [odb::dbNet_create $block sram_clock_net_$far_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $leaf]
+  [$buffer findITerm X] connect $net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [[[$block findNet $leaf] getFirstOutput] getAvgXY] ok x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%d sram clock pins of %s buffered at %.1f %.1f um" [llength $pins] $leaf \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+if {$far_count} {
+  global_connect
+  detailed_placement
 }
 
 # port budgets from the built tree

@@ -15,7 +15,8 @@ gate_proof_unit = $(patsubst tx_framer_%,tx_framer,$(1))
 gate_proof_params = $(if $(filter tx_framer_%,$(1)),-G LINK=$(patsubst tx_framer_%,%,$(1))) \
 	$(if $(filter order regs capture,$(1)),-G CAPTURE_DEPTH=$(CAPTURE_DEPTH))
 gate_proof_files = $(2)/cetu_pkg.sv $(2)/cetu_$(call gate_proof_unit,$(1)).sv \
-	$(if $(filter regs,$(1)),$(2)/cetu_sync.sv) $(if $(filter link_queue,$(1)),tests/gate_proofs/sram_2p.sv) \
+	$(if $(filter regs,$(1)),$(2)/cetu_sync.sv $(2)/ihp/cetu_revision_bit.sv tests/models/sg13g2_tielo.v tests/models/sg13g2_tiehi.v) \
+	$(if $(filter link_queue,$(1)),tests/gate_proofs/sram_2p.sv) \
 	tests/gate_proofs/clock_gate.sv tests/gate_proofs/$(call gate_proof_unit,$(1)).sv
 
 # each unit is elaborated with its gates kept as cells, and a model per gate runs in sby of its own, because sby
