@@ -98,6 +98,8 @@ xcheck: $(SIM_NETLIST) $(IHP_GATE_MODELS) tests/xcheck_tb.sv
 
 # port traces of the workload on both netlists, compared cycle by cycle
 BENCH_FILES := $(addprefix $(SOURCE_DIR)/,model/cetu_ref.sv tb/cetu_tb.sv)
+# the reference model takes the metal revision from the package, which a netlist run must read on its own
+NETLIST_BENCH_FILES := $(SOURCE_DIR)/rtl/cetu_pkg.sv $(BENCH_FILES)
 BENCH_ARGS ?= +test=workload +period_ns=7.14
 TRACE_DIR := $(VERIFY_DIR)/traces
 
@@ -107,17 +109,17 @@ $(VERIFY_DIR)/sky130_sram_quiet.v: $(SKY130_SRAM_MODEL)
 	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
 	grep -q 'parameter VERBOSE = 0' $@
 
-$(TRACE_DIR)/ihp.trace: $(SIM_NETLIST) $(IHP_GATE_MODELS) $(BENCH_FILES) tests/port_monitor.sv
+$(TRACE_DIR)/ihp.trace: $(SIM_NETLIST) $(IHP_GATE_MODELS) $(NETLIST_BENCH_FILES) tests/port_monitor.sv
 	@mkdir -p $(dir $@)
 	rm -f $@
-	$(call simulate,cetu_tb,$(BENCH_FILES) tests/port_monitor.sv $(SIM_NETLIST) $(IHP_GATE_MODELS) \
+	$(call simulate,cetu_tb,$(NETLIST_BENCH_FILES) tests/port_monitor.sv $(SIM_NETLIST) $(IHP_GATE_MODELS) \
 	    $(BENCH_ARGS) +port_trace=$@) > $(TRACE_DIR)/ihp.log 2>&1; echo $$? > $(TRACE_DIR)/ihp.status
 	test -s $@
 
-$(TRACE_DIR)/sky130.trace: $(SKY130_DIR)/cetu.v $(VERIFY_DIR)/sky130_sram_quiet.v $(BENCH_FILES) tests/port_monitor.sv
+$(TRACE_DIR)/sky130.trace: $(SKY130_DIR)/cetu.v $(VERIFY_DIR)/sky130_sram_quiet.v $(NETLIST_BENCH_FILES) tests/port_monitor.sv
 	@mkdir -p $(dir $@)
 	rm -f $@
-	$(call simulate,cetu_tb,+define+FUNCTIONAL +define+UNIT_DELAY= $(BENCH_FILES) tests/port_monitor.sv \
+	$(call simulate,cetu_tb,+define+FUNCTIONAL +define+UNIT_DELAY= $(NETLIST_BENCH_FILES) tests/port_monitor.sv \
 	    $(SKY130_DIR)/cetu.v $(SKY130_CELL_MODELS) $(VERIFY_DIR)/sky130_sram_quiet.v \
 	    $(BENCH_ARGS) +port_trace=$@) > $(TRACE_DIR)/sky130.log 2>&1; echo $$? > $(TRACE_DIR)/sky130.status
 	test -s $@

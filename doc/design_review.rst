@@ -20,8 +20,12 @@ before the gated RTL was committed. Rows J1 to J7 are findings on release 1.2
 that release 1.2.1 answers. Rows K1 to K3 and K6 to K9 come from the review of
 release 1.3's specification change and gate-level plan, which worked cases at
 the limits and mode changes through them before the patch was signed off, and
-rows K4 and K5 are the benches that release 1.3 asks for. Bench runs are
-named by their test, and layout runs are recorded in ``runs/``.
+rows K4 and K5 are the benches that release 1.3 asks for. Rows N1 to N8 are
+findings on release 1.3 that release 1.4 answers, and rows P1 to P13 come from
+the review of release 1.4's changed specification and layout plan, which worked
+cases at the limits and mode changes through the requirements, the changed
+specification and the plan before the RTL was written. Bench runs are named by
+their test, and layout runs are recorded in ``runs/``.
 
 The review of the changed release rule found these points sound: the winner
 loop, which gains one input and no comparison, the member register one cycle
@@ -37,6 +41,25 @@ K6, both resets, the address decode of the gate-level OR terms, which fire
 only on a LINK_STATUS or ID read, the functions of the spare cells as the plan
 uses them, and the flag flops' clock, which no gate stops, and reset, which is
 ``rst_base_n`` with its polarity.
+
+The review of release 1.4 found these points sound. ``OVERFLOW.unsent`` sets
+at the right edge, and the first read that returns it is the right one, because
+the record register of order select takes the mask of the cycle before issue. A
+``DOMAIN_LINKS`` write at W - 1, W and W + 1 and an edge detected at W behave as
+the concurrent requests give them, and so does a partial mask change, which
+only changes which framers the record waits for. The bound of
+``CAPTURE_DEPTH`` lost records a domain holds. A set against a clear on one
+edge, a write of 0 and a write with [31:16] at 0 all work, since APB3 always
+writes whole words. The interrupt is right, because only the overflow field
+sets ``IRQ_STATUS.overflow``. A reset of ``rst_n`` alone clears the field and
+sets nothing after it, because ``order_valid`` qualifies the record fields that
+have no reset. A reset of ``presetn`` alone keeps the field. No reset touches
+the ID value 0xCE70_0181. The clock gates' test enables are safe because their
+clock pins sit above their flops in the tree, so a trunk delay that meets hold
+at the flops also meets it at the gates. The trunk delay fits the 20 ns
+budget with room, since release 1.2's repair tree already left 13.19 ns at the
+slow corner. The open output of the unused tie cell passes LVS, as the open
+outputs of the spare cells already do.
 
 The review found these points sound: the IHP macro mapping, the read path
 margin of about 0.9 ns once OCV is counted, the pin counts per edge, the
@@ -637,9 +660,9 @@ fanout-limited clock trees.
        link takes it.
      - low
      - The specification gives the exception: the frame is discarded as the
-       concurrent requests say and the flag stays 0. No test places a single
-       flit in that cycle, which stays open.
-     - none (open)
+       concurrent requests say and the flag stays 0. Release 1.4 adds the
+       test (row N6).
+     - bench run ``test=regs,reinit_clear,rx_lost``
    * - K7
      - The leaf rule let two flag flops join leaves that also drive clock
        gates, and the skew figures of the integration notes became stale.
@@ -663,3 +686,182 @@ fanout-limited clock trees.
      - low
      - It is a NOR2 of the register pool fed by the inverted write decode.
      - ``build/pnr/patch/patch_cells.txt``, run 040
+   * - N1
+     - ``scan_en`` was buffered by design-rule repair during placement: 1 to
+       16 levels, a slew of up to 1.39 ns and 0.042 ns of hold slack at the
+       fast corner, the block's smallest.
+     - medium
+     - A stage after detailed placement builds a planned tree before the
+       clock tree: regional drivers of at most eight pins in five levels, a
+       delay chain in the trunk sized for hold at the fast corner, and slew
+       held under 0.6 ns routed. The specification derives the targets.
+     - ``make scan-enable-report`` (runs 044 and 045)
+   * - N2
+     - The worst-cycle drop counted no capacitance of the cells that hold,
+       judged every gate open against the functional budget, and took the
+       busiest cycle from one sample of the workload.
+     - medium
+     - The specification states the corrected method, a bench built to be
+       busiest, and the shift case judged at the shift period against a
+       budget derived from shift timing. Decap goes first into the bins that
+       draw more charge than they hold.
+     - ``make dynamic-drop``, ``make em-drop-check`` (run 045)
+   * - N3
+     - 92 of the gate proofs compared each enable with a load condition typed
+       by hand.
+     - medium
+     - Each gated unit is proved in a miter against the same unit with its
+       gates passing the free clock, with no condition typed by hand. Gates
+       whose registers hold only through the gate stay undecided and are
+       named in ``signoff/pending`` (open).
+     - ``make equiv-gating``, ``make equiv-gating-check`` (run 045)
+   * - N4
+     - The four ``rx_lost`` flops of release 1.3 were spare flops on no scan
+       chain.
+     - low
+     - Every flop of the function is on a chain, the flags included.
+     - ``make scan-sim``, floorplan check (run 045)
+   * - N5
+     - Row K1: a record issued with an empty link mask after a
+       ``DOMAIN_LINKS`` write is lost without a flag.
+     - medium
+     - ``OVERFLOW.unsent`` (bits [31:16]) is set by such a record one edge
+       after issue, W1C with the set winning, reset by ``rst_n`` alone and
+       with no interrupt.
+     - bench runs ``test=backpressure,unsent_drain,unsent``, ``make
+       bench-fault-unsent`` (six planted faults), ``make peer-loop`` (case 4)
+   * - N6
+     - Row K6: no test placed a single flit in cycle P - 1 of a
+       reinit-with-clear write.
+     - low
+     - A bench case places it and checks that the flit is neither taken nor
+       counted and that ``rx_lost`` stays 0.
+     - bench run ``test=regs,reinit_clear,rx_lost``
+   * - N7
+     - The spare pools were those of release 1.2, and release 1.3 took 15 of
+       the register pool's 35 cells. Bit 4's read-data register lay 410 um
+       from the nearest pool.
+     - medium
+     - Each pool holds twice what release 1.3 took at its site plus the
+       reserve, and read pools lie within 250 um of every read-data register
+       and status flag. The floorplan check counts them and checks the reach.
+     - ``make check-floorplan`` with the planted case
+       ``spares_read_register_far`` (runs 044 and 045)
+   * - N8
+     - Release 1.3 built its base from the project's history, so a clone
+       without it could not build.
+     - low
+     - The build reads only the release's own tree. A later metal-only change
+       carries its RTL change as a patch in ``eco/``, which make applies to a
+       copy, and the rehearsal shows the way.
+     - CI on a shallow clone, ``make revision-rehearsal`` (run 045)
+   * - P1
+     - The plan gave each ``scan_en`` regional driver up to 32 pins, while the
+       library's fanout limit of 8, which sign-off checks on every net, would
+       fail about 361 nets.
+     - medium
+     - Groups of at most eight pins, five levels of drivers and at least
+       1,441 leaves.
+     - ``make scan-enable-report``, sign-off's electrical check (run 045)
+   * - P2
+     - The plan counted on the sites that the planned tree frees for decap,
+       but a tree held to a fanout of 8 frees about 400 sites, some 10 pF.
+     - medium
+     - The specification says so. Decap is placed first in the bins that draw
+       more charge than they hold, and the drop is met by the corrected method
+       and the existing decap, not by the tree.
+     - ``make dynamic-drop`` (run 045)
+   * - P3
+     - The tree is sized for hold and made ``dont_touch`` before the clock
+       tree, whose skew is not known yet, so no later repair could mend a hold
+       miss.
+     - medium
+     - The trunk delay is sized for the earliest arrival counted from the
+       clock edge at the block's pins, with the whole insertion as margin
+       against sign-off, which counts from the mean arrival. No cell is left
+       free, and the scan enable report times the tree on the routed layout.
+     - ``make scan-enable-report`` on the routed layout (run 045)
+   * - P4
+     - Judging every gate open in ``shift`` at 40 ns leaves more charge to the
+       decap, not less, and half the registers toggling understates a shift
+       cycle. A budget from setup slack does not bound hold.
+     - high
+     - The charge is drawn in the logic's settling time in both modes. The
+       shift case comes from a netlist simulation with the chains loaded
+       with an alternating pattern. The specification shows that a uniform
+       drop cannot reduce hold between registers, keeps the budget from
+       setup, and states that a drop differing between regions is not
+       analysed.
+     - ``make dynamic-drop``, ``make em-drop-check`` with a dump with half
+       the registers held and one with ``scan_en`` low (run 045)
+   * - P5
+     - The busiest bench did not bound the functional worst cycle: random
+       boundary words, no counter carry in its window, and the cycle chosen
+       by register toggles alone.
+     - medium
+     - The boundary word inverts every cycle, the counter carries out of bit
+       39 inside the last phase, and the cycle is chosen by its charge with
+       the clock branches that open and the macro accesses.
+     - ``make dynamic-drop``, ``make em-drop-check`` with a planted early
+       peak (run 045)
+   * - P6
+     - The plan did not say which part of a held cell's capacitance counts.
+     - medium
+     - Half the gate oxide of a held cell, none of a cell that switches,
+       checked against a circuit simulation of 25 cells (1.10 to 1.77 times
+       the count).
+     - specification, Power grid
+   * - P7
+     - The Power grid section still judged every gate open against 60 mV and
+       stated no shift budget.
+     - low
+     - The section defines the functional worst cycle, the shift case and the
+       derivation of the shift budget.
+     - specification, Power grid
+   * - P8
+     - The file comparison named only two wrappers and would fail on the new
+       one, and the unused tie cell could be removed by synthesis.
+     - medium
+     - The comparison lists ``cetu_revision_bit``, the sky130 wrapper holds
+       two constant cells a bit, and synthesis keeps both tie cells of each
+       pair.
+     - ``make port-files`` (run 045)
+   * - P9
+     - The metal revision value was not given in one place, so a later change
+       would leave the model and the bench expecting 0.
+     - medium
+     - One package constant, ``METAL_REVISION``, feeds both wrappers, the
+       reference model and the benches.
+     - ``make revision-rehearsal`` (run 045)
+   * - P10
+     - Nothing showed that a revision can be raised on Metal1 and Metal2
+       alone. Synthesis could fold the constant, and another net's Metal2
+       could block the open cell.
+     - medium
+     - The pair and its sink are placed and fixed as a group, blockages keep
+       Metal3 off the bit's net and Metal2 off the open cell during routing,
+       the routed check holds each net to Metal1, Via1 and Metal2 with a load
+       in the register unit, and a rehearsal raises the revision to 3 on a
+       copy with every other wire held.
+     - ``make check-revision``, ``make revision-rehearsal`` (runs 044 and
+       045)
+   * - P11
+     - The software rule for removing a domain's last link could not be
+       followed, since a shared link's count never stops and a framer without
+       credit stops it while a record waits.
+     - medium
+     - ``DOMAIN_EN.queued`` shows a record waiting in a domain's queue, and
+       the rule waits for it to read 0.
+     - bench run ``test=backpressure,unsent_drain,unsent``
+   * - P12
+     - Three sentences of the specification and interface manual contradicted
+       the new field.
+     - low
+     - Capture path, IRQ_STATUS and Unsent records are corrected.
+     - specification, interface manual
+   * - P13
+     - The scan figures and the integration notes were stale.
+     - low
+     - Both give release 1.4's chains from its chain report, and the
+       integration notes ask for new patterns.
+     - ``make scan-sim``, integration notes, Scan (run 045)

@@ -4,9 +4,10 @@ Integration notes
 The block is handed to the chip top as one hard macro named ``cetu``, at R0,
 2,535.84 x 1,281.42 um. ``make handoff`` builds the package in
 ``build/handoff/cetu`` after the block's whole sign-off run, and the trial chip
-top in ``tests/trial_top`` is built from that package alone. Release 1.2 keeps
-the outline, macro placement, pins, pin order and pin layers of release 1.1, so
-a chip top takes the new block in the same place. Figures below name the run
+top in ``tests/trial_top`` is built from that package alone. Every release since
+1.1 keeps the outline, macro placement, pins, pin order and pin layers, so a chip
+top takes a new release in the same place. Release 1.4 changes every layer of the
+block within that outline. Figures below name the run
 that measured them, and runs are recorded in ``runs/``.
 
 Package
@@ -185,19 +186,10 @@ pin that the top sets before the first pattern and holds, and no model times
 it. The ``shift`` models time ``scan_in``, ``scan_out`` and ``scan_en``
 against their clocks.
 
-The four ``LINK_STATUS.rx_lost`` flops of release 1.3 are spare flops of the
-layout (``spare_regs_dfrbpq_1_1``, ``spare_queue1_dfrbpq_1_2``,
-``spare_queue3_dfrbpq_1_1`` and ``spare_capture_dfrbpq_1_1`` for links 0 to 3)
-and are on no chain. While scan shifts they load from logic that the chains
-drive, so their value after a test is unknown until ``rst_n`` clears them.
-Patterns must be generated again for release 1.3, with these four flops as
-non-scan cells: a capture that decodes a LINK_STATUS read loads one of them
-into ``bus_rdata[6]``, and a capture that decodes an ID read now loads 1 there,
-so release 1.2.1's patterns fail good parts. No pattern sets or observes the
-flops themselves, so a fault on their D, clock or reset pin or on the set and
-clear gates before them is found only by a functional test through the APB
-port. The read gates between them and ``bus_rdata[6]`` are observed by the
-chains for their address and decode inputs.
+Every flop of the function is on a chain, the ``LINK_STATUS.rx_lost`` and
+``OVERFLOW.unsent`` flags included, so patterns must be generated again for
+release 1.4. Only the spare flops, which sit in reset and are never clocked,
+are left off the chains.
 
 ``scan_en`` has a budget against each shift clock: it may arrive up to 20 ns
 after the clock at the block's registers, and no earlier than that clock edge
@@ -214,9 +206,10 @@ slow    11,527  2,051    1 - 16  0.21 - 5.84 ns  1.39 ns     13.19   0.180
 fast    11,527  2,051    1 - 16  0.09 - 2.14 ns  0.50 ns     17.35   0.042
 ======  ======  =======  ======  ==============  ==========  ======  ======
 
-The tree was built by design-rule repair rather than as a balanced tree, so
-its depth and slew vary widely, well within the shift period (``make
-scan-enable-report``, run 031).
+The tree is planned: the pin's buffer, a delay chain and five levels of
+drivers of at most eight loads, so every scan pin lies behind the same number
+of buffers, and its earliest arrival follows the latest clock arrival at the
+fast corner (specification, Scan enable).
 
 Pins
 ----
@@ -253,14 +246,27 @@ and run the stricter deck on the merged GDS.
 Spare cells
 -----------
 
-The block holds 142 spare cells and 45 tie cells for later changes in the
-metal layers alone, in eleven pools beside the logic of the merge, each framer,
-the register block, the capture unit and each link queue. They are named
-``spare_SITE_CELL_N`` and ``spare_SITE_tielo_N``. Every input is tied low and
-every output is open, and the flops are held in reset and never clocked. They
-stand in both netlists and in the GDS like any other cell, fixed at their
-places, and the chip top needs nothing for them. The specification lists the
-kinds and counts and how a change uses them.
+The block holds spare cells for later changes in the metal layers alone, in
+pools beside the logic of the merge, each framer, the register block, the
+capture unit and each link queue, and in read pools beside the read-data
+registers and status flags. They are named ``spare_SITE_CELL_N`` and
+``spare_SITE_tielo_N``. Every input is tied low and every output is open, and
+the flops are held in reset and never clocked. They stand in both netlists and
+in the GDS like any other cell, fixed at their places, and the chip top needs
+nothing for them. The specification lists the kinds and counts and how a change
+uses them.
+
+Metal revision
+--------------
+
+``ID[5:4]`` is the metal revision, 0 in release 1.4. Each bit is driven by a
+pair of tie cells (``u_regs.u_metal_revision_N.u_tie_low`` and ``u_tie_high``)
+fixed beside the read gate that takes it, and a change of Metal1, Via1 and
+Metal2 alone moves the bit to the other cell. A later metal-only change of the
+block therefore changes at least those three masks, and its RTL change is a
+patch in ``eco/`` that the build applies to a copy of the RTL (``make
+revision-rehearsal`` raises the revision to 3 on a copy of the routed layout
+and checks it).
 
 Power
 -----

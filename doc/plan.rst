@@ -760,7 +760,9 @@ Clocks and scan
 about 11,300 flops, the sixteen SRAM clock pins and the clock gates. The port
 registers at the west link pins and at the east FPGA pins are about 2.5 mm
 apart and both must lie within the sign-off skew window of the mean arrival.
-``pclk`` enters at the north edge and stays in the APB block.
+``pclk`` enters at the north edge and stays in the APB block. A ``buf_16``
+beside its pin drives the tree, so the timing models of the APB ports see a
+short first wire.
 
 Clock gating
 ------------
@@ -872,7 +874,10 @@ behind each gate against the free branches. The SRAM clock pins are taken off
 the clock before the tree is built, because the builder would give the macros
 a branch of their own whose arrival it does not balance with the flops. Each
 is hung on the nearest leaf that has room and whose registers all hang on the
-root before the tree is built, so no macro clock sits behind a gate.
+root before the tree is built, so no macro clock sits behind a gate. Where the
+nearest such leaf lies more than 150 um away, the leaf's sram pins are joined
+through a ``buf_8`` of their own beside the leaf's driver, which keeps the long
+wire and the macro's pin capacitance off the leaf's registers.
 
 Full scan uses mux-D scan flops swapped in after the floorplan and stitched by
 location after the first global placement. Every flop of the function is on a
@@ -907,9 +912,15 @@ flop sits on the pin's net. In ``func`` the pin is held at 0.
 
 The ``scan_en`` tree is planned and built after detailed placement and before
 the clock tree, in a stage of its own. The buffers that placement put on the
-net are taken out first. The tree has a buffer at the pin, a delay chain, a
-trunk driver at the centre of the scan pins and four levels of drivers below it,
-so every scan-enable pin lies behind the same number of ``sg13g2_buf_*`` cells.
+net are taken out first. The tree has a buffer at the pin and two branches
+from it. The ``clk_base`` branch has a delay chain, a trunk driver at the centre
+of its scan pins and four levels of drivers below it, so each of its pins lies
+behind the same number of ``sg13g2_buf_*`` cells. The 90 pins of the ``pclk``
+domain take a branch of their own with a repeater and three levels, because
+their flops see their clock about 1.3 ns before the ``clk_base`` flops. Behind
+the ``clk_base`` delay they would set the worst setup of ``scan_en`` on a path
+between the two shift clocks, which the package's timing model reads about
+0.5 ns short.
 The tree is ``dont_touch`` from then on, because the clock tree and the repairs
 after it time ``func``, where ``scan_en`` is held at 0.
 
@@ -937,8 +948,10 @@ target passes sign-off with the whole insertion to spare, and it still holds
 against a test controller whose clock runs ahead of the block's tree.
 
 Eight loads a driver is the library's fanout limit, which the electrical check
-holds every net to, so the pins need five levels of drivers and at least 1,441
-leaves. The pins are cut in two across the longer side of their box, by count,
+holds every net to, so the ``clk_base`` pins need five levels of drivers and at
+least 1,433 leaves. The ``pclk`` branch aims at its own clock's insertion (0.60
+ns slow and 0.25 ns fast on release 1.4's layout) with the same hold time,
+uncertainty and margin, which its three levels meet without delay cells. The pins are cut in two across the longer side of their box, by count,
 until a group holds eight or fewer, and each driver stands at the centre of its
 loads. A clock gate's test enable is grouped at the centre of the registers
 that the gate clocks, where the clock tree builder moves the gate. Each driver

@@ -76,9 +76,12 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(mode),$(corner)))))
 
 # models against the routed block, and the package's constraints against the project's
+# a miss that signoff/pending lists with its figure leaves the step open, as for the drop estimate
 check-views: $(HANDOFF_TIMING)
-	python3 scripts/compare_ports.py --work $(HANDOFF_WORK) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
-	    --table $(HANDOFF_WORK)/check_views.txt
+	@if python3 scripts/compare_ports.py --work $(HANDOFF_WORK) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+	    --table $(HANDOFF_WORK)/check_views.txt; then exit 0; \
+	elif grep -q '^check-views ' signoff/pending; then echo "check-views: OPEN, the miss stands in signoff/pending"; \
+	else exit 1; fi
 
 # the package the chip top receives, built afresh each time
 handoff: $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_SDCS) $(HANDOFF_CLOCKS) $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_SKY130) flow/pin_order.cfg

@@ -175,21 +175,69 @@ foreach iterm $sinks {
   lappend items [list [get_pins [$inst getName]/SCE] $x $y]
 }
 
+# the pclk domain's scan pins take a tree of their own
+# its flops see their clock about 1.3 ns before the clk_base flops, so behind the clk_base trunk's delay they would
+# set the worst setup of scan_en, on a path between the two shift clocks that the package's timing model takes
+# about 0.5 ns short. their own branch from the pin's buffer needs a delay only for their own, earlier clock
+set apb_registers [dict create]
+foreach cell [all_registers -clock pclk] {
+  dict set apb_registers [get_full_name $cell] 1
+}
+set base_items {}
+set apb_items {}
+foreach item $items {
+  if {[dict exists $apb_registers [get_full_name [get_cells -of_objects [lindex $item 0]]]]} {
+    lappend apb_items $item
+  } else {
+    lappend base_items $item
+  }
+}
+set domain_pins [dict create clk_base [lmap item $base_items { lindex $item 0 }] pclk [lmap item $apb_items { lindex $item 0 }]]
+puts "scan-enable pins: [llength $base_items] on clk_base, [llength $apb_items] on pclk"
+if {![llength $apb_items]} { error "no scan-enable pin of a pclk register" }
+
 # tree levels
-# the library's fanout limit of eight holds on every net at sign-off, so 11,527 pins take five levels of drivers.
+# the library's fanout limit of eight holds on every net at sign-off, so 11,437 pins take five levels of drivers.
 # a leaf drives about eight scan pins, a regional driver about 500
 set fanout_limit 8
-set items [drive $items leaf]
+set items [drive $base_items leaf]
 set items [drive $items local]
 set items [drive $items region]
 set items [drive $items spine]
 set items [drive $items trunk]
 if {[llength $items] != 1} { error "the tree has [llength $items] roots" }
 lassign [lindex $items 0] trunk_input root_x root_y
+set level 0
+while {[llength $apb_items] > 1 || $level == 0} {
+  set apb_items [drive $apb_items apb_[incr level]]
+}
+lassign [lindex $apb_items 0] apb_input apb_x apb_y
 
-proc worst_slack {corner delay} {
+# both branches start beside the pin's buffer, which then drives two short wires, and each branch's first cell
+# drives its long wire to the middle of its pins, sized below like every driver
+set start_x [expr {$pin_x * $dbu}]
+set start_y [expr {($place_y + 4.0) * $dbu}]
+# the pclk pins lie about 1.3 mm from the pin, so a repeater halfway keeps that wire's slew within the bound
+lassign [off_macros [expr {($start_x + $apb_x) / 2.0}] [expr {($start_y + $apb_y) / 2.0}]] middle_x middle_y
+set apb_repeater [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $apb_input \
+  -location [list [expr {$middle_x / $dbu}] [expr {$middle_y / $dbu}]] \
+  -buffer_name scan_en_apb_repeater -net_name scan_en_apb_repeater_net]
+lappend tree $apb_repeater
+set apb_input [get_pins -of_objects $apb_repeater -filter "direction == input"]
+set apb_trunk [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $apb_input -location [list $pin_x [expr {$place_y + 4.0}]] \
+  -buffer_name scan_en_apb_trunk -net_name scan_en_apb_trunk_net]
+lappend tree $apb_trunk
+set apb_input [get_pins -of_objects $apb_trunk -filter "direction == input"]
+set base_trunk [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $trunk_input -location [list $pin_x [expr {$place_y + 4.0}]] \
+  -buffer_name scan_en_base_trunk -net_name scan_en_base_trunk_net]
+lappend tree $base_trunk
+set trunk_input [get_pins -of_objects $base_trunk -filter "direction == input"]
+
+proc worst_slack {corner delay {clock ""}} {
   set worst ""
-  foreach path [find_timing_paths -from [get_ports scan_en] -path_delay $delay -corner $corner -group_path_count 1] {
+  set to {}
+  if {$clock ne ""} { set to [list -to [dict get $::domain_pins $clock]] }
+  foreach path [find_timing_paths -from [get_ports scan_en] {*}$to -path_delay $delay -corner $corner -group_path_count 1] {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} { set worst $slack }
   }
@@ -239,24 +287,30 @@ set slew_bound 0.54
 # insertion there, plus hold and uncertainty. on ideal clocks that is a hold slack of the insertion (2.09 ns slow,
 # 0.92 ns fast) and a margin. estimates overstate the tree's long wires, and routing took back about half of the
 # 0.2 ns margin. buffers in series ahead of the trunk driver give the delay to every pin at once
-set hold_aim {slow 2.29 fast 1.12}
+# the pclk flops' insertion is 0.60 ns slow and 0.25 ns fast (release 1.4's development layout), and their branch
+# aims at the same hold time, uncertainty and margin above it
+set hold_aim {clk_base {slow 2.29 fast 1.12} pclk {slow 1.00 fast 0.60}}
 set delay_limit 40
 set delay_cells 0
-while {1} {
-  estimate_parasitics -placement
-  set short 0
-  dict for {corner aim} $hold_aim {
-    set short [expr {max($short, $aim - [worst_slack $corner min])}]
+foreach {clock input x y} [list clk_base $trunk_input $start_x $start_y pclk $apb_input $start_x $start_y] {
+  set count 0
+  while {1} {
+    estimate_parasitics -placement
+    set short 0
+    dict for {corner aim} [dict get $hold_aim $clock] {
+      set short [expr {max($short, $aim - [worst_slack $corner min $clock])}]
+    }
+    if {$short <= 0} break
+    if {$count == $delay_limit} { error "$delay_limit delay cells leave scan_en [format %.3f $short] ns short of its hold aim on $clock" }
+    incr count
+    incr delay_cells
+    lappend tree [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $input \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name scan_en_delay_$delay_cells -net_name scan_en_delay_net_$delay_cells]
+    set input [get_pins -of_objects [lindex $tree end] -filter "direction == input"]
   }
-  if {$short <= 0} break
-  if {$delay_cells == $delay_limit} { error "$delay_limit delay cells leave scan_en [format %.3f $short] ns short of its hold aim" }
-  incr delay_cells
-  lappend tree [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $trunk_input \
-    -location [list [expr {$root_x / $dbu}] [expr {$root_y / $dbu}]] \
-    -buffer_name scan_en_delay_$delay_cells -net_name scan_en_delay_net_$delay_cells]
-  set trunk_input [get_pins -of_objects [lindex $tree end] -filter "direction == input"]
+  puts "delay cells ahead of the $clock branch: $count"
 }
-puts "delay cells on the trunk: $delay_cells"
 
 # legal sites for the tree
 # every other cell is locked meanwhile, so the placement around the tree stays as it was. a driver that a move puts
@@ -321,16 +375,20 @@ puts $summary [format "freed: %d cells, %.0f um2, %.0f sites" [expr {[llength $o
   [expr {$old_area - $new_area}] [expr {($old_area - $new_area) / $site_area}]]
 puts $summary "cells: $counts"
 puts $summary [format "worst slew %.3f ns at the pins of %s (aim %.3f ns)" $worst_slew $worst_driver $slew_limit]
-foreach corner {slow fast} {
-  puts $summary [format "%s: setup slack %.3f ns, hold slack %.3f ns on ideal clocks (aim %.2f ns)" $corner \
-    [worst_slack $corner max] [worst_slack $corner min] [dict get $hold_aim $corner]]
+foreach clock {clk_base pclk} {
+  foreach corner {slow fast} {
+    puts $summary [format "%s %s: setup slack %.3f ns, hold slack %.3f ns on ideal clocks (aim %.2f ns)" $clock $corner \
+      [worst_slack $corner max $clock] [worst_slack $corner min $clock] [dict get $hold_aim $clock $corner]]
+  }
 }
 close $summary
 puts [exec cat $reports/scan_enable_tree.rpt]
 if {$worst_slew > $slew_bound} { error "the tree's slew of [format %.3f $worst_slew] ns is over $slew_bound ns" }
-dict for {corner aim} $hold_aim {
-  if {[worst_slack $corner max] < 0} { error "scan_en misses setup at the $corner corner" }
-  if {[worst_slack $corner min] < $aim} { error "scan_en falls short of its hold aim at the $corner corner" }
+foreach clock {clk_base pclk} {
+  dict for {corner aim} [dict get $hold_aim $clock] {
+    if {[worst_slack $corner max $clock] < 0} { error "scan_en misses setup on $clock at the $corner corner" }
+    if {[worst_slack $corner min $clock] < $aim} { error "scan_en falls short of its hold aim on $clock at the $corner corner" }
+  }
 }
 
 write_db $::env(DB_OUT)
