@@ -1260,11 +1260,15 @@ every gate's test enable. That case is a simulation of the routed netlist in
 every scan register in every cycle. Each output toggle of the dump is charged
 the energy of the cell's arc in the typical library plus its net's switching
 charge, and the case is judged at the shift period of 40 ns against the shift
-budget. In ``shift`` the worst path is
-the ``scan_en`` tree, of which the block holds 5.75 ns with 13.18 ns of slack
-at the slow corner (release 1.3), so the delay inside the block may grow 3.29
-times. The kit's device models (``mos_ss``, 125 C) give that growth for a
-buffer chain at 0.729 V, so the shift budget is 1.14 - 0.729 = 411 mV. A drop
+budget. The shift budget comes from the path of ``shift`` with the least
+slack at the slow corner, a setup or a reset recovery check, since a drop slows
+the buffers of both alike. On release 1.4's layout that is the reset tree from
+``rst_n`` under its 20 ns bound, of which the block holds 5.84 ns with 14.16 ns
+of slack (run 045), so the delay inside the block may grow 3.42 times. The
+kit's device models (``mos_ss``, 125 C) give that growth for a buffer chain at
+0.720 V, so the shift budget is 1.14 - 0.720 = 420 mV. In release 1.3 the
+``scan_en`` tree set it: 5.75 ns with 13.18 ns of slack, 3.29 times, 0.729 V
+and 411 mV. A drop
 that is the same over the block cannot reduce hold between registers, since
 every delay of such a path, both clocks included, scales by the same factor.
 A drop that differs between regions can, and the lumped estimate cannot show

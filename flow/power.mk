@@ -18,6 +18,8 @@ ACTIVITY_BROKEN_CASES ?= tests/cases/register_activity_no_clock.vcd tests/cases/
 # Verilator ignores the scope given to dumpvars and dumps the whole bench, of which the script reads only cetu_tb.dut.
 # Turning tracing off for the bench file also drops the ports of the design, clk_base among them.
 # the bench takes its design through CETU_DUT, which is how CAPTURE_DEPTH reaches it
+# the bench's main initial block becomes one coroutine of about 230,000 lines, which the compiler took 42 minutes to
+# optimise; unoptimised it builds and runs in under two minutes and dumps the same file byte for byte
 $(ACTIVITY_DIR)/workload_bench: $(RTL_FILES) $(BENCH_FILES) $(ACTIVITY_MODELS) flow/power.mk
 	@mkdir -p $(ACTIVITY_DIR)
 	printf '%s\n' 'module register_dump;' '  initial begin' '    $$dumpfile("$(ACTIVITY_DIR)/workload.vcd");' \
@@ -26,7 +28,7 @@ $(ACTIVITY_DIR)/workload_bench: $(RTL_FILES) $(BENCH_FILES) $(ACTIVITY_MODELS) f
 	verilator --binary --timing --trace --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY --trace-max-width 4096 --trace-max-array 4096 -DFUNCTIONAL -DUNIT_DELAY= \
 	    '-DCETU_DUT=cetu#(.CAPTURE_DEPTH($(CAPTURE_DEPTH)))' --x-initial unique --x-assign unique \
-	    --top-module cetu_tb --Mdir $(ACTIVITY_DIR)/workload_obj -o ../workload_bench -j $(THREADS) \
+	    -MAKEFLAGS OPT_FAST=-O0 --top-module cetu_tb --Mdir $(ACTIVITY_DIR)/workload_obj -o ../workload_bench -j $(THREADS) \
 	    $(ACTIVITY_MODELS) $(RTL_FILES) $(BENCH_FILES) $(ACTIVITY_DIR)/workload_dump.sv \
 	    > $(ACTIVITY_DIR)/workload_build.log 2>&1 || { grep -m 20 '%Error' $(ACTIVITY_DIR)/workload_build.log; exit 1; }
 

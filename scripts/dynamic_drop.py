@@ -565,12 +565,13 @@ def read_ir(path):
 
 
 def read_shift_path(path):
-    # the worst setup path of shift at the slow corner: slack, and the delay inside the block that a drop slows
+    # the worst setup or recovery path of shift at the slow corner: slack, and the delay inside the block that a
+    # drop slows. A reset pin's recovery bound is timed like a setup check, and its buffers slow alike
     worst = None
     for text in read_text(path).split('Startpoint:')[1:]:
         slack = re.search(r'^\s*(-?[\d.]+)\s+slack', text, re.M)
         arrival = re.search(r'^\s*(-?[\d.]+)\s+data arrival time', text, re.M)
-        setup = re.search(r'(-?[\d.]+)\s+-?[\d.]+\s+library setup time', text)
+        setup = re.search(r'(-?[\d.]+)\s+-?[\d.]+\s+library (?:setup|recovery) time', text)
         if not (slack and arrival and setup):
             raise Failure(f'{path}: path from {text.split(chr(10))[0].strip()} not read')
         external = re.search(r'\s(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]?\s*input external delay', text)
