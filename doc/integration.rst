@@ -49,10 +49,24 @@ other cell, since without it the clock-to-output comes out about 250 ps short
 at the slow corner (run 014).
 
 ``make check-views`` compares every port of every model with the routed block
-under the same parasitics. On the signed-off layout the largest differences
-are +8.6 ps (model optimistic, ``presetn`` in shift) and -14.0 ps (model
-pessimistic, ``apb_paddr[2]``), against a tolerance of 10 ps optimistic and
-20 ps pessimistic or 2% of the arc (run 028).
+under the same parasitics, against a tolerance of 10 ps optimistic and 20 ps
+pessimistic or 2% of the arc. On release 1.4's layout it stays open (runs 045
+and 046, ``signoff/pending``), and a top should allow for two differences:
+
+- ``scan_en`` in ``shift`` reads up to 151.3 ps optimistic at the slow corner.
+  The block times the input delay that counts from ``clk_base`` into the
+  ``pclk`` flops under the crossing bound ``set_max_delay
+  -ignore_clock_latency``, which a model, whose arcs fold the clock insertion
+  in, cannot carry. The pin keeps 15.4 ns of setup slack in the block.
+- Every APB port reads 10.3 to 13.2 ps optimistic in setup and in the outputs'
+  early arrival, and up to 23.7 ps pessimistic in hold (``apb_paddr[2]``). The
+  offset is the same on every APB port and lies in the ``pclk`` path from the
+  pin to the root of its tree, 918 um of wire (0.588 ns of insertion
+  at the slow corner). A top that times the APB ports through the models
+  should keep 15 ps of setup margin on them.
+
+In release 1.3 the largest differences were +8.6 ps (``presetn`` in shift) and
+-14.0 ps (``apb_paddr[2]``, run 042).
 
 Constraints at the boundary
 ---------------------------
@@ -105,29 +119,31 @@ to its own early and late arrival at those pins, in ns, at the corner it
 times, and the file stops with an error if either is missing. Left out, the
 top's delay to the pins would make every input's setup and every output's hold
 read optimistic by that delay. The latency inside the block, from its pin to
-the reference register, is the same in both modes (run 035):
+the reference register, is the same in both modes (run 045):
 
 ==========  =================  =================  =================
 clock       slow               typ                fast
 ==========  =================  =================  =================
-clk_base    1.737 / 1.919 ns   1.105 / 1.221 ns   0.747 / 0.826 ns
-pclk        0.405 / 0.448 ns   0.260 / 0.287 ns   0.180 / 0.199 ns
+clk_base    1.721 / 1.903 ns   1.097 / 1.212 ns   0.742 / 0.820 ns
+pclk        0.474 / 0.524 ns   0.310 / 0.342 ns   0.214 / 0.237 ns
 ==========  =================  =================  =================
 
 The trial top extracts its routed layout as sign-off does and measures its
 arrivals at the block's pins into the file that its constraints source, about
 70 ps late at the slow corner and 30 ps at the fast one. Flat timing of both
-levels then reads the models at most 9.1 ps optimistic (slow) and 3.2 ps
-(fast), against the tolerance of 10 ps, where the block-alone latency had read
-26.8 and 12.8 ps (run 035). The rest comes from the slower clock edge at the
-block's first clock buffer (about 5 ps) and the models' setup arcs (about
-4 ps).
+levels then reads the models at most 9 ps optimistic on every port but
+``scan_en`` (``apb_pwdata[31]`` in ``func`` at the slow corner), and
+``scan_en`` 173.4 ps optimistic in ``shift`` at the slow corner, for the
+reason given above (run 045; release 1.3: 9.2 ps, run 042). The rest comes
+from the slower clock edge at the block's first clock buffer and the models'
+setup arcs.
 
 A virtual clock takes its early arrival for every setup check it captures, so
 an output timed against it reads up to the spread between the two arrivals
-pessimistic (188 ps at the slow corner). ``make check-views`` holds every pin
-of every model, the reset pins included, within 10 ps optimistic and 20 ps
-pessimistic of the routed block under the package's constraints (run 028).
+pessimistic (188 ps at the slow corner). ``make check-views`` compares every
+pin of every model, the reset pins included, with the routed block under the
+package's constraints, which give the APB ports up to 2.1 ps of slack away
+from the project's own at the typical corner (limit 2.0 ps, run 045).
 
 In ``func`` the constraints hold ``test_mode`` and ``scan_en`` at 0. In
 ``shift`` they hold ``test_mode`` at 1 and time ``scan_en`` as an input of
@@ -140,29 +156,29 @@ Clocks
 
 ``clk_base`` enters on the south edge and ``pclk`` on the north edge. The top
 balances its own registers against the mean arrival of the block's registers
-below (run 042).
+below (run 045, ``make clock-report``; the skew is over the registers).
 
 ==========  ======  ==========  ===========  =======  ==========
 clock       corner  insertion   skew         levels   buffers
                     (mean)      (max - min)
 ==========  ======  ==========  ===========  =======  ==========
-clk_base    slow    1.884 ns    202 ps       11       2,328
-clk_base    typ     1.195 ns
-clk_base    fast    0.807 ns    108 ps
-pclk        slow    0.477 ns    9.8 ps       3        17
-pclk        typ     0.304 ns
-pclk        fast    0.207 ns    9.8 ps
+clk_base    slow    1.887 ns    238 ps       11       2,430
+clk_base    typ     1.198 ns
+clk_base    fast    0.806 ns    109 ps
+pclk        slow    0.588 ns    38 ps        3        20
+pclk        typ     0.374 ns
+pclk        fast    0.251 ns    29 ps
 ==========  ======  ==========  ===========  =======  ==========
 
-``clk_base`` reaches 11,292 register clock pins and the sixteen SRAM clock
+``clk_base`` reaches 11,308 register clock pins and the sixteen SRAM clock
 pins through a two-stage trunk from the south pin to the middle of the band,
 149 clock gates and balanced leaves, and ``pclk`` 90. 8,907 of the registers
-sit behind a clock gate. The four ``rx_lost`` flops of release 1.3 sit on
-leaves of registers alone, within 5 ps of the leaves' other sinks. The skew at
-the port registers is 104 ps at the slow corner and 52 ps at the fast one,
-against a window of 300 ps about the mean.
-The ``pclk`` tree has 17 ``buf_16`` in 3 levels, and its 90 sinks lie within
-9.8 ps of each other at both corners (run 035).
+sit behind a clock gate. The skew at the port registers is 112 ps at the slow
+corner and 56 ps at the fast one, against a window of 300 ps about the mean.
+The ``pclk`` tree has 4 ``buf_16``, a ``buf_4`` and 15 ``buf_8`` in 3 levels,
+and its root buffer stands about 620 um from the pin, with 918 um of routed wire
+between them; its 90 sinks lie within
+38 ps of each other at the slow corner and 29 ps at the fast one (run 045).
 
 Resets
 ------
@@ -177,7 +193,7 @@ Scan
 ----
 
 Nine chains run from ``scan_in[N]`` to ``scan_out[N]``. Chains 0 to 7 are in
-the ``clk_base`` domain, 1,410 to 1,413 flops each, and chain 8 holds the 90 flops
+the ``clk_base`` domain, 1,413 to 1,416 flops each, and chain 8 holds the 90 flops
 of the ``pclk`` domain. Shift needs ``test_mode`` and ``scan_en`` at 1 and both
 clocks at 40 ns (25 MHz) or slower. In functional operation both pins are held
 at 0. ``test_mode`` takes the reset pins straight to the flops while scan
@@ -202,9 +218,14 @@ tree reaches every scan flop and clock gate:
 corner  pins    buffers  levels  delay from pin  worst slew  setup   hold
                                                              slack   slack
 ======  ======  =======  ======  ==============  ==========  ======  ======
-slow    11,527  2,051    1 - 16  0.21 - 5.84 ns  1.39 ns     13.19   0.180
-fast    11,527  2,051    1 - 16  0.09 - 2.14 ns  0.50 ns     17.35   0.042
+slow    11,547  1,664    6 - 12  2.05 - 3.17 ns  0.571 ns    15.43   1.806
+fast    11,547  1,664    6 - 12  0.78 - 1.29 ns  0.231 ns    18.15   0.648
 ======  ======  =======  ======  ==============  ==========  ======  ======
+
+The table is ``make scan-enable-report`` on the routed layout with sign-off's
+parasitics (run 045); release 1.3's tree, built by design-rule repair, had
+2,051 buffers in 1 to 16 levels, a slew of 1.39 ns and 0.042 ns of hold
+slack.
 
 The tree is planned: the pin's buffer, a delay chain and five levels of
 drivers of at most eight loads, so every scan pin lies behind the same number
@@ -277,28 +298,30 @@ apart. Metal5 straps run east to west over the whole core, the SRAMs included.
 TopMetal2 is left to the chip, which joins the TopMetal1 straps from its own
 TopMetal2 straps.
 
-The sustained workload draws 49.8 mW at the typical corner (run 028), about
+The sustained workload draws 50.32 mW at the typical corner (run 045), about
 42 mA on each rail at 1.2 V (estimate from the typical corner). The block's
 static drop was analysed with each rail fed where chip TopMetal2 straps, one
-for each net every 150 um, cross the block's TopMetal1 straps, and is 0.07%
-(0.81 mV) against the block's 2% share of the 3% rail budget (run 028). The
-trial top builds exactly that grid, and its own drop is 0.022% (0.26 mV)
-against the chip grid's 1% share (run 028). A chip grid at a coarser pitch must be analysed again with
-the block's current map. The layout holds decap cells in every free gap of
-four sites or more, 3.29 nF of gate oxide in all (estimate from the kit's
-netlist).
+for each net every 150 um, cross the block's TopMetal1 straps, and is 0.055%
+(0.67 mV) against the block's 2% share of the 3% rail budget (run 045). The
+trial top builds exactly that grid, and its own drop was 0.022% (0.26 mV)
+against the chip grid's 1% share (run 028). A chip grid at a coarser pitch
+must be analysed again with the block's current map. The layout holds decap
+first in the 100 um bins that draw the most charge for what they hold, 34,043
+cells and 1.10 nF, and decap in every other free gap of four sites or more,
+3.02 nF of decap gate oxide in all (estimate from the kit's netlist, run 045).
 
 Grid current density stays within the kit's DC limits on every layer and cut:
-the worst shape, a Metal1 cell pin, carries 21% of its limit at the workload
-and 57% in the peak case, in which every clock gate opens in the workload's
-busiest cycle (run 033, estimate). The worst-cycle drop, estimated as the
-charge that the on-die capacitance must supply above the cycle's mean current,
-is 60.2 mV (5.0%) in the workload's busiest cycle and 103.6 mV (8.6%) in the
-peak case, against the block's budget of 60 mV (runs 033 and 037). The estimate counts
-no charge from the package or from the chip's own decap within a cycle. In the
-peak case the block stays within its budget only if the chip supplies the
-charge of about 2.9 nF more, for example decap of its own beside the block.
-Every gate opens at once only in shift, where the setup slack is 13.95 ns.
+the worst shape, a Metal1 cell pin of VSS, carries 19% of its limit at the
+workload and 32% in the peak case, the busiest bench's worst cycle (run 045,
+estimate). The worst-cycle drop, estimated as the charge that the on-die
+capacitance, held cells included, must supply above the cycle's mean current
+(specification, Power grid), is 41.8 mV in the workload's worst cycle and
+45.7 mV in the busiest bench's, against the block's budget of 60 mV, and
+327.9 mV in ``shift`` with every clock gate open, against the shift budget of
+420 mV that the slack of ``shift`` leaves (run 045). The estimate counts no
+charge from the package or from the chip's own decap within a cycle, and
+keeps one capacitance and one resistance for the block, so a drop that differs
+between regions is not analysed.
 
 Fill
 ----

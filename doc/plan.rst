@@ -883,9 +883,10 @@ Full scan uses mux-D scan flops swapped in after the floorplan and stitched by
 location after the first global placement. Every flop of the function is on a
 chain, the status flags of release 1.3 and 1.4 included. Only the spare flops,
 which sit in reset and are never clocked, are left off. Chains 0 to 7 are in the
-``clk_base`` domain (about 1,410 flops each) and chain 8 in the ``pclk`` domain
-(90 flops), so no chain mixes clocks, and no chain ends on the first stage of a
-synchronizer. The scan shift check counts 11,366 flops on the placed netlist.
+``clk_base`` domain (1,413 to 1,416 flops each in release 1.4) and chain 8 in
+the ``pclk`` domain (90 flops), so no chain mixes clocks, and no chain ends on
+the first stage of a synchronizer. The scan shift check counts 11,398 flops on
+the routed netlist (run 045).
 In ``shift`` both clocks run at 25 MHz from their own pins, and ``test_mode``
 takes the reset pins straight to the flops.
 
