@@ -44,3 +44,5 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 043,d9946cb (the build of run 042),release runs (--release) of cetu and trial_top,0.386,0.000,0.042,0,0,1162283,"cetu SIGNOFF PASS 31 checks, 16 min (kit's extra DRC rules not run at a release); trial_top SIGNOFF PASS 30 checks, 5 min, mutants 26/30 and 19/20 by the block bench with its own two cases"
 044,development copies of the work tree between e2ecfe4 and 26c4f2b,layouts through the ECO stage; slack and electrical; scan enable tree; revision cells and rehearsal; drop method on release 1.3's build,0.152,0.000,0.092,0,not run,not read,"release 1.3's RTL on release 1.4's flow: setup +0.152 ns, hold +0.092 ns; scan_en tree 1,656 cells in 12 levels (2,018 before); revision nets on Metal1 and Metal2 after four tries, rehearsal raised the revision to 3; drop busiest 48.0 mV of 60, shift 329.0 of 411 mV; gate miters 49 of 149 proved"
 045,8708f92 clean checkout on an empty build folder,make signoff with --record on both levels,0.435,0.000,0.101,0,0,1162100,"cetu SIGNOFF PASS 29 checks and trial_top SIGNOFF PASS 29 checks, 15 and 14 figures written; 20 of 23 steps: grid-em, dynamic-drop and em-drop-check stopped on the rst_n recovery path in the shift report, and passed on that build with the script of 58545b3 (busiest 45.7 of 60 mV, shift 327.9 of 420 mV); check-views (scan_en +151.3 ps, APB +13.2/-23.7 ps), trial-top-flat (+173.4 ps) and equiv-gating (49 of 149) open; 107 min, 42 of them compiling the workload bench"
+046,58545b3 clean checkout on an empty build folder (release 1.4),make signoff: block from its sources; sign-off; clock and scan enable reports; package; trial top; own checks; revision check and rehearsal; fill timing; grid EM and drop; stricter antenna deck; gate miters,0.435,0.000,0.101,0,0,1162100,"cetu SIGNOFF PASS 30 checks and trial_top SIGNOFF PASS 30 checks, record against runs/signoff.csv; 23 of 23 steps, 63 min; check-views, trial-top-flat and equiv-gating OPEN through signoff/pending; routed DEF sha256 0c8bd541 as in run 045; drop busiest 45.7 of 60 mV, shift 327.9 of 420 mV; fill setup +0.189 ns"
+047,58545b3 (the build of run 046),release runs (--release) of cetu and trial_top,0.435,0.000,0.101,0,0,1162100,"cetu SIGNOFF PASS 30 checks, 18 min (kit's extra DRC rules not run at a release); trial_top SIGNOFF PASS 30 checks, 7 min, mutants 86.7% and 95%"
