@@ -46,3 +46,4 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 045,8708f92 clean checkout on an empty build folder,make signoff with --record on both levels,0.435,0.000,0.101,0,0,1162100,"cetu SIGNOFF PASS 29 checks and trial_top SIGNOFF PASS 29 checks, 15 and 14 figures written; 20 of 23 steps: grid-em, dynamic-drop and em-drop-check stopped on the rst_n recovery path in the shift report, and passed on that build with the script of 58545b3 (busiest 45.7 of 60 mV, shift 327.9 of 420 mV); check-views (scan_en +151.3 ps, APB +13.2/-23.7 ps), trial-top-flat (+173.4 ps) and equiv-gating (49 of 149) open; 107 min, 42 of them compiling the workload bench"
 046,58545b3 clean checkout on an empty build folder (release 1.4),make signoff: block from its sources; sign-off; clock and scan enable reports; package; trial top; own checks; revision check and rehearsal; fill timing; grid EM and drop; stricter antenna deck; gate miters,0.435,0.000,0.101,0,0,1162100,"cetu SIGNOFF PASS 30 checks and trial_top SIGNOFF PASS 30 checks, record against runs/signoff.csv; 23 of 23 steps, 63 min; check-views, trial-top-flat and equiv-gating OPEN through signoff/pending; routed DEF sha256 0c8bd541 as in run 045; drop busiest 45.7 of 60 mV, shift 327.9 of 420 mV; fill setup +0.189 ns"
 047,58545b3 (the build of run 046),release runs (--release) of cetu and trial_top,0.435,0.000,0.101,0,0,1162100,"cetu SIGNOFF PASS 30 checks, 18 min (kit's extra DRC rules not run at a release); trial_top SIGNOFF PASS 30 checks, 7 min, mutants 86.7% and 95%"
+048,run 045's build with two scan_en false paths in a copy of the shift constraints,signoff --only constrained exceptions sdc slack,0.435,0.000,0.101,0,not run,1162100,"constrained FAIL: sign-off asks a latency-free bound of every crossing, the scan-enable pins of the 90 pclk flops included, so the crossing bound that the models cannot carry stays; nothing committed"
