@@ -104,6 +104,21 @@ puts "registers on the free clock: [dict size $free_registers]"
 # port pulled some 3,000 cells out of the sram channels towards the west ports
 set_dont_touch $trunk
 
+# pclk root at its pin
+# left to the builder, the root of the pclk tree stood at the middle of its 90 registers, about 620 um and 918 um of
+# wire from the pin. the package's models then read every APB port about 13 ps optimistic in setup and 24 ps
+# pessimistic in hold, and scan_en 151 ps optimistic in shift, against the routed block (run 045). a buffer in the
+# first row at the pin drives that wire, so a chip top's driver sees one input pin, as the models assume
+set pclk_box [[$block findBTerm pclk] getBBox]
+set pclk_x [expr {([$pclk_box xMin] + [$pclk_box xMax]) / 2.0 / $dbu}]
+set pclk_y [expr {([$pclk_box yMin] + [$pclk_box yMax]) / 2.0 / $dbu}]
+set core [$block getCoreArea]
+set pclk_place_y [expr {min(max($pclk_y, [$core yMin] / double($dbu) + 2.0), [$core yMax] / double($dbu) - 4.0)}]
+set pclk_port [insert_buffer -buffer_cell sg13g2_buf_16 -net pclk -location [list $pclk_x $pclk_place_y] \
+  -buffer_name clk_pclk_port -net_name pclk_port_net]
+set_dont_touch $pclk_port
+puts [format "pclk port buffer at %.1f %.1f um" $pclk_x $pclk_place_y]
+
 # register tree
 # the builder is left to find the clocks from their pins, so that the nets behind the clock gates are balanced against
 # the rest. the trunk is dont_touch and stays as built. leaves take up to eight sinks, the IHP fanout limit that
