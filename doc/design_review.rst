@@ -695,7 +695,7 @@ fanout-limited clock trees.
        clock tree: regional drivers of at most eight pins in five levels, a
        delay chain in the trunk sized for hold at the fast corner, and slew
        held under 0.6 ns routed. The specification derives the targets.
-     - ``make scan-enable-report`` (runs 044 to 046)
+     - ``make scan-enable-report`` (runs 044, 045 and 050)
    * - N2
      - The worst-cycle drop counted no capacitance of the cells that hold,
        judged every gate open against the functional budget, and took the
@@ -705,7 +705,7 @@ fanout-limited clock trees.
        busiest, and the shift case judged at the shift period against a
        budget derived from shift timing. Decap goes first into the bins that
        draw more charge than they hold.
-     - ``make dynamic-drop``, ``make em-drop-check`` (runs 045 and 046)
+     - ``make dynamic-drop``, ``make em-drop-check`` (runs 045 and 050)
    * - N3
      - 92 of the gate proofs compared each enable with a load condition typed
        by hand.
@@ -714,13 +714,13 @@ fanout-limited clock trees.
        gates passing the free clock, with no condition typed by hand. Gates
        whose registers hold only through the gate stay undecided and are
        named in ``signoff/pending`` (open).
-     - ``make equiv-gating``, ``make equiv-gating-check`` (runs 045 and 046)
+     - ``make equiv-gating``, ``make equiv-gating-check`` (runs 045 and 050)
    * - N4
      - The four ``rx_lost`` flops of release 1.3 were spare flops on no scan
        chain.
      - low
      - Every flop of the function is on a chain, the flags included.
-     - ``make scan-sim``, floorplan check (runs 045 and 046)
+     - ``make scan-sim``, floorplan check (runs 045 and 050)
    * - N5
      - Row K1: a record issued with an empty link mask after a
        ``DOMAIN_LINKS`` write is lost without a flag.
@@ -746,7 +746,7 @@ fanout-limited clock trees.
        reserve, and read pools lie within 250 um of every read-data register
        and status flag. The floorplan check counts them and checks the reach.
      - ``make check-floorplan`` with the planted case
-       ``spares_read_register_far`` (runs 044 to 046)
+       ``spares_read_register_far`` (runs 044, 045 and 050)
    * - N8
      - Release 1.3 built its base from the project's history, so a clone
        without it could not build.
@@ -754,7 +754,7 @@ fanout-limited clock trees.
      - The build reads only the release's own tree. A later metal-only change
        carries its RTL change as a patch in ``eco/``, which make applies to a
        copy, and the rehearsal shows the way.
-     - CI on a shallow clone, ``make revision-rehearsal`` (runs 045 and 046)
+     - CI on a shallow clone, ``make revision-rehearsal`` (runs 045 and 050)
    * - P1
      - The plan gave each ``scan_en`` regional driver up to 32 pins, while the
        library's fanout limit of 8, which sign-off checks on every net, would
@@ -762,7 +762,7 @@ fanout-limited clock trees.
      - medium
      - Groups of at most eight pins, five levels of drivers and at least
        1,441 leaves.
-     - ``make scan-enable-report``, sign-off's electrical check (runs 045 and 046)
+     - ``make scan-enable-report``, sign-off's electrical check (runs 045 and 050)
    * - P2
      - The plan counted on the sites that the planned tree frees for decap,
        but a tree held to a fanout of 8 frees about 400 sites, some 10 pF.
@@ -770,7 +770,7 @@ fanout-limited clock trees.
      - The specification says so. Decap is placed first in the bins that draw
        more charge than they hold, and the drop is met by the corrected method
        and the existing decap, not by the tree.
-     - ``make dynamic-drop`` (runs 045 and 046)
+     - ``make dynamic-drop`` (runs 045 and 050)
    * - P3
      - The tree is sized for hold and made ``dont_touch`` before the clock
        tree, whose skew is not known yet, so no later repair could mend a hold
@@ -780,7 +780,7 @@ fanout-limited clock trees.
        clock edge at the block's pins, with the whole insertion as margin
        against sign-off, which counts from the mean arrival. No cell is left
        free, and the scan enable report times the tree on the routed layout.
-     - ``make scan-enable-report`` on the routed layout (runs 045 and 046)
+     - ``make scan-enable-report`` on the routed layout (runs 045 and 050)
    * - P4
      - Judging every gate open in ``shift`` at 40 ns leaves more charge to the
        decap, not less, and half the registers toggling understates a shift
@@ -793,7 +793,7 @@ fanout-limited clock trees.
        setup, and states that a drop differing between regions is not
        analysed.
      - ``make dynamic-drop``, ``make em-drop-check`` with a dump with half
-       the registers held and one with ``scan_en`` low (runs 045 and 046)
+       the registers held and one with ``scan_en`` low (runs 045 and 050)
    * - P5
      - The busiest bench did not bound the functional worst cycle: random
        boundary words, no counter carry in its window, and the cycle chosen
@@ -803,7 +803,7 @@ fanout-limited clock trees.
        39 inside the last phase, and the cycle is chosen by its charge with
        the clock branches that open and the macro accesses.
      - ``make dynamic-drop``, ``make em-drop-check`` with a planted early
-       peak (runs 045 and 046)
+       peak (runs 045 and 050)
    * - P6
      - The plan did not say which part of a held cell's capacitance counts.
      - medium
@@ -825,14 +825,14 @@ fanout-limited clock trees.
      - The comparison lists ``cetu_revision_bit``, the sky130 wrapper holds
        two constant cells a bit, and synthesis keeps both tie cells of each
        pair.
-     - ``make port-files`` (runs 045 and 046)
+     - ``make port-files`` (runs 045 and 050)
    * - P9
      - The metal revision value was not given in one place, so a later change
        would leave the model and the bench expecting 0.
      - medium
      - One package constant, ``METAL_REVISION``, feeds both wrappers, the
        reference model and the benches.
-     - ``make revision-rehearsal`` (runs 045 and 046)
+     - ``make revision-rehearsal`` (runs 045 and 050)
    * - P10
      - Nothing showed that a revision can be raised on Metal1 and Metal2
        alone. Synthesis could fold the constant, and another net's Metal2
@@ -843,8 +843,8 @@ fanout-limited clock trees.
        the routed check holds each net to Metal1, Via1 and Metal2 with a load
        in the register unit, and a rehearsal raises the revision to 3 on a
        copy with every other wire held.
-     - ``make check-revision``, ``make revision-rehearsal`` (runs 044 to
-       046)
+     - ``make check-revision``, ``make revision-rehearsal`` (runs 044, 045
+       and 050)
    * - P11
      - The software rule for removing a domain's last link could not be
        followed, since a shared link's count never stops and a framer without
@@ -864,4 +864,4 @@ fanout-limited clock trees.
      - low
      - Both give release 1.4's chains from its chain report, and the
        integration notes ask for new patterns.
-     - ``make scan-sim``, integration notes, Scan (runs 045 and 046)
+     - ``make scan-sim``, integration notes, Scan (runs 045 and 050)

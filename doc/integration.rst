@@ -49,24 +49,13 @@ other cell, since without it the clock-to-output comes out about 250 ps short
 at the slow corner (run 014).
 
 ``make check-views`` compares every port of every model with the routed block
-under the same parasitics, against a tolerance of 10 ps optimistic and 20 ps
-pessimistic or 2% of the arc. On release 1.4's layout it stays open (runs 045
-and 046, ``signoff/pending``), and a top should allow for two differences:
-
-- ``scan_en`` in ``shift`` reads up to 151.3 ps optimistic at the slow corner.
-  The block times the input delay that counts from ``clk_base`` into the
-  ``pclk`` flops under the crossing bound ``set_max_delay
-  -ignore_clock_latency``, which a model, whose arcs fold the clock insertion
-  in, cannot carry. The pin keeps 15.4 ns of setup slack in the block.
-- Every APB port reads 10.3 to 13.2 ps optimistic in setup and in the outputs'
-  early arrival, and up to 23.7 ps pessimistic in hold (``apb_paddr[2]``). The
-  offset is the same on every APB port and lies in the ``pclk`` path from the
-  pin to the root of its tree, 918 um of wire (0.588 ns of insertion
-  at the slow corner). A top that times the APB ports through the models
-  should keep 15 ps of setup margin on them.
-
-In release 1.3 the largest differences were +8.6 ps (``presetn`` in shift) and
--14.0 ps (``apb_paddr[2]``, run 042).
+under the same parasitics. On release 1.4's layout the largest differences
+are +8.0 ps (model optimistic, ``link0_rx_data[17]`` at the slow corner) and
+-11.1 ps (model pessimistic, the late arrival of ``scan_out[1]``), against a
+tolerance of 10 ps optimistic and 20 ps pessimistic or 2% of the arc (run
+050). Release 1.4 drives the wire to the ``pclk`` tree from a buffer at the
+pin. Without it the models read every APB port up to 13.2 ps optimistic and
+``scan_en`` 151.3 ps optimistic (run 049).
 
 Constraints at the boundary
 ---------------------------
@@ -119,31 +108,33 @@ to its own early and late arrival at those pins, in ns, at the corner it
 times, and the file stops with an error if either is missing. Left out, the
 top's delay to the pins would make every input's setup and every output's hold
 read optimistic by that delay. The latency inside the block, from its pin to
-the reference register, is the same in both modes (run 045):
+the reference register, is the same in both modes (run 050):
 
 ==========  =================  =================  =================
 clock       slow               typ                fast
 ==========  =================  =================  =================
-clk_base    1.721 / 1.903 ns   1.097 / 1.212 ns   0.742 / 0.820 ns
-pclk        0.474 / 0.524 ns   0.310 / 0.342 ns   0.214 / 0.237 ns
+clk_base    1.721 / 1.902 ns   1.096 / 1.212 ns   0.741 / 0.819 ns
+pclk        0.612 / 0.677 ns   0.394 / 0.436 ns   0.275 / 0.304 ns
 ==========  =================  =================  =================
 
 The trial top extracts its routed layout as sign-off does and measures its
 arrivals at the block's pins into the file that its constraints source, about
 70 ps late at the slow corner and 30 ps at the fast one. Flat timing of both
 levels then reads the models at most 9 ps optimistic on every port but
-``scan_en`` (``apb_pwdata[31]`` in ``func`` at the slow corner), and
-``scan_en`` 173.4 ps optimistic in ``shift`` at the slow corner, for the
-reason given above (run 045; release 1.3: 9.2 ps, run 042). The rest comes
-from the slower clock edge at the block's first clock buffer and the models'
-setup arcs.
+``scan_en``, and ``scan_en`` 20.0 ps optimistic in ``shift`` at the slow
+corner (run 050; release 1.3: 9.2 ps, run 042), which stays open in
+``signoff/pending``. The block times the input delay of ``scan_en`` that counts
+from ``clk_base`` into the ``pclk`` flops under the crossing bound ``set_max_delay
+-ignore_clock_latency``, which sign-off asks of every crossing and which a
+model cannot carry (run 048). A top that times ``scan_en`` through the models
+should keep 25 ps of margin on it in ``shift``; the block leaves it 15.5 ns.
 
 A virtual clock takes its early arrival for every setup check it captures, so
 an output timed against it reads up to the spread between the two arrivals
-pessimistic (188 ps at the slow corner). ``make check-views`` compares every
-pin of every model, the reset pins included, with the routed block under the
-package's constraints, which give the APB ports up to 2.1 ps of slack away
-from the project's own at the typical corner (limit 2.0 ps, run 045).
+pessimistic (188 ps at the slow corner). ``make check-views`` holds every pin
+of every model, the reset pins included, within 10 ps optimistic and 20 ps
+pessimistic of the routed block under the package's constraints, and the
+package's constraints within 1.0 ps of the project's (run 050).
 
 In ``func`` the constraints hold ``test_mode`` and ``scan_en`` at 0. In
 ``shift`` they hold ``test_mode`` at 1 and time ``scan_en`` as an input of
@@ -156,29 +147,29 @@ Clocks
 
 ``clk_base`` enters on the south edge and ``pclk`` on the north edge. The top
 balances its own registers against the mean arrival of the block's registers
-below (run 045, ``make clock-report``; the skew is over the registers).
+below (run 050, ``make clock-report``; the skew is over the registers).
 
 ==========  ======  ==========  ===========  =======  ==========
 clock       corner  insertion   skew         levels   buffers
                     (mean)      (max - min)
 ==========  ======  ==========  ===========  =======  ==========
-clk_base    slow    1.887 ns    238 ps       11       2,430
-clk_base    typ     1.198 ns
-clk_base    fast    0.806 ns    109 ps
-pclk        slow    0.588 ns    38 ps        3        20
-pclk        typ     0.374 ns
-pclk        fast    0.251 ns    29 ps
+clk_base    slow    1.886 ns    234 ps       11       2,430
+clk_base    typ     1.197 ns
+clk_base    fast    0.805 ns    105 ps
+pclk        slow    0.668 ns    6.9 ps       5        25
+pclk        typ     0.430 ns
+pclk        fast    0.301 ns    7.2 ps
 ==========  ======  ==========  ===========  =======  ==========
 
 ``clk_base`` reaches 11,308 register clock pins and the sixteen SRAM clock
 pins through a two-stage trunk from the south pin to the middle of the band,
 149 clock gates and balanced leaves, and ``pclk`` 90. 8,907 of the registers
-sit behind a clock gate. The skew at the port registers is 112 ps at the slow
+sit behind a clock gate. The skew at the port registers is 110 ps at the slow
 corner and 56 ps at the fast one, against a window of 300 ps about the mean.
-The ``pclk`` tree has 4 ``buf_16``, a ``buf_4`` and 15 ``buf_8`` in 3 levels,
-and its root buffer stands about 620 um from the pin, with 918 um of routed wire
-between them; its 90 sinks lie within
-38 ps of each other at the slow corner and 29 ps at the fast one (run 045).
+The ``pclk`` tree starts with a ``buf_16`` in the first row at the pin, which
+drives the wire to the tree's root among the APB registers, and has 11
+``buf_16`` and 14 ``buf_8`` in 5 levels. Its 90 sinks lie within 6.9 ps of
+each other at the slow corner and 7.2 ps at the fast one (run 050).
 
 Resets
 ------
@@ -218,12 +209,12 @@ tree reaches every scan flop and clock gate:
 corner  pins    buffers  levels  delay from pin  worst slew  setup   hold
                                                              slack   slack
 ======  ======  =======  ======  ==============  ==========  ======  ======
-slow    11,547  1,664    6 - 12  2.05 - 3.17 ns  0.571 ns    15.43   1.806
-fast    11,547  1,664    6 - 12  0.78 - 1.29 ns  0.231 ns    18.15   0.648
+slow    11,547  1,664    6 - 12  1.94 - 3.20 ns  0.592 ns    15.52   1.713
+fast    11,547  1,664    6 - 12  0.74 - 1.32 ns  0.238 ns    18.10   0.616
 ======  ======  =======  ======  ==============  ==========  ======  ======
 
 The table is ``make scan-enable-report`` on the routed layout with sign-off's
-parasitics (run 045); release 1.3's tree, built by design-rule repair, had
+parasitics (run 050); release 1.3's tree, built by design-rule repair, had
 2,051 buffers in 1 to 16 levels, a slew of 1.39 ns and 0.042 ns of hold
 slack.
 
@@ -298,27 +289,27 @@ apart. Metal5 straps run east to west over the whole core, the SRAMs included.
 TopMetal2 is left to the chip, which joins the TopMetal1 straps from its own
 TopMetal2 straps.
 
-The sustained workload draws 50.32 mW at the typical corner (run 045), about
+The sustained workload draws 50.41 mW at the typical corner (run 050), about
 42 mA on each rail at 1.2 V (estimate from the typical corner). The block's
 static drop was analysed with each rail fed where chip TopMetal2 straps, one
-for each net every 150 um, cross the block's TopMetal1 straps, and is 0.055%
-(0.67 mV) against the block's 2% share of the 3% rail budget (run 045). The
+for each net every 150 um, cross the block's TopMetal1 straps, and is 0.056%
+(0.67 mV) against the block's 2% share of the 3% rail budget (run 050). The
 trial top builds exactly that grid, and its own drop was 0.022% (0.26 mV)
 against the chip grid's 1% share (run 028). A chip grid at a coarser pitch
 must be analysed again with the block's current map. The layout holds decap
-first in the 100 um bins that draw the most charge for what they hold, 34,043
+first in the 100 um bins that draw the most charge for what they hold, 34,047
 cells and 1.10 nF, and decap in every other free gap of four sites or more,
-3.02 nF of decap gate oxide in all (estimate from the kit's netlist, run 045).
+3.02 nF of decap gate oxide in all (estimate from the kit's netlist, run 050).
 
 Grid current density stays within the kit's DC limits on every layer and cut:
-the worst shape, a Metal1 cell pin of VSS, carries 19% of its limit at the
-workload and 32% in the peak case, the busiest bench's worst cycle (run 045,
+the worst shape, a Metal1 cell pin of VSS, carries 20% of its limit at the
+workload and 33% in the peak case, the busiest bench's worst cycle (run 050,
 estimate). The worst-cycle drop, estimated as the charge that the on-die
 capacitance, held cells included, must supply above the cycle's mean current
-(specification, Power grid), is 41.8 mV in the workload's worst cycle and
-45.7 mV in the busiest bench's, against the block's budget of 60 mV, and
-327.9 mV in ``shift`` with every clock gate open, against the shift budget of
-420 mV that the slack of ``shift`` leaves (run 045). The estimate counts no
+(specification, Power grid), is 42.0 mV in the workload's worst cycle and
+45.9 mV in the busiest bench's, against the block's budget of 60 mV, and
+328.0 mV in ``shift`` with every clock gate open, against the shift budget of
+410 mV that the slack of ``shift`` leaves (run 050). The estimate counts no
 charge from the package or from the chip's own decap within a cycle, and
 keeps one capacitance and one resistance for the block, so a drop that differs
 between regions is not analysed.

@@ -886,7 +886,7 @@ which sit in reset and are never clocked, are left off. Chains 0 to 7 are in the
 ``clk_base`` domain (1,413 to 1,416 flops each in release 1.4) and chain 8 in
 the ``pclk`` domain (90 flops), so no chain mixes clocks, and no chain ends on
 the first stage of a synchronizer. The scan shift check counts 11,398 flops on
-the routed netlist (run 045).
+the routed netlist (runs 045 and 050).
 In ``shift`` both clocks run at 25 MHz from their own pins, and ``test_mode``
 takes the reset pins straight to the flops.
 
@@ -1264,10 +1264,10 @@ charge, and the case is judged at the shift period of 40 ns against the shift
 budget. The shift budget comes from the path of ``shift`` with the least
 slack at the slow corner, a setup or a reset recovery check, since a drop slows
 the buffers of both alike. On release 1.4's layout that is the reset tree from
-``rst_n`` under its 20 ns bound, of which the block holds 5.84 ns with 14.16 ns
-of slack (run 045), so the delay inside the block may grow 3.42 times. The
+``rst_n`` under its 20 ns bound, of which the block holds 6.10 ns with 13.90 ns
+of slack (run 050), so the delay inside the block may grow 3.28 times. The
 kit's device models (``mos_ss``, 125 C) give that growth for a buffer chain at
-0.720 V, so the shift budget is 1.14 - 0.720 = 420 mV. In release 1.3 the
+0.730 V, so the shift budget is 1.14 - 0.730 = 410 mV. In release 1.3 the
 ``scan_en`` tree set it: 5.75 ns with 13.18 ns of slack, 3.29 times, 0.729 V
 and 411 mV. A drop
 that is the same over the block cannot reduce hold between registers, since

@@ -2,7 +2,8 @@
 ==========================================
 
 Run 046 is ``make signoff THREADS=8`` on a clean checkout of commit 58545b3,
-the commit of release 1.4, with an empty ``build/`` folder. It built the block
+then the release commit and now a candidate that commit f263307 replaced
+(runs 049 and 050), with an empty ``build/`` folder. It built the block
 from its sources, signed it off, built the package and the trial top from it,
 signed off the trial top and ran the project's own checks::
 

@@ -2,7 +2,8 @@
 ===============================
 
 Both levels' release runs ran on the build of run 046, the clean checkout of
-commit 58545b3, the commit of release 1.4, each with a folder of its own. The
+commit 58545b3, then the release commit (f263307 replaced it, runs 050 and
+051), each with a folder of its own. The
 block's run overlapped the last own checks of run 046, and the trial top's
 followed run 046.
 

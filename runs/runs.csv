@@ -47,3 +47,6 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 046,58545b3 clean checkout on an empty build folder (release 1.4),make signoff: block from its sources; sign-off; clock and scan enable reports; package; trial top; own checks; revision check and rehearsal; fill timing; grid EM and drop; stricter antenna deck; gate miters,0.435,0.000,0.101,0,0,1162100,"cetu SIGNOFF PASS 30 checks and trial_top SIGNOFF PASS 30 checks, record against runs/signoff.csv; 23 of 23 steps, 63 min; check-views, trial-top-flat and equiv-gating OPEN through signoff/pending; routed DEF sha256 0c8bd541 as in run 045; drop busiest 45.7 of 60 mV, shift 327.9 of 420 mV; fill setup +0.189 ns"
 047,58545b3 (the build of run 046),release runs (--release) of cetu and trial_top,0.435,0.000,0.101,0,0,1162100,"cetu SIGNOFF PASS 30 checks, 18 min (kit's extra DRC rules not run at a release); trial_top SIGNOFF PASS 30 checks, 7 min, mutants 86.7% and 95%"
 048,run 045's build with two scan_en false paths in a copy of the shift constraints,signoff --only constrained exceptions sdc slack,0.435,0.000,0.101,0,not run,1162100,"constrained FAIL: sign-off asks a latency-free bound of every crossing, the scan-enable pins of the 90 pclk flops included, so the crossing bound that the models cannot carry stays; nothing committed"
+049,run 045's placed database with a buf_16 at the pclk pin ahead of the clock tree (copy of the work tree),clock tree to final layout; signoff --only parasitics slack clocks electrical; package; check-views; trial top; trial-top-flat,0.350,0.000,0.102,0,not run,not read,"check-views: every port within tolerance (+8.0/-11.1 ps; APB +13.2/-23.7 and scan_en +151.3 ps before); trial-top-flat scan_en +20.0 ps (+173.4 before); pclk insertion 0.667 ns; the wire ahead of the pclk root, not the insertion, set the differences"
+050,f263307 clean checkout on an empty build folder (release 1.4),make signoff: block from its sources; sign-off; clock and scan enable reports; package; trial top; own checks; revision check and rehearsal; fill timing; grid EM and drop; stricter antenna deck; gate miters,0.350,0.000,0.102,0,0,1162606,"cetu SIGNOFF PASS 30 checks and trial_top SIGNOFF PASS 30 checks, record against runs/signoff.csv; 23 of 23 steps, 65 min; check-views passes; trial-top-flat (scan_en +20.0 ps) and equiv-gating (49 of 149) OPEN; routed DEF sha256 ed031dfb; drop busiest 45.9 of 60 mV, shift 328.0 of 410 mV; fill setup +0.113 ns"
+051,f263307 (the build of run 050),release runs (--release) of cetu and trial_top,0.350,0.000,0.102,0,0,1162606,"cetu SIGNOFF PASS 30 checks, 20 min (kit's extra DRC rules not run at a release); trial_top SIGNOFF PASS 30 checks, 7 min, setup +0.798 ns, mutants 86.7% and 95%"
