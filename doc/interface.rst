@@ -155,8 +155,12 @@ performing edge below.
 transfer                                            ``pclk`` cycles from
                                                     setup to completion
 ==================================================  ======================
-single access                                       6 (4 wait states)
-access that follows the previous one at once        7
+single access                                       6 or 7 (4 or 5 wait
+                                                    states), by the phase
+                                                    of the clocks
+access that follows the previous one at once        6 or 7 (4 or 5 wait
+                                                    states), by the phase
+                                                    of the clocks
 access while the bridge sees ``rst_n`` low          3, with ``apb_pslverr``
 ==================================================  ======================
 
@@ -329,6 +333,10 @@ bits     name           type  meaning
                               the first bound or commit after RUN
 =======  =============  ====  ===============================================
 
+A bound or commit whose tail is at ``linkN_rx_data`` in cycle T sets the
+horizon and ``horizon_valid`` at edge T + 3, so a read performed at edge T + 4
+or later returns them.
+
 Register behaviour
 ==================
 
@@ -345,6 +353,9 @@ A write of STAMP_CMD with bit 0 set makes the counter equal to the preset in
 the cycle after the performing edge. A write of STAMP_ADJUST makes the counter
 ``counter + 1 + value`` at the performing edge, where value is the written
 word taken as signed. The addition is correct in whatever cycle it lands.
+A preset or a negative adjustment is written only while ``capture_en`` is 0
+and ``DOMAIN_EN.queued`` reads 0, because records captured across a counter
+that moves back would reach the framers out of stamp order.
 
 LINK_INIT_OFFSET is recorded at every received initialization code:
 ``(peer counter[23:0] + LINK_DELAY - local counter[23:0]) mod 2^24``, with the
@@ -355,7 +366,9 @@ Counters
 --------
 
 CAPTURED adds the number of edges written into the domain queues, at the edge
-that writes them, so it can step by up to 16. RELEASED adds one per release decision.
+that writes them, so it can step by up to 16. RELEASED adds one per release
+decision. RELEASED steps at edge m + 2 for a release decided in cycle m, so a
+read performed at edge m + 3 or later counts it.
 LINK_TX_RECORDS adds one per edge word sent and LINK_RX_RECORDS adds the count
 of a frame at its good tail.
 

@@ -223,7 +223,8 @@ edge  ``tx_data`` register
 ====  ==========================================================
 
 A frame of n records takes 2n + 2 consecutive cycles, and the next frame can
-follow with no idle cycle.
+follow with no idle cycle. A record leaves the buffer at the edge that loads
+its boundary word into the ``tx_data`` register.
 
 The framer's bound is the older, in serial order, of the floor arriving with
 transport stage 2 and the oldest unsent record in its buffer or record
@@ -388,7 +389,9 @@ When the local counter is 2^38 or more after the horizon (a serial difference
 in [2^38, 2^39), reached after about 32.7 min), the horizon becomes invalid and
 only a new bound or commit makes it valid again. Without this rule a link that
 stays down for 2^39 cycles would appear to be ahead of every new record and
-stop blocking release.
+stop blocking release. The rule is checked in every cycle without a bound or
+commit, so a bound that arrives 2^38 or more behind the counter leaves the
+horizon valid for one cycle.
 
 Merge and release
 =================
@@ -569,7 +572,9 @@ On entering RUN the credit-return counter is set to the queue's free entries,
 256 less the difference of the write and release pointers. Its old value is
 replaced, not added to, because the peer has cleared its count and a release
 already counted in the held records would otherwise be granted twice. The
-grant leaves as ``rx_credit`` pulses, one a cycle, after the final code. This
+grant leaves as ``rx_credit`` pulses, one a cycle, after the final code. The
+first pulse is at ``rx_credit`` two cycles after the final INIT2 is at
+``tx_data``. This
 gives exactly one grant for each initialization, whatever number of codes the
 peer repeats.
 
@@ -588,7 +593,7 @@ Link errors
 In RUN the deframer flags these errors (sticky in IRQ_STATUS):
 
 * ``crc_err`` for a CRC mismatch or a reserved bit that is not zero in a
-  header or tail.
+  header, a tail or an initialization flit.
 * ``proto_err`` for an unknown type at a frame start, a count of 0 or above 8,
   or a record arriving with the queue full.
 * ``gap_err`` for a record that breaks the stamp rule of the receive path.
@@ -598,6 +603,8 @@ that nothing later is released, and moves the link to INIT1. After an error the
 deframer reports nothing more until the link has left RUN. A peer that restarts
 in the middle of a frame shows up as a crc, gap or protocol error before its
 INIT1 is seen, because its codes fill the remaining positions of the frame.
+A reserved bit in a header is found at the header, as a bad count is, and the
+flits after it are taken as frame starts.
 ``CTRL.reinit[N]`` acts only when ``CTRL.link_en[N]`` is 1 after the write and
 the link is not DISABLED, and then moves the link to INIT1, so a clear in the
 same write wins.
