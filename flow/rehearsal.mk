@@ -69,8 +69,6 @@ revision-rehearsal: $(REHEARSAL_DIR)/rehearsed.odb $(REHEARSAL_DIR)/rehearsed.gd
 	    results="$$results, $${check#rehearsal-} $$result"; \
 	done; \
 	echo "revision-rehearsal: $$(sed -n 's/^metal revision /metal revision /p' $(REHEARSAL_DIR)/move.log)$$results"; \
-	if [ $$failed -ne 0 ] && grep -q '^revision-rehearsal ' signoff/pending; then \
-	    echo "revision-rehearsal: OPEN, the miss stands in signoff/pending"; failed=0; fi; \
 	test $$failed -eq 0
 
 # the router's own check on the changed nets and on the whole spliced layout
