@@ -34,5 +34,5 @@ trial top setup, func slow      +0.858 ns           +1.272 ns (model)
 
 Both model checks pass with this change, with 1.8 and 1.2 ps of margin. The
 margin is small, and a layout that lands differently can cross it again.
-Commit a4858aa takes the change into the flow. The clean build of the release
-commit is run 055.
+Commit a4858aa took the change into the flow, and it was taken back with
+release 1.5's RTL (run 054).

@@ -50,3 +50,6 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 049,run 045's placed database with a buf_16 at the pclk pin ahead of the clock tree (copy of the work tree),clock tree to final layout; signoff --only parasitics slack clocks electrical; package; check-views; trial top; trial-top-flat,0.350,0.000,0.102,0,not run,not read,"check-views: every port within tolerance (+8.0/-11.1 ps; APB +13.2/-23.7 and scan_en +151.3 ps before); trial-top-flat scan_en +20.0 ps (+173.4 before); pclk insertion 0.667 ns; the wire ahead of the pclk root, not the insertion, set the differences"
 050,f263307 clean checkout on an empty build folder (release 1.4),make signoff: block from its sources; sign-off; clock and scan enable reports; package; trial top; own checks; revision check and rehearsal; fill timing; grid EM and drop; stricter antenna deck; gate miters,0.350,0.000,0.102,0,0,1162606,"cetu SIGNOFF PASS 30 checks and trial_top SIGNOFF PASS 30 checks, record against runs/signoff.csv; 23 of 23 steps, 65 min; check-views passes; trial-top-flat (scan_en +20.0 ps) and equiv-gating (49 of 149) OPEN; routed DEF sha256 ed031dfb; drop busiest 45.9 of 60 mV, shift 328.0 of 410 mV; fill setup +0.113 ns"
 051,f263307 (the build of run 050),release runs (--release) of cetu and trial_top,0.350,0.000,0.102,0,0,1162606,"cetu SIGNOFF PASS 30 checks, 20 min (kit's extra DRC rules not run at a release); trial_top SIGNOFF PASS 30 checks, 7 min, setup +0.798 ns, mutants 86.7% and 95%"
+052,release 1.5 RTL at 41e7c65 in a copy of the work tree; then the scan_en pclk branch sized to a 0.15 ns slew aim,synthesis to final layout; signoff --only parasitics slack clocks electrical; package; check-views; trial top; trial-top-flat,0.236,0.000,0.100,0,not run,not read,"first pass setup +0.382 ns; second pass: trial-top-flat passes (+8.7 ps; scan_en +20.0 ps before) and check-views fails on 168 checks (up to +11.4 ps, link inputs with 1 ns of slew at the band registers)"
+053,052 plus buf_4 input port buffers,detailed placement to final layout; signoff --only parasitics slack clocks electrical; package; check-views; trial top; trial-top-flat,0.519,0.000,0.093,0,not run,not read,"check-views +8.2/-9.7 ps and trial-top-flat +8.8 ps pass; trial top setup +1.272 ns"
+054,053 (and 053 with the driving revision cells mirrored),make signoff THREADS=8 on the built layout with release 1.4's bench; check-revision; revision rehearsal; equiv-gating,0.622,0.000,0.100,0,0,not read,"layout checks pass (DRC 0, LVS clean); bench steps fail on the old bench; revision bit 1 on Metal3 until mirrored (then check-revision passes and the rehearsal leaves 3 router markers); the clean-start bench unfinished (crc, realign, regs fail); not released, main keeps release 1.4"
