@@ -257,15 +257,17 @@ proc driven_slew {buffer} {
 # every driver starts as the smallest buffer and takes the next size up while a pin that it drives is over the aim.
 # the aim stays well under the routed limit of 0.6 ns, because routed wires come out about 10% slower and the
 # repairs after this stage move some flops, and nothing mends a dont_touch tree later
-proc size_tree {} {
+proc size_tree {{buffers ""} {aim ""}} {
+  if {$buffers eq ""} { set buffers $::tree }
+  if {$aim eq ""} { set aim $::slew_limit }
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set total 0
   while {1} {
     estimate_parasitics -placement
     set resized 0
-    foreach buffer $::tree {
+    foreach buffer $buffers {
       set size [lsearch -exact $sizes [get_property $buffer ref_name]]
-      if {[driven_slew $buffer] > $::slew_limit && $size < [llength $sizes] - 1} {
+      if {[driven_slew $buffer] > $aim && $size < [llength $sizes] - 1} {
         replace_cell $buffer [lindex $sizes $size+1]
         incr resized
       }
@@ -277,6 +279,13 @@ proc size_tree {} {
 }
 set slew_limit 0.4
 size_tree
+
+# the pclk branch is sized for delay as well
+# its worst setup is the crossing from the clk_base budget, which the package's timing model reads about 20 ps short,
+# so the branch is made fast enough that the port's worst setup stays on a clk_base path, which the model carries
+set apb_tree [lsearch -all -inline -glob [lmap buffer $tree { get_full_name $buffer }] scan_en_apb_*]
+set apb_slew_limit 0.15
+puts "sizing the pclk branch: [size_tree [get_cells $apb_tree] $apb_slew_limit] drivers up a size"
 
 # a buf_16 that still drives a long spine may stay over the aim. the stage fails only where the estimate, with
 # routing's 10%, would pass the specification's 0.6 ns
