@@ -23,7 +23,10 @@ if {[llength $strays] > 0} { remove_buffers {*}$strays }
 # a buffer on every switching port
 # clock inputs and the ports held by case analysis are left out. scan_en gets its buffer with its tree after this stage
 # this comes first because some scan ports land on the read registers, which are kept untouched from here on
-buffer_ports
+# an input's buffer drives the long wire to its register in the band, so it is a buf_4, which keeps that wire's slew
+# within the range where the chip top's timing model holds the port's setup to 10 ps
+buffer_ports -inputs -buffer_cell sg13g2_buf_4
+buffer_ports -outputs
 
 # port buffers stay at their pins
 # setup repair would otherwise replace a port buffer by one deep in the block, and the chip top's timing model can
