@@ -328,6 +328,24 @@ foreach prefix $revision_cells {
     if {!$placed} {
         error "no room for $prefix within $revision_distance um of [$sink getName]"
     }
+
+    # the used cell turns its output towards the sink, because a tie cell's other shapes leave no Metal1 path
+    # across it and the net would climb to Metal3 to get round
+    set used_box [$used_cell getBBox]
+    set used_middle [expr {([$used_box xMin] + [$used_box xMax]) / 2}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $used_cell} { set output_box [$iterm getBBox] }
+    }
+    set output_middle [expr {([$output_box xMin] + [$output_box xMax]) / 2}]
+    set sink_middle [expr {([[$sink getBBox] xMin] + [[$sink getBBox] xMax]) / 2}]
+    if {($output_middle - $used_middle) * ($sink_middle - $used_middle) < 0} {
+        set location [$used_cell getLocation]
+        $used_cell setPlacementStatus PLACED
+        $used_cell setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$used_cell getOrient]]
+        $used_cell setLocation {*}$location
+        $used_cell setPlacementStatus FIRM
+        puts "revision cell [$used_cell getName] mirrored to face [$sink getName]"
+    }
     puts [format "revision cells %s beside %s at %.2f %.2f um" $prefix [$sink getName] \
         [expr {double([lindex [$low getLocation] 0]) / $dbu}] [expr {double($row_y) / $dbu}]]
     lappend revision_insts $low $high $sink
