@@ -103,6 +103,14 @@ count, together with a pulse at the pin in the same cycle, while a pulse in the
 next cycle is counted after the clear. ``rx_credit`` is never pulsed in a cycle
 in which the same link sends an initialization flit.
 
+A peer stores only stamp bits [26:0] of each record and rebuilds the rest from
+the record before it in its queue. A sender therefore starts a record frame
+with all 256 credits, which show the peer's queue empty, when the frame's first
+record is the first it sends since the link entered RUN or lies 2^27 cycles or
+more after the record it sent before (the specification's Transmit framer
+gives the rule and its cost). Such a record waits while the peer holds records
+of the link, for example with replay held there.
+
 In INIT1 and INIT2 a link sends its code as one flit followed by three idle
 cycles, starting in the cycle after the state is entered. An INIT2 that
 completes the exchange is answered at once by one final INIT2, outside this
@@ -119,8 +127,8 @@ Capture and replay
 ==================
 
 A change on ``fpga_clk_in[d]`` in the cycle that ends at edge 0 is taken by the
-peer as an edge word at edge 8, when the link carries no other record, has
-credit and has a delay of one cycle. The record's stamp is the counter value
+peer as an edge word at edge 8, when the link carries no other record, holds
+all 256 credits and has a delay of one cycle. The record's stamp is the counter value
 of the cycle between edges 0 and 1, and its boundary word is ``fpga_bnd_in``
 sampled at edge 0.
 
@@ -270,8 +278,9 @@ bits     name        set by
 =======  ==========  ==================================================
 [3:0]    crc_err     CRC mismatch or reserved bit set on link N
 [7:4]    proto_err   unknown type, bad count or queue overrun on link N
-[11:8]   gap_err     stamp gap of 2^27 or more, or a stamp going back,
-                     on link N
+[11:8]   gap_err     stamp gap of 2^27 or more while the queue holds a
+                     record, or a stamp going back, on link N, which a
+                     correct peer never sends
 [12]     overflow    any domain queue dropping an edge
 =======  ==========  ==================================================
 
@@ -318,7 +327,9 @@ bits     name           type  meaning
 [1:0]    state          RO    0 DISABLED, 1 INIT1, 2 INIT2, 3 RUN
 [4]      dropped        W1C   a record for link N was discarded because the
                               link was not in RUN, buffered records were
-                              flushed when the link left RUN, or received
+                              flushed or a record frame whose tail was not
+                              yet sent was abandoned when the link left
+                              RUN, or received
                               records were discarded from the queue of a
                               disabled link
 [5]      waiting        RO    ``link_en[N]`` is 1 while ``state`` is
@@ -369,8 +380,9 @@ CAPTURED adds the number of edges written into the domain queues, at the edge
 that writes them, so it can step by up to 16. RELEASED adds one per release
 decision. RELEASED steps at edge m + 2 for a release decided in cycle m, so a
 read performed at edge m + 3 or later counts it.
-LINK_TX_RECORDS adds one per edge word sent and LINK_RX_RECORDS adds the count
-of a frame at its good tail.
+LINK_TX_RECORDS adds one per edge word sent, counting an edge word at
+``tx_data`` with ``tx_valid`` high whatever happens to its frame afterwards,
+and LINK_RX_RECORDS adds the count of a frame at its good tail.
 
 Configuration timing
 --------------------

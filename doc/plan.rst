@@ -162,8 +162,9 @@ The capture latency is counted from the cycle in which a design-clock pin
 changes to the base edge at which the peer's input register takes the edge
 word. If the pin changes in the cycle that ends at edge 0, the peer takes the
 edge word at edge 8, and the latency is 8 cycles. The bound is 8 cycles on a
-link that carries no other record, has credit and has a link delay of one
-cycle, whatever lower-bound traffic it carries. Peers derive their horizons
+link that carries no other record, holds all 256 credits and has a link delay
+of one cycle, whatever lower-bound traffic it carries. A record that needs no
+clean start (see Transmit framer) needs only one credit for the same bound. Peers derive their horizons
 from this figure, so it must never grow.
 
 ====  ======================================================================  ============  ===========
@@ -202,12 +203,41 @@ transport stages and a record issued on the old ready. The other 8 entries let
 a full frame be assembled.
 
 In RUN the framer chooses the next frame when it is idle. A record frame is
-started when a record is buffered and the credit count is at least 1. Its count
+started when a record is buffered and the credit count is at least 1, or is 256
+when the first buffered record needs a clean start. Its count
 is the smallest of 8, the buffered records, the credits and the run of buffered
 records that share stamp bits [39:27]. The count is fixed in the header, and
 the frame takes that many credits. Otherwise a lower-bound frame is started
 when the framer's bound differs from the last bound sent since initialization
 and the transport rule above allows it.
+
+A record needs a clean start when it is the first record the framer sends
+since the link entered RUN, or when bits [39:27] of ``(stamp - previous) mod
+2^40`` are not all zero, where previous is the stamp of the record sent before
+it since the link entered RUN, so when it lies 2^27 cycles or more after that
+record. A count of 256 shows that the peer has released every record it holds
+for the link and returned each credit, so its queue is empty and it rebuilds
+the record's stamp from the record alone (see Stamp rebuild). Each record
+carries a clean-start flag in the buffer beside its stamp_hi change flag, set
+when the record is written from the record written before it in the same stay
+in RUN, which is the record sent before it, since the buffer is flushed
+whenever the link leaves RUN. A frame's later records share stamp bits [39:27]
+with the record before them and never need a clean start. After the link
+leaves RUN the framer cannot know the last record the peer holds, because the
+peer rolls back a cut frame, so the first record of the next stay needs a clean
+start.
+
+The rule costs this. While the peer holds records of the link, for example
+with its ``CTRL.replay_en`` at 0 or with one of its member links without a
+valid horizon, a record that needs a clean start waits in the framer until the
+peer's release resumes and its queue drains. The records behind it wait in the
+record buffer, which lowers ready, and then in the capture queues, where a full
+queue drops edges and sets OVERFLOW, as when the credits run out. The first
+record after the link enters RUN waits for the whole grant, 256 pulses at one a
+cycle that begin two cycles after the final INIT2, so about 260 cycles (1.9 us
+at 140 MHz) after RUN when the peer's queue is empty. A link whose credit count
+is 256 sends every record at the latency of the cycle table, and a record that
+needs no clean start needs one credit for it.
 
 The frame start is decided in the cycle after the record reaches the framer
 record register. For a record that reaches it at edge 5 on an idle link:
@@ -329,17 +359,26 @@ register (the previous rebuilt stamp):
 
 ``stamp = prev + ((offset - prev[26:0]) mod 2^27)``, then ``prev = stamp``.
 
-This is exact while consecutive records of one link are less than 2^27 cycles
+This is exact while consecutive records in one queue are less than 2^27 cycles
 apart (0.96 s). When a record is written into a queue that holds no
-unreleased record, the base is loaded with that record's full stamp, so a long
-quiet period on a link costs nothing.
+unreleased record, the base is loaded with that record's full stamp. The
+sender keeps to this: a record that lies 2^27 cycles or more after the record
+it sent before, and the first record after the link enters RUN, leave only
+with all 256 credits, that is once the queue is empty (see Transmit framer).
+A long quiet period on a link therefore costs the wait for the peer's queue to
+drain, and nothing when the queue is already empty.
 
 The deframer raises a gap error when the queue is not empty (the write pointer
 differs from the release pointer) and ``(stamp - last written) mod 2^40`` is
-2^27 or more. A record older than the last written one also falls in this
+2^27 or more. A correct peer never causes it, so the error shows a peer that
+breaks the rule. A record older than the last written one also falls in this
 range and is rejected. On a roll-back the last written stamp returns to the
-last committed stamp. A record that arrives with the queue full is a protocol
-error, which correct credits prevent.
+last committed stamp. The empty test reads the release pointer, which a
+release moves at the next edge, so a release in the cycle of the test is not
+seen. The credit of a release reaches the sender no earlier than six cycles
+after it, so a record sent on the last credit is tested well after the queue
+is seen empty. A record that arrives with the queue full is a protocol error,
+which correct credits prevent.
 
 Prefetch
 --------
@@ -580,9 +619,14 @@ peer repeats.
 
 Outside RUN a framer sends no records and discards the records arriving from
 transport, with ready held high. When the link leaves RUN the framer abandons a
-frame being sent and flushes its record buffer. The records discarded or
-flushed are lost for that link, the peer never commits them, and both cases
-set ``LINK_STATUS.dropped``. The link protocol model keeps the buffered records
+frame being sent and flushes its record buffer. A record frame is being sent
+from its header until its tail is in the ``tx_data`` register, so a frame cut
+after its last boundary word, whose records have already left the buffer, is
+abandoned too. The records discarded, flushed or abandoned are lost for that
+link, the peer never commits them, and each case sets ``LINK_STATUS.dropped``.
+An edge word that was at ``tx_data`` before the link left RUN was sent and
+counts in LINK_TX_RECORDS, also in the last cycle before the edge at which the
+link leaves RUN. The link protocol model keeps the buffered records
 across a re-init instead. Records kept in the buffer hold more credits than a
 flushed buffer, so the model's rule is the stricter case for the credit
 properties, and the flush itself is not checked by the model.
@@ -596,7 +640,8 @@ In RUN the deframer flags these errors (sticky in IRQ_STATUS):
   header, a tail or an initialization flit.
 * ``proto_err`` for an unknown type at a frame start, a count of 0 or above 8,
   or a record arriving with the queue full.
-* ``gap_err`` for a record that breaks the stamp rule of the receive path.
+* ``gap_err`` for a record that breaks the stamp rule of the receive path,
+  which a correct peer never sends.
 
 An error drops the partial frame, leaves the horizon at its last good value so
 that nothing later is released, and moves the link to INIT1. After an error the

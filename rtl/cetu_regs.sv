@@ -50,8 +50,8 @@ module cetu_regs #(
   input  logic [15:0] unsent_set
 );
 
-  // ID[7:6], the base revision: 0 up to release 1.2.1, 1 in release 1.3, 2 from release 1.4
-  localparam logic [1:0] ID_REVISION = 2'd2;
+  // ID[7:6], the base revision: 0 up to release 1.2.1, 1 in release 1.3, 2 in release 1.4, 3 from release 1.5
+  localparam logic [1:0] ID_REVISION = 2'd3;
 
   // ID[5:4], the metal revision, each bit from a pair of constant cells
   logic [1:0] metal_revision;

@@ -129,8 +129,12 @@ module cetu_tx_framer
   logic [BUFFER_DEPTH-1:0][$bits(record_t)-1:0] buffer;
   logic [BUFFER_DEPTH-1:0] head_break;
   logic [BUFFER_DEPTH-1:0] head_break_next;
+  logic [BUFFER_DEPTH-1:0] head_clean;
+  logic [BUFFER_DEPTH-1:0] head_clean_next;
   logic [3:0] write_slot;
-  logic [12:0] last_high;
+  logic [39:0] last_written;
+  logic written_in_run;
+  logic [39:0] write_distance;
   logic buffer_write;
   logic buffer_pop;
   logic recent_write;
@@ -155,9 +159,13 @@ module cetu_tx_framer
       buffer_count <= '0;
       recent_write <= 1'b0;
       head_moved <= 1'b1;
+      written_in_run <= 1'b0;
     end else begin
       recent_write <= buffer_write;
       head_moved <= buffer_write || buffer_pop || !run;
+      // the buffer is flushed whenever the link leaves RUN, so the record written
+      // before in the same stay is the record sent before
+      written_in_run <= run && (written_in_run || buffer_write);
       if (!run) begin
         write_pointer <= '0;
         read_pointer <= '0;
@@ -174,7 +182,7 @@ module cetu_tx_framer
     end
   end
 
-  // change flags and the last stamp_hi move only with a write or a pop
+  // change flags and the last stamp written move only with a write or a pop
   logic flags_clk;
 
   cetu_clock_gate u_gate_flags (
@@ -186,23 +194,32 @@ module cetu_tx_framer
 
   always_ff @(posedge flags_clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_high <= '0;
+      last_written <= '0;
       head_break <= '0;
+      head_clean <= '0;
     end else begin
       head_break <= head_break_next;
+      head_clean <= head_clean_next;
       if (buffer_write) begin
-        last_high <= rec.stamp[39:27];
+        last_written <= rec.stamp;
       end
     end
   end
 
-  // stamp_hi change flags, kept in head order
+  // stamp_hi change and clean-start flags, kept in head order. A record needs a
+  // clean start, a frame begun with all 256 credits and so with the peer's queue
+  // empty, when it is the first of this stay in RUN or lies 2^27 or more after
+  // the record before it, because the peer rebuilds stamp[39:27] from the record
+  // before it in its queue
   assign write_slot = buffer_count - 4'(buffer_pop);
+  assign write_distance = rec.stamp - last_written;
 
   always_comb begin
     head_break_next = buffer_pop ? head_break >> 1 : head_break;
+    head_clean_next = buffer_pop ? head_clean >> 1 : head_clean;
     if (buffer_write) begin
-      head_break_next[write_slot] = rec.stamp[39:27] != last_high;
+      head_break_next[write_slot] = rec.stamp[39:27] != last_written[39:27];
+      head_clean_next[write_slot] = !written_in_run || write_distance[39:27] != 13'd0;
     end
   end
 
@@ -225,7 +242,10 @@ module cetu_tx_framer
     assign buffer[e] = entry_q;
   end
 
-  assign dropped = (rec_valid && !run) || (state == LINK_RUN && !run && buffer_count != '0);
+  // records are lost when they arrive outside RUN, when buffered records are
+  // flushed, and when a record frame is cut before its tail is sent, whose
+  // records have left the buffer with their boundary words
+  assign dropped = (rec_valid && !run) || (active && !run && (buffer_count != '0 || frame_state == FRAME_TAIL));
 
   // frame record count
   logic [7:1] continues;
@@ -235,7 +255,7 @@ module cetu_tx_framer
 
   always_comb begin
     for (int k = 1; k < 8; k++) begin
-      continues[k] = 4'(k) < buffer_count && !head_break[k];
+      continues[k] = 4'(k) < buffer_count && !head_break[k] && !head_clean[k];
     end
   end
 
@@ -300,7 +320,8 @@ module cetu_tx_framer
   logic record_start;
   logic bound_start;
 
-  assign record_start = active && frame_state == FRAME_IDLE && buffer_count != '0 && credits != '0;
+  assign record_start = active && frame_state == FRAME_IDLE && buffer_count != '0 && credits != '0
+    && (!head_clean[0] || credits == 9'd256);
   assign bound_start = active && frame_state == FRAME_IDLE && !record_start
     && (!bound_sent_valid || bound != bound_sent)
     && !approach && !rec_valid && !recent_write;
@@ -418,7 +439,9 @@ module cetu_tx_framer
     end
   end
 
-  assign tx_record = buffer_pop && run;
+  // the edge word is at tx_data, with tx_valid high, in the cycle of the pop, so
+  // it is sent even when the link leaves RUN at the end of that cycle
+  assign tx_record = buffer_pop;
 
   // credits
   // two stages give a credit pulse the same latency as an init code through
@@ -465,6 +488,10 @@ module cetu_tx_framer
   credits_in_range: assert property (@(posedge clk) disable iff (!rst_n) credits <= 9'd256);
   frame_within_credits: assert property (@(posedge clk) disable iff (!rst_n)
     record_start |-> 9'(frame_count) <= credits && frame_count != 4'd0);
+  clean_start_on_full_credit: assert property (@(posedge clk) disable iff (!rst_n)
+    record_start && head_clean[0] |-> credits == 9'd256);
+  edge_word_sent: assert property (@(posedge clk) disable iff (!rst_n)
+    tx_record |-> tx_valid);
   records_in_order: assert property (@(posedge clk) disable iff (!rst_n)
     buffer_write && buffer_count != '0 |-> !stamp_before(rec.stamp, head.stamp));
 

@@ -1,4 +1,4 @@
 /^      if (buffer_write) begin$/{
 N
-s/^      if (buffer_write) begin\(\n        last_high <= rec\.stamp\[39:27\];\)$/      if (1'b1) begin\1/
+s/^      if (buffer_write) begin\(\n        last_written <= rec\.stamp;\)$/      if (1'b1) begin\1/
 }
