@@ -106,10 +106,11 @@ in which the same link sends an initialization flit.
 A peer stores only stamp bits [26:0] of each record and rebuilds the rest from
 the record before it in its queue. A sender therefore starts a record frame
 with all 256 credits, which show the peer's queue empty, when the frame's first
-record is the first it sends since the link entered RUN or lies 2^27 cycles or
-more after the record it sent before (the specification's Transmit framer
-gives the rule and its cost). Such a record waits while the peer holds records
-of the link, for example with replay held there.
+record is the first it sends since the link entered RUN, or lies 2^27 cycles or
+more after the record it sent before in the same stay in RUN. The
+specification's Transmit framer gives the rule and its cost. Such a record
+waits while the peer holds records of the link, for example with replay held
+there.
 
 In INIT1 and INIT2 a link sends its code as one flit followed by three idle
 cycles, starting in the cycle after the state is entered. An INIT2 that
@@ -198,7 +199,7 @@ link N. Bits not listed read 0. Offsets not in the map give an error.
 ========  ================  ======  ============  ==========================
 offset    name              access  reset         fields
 ========  ================  ======  ============  ==========================
-0x000     ID                RO      0xCE70_0181   see ID
+0x000     ID                RO      0xCE70_01C1   see ID
 0x004     CTRL              RW      0x0000_0000   see CTRL
 0x008     IRQ_STATUS        W1C     0x0000_0000   see IRQ_STATUS
 0x00C     IRQ_ENABLE        RW      0x0000_0000   same layout as IRQ_STATUS
@@ -238,18 +239,18 @@ ID
 bits     name            value
 =======  ==============  ==================================================
 [3:0]    depth           ``CAPTURE_DEPTH``
-[5:4]    metal revision  0 in release 1.4, raised by each later change of
+[5:4]    metal revision  0 in release 1.5, raised by each later change of
                          the metal layers alone
-[7:6]    base revision   2 from release 1.4
+[7:6]    base revision   3 from release 1.5
 [15:8]   major           0x01
 [31:16]  part            0xCE70
 =======  ==============  ==================================================
 
-Release 1.4 reads 0xCE70_0181. The base revision changes with the base layers
+Release 1.5 reads 0xCE70_01C1. The base revision changes with the base layers
 and the metal revision with a change of the metal layers alone, so software
-can tell every build apart. Up to release 1.2.1 ID[7:4] read 0, and release
-1.3, a metal-only change of release 1.2.1, read 1 in ID[7:6]
-(0xCE70_0141).
+can tell every build apart. Up to release 1.2.1 ID[7:4] read 0, release 1.3,
+a metal-only change of release 1.2.1, read 1 in ID[7:6] (0xCE70_0141), and
+release 1.4 read 2 (0xCE70_0181).
 
 CTRL
 ----

@@ -11,6 +11,7 @@ module cetu_peer_loop_tb;
   localparam logic [11:0] REG_CTRL = 12'h004;
   localparam logic [11:0] REG_IRQ_STATUS = 12'h008;
   localparam logic [11:0] REG_IRQ_ENABLE = 12'h00C;
+  localparam logic [11:0] REG_STAMP_ADJUST = 12'h024;
   localparam logic [11:0] REG_OVERFLOW = 12'h02C;
   localparam logic [11:0] REG_DOMAIN_LINKS_LO = 12'h030;
   localparam logic [11:0] REG_DOMAIN_LINKS_HI = 12'h034;
@@ -22,7 +23,7 @@ module cetu_peer_loop_tb;
   localparam int LINK_TX_RECORDS = 'h18;
   localparam int LINK_RX_RECORDS = 'h1C;
 
-  localparam logic [31:0] ID_VALUE = {24'hCE70_01, 2'd2, cetu_pkg::METAL_REVISION, 4'd1};
+  localparam logic [31:0] ID_VALUE = {24'hCE70_01, 2'd3, cetu_pkg::METAL_REVISION, 4'd1};
   localparam logic [31:0] CAPTURE = 32'h1;
   localparam logic [31:0] REPLAY = 32'h2;
   localparam logic [31:0] LINK_ON = 32'h10 << LINK;
@@ -30,6 +31,7 @@ module cetu_peer_loop_tb;
   localparam logic [31:0] LINKS_MAPPED = {8{LINK_MASK}};
   localparam logic [31:0] STATUS_DROPPED = 32'h10;
   localparam logic [31:0] STATUS_LOST = 32'h40;
+  localparam logic [31:0] GAP_ERR = 32'h100 << LINK;
 
   localparam int FULL_CREDITS = 256;
   localparam int RUN_READS = 40;
@@ -780,6 +782,148 @@ module cetu_peer_loop_tb;
     traffic[1] = 0;
   endtask
 
+  // cases 5 and 6, a record of A that needs a clean start while B holds the one before it
+  // B holds release by replay_en 0, or by a second link enabled with no peer, which never reaches RUN and so
+  // never has a valid horizon. A's counter then moves 2^27 + skip ahead, which stands for a long quiet period.
+  localparam int SPARE_LINK = 2;
+  localparam int CLEAN_DOMAIN = 2;
+  localparam int HOLD_CYCLES = 600;
+  localparam logic [31:0] SPARE_ON = 32'h10 << SPARE_LINK;
+  localparam logic [11:0] SPARE_STATUS = 12'(12'h100 + 12'h20 * SPARE_LINK);
+
+  longint counter_shift;
+
+  task automatic toggle_at_a(output logic [31:0] bnd);
+    @(negedge clk_base);
+    fpga_clk_in[0][CLEAN_DOMAIN] = ~fpga_clk_in[0][CLEAN_DOMAIN];
+    bnd = {4'hA, 28'(cycle)};
+  endtask
+
+  task automatic clean_start(string where, bit by_horizon, int skip);
+    counts_t opening [2];
+    counts_t now [2];
+    logic [31:0] hold_ctrl;
+    logic [31:0] value;
+    logic [31:0] bnd [2];
+    logic [39:0] expected;
+    logic [31:0] adjust;
+    int first;
+    int seen;
+    release_t got;
+
+    // hold at B
+    hold_ctrl = by_horizon ? CAPTURE | REPLAY | LINK_ON | SPARE_ON : CAPTURE | LINK_ON;
+    write_reg(1, REG_CTRL, hold_ctrl);
+    if (by_horizon) begin
+      repeat (20) @(negedge clk_base);
+      read_reg(1, SPARE_STATUS, value);
+      if (value[1:0] !== 2'd1 || value[8] !== 1'b0)
+        fail("hold", $sformatf("%s: B link %0d LINK_STATUS %08h, expected INIT1 without a valid horizon", where,
+                               SPARE_LINK, value));
+    end
+    wait_credits(0, FULL_CREDITS, where);
+    for (int chip = 0; chip < 2; chip++)
+      read_counts(chip, opening[chip]);
+    first = released[1].size();
+    for (int chip = 0; chip < 2; chip++)
+      if (opening[chip].irq !== 32'h0)
+        fail("irq", $sformatf("%s: %s IRQ_STATUS %04h before the case", where, name(chip), opening[chip].irq));
+
+    // the first record reaches B and stays there
+    toggle_at_a(bnd[0]);
+    for (int count = 0; count < POLL_READS; count++) begin
+      read_reg(1, link_reg(LINK_RX_RECORDS), value);
+      if (value === opening[1].rx + 32'd1)
+        break;
+    end
+    if (value !== opening[1].rx + 32'd1)
+      fail("hold", $sformatf("%s: B LINK_RX_RECORDS %0d, expected %0d after A's first edge", where, value,
+                             opening[1].rx + 32'd1));
+    repeat (100) @(negedge clk_base);
+    if (released[1].size() != first)
+      fail("hold", $sformatf("%s: B released %0d records while holding release", where, released[1].size() - first));
+
+    // A's counter jumps, then its second record needs a clean start and waits for B's credit
+    adjust = 32'h0800_0000 + 32'(skip);
+    write_reg(0, REG_STAMP_ADJUST, adjust);
+    counter_shift += longint'(adjust);
+    repeat (10) @(negedge clk_base);
+    toggle_at_a(bnd[1]);
+    repeat (HOLD_CYCLES) @(negedge clk_base);
+    for (int chip = 0; chip < 2; chip++)
+      read_counts(chip, now[chip]);
+    show_counts({where, ", held"}, 0, now[0]);
+    show_counts({where, ", held"}, 1, now[1]);
+    if ((now[1].irq & GAP_ERR) !== 32'h0)
+      fail("gap", $sformatf("%s: B IRQ_STATUS %04h, gap_err on link %0d from A's second record", where, now[1].irq,
+                            LINK));
+    if (now[0].tx - opening[0].tx !== 32'd1)
+      fail("clean", $sformatf("%s: A LINK_TX_RECORDS rose by %0d while B held A's first record, expected 1", where,
+                              now[0].tx - opening[0].tx));
+    if (now[1].rx - opening[1].rx !== 32'd1)
+      fail("records", $sformatf("%s: B LINK_RX_RECORDS rose by %0d while it held A's first record, expected 1",
+                                where, now[1].rx - opening[1].rx));
+    if (now[0].credits !== 32'(FULL_CREDITS - 1))
+      fail("clean", $sformatf("%s: A LINK_CREDITS %0d while B held A's first record", where, now[0].credits));
+    for (int chip = 0; chip < 2; chip++)
+      if (now[chip].status[1:0] !== 2'd3)
+        fail("run", $sformatf("%s: %s LINK_STATUS %08h, expected RUN", where, name(chip), now[chip].status));
+
+    // release resumes at B
+    write_reg(1, REG_CTRL, CAPTURE | REPLAY | LINK_ON);
+    for (int count = 0; count < POLL_READS && released[1].size() < first + 2; count++)
+      read_reg(1, REG_RELEASED, value);
+    repeat (40) @(negedge clk_base);
+    wait_credits(0, FULL_CREDITS, where);
+    for (int chip = 0; chip < 2; chip++)
+      read_counts(chip, now[chip]);
+    show_counts(where, 0, now[0]);
+    show_counts(where, 1, now[1]);
+
+    // both records accounted for at every step
+    if (now[0].captured - opening[0].captured !== 32'd2 || now[0].tx - opening[0].tx !== 32'd2)
+      fail("records", $sformatf("%s: A CAPTURED rose by %0d and LINK_TX_RECORDS by %0d, expected 2", where,
+                                now[0].captured - opening[0].captured, now[0].tx - opening[0].tx));
+    if (int'(now[0].pins - opening[0].pins) != 2)
+      fail("pins", $sformatf("%s: %0d edge words at the tx pins of A, expected 2", where,
+                             int'(now[0].pins - opening[0].pins)));
+    if (now[1].rx - opening[1].rx !== 32'd2 || now[1].released - opening[1].released !== 32'd2)
+      fail("records", $sformatf("%s: B LINK_RX_RECORDS rose by %0d and RELEASED by %0d, expected 2", where,
+                                now[1].rx - opening[1].rx, now[1].released - opening[1].released));
+    for (int chip = 0; chip < 2; chip++) begin
+      if (now[chip].irq !== 32'h0 || now[chip].overflow !== 32'h0)
+        fail(chip == 1 && (now[1].irq & GAP_ERR) !== 32'h0 ? "gap" : "irq",
+             $sformatf("%s: %s IRQ_STATUS %04h OVERFLOW %08h", where, name(chip), now[chip].irq, now[chip].overflow));
+      if (now[chip].status[4] !== 1'b0)
+        fail("records", $sformatf("%s: %s LINK_STATUS %08h, a record was dropped", where, name(chip),
+                                  now[chip].status));
+    end
+
+    // B replays both, the second after the first, with the stamps A gave them
+    seen = released[1].size() - first;
+    if (seen != 2)
+      fail("release", $sformatf("%s: %0d records at the fpga ports of B, expected 2", where, seen));
+    for (int index = 0; index < seen && index < 2; index++) begin
+      got = released[1][first + index];
+      expected = 40'(longint'(bnd[index][27:0]) + stamp_offset + counter_shift - (index == 0 ? longint'(adjust) : 0));
+      if (got.bnd !== bnd[index] || got.link != 2'(LINK) || got.domain !== 4'(CLEAN_DOMAIN))
+        fail("release", $sformatf("%s: release %0d at B is link %0d domain %0d bnd %08h, expected bnd %08h", where,
+                                  index, got.link, got.domain, got.bnd, bnd[index]));
+      else if (got.stamp !== expected)
+        fail("stamp", $sformatf("%s: release %0d at B has stamp %010h, expected %010h", where, index, got.stamp,
+                                expected));
+    end
+
+    // errors of a failing case are cleared for the next one
+    write_both(REG_IRQ_STATUS, 32'h1FFF);
+    if (by_horizon) begin
+      read_reg(1, SPARE_STATUS, value);
+      if (value[1:0] !== 2'd0)
+        fail("hold", $sformatf("%s: B link %0d LINK_STATUS %08h after link_en was cleared", where, SPARE_LINK,
+                               value));
+    end
+  endtask
+
   initial begin
     logic [31:0] value;
     logic [31:0] credits_before;
@@ -1039,6 +1183,14 @@ module cetu_peer_loop_tb;
     end
     if (seen_offsets != 3'b111)
       fail("unsent", $sformatf("case 4: issues at W - 1, W and W + 1 seen as %03b", seen_offsets));
+
+    // cases 5 and 6, a long quiet period at A while B holds A's last record
+    write_both(REG_DOMAIN_LINKS_LO, LINKS_MAPPED);
+    write_both(REG_DOMAIN_LINKS_HI, LINKS_MAPPED);
+    for (int chip = 0; chip < 2; chip++)
+      write_reg(chip, REG_OVERFLOW, 32'hFFFF_FFFF);
+    clean_start("case 5, replay_en 0 at B", 0, 1000);
+    clean_start("case 6, a link of B without a horizon", 1, 54321);
 
     finish();
   end

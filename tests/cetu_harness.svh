@@ -272,6 +272,38 @@
     endcase
   endfunction
 
+  // rules of the link that a peer found broken in the design's frames
+  task automatic report_violations(int link, ref peer_violation_t found [$]);
+    while (found.size() > 0) begin
+      fail(found[0].tag, $sformatf("link %0d peer: %s", link, found[0].text));
+      void'(found.pop_front());
+    end
+  endtask
+
+  always @(negedge clk_base) begin
+    report_violations(0, peer0.violations);
+    report_violations(1, peer1.violations);
+    report_violations(2, peer2.violations);
+    report_violations(3, peer3.violations);
+  end
+
+  // the design's credits as a peer holds them, all 256 once the design's queue is empty
+  function automatic int peer_credits(int link);
+    case (link)
+      0: return peer0.credits;
+      1: return peer1.credits;
+      2: return peer2.credits;
+      default: return peer3.credits;
+    endcase
+  endfunction
+
+  task automatic wait_peer_credits(int link, int count, string where);
+    for (int waited = 0; waited < 400 && peer_credits(link) < count; waited++)
+      @(posedge clk_base);
+    if (peer_credits(link) < count)
+      fail("setup", $sformatf("%s: peer %0d holds %0d credits, expected %0d", where, link, peer_credits(link), count));
+  endtask
+
   task automatic enable_peer(int link);
     case (link)
       0: peer0.enable();

@@ -20,6 +20,8 @@ DIRECTED_CASES ?= \
 	reinit_disable:+watchdog_ns=3000:watchdog \
 	stamp_break:clean: \
 	stamp_break:tests/cases/framer_last_high_on_pop.sed:stamp \
+	stamp_break:tests/cases/framer_clean_start_never.sed:clean \
+	stamp_break:tests/cases/framer_clean_start_gap_only.sed:clean \
 	stamp_break:+watchdog_ns=3000:watchdog
 
 DIRECTED_SEDS = $(filter %.sed,$(subst :, ,$(DIRECTED_CASES)))

@@ -99,7 +99,7 @@ module horizon_status_tb;
     reset_design();
 
     read_reg(REG_ID, value);
-    if (value[31:4] !== {24'hCE70_01, 2'd2, cetu_pkg::METAL_REVISION})
+    if (value[31:4] !== {24'hCE70_01, 2'd3, cetu_pkg::METAL_REVISION})
       fail("", $sformatf("ID reads %08h", value));
 
     for (int link = 0; link < 4; link++)

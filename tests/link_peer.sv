@@ -25,6 +25,14 @@ package link_peer_pkg;
     int first_record;
   } peer_rx_frame_t;
 
+  // a rule of the link that the design broke, as the peer saw it
+  typedef struct {
+    string tag;
+    string text;
+  } peer_violation_t;
+
+  localparam int PEER_QUEUE_DEPTH = 256;
+
   localparam int PEER_DISABLED = 0;
   localparam int PEER_INIT1 = 1;
   localparam int PEER_INIT2 = 2;
@@ -72,10 +80,23 @@ module link_peer
   bit code_kept;
   bit final_due;
 
-  // credits granted by the design, and entries granted to it at each initialization
+  // credits granted by the design, and the records the peer's own queue holds for the link, which fix the
+  // grant at each initialization as its free entries
   int credits;
-  int grant = 16;
+  int held;
   int grant_left;
+
+  // the design's credits as the peer counts them, the last four pulses not yet counted by the design
+  int granted;
+  int taken;
+  logic [3:0] recent_pulses;
+
+  // the records each side sent in this stay in RUN, for the clean-start rule
+  bit sent_in_run;
+  logic [39:0] sent_last;
+  bit received_in_run;
+  logic [39:0] received_last;
+  peer_violation_t violations [$];
 
   // what the peer sends
   peer_record_t records [$];
@@ -95,6 +116,10 @@ module link_peer
 
   // where the peer is in the design's frames
   int in_left;
+  bit in_record;
+  int in_count;
+  int in_credits;
+  logic [12:0] in_high;
 
   initial begin
     out_data = 32'h0;
@@ -127,9 +152,21 @@ module link_peer
     records.push_back('{stamp, domain, polarity, bnd});
   endtask
 
-  // credits beyond the grant, also sent one a cycle in RUN
+  // records released from the peer's queue, each returning a credit one a cycle in RUN. Outside RUN the
+  // entries freed go into the next grant
   task automatic give(int count);
-    grant_left += count;
+    if (count > held) begin
+      violations.push_back('{"peer", $sformatf("the bench released %0d records from a peer queue that holds %0d",
+                                               count, held)});
+      count = held;
+    end
+    held -= count;
+    if (state == PEER_RUN)
+      grant_left += count;
+  endtask
+
+  task automatic release_all();
+    give(held);
   endtask
 
   task automatic set_bound(logic [39:0] value);
@@ -144,6 +181,13 @@ module link_peer
     tail_phase = phase;
     paused = 0;
   endtask
+
+  // a record needs a clean start as the first of a stay in RUN or 2^27 or more after the record before it
+  function automatic bit needs_clean_start(bit any, logic [39:0] previous, logic [39:0] stamp);
+    logic [39:0] distance;
+    distance = stamp - previous;
+    return !any || distance[39:27] != 13'h0;
+  endfunction
 
   function automatic void enter(int next);
     state = next;
@@ -173,7 +217,10 @@ module link_peer
   endfunction
 
   // the design's flits are followed by position, so that frame data is never taken for a code
+  // a header at edge h was chosen on the credit count of the cycle before edge h - 1, which holds the pulses
+  // this peer sent up to edge h - 5
   function automatic void receive(logic valid, logic [31:0] data, logic credit);
+    logic [39:0] stamp;
     if (state == PEER_DISABLED) begin
       in_left = 0;
       return;
@@ -182,9 +229,37 @@ module link_peer
       in_left = 0;
     end else if (in_left > 0) begin
       in_left--;
+      if (in_record && state == PEER_RUN) begin
+        if (in_left == 2 * in_count) begin
+          stamp = {in_high, data[26:0]};
+          if (needs_clean_start(received_in_run, received_last, stamp) && in_credits < PEER_QUEUE_DEPTH)
+            violations.push_back('{"clean", $sformatf(
+                "edge %0d: a frame whose first record %010h needs a clean start began with %0d credits, the peer holding %0d records",
+                cycle, stamp, in_credits, held)});
+        end
+        if (in_left % 2 == 0 && in_left > 0) begin
+          received_last = {in_high, data[26:0]};
+          received_in_run = 1;
+        end
+        if (in_left == 0)
+          held += in_count;
+      end
     end else begin
+      in_record = 0;
       case (data[31:28])
-        4'hA: in_left = 2 * int'(data[27:24]) + 1;
+        4'hA: begin
+          in_left = 2 * int'(data[27:24]) + 1;
+          if (state == PEER_RUN) begin
+            in_record = 1;
+            in_count = int'(data[27:24]);
+            in_high = data[12:0];
+            in_credits = granted - $countones(recent_pulses) - taken;
+            if (in_count > in_credits)
+              violations.push_back('{"credits", $sformatf("edge %0d: a frame of %0d records began with %0d credits",
+                                                          cycle, in_count, in_credits)});
+            taken += in_count;
+          end
+        end
         4'hB: in_left = 1;
         4'hC, 4'hD:
           if (data[27:24] == 4'h0)
@@ -211,6 +286,8 @@ module link_peer
     while (count < max_count && count < records.size() && count < credits &&
            records[count].stamp[39:27] == records[0].stamp[39:27])
       count++;
+    sent_last = records[count - 1].stamp;
+    sent_in_run = 1;
     word = {4'hA, 4'(count), 11'h0, records[0].stamp[39:27]};
     crc = crc_add(16'hFFFF, word, 32);
     flits.push_back(word);
@@ -261,8 +338,13 @@ module link_peer
           valid = 1'b1;
           final_due = 0;
           state = PEER_RUN;
-          grant_left = grant;
+          grant_left = PEER_QUEUE_DEPTH - held;
           bound_sent = 0;
+          granted = 0;
+          taken = 0;
+          recent_pulses = 4'h0;
+          sent_in_run = 0;
+          received_in_run = 0;
         end else if (code_timer == 0) begin
           data = {state == PEER_INIT1 ? 4'hC : 4'hD, 4'h0, cycle[23:0]};
           valid = 1'b1;
@@ -289,7 +371,8 @@ module link_peer
         if (flits.size() == 0 && !paused) begin
           // a tail driven at edge cycle + 3 enters the design at edge cycle + 4
           phase_ok = frame_period == 0 || (cycle - tail_phase) % frame_period == 0;
-          if (records.size() > 0 && credits > 0 && phase_ok)
+          if (records.size() > 0 && credits > 0 && phase_ok &&
+              (credits == PEER_QUEUE_DEPTH || !needs_clean_start(sent_in_run, sent_last, records[0].stamp)))
             build_record_frame();
           else if (records.size() == 0 && bound_set && (!bound_sent || bound_now() != last_bound))
             build_bound_frame(bound_now());
@@ -311,6 +394,9 @@ module link_peer
 
       default: ;
     endcase
+
+    granted += int'(credit);
+    recent_pulses = {recent_pulses[2:0], credit};
 
     out_data <= data;
     out_valid <= valid;

@@ -161,8 +161,8 @@ module reinit_disable_tb;
     peer0.records.delete();
     peer1.records.delete();
     bring_up(CTRL_UP, 4'b0011);
-    for (int waited = 0; waited < 200 && (peer0.credits < 32 || peer1.credits < 32); waited++)
-      @(posedge clk_base);
+    wait_peer_credits(0, PEER_QUEUE_DEPTH, "restore");
+    wait_peer_credits(1, PEER_QUEUE_DEPTH, "restore");
   endtask
 
   task automatic trial(int number);
@@ -281,8 +281,10 @@ module reinit_disable_tb;
     reset_design();
 
     // bring-up, whose first INIT1 gives a first estimate of the write's timing
-    peer0.grant = GRANT;
-    peer1.grant = GRANT;
+    // the peers hold records of an earlier stay, so they grant GRANT credits, and they send their own first record
+    // of each stay once the design has granted all 256
+    peer0.held = PEER_QUEUE_DEPTH - GRANT;
+    peer1.held = PEER_QUEUE_DEPTH - GRANT;
     write_reg(REG_CTRL, CTRL_UP);
     repeat (12) @(posedge clk_base);
     performing = -1;
@@ -296,8 +298,8 @@ module reinit_disable_tb;
     peer1.enable();
     wait_run(0);
     wait_run(1);
-    for (int waited = 0; waited < 200 && (peer0.credits < 32 || peer1.credits < 32); waited++)
-      @(posedge clk_base);
+    wait_peer_credits(0, PEER_QUEUE_DEPTH, "bring-up");
+    wait_peer_credits(1, PEER_QUEUE_DEPTH, "bring-up");
 
     // trials until the tails have met the cut-off edge of both links and their neighbours
     max_trials = MAX_TRIALS;

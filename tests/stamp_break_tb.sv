@@ -11,14 +11,21 @@ module stamp_break_tb;
   // domains 0 to 3 go to link 0, domains 4 to 6 to link 1, the rest nowhere
   localparam logic [31:0] LINKS_LO = 32'h0222_1111;
   localparam int FIRST_DOMAIN = 0;
-  localparam int SECOND_DOMAIN = 1;
-  localparam int LAST_LOW_DOMAIN = 2;
+  localparam int LOW_DOMAINS = 3;
   localparam int FIRST_HIGH_DOMAIN = 3;
   localparam int OTHER_DOMAIN = 4;
   localparam int CALIBRATION_DOMAIN = 6;
 
+  // link 0 records below the boundary, a full frame and one more, ending some cycles before it
+  localparam int LOW_RECORDS = 9;
+  localparam int LOW_GAP = 7;
+
   // link 1 records between the boundary and the first high record of link 0
   localparam int OTHER_RECORDS = 8;
+
+  // the edge, counted from the boundary, at which peer 0 sends the credit that lets link 0's first frame start.
+  // Any edge from -7 to 0 gives the same frames
+  localparam int CREDIT_EDGE = -4;
   localparam logic [39:0] PRESET_LEAD = 40'd300;
   localparam int STATUS_READS = 20;
   localparam int WAIT_LIMIT = 200;
@@ -157,9 +164,24 @@ module stamp_break_tb;
     end
   endtask
 
+  // counts and stamp_hi of a link's frames from first on
+  function automatic bit frames_are(int link, int first, int counts [$], logic [12:0] highs [$]);
+    if (frame_count(link) - first != counts.size())
+      return 0;
+    foreach (counts[index])
+      if (received_frame(link, first + index).count != counts[index] ||
+          received_frame(link, first + index).stamp_high !== highs[index])
+        return 0;
+    return 1;
+  endfunction
+
   // one run of link 0 records across the 2^27 boundary above high
-  // the specification leaves open the cycle in which a record that is sent leaves the buffer, so link 1 records
-  // of the next stamp_hi stand at the framer input in every cycle from the boundary until the first record after it
+  // link 0's first record opens its stay or lies far after its last one, so it waits for a clean start while peer 0
+  // holds one record. The credit that frees it lets the first frame take eight records, whose boundary words leave
+  // while link 1 records of the next stamp_hi stand at the framer input, and the ninth waits in the buffer until
+  // the first high record is written behind it. The specification leaves open the cycle in which a sent record
+  // leaves the buffer, so link 1 records stand at the framer input in every cycle from the boundary until the
+  // first high record.
   task automatic trial(int number, logic [12:0] high);
     logic [39:0] boundary;
     logic [39:0] preset;
@@ -169,6 +191,7 @@ module stamp_break_tb;
     longint first;
     longint last;
     longint calibration_edge;
+    longint boundary_edge;
     longint low_edge;
     longint high_edge;
     int records [2];
@@ -185,10 +208,11 @@ module stamp_break_tb;
       frames[link] = frame_count(link);
     end
 
-    // link 0 has exactly the credit for the first record
-    wait_credits(0, 0, {where, ", before"});
-    peer0.give(1);
-    wait_credits(0, 1, {where, ", one credit given"});
+    // link 1 holds every credit, link 0 all but one
+    peer1.release_all();
+    peer0.give(peer0.held - 1);
+    wait_credits(1, PEER_QUEUE_DEPTH, {where, ", before"});
+    wait_credits(0, PEER_QUEUE_DEPTH - 1, {where, ", before"});
 
     write_reg(REG_STAMP_PRESET_LO, preset[31:0]);
     write_reg(REG_STAMP_PRESET_HI, {24'h0, preset[39:32]});
@@ -214,42 +238,44 @@ module stamp_break_tb;
       fail("preset", $sformatf("%s: the edge before edge %0d has stamp %010h, preset %010h written at edges %0d to %0d",
                                where, calibration_edge, calibration, preset, first, last));
 
-    // three records below the boundary, link 1 records above it, then the first record above it on link 0
-    lead = boundary - 40'd1 - calibration;
-    low_edge = calibration_edge + longint'(lead);
-    if (low_edge - 2 <= cycle + 2 || low_edge > cycle + longint'(PRESET_LEAD)) begin
-      fail("setup", $sformatf("%s: the boundary falls at edge %0d, now %0d", where, low_edge + 1, cycle));
+    // link 0 records below the boundary, link 1 records above it, then the first record above it on link 0
+    lead = boundary - calibration;
+    boundary_edge = calibration_edge + longint'(lead);
+    low_edge = boundary_edge - LOW_GAP - LOW_RECORDS;
+    if (low_edge <= cycle + 2 || boundary_edge > cycle + longint'(PRESET_LEAD)) begin
+      fail("setup", $sformatf("%s: the boundary falls at edge %0d, now %0d", where, boundary_edge, cycle));
       return;
     end
-    high_edge = low_edge + OTHER_RECORDS + 1;
-    expected[0].push_back('{low_edge - 2, plan(FIRST_DOMAIN, low_edge - 2, boundary - 40'd3)});
-    expected[0].push_back('{low_edge - 1, plan(SECOND_DOMAIN, low_edge - 1, boundary - 40'd2)});
-    expected[0].push_back('{low_edge, plan(LAST_LOW_DOMAIN, low_edge, boundary - 40'd1)});
+    high_edge = boundary_edge + OTHER_RECORDS;
+    for (int index = 0; index < LOW_RECORDS; index++)
+      expected[0].push_back('{low_edge + index, plan(FIRST_DOMAIN + index % LOW_DOMAINS, low_edge + index,
+                                                     boundary - 40'(boundary_edge - low_edge - index))});
     for (int index = 0; index < OTHER_RECORDS; index++)
-      expected[1].push_back('{low_edge + 1 + index, plan(OTHER_DOMAIN + index % 2, low_edge + 1 + index,
-                                                         boundary + 40'(index))});
+      expected[1].push_back('{boundary_edge + index, plan(OTHER_DOMAIN + index % 2, boundary_edge + index,
+                                                          boundary + 40'(index))});
     expected[0].push_back('{high_edge, plan(FIRST_HIGH_DOMAIN, high_edge, boundary + 40'(OTHER_RECORDS))});
 
-    // with its one credit link 0 sends the first record alone and holds the rest in its buffer
-    while (cycle < high_edge + 20)
-      @(posedge clk_base);
-    if (received(0) != records[0] + 1)
-      fail("setup", $sformatf("%s: link 0 sent %0d records before its credits were granted, expected 1", where,
-                              received(0) - records[0]));
+    // with one credit short of 256 link 0 sends nothing, then the credit is counted three edges after it is sent
+    while (cycle < boundary_edge + CREDIT_EDGE - 1)
+      @(negedge clk_base);
+    if (received(0) != records[0])
+      fail("clean", $sformatf("%s: link 0 sent %0d records with 255 credits, its first record needing a clean start",
+                              where, received(0) - records[0]));
+    peer0.give(1);
 
-    // the credits for the three held records arrive one a cycle, so the first frame after them takes one record
-    // and the second starts with enough credits for the rest of the run
-    peer0.give(3);
     wait_records(0, records[0] + expected[0].size());
     wait_records(1, records[1] + expected[1].size());
     repeat (20) @(posedge clk_base);
-    $display("%s: boundary after edge %0d, link 0 frames%s, link 1 frames%s", where, low_edge, frame_list(0, frames[0]),
-             frame_list(1, frames[1]));
+    $display("%s: boundary at edge %0d, link 0 frames%s, link 1 frames%s", where, boundary_edge,
+             frame_list(0, frames[0]), frame_list(1, frames[1]));
 
     for (int link = 0; link < 2; link++) begin
       check_frames(link, frames[link], where);
       check_records(link, records[link], expected[link], where);
     end
+    if (!frames_are(0, frames[0], '{8, 1, 1}, '{high, high, high + 13'd1}))
+      fail("frames", $sformatf("%s: link 0 frames%s, expected 8x%04h 1x%04h 1x%04h", where, frame_list(0, frames[0]),
+                               high, high, high + 13'd1));
   endtask
 
   initial begin
@@ -258,11 +284,10 @@ module stamp_break_tb;
 
     reset_design();
 
-    // link 0 gets its credits one trial at a time, link 1 enough for the whole run
+    // peer 0 holds one record of an earlier stay, and each peer frees what it holds before a trial
     write_reg(REG_DOMAIN_LINKS_LO, LINKS_LO);
     write_reg(REG_DOMAIN_LINKS_HI, 32'h0);
-    peer0.grant = 0;
-    peer1.grant = 128;
+    peer0.held = 1;
     bring_up(CTRL_UP, 4'b0011);
 
     foreach (HIGHS[index])
@@ -275,7 +300,7 @@ module stamp_break_tb;
     read_reg(REG_CAPTURED, value);
     if (value !== 32'(toggles))
       fail("capture", $sformatf("CAPTURED %0d, expected %0d", value, toggles));
-    sent[0] = 4 * $size(HIGHS);
+    sent[0] = (LOW_RECORDS + 1) * $size(HIGHS);
     sent[1] = (1 + OTHER_RECORDS) * $size(HIGHS);
     for (int link = 0; link < 2; link++) begin
       read_reg(link_reg(link, LINK_TX_RECORDS), value);

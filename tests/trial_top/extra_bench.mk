@@ -9,7 +9,8 @@ EXTRA_BENCH_CASES ?= \
 	commit_horizon:tests/cases/horizon_commit_bit2.sed \
 	idle_bounds:clean \
 	blocked_bounds:clean \
-	blocked_bounds:tests/cases/approach_inverted.sed
+	blocked_bounds:tests/cases/approach_inverted.sed \
+	blocked_bounds:tests/cases/framer_clean_start_never.sed
 
 .PHONY: extra-bench
 

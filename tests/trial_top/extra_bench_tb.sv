@@ -99,6 +99,16 @@ module cetu_extra_tb;
     endcase
   endfunction
 
+  task automatic wait_design_credits(int link, logic [31:0] count, string where);
+    logic [31:0] value;
+    for (int reads = 0; reads < 40; reads++) begin
+      read_reg(link_reg(link, LINK_CREDITS), value);
+      if (value === count)
+        return;
+    end
+    fail("setup", $sformatf("%s: link %0d LINK_CREDITS %0d, expected %0d", where, link, value, count));
+  endtask
+
   task automatic read_stamp(output logic [39:0] stamp);
     logic [31:0] low;
     logic [31:0] high;
@@ -177,6 +187,7 @@ module cetu_extra_tb;
     write_reg(REG_DOMAIN_LINKS_LO, 32'h0);
     write_reg(REG_DOMAIN_LINKS_HI, 32'h0);
     bring_up(CTRL_REPLAY | 32'h10, 4'b0001);
+    wait_peer_credits(0, PEER_QUEUE_DEPTH, "link 0 alone");
 
     // the last stamp of the frame ends in binary 111
     read_stamp(now);
@@ -200,6 +211,7 @@ module cetu_extra_tb;
 
     // below the horizon the record of link 1 leaves, at the horizon it waits because link 1 is above link 0
     bring_up(CTRL_REPLAY | 32'h30, 4'b0010);
+    wait_peer_credits(1, PEER_QUEUE_DEPTH, "link 1 enabled");
     older = '{stamp - 40'd1, 4'd7, 1'b1, 32'hC0DE_0011};
     equal = '{stamp, 4'd8, 1'b0, 32'hC0DE_0012};
     peer1.push(older.stamp, older.domain, older.polarity, older.bnd);
@@ -237,6 +249,8 @@ module cetu_extra_tb;
     write_reg(REG_DOMAIN_LINKS_LO, 32'h0000_0041);
     write_reg(REG_DOMAIN_LINKS_HI, 32'h0);
     bring_up(CTRL_CAPTURE | 32'hF0, 4'b1111);
+    for (int link = 0; link < 4; link++)
+      wait_design_credits(link, PEER_QUEUE_DEPTH, "idle bounds");
     repeat (100) @(posedge clk_base);
 
     // one edge for each, link 0 first
@@ -303,7 +317,8 @@ module cetu_extra_tb;
   endtask
 
   // records for links 0 and 1 while link 1 has no credit, so its buffer fills and the order holds a record
-  // for both. Link 0 is then idle, and its bound rises to the held record's stamp, the oldest not yet sent
+  // for both. Link 0 is then idle, and its bound rises to the held record's stamp, the oldest not yet sent.
+  // Peer 1 starts with a full queue, and link 1's first record needs all 256 credits back
   task automatic blocked_bounds();
     int sent;
     int bounds;
@@ -312,8 +327,9 @@ module cetu_extra_tb;
 
     write_reg(REG_DOMAIN_LINKS_LO, 32'h0000_3333);
     write_reg(REG_DOMAIN_LINKS_HI, 32'h0);
-    peer1.grant = 0;
+    peer1.held = PEER_QUEUE_DEPTH;
     bring_up(CTRL_CAPTURE | 32'h30, 4'b0011);
+    wait_design_credits(0, PEER_QUEUE_DEPTH, "blocked bounds");
     repeat (50) @(posedge clk_base);
 
     for (int index = 0; index < 12; index++) begin
@@ -330,8 +346,8 @@ module cetu_extra_tb;
       fail("setup", $sformatf("links 0 and 1 sent %0d and %0d records, expected link 0 held back", sent,
                               record_count(1)));
 
-    peer1.give(16);
-    repeat (300) @(posedge clk_base);
+    peer1.release_all();
+    repeat (PEER_QUEUE_DEPTH + 150) @(posedge clk_base);
     if (record_count(0) != 12 || record_count(1) != 12)
       fail("setup", $sformatf("links 0 and 1 sent %0d and %0d records, expected 12 each", record_count(0),
                               record_count(1)));
