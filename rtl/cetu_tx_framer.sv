@@ -135,6 +135,7 @@ module cetu_tx_framer
   logic [39:0] last_written;
   logic written_in_run;
   logic [39:0] write_distance;
+  logic [2:0] frame_state;
   logic buffer_write;
   logic buffer_pop;
   logic recent_write;
@@ -312,7 +313,6 @@ module cetu_tx_framer
   assign bound = (snapshot_filled && stamp_before(snapshot_head, snapshot_floor)) ? snapshot_head : snapshot_floor;
 
   // frame start
-  logic [2:0] frame_state;
   logic [3:0] frame_left;
   logic [15:0] crc;
   logic [15:0] crc_running;
