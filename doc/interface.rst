@@ -94,8 +94,8 @@ delay, and ``LINK_DELAY`` must hold that delay in cycles (1 for registers
 joined directly).
 
 Credits count record entries, one credit per ``tx_credit`` pulse. A record
-frame of n records uses n credits, and a peer grants exactly the free entries
-of its queue once per initialization, then one credit per released record. The
+frame of n records uses n credits, and a peer grants its whole queue of 256
+entries once per initialization, then one credit per released record. The
 credit count never exceeds 256 with a correct peer. A pulse is counted at the
 third ``clk_base`` edge after it is at the ``tx_credit`` pin, which is the same
 delay as an initialization code at ``rx_data``. A received code clears the
@@ -104,13 +104,15 @@ next cycle is counted after the clear. ``rx_credit`` is never pulsed in a cycle
 in which the same link sends an initialization flit.
 
 A peer stores only stamp bits [26:0] of each record and rebuilds the rest from
-the record before it in its queue. A sender therefore starts a record frame
-with all 256 credits, which show the peer's queue empty, when the frame's first
-record is the first it sends since the link entered RUN, or lies 2^27 cycles or
-more after the record it sent before in the same stay in RUN. The
-specification's Transmit framer gives the rule and its cost. Such a record
-waits while the peer holds records of the link, for example with replay held
-there.
+the record before it in its queue, which is exact only while that queue is
+empty or the record lies less than 2^27 cycles after the one before. A link
+that enters RUN while its queue still holds records of an earlier stay
+therefore grants no credit until they have been released, so the first credit
+of a stay always shows an empty queue. A sender starts a record frame with all
+256 credits when the frame's first record lies 2^27 cycles or more after the
+record it sent before in the same stay in RUN. The specification's Transmit
+framer and Link states give both rules and their cost. Records wait under them
+while the peer holds records of the link, for example with replay held there.
 
 In INIT1 and INIT2 a link sends its code as one flit followed by three idle
 cycles, starting in the cycle after the state is entered. An INIT2 that
@@ -128,8 +130,8 @@ Capture and replay
 ==================
 
 A change on ``fpga_clk_in[d]`` in the cycle that ends at edge 0 is taken by the
-peer as an edge word at edge 8, when the link carries no other record, holds
-all 256 credits and has a delay of one cycle. The record's stamp is the counter value
+peer as an edge word at edge 8, when the link carries no other record, has
+credit and has a delay of one cycle. The record's stamp is the counter value
 of the cycle between edges 0 and 1, and its boundary word is ``fpga_bnd_in``
 sampled at edge 0.
 

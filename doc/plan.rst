@@ -162,10 +162,10 @@ The capture latency is counted from the cycle in which a design-clock pin
 changes to the base edge at which the peer's input register takes the edge
 word. If the pin changes in the cycle that ends at edge 0, the peer takes the
 edge word at edge 8, and the latency is 8 cycles. The bound is 8 cycles on a
-link that carries no other record, holds all 256 credits and has a link delay
-of one cycle, whatever lower-bound traffic it carries. A record that needs no
-clean start (see Transmit framer) needs only one credit for the same bound. Peers derive their horizons
-from this figure, so it must never grow.
+link that carries no other record, has credit and has a link delay of one
+cycle, whatever lower-bound traffic it carries. A record that needs a clean
+start (see Transmit framer) has credit only when all 256 credits are back.
+Peers derive their horizons from this figure, so it must never grow.
 
 ====  ======================================================================  ============  ===========
 edge  register loaded                                                         unit          place
@@ -211,33 +211,32 @@ the frame takes that many credits. Otherwise a lower-bound frame is started
 when the framer's bound differs from the last bound sent since initialization
 and the transport rule above allows it.
 
-A record needs a clean start when it is the first record the framer sends
-since the link entered RUN, or when bits [39:27] of ``(stamp - previous) mod
+A record needs a clean start when bits [39:27] of ``(stamp - previous) mod
 2^40`` are not all zero, where previous is the stamp of the record sent before
-it since the link entered RUN, so when it lies 2^27 cycles or more after that
+it in the same stay in RUN, so when it lies 2^27 cycles or more after that
 record. A count of 256 shows that the peer has released every record it holds
 for the link and returned each credit, so its queue is empty and it rebuilds
 the record's stamp from the record alone (see Stamp rebuild). Each record
 carries a clean-start flag in the buffer beside its stamp_hi change flag, set
-when the record is written from the record written before it in the same stay
-in RUN, which is the record sent before it, since the buffer is flushed
-whenever the link leaves RUN. A frame's later records share stamp bits [39:27]
-with the record before them and never need a clean start. After the link
-leaves RUN the framer cannot know the last record the peer holds, because the
-peer rolls back a cut frame, so the first record of the next stay needs a clean
-start.
+when the record is written from the record written before it in the same stay,
+which is the record sent before it, since the buffer is flushed whenever the
+link leaves RUN. A frame's later records share stamp bits [39:27] with the
+record before them and never need a clean start. The first record of a stay
+needs none, because the peer's first credit of the stay already shows its
+queue empty (see Link states and re-initialization). The framer cannot know
+the last record the peer holds after a stay ends, since the peer rolls back a
+cut frame, so this half of the rule lies with the receiver.
 
 The rule costs this. While the peer holds records of the link, for example
 with its ``CTRL.replay_en`` at 0 or with one of its member links without a
 valid horizon, a record that needs a clean start waits in the framer until the
-peer's release resumes and its queue drains. The records behind it wait in the
-record buffer, which lowers ready, and then in the capture queues, where a full
-queue drops edges and sets OVERFLOW, as when the credits run out. The first
-record after the link enters RUN waits for the whole grant, 256 pulses at one a
-cycle that begin two cycles after the final INIT2, so about 260 cycles (1.9 us
-at 140 MHz) after RUN when the peer's queue is empty. A link whose credit count
-is 256 sends every record at the latency of the cycle table, and a record that
-needs no clean start needs one credit for it.
+peer's release resumes and its queue drains. After a re-initialization every
+record waits in the same way for the peer's first credit, which the peer
+withholds while it holds records of the earlier stay. The records behind it
+wait in the record buffer, which lowers ready, and then in the
+capture queues, where a full queue drops edges and sets OVERFLOW, as when the
+credits run out. These records would wait for release at the peer in any case.
+A link with credit sends every other record at the latency of the cycle table.
 
 The frame start is decided in the cycle after the record reaches the framer
 record register. For a record that reaches it at edge 5 on an idle link:
@@ -361,12 +360,14 @@ register (the previous rebuilt stamp):
 
 This is exact while consecutive records in one queue are less than 2^27 cycles
 apart (0.96 s). When a record is written into a queue that holds no
-unreleased record, the base is loaded with that record's full stamp. The
-sender keeps to this: a record that lies 2^27 cycles or more after the record
-it sent before, and the first record after the link enters RUN, leave only
-with all 256 credits, that is once the queue is empty (see Transmit framer).
-A long quiet period on a link therefore costs the wait for the peer's queue to
-drain, and nothing when the queue is already empty.
+unreleased record, the base is loaded with that record's full stamp. Both
+ends keep to this. The sender lets a record that lies 2^27 cycles or more
+after the record it sent before leave only with all 256 credits, that is once
+the queue is empty (see Transmit framer), and a queue that holds records of an
+earlier stay grants no credit when its link enters RUN until they are released
+(see Link states and re-initialization). A long quiet period on a link
+therefore costs the wait for the peer's queue to drain, and nothing when the
+queue is already empty.
 
 The deframer raises a gap error when the queue is not empty (the write pointer
 differs from the release pointer) and ``(stamp - last written) mod 2^40`` is
@@ -607,15 +608,23 @@ credit count, drops the deframer's partial frame, invalidates the link's
 horizon and records ``LINK_INIT_OFFSET``. Credits are sampled in two stages so
 that they line up with the codes, as described for the framer.
 
-On entering RUN the credit-return counter is set to the queue's free entries,
-256 less the difference of the write and release pointers. Its old value is
-replaced, not added to, because the peer has cleared its count and a release
-already counted in the held records would otherwise be granted twice. The
-grant leaves as ``rx_credit`` pulses, one a cycle, after the final code. The
-first pulse is at ``rx_credit`` two cycles after the final INIT2 is at
-``tx_data``. This
-gives exactly one grant for each initialization, whatever number of codes the
-peer repeats.
+On entering RUN with its queue empty a link sets the credit-return counter to
+256, the whole queue. The grant leaves as ``rx_credit`` pulses, one a cycle,
+after the final code, and the first pulse is at ``rx_credit`` two cycles after
+the final INIT2 is at ``tx_data``. When the queue still holds records of an
+earlier stay, committed and waiting for release, the counter is held at 0 and
+no credit is granted until the last of them has been released. The counter is
+then set to 256, and the first pulse is at ``rx_credit`` four cycles after the
+release of that record is decided, one cycle before the record is at the
+replay pins. Releases during the wait add nothing, and the old value of the
+counter is replaced rather than added to, because the peer has cleared its
+count at the code. This gives exactly one grant for each initialization,
+whatever number of codes the peer repeats, and the first credit of every stay
+shows the queue empty, so the peer's first record reloads the stamp base (see
+Stamp rebuild). The wait lasts as long as release is held, by
+``CTRL.replay_en`` at 0 or by a member link without a valid horizon, and the
+peer's records for the link wait in its framer meanwhile (see Transmit
+framer).
 
 Outside RUN a framer sends no records and discards the records arriving from
 transport, with ready held high. When the link leaves RUN the framer abandons a
