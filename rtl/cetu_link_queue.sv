@@ -62,6 +62,7 @@ module cetu_link_queue
   logic credit_send;
   logic [8:0] held;
   logic [8:0] free_entries;
+  logic grant_waits;
 
   // increments ahead of pop and read issue, which come late
   (* keep *) logic [8:0] release_next;
@@ -313,9 +314,11 @@ module cetu_link_queue
   assign pending = (read_ptr != commit_ptr) || macro_valid || read_valid || spare_full || skid_full || next_valid;
 
   // credit return
-  // entering RUN sets the count to the free entries, because the peer has
-  // cleared its credits and the held-back returns are among the free
-  // entries. Releases are counted a cycle late to keep pop out of the adder.
+  // entering RUN with the queue empty grants all 256 entries, because the peer
+  // has cleared its credits. A queue that still holds records of an earlier
+  // stay grants nothing until they are released, so the sender's first credit
+  // shows the queue empty and its first record reloads the stamp base.
+  // Releases are counted a cycle late to keep pop out of the adder.
   logic pop_q;
 
   assign run = link_state == LINK_RUN;
@@ -328,12 +331,22 @@ module cetu_link_queue
       run_q <= 1'b0;
       pop_q <= 1'b0;
       credit_count <= '0;
+      grant_waits <= 1'b0;
       rx_credit <= 1'b0;
     end else begin
       run_q <= run;
       pop_q <= pop;
+      if (!run) begin
+        grant_waits <= 1'b0;
+      end else if (!run_q) begin
+        grant_waits <= !queue_empty;
+      end else if (grant_waits && queue_empty) begin
+        grant_waits <= 1'b0;
+      end
       if (run && !run_q)
-        credit_count <= free_entries;
+        credit_count <= queue_empty ? free_entries : '0;
+      else if (grant_waits)
+        credit_count <= queue_empty ? free_entries : '0;
       else
         credit_count <= credit_count + 9'(pop_q) - 9'(credit_send);
       rx_credit <= credit_send;

@@ -207,11 +207,12 @@ module cetu_tx_framer
     end
   end
 
-  // stamp_hi change and clean-start flags, kept in head order. A record needs a
-  // clean start, a frame begun with all 256 credits and so with the peer's queue
-  // empty, when it is the first of this stay in RUN or lies 2^27 or more after
-  // the record before it, because the peer rebuilds stamp[39:27] from the record
-  // before it in its queue
+  // stamp_hi change and clean-start flags, kept in head order. A record 2^27 or
+  // more after the record before it in this stay needs a clean start, a frame
+  // begun with all 256 credits and so with the peer's queue empty, because the
+  // peer rebuilds stamp[39:27] from the record before it in its queue. The first
+  // record of a stay needs none, since the peer grants nothing while it holds
+  // records of an earlier stay
   assign write_slot = buffer_count - 4'(buffer_pop);
   assign write_distance = rec.stamp - last_written;
 
@@ -220,7 +221,7 @@ module cetu_tx_framer
     head_clean_next = buffer_pop ? head_clean >> 1 : head_clean;
     if (buffer_write) begin
       head_break_next[write_slot] = rec.stamp[39:27] != last_written[39:27];
-      head_clean_next[write_slot] = !written_in_run || write_distance[39:27] != 13'd0;
+      head_clean_next[write_slot] = written_in_run && write_distance[39:27] != 13'd0;
     end
   end
 
