@@ -31,11 +31,14 @@ foreach prefix $revision_cells {
       set nearest $sink_box
     }
   }
-  # the margin takes the nearest Metal3 tracks above and below as well, or the net climbs just outside the box
+  # the margin takes the nearest Metal3 tracks above and below as well, or the net climbs just outside the box.
+  # beside the pair a narrow margin is enough, and a wide one bars Metal3 over so much of the register unit's
+  # logic that its pins cannot all escape on Metal2
   set margin [expr {round($revision_blockage_margin * [$revision_block getDbUnitsPerMicron])}]
-  set x1 [expr {min($x1, [$nearest xMin]) - $margin}]
+  set margin_x [expr {round($revision_blockage_margin_x * [$revision_block getDbUnitsPerMicron])}]
+  set x1 [expr {min($x1, [$nearest xMin]) - $margin_x}]
   set y1 [expr {min($y1, [$nearest yMin]) - $margin}]
-  set x2 [expr {max($x2, [$nearest xMax]) + $margin}]
+  set x2 [expr {max($x2, [$nearest xMax]) + $margin_x}]
   set y2 [expr {max($y2, [$nearest yMax]) + $margin}]
   lappend revision_blockages [odb::dbObstruction_create $revision_block [$revision_tech findLayer Metal3] $x1 $y1 $x2 $y2]
   set open_box [[lindex $open 0 0] getBBox]

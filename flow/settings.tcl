@@ -67,6 +67,7 @@ set spare_read_pools 3
 set revision_cells {u_regs.u_metal_revision_0 u_regs.u_metal_revision_1}
 set revision_distance 10.0
 set revision_blockage_margin 6.0
+set revision_blockage_margin_x 2.0
 
 # decap ahead of the filler, in the bins of the drop estimate that draw more charge than they hold
 set decap_regions flow/drop_regions.csv
