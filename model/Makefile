@@ -5,7 +5,7 @@ RUMUR := rumur --threads $(THREADS) --deadlock-detection off
 MODELS := link_protocol merge_pipeline
 
 # planted faults, each must give a counterexample
-LINK_FAULTS := 1 2 3 4
+LINK_FAULTS := 1 2 3 4 5 6 7 8 9
 MERGE_FAULTS := 1 2 3 4 5
 
 .PHONY: all check faults clean

@@ -7,7 +7,10 @@ const
 
   -- 0 for the checked rules, 1 to send INIT2 only on the cadence and enter RUN at once,
   -- 2 to grant free entries at every received code, 3 to add the init grant to the held count,
-  -- 4 to leave INIT1 on a received code before any INIT1 was sent
+  -- 4 to leave INIT1 on a received code before any INIT1 was sent,
+  -- 5 to grant free entries at RUN entry while records are held, 6 to start a far frame on any credit,
+  -- 7 to keep the grant waiting for ever, 8 to end the wait at the first release with the free entries,
+  -- 9 to return releases during the wait
   VARIANT: 0;
 
 type
@@ -25,6 +28,8 @@ type
     kind: FlitKind;
     count: 1..MAX_COUNT;
     age: Age;
+    first: boolean;
+    far: boolean;
     credit: boolean;
   end;
 
@@ -45,7 +50,9 @@ var
   -- framer of end 0
   credits: CreditCount;
   buffer: array [0..BUFFER - 1] of Age;
+  far: array [0..BUFFER - 1] of boolean;
   buffered: 0..BUFFER;
+  sent_in_run: boolean;
   framer: FramerMode;
   frame_left: 0..MAX_COUNT;
   last_bound: Age;
@@ -57,12 +64,15 @@ var
   written: Count;
   committed: Count;
   credit_return: CreditCount;
+  grant_waits: boolean;
   last_written: Age;
   last_committed: Age;
   horizon: Age;
 
   calm: boolean;
   delivered: boolean;
+  first_found_records: boolean;
+  far_found_records: boolean;
 
 -- ages count back from the next record (0), so a smaller age is a younger record
 procedure Older(var age: Age);
@@ -138,6 +148,9 @@ begin
   if e = 0 then
     AbandonFrame();
     undefine last_bound;
+    sent_in_run := false;
+  else
+    grant_waits := false;
   endif;
 end;
 
@@ -149,6 +162,9 @@ begin
   if e = 0 then
     AbandonFrame();
     undefine last_bound;
+    sent_in_run := false;
+  else
+    grant_waits := false;
   endif;
 end;
 
@@ -160,9 +176,21 @@ begin
   if e = 1 then
     if VARIANT = 3 then
       credit_return := credit_return + Free();
-    else
+    elsif VARIANT = 5 | Free() = QUEUE then
       credit_return := Free();
+    else
+      credit_return := 0;
+      grant_waits := true;
     endif;
+  endif;
+end;
+
+-- the full grant once the records of the earlier stay are gone
+procedure EndWait();
+begin
+  if grant_waits & committed + written = 0 & VARIANT != 7 then
+    grant_waits := false;
+    credit_return := QUEUE;
   endif;
 end;
 
@@ -226,6 +254,10 @@ begin
     endif;
     if !isundefined(horizon) then
       if f.age > horizon then error "record older than the horizon"; endif;
+    endif;
+    if committed + written > 0 then
+      if f.first then first_found_records := true; endif;
+      if f.far then far_found_records := true; endif;
     endif;
     written := written + 1;
     last_written := f.age;
@@ -307,15 +339,28 @@ begin
   endif;
 end;
 
+function Startable(): boolean;
+begin
+  if buffered = 0 | credits = 0 then
+    return false;
+  endif;
+  return !far[0] | !sent_in_run | credits = QUEUE | VARIANT = 6;
+end;
+
 procedure SendFrame(var f: Flit);
 var count: 1..MAX_COUNT;
 begin
   switch framer
   case F_IDLE:
-    if buffered > 0 & credits >= 1 then
+    if Startable() then
       count := MAX_COUNT;
       if buffered < count then count := buffered; endif;
       if credits < count then count := credits; endif;
+      for i: 1..MAX_COUNT - 1 do
+        if i < count then
+          if far[i] then count := i; endif;
+        endif;
+      endfor;
       credits := credits - count;
       frame_left := count;
       f.kind := HEADER;
@@ -330,13 +375,18 @@ begin
   case F_RECORDS:
     f.kind := RECORD_FLIT;
     f.age := buffer[0];
+    f.first := !sent_in_run;
+    f.far := far[0];
+    sent_in_run := true;
     for i: 0..BUFFER - 2 do
       if i + 1 < buffered then
         buffer[i] := buffer[i + 1];
+        far[i] := far[i + 1];
       endif;
     endfor;
     buffered := buffered - 1;
     undefine buffer[buffered];
+    undefine far[buffered];
     frame_left := frame_left - 1;
     if frame_left = 0 then
       framer := F_TAIL;
@@ -362,6 +412,8 @@ begin
   case RUN:
     if e = 0 then
       SendFrame(f);
+    else
+      EndWait();
     endif;
   endswitch;
   -- a pulse beside a code would be lost in the peer's clear, so it waits a cycle
@@ -383,7 +435,9 @@ begin
   if e = 0 then
     credits := 0;
     undefine buffer;
+    undefine far;
     buffered := 0;
+    sent_in_run := false;
     AbandonFrame();
     undefine last_bound;
   else
@@ -393,6 +447,7 @@ begin
     written := 0;
     committed := 0;
     credit_return := 0;
+    grant_waits := false;
     undefine last_written;
     undefine last_committed;
     undefine horizon;
@@ -408,6 +463,8 @@ startstate
   endfor;
   calm := false;
   delivered := false;
+  first_found_records := false;
+  far_found_records := false;
 endstartstate;
 
 -- one base cycle at both ends
@@ -426,21 +483,30 @@ begin
   endfor;
 end;
 
-rule "record from transport"
-  link[0].state = RUN & buffered < BUFFER
-==>
-begin
-  AgeAll();
-  buffer[buffered] := 1;
-  buffered := buffered + 1;
-end;
+-- far stands for a record 2^27 or more after the one sent before it
+ruleset mark: boolean do
+  rule "record from transport"
+    link[0].state = RUN & buffered < BUFFER
+  ==>
+  begin
+    AgeAll();
+    buffer[buffered] := 1;
+    far[buffered] := mark;
+    buffered := buffered + 1;
+  end;
+endruleset;
 
 rule "merge releases a record"
   committed > 0
 ==>
 begin
   committed := committed - 1;
-  credit_return := credit_return + 1;
+  if !grant_waits | VARIANT = 9 then
+    credit_return := credit_return + 1;
+  elsif VARIANT = 8 then
+    grant_waits := false;
+    credit_return := Free();
+  endif;
 end;
 
 rule "crc error on a tail"
@@ -501,9 +567,22 @@ invariant "ownership"
   link[1].state = RUN ->
     credits + InFlight() + credit_return + committed + written <= QUEUE;
 
-invariant "credits equal free entries"
-  link[0].state = RUN & link[1].state = RUN ->
+invariant "credits equal free entries once granted"
+  link[0].state = RUN & link[1].state = RUN & !grant_waits ->
     credits + InFlight() + credit_return = QUEUE - committed - written;
+
+invariant "no credit while the grant waits"
+  link[1].state = RUN & grant_waits ->
+    credits + InFlight() + credit_return = 0;
+
+invariant "first record of a stay finds the queue empty"
+  !first_found_records;
+
+invariant "far record finds the queue empty"
+  !far_found_records;
 
 liveness "both ends reach RUN and deliver"
   calm & link[0].state = RUN & link[1].state = RUN & delivered;
+
+liveness "a waiting grant ends"
+  !grant_waits;
