@@ -12,7 +12,7 @@ Link protocol model
 
 The environment can, between any two cycles, hand a record to the framer, let the merge release a committed record, turn a record or lower-bound tail on the wire into a bad tail, reset one end alone, re-initialize one end by software and enable a disabled end. A last event switches faults off for good, and from then on only records and releases continue.
 
-Records carry an age rather than a stamp. The age counts back from the next record to be issued, so a smaller age is a younger record and the values stay small.
+Records carry an age rather than a stamp. The age counts back from the next record to be issued, so a smaller age is a younger record and the values stay small. A record handed to the framer may also be marked far, which stands for a record 2^27 cycles or more after the record sent before it, so the clean-start rule is checked without stamps. The mark is chosen freely, which covers more cases than the design's flag.
 
 A flit that a state does not expect is an error of the model: a header inside a frame, a record or tail outside one, a queue overrun or a frame flit at end 0. A deframer outside RUN discards frame flits, which is expected.
 
@@ -25,9 +25,18 @@ A flit that a state does not expect is an error of the model: a header inside a 
    * - ownership
      - invariant
      - while end 1 is in RUN, credits at end 0, pulses and records in flight, records of a started frame not yet sent, the credit-return count and the records held never exceed the queue size
-   * - credits equal free entries
+   * - credits equal free entries once granted
      - invariant
-     - while both ends are in RUN the same sum equals the queue size, which covers repeated initialization flits
+     - while both ends are in RUN and end 1's grant is not waiting, the same sum equals the queue size, which covers repeated initialization flits
+   * - no credit while the grant waits
+     - invariant
+     - while end 1's grant waits for the records of an earlier stay, no credit is at end 0, in flight or in the credit-return count
+   * - first record of a stay finds the queue empty
+     - invariant
+     - the first record that end 0 sends in a stay is written into a queue that holds no committed or written record
+   * - far record finds the queue empty
+     - invariant
+     - a far record is written into a queue that holds no committed or written record
    * - order and data
      - assertion
      - a written record is younger than the last written or committed one, so no record is written twice or out of order
@@ -37,6 +46,9 @@ A flit that a state does not expect is an error of the model: a header inside a 
    * - no deadlock
      - liveness
      - from every reachable state both ends can reach RUN with faults switched off and a record can be committed
+   * - a waiting grant ends
+     - liveness
+     - from every reachable state the grant's wait can end
 
 Merge pipeline model
 --------------------
@@ -98,18 +110,18 @@ The figures are from ``make model`` on the project machine with two threads.
      - result
    * - link protocol
      - queue of 2 entries, framer buffer of 2, frames of 1 or 2 records, link delay 1, initialization period 4
-     - 338,061
-     - 1,426,628
-     - 5 s
+     - 593,025
+     - 2,541,903
+     - 10 s
      - pass
    * - merge pipeline
      - 2 links, stamps 0 and 1, one SRAM record and four prefetch slots per link, writes to the enable of link 1 at least 3 edges apart
      - 3,095,908
      - 8,365,971
-     - 59 s
+     - 67 s
      - pass
 
-The whole target, with the nine planted faults, takes 171 s. The merge run with planted fault 3 has to explore the whole state space before the liveness check fails, and takes 67 s for 3,006,443 states. Every other merge fault stops within 3 s, and the link faults take at most 5 s. The merge model with ``TOGGLED`` set to 0 switches link 0 instead, which wins ties, and passed with 3,228,404 states in 60 s. With ``WRITE_SPACING`` set to 2 the replay order fails after 362,923 states (decision 8). Merge variant 6 holds the records of a link outside the mask, as variant 5 did before the interlock. The interlock then keeps the link out for as long as it holds records, so the replay order no longer fails, and the run fails the liveness check after 3,159,649 states in 70 s. Runs by hand with an added error statement showed that variant 0 reaches a waiting link, also one held by the pending bit alone with its head empty, and a release by link 0 while link 1 waits. With the model before the discard, a merge run with stamps 0 to 3 and two SRAM records per link passed 170 million states in 30 minutes without finishing, so the stamp range was cut to two values. Equal stamps on two links and a record of one link between two records of another are still reached.
+The whole target, with the fourteen planted faults, takes 237 s. The merge run with planted fault 3 has to explore the whole state space before the liveness check fails, and takes 67 s for 3,006,443 states. Every other merge fault stops within 3 s, and the link faults take at most 12 s. The merge model with ``TOGGLED`` set to 0 switches link 0 instead, which wins ties, and passed with 3,228,404 states in 60 s. With ``WRITE_SPACING`` set to 2 the replay order fails after 362,923 states (decision 8). Merge variant 6 holds the records of a link outside the mask, as variant 5 did before the interlock. The interlock then keeps the link out for as long as it holds records, so the replay order no longer fails, and the run fails the liveness check after 3,159,649 states in 70 s. Runs by hand with an added error statement showed that variant 0 reaches a waiting link, also one held by the pending bit alone with its head empty, and a release by link 0 while link 1 waits. With the model before the discard, a merge run with stamps 0 to 3 and two SRAM records per link passed 170 million states in 30 minutes without finishing, so the stamp range was cut to two values. Equal stamps on two links and a record of one link between two records of another are still reached.
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -129,6 +141,21 @@ The whole target, with the nine planted faults, takes 171 s. The merge run with 
    * - link protocol 4
      - an end leaves INIT1 on a received code before sending INIT1
      - no deadlock
+   * - link protocol 5
+     - entering RUN grants the free entries while the queue holds records of the earlier stay, as release 1.4 did
+     - first record of a stay finds the queue empty
+   * - link protocol 6
+     - a frame led by a far record starts on any credit
+     - far record finds the queue empty
+   * - link protocol 7
+     - the grant's wait never ends
+     - no deadlock (a waiting grant ends fails too, checked alone)
+   * - link protocol 8
+     - the wait ends at the first release and grants the free entries then
+     - first record of a stay finds the queue empty
+   * - link protocol 9
+     - releases during the wait return credits
+     - no credit while the grant waits
    * - merge pipeline 1
      - the next-against-head bit is kept when the other link's head is refilled
      - fresh order bits
@@ -156,7 +183,7 @@ The models needed the following rules, which the specification must state.
 1. An end leaves INIT1 only after it has sent at least one INIT1. A code received earlier is remembered and acted on after the first INIT1 is out.
 2. An end in INIT2 that receives INIT2 after sending one sends one more INIT2 as its next flit, then enters RUN and starts its grant. An end in RUN that receives INIT2 clears its credit count and stays in RUN without a reply.
 3. No credit pulse is sent in a cycle in which the same end sends an initialization flit, because the peer clears its credit count on that flit and would lose the pulse.
-4. Entering RUN loads the credit-return counter with the free entries. It is not added to the count that the counter held, since records released during initialization are already free entries.
+4. Entering RUN with an empty queue loads the credit-return counter with the whole queue. A queue that still holds records of an earlier stay grants nothing, and releases add nothing, until the last of them is released, and the counter then takes the whole queue. The counter is loaded, not added to, since records released during initialization are already free entries. The sender's first credit of a stay therefore shows the queue empty, which the first record of a stay needs, because the sender cannot know which of its records the peer rolled back. A frame led by a far record starts only with every credit.
 5. A deframer outside RUN discards frame flits, and a DISABLED one sets LINK_STATUS.rx_lost for each, which the protocol model does not track. Records that reach a framer outside RUN are discarded. The model keeps records already in the framer's buffer and sends them after the next initialization, whereas the design flushes the buffer when the link leaves RUN and sets LINK_STATUS.dropped. The model's rule is the stricter case for credit ownership, since it carries more records across the initialization, so its result holds for the design too.
 6. The order-bit table is updated at each edge as follows. The winner's new head takes its next-against-head bits. Every other link's next-against-head bit toward the winner takes the next-against-next bit. Bits of an entry entering the next slot are compared as it enters. A head that filled from empty gets its bits compared in the following cycle, in which no release can take place.
 7. Records of one link with equal stamps are released in queue order.
