@@ -1,6 +1,7 @@
 # routing blockages at the metal revision pairs
 # Metal3 is barred over the cell that gives each bit and the nearest cell it drives, so the bit's net stays on
-# Metal1 and Metal2, and Metal2 over the open cell keeps other wires off the pin that a later change will take
+# Metal1 and Metal2. Metal2 is barred over the open cell and over the used cell up to its output pin, which keeps
+# other wires off the path that a later change will take across the pair
 source flow/settings.tcl
 set revision_block [ord::get_db_block]
 set revision_tech [[ord::get_db] getTech]
@@ -12,12 +13,12 @@ foreach prefix $revision_cells {
     if {$inst eq "NULL"} { error "no revision cell $prefix.$name" }
     set net [[$inst findITerm $pin] getNet]
     set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
-    lappend pair [list $inst $net $loads]
+    lappend pair [list $inst $net $loads $pin]
   }
   set used [lsearch -all -inline -index 2 -not -exact -integer $pair 0]
   set open [lsearch -all -inline -index 2 -exact -integer $pair 0]
   if {[llength $used] != 1} { error "$prefix drives [llength $used] nets, one expected" }
-  lassign [lindex $used 0] cell net
+  lassign [lindex $used 0] cell net loads pin
   set box [$cell getBBox]
   lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
   set best 1e18
@@ -42,7 +43,16 @@ foreach prefix $revision_cells {
   set y2 [expr {max($y2, [$nearest yMax]) + $margin}]
   lappend revision_blockages [odb::dbObstruction_create $revision_block [$revision_tech findLayer Metal3] $x1 $y1 $x2 $y2]
   set open_box [[lindex $open 0 0] getBBox]
+  set pin_box [[$cell findITerm $pin] getBBox]
+  set clearance [expr {round(0.25 * [$revision_block getDbUnitsPerMicron])}]
+  if {[$open_box xMin] > [$pin_box xMax]} {
+    set bar_x1 [expr {[$pin_box xMax] + $clearance}]
+    set bar_x2 [$open_box xMax]
+  } else {
+    set bar_x1 [$open_box xMin]
+    set bar_x2 [expr {[$pin_box xMin] - $clearance}]
+  }
   lappend revision_blockages [odb::dbObstruction_create $revision_block [$revision_tech findLayer Metal2] \
-    [$open_box xMin] [$open_box yMin] [$open_box xMax] [$open_box yMax]]
+    $bar_x1 [$open_box yMin] $bar_x2 [$open_box yMax]]
   puts "revision blockages at $prefix"
 }
