@@ -785,11 +785,17 @@ module cetu_peer_loop_tb;
   // cases 5 and 6, a record of A that needs a clean start while B holds the one before it
   // B holds release by replay_en 0, or by a second link enabled with no peer, which never reaches RUN and so
   // never has a valid horizon. A's counter then moves 2^27 + skip ahead, which stands for a long quiet period.
+  // In case 7 A re-initializes the link while B holds the record with replay_en 0, so A's next record opens a
+  // stay and needs no clean start, and B grants no credit until it has released the record it holds.
   localparam int SPARE_LINK = 2;
   localparam int CLEAN_DOMAIN = 2;
   localparam int HOLD_CYCLES = 600;
   localparam logic [31:0] SPARE_ON = 32'h10 << SPARE_LINK;
+  localparam logic [31:0] REINIT = 32'h100 << LINK;
   localparam logic [11:0] SPARE_STATUS = 12'(12'h100 + 12'h20 * SPARE_LINK);
+  localparam int HOLD_REPLAY = 0;
+  localparam int HOLD_HORIZON = 1;
+  localparam int HOLD_REINIT = 2;
 
   longint counter_shift;
 
@@ -799,7 +805,11 @@ module cetu_peer_loop_tb;
     bnd = {4'hA, 28'(cycle)};
   endtask
 
-  task automatic clean_start(string where, bit by_horizon, int skip);
+  task automatic clean_start(string where, int hold, int skip);
+    bit by_horizon;
+    bit by_reinit;
+    string wait_tag;
+    int held_credits;
     counts_t opening [2];
     counts_t now [2];
     logic [31:0] hold_ctrl;
@@ -812,6 +822,10 @@ module cetu_peer_loop_tb;
     release_t got;
 
     // hold at B
+    by_horizon = hold == HOLD_HORIZON;
+    by_reinit = hold == HOLD_REINIT;
+    wait_tag = by_reinit ? "grant" : "clean";
+    held_credits = by_reinit ? 0 : FULL_CREDITS - 1;
     hold_ctrl = by_horizon ? CAPTURE | REPLAY | LINK_ON | SPARE_ON : CAPTURE | LINK_ON;
     write_reg(1, REG_CTRL, hold_ctrl);
     if (by_horizon) begin
@@ -843,7 +857,14 @@ module cetu_peer_loop_tb;
     if (released[1].size() != first)
       fail("hold", $sformatf("%s: B released %0d records while holding release", where, released[1].size() - first));
 
-    // A's counter jumps, then its second record needs a clean start and waits for B's credit
+    // the new stay begins with B holding A's record
+    if (by_reinit) begin
+      write_reg(0, REG_CTRL, CAPTURE | REPLAY | LINK_ON | REINIT);
+      wait_run(0);
+      wait_run(1);
+    end
+
+    // A's counter jumps, then its second record needs a clean start, or opens the stay, and waits for B's credit
     adjust = 32'h0800_0000 + 32'(skip);
     write_reg(0, REG_STAMP_ADJUST, adjust);
     counter_shift += longint'(adjust);
@@ -858,13 +879,14 @@ module cetu_peer_loop_tb;
       fail("gap", $sformatf("%s: B IRQ_STATUS %04h, gap_err on link %0d from A's second record", where, now[1].irq,
                             LINK));
     if (now[0].tx - opening[0].tx !== 32'd1)
-      fail("clean", $sformatf("%s: A LINK_TX_RECORDS rose by %0d while B held A's first record, expected 1", where,
-                              now[0].tx - opening[0].tx));
+      fail(wait_tag, $sformatf("%s: A LINK_TX_RECORDS rose by %0d while B held A's first record, expected 1", where,
+                               now[0].tx - opening[0].tx));
     if (now[1].rx - opening[1].rx !== 32'd1)
       fail("records", $sformatf("%s: B LINK_RX_RECORDS rose by %0d while it held A's first record, expected 1",
                                 where, now[1].rx - opening[1].rx));
-    if (now[0].credits !== 32'(FULL_CREDITS - 1))
-      fail("clean", $sformatf("%s: A LINK_CREDITS %0d while B held A's first record", where, now[0].credits));
+    if (now[0].credits !== 32'(held_credits))
+      fail(wait_tag, $sformatf("%s: A LINK_CREDITS %0d while B held A's first record, expected %0d", where,
+                               now[0].credits, held_credits));
     for (int chip = 0; chip < 2; chip++)
       if (now[chip].status[1:0] !== 2'd3)
         fail("run", $sformatf("%s: %s LINK_STATUS %08h, expected RUN", where, name(chip), now[chip].status));
@@ -1189,8 +1211,9 @@ module cetu_peer_loop_tb;
     write_both(REG_DOMAIN_LINKS_HI, LINKS_MAPPED);
     for (int chip = 0; chip < 2; chip++)
       write_reg(chip, REG_OVERFLOW, 32'hFFFF_FFFF);
-    clean_start("case 5, replay_en 0 at B", 0, 1000);
-    clean_start("case 6, a link of B without a horizon", 1, 54321);
+    clean_start("case 5, replay_en 0 at B", HOLD_REPLAY, 1000);
+    clean_start("case 6, a link of B without a horizon", HOLD_HORIZON, 54321);
+    clean_start("case 7, a re-init while B holds the record", HOLD_REINIT, 777);
 
     finish();
   end

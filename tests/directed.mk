@@ -21,7 +21,10 @@ DIRECTED_CASES ?= \
 	stamp_break:clean: \
 	stamp_break:tests/cases/framer_last_high_on_pop.sed:stamp \
 	stamp_break:tests/cases/framer_clean_start_never.sed:clean \
-	stamp_break:tests/cases/framer_clean_start_gap_only.sed:clean \
+	stamp_break:tests/cases/framer_clean_start_gap_only.sed:first \
+	stamp_break:tests/cases/queue_grant_free_entries.sed:grant \
+	stamp_break:tests/cases/queue_grant_wait_stuck.sed:grant \
+	stamp_break:tests/cases/queue_grant_never.sed:grant \
 	stamp_break:+watchdog_ns=3000:watchdog
 
 DIRECTED_SEDS = $(filter %.sed,$(subst :, ,$(DIRECTED_CASES)))

@@ -25,6 +25,13 @@ package link_peer_pkg;
     int first_record;
   } peer_rx_frame_t;
 
+  // the credits a record frame of the design began with, as the peer counts them, and whether the frame followed
+  // the tail of a lower-bound frame directly
+  typedef struct {
+    int credits;
+    bit after_bound;
+  } peer_start_t;
+
   // a rule of the link that the design broke, as the peer saw it
   typedef struct {
     string tag;
@@ -80,16 +87,18 @@ module link_peer
   bit code_kept;
   bit final_due;
 
-  // credits granted by the design, and the records the peer's own queue holds for the link, which fix the
-  // grant at each initialization as its free entries
+  // credits granted by the design, and the records the peer's own queue holds for the link. A stay that opens
+  // while the queue holds records of an earlier one grants nothing until they are released, then all 256
   int credits;
   int held;
   int grant_left;
+  bit grant_waits;
 
   // the design's credits as the peer counts them, the last four pulses not yet counted by the design
   int granted;
   int taken;
   logic [3:0] recent_pulses;
+  peer_start_t frame_starts [$];
 
   // the records each side sent in this stay in RUN, for the clean-start rule
   bit sent_in_run;
@@ -114,8 +123,11 @@ module link_peer
   peer_frame_t frames [$];
   longint first_frame_edge = -1;
 
-  // where the peer is in the design's frames
+  // where the peer is in the design's frames, and the edge that loaded the design's last INIT2 into tx_data
   int in_left;
+  longint init2_edge = -1;
+  bit in_bound;
+  bit in_bound_ended;
   bit in_record;
   int in_count;
   int in_credits;
@@ -145,6 +157,7 @@ module link_peer
     state = PEER_DISABLED;
     credits = 0;
     grant_left = 0;
+    grant_waits = 0;
     flits.delete();
   endtask
 
@@ -152,8 +165,8 @@ module link_peer
     records.push_back('{stamp, domain, polarity, bnd});
   endtask
 
-  // records released from the peer's queue, each returning a credit one a cycle in RUN. Outside RUN the
-  // entries freed go into the next grant
+  // records released from the peer's queue, each returning a credit one a cycle in RUN. A release during the
+  // wait at the start of a stay adds nothing, and the last one of the wait starts the full grant
   task automatic give(int count);
     if (count > held) begin
       violations.push_back('{"peer", $sformatf("the bench released %0d records from a peer queue that holds %0d",
@@ -161,8 +174,14 @@ module link_peer
       count = held;
     end
     held -= count;
-    if (state == PEER_RUN)
+    if (state != PEER_RUN)
+      return;
+    if (!grant_waits) begin
       grant_left += count;
+    end else if (held == 0) begin
+      grant_waits = 0;
+      grant_left = PEER_QUEUE_DEPTH;
+    end
   endtask
 
   task automatic release_all();
@@ -182,11 +201,12 @@ module link_peer
     paused = 0;
   endtask
 
-  // a record needs a clean start as the first of a stay in RUN or 2^27 or more after the record before it
+  // a record needs a clean start 2^27 or more after the record sent before it in the same stay in RUN. The
+  // first of a stay needs none, because the receiver's first credit of a stay shows its queue empty
   function automatic bit needs_clean_start(bit any, logic [39:0] previous, logic [39:0] stamp);
     logic [39:0] distance;
     distance = stamp - previous;
-    return !any || distance[39:27] != 13'h0;
+    return any && distance[39:27] != 13'h0;
   endfunction
 
   function automatic void enter(int next);
@@ -221,6 +241,9 @@ module link_peer
   // this peer sent up to edge h - 5
   function automatic void receive(logic valid, logic [31:0] data, logic credit);
     logic [39:0] stamp;
+    bit after_bound;
+    after_bound = in_bound_ended;
+    in_bound_ended = 0;
     if (state == PEER_DISABLED) begin
       in_left = 0;
       return;
@@ -229,6 +252,7 @@ module link_peer
       in_left = 0;
     end else if (in_left > 0) begin
       in_left--;
+      in_bound_ended = in_bound && in_left == 0;
       if (in_record && state == PEER_RUN) begin
         if (in_left == 2 * in_count) begin
           stamp = {in_high, data[26:0]};
@@ -246,6 +270,7 @@ module link_peer
       end
     end else begin
       in_record = 0;
+      in_bound = 0;
       case (data[31:28])
         4'hA: begin
           in_left = 2 * int'(data[27:24]) + 1;
@@ -254,16 +279,23 @@ module link_peer
             in_count = int'(data[27:24]);
             in_high = data[12:0];
             in_credits = granted - $countones(recent_pulses) - taken;
+            frame_starts.push_back('{in_credits, after_bound});
             if (in_count > in_credits)
               violations.push_back('{"credits", $sformatf("edge %0d: a frame of %0d records began with %0d credits",
                                                           cycle, in_count, in_credits)});
             taken += in_count;
           end
         end
-        4'hB: in_left = 1;
+        4'hB: begin
+          in_left = 1;
+          in_bound = 1;
+        end
         4'hC, 4'hD:
-          if (data[27:24] == 4'h0)
+          if (data[27:24] == 4'h0) begin
+            if (data[31:28] == 4'hD)
+              init2_edge = cycle - 1;
             code_received(data[31:28] == 4'hD);
+          end
         default: ;
       endcase
     end
@@ -338,7 +370,8 @@ module link_peer
           valid = 1'b1;
           final_due = 0;
           state = PEER_RUN;
-          grant_left = PEER_QUEUE_DEPTH - held;
+          grant_waits = held > 0;
+          grant_left = grant_waits ? 0 : PEER_QUEUE_DEPTH;
           bound_sent = 0;
           granted = 0;
           taken = 0;

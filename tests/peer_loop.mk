@@ -16,6 +16,8 @@ PEER_LOOP_CASES ?= \
 	tests/cases/regs_unsent_clear_ignored.sed:unsent \
 	tests/cases/order_links_late.sed:unsent,received \
 	tests/cases/framer_clean_start_never.sed:gap,clean,release \
+	tests/cases/queue_grant_free_entries.sed:gap,grant,release \
+	tests/cases/queue_grant_never.sed:credits,records,release \
 	+watchdog_ns=3000:watchdog
 
 PEER_LOOP_SEDS = $(filter %.sed,$(subst :, ,$(PEER_LOOP_CASES)))

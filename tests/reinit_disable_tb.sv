@@ -12,7 +12,7 @@ module reinit_disable_tb;
   localparam logic [31:0] CTRL_TRIAL = 32'h0000_0940;
   localparam logic [31:0] CTRL_TRIAL_READ = 32'h0000_0040;
 
-  localparam int GRANT = 16;
+  localparam int GRANT = PEER_QUEUE_DEPTH;
   localparam int MAX_TRIALS = 12;
   localparam int STREAM_RECORDS = 16;
   localparam real WATCHDOG_NS = 200_000.0;
@@ -281,10 +281,6 @@ module reinit_disable_tb;
     reset_design();
 
     // bring-up, whose first INIT1 gives a first estimate of the write's timing
-    // the peers hold records of an earlier stay, so they grant GRANT credits, and they send their own first record
-    // of each stay once the design has granted all 256
-    peer0.held = PEER_QUEUE_DEPTH - GRANT;
-    peer1.held = PEER_QUEUE_DEPTH - GRANT;
     write_reg(REG_CTRL, CTRL_UP);
     repeat (12) @(posedge clk_base);
     performing = -1;

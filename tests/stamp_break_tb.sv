@@ -34,6 +34,19 @@ module stamp_break_tb;
   localparam logic [12:0] HIGHS [5] = '{13'h0000, 13'h0800, 13'h1000, 13'h17FF, 13'h1FFF};
   localparam real WATCHDOG_NS = 200_000.0;
 
+  // restart of link 0 alone, replay off, while each end holds records of the other
+  localparam logic [31:0] CTRL_LINK0 = 32'h0000_0011;
+  localparam logic [31:0] CTRL_REPLAY = 32'h0000_0002;
+  localparam logic [31:0] CTRL_REINIT0 = 32'h0000_0100;
+  localparam int HELD_RECORDS = 3;
+  localparam logic [39:0] RESTART_STAMP = 40'h00_4000_0000;
+  localparam int QUIET_CYCLES = 300;
+
+  // the first pulse of the grant that ends a wait is at rx_credit one edge before the last record waited for is
+  // at fpga_rep, and that of a grant at RUN entry two edges after the final INIT2 is at tx_data
+  localparam int GRANT_LEAD = 1;
+  localparam int GRANT_DELAY = 2;
+
   typedef struct {
     longint pin_edge;
     peer_record_t record;
@@ -175,13 +188,30 @@ module stamp_break_tb;
     return 1;
   endfunction
 
+  // the first record of a stay needs no clean start and goes on the first credit. A lower-bound frame begun
+  // just before that credit was counted delays it by a cycle, in which a second credit is counted
+  task automatic check_first_frame(int index, string where);
+    peer_start_t start;
+    if (peer0.frame_starts.size() <= index) begin
+      fail("first", $sformatf("%s: link 0 sent no record frame in the stay", where));
+      return;
+    end
+    start = peer0.frame_starts[index];
+    if (start.credits != 1 && !(start.credits == 2 && start.after_bound))
+      fail("first", $sformatf("%s: link 0's first record frame of the stay began with %0d credits%s, expected 1", where,
+                              start.credits, start.after_bound ? " right after a lower-bound frame" : ""));
+  endtask
+
   // one run of link 0 records across the 2^27 boundary above high
-  // link 0's first record opens its stay or lies far after its last one, so it waits for a clean start while peer 0
-  // holds one record. The credit that frees it lets the first frame take eight records, whose boundary words leave
-  // while link 1 records of the next stamp_hi stand at the framer input, and the ninth waits in the buffer until
-  // the first high record is written behind it. The specification leaves open the cycle in which a sent record
-  // leaves the buffer, so link 1 records stand at the framer input in every cycle from the boundary until the
-  // first high record.
+  // from the second trial on, link 0's first record lies far after its last one, so it waits for a clean start
+  // while peer 0 holds one record. The credit that frees it lets the first frame take eight records, whose
+  // boundary words leave while link 1 records of the next stamp_hi stand at the framer input, and the ninth waits
+  // in the buffer until the first high record is written behind it. The specification leaves open the cycle in
+  // which a sent record leaves the buffer, so link 1 records stand at the framer input in every cycle from the
+  // boundary until the first high record.
+  // In the first trial the first record opens the stay. Peer 0 grants nothing until its record of an earlier stay
+  // is released, and the record then goes on the first credit, with the frames after it sized by the credits
+  // that follow one a cycle.
   task automatic trial(int number, logic [12:0] high);
     logic [39:0] boundary;
     logic [39:0] preset;
@@ -194,25 +224,30 @@ module stamp_break_tb;
     longint boundary_edge;
     longint low_edge;
     longint high_edge;
+    bit opening;
     int records [2];
     int frames [2];
+    int start_index;
     expected_t expected [2][$];
     peer_record_t record;
     string where;
 
     where = $sformatf("trial %0d, stamp_hi %04h", number, high);
+    opening = number == 0;
     boundary = {high + 13'd1, 27'h0};
     preset = boundary - PRESET_LEAD;
     for (int link = 0; link < 2; link++) begin
       records[link] = received(link);
       frames[link] = frame_count(link);
     end
+    start_index = peer0.frame_starts.size();
 
-    // link 1 holds every credit, link 0 all but one
+    // link 1 holds every credit, link 0 none in the first trial and all but one after
     peer1.release_all();
-    peer0.give(peer0.held - 1);
+    if (!opening)
+      peer0.give(peer0.held - 1);
     wait_credits(1, PEER_QUEUE_DEPTH, {where, ", before"});
-    wait_credits(0, PEER_QUEUE_DEPTH - 1, {where, ", before"});
+    wait_credits(0, opening ? 0 : PEER_QUEUE_DEPTH - 1, {where, ", before"});
 
     write_reg(REG_STAMP_PRESET_LO, preset[31:0]);
     write_reg(REG_STAMP_PRESET_HI, {24'h0, preset[39:32]});
@@ -255,10 +290,13 @@ module stamp_break_tb;
                                                           boundary + 40'(index))});
     expected[0].push_back('{high_edge, plan(FIRST_HIGH_DOMAIN, high_edge, boundary + 40'(OTHER_RECORDS))});
 
-    // with one credit short of 256 link 0 sends nothing, then the credit is counted three edges after it is sent
+    // with one credit short of 256, or none, link 0 sends nothing, then the credit is counted three edges after it
+    // is sent
     while (cycle < boundary_edge + CREDIT_EDGE - 1)
       @(negedge clk_base);
-    if (received(0) != records[0])
+    if (received(0) != records[0] && opening)
+      fail("credits", $sformatf("%s: link 0 sent %0d records with no credit", where, received(0) - records[0]));
+    else if (received(0) != records[0])
       fail("clean", $sformatf("%s: link 0 sent %0d records with 255 credits, its first record needing a clean start",
                               where, received(0) - records[0]));
     peer0.give(1);
@@ -273,9 +311,168 @@ module stamp_break_tb;
       check_frames(link, frames[link], where);
       check_records(link, records[link], expected[link], where);
     end
-    if (!frames_are(0, frames[0], '{8, 1, 1}, '{high, high, high + 13'd1}))
+    if (opening) begin
+      check_first_frame(start_index, where);
+      if (peer0.frame_starts.size() > start_index && peer0.frame_starts[start_index].credits == 2) begin
+        if (!frames_are(0, frames[0], '{2, 6, 1, 1}, '{high, high, high, high + 13'd1}))
+          fail("frames", $sformatf("%s: link 0 frames%s, expected 2x%04h 6x%04h 1x%04h 1x%04h", where,
+                                   frame_list(0, frames[0]), high, high, high, high + 13'd1));
+      end else if (!frames_are(0, frames[0], '{1, 4, 4, 1}, '{high, high, high, high + 13'd1})) begin
+        fail("frames", $sformatf("%s: link 0 frames%s, expected 1x%04h 4x%04h 4x%04h 1x%04h", where,
+                                 frame_list(0, frames[0]), high, high, high, high + 13'd1));
+      end
+    end else if (!frames_are(0, frames[0], '{8, 1, 1}, '{high, high, high + 13'd1})) begin
       fail("frames", $sformatf("%s: link 0 frames%s, expected 8x%04h 1x%04h 1x%04h", where, frame_list(0, frames[0]),
                                high, high, high + 13'd1));
+    end
+  endtask
+
+  // link 0's credit pulses and the records at fpga_rep, by the edge that loaded them
+  longint pulse_edges [$];
+  longint replay_edges [$];
+  peer_record_t replayed [$];
+
+  always @(negedge clk_base) begin
+    if (rx_credit[0] === 1'b1)
+      pulse_edges.push_back(cycle);
+    if (fpga_rep_valid === 1'b1) begin
+      replay_edges.push_back(cycle);
+      replayed.push_back('{fpga_rep_time, fpga_rep_domain, fpga_rep_polarity, fpga_rep_bnd});
+    end
+  end
+
+  // every pulse from edge first on, one a cycle from the edge expected and exactly 256 of them
+  task automatic check_grant(longint first, longint expected, string where);
+    longint pulses [$];
+    foreach (pulse_edges[index])
+      if (pulse_edges[index] >= first)
+        pulses.push_back(pulse_edges[index]);
+    if (pulses.size() == 0) begin
+      fail("grant", $sformatf("%s: link 0 pulsed no rx_credit, expected 256 from edge %0d", where, expected));
+      return;
+    end
+    $display("%s: %0d rx_credit pulses at edges %0d to %0d", where, pulses.size(), pulses[0], pulses[$]);
+    if (pulses[0] != expected)
+      fail("grant", $sformatf("%s: link 0's first rx_credit pulse at edge %0d, expected %0d", where, pulses[0],
+                              expected));
+    if (pulses.size() != PEER_QUEUE_DEPTH || pulses[$] - pulses[0] != PEER_QUEUE_DEPTH - 1)
+      fail("grant", $sformatf("%s: link 0 pulsed rx_credit %0d times from edge %0d to %0d, expected 256 in a row",
+                              where, pulses.size(), pulses[0], pulses[$]));
+  endtask
+
+  // link 0 restarts by CTRL.reinit while its queue holds three records of peer 0 and peer 0 holds its records.
+  // Link 1 is down, so release waits only for replay_en. The design grants nothing until the three are released,
+  // and its own first record of the new stay, 2^27 and more after its last one, goes on peer 0's first credit
+  // once peer 0 releases. A second re-init with the queue empty grants at once
+  task automatic restart();
+    logic [31:0] value;
+    logic [31:0] committed;
+    logic [39:0] earliest;
+    logic [39:0] latest;
+    longint reinit_edge;
+    longint pin_edge;
+    int records;
+    int start_index;
+    int replays;
+    peer_record_t record;
+    peer_record_t got;
+    string where;
+
+    where = "restart";
+    write_reg(REG_CTRL, CTRL_LINK0);
+    peer1.disable_link();
+
+    // records of peer 0 committed and held
+    read_reg(link_reg(0, LINK_RX_RECORDS), committed);
+    read_reg(REG_STAMP_LO, value);
+    earliest[31:0] = value;
+    read_reg(REG_STAMP_HI, value);
+    earliest[39:32] = value[7:0];
+    for (int index = 0; index < HELD_RECORDS; index++)
+      peer0.push(earliest + 40'(index), 4'(8 + index), 1'(index), {8'hC5, 24'(index)});
+    for (int reads = 0; reads < STATUS_READS && value !== committed + 32'(HELD_RECORDS); reads++)
+      read_reg(link_reg(0, LINK_RX_RECORDS), value);
+    if (value !== committed + 32'(HELD_RECORDS)) begin
+      fail("setup", $sformatf("%s: link 0 LINK_RX_RECORDS %0d, expected %0d", where, value,
+                              committed + 32'(HELD_RECORDS)));
+      return;
+    end
+
+    // the counter jumps far ahead of link 0's last record, and the link re-initializes
+    write_reg(REG_STAMP_PRESET_LO, RESTART_STAMP[31:0]);
+    write_reg(REG_STAMP_PRESET_HI, {24'h0, RESTART_STAMP[39:32]});
+    write_reg(REG_STAMP_CMD, 32'h1);
+    reinit_edge = cycle;
+    write_reg(REG_CTRL, CTRL_LINK0 | CTRL_REINIT0);
+    wait_run(0);
+
+    // a record of the new stay waits for peer 0's first credit
+    records = received(0);
+    start_index = peer0.frame_starts.size();
+    read_reg(REG_STAMP_LO, value);
+    earliest[31:0] = value;
+    read_reg(REG_STAMP_HI, value);
+    earliest[39:32] = value[7:0];
+    pin_edge = cycle + 2;
+    record = plan(FIRST_DOMAIN, pin_edge, 40'h0);
+    repeat (QUIET_CYCLES) @(negedge clk_base);
+    if (received(0) != records)
+      fail("credits", $sformatf("%s: link 0 sent %0d records with no credit", where, received(0) - records));
+    foreach (pulse_edges[index])
+      if (pulse_edges[index] > reinit_edge) begin
+        fail("grant", $sformatf("%s: link 0 pulsed rx_credit at edge %0d with the %0d records of peer 0 held", where,
+                                pulse_edges[index], HELD_RECORDS));
+        break;
+      end
+
+    peer0.release_all();
+    wait_records(0, records + 1);
+    read_reg(REG_STAMP_LO, value);
+    latest[31:0] = value;
+    read_reg(REG_STAMP_HI, value);
+    latest[39:32] = value[7:0];
+    check_first_frame(start_index, where);
+    if (received(0) != records + 1) begin
+      fail("record", $sformatf("%s: link 0 sent %0d records, expected 1", where, received(0) - records));
+    end else begin
+      got = received_record(0, records);
+      if (got.domain !== record.domain || got.polarity !== record.polarity || got.bnd !== record.bnd)
+        fail("record", $sformatf("%s: link 0 sent domain %0d polarity %b bnd %08h, expected domain %0d %s", where,
+                                 got.domain, got.polarity, got.bnd, record.domain,
+                                 $sformatf("polarity %b bnd %08h", record.polarity, record.bnd)));
+      else if (stamp_before(got.stamp, earliest) || stamp_before(latest, got.stamp))
+        fail("stamp", $sformatf("%s: link 0 record stamp %010h, the counter read %010h before and %010h after", where,
+                                got.stamp, earliest, latest));
+    end
+
+    // release resumes, and the grant follows the last record held
+    replays = replay_edges.size();
+    write_reg(REG_CTRL, CTRL_LINK0 | CTRL_REPLAY);
+    repeat (PEER_QUEUE_DEPTH + 60) @(negedge clk_base);
+    if (replay_edges.size() != replays + HELD_RECORDS) begin
+      fail("release", $sformatf("%s: %0d records at fpga_rep, expected %0d", where, replay_edges.size() - replays,
+                                HELD_RECORDS));
+    end else begin
+      for (int index = 0; index < HELD_RECORDS; index++)
+        if (replayed[replays + index].bnd !== {8'hC5, 24'(index)} ||
+            replayed[replays + index].domain !== 4'(8 + index))
+          fail("release", $sformatf("%s: release %0d is domain %0d bnd %08h", where, index,
+                                    replayed[replays + index].domain, replayed[replays + index].bnd));
+      $display("%s: held records at fpga_rep at edges %0d to %0d", where, replay_edges[replays], replay_edges[$]);
+      check_grant(reinit_edge, replay_edges[$] - GRANT_LEAD, {where, ", queue held"});
+    end
+
+    // with the queue empty the grant follows the final INIT2
+    reinit_edge = cycle;
+    write_reg(REG_CTRL, CTRL_LINK0 | CTRL_REPLAY | CTRL_REINIT0);
+    wait_run(0);
+    repeat (PEER_QUEUE_DEPTH + 60) @(negedge clk_base);
+    $display("%s: final INIT2 at edge %0d", where, peer0.init2_edge);
+    check_grant(reinit_edge, peer0.init2_edge + GRANT_DELAY, {where, ", queue empty"});
+
+    read_reg(REG_IRQ_STATUS, value);
+    if (value !== 32'h0)
+      fail("irq", $sformatf("%s: IRQ_STATUS %08h", where, value));
   endtask
 
   initial begin
@@ -284,7 +481,8 @@ module stamp_break_tb;
 
     reset_design();
 
-    // peer 0 holds one record of an earlier stay, and each peer frees what it holds before a trial
+    // peer 0 holds one record of an earlier stay, which the first trial frees, and each peer frees what it holds
+    // before a trial, peer 0 all but one
     write_reg(REG_DOMAIN_LINKS_LO, LINKS_LO);
     write_reg(REG_DOMAIN_LINKS_HI, 32'h0);
     peer0.held = 1;
@@ -316,6 +514,7 @@ module stamp_break_tb;
     if (value !== 32'h0)
       fail("irq", $sformatf("IRQ_STATUS %08h", value));
 
+    restart();
     finish();
   end
 

@@ -318,12 +318,16 @@ module cetu_extra_tb;
 
   // records for links 0 and 1 while link 1 has no credit, so its buffer fills and the order holds a record
   // for both. Link 0 is then idle, and its bound rises to the held record's stamp, the oldest not yet sent.
-  // Peer 1 starts with a full queue, and link 1's first record needs all 256 credits back
+  // Peer 1 starts with a full queue of an earlier stay, so it grants nothing until it has released them.
+  // Then the counter jumps 2^27 and more ahead, and a record for both links waits until each peer has released
+  // the twelve records it holds
   task automatic blocked_bounds();
     int sent;
     int bounds;
     logic [39:0] held;
     logic [39:0] last_bound;
+    logic [39:0] now;
+    logic [39:0] preset;
 
     write_reg(REG_DOMAIN_LINKS_LO, 32'h0000_3333);
     write_reg(REG_DOMAIN_LINKS_HI, 32'h0);
@@ -360,6 +364,33 @@ module cetu_extra_tb;
     end
     if (frame_faults(0) != 0 || frame_faults(1) != 0)
       fail("format", "a lower-bound frame with a bad crc or cut short");
+
+    // a record far after the last one
+    read_stamp(now);
+    preset = now + 40'h0800_0000 + 40'd5000;
+    write_reg(REG_STAMP_PRESET_LO, preset[31:0]);
+    write_reg(REG_STAMP_PRESET_HI, {24'h0, preset[39:32]});
+    write_reg(REG_STAMP_CMD, 32'h1);
+    @(negedge clk_base);
+    fpga_bnd_in <= 32'hB10C_0100;
+    fpga_clk_in[0] <= ~fpga_clk_in[0];
+    repeat (200) @(posedge clk_base);
+    if (record_count(0) != 12 || record_count(1) != 12)
+      fail("clean", $sformatf("links 0 and 1 sent %0d and %0d records, expected 12 each while a record 2^27 %s",
+                              record_count(0), record_count(1), "after the last waits for the peers to release"));
+
+    peer0.release_all();
+    peer1.release_all();
+    repeat (100) @(posedge clk_base);
+    read_stamp(now);
+    for (int link = 0; link < 2; link++) begin
+      if (record_count(link) != 13)
+        fail("clean", $sformatf("link %0d sent %0d records after its peer released all, expected 13", link,
+                                record_count(link)));
+      else if (stamp_before(record_stamp(link, 12), preset) || stamp_before(now, record_stamp(link, 12)))
+        fail("stamp", $sformatf("link %0d record stamp %010h, preset %010h, counter %010h after", link,
+                                record_stamp(link, 12), preset, now));
+    end
   endtask
 
   initial begin
