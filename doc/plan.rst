@@ -318,7 +318,12 @@ initialization code only there and with bits [27:24] zero. The flits inside a
 frame are taken by position, because an edge word with polarity 1 on domains 8
 to 11, or any boundary word, can carry 0xC or 0xD in its upper bits. In INIT1
 and INIT2 the deframer keeps following the frame boundaries of the peer's
-traffic without writing records or reporting errors.
+traffic without writing records or reporting errors, and there an idle cycle
+ends the frame being followed. A frame is sent in consecutive cycles, and a
+peer that leaves RUN abandons its frame and sends its first code only after an
+idle cycle, so the codes that follow an abandoned frame are taken as codes.
+Were they taken as the frame's flits, a link could miss the peer's final INIT2
+and stay in INIT2 while the peer stays in RUN.
 
 Each record is passed through a write register and written into the two
 macros of its link at the write pointer (8 bits). The edge macro stores the
