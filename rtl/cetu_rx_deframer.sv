@@ -192,6 +192,11 @@ module cetu_rx_deframer
           parse_next = EXPECT_START;
         end
       endcase
+    end else if (link_state != LINK_RUN) begin
+      // a peer that leaves RUN abandons its frame and sends its first code after an
+      // idle cycle, so outside RUN an idle cycle ends the frame being followed and the
+      // codes behind it are not taken as its flits
+      parse_next = EXPECT_START;
     end
   end
 
