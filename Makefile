@@ -194,7 +194,7 @@ model:
 
 # continuous integration: function checks, the flow through placement and the checks on its result
 CI_DIR := build/ci
-CI_STEPS := ci-function bench-fault-horizon-valid horizon-status directed-tests peer-loop extra-bench register-activity-check ci-place ci-placed \
+CI_STEPS := ci-function bench-fault-horizon-valid bench-fault-unsent bench-fault-framer bench-fault-grant bench-fault-deframer horizon-status directed-tests peer-loop extra-bench register-activity-check ci-place ci-placed \
 	clock-report-check scan-enable-report-check trial-bench-faults gate-proofs gate-proofs-check equiv-gating-check equiv ci-early \
 	check-floorplan
 

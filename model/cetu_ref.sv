@@ -2,11 +2,14 @@ package cetu_ref;
 
   localparam int QUEUE_ENTRIES = 256;
   localparam int LATENCY_BOUND = 8;
+  // the first credit pulse of a grant held back by records of an earlier stay is at the rx_credit pins one
+  // cycle before the last of them is at the fpga_rep pins
+  localparam int GRANT_FROM_RELEASE = -1;
 
-  // ID: part, major version, base revision 2 from release 1.4, metal revision, CAPTURE_DEPTH
+  // ID: part, major version, base revision 3 from release 1.5, metal revision, CAPTURE_DEPTH
   localparam logic [15:0] ID_PART = 16'hCE70;
   localparam logic [7:0] ID_MAJOR = 8'h01;
-  localparam logic [1:0] ID_REVISION = 2'h2;
+  localparam logic [1:0] ID_REVISION = 2'h3;
   localparam logic [1:0] ID_METAL = cetu_pkg::METAL_REVISION;
 
   // link state as LINK_STATUS.rx_lost judges a flit by it, and the value of a read that the writes around
@@ -36,6 +39,7 @@ package cetu_ref;
     logic polarity;
     logic [31:0] bnd;
     logic uncontended;
+    logic droppable;
   } edge_t;
 
   int errors;
@@ -172,6 +176,11 @@ package cetu_ref;
         state_open[link] = -1;
         old_sure[link] = NEVER;
         old_maybe[link] = NEVER;
+        frame_lost[link] = 0;
+        emptied_at[link] = -1;
+        emptied_sure[link] = 0;
+        for (int index = 0; index < 64; index++)
+          held_ring[link][index] = 0;
       end
     endfunction
 
@@ -404,6 +413,7 @@ package cetu_ref;
         dropped.push_front(committed[link].pop_back());
         void'(commit_cycle[link].pop_back());
         committed_total[link]--;
+        emptied(link, 0);
       end
       while (trail[link].size() > 1 && longint'(trail[link][$].cycle) >= from)
         void'(trail[link].pop_back());
@@ -428,8 +438,10 @@ package cetu_ref;
 
     // records of a link that left the rule are discarded, never released
     function void discard_queue(int link);
-      while (committed[link].size() > 0) begin
-        discard_record(link, committed[link].pop_front(), commit_cycle[link].pop_front());
+      if (committed[link].size() > 0) begin
+        while (committed[link].size() > 0)
+          discard_record(link, committed[link].pop_front(), commit_cycle[link].pop_front());
+        emptied(link, 0);
       end
     endfunction
 
@@ -453,6 +465,7 @@ package cetu_ref;
         void'(committed[link].pop_back());
         void'(commit_cycle[link].pop_back());
         committed_total[link]--;
+        emptied(link, 0);
       end
       while (discard_cycle[link].size() > 0 && discard_cycle[link][$] >= from) begin
         lost_at_cut[link] += discard_cycle[link][$] == from;
@@ -471,13 +484,21 @@ package cetu_ref;
       return 0;
     endfunction
 
+    // a record frame that the design cut before its tail lost its records, in the buffer or abandoned
+    bit frame_lost[4];
+
+    function void frame_cut(int link);
+      frame_lost[link] = 1;
+    endfunction
+
     // LINK_STATUS.dropped is due when a record was discarded since software last cleared it
     function bit dropped_expected(int link);
-      return dropped_since[link] > 0;
+      return dropped_since[link] > 0 || frame_lost[link];
     endfunction
 
     function void dropped_cleared(int link);
       dropped_since[link] = 0;
+      frame_lost[link] = 0;
     endfunction
 
     // a CTRL write starts: links and replay_en that change are left unchecked until it has settled. a link
@@ -502,7 +523,29 @@ package cetu_ref;
       settle_at = cycle;
     endfunction
 
+    // the design's queue of each link at the end of each of the last 64 cycles, and the cycle of the release at
+    // the pins that emptied it, for the grant at RUN entry. a queue emptied by a discard, a cut or rst_n leaves
+    // that cycle unsure.
+    int held_ring[4][64];
+    longint emptied_at[4];
+    bit emptied_sure[4];
+
+    function int held_at(int link, longint cycle);
+      if (cycle >= now || cycle + 60 < now)
+        return -1;
+      return held_ring[link][cycle % 64];
+    endfunction
+
+    function void emptied(int link, bit sure);
+      if (committed[link].size() != 0)
+        return;
+      emptied_at[link] = now;
+      emptied_sure[link] = sure;
+    endfunction
+
     function void tick(longint cycle);
+      for (int link = 0; link < 4; link++)
+        held_ring[link][(cycle - 1) % 64] = held(link);
       now = cycle;
       if (!settle_due || cycle < settle_at)
         return;
@@ -523,6 +566,7 @@ package cetu_ref;
       for (int link = 0; link < 4; link++) begin
         committed[link].delete();
         commit_cycle[link].delete();
+        emptied(link, 0);
         promise_valid[link] = 0;
         note_promise(link, now);
         in_rule[link] = 0;
@@ -531,6 +575,7 @@ package cetu_ref;
         discarded[link].delete();
         discard_cycle[link].delete();
         dropped_since[link] = 0;
+        frame_lost[link] = 0;
         // rx_lost is held at 0 until reset_released gives the release, and the links are DISABLED
         lost_flits[link].delete();
         old_sure[link] = NEVER;
@@ -618,6 +663,7 @@ package cetu_ref;
       released_commit[link] = commit_cycle[link][0];
       committed[link].pop_front();
       commit_cycle[link].pop_front();
+      emptied(link, 1);
       last_stamp = rec.stamp;
       last_link = link;
       last_valid = 1;
@@ -942,6 +988,7 @@ package cetu_ref;
     bit lenient[4];
     bit active[4];
     int skipped[16];
+    int shared_drops[16];
     int max_latency;
     int measured;
     int received;
@@ -1010,6 +1057,12 @@ package cetu_ref;
           if (keep_log)
             kept[link].push_back(item.edge0);
           break;
+        end
+        // an edge captured while a link of its mask waited for its grant can be dropped at a full queue
+        if (!lenient[link] && item.droppable &&
+            (serial_before(stamp, rec.stamp) || (stamp == rec.stamp && item.domain < rec.domain))) begin
+          shared_drops[item.domain]++;
+          continue;
         end
         if (!lenient[link]) begin
           fail($sformatf("link %0d sent %s, expected stamp %010h domain %0d pol %0d bnd %08h",
@@ -1130,6 +1183,12 @@ package cetu_ref;
     longint init2_due;
     int positions_owed;
     bit restart_window;
+
+    // the design's link is outside RUN from input register cycle design_out_from, when design_outside is set.
+    // there an idle cycle ends the frame its deframer follows.
+    bit design_outside;
+    longint design_out_from;
+    int frames_ended_idle;
     int design_init1_count;
     int design_init2_count;
 
@@ -1165,6 +1224,7 @@ package cetu_ref;
     int design_credits;
     int occupancy;
     int grant_count;
+    bit grant_wait;
     int drain_percent;
     bit withhold;
     logic [39:0] last_bound_rx;
@@ -1172,6 +1232,52 @@ package cetu_ref;
     bit counter_moving;
     rec_t last_rec_rx;
     bit rec_rx_valid;
+
+    // the design's frames as its tx pins carry them, followed in every state of this side. a record needs a
+    // clean start, all 256 credits back, when it lies 2^27 or more after the record sent before it in the
+    // same stay in RUN. the first record of a stay goes on any credit, as the grant shows the queue empty.
+    int design_owed;
+    bit design_record;
+    int design_count;
+    int design_taken;
+    logic [12:0] design_hi;
+    bit design_in_run;
+    logic [39:0] design_previous;
+    int header_credits;
+    longint header_cycle;
+    longint last_grant;
+    int edge_words;
+    bit words_unsure;
+    int record_frames;
+    int frame_taken;
+
+    // the design takes frames once it is in RUN, which its final INIT2 starts. a bound tail delivered before
+    // a credit pulse or a frame shows that is judged then, as the first record waits for the grant anyway.
+    longint design_code_pin;
+    bit design_running;
+    logic [39:0] early_bounds[$];
+    longint early_cycles[$];
+
+    // own clean start toward the design
+    bit own_in_run;
+    logic [39:0] own_previous;
+
+    // the design's grant at its rx_credit pins after its final INIT2 at the tx pins: nothing while its queue
+    // holds records of the earlier stay, then 256 pulses in consecutive cycles
+    localparam int GRANT_UNKNOWN = 0;
+    localparam int GRANT_INIT = 1;
+    localparam int GRANT_DUE = 2;
+    localparam int GRANT_BURST = 3;
+    localparam int GRANT_DONE = 4;
+    int grant_phase;
+    longint grant_code;
+    int grant_held;
+    longint grant_emptied;
+    int grant_pulses;
+    longint grant_first;
+    int grants_checked;
+    int grants_held;
+    bit log_grants;
 
     // counts
     int records_rx;
@@ -1200,6 +1306,110 @@ package cetu_ref;
       init_period = 4;
       cadence_check = 1;
       code_reserved = 4'h0;
+      design_owed = 0;
+      design_record = 0;
+      design_count = 0;
+      design_taken = 0;
+      design_hi = 13'h0;
+      design_in_run = 0;
+      design_previous = 40'h0;
+      header_credits = 0;
+      header_cycle = 0;
+      last_grant = NEVER;
+      edge_words = 0;
+      words_unsure = 0;
+      record_frames = 0;
+      frame_taken = 0;
+      own_in_run = 0;
+      own_previous = 40'h0;
+      design_code_pin = NEVER;
+      design_running = 0;
+      grant_wait = 0;
+      design_outside = 0;
+      design_out_from = 0;
+      frames_ended_idle = 0;
+      grant_phase = GRANT_UNKNOWN;
+      grant_code = NEVER;
+      grant_held = -1;
+      grant_emptied = -1;
+      grant_pulses = 0;
+      grant_first = NEVER;
+      grants_checked = 0;
+      grants_held = 0;
+      log_grants = 0;
+    endfunction
+
+    // the final INIT2 was at tx_data in the cycle before the last code's pin cycle, and a frame counts when its
+    // header, at the rx pins in the cycle before the bound tail, is decoded in RUN, in the cycle after
+    function void design_seen_running(longint pin_cycle);
+      if (design_outside && design_out_from <= pin_cycle - 2)
+        design_outside = 0;
+      if (design_running)
+        return;
+      design_running = 1;
+      foreach (early_bounds[index])
+        if (early_cycles[index] >= design_code_pin - 1)
+          board.bound(link, early_bounds[index]);
+      early_bounds.delete();
+      early_cycles.delete();
+    endfunction
+
+    // on a longer link a code is seen after bounds that this code may still let in, when it is the final INIT2
+    function void design_code_seen(longint pin_cycle, bit second);
+      design_leaves(pin_cycle - 2);
+      grant_phase = second ? GRANT_DUE : GRANT_INIT;
+      grant_code = pin_cycle;
+      grant_held = -1;
+      grant_emptied = -1;
+      grant_first = NEVER;
+      design_in_run = 0;
+      design_code_pin = pin_cycle;
+      design_running = 0;
+      for (int index = early_cycles.size() - 1; index >= 0; index--)
+        if (early_cycles[index] < pin_cycle - 1) begin
+          early_bounds.delete(index);
+          early_cycles.delete(index);
+        end
+    endfunction
+
+    // a flit at the design's tx pins in cycle p was decided in cycle p - 2, when its link was outside RUN for a
+    // code and in RUN for anything else. a flit that makes the link leave RUN, at its rx pins after edge t, has
+    // it outside from cycle t + 3.
+    function void design_leaves(longint from);
+      if (!design_outside || design_out_from > from) begin
+        design_outside = 1;
+        design_out_from = from;
+      end
+    endfunction
+
+    function bit design_out_at(longint input_cycle);
+      return design_outside && design_out_from <= input_cycle;
+    endfunction
+
+    function void bound_taken(logic [39:0] value, longint cycle);
+      if (design_running) begin
+        board.bound(link, value);
+      end else begin
+        early_bounds.push_back(value);
+        early_cycles.push_back(cycle);
+      end
+    endfunction
+
+    function bit clean_needed(bit in_run, logic [39:0] previous, logic [39:0] stamp);
+      logic [39:0] distance;
+      distance = stamp - previous;
+      return in_run && distance[39:27] != 0;
+    endfunction
+
+    // the design's next record, stamped `stamp`, needs a clean start
+    function bit needs_clean(logic [39:0] stamp);
+      return clean_needed(design_in_run, design_previous, stamp);
+    endfunction
+
+    // the design holds all 256 credits for a record whose pin changes in cycle `now`: every pulse is counted
+    // by the edge at which that record reaches the framer
+    function bit holds_all(longint now);
+      return design_credits == QUEUE_ENTRIES && last_grant + delay <= now + 4;
     endfunction
 
     function void enable();
@@ -1356,8 +1566,11 @@ package cetu_ref;
     function void enter_run();
       state = RUN;
       run_entries++;
+      own_in_run = 0;
       bound_sent_valid = 0;
-      grant_count = QUEUE_ENTRIES - occupancy;
+      // records of the design's earlier stay still held here hold back the whole grant
+      grant_wait = occupancy > 0;
+      grant_count = grant_wait ? 0 : QUEUE_ENTRIES;
       while (lost.size() > 0)
         pending.push_front(lost.pop_back());
     endfunction
@@ -1375,8 +1588,8 @@ package cetu_ref;
       tx_count.delete();
       tx_bound.delete();
       tx_bad.delete();
-      if (count > 0)
-        queue_flit(32'h0, KIND_ABORT, count, 40'h0, 0);
+      // an idle cycle goes ahead of the first code, also after a cut bound frame
+      queue_flit(32'h0, KIND_ABORT, count, 40'h0, 0);
     endfunction
 
     // an edge word or bound tail can start with an init code, so away from a frame start a flit
@@ -1397,7 +1610,14 @@ package cetu_ref;
     // forget the design's init history, as after its reset
     // the design's receive side restarts only with its reset
     function void design_reset();
+      grant_stop();
       positions_owed = 0;
+      design_owed = 0;
+      design_in_run = 0;
+      design_running = 0;
+      design_outside = 0;
+      early_bounds.delete();
+      early_cycles.delete();
       design_restarted();
     endfunction
 
@@ -1442,6 +1662,162 @@ package cetu_ref;
         design_init2_count++;
       else
         design_init1_count++;
+    endfunction
+
+    // the design leaves RUN without a code when its link_en is cleared, so its grant goes unchecked until
+    // the next INIT2
+    function void grant_stop();
+      grant_phase = GRANT_UNKNOWN;
+    endfunction
+
+    // the first pulse follows the final INIT2 by two cycles when the queue was empty then, and otherwise the
+    // release at the fpga_rep pins that emptied it, but never comes earlier. the merge takes a record before
+    // the pins show it, so the first pulse is judged a few cycles into the burst.
+    function longint grant_due();
+      if (grant_held < 0)
+        grant_held = board.held_at(link, grant_code);
+      if (grant_held > 0 && grant_emptied < 0 && board.emptied_at[link] > grant_code)
+        grant_emptied = board.emptied_sure[link] ? board.emptied_at[link] : 0;
+      if (grant_held == 0)
+        return grant_code + 2;
+      if (grant_held > 0 && grant_emptied > 0)
+        return grant_emptied + GRANT_FROM_RELEASE > grant_code + 2 ? grant_emptied + GRANT_FROM_RELEASE : grant_code + 2;
+      return -1;
+    endfunction
+
+    function void watch_grant(bit pulse, longint pin_cycle);
+      longint due;
+      due = grant_due();
+      case (grant_phase)
+        GRANT_DUE: begin
+          if (pulse) begin
+            grant_phase = GRANT_BURST;
+            grant_first = pin_cycle;
+            grant_pulses = 1;
+          end else if (due >= 0 && pin_cycle >= due + 2 && pin_cycle > grant_code + 4) begin
+            fail($sformatf("link %0d no credit by %0d, due at %0d (final INIT2 at %0d with %0d records held, emptied at %0d)",
+                           link, pin_cycle, due, grant_code, grant_held, grant_emptied));
+            grant_phase = GRANT_DONE;
+          end
+        end
+        GRANT_BURST: begin
+          if (!pulse) begin
+            fail($sformatf("link %0d grant from %0d broke off after %0d of %0d pulses", link, grant_first, grant_pulses,
+                           QUEUE_ENTRIES));
+            grant_phase = GRANT_DONE;
+          end else if (++grant_pulses == QUEUE_ENTRIES) begin
+            grant_phase = GRANT_DONE;
+          end
+        end
+        GRANT_INIT:
+          if (pulse)
+            fail($sformatf("link %0d credit pulse at %0d after INIT1 at %0d", link, pin_cycle, grant_code));
+        default: ;
+      endcase
+      if ((grant_phase == GRANT_BURST || grant_phase == GRANT_DONE) && pin_cycle == grant_first + 8) begin
+        if (log_grants)
+          $display("grant on link %0d: final INIT2 at %0d with %0d records held, the last released at %0d, first credit at %0d",
+                   link, grant_code, grant_held, board.emptied_at[link], grant_first);
+        if (grant_held > 0 && grant_emptied < 0)
+          fail($sformatf("link %0d granted credit at %0d with records of its earlier stay held, %0d at its final INIT2 at %0d",
+                         link, grant_first, grant_held, grant_code));
+        else if (due >= 0 && grant_first != due)
+          fail($sformatf("link %0d first credit at %0d, due at %0d (final INIT2 at %0d with %0d records held, emptied at %0d)",
+                         link, grant_first, due, grant_code, grant_held, grant_emptied));
+        grants_checked += due >= 0;
+        grants_held += due >= 0 && grant_held > 0;
+      end
+    endfunction
+
+    function bit code_like(logic [31:0] flit);
+      return (flit[31:28] == 4'hC || flit[31:28] == 4'hD) && flit[27:24] == 0;
+    endfunction
+
+    // inside a frame a code carries the counter of its own cycle. without a known offset the flit stays
+    // frame data, and the count of edge words is no longer exact.
+    function bit code_inside(logic [31:0] flit, longint pin_cycle);
+      logic [23:0] distance;
+      if (!code_like(flit))
+        return 0;
+      if (!capture.offset_known) begin
+        words_unsure = 1;
+        return 0;
+      end
+      distance = flit[23:0] - capture.counter_at(pin_cycle - 1) + 24'd3;
+      return distance < 24'd7;
+    endfunction
+
+    // a frame is sent in consecutive cycles, so a gap or a code inside it shows that the design left RUN
+    function void design_cut();
+      if (design_record) begin
+        record_frames++;
+        frame_taken = design_taken;
+        board.frame_cut(link);
+      end
+      design_owed = 0;
+    endfunction
+
+    // a design frame that starts with a record needing a clean start while this side holds records of the
+    // link or owes credits breaks the rule that keeps its stamp rebuild exact
+    function void check_clean_start(logic [39:0] stamp);
+      if (state != RUN || !needs_clean(stamp))
+        return;
+      if (header_credits != QUEUE_ENTRIES || header_cycle < last_grant + delay + 4)
+        fail($sformatf("link %0d started a record frame at %0d whose record %010h needs a clean start, with %0d of %0d credits granted, the last at %0d, %0d records held and %0d credits owed",
+                       link, header_cycle, stamp, header_credits, QUEUE_ENTRIES, last_grant, occupancy, grant_count));
+    endfunction
+
+    function void take_design(logic [31:0] flit, bit valid, longint pin_cycle);
+      logic [39:0] stamp;
+      if (!valid) begin
+        if (design_owed > 0)
+          design_cut();
+        return;
+      end
+      if (design_owed == 0) begin
+        if (code_like(flit)) begin
+          design_code_seen(pin_cycle, flit[31:28] == 4'hD);
+          return;
+        end
+        design_seen_running(pin_cycle);
+        if (flit[31:28] == 4'hA && flit[27:24] != 0 && flit[27:24] <= 8 && flit[23:13] == 0) begin
+          design_record = 1;
+          design_count = flit[27:24];
+          design_owed = 2 * design_count + 1;
+          design_taken = 1;
+          design_hi = flit[12:0];
+          header_credits = design_credits;
+          header_cycle = pin_cycle;
+        end else if (flit[31:28] == 4'hB) begin
+          design_record = 0;
+          design_owed = 1;
+          design_taken = 1;
+        end else begin
+          words_unsure = 1;
+        end
+        return;
+      end
+      if (code_inside(flit, pin_cycle)) begin
+        design_cut();
+        design_code_seen(pin_cycle, flit[31:28] == 4'hD);
+        return;
+      end
+
+      // edge words sit where an odd number of flits is still owed, the tail excepted
+      if (design_record && design_owed % 2 == 1 && design_owed > 1) begin
+        stamp = {design_hi, flit[26:0]};
+        if (design_owed == 2 * design_count + 1)
+          check_clean_start(stamp);
+        edge_words++;
+        design_in_run = 1;
+        design_previous = stamp;
+      end
+      design_owed--;
+      design_taken++;
+      if (design_owed == 0 && design_record) begin
+        record_frames++;
+        frame_taken = design_taken;
+      end
     endfunction
 
     function void receive_flit(logic [31:0] flit, longint pin_cycle);
@@ -1599,7 +1975,8 @@ package cetu_ref;
       bit bad;
       rec_t rec;
 
-      if (pending.size() > 0 && credits > 0 && !hold_tx) begin
+      if (pending.size() > 0 && credits > 0 && !hold_tx &&
+          (credits == QUEUE_ENTRIES || !clean_needed(own_in_run, own_previous, pending[0].stamp))) begin
         count = 1;
         while (count < 8 && count < pending.size() && count < credits &&
                pending[count].stamp[39:27] == pending[0].stamp[39:27])
@@ -1607,8 +1984,9 @@ package cetu_ref;
         bad = corrupt == 1 || corrupt == 2;
         flit = {4'hA, 4'(count), 11'b0, pending[0].stamp[39:27]};
         crc = crc_flit(16'hFFFF, flit);
+        // bit 27 makes every count invalid, 0 or above 8, so that the design finds it at the header
         if (corrupt == 2)
-          flit[24] = ~flit[24];
+          flit[27] = ~flit[27];
         queue_flit(flit, KIND_OTHER, 0, 40'h0, corrupt == 2);
         credits -= count;
         frames_tx++;
@@ -1623,10 +2001,16 @@ package cetu_ref;
           queue_flit(flit, KIND_OTHER, 0, 40'h0, 0);
           crc = crc_flit(crc, rec.bnd);
           queue_flit(rec.bnd, KIND_OTHER, 0, 40'h0, 0);
+          own_in_run = 1;
+          own_previous = rec.stamp;
         end
+        crc = crc_half(crc, 16'h0000);
+        // kind 4 spoils the tail's crc alone
+        if (corrupt == 4)
+          crc[0] = ~crc[0];
+        bad = bad || corrupt == 4;
         if (bad)
           corrupt = 0;
-        crc = crc_half(crc, 16'h0000);
         queue_flit({16'h0000, crc}, KIND_RECORD_TAIL, count, 40'h0, bad);
         return;
       end
@@ -1662,7 +2046,12 @@ package cetu_ref;
       rec_t rec;
       bit in_frame;
 
-      // the design takes flits by position until a frame it has started ends, even when this side cut it
+      // the design takes flits by position until a frame it has started ends, even when this side cut it. outside
+      // RUN an idle cycle ends it too.
+      if (!valid && positions_owed > 0 && design_out_at(cycle + 1)) begin
+        positions_owed = 0;
+        frames_ended_idle++;
+      end
       in_frame = positions_owed > 0;
       if (valid) begin
         if (in_frame)
@@ -1683,17 +2072,23 @@ package cetu_ref;
       if (kind == KIND_OTHER && bad) begin
         design_down = 1;
         restart_expected = 1;
+        if (!in_frame)
+          design_leaves(cycle + 3);
         return;
       end
       // a flit with reserved bits set is no code, so the design keeps its state
       if (kind == KIND_INIT) begin
         if (!bad && !in_frame) begin
+          if (flit[31:28] == 4'hC)
+            design_leaves(cycle + 3);
           board.invalidate(link);
           design_down = 0;
           code_arrival.push_back(cycle);
         end
         return;
       end
+      if (bad && in_frame && positions_owed == 0 && (kind == KIND_RECORD_TAIL || kind == KIND_BOUND_TAIL))
+        design_leaves(cycle + 3);
       if (kind == KIND_ABORT || (kind == KIND_RECORD_TAIL && (design_down || bad))) begin
         if (bad) begin
           design_down = 1;
@@ -1715,7 +2110,7 @@ package cetu_ref;
           design_down = 1;
           restart_expected = 1;
         end else if (!design_down)
-          board.bound(link, bound);
+          bound_taken(bound, cycle);
       end
     endfunction
 
@@ -1743,6 +2138,13 @@ package cetu_ref;
         if (credit && state != DISABLED) begin
           credits++;
         end
+        if (credit)
+          design_seen_running(pin_cycle);
+        if (credit)
+          watch_grant(1, pin_cycle);
+        take_design(flit, valid, pin_cycle);
+        if (!credit)
+          watch_grant(0, pin_cycle);
         if (valid)
           receive_flit(flit, pin_cycle);
       end
@@ -1750,13 +2152,18 @@ package cetu_ref;
       // drain and return credits
       if (occupancy > 0 && $urandom_range(99) < drain_percent) begin
         occupancy--;
-        grant_count++;
+        if (!grant_wait)
+          grant_count++;
+        else if (occupancy == 0)
+          grant_count = QUEUE_ENTRIES;
+        grant_wait = grant_wait && occupancy > 0;
       end
       credit = 0;
       if (state == RUN && grant_count > 0 && !withhold) begin
         grant_count--;
         credit = 1;
         design_credits++;
+        last_grant = cycle;
       end
 
       // own stream and framer

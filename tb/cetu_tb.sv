@@ -205,6 +205,7 @@ module cetu_tb;
   int released_base;
   int committed_base [4];
   int sent_base [4];
+  int words_base [4];
 
   // one process steps every model at each clk_base edge
   always @(posedge clk_base) begin
@@ -315,6 +316,33 @@ module cetu_tb;
     end
   end
 
+  // a link takes a record at the latency bound when it is up, carries no other record and has credit, and
+  // all 256 credits when the record needs a clean start
+  function automatic bit link_free(int link, logic [39:0] stamp);
+    return link_up[link] && cycle - up_since[link] > 300 && capture.outstanding(link) == 0 &&
+           peer[link].design_credits >= 2 && (!peer[link].needs_clean(stamp) || peer[link].holds_all(cycle));
+  endfunction
+
+  // order select waits for every framer of the record's mask, and only a link disabled a while ago is sure
+  // to show ready with a record of its own waiting
+  function automatic bit mask_free(int link, logic [3:0] mask, logic [39:0] stamp);
+    if (!link_free(link, stamp))
+      return 0;
+    for (int other = 0; other < 4; other++)
+      if (other != link && mask[other] && !link_free(other, stamp) &&
+          (ctrl_value[4 + other] || cycle - ctrl_started <= 60))
+        return 0;
+    return 1;
+  endfunction
+
+  // a link in RUN that waits for its grant holds every record of its domains at order select
+  function automatic bit mask_waits(logic [3:0] mask);
+    for (int link = 0; link < 4; link++)
+      if (mask[link] && ctrl_value[4 + link] && (!link_up[link] || cycle - up_since[link] < 400 || !granted(link)))
+        return 1;
+    return 0;
+  endfunction
+
   function automatic void fpga_step();
     logic [15:0] toggles;
     logic [31:0] bnd;
@@ -354,11 +382,11 @@ module cetu_tb;
       if (!(cfg_capture && cfg_domain_en[index] && cfg_links[index] != 0))
         continue;
       edges_captured++;
+      item.droppable = mask_waits(cfg_links[index]);
       for (int link = 0; link < 4; link++) begin
         if (!cfg_links[index][link])
           continue;
-        item.uncontended = lone && link_up[link] && cycle - up_since[link] > 300 &&
-                           capture.outstanding(link) == 0 && peer[link].design_credits >= 2;
+        item.uncontended = lone && mask_free(link, cfg_links[index], capture.counter_at(item.edge0));
         capture.add(link, item);
       end
     end
@@ -413,10 +441,18 @@ module cetu_tb;
       apb_pwrite = 1'($urandom_range(1));
     end
 
+  function automatic void ctrl_written(bit write, logic [11:0] addr, logic [31:0] wdata);
+    if (write && addr == REG_CTRL)
+      for (int link = 0; link < 4; link++)
+        if (!wdata[4 + link])
+          peer[link].grant_stop();
+  endfunction
+
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error);
     int waited;
     @(posedge pclk);
+    ctrl_written(write, addr, wdata);
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
@@ -447,6 +483,7 @@ module cetu_tb;
     error = new[addr.size()];
     @(posedge pclk);
     foreach (addr[index]) begin
+      ctrl_written(write[index], addr[index], wdata[index]);
       apb_psel <= 1'b1;
       apb_penable <= 1'b0;
       apb_pwrite <= write[index];
@@ -555,6 +592,7 @@ module cetu_tb;
     for (int link = 0; link < 4; link++) begin
       committed_base[link] = board.committed_total[link];
       sent_base[link] = peer[link].records_rx;
+      words_base[link] = peer[link].edge_words;
     end
   endfunction
 
@@ -617,6 +655,10 @@ module cetu_tb;
       if (links[link])
         peer[link].enable();
     wait_rerun(links, entries, 3000);
+    for (int link = 0; link < 4; link++)
+      if (links[link])
+        capture.lenient[link] = 1;
+    wait_grants(links, 800);
     for (int link = 0; link < 4; link++) begin
       if (!links[link])
         continue;
@@ -701,7 +743,29 @@ module cetu_tb;
     settle_capture(4'(1 << link));
   endtask
 
-  // the design can enter RUN up to a round trip after its peer and drops what it captures until then
+  // both grants are waited for, as far as the queues at either end allow, since neither end grants while its
+  // queue holds records of the earlier stay
+  function automatic bit granted(int link);
+    return peer[link].state == RUN && !peer[link].grant_wait && peer[link].grant_count == 0 &&
+           cycle >= peer[link].last_grant + peer[link].delay + 4 &&
+           peer[link].credits + peer[link].credit_pulses_in_flight() + peer[link].sent.size() + board.held(link) >= QUEUE_ENTRIES;
+  endfunction
+
+  task automatic wait_grants(logic [3:0] links, int limit);
+    bit done;
+    for (int waited = 0; waited < limit; waited += 5) begin
+      done = 1;
+      for (int link = 0; link < 4; link++)
+        if (links[link] && !granted(link))
+          done = 0;
+      if (done)
+        break;
+      wait_base(5);
+    end
+  endtask
+
+  // the design can enter RUN up to a round trip after its peer and drops what it captures until then, and
+  // what it captures before the grant waits in the framer and the capture queues
   task automatic settle_capture(logic [3:0] links);
     int round_trip;
     round_trip = 0;
@@ -715,6 +779,8 @@ module cetu_tb;
         round_trip = 2 * (peer[link].delay - 1);
     end
     wait_base(60 + round_trip);
+    wait_grants(links, 1000);
+    wait_base(120);
     for (int link = 0; link < 4; link++)
       if (links[link])
         capture.lenient[link] = 0;
@@ -769,6 +835,9 @@ module cetu_tb;
       if (value < 32'(peer[link].records_rx - sent_base[link]) ||
           (peer[link].run_entries == 1 && value != 32'(peer[link].records_rx - sent_base[link])))
         fail($sformatf("link %0d LINK_TX_RECORDS %0d, peer received %0d", link, value, peer[link].records_rx - sent_base[link]));
+      if (!peer[link].words_unsure && value != 32'(peer[link].edge_words - words_base[link]))
+        fail($sformatf("link %0d LINK_TX_RECORDS %0d, %0d edge words at its tx pins", link, value,
+                       peer[link].edge_words - words_base[link]));
       read_reg(link_reg(link, LINK_RX_RECORDS), value);
       if (value != 32'(board.committed_total[link] - committed_base[link]))
         fail($sformatf("link %0d LINK_RX_RECORDS %0d, committed %0d", link, value, board.committed_total[link] - committed_base[link]));
@@ -776,6 +845,10 @@ module cetu_tb;
     read_reg(REG_RELEASED, value);
     if (value != 32'(board.released_total - released_base))
       fail($sformatf("RELEASED %0d, replayed %0d", value, board.released_total - released_base));
+    read_reg(REG_OVERFLOW, value);
+    for (int domain = 0; domain < 16; domain++)
+      if (capture.shared_drops[domain] > 0 && !value[domain])
+        fail($sformatf("domain %0d lost %0d edges behind a link's grant without OVERFLOW", domain, capture.shared_drops[domain]));
 
     for (int link = 0; link < 4; link++)
       if (peer[link].cuts > 0)
@@ -1656,7 +1729,9 @@ module cetu_tb;
     logic [31:0] value;
     if (!capture.offset_known)
       fail("counter offset unknown when the bridge is timed");
-    repeat (16) begin
+    // one pclk period is 2.8 base cycles, so a delay one pclk period short predicts the edge one cycle early in
+    // a fifth of the phases, which a few reads can all miss
+    repeat (48) begin
       repeat ($urandom_range(1, 9)) @(posedge pclk);
       read_reg(REG_STAMP_LO, value);
       setups.push_back(apb_setup_edge);
@@ -2433,20 +2508,40 @@ module cetu_tb;
 
   task automatic test_backpressure();
     int skipped;
+    int mark;
+    int count;
 
     exact_credits = 1;
     align_peers(0);
-    peer[0].occupancy = QUEUE_ENTRIES - 6;
-    peer[0].drain_percent = 0;
     bring_up(4'hF);
     traffic(0);
     set_links(32'h1111_1111, 32'h1111_1111);
 
+    // the first record after RUN leaves with all 256 credits, and then the peer holds what it takes, so
+    // that 250 records leave the design six credits
+    peer[0].drain_percent = 0;
+    mark = peer[0].records_rx;
+    force_edges(16'h0001);
+    wait_base(60);
+    if (peer[0].records_rx - mark != 1)
+      fail($sformatf("backpressure: %0d records sent for the first edge", peer[0].records_rx - mark));
+    while (peer[0].records_rx - mark < QUEUE_ENTRIES - 6) begin
+      count = QUEUE_ENTRIES - 6 - (peer[0].records_rx - mark);
+      force_edges(count >= 16 ? 16'hFFFF : 16'((1 << count) - 1));
+      wait_base(60);
+      if (capture.outstanding(0) != 0)
+        break;
+    end
+    if (peer[0].records_rx - mark != QUEUE_ENTRIES - 6 || peer[0].design_credits != 6)
+      fail($sformatf("backpressure: %0d records sent and %0d credits left before the burst", peer[0].records_rx - mark,
+                     peer[0].design_credits));
+
     // sixteen edges into six credits
+    mark = peer[0].records_rx;
     force_edges(16'hFFFF);
     wait_base(200);
-    if (peer[0].records_rx - sent_base[0] != 6)
-      fail($sformatf("burst: %0d records sent on six credits", peer[0].records_rx - sent_base[0]));
+    if (peer[0].records_rx - mark != 6)
+      fail($sformatf("burst: %0d records sent on six credits", peer[0].records_rx - mark));
 
     // credits withheld for 1000 cycles while the fpga keeps edging
     capture.lenient[0] = 1;
@@ -2512,9 +2607,12 @@ module cetu_tb;
     started = cycle;
     write_reg(REG_OVERFLOW, value);
     access_edges(started, 1, first, last);
-    for (int domain = 0; domain < 16; domain++)
+    for (int domain = 0; domain < 16; domain++) begin
       if (value[16 + domain])
         board.unsent_clear(domain, first, last);
+      if (value[domain])
+        capture.shared_drops[domain] = 0;
+    end
   endtask
 
   task automatic check_overflow(output int skipped);
@@ -2525,9 +2623,9 @@ module cetu_tb;
     overflow_read(overflow, "overflow after backpressure");
     skipped = 0;
     for (int domain = 0; domain < 16; domain++) begin
-      skipped += capture.skipped[domain];
-      if (capture.skipped[domain] > 0 && !overflow[domain])
-        fail($sformatf("domain %0d lost %0d edges without OVERFLOW", domain, capture.skipped[domain]));
+      skipped += capture.skipped[domain] + capture.shared_drops[domain];
+      if (capture.skipped[domain] + capture.shared_drops[domain] > 0 && !overflow[domain])
+        fail($sformatf("domain %0d lost %0d edges without OVERFLOW", domain, capture.skipped[domain] + capture.shared_drops[domain]));
       capture.skipped[domain] = 0;
     end
     if (skipped > 0)
@@ -2656,6 +2754,7 @@ module cetu_tb;
 
   task automatic base_reset_fall();
     rst_n = 1'b0;
+    capture.shared_drops = '{default: 0};
     for (int link = 0; link < 4; link++)
       peer[link].design_reset();
     board.flush_all();
@@ -3970,6 +4069,536 @@ module cetu_tb;
     settle_capture(4'(1 << TOGGLED));
   endtask
 
+  // an edge of `domains` whose pins change in the cycle that ends at edge `edge0`
+  task automatic force_at(longint edge0, logic [15:0] domains);
+    while (cycle < edge0 - 2)
+      @(negedge clk_base);
+    if (cycle != edge0 - 2)
+      fail($sformatf("%s: edge for edge %0d forced in cycle %0d", case_name, edge0, cycle));
+    fpga_force = domains;
+  endtask
+
+  task automatic wait_sent(int link, int words, int limit, string where);
+    for (int waited = 0; waited < limit && peer[link].edge_words < words; waited += 5)
+      wait_base(5);
+    wait_base(10);
+    if (peer[link].edge_words != words)
+      fail($sformatf("%s: link %0d sent %0d edge words, expected %0d", where, link, peer[link].edge_words, words));
+  endtask
+
+  // STAMP_ADJUST with no record owed, so that every record checked later takes the new offset
+  task automatic adjust_counter(logic [31:0] value);
+    if (capture.outstanding(0) + capture.outstanding(1) + capture.outstanding(2) + capture.outstanding(3) != 0)
+      fail($sformatf("%s: STAMP_ADJUST written with records owed", case_name));
+    write_reg(REG_STAMP_ADJUST, value);
+    capture.offset = capture.offset + {{8{value[31]}}, value};
+  endtask
+
+  // a re-init of the link, back once the peer has granted `credits` credits, with the capture checked again
+  task automatic reinit_granted(int link, int credits);
+    int entries [4];
+    entries[link] = peer[link].run_entries;
+    reinit_live(link);
+    wait_rerun(4'(1 << link), entries, 3000);
+    for (int waited = 0; waited < 600 && peer[link].design_credits < credits; waited++)
+      wait_base(1);
+    capture.flush(link);
+    capture.active[link] = 1;
+    capture.lenient[link] = 0;
+  endtask
+
+  // the design's framer keeps the clean-start rule toward a peer that holds its records
+  task automatic test_clean_start();
+    int link;
+    int words;
+    logic [31:0] value;
+    logic [31:0] counted;
+    logic [39:0] previous;
+    logic [39:0] distance;
+
+    case_name = "clean_start";
+    link = 1;
+    links_running();
+    traffic(0);
+    fpga_quiet();
+    wait_drained(3000);
+    set_links({8{4'(1 << link)}}, {8{4'(1 << link)}});
+
+    // the first record of a stay leaves on the first credits, even 2^27 and more after the last one of the
+    // stay before
+    words = peer[link].edge_words;
+    force_edges(16'h0020);
+    wait_sent(link, words + 1, 100, "clean_start: last record of the stay");
+    previous = peer[link].design_previous;
+    adjust_counter(32'd134_217_728 + 32'($urandom_range(1, 5000)));
+    reinit_granted(link, 20);
+    words = peer[link].edge_words;
+    force_edges(16'h0040);
+    wait_base(40);
+    distance = peer[link].design_previous - previous;
+    if (peer[link].edge_words != words + 1)
+      fail($sformatf("clean_start: the first record of a stay waited with %0d credits", peer[link].design_credits));
+    else if (distance[39:27] == 0 || peer[link].header_credits == QUEUE_ENTRIES)
+      fail($sformatf("clean_start: the first record of a stay lies %010h after the one before and left with %0d credits",
+                     distance, peer[link].header_credits));
+
+    // a peer that holds records when the link enters RUN grants nothing until they are released
+    peer[link].drain_percent = 0;
+    for (int index = 0; index < 3; index++) begin
+      force_edges(16'h0001 << index);
+      wait_base(40);
+    end
+    wait_sent(link, words + 4, 100, "clean_start: records taken and held by the peer");
+    reinit_granted(link, 0);
+    wait_base(20);
+    if (!peer[link].grant_wait || peer[link].design_credits != 0)
+      fail($sformatf("clean_start: the peer granted %0d credits while it held %0d records", peer[link].design_credits,
+                     peer[link].occupancy));
+    words = peer[link].edge_words;
+    force_edges(16'h0080);
+    wait_base(300);
+    if (peer[link].edge_words != words)
+      fail($sformatf("clean_start: the first record after RUN left while the peer held %0d records", peer[link].occupancy));
+    peer[link].drain_percent = 100;
+    wait_sent(link, words + 1, 600, "clean_start: first record after the peer's queue drained");
+
+    // just under 2^27 after the record before, a record leaves on one credit while the peer holds records
+    peer[link].drain_percent = 0;
+    force_edges(16'h0004);
+    wait_sent(link, words + 2, 100, "clean_start: record taken and held by the peer");
+    previous = peer[link].design_previous;
+    adjust_counter(32'd134_213_728);
+    words = peer[link].edge_words;
+    force_edges(16'h0008);
+    wait_base(40);
+    distance = peer[link].design_previous - previous;
+    if (distance[39:27] != 0)
+      fail($sformatf("clean_start: record %010h lies %010h after the one before", peer[link].design_previous, distance));
+    if (peer[link].edge_words != words + 1)
+      fail($sformatf("clean_start: a record less than 2^27 after the one before waited while the peer held %0d records",
+                     peer[link].occupancy));
+
+    // 2^27 and more after it, the record and the one behind it wait for the peer's queue to drain
+    adjust_counter(32'd134_217_728 + 32'($urandom_range(1, 5000)));
+    read_reg(link_reg(link, LINK_TX_RECORDS), counted);
+    words = peer[link].edge_words;
+    force_edges(16'h0100);
+    wait_base(20);
+    force_edges(16'h0200);
+    wait_base(400);
+    if (peer[link].edge_words != words)
+      fail($sformatf("clean_start: a record 2^27 or more after the one before left while the peer held %0d records",
+                     peer[link].occupancy));
+    read_reg(link_reg(link, LINK_TX_RECORDS), value);
+    if (value != counted)
+      fail($sformatf("clean_start: LINK_TX_RECORDS %0d while the record waits, %0d before", value, counted));
+    peer[link].drain_percent = 100;
+    wait_sent(link, words + 2, 1000, "clean_start: records after the peer's queue drained");
+    read_reg(link_reg(link, LINK_TX_RECORDS), value);
+    if (value != counted + 2)
+      fail($sformatf("clean_start: LINK_TX_RECORDS %0d after the records left, %0d before", value, counted));
+
+    set_links(32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    link_back(link);
+  endtask
+
+  // ways in which a link leaves RUN while the design sends a frame
+  localparam int CUT_PEER_INIT = 0;
+  localparam int CUT_BAD_TAIL = 1;
+  localparam int CUT_REINIT = 2;
+  localparam int CUT_LINK_EN = 3;
+  localparam int CUT_LINK = 1;
+
+  function automatic string cut_way(int way);
+    case (way)
+      CUT_PEER_INIT: return "an INIT1 from the peer";
+      CUT_BAD_TAIL: return "a bad tail from the peer";
+      CUT_REINIT: return "CTRL.reinit";
+      default: return "CTRL.link_en cleared";
+    endcase
+  endfunction
+
+  // a one-record frame from the link's peer whose tail is at the design's rx pins in cycle `tail`, with a bad crc
+  task automatic bad_tail_at(int link, longint tail);
+    while (cycle < tail - 4 - (peer[link].delay - 1))
+      @(negedge clk_base);
+    if (cycle != tail - 4 - (peer[link].delay - 1) || peer[link].tx_flits.size() != 0 || peer[link].pending.size() != 0 ||
+        (peer[link].own_in_run ? peer[link].credits < 1 : peer[link].credits != QUEUE_ENTRIES))
+      fail($sformatf("%s: peer frame for tail %0d not placed", case_name, tail));
+    peer[link].corrupt = 4;
+    peer[link].hold_tx = 0;
+    push(link, peer[link].floor);
+  endtask
+
+  // a frame of `records` records whose header is at the tx pins in cycle T, cut as the link leaves RUN at edge
+  // T + `leave`, with one more record buffered behind it when `behind` is set. records of one cycle share a
+  // frame only when they wait behind another, so a frame of two follows a lone record. what the peer took
+  // gives the edge words sent and whether records were lost.
+  task automatic cut_case(int way, int records, int leave, bit behind);
+    int link;
+    int entries [4];
+    int words;
+    int frames;
+    int taken;
+    int sent;
+    bit lost;
+    longint setup;
+    longint performed;
+    longint header;
+    longint departure;
+    logic [31:0] earlier;
+    logic [31:0] value;
+
+    link = CUT_LINK;
+    case_name = $sformatf("%s at T + %0d in a frame of %0d", cut_way(way), leave, records);
+    if (behind)
+      case_name = {case_name, " with a record behind"};
+    hold_peer(link);
+    clear_dropped(link);
+    read_reg(link_reg(link, LINK_TX_RECORDS), earlier);
+    words = peer[link].edge_words;
+    frames = peer[link].record_frames;
+    entries[link] = peer[link].run_entries;
+    if (board.held(link) != 0 || !granted(link) || peer[link].credits != QUEUE_ENTRIES)
+      fail($sformatf("%s: link %0d not at rest with all credits", case_name, link));
+
+    link_up[link] = 0;
+    capture.active[link] = 0;
+    capture.lenient[link] = 1;
+    capture.flush(link);
+    if (way == CUT_REINIT || way == CUT_LINK_EN) begin
+      setup = pclk_last() + 6;
+      performed = bridge.performing(setup, 1);
+      departure = way == CUT_REINIT ? performed : performed + 1;
+    end else begin
+      departure = cycle + 40;
+    end
+    header = departure - leave;
+    if (way == CUT_REINIT)
+      peer[link].reinit_coming();
+
+    fork
+      begin
+        if (records > 1)
+          force_at(header - 10, 16'h0100);
+        force_at(header - 6 - 3 * (records > 1), 16'((1 << records) - 1));
+        if (behind)
+          force_at(header - 5, 16'h0200);
+      end
+      case (way)
+        CUT_PEER_INIT: begin
+          while (cycle < departure - 3 - peer[link].delay)
+            @(negedge clk_base);
+          peer[link].restart();
+        end
+        CUT_BAD_TAIL:
+          bad_tail_at(link, departure - 3);
+        default: begin
+          wait_setup(setup);
+          write_ctrl(way == CUT_REINIT ? ctrl_value | (32'h100 << link) : ctrl_value & ~(32'h10 << link));
+          if (ctrl_edge != performed || apb_setup_edge != setup)
+            fail($sformatf("%s: CTRL write planned at edge %0d performed at %0d", case_name, performed, ctrl_edge));
+        end
+      endcase
+    join
+
+    // the link back in RUN, with both grants
+    if (way == CUT_LINK_EN) begin
+      while (cycle < departure + 10)
+        wait_base(1);
+      peer[link].mute();
+      peer[link].flush_records();
+      wait_base(20);
+      enable_links(4'(1 << link), ctrl_value | (32'h10 << link));
+    end else begin
+      wait_rerun(4'(1 << link), entries, 3000);
+    end
+    if (way == CUT_BAD_TAIL)
+      write_reg(REG_IRQ_STATUS, 32'h0FFF);
+    peer[link].hold_tx = 0;
+    peer[link].hold_bounds = 0;
+    link_back(link);
+
+    // the frame as the peer took it, against the plan
+    taken = leave < 2 * records + 2 ? leave : 2 * records + 2;
+    if (peer[link].record_frames != frames + 1 + (records > 1) || peer[link].header_cycle != header + 1 ||
+        peer[link].frame_taken != taken)
+      fail($sformatf("%s: %0d frames, the last with its header at the pins at %0d and %0d flits, planned %0d flits from %0d",
+                     case_name, peer[link].record_frames - frames, peer[link].header_cycle - 1, peer[link].frame_taken,
+                     taken, header));
+    sent = (taken / 2 < records ? taken / 2 : records) + (records > 1);
+    lost = taken < 2 * records + 2 || behind;
+
+    read_reg(link_reg(link, LINK_STATUS), value);
+    if (value[1:0] != 2'd3 || value[4] != lost)
+      fail($sformatf("%s: LINK_STATUS %08h, dropped expected %0d", case_name, value, lost));
+    read_reg(link_reg(link, LINK_TX_RECORDS), value);
+    if (value - earlier != 32'(sent) || peer[link].edge_words - words != sent)
+      fail($sformatf("%s: LINK_TX_RECORDS rose by %0d, %0d edge words at the pins, %0d planned", case_name, value - earlier,
+                     peer[link].edge_words - words, sent));
+    clear_dropped(link);
+  endtask
+
+  task automatic cut_start();
+    links_running();
+    traffic(0);
+    fpga_quiet();
+    calibrate_bridge();
+    exact_rule = 1;
+    wait_drained(3000);
+    set_links({8{4'(1 << CUT_LINK)}}, {8{4'(1 << CUT_LINK)}});
+  endtask
+
+  // one-record frames cut at the header, edge word and boundary word, and after the tail with a record behind
+  // or none. two-record frames cut before and after the second boundary word, and not cut.
+  task automatic test_cut(int records);
+    int leaves [$];
+    bit behinds [$];
+    if (records == 1) begin
+      leaves = '{1, 2, 3, 4, 4};
+      behinds = '{0, 0, 0, 1, 0};
+    end else begin
+      leaves = '{4, 5, 6};
+      behinds = '{0, 0, 0};
+    end
+    cut_start();
+    for (int index = 0; index < 4 * leaves.size(); index++)
+      cut_case(index / leaves.size(), records, leaves[index % leaves.size()], behinds[index % leaves.size()]);
+    set_links(32'hFFFF_FFFF, 32'hFFFF_FFFF);
+  endtask
+
+  // the design's grant on a re-init of GRANT_LINK while its queue holds records of the earlier stay, held by
+  // replay_en 0 or by a member link without a horizon. the release goes out at a sweep of delays after the
+  // re-init, so that the last record leaves on either side of the link's RUN entry.
+  localparam int GRANT_LINK = 2;
+  localparam int GRANT_MEMBER = 3;
+
+  task automatic release_held(bit by_member);
+    if (by_member)
+      peer[GRANT_MEMBER].hold_bounds = 0;
+    else
+      write_ctrl(ctrl_value | 32'h2);
+  endtask
+
+  task automatic held_round(bit by_member, int lead);
+    int link;
+    int entries [4];
+    logic [39:0] stamp;
+
+    link = GRANT_LINK;
+    case_name = $sformatf("held_grant by %s, released %0d cycles after the re-init",
+                          by_member ? "a member without a horizon" : "replay_en 0", lead);
+    if (by_member) begin
+      peer[GRANT_MEMBER].hold_bounds = 1;
+      entries[GRANT_MEMBER] = peer[GRANT_MEMBER].run_entries;
+      reinit_live(GRANT_MEMBER);
+      wait_rerun(4'(1 << GRANT_MEMBER), entries, 3000);
+      wait_base(40);
+    end else begin
+      write_ctrl(ctrl_value & ~32'h2);
+      wait_base(10);
+    end
+
+    // records committed and held
+    stamp = peer[link].floor;
+    for (int index = 1; index <= 3; index++)
+      push(link, stamp + 40'(index));
+    wait_held(link, 3, 400);
+    wait_base(20);
+    expect_held(link, 3, case_name);
+
+    // the re-init, and the release `lead` cycles after its write starts, or before when `lead` is negative.
+    // a member's bound can go out while the write is on the bus, and a CTRL write only after it.
+    entries[link] = peer[link].run_entries;
+    if (by_member) begin
+      fork
+        begin
+          wait_base(lead < 0 ? -lead : 0);
+          reinit_live(link);
+        end
+        begin
+          wait_base(lead > 0 ? lead : 0);
+          release_held(by_member);
+        end
+      join
+    end else if (lead < 0) begin
+      release_held(by_member);
+      wait_base(-lead);
+      reinit_live(link);
+    end else begin
+      reinit_live(link);
+      wait_base(lead);
+      release_held(by_member);
+    end
+    wait_rerun(4'(1 << link), entries, 3000);
+    wait_held(link, 0, 2000);
+    expect_held(link, 0, case_name);
+    link_back(link);
+    if (by_member)
+      link_back(GRANT_MEMBER);
+  endtask
+
+  task automatic test_held_grant();
+    int checked;
+    int held;
+    int rounds;
+    links_running();
+    traffic(0);
+    fpga_quiet();
+    wait_drained(3000);
+    checked = peer[GRANT_LINK].grants_checked;
+    held = peer[GRANT_LINK].grants_held;
+    peer[GRANT_LINK].log_grants = 1;
+    rounds = 0;
+    for (int lead = -30; lead < 40; lead++, rounds++)
+      held_round(0, lead);
+    for (int lead = -10; lead < 40; lead++, rounds++)
+      held_round(1, lead);
+    peer[GRANT_LINK].log_grants = 0;
+    checked = peer[GRANT_LINK].grants_checked - checked;
+    held = peer[GRANT_LINK].grants_held - held;
+    $display("held_grant: %0d grants checked in %0d re-inits, %0d of them after records of the earlier stay", checked,
+             rounds, held);
+    if (checked != rounds || held == 0 || held == checked)
+      fail($sformatf("held_grant: %0d grants checked in %0d re-inits, %0d of them after records held", checked, rounds,
+                     held));
+  endtask
+
+  // the peer starts a frame after the design's link has left RUN, cuts it when the design's INIT1 arrives, and
+  // ends the exchange with its INIT2 and final INIT2 after an idle cycle. the design must take both as codes.
+  localparam int ABANDON_LINK = 2;
+
+  task automatic wait_design_state(int link, logic [1:0] state, int limit, output logic [31:0] value);
+    for (int waited = 0; waited < limit; waited += 20) begin
+      read_reg(link_reg(link, LINK_STATUS), value);
+      if (value[1:0] == state)
+        break;
+      wait_base(20);
+    end
+  endtask
+
+  task automatic abandoned_round(int delay);
+    int link;
+    int entries [4];
+    int committed;
+    int received;
+    int ended;
+    longint started;
+    logic [3:0] links;
+    logic [39:0] stamp;
+    logic [31:0] value;
+
+    case_name = $sformatf("abandoned_frame with a link delay of %0d", delay);
+    link = ABANDON_LINK;
+    links = 4'(1 << link);
+
+    // the link taken down and up again with its new delay
+    if (peer[link].delay != delay) begin
+      links_down(links);
+      write_ctrl(ctrl_value & ~(32'h10 << link));
+      wait_base(10);
+      peer[link].mute();
+      peer[link].flush_records();
+      wait_base(20);
+      peer[link].delay = delay;
+      enable_links(links, ctrl_value | (32'h10 << link));
+      wait_base(40);
+    end
+
+    // a lone record whose header has a bad count and whose edge word, polarity 1 on domain 10 with stamp bits
+    // [26:24] zero, reads as INIT2 at the frame start after it. the design leaves RUN on the error and, with
+    // the code kept, sends INIT1 and INIT2 back to back. a frame of three records follows, long enough to take
+    // the peer's INIT2 and final INIT2 as its flits if the idle cycle before them were missed.
+    hold_peer(link);
+    if (!granted(link) || peer[link].credits < 2)
+      fail($sformatf("%s: link %0d not at rest with credits", case_name, link));
+    stamp = peer[link].floor + 40'd1;
+    if (stamp[26:24] != 3'd0)
+      fail($sformatf("%s: stamp %010h cannot read as a code", case_name, stamp));
+    entries[link] = peer[link].run_entries;
+    committed = board.committed_total[link];
+    ended = peer[link].frames_ended_idle;
+    link_up[link] = 0;
+    capture.active[link] = 0;
+    capture.lenient[link] = 1;
+    capture.flush(link);
+    @(negedge clk_base);
+    peer[link].corrupt = 2;
+    peer[link].push(stamp, 4'd10, 1'b1, $urandom());
+    peer[link].hold_tx = 0;
+    for (int waited = 0; waited < 20 && peer[link].tx_flits.size() == 0; waited++)
+      @(negedge clk_base);
+    for (int index = 1; index <= 3; index++)
+      push(link, stamp + 40'(index));
+
+    // both ends back in RUN, and records carried each way
+    wait_rerun(links, entries, 2000);
+    started = cycle;
+    wait_design_state(link, 2'd3, 600, value);
+    if (value[1:0] != 2'd3)
+      fail($sformatf("%s: link %0d LINK_STATUS %08h %0d cycles after its peer entered RUN", case_name, link, value,
+                     cycle - started));
+    if (peer[link].frames_ended_idle == ended)
+      fail($sformatf("%s: no frame of the peer was cut while the design followed it outside RUN", case_name));
+    peer[link].hold_bounds = 0;
+    link_back(link);
+    for (int waited = 0; waited < 1000 && board.committed_total[link] < committed + 4; waited += 10)
+      wait_base(10);
+    wait_held(link, 0, 1000);
+    if (board.committed_total[link] != committed + 4 || board.held(link) != 0)
+      fail($sformatf("%s: link %0d committed %0d of the 4 records sent again, %0d held", case_name, link,
+                     board.committed_total[link] - committed, board.held(link)));
+    received = peer[link].records_rx;
+    force_edges(16'h0010);
+    wait_base(100);
+    if (peer[link].records_rx != received + 1)
+      fail($sformatf("%s: link %0d carried %0d records to the peer, expected 1", case_name, link,
+                     peer[link].records_rx - received));
+  endtask
+
+  task automatic test_abandoned_frame();
+    links_running();
+    traffic(0);
+    fpga_quiet();
+    wait_drained(3000);
+    abandoned_round(1);
+    abandoned_round(2);
+  endtask
+
+  // the clean-start, cut and grant tests run in a process of their own, as the reenable cases do
+  localparam int OWN_CLEAN_START = 1;
+  localparam int OWN_CUT_DROPPED = 2;
+  localparam int OWN_CUT_COUNTED = 3;
+  localparam int OWN_HELD_GRANT = 4;
+  localparam int OWN_ABANDONED = 5;
+  int own_start;
+  bit own_done;
+
+  initial begin
+    own_start = 0;
+    forever begin
+      while (own_start == 0)
+        @(negedge clk_base);
+      if (own_start == OWN_CLEAN_START)
+        test_clean_start();
+      else if (own_start == OWN_HELD_GRANT)
+        test_held_grant();
+      else if (own_start == OWN_ABANDONED)
+        test_abandoned_frame();
+      else
+        test_cut(own_start == OWN_CUT_DROPPED ? 1 : 2);
+      own_start = 0;
+      own_done = 1;
+    end
+  end
+
+  task automatic run_own(int which);
+    own_done = 0;
+    own_start = which;
+    while (!own_done)
+      @(negedge clk_base);
+  endtask
+
   // cases that a bench built from this one adds, such as the trial top's
 `ifdef CETU_OWN_CASES
   `include `CETU_OWN_CASES
@@ -3987,11 +4616,11 @@ module cetu_tb;
       "winrun": test_winrun();
       "members", "members,reenable": test_members();
       "backpressure": test_backpressure();
-      "crc": test_crc();
+      "crc", "crc,cut_dropped,cut_counted", "crc,cut_dropped,cut_counted,abandoned_frame": test_crc();
       "reset_base": test_reset_base();
       "reset_apb": test_reset_apb();
       "wrap": test_wrap();
-      "stale": test_stale();
+      "stale", "stale,clean_start", "stale,clean_start,held_grant": test_stale();
       "realign": test_realign();
       "regs": test_regs();
       "regs,rx_lost": begin
@@ -4005,6 +4634,8 @@ module cetu_tb;
         test_lost();
       end
       "reinit_clear": test_reinit_clear();
+      "clean_start", "cut_dropped", "cut_counted", "cut_dropped,cut_counted", "held_grant", "clean_start,held_grant",
+        "abandoned_frame": ;
       "backpressure,unsent_drain,unsent": begin
         test_backpressure();
         test_unsent_drain();
@@ -4020,6 +4651,19 @@ module cetu_tb;
 `endif
     if (test == "reenable" || test == "members,reenable")
       test_reenable();
+    if (test == "clean_start" || test == "stale,clean_start" || test == "clean_start,held_grant" ||
+        test == "stale,clean_start,held_grant")
+      run_own(OWN_CLEAN_START);
+    if (test == "held_grant" || test == "clean_start,held_grant" || test == "stale,clean_start,held_grant")
+      run_own(OWN_HELD_GRANT);
+    if (test == "cut_dropped" || test == "cut_dropped,cut_counted" || test == "crc,cut_dropped,cut_counted" ||
+        test == "crc,cut_dropped,cut_counted,abandoned_frame")
+      run_own(OWN_CUT_DROPPED);
+    if (test == "cut_counted" || test == "cut_dropped,cut_counted" || test == "crc,cut_dropped,cut_counted" ||
+        test == "crc,cut_dropped,cut_counted,abandoned_frame")
+      run_own(OWN_CUT_COUNTED);
+    if (test == "abandoned_frame" || test == "crc,cut_dropped,cut_counted,abandoned_frame")
+      run_own(OWN_ABANDONED);
     finish_run();
   endtask
 
@@ -4064,6 +4708,7 @@ module cetu_tb;
     case_last_discard = -1;
     case_left = 0;
     reenable_cases = 0;
+    own_done = 0;
     read_before = -1;
     read_after = -1;
     window_left = 0;
@@ -4074,6 +4719,7 @@ module cetu_tb;
       up_since[link] = 0;
       committed_base[link] = 0;
       sent_base[link] = 0;
+      words_base[link] = 0;
     end
     last_edge = -100;
     board = new();

@@ -119,3 +119,115 @@ bench-fault-unsent: $(RTL_FILES) model/cetu_ref.sv tb/cetu_tb.sv $(foreach entry
 	    [ -z "$$hits" ] || echo "$$hits" | cut -c 1-160 | sed 's/^/    /'; \
 	done; \
 	test $$failed -eq 0
+
+FRAMER_CASES ?= tests/cases/framer_clean_start_never.sed:clean_start:clean.start \
+	tests/cases/framer_cut_tail_kept.sed:cut_dropped:dropped.expected \
+	tests/cases/framer_edge_word_uncounted.sed:cut_counted:LINK_TX_RECORDS
+
+.PHONY: bench-fault-framer
+
+# the framer's clean-start flag, its dropped term for a cut frame and its edge word count, each planted wrong
+# in a copy of the rtl, with the run that must catch it and a pattern its errors must match. a faulted run
+# must end in BENCH FAIL with such an error, and the unfaulted copy must pass every one of the runs.
+bench-fault-framer: $(RTL_FILES) model/cetu_ref.sv tb/cetu_tb.sv $(foreach entry,$(FRAMER_CASES),$(firstword $(subst :, ,$(entry))))
+	@failed=0; \
+	for entry in clean:clean_start: clean:cut_dropped: clean:cut_counted: $(FRAMER_CASES); do \
+	    case=$${entry%%:*}; rest=$${entry#*:}; test=$${rest%%:*}; pattern=$${rest#*:}; \
+	    run=$(BENCH_FAULT_DIR)/framer/$$(basename $$case .sed)/$$test; \
+	    rm -rf $$run; mkdir -p $$run; cp -r rtl $$run/; \
+	    if [ $$case != clean ]; then \
+	        sed -i -f $$case $$run/rtl/cetu_tx_framer.sv; \
+	        if cmp -s rtl/cetu_tx_framer.sv $$run/rtl/cetu_tx_framer.sv; then \
+	            echo "$$case: FAIL, the sed changed nothing"; failed=$$((failed + 1)); continue; \
+	        fi; \
+	    fi; \
+	    start=$$(date +%s); \
+	    timeout $(BENCH_FAULT_TIMEOUT_S) $(call simulate,cetu_tb,model/cetu_ref.sv tb/cetu_tb.sv \
+	        $(addprefix $$run/,$(RTL_FILES)) $(BENCH_FAULT_MODELS) +test=$$test +seed=1) > $$run/bench.log 2>&1; \
+	    status=$$?; seconds=$$(($$(date +%s) - start)); \
+	    closing=$$(grep '^BENCH' $$run/bench.log 2>/dev/null | tail -1); \
+	    hits=$$(grep -E "^BENCH FAIL [0-9]+ .*$$pattern" $$run/bench.log 2>/dev/null | head -3); \
+	    if [ $$case = clean ]; then \
+	        [ $$status -eq 0 ] && [ "$$closing" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$run/bench.log; \
+	    else \
+	        [ $$status -eq 0 ] && echo "$$closing" | grep -qE '^BENCH FAIL [0-9]+ errors$$' && [ -n "$$hits" ]; \
+	    fi; \
+	    if [ $$? -eq 0 ]; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    echo "$$case $$test: $$verdict, exit $$status, $$seconds s, $${closing:-no closing line}"; \
+	    [ -z "$$hits" ] || echo "$$hits" | cut -c 1-160 | sed 's/^/    /'; \
+	done; \
+	test $$failed -eq 0
+
+GRANT_CASES ?= tests/cases/queue_grant_free_entries.sed:held_grant:granted.credit.at \
+	tests/cases/queue_grant_never.sed:held_grant:no.credit.by \
+	tests/cases/queue_grant_wait_stuck.sed:held_grant:exceed.the.queue
+
+.PHONY: bench-fault-grant
+
+# the link queue's grant at RUN entry planted wrong in a copy of the rtl: release 1.4's grant of the free
+# entries, a wait that ends with no grant, and a wait that never ends. a faulted run must end in BENCH FAIL
+# with an error that matches the case's pattern, and the unfaulted copy must pass.
+bench-fault-grant: $(RTL_FILES) model/cetu_ref.sv tb/cetu_tb.sv $(foreach entry,$(GRANT_CASES),$(firstword $(subst :, ,$(entry))))
+	@failed=0; \
+	for entry in clean:held_grant: $(GRANT_CASES); do \
+	    case=$${entry%%:*}; rest=$${entry#*:}; test=$${rest%%:*}; pattern=$${rest#*:}; \
+	    run=$(BENCH_FAULT_DIR)/grant/$$(basename $$case .sed)/$$test; \
+	    rm -rf $$run; mkdir -p $$run; cp -r rtl $$run/; \
+	    if [ $$case != clean ]; then \
+	        sed -i -f $$case $$run/rtl/cetu_link_queue.sv; \
+	        if cmp -s rtl/cetu_link_queue.sv $$run/rtl/cetu_link_queue.sv; then \
+	            echo "$$case: FAIL, the sed changed nothing"; failed=$$((failed + 1)); continue; \
+	        fi; \
+	    fi; \
+	    start=$$(date +%s); \
+	    timeout $(BENCH_FAULT_TIMEOUT_S) $(call simulate,cetu_tb,model/cetu_ref.sv tb/cetu_tb.sv \
+	        $(addprefix $$run/,$(RTL_FILES)) $(BENCH_FAULT_MODELS) +test=$$test +seed=1) > $$run/bench.log 2>&1; \
+	    status=$$?; seconds=$$(($$(date +%s) - start)); \
+	    closing=$$(grep '^BENCH' $$run/bench.log 2>/dev/null | tail -1); \
+	    hits=$$(grep -E "^BENCH FAIL [0-9]+ .*$$pattern" $$run/bench.log 2>/dev/null | head -3); \
+	    if [ $$case = clean ]; then \
+	        [ $$status -eq 0 ] && [ "$$closing" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$run/bench.log; \
+	    else \
+	        [ $$status -eq 0 ] && echo "$$closing" | grep -qE '^BENCH FAIL [0-9]+ errors$$' && [ -n "$$hits" ]; \
+	    fi; \
+	    if [ $$? -eq 0 ]; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    echo "$$case $$test: $$verdict, exit $$status, $$seconds s, $${closing:-no closing line}"; \
+	    [ -z "$$hits" ] || echo "$$hits" | cut -c 1-160 | sed 's/^/    /'; \
+	done; \
+	test $$failed -eq 0
+
+DEFRAMER_CASES ?= tests/cases/deframer_idle_ignored.sed:abandoned_frame:abandoned_frame.*LINK_STATUS
+
+.PHONY: bench-fault-deframer
+
+# the deframer's rule that an idle cycle outside RUN ends the frame it follows, taken out of a copy of the rtl.
+# a faulted run must end in BENCH FAIL with an error that matches the case's pattern, and the unfaulted copy
+# must pass.
+bench-fault-deframer: $(RTL_FILES) model/cetu_ref.sv tb/cetu_tb.sv $(foreach entry,$(DEFRAMER_CASES),$(firstword $(subst :, ,$(entry))))
+	@failed=0; \
+	for entry in clean:abandoned_frame: $(DEFRAMER_CASES); do \
+	    case=$${entry%%:*}; rest=$${entry#*:}; test=$${rest%%:*}; pattern=$${rest#*:}; \
+	    run=$(BENCH_FAULT_DIR)/deframer/$$(basename $$case .sed)/$$test; \
+	    rm -rf $$run; mkdir -p $$run; cp -r rtl $$run/; \
+	    if [ $$case != clean ]; then \
+	        sed -i -f $$case $$run/rtl/cetu_rx_deframer.sv; \
+	        if cmp -s rtl/cetu_rx_deframer.sv $$run/rtl/cetu_rx_deframer.sv; then \
+	            echo "$$case: FAIL, the sed changed nothing"; failed=$$((failed + 1)); continue; \
+	        fi; \
+	    fi; \
+	    start=$$(date +%s); \
+	    timeout $(BENCH_FAULT_TIMEOUT_S) $(call simulate,cetu_tb,model/cetu_ref.sv tb/cetu_tb.sv \
+	        $(addprefix $$run/,$(RTL_FILES)) $(BENCH_FAULT_MODELS) +test=$$test +seed=1) > $$run/bench.log 2>&1; \
+	    status=$$?; seconds=$$(($$(date +%s) - start)); \
+	    closing=$$(grep '^BENCH' $$run/bench.log 2>/dev/null | tail -1); \
+	    hits=$$(grep -E "^BENCH FAIL [0-9]+ .*$$pattern" $$run/bench.log 2>/dev/null | head -3); \
+	    if [ $$case = clean ]; then \
+	        [ $$status -eq 0 ] && [ "$$closing" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$run/bench.log; \
+	    else \
+	        [ $$status -eq 0 ] && echo "$$closing" | grep -qE '^BENCH FAIL [0-9]+ errors$$' && [ -n "$$hits" ]; \
+	    fi; \
+	    if [ $$? -eq 0 ]; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    echo "$$case $$test: $$verdict, exit $$status, $$seconds s, $${closing:-no closing line}"; \
+	    [ -z "$$hits" ] || echo "$$hits" | cut -c 1-160 | sed 's/^/    /'; \
+	done; \
+	test $$failed -eq 0
