@@ -1184,6 +1184,12 @@ package cetu_ref;
     int positions_owed;
     bit restart_window;
 
+    // codes at the design's frame starts, and the INIT2 owed for one of them kept in INIT1
+    longint kept_codes[$];
+    longint kept_init2_due;
+    int kept_entering;
+    int kept_sending;
+
     // the design's link is outside RUN from input register cycle design_out_from, when design_outside is set.
     // there an idle cycle ends the frame its deframer follows.
     bit design_outside;
@@ -1626,6 +1632,7 @@ package cetu_ref;
       final_seen = 0;
       init2_due = 0;
       code_arrival.delete();
+      kept_init2_due = 0;
     endfunction
 
     // INIT1 and INIT2 go out every 4th cycle, apart from one final INIT2. a code that reaches the
@@ -1633,6 +1640,13 @@ package cetu_ref;
     // the next INIT1.
     function void design_init_flit(bit second, longint pin_cycle);
       longint gap;
+      if (kept_init2_due != 0) begin
+        if (!second || pin_cycle != kept_init2_due)
+          fail($sformatf("link %0d sent %s at %0d, INIT2 due at %0d for a code kept in INIT1", link,
+                         second ? "INIT2" : "INIT1", pin_cycle, kept_init2_due));
+        kept_init2_due = 0;
+      end
+      kept_init2(second, pin_cycle);
       if (init2_due != 0) begin
         if (!second || pin_cycle != init2_due)
           fail($sformatf("link %0d sent %s at %0d, INIT2 due at %0d after a code reached it in INIT1",
@@ -1662,6 +1676,26 @@ package cetu_ref;
         design_init2_count++;
       else
         design_init1_count++;
+    endfunction
+
+    // the first INIT1 of a stay is at tx_data in cycle p when the link entered INIT1 at edge p - 2. a code at
+    // the rx pins in cycle p - 5 reaches it in the cycle it enters INIT1, and one in cycle p - 4 as the INIT1
+    // leaves, and either must bring INIT2 in cycle p + 1. a disabled link ignores the code, and the design's
+    // INIT2 shortly before may have been its final one or not, so those cases are left out.
+    function void kept_init2(bit second, longint pin_cycle);
+      if (second || design_code == 1 && design_code_cycle == pin_cycle - 4 ||
+          design_code == 2 && design_code_cycle + 8 > pin_cycle)
+        return;
+      foreach (kept_codes[index])
+        if ((kept_codes[index] == pin_cycle - 5 || kept_codes[index] == pin_cycle - 4) &&
+            board.state_at(link, kept_codes[index] + 1) == STATE_TAKES) begin
+          kept_init2_due = pin_cycle + 1;
+          if (kept_codes[index] == pin_cycle - 5)
+            kept_entering++;
+          else
+            kept_sending++;
+          break;
+        end
     endfunction
 
     // the design leaves RUN without a code when its link_en is cleared, so its grant goes unchecked until
@@ -1826,10 +1860,14 @@ package cetu_ref;
       bit code;
 
       code = (flit[31:28] == 4'hC || flit[31:28] == 4'hD) && (rx_phase == 0 && state == RUN || init_plausible(flit, pin_cycle));
-      if (code)
+      if (code) begin
         design_init_flit(flit[31:28] == 4'hD, pin_cycle);
-      else
+      end else begin
+        if (kept_init2_due != 0)
+          fail($sformatf("link %0d sent %08h at %0d, INIT2 due at %0d for a code kept in INIT1", link, flit,
+                         pin_cycle, kept_init2_due));
         design_restarted();
+      end
       if (state == DISABLED)
         return;
       if (code) begin
@@ -2053,6 +2091,10 @@ package cetu_ref;
         frames_ended_idle++;
       end
       in_frame = positions_owed > 0;
+      if (valid && !in_frame && code_like(flit))
+        kept_codes.push_back(cycle);
+      while (kept_codes.size() > 0 && kept_codes[0] + 16 < cycle)
+        void'(kept_codes.pop_front());
       if (valid) begin
         if (in_frame)
           positions_owed--;

@@ -851,6 +851,10 @@ module cetu_tb;
         fail($sformatf("domain %0d lost %0d edges behind a link's grant without OVERFLOW", domain, capture.shared_drops[domain]));
 
     for (int link = 0; link < 4; link++)
+      if (peer[link].kept_entering + peer[link].kept_sending > 0)
+        $display("link %0d: INIT2 checked after %0d codes kept as INIT1 was entered, %0d as it was sent", link,
+                 peer[link].kept_entering, peer[link].kept_sending);
+    for (int link = 0; link < 4; link++)
       if (peer[link].cuts > 0)
         $display("link %0d: %0d re-inits under traffic, %0d records dropped, tails at the last cycle taken %0d, at the first cycle dropped %0d",
                  link, peer[link].cuts, peer[link].cut_records, peer[link].cut_last_kept, peer[link].cut_first_dropped);
@@ -4565,12 +4569,47 @@ module cetu_tb;
     abandoned_round(2);
   endtask
 
+  // a re-init written as the peer restarts, at every offset of its INIT1, with no frame or bound of the peer
+  // on the wire, so that the INIT1 lands at a frame start of the design's link in RUN, in the cycle it enters
+  // INIT1 and as it sends its first INIT1. the INIT2 owed for the kept code is checked by the peer model.
+  task automatic test_kept_code();
+    int entering;
+    int sending;
+
+    links_running();
+    traffic(0);
+    fpga_quiet();
+    wait_drained(3000);
+    foreach (KEPT_LINKS[index]) begin
+      entering = peer[KEPT_LINKS[index]].kept_entering;
+      sending = peer[KEPT_LINKS[index]].kept_sending;
+      for (int offset = 0; offset < 16; offset++) begin
+        hold_peer(KEPT_LINKS[index]);
+        reinit_around_codes(KEPT_LINKS[index], offset, 1);
+        peer[KEPT_LINKS[index]].hold_tx = 0;
+        peer[KEPT_LINKS[index]].hold_bounds = 0;
+      end
+      entering = peer[KEPT_LINKS[index]].kept_entering - entering;
+      sending = peer[KEPT_LINKS[index]].kept_sending - sending;
+      $display("kept_code: link %0d, INIT2 checked after %0d codes kept as INIT1 was entered, %0d as it was sent",
+               KEPT_LINKS[index], entering, sending);
+      if (entering == 0 || sending == 0)
+        fail($sformatf("kept_code: link %0d took %0d codes as it entered INIT1 and %0d as it sent INIT1 in 16 re-inits",
+                       KEPT_LINKS[index], entering, sending));
+    end
+    traffic(50);
+    fpga_sparse(16'hFFFF, 20, 40);
+    wait_base(400);
+  endtask
+
   // the clean-start, cut and grant tests run in a process of their own, as the reenable cases do
   localparam int OWN_CLEAN_START = 1;
   localparam int OWN_CUT_DROPPED = 2;
   localparam int OWN_CUT_COUNTED = 3;
   localparam int OWN_HELD_GRANT = 4;
   localparam int OWN_ABANDONED = 5;
+  localparam int OWN_KEPT_CODE = 6;
+  localparam int KEPT_LINKS [2] = '{0, 3};
   int own_start;
   bit own_done;
 
@@ -4585,6 +4624,8 @@ module cetu_tb;
         test_held_grant();
       else if (own_start == OWN_ABANDONED)
         test_abandoned_frame();
+      else if (own_start == OWN_KEPT_CODE)
+        test_kept_code();
       else
         test_cut(own_start == OWN_CUT_DROPPED ? 1 : 2);
       own_start = 0;
@@ -4616,7 +4657,8 @@ module cetu_tb;
       "winrun": test_winrun();
       "members", "members,reenable": test_members();
       "backpressure": test_backpressure();
-      "crc", "crc,cut_dropped,cut_counted", "crc,cut_dropped,cut_counted,abandoned_frame": test_crc();
+      "crc", "crc,cut_dropped,cut_counted", "crc,cut_dropped,cut_counted,abandoned_frame",
+        "crc,cut_dropped,cut_counted,abandoned_frame,kept_code": test_crc();
       "reset_base": test_reset_base();
       "reset_apb": test_reset_apb();
       "wrap": test_wrap();
@@ -4635,7 +4677,7 @@ module cetu_tb;
       end
       "reinit_clear": test_reinit_clear();
       "clean_start", "cut_dropped", "cut_counted", "cut_dropped,cut_counted", "held_grant", "clean_start,held_grant",
-        "abandoned_frame": ;
+        "abandoned_frame", "kept_code": ;
       "backpressure,unsent_drain,unsent": begin
         test_backpressure();
         test_unsent_drain();
@@ -4657,13 +4699,16 @@ module cetu_tb;
     if (test == "held_grant" || test == "clean_start,held_grant" || test == "stale,clean_start,held_grant")
       run_own(OWN_HELD_GRANT);
     if (test == "cut_dropped" || test == "cut_dropped,cut_counted" || test == "crc,cut_dropped,cut_counted" ||
-        test == "crc,cut_dropped,cut_counted,abandoned_frame")
+        test == "crc,cut_dropped,cut_counted,abandoned_frame" || test == "crc,cut_dropped,cut_counted,abandoned_frame,kept_code")
       run_own(OWN_CUT_DROPPED);
     if (test == "cut_counted" || test == "cut_dropped,cut_counted" || test == "crc,cut_dropped,cut_counted" ||
-        test == "crc,cut_dropped,cut_counted,abandoned_frame")
+        test == "crc,cut_dropped,cut_counted,abandoned_frame" || test == "crc,cut_dropped,cut_counted,abandoned_frame,kept_code")
       run_own(OWN_CUT_COUNTED);
-    if (test == "abandoned_frame" || test == "crc,cut_dropped,cut_counted,abandoned_frame")
+    if (test == "abandoned_frame" || test == "crc,cut_dropped,cut_counted,abandoned_frame" ||
+        test == "crc,cut_dropped,cut_counted,abandoned_frame,kept_code")
       run_own(OWN_ABANDONED);
+    if (test == "kept_code" || test == "crc,cut_dropped,cut_counted,abandoned_frame,kept_code")
+      run_own(OWN_KEPT_CODE);
     finish_run();
   endtask
 

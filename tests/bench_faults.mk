@@ -122,16 +122,18 @@ bench-fault-unsent: $(RTL_FILES) model/cetu_ref.sv tb/cetu_tb.sv $(foreach entry
 
 FRAMER_CASES ?= tests/cases/framer_clean_start_never.sed:clean_start:clean.start \
 	tests/cases/framer_cut_tail_kept.sed:cut_dropped:dropped.expected \
-	tests/cases/framer_edge_word_uncounted.sed:cut_counted:LINK_TX_RECORDS
+	tests/cases/framer_edge_word_uncounted.sed:cut_counted:LINK_TX_RECORDS \
+	tests/cases/framer_code_seen_lost.sed:kept_code:INIT2.due.*kept.in.INIT1
 
 .PHONY: bench-fault-framer
 
-# the framer's clean-start flag, its dropped term for a cut frame and its edge word count, each planted wrong
-# in a copy of the rtl, with the run that must catch it and a pattern its errors must match. a faulted run
-# must end in BENCH FAIL with such an error, and the unfaulted copy must pass every one of the runs.
+# the framer's clean-start flag, its dropped term for a cut frame, its edge word count and the code it keeps
+# on entering INIT1, each planted wrong in a copy of the rtl, with the run that must catch it and a pattern its
+# errors must match. a faulted run must end in BENCH FAIL with such an error, and the unfaulted copy must pass
+# every one of the runs.
 bench-fault-framer: $(RTL_FILES) model/cetu_ref.sv tb/cetu_tb.sv $(foreach entry,$(FRAMER_CASES),$(firstword $(subst :, ,$(entry))))
 	@failed=0; \
-	for entry in clean:clean_start: clean:cut_dropped: clean:cut_counted: $(FRAMER_CASES); do \
+	for entry in clean:clean_start: clean:cut_dropped: clean:cut_counted: clean:kept_code: $(FRAMER_CASES); do \
 	    case=$${entry%%:*}; rest=$${entry#*:}; test=$${rest%%:*}; pattern=$${rest#*:}; \
 	    run=$(BENCH_FAULT_DIR)/framer/$$(basename $$case .sed)/$$test; \
 	    rm -rf $$run; mkdir -p $$run; cp -r rtl $$run/; \
