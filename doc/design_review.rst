@@ -24,7 +24,8 @@ rows K4 and K5 are the benches that release 1.3 asks for. Rows N1 to N8 are
 findings on release 1.3 that release 1.4 answers, and rows P1 to P13 come from
 the review of release 1.4's changed specification and layout plan, which worked
 cases at the limits and mode changes through the requirements, the changed
-specification and the plan before the RTL was written. Bench runs are named by
+specification and the plan before the RTL was written. Rows Q1 to Q7 are
+findings on release 1.4 that release 1.5 answers. Bench runs are named by
 their test, and layout runs are recorded in ``runs/``.
 
 The review of the changed release rule found these points sound: the winner
@@ -865,3 +866,75 @@ fanout-limited clock trees.
      - Both give release 1.4's chains from its chain report, and the
        integration notes ask for new patterns.
      - ``make scan-sim``, integration notes, Scan (runs 045 and 050)
+   * - Q1
+     - A record that a correct peer sent 2^27 cycles or more after its last
+       record on a link failed the gap rule and was lost, with
+       ``IRQ_STATUS.gap_err`` and a re-initialization, whenever the receiving
+       queue still held that last record, as it does while ``replay_en`` is 0
+       or a member link has no valid horizon. The queue rebuilds stamps from
+       27-bit offsets, and only a write into an empty queue reloads its base.
+     - high
+     - Both ends keep the rebuild exact. A link that enters RUN while its
+       queue holds records of an earlier stay grants no credit until they are
+       released, then all 256, so the first credit of a stay shows the queue
+       empty. A record frame led by a record 2^27 cycles or more after the one
+       sent before it in the same stay starts only with all 256 credits. The
+       specification states both rules and their cost (Transmit framer, Stamp
+       rebuild, Link states and re-initialization).
+     - bench runs ``test=stale,clean_start,held_grant``,
+       ``make peer-loop`` (cases 5 to 7), ``make directed-tests``
+       (``stamp_break``), ``make bench-fault-grant``, link protocol model
+       (``make model``, planted faults 5 to 9)
+   * - Q2
+     - A record frame cut after its last boundary word, with its tail not yet
+       sent, set no ``LINK_STATUS.dropped``, because its records had left the
+       framer buffer.
+     - medium
+     - A frame is abandoned from its header until its tail is in the
+       ``tx_data`` register, for every way of leaving RUN.
+     - bench run ``test=crc,cut_dropped,cut_counted``
+   * - Q3
+     - ``LINK_TX_RECORDS`` missed the edge word at ``tx_data`` in the last
+       cycle before the link left RUN.
+     - low
+     - Every edge word at ``tx_data`` with ``tx_valid`` high counts.
+     - bench run ``test=crc,cut_dropped,cut_counted``
+   * - Q4
+     - A deframer in INIT1 or INIT2 that took a frame header sent by the peer
+       just before the peer left RUN went on taking the peer's INIT2 and final
+       INIT2 as that frame's flits, and the link stayed in INIT2 while the peer
+       stayed in RUN.
+     - high
+     - Outside RUN an idle cycle ends the frame being followed, since frames
+       are sent in consecutive cycles and a code follows an abandoned frame
+       only after an idle cycle (specification, Receive path).
+     - bench run ``test=crc,cut_dropped,cut_counted`` and its abandoned-frame
+       test, ``make bench-fault-deframer``
+   * - Q5
+     - Flat timing of both levels read ``scan_en`` in ``shift`` 20.0 ps
+       optimistic, on a crossing from the ``clk_base`` budget into the
+       ``pclk`` flops that the package's model cannot carry.
+     - low
+     - The ``pclk`` branch of the ``scan_en`` tree is sized for delay, so the
+       port's worst setup lies on a ``clk_base`` path that the model carries.
+     - ``make trial-top-flat`` (runs 052 and 056)
+   * - Q6
+     - Input port buffers of ``buf_1`` drove wires of up to 1.5 mm to the
+       registers in the band, with slews near 1 ns, and the package's models
+       read those inputs up to 11.4 ps optimistic on release 1.5's first
+       layout.
+     - low
+     - Input ports take a ``buf_4`` as their port buffer.
+     - ``make check-views`` (runs 053 and 056)
+   * - Q7
+     - On release 1.5's layouts the revision bits' routing blockages left
+       router markers: the Metal3 bar over both pairs left one Metal2 short
+       in the register logic, and another net's Metal2 across the used cell
+       of each pair left the rehearsed metal change 2 router markers. Bit 1's
+       net had also climbed to Metal3 beside its pair.
+     - medium
+     - The cell that drives each bit faces its sink, the Metal3 bar keeps 6
+       um above and below the pair and 2 um beside it, and Metal2 is barred
+       over the open cell and over the used cell up to its output pin.
+     - ``make check-revision``, ``make revision-rehearsal`` (runs 055 and
+       056)

@@ -53,3 +53,4 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 052,release 1.5 RTL at 41e7c65 in a copy of the work tree; then the scan_en pclk branch sized to a 0.15 ns slew aim,synthesis to final layout; signoff --only parasitics slack clocks electrical; package; check-views; trial top; trial-top-flat,0.236,0.000,0.100,0,not run,not read,"first pass setup +0.382 ns; second pass: trial-top-flat passes (+8.7 ps; scan_en +20.0 ps before) and check-views fails on 168 checks (up to +11.4 ps, link inputs with 1 ns of slew at the band registers)"
 053,052 plus buf_4 input port buffers,detailed placement to final layout; signoff --only parasitics slack clocks electrical; package; check-views; trial top; trial-top-flat,0.519,0.000,0.093,0,not run,not read,"check-views +8.2/-9.7 ps and trial-top-flat +8.8 ps pass; trial top setup +1.272 ns"
 054,053 (and 053 with the driving revision cells mirrored),make signoff THREADS=8 on the built layout with release 1.4's bench; check-revision; revision rehearsal; equiv-gating,0.622,0.000,0.100,0,0,not read,"layout checks pass (DRC 0, LVS clean); bench steps fail on the old bench; revision bit 1 on Metal3 until mirrored (then check-revision passes and the rehearsal leaves 3 router markers); the clean-start bench unfinished (crc, realign, regs fail); not released, main keeps release 1.4"
+055,c317f2a to d4ac3eb in copies of the tree (grant rule; revision blockages; deframer idle rule),synthesis to final layout; signoff --only slack electrical routing placement size exceptions power; check-revision; revision rehearsal; package; check-views; trial top; trial-top-flat,0.601,0.000,0.083,0,0,1188400,"c317f2a: 1 Metal2 short under the overlapping revision Metal3 bars; 2 um side margin: route clean, rehearsal 2 router markers; Metal2 bar up to the used pin: route clean, check-revision and rehearsal pass; d4ac3eb layout: check-views pass, trial-top-flat +8.7 ps pass, trial top setup +1.071 ns; figures recorded (power 49.62 mW)"
