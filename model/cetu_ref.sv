@@ -1088,9 +1088,13 @@ package cetu_ref;
     endfunction
 
     // edges still owed on a link whose drops are allowed were dropped at capture
+    // the pop stays out of the index, since a simulator may evaluate the index of an increment twice
     function void drop_outstanding(int link);
-      while (expected[link].size() > 0)
-        skipped[expected[link].pop_front().domain]++;
+      edge_t item;
+      while (expected[link].size() > 0) begin
+        item = expected[link].pop_front();
+        skipped[item.domain]++;
+      end
     endfunction
 
     function int outstanding(int link);
