@@ -6,8 +6,8 @@ The block is handed to the chip top as one hard macro named ``cetu``, at R0,
 ``build/handoff/cetu`` after the block's whole sign-off run, and the trial chip
 top in ``tests/trial_top`` is built from that package alone. Every release since
 1.1 keeps the outline, macro placement, pins, pin order and pin layers, so a chip
-top takes a new release in the same place. Release 1.4 changes every layer of the
-block within that outline. Figures below name the run
+top takes a new release in the same place. Release 1.5, like release 1.4,
+changes every layer of the block within that outline. Figures below name the run
 that measured them, and runs are recorded in ``runs/``.
 
 Package
@@ -49,13 +49,14 @@ other cell, since without it the clock-to-output comes out about 250 ps short
 at the slow corner (run 014).
 
 ``make check-views`` compares every port of every model with the routed block
-under the same parasitics. On release 1.4's layout the largest differences
-are +8.0 ps (model optimistic, ``link0_rx_data[17]`` at the slow corner) and
--11.1 ps (model pessimistic, the late arrival of ``scan_out[1]``), against a
-tolerance of 10 ps optimistic and 20 ps pessimistic or 2% of the arc (run
-050). Release 1.4 drives the wire to the ``pclk`` tree from a buffer at the
-pin. Without it the models read every APB port up to 13.2 ps optimistic and
-``scan_en`` 151.3 ps optimistic (run 049).
+under the same parasitics. On release 1.5's layout the largest differences
+are +8.2 ps (model optimistic, the early arrival of ``link0_tx_data[31]`` at
+the slow corner) and -9.5 ps (model pessimistic, the late arrival of
+``link2_rx_credit`` at the slow corner), against a tolerance of 10 ps
+optimistic and 20 ps pessimistic or 2% of the arc (run 056). The block drives
+the wire to the ``pclk`` tree from a buffer at the pin. Without it the models
+read every APB port up to 13.2 ps optimistic and ``scan_en`` 151.3 ps
+optimistic (run 049).
 
 Constraints at the boundary
 ---------------------------
@@ -108,33 +109,34 @@ to its own early and late arrival at those pins, in ns, at the corner it
 times, and the file stops with an error if either is missing. Left out, the
 top's delay to the pins would make every input's setup and every output's hold
 read optimistic by that delay. The latency inside the block, from its pin to
-the reference register, is the same in both modes (run 050):
+the reference register, is the same in both modes (run 056):
 
 ==========  =================  =================  =================
 clock       slow               typ                fast
 ==========  =================  =================  =================
-clk_base    1.721 / 1.902 ns   1.096 / 1.212 ns   0.741 / 0.819 ns
-pclk        0.612 / 0.677 ns   0.394 / 0.436 ns   0.275 / 0.304 ns
+clk_base    1.742 / 1.925 ns   1.111 / 1.228 ns   0.753 / 0.833 ns
+pclk        0.590 / 0.652 ns   0.379 / 0.419 ns   0.265 / 0.293 ns
 ==========  =================  =================  =================
 
 The trial top extracts its routed layout as sign-off does and measures its
 arrivals at the block's pins into the file that its constraints source, about
-70 ps late at the slow corner and 30 ps at the fast one. Flat timing of both
-levels then reads the models at most 9 ps optimistic on every port but
-``scan_en``, and ``scan_en`` 20.0 ps optimistic in ``shift`` at the slow
-corner (run 050; release 1.3: 9.2 ps, run 042), which stays open in
-``signoff/pending``. The block times the input delay of ``scan_en`` that counts
-from ``clk_base`` into the ``pclk`` flops under the crossing bound ``set_max_delay
--ignore_clock_latency``, which sign-off asks of every crossing and which a
-model cannot carry (run 048). A top that times ``scan_en`` through the models
-should keep 25 ps of margin on it in ``shift``; the block leaves it 15.5 ns.
+95 ps late at the slow corner and 35 ps at the fast one. Flat timing of both
+levels then reads the models at most 8.7 ps optimistic on every port, the
+most at ``link2_rx_data[24]`` in ``shift`` at the slow corner (run 056;
+release 1.4: ``scan_en`` 20.0 ps optimistic, run 050). The block times the
+input delay of ``scan_en`` that counts from ``clk_base`` into the ``pclk``
+flops under the crossing bound ``set_max_delay -ignore_clock_latency``, which
+sign-off asks of every crossing and which a model cannot carry (run 048). In
+``shift`` the models read ``scan_en`` 121 ps pessimistic at the slow corner
+and 148 ps at the fast one, and the block leaves it 15.6 ns of setup slack
+(run 056).
 
 A virtual clock takes its early arrival for every setup check it captures, so
 an output timed against it reads up to the spread between the two arrivals
-pessimistic (188 ps at the slow corner). ``make check-views`` holds every pin
+pessimistic (183 ps at the slow corner). ``make check-views`` holds every pin
 of every model, the reset pins included, within 10 ps optimistic and 20 ps
 pessimistic of the routed block under the package's constraints, and the
-package's constraints within 1.0 ps of the project's (run 050).
+package's constraints within 1.0 ps of the project's (run 056).
 
 In ``func`` the constraints hold ``test_mode`` and ``scan_en`` at 0. In
 ``shift`` they hold ``test_mode`` at 1 and time ``scan_en`` as an input of
@@ -147,29 +149,30 @@ Clocks
 
 ``clk_base`` enters on the south edge and ``pclk`` on the north edge. The top
 balances its own registers against the mean arrival of the block's registers
-below (run 050, ``make clock-report``; the skew is over the registers).
+below (run 056, ``make clock-report``; the skew is over the registers).
 
 ==========  ======  ==========  ===========  =======  ==========
 clock       corner  insertion   skew         levels   buffers
                     (mean)      (max - min)
 ==========  ======  ==========  ===========  =======  ==========
-clk_base    slow    1.886 ns    234 ps       11       2,430
-clk_base    typ     1.197 ns
-clk_base    fast    0.805 ns    105 ps
-pclk        slow    0.668 ns    6.9 ps       5        25
-pclk        typ     0.430 ns
-pclk        fast    0.301 ns    7.2 ps
+clk_base    slow    1.908 ns    194 ps       11       2,416
+clk_base    typ     1.212 ns
+clk_base    fast    0.817 ns    90 ps
+pclk        slow    0.642 ns    11.9 ps      5        19
+pclk        typ     0.413 ns
+pclk        fast    0.289 ns    10.0 ps
 ==========  ======  ==========  ===========  =======  ==========
 
-``clk_base`` reaches 11,308 register clock pins and the sixteen SRAM clock
+``clk_base`` reaches 11,472 register clock pins and the sixteen SRAM clock
 pins through a two-stage trunk from the south pin to the middle of the band,
-149 clock gates and balanced leaves, and ``pclk`` 90. 8,907 of the registers
-sit behind a clock gate. The skew at the port registers is 110 ps at the slow
-corner and 56 ps at the fast one, against a window of 300 ps about the mean.
+149 clock gates and balanced leaves, and ``pclk`` 90. 9,063 of the registers
+sit behind a clock gate. The skew at the port registers is 143 ps at the slow
+corner and 70 ps at the fast one, against a window of 300 ps about the mean.
 The ``pclk`` tree starts with a ``buf_16`` in the first row at the pin, which
-drives the wire to the tree's root among the APB registers, and has 11
-``buf_16`` and 14 ``buf_8`` in 5 levels. Its 90 sinks lie within 6.9 ps of
-each other at the slow corner and 7.2 ps at the fast one (run 050).
+drives the wire to the tree's root among the APB registers, and has 6
+``buf_16``, 12 ``buf_8`` and a ``buf_4`` in 5 levels. Its 90 sinks lie within
+11.9 ps of each other at the slow corner and 10.0 ps at the fast one (run
+056).
 
 Resets
 ------
@@ -184,7 +187,7 @@ Scan
 ----
 
 Nine chains run from ``scan_in[N]`` to ``scan_out[N]``. Chains 0 to 7 are in
-the ``clk_base`` domain, 1,413 to 1,416 flops each, and chain 8 holds the 90 flops
+the ``clk_base`` domain, 1,433 to 1,437 flops each, and chain 8 holds the 90 flops
 of the ``pclk`` domain. Shift needs ``test_mode`` and ``scan_en`` at 1 and both
 clocks at 40 ns (25 MHz) or slower. In functional operation both pins are held
 at 0. ``test_mode`` takes the reset pins straight to the flops while scan
@@ -195,7 +198,7 @@ against their clocks.
 
 Every flop of the function is on a chain, the ``LINK_STATUS.rx_lost`` and
 ``OVERFLOW.unsent`` flags included, so patterns must be generated again for
-release 1.4. Only the spare flops, which sit in reset and are never clocked,
+release 1.5. Only the spare flops, which sit in reset and are never clocked,
 are left off the chains.
 
 ``scan_en`` has a budget against each shift clock: it may arrive up to 20 ns
@@ -209,14 +212,13 @@ tree reaches every scan flop and clock gate:
 corner  pins    buffers  levels  delay from pin  worst slew  setup   hold
                                                              slack   slack
 ======  ======  =======  ======  ==============  ==========  ======  ======
-slow    11,547  1,664    6 - 12  1.94 - 3.20 ns  0.592 ns    15.52   1.713
-fast    11,547  1,664    6 - 12  0.74 - 1.32 ns  0.238 ns    18.10   0.616
+slow    11,711  1,687    6 - 13  1.20 - 3.24 ns  0.477 ns    15.56   1.110
+fast    11,711  1,687    6 - 13  0.52 - 1.34 ns  0.197 ns    18.08   0.447
 ======  ======  =======  ======  ==============  ==========  ======  ======
 
 The table is ``make scan-enable-report`` on the routed layout with sign-off's
-parasitics (run 050); release 1.3's tree, built by design-rule repair, had
-2,051 buffers in 1 to 16 levels, a slew of 1.39 ns and 0.042 ns of hold
-slack.
+parasitics (run 056). Release 1.4's tree had 1,664 buffers in 6 to 12 levels,
+a slew of 0.592 ns and 1.713 ns of hold slack at the slow corner (run 050).
 
 The tree is planned: the pin's buffer, a delay chain and five levels of
 drivers of at most eight loads, so every scan pin lies behind the same number
@@ -271,14 +273,30 @@ uses them.
 Metal revision
 --------------
 
-``ID[5:4]`` is the metal revision, 0 in release 1.4. Each bit is driven by a
+``ID[5:4]`` is the metal revision, 0 in release 1.5. Each bit is driven by a
 pair of tie cells (``u_regs.u_metal_revision_N.u_tie_low`` and ``u_tie_high``)
 fixed beside the read gate that takes it, and a change of Metal1, Via1 and
 Metal2 alone moves the bit to the other cell. A later metal-only change of the
 block therefore changes at least those three masks, and its RTL change is a
 patch in ``eco/`` that the build applies to a copy of the RTL (``make
 revision-rehearsal`` raises the revision to 3 on a copy of the routed layout
-and checks it).
+and checks it). Routing blockages keep Metal3 off each bit's net and Metal2
+off the open cell and off the used cell up to its output pin, so the change
+finds a free path across the pair.
+
+Links between releases
+----------------------
+
+Release 1.5 changes the credit grant at RUN entry: a link whose queue still
+holds records of an earlier stay grants no credit until they are released,
+and a sender relies on this for the first record of a stay. A release 1.5
+block joined to a release 1.4 block initializes and carries records, but the
+fault of release 1.4 stays on that link. The release 1.4 end grants its free
+entries at RUN entry, so the first record of a stay that it receives can lie
+2^27 cycles or more after a record it still holds, and it sends a record 2^27
+cycles or more after its last one without waiting for an empty queue. Either
+record meets the gap rule while release is held at the receiving end. Boards
+that need the mend must carry release 1.5 at both ends of every link.
 
 Power
 -----
@@ -289,27 +307,27 @@ apart. Metal5 straps run east to west over the whole core, the SRAMs included.
 TopMetal2 is left to the chip, which joins the TopMetal1 straps from its own
 TopMetal2 straps.
 
-The sustained workload draws 50.41 mW at the typical corner (run 050), about
-42 mA on each rail at 1.2 V (estimate from the typical corner). The block's
+The sustained workload draws 49.62 mW at the typical corner (run 056), about
+41 mA on each rail at 1.2 V (estimate from the typical corner). The block's
 static drop was analysed with each rail fed where chip TopMetal2 straps, one
-for each net every 150 um, cross the block's TopMetal1 straps, and is 0.056%
-(0.67 mV) against the block's 2% share of the 3% rail budget (run 050). The
+for each net every 150 um, cross the block's TopMetal1 straps, and is 0.070%
+(0.83 mV) against the block's 2% share of the 3% rail budget (run 056). The
 trial top builds exactly that grid, and its own drop was 0.022% (0.26 mV)
 against the chip grid's 1% share (run 028). A chip grid at a coarser pitch
 must be analysed again with the block's current map. The layout holds decap
-first in the 100 um bins that draw the most charge for what they hold, 34,047
-cells and 1.10 nF, and decap in every other free gap of four sites or more,
-3.02 nF of decap gate oxide in all (estimate from the kit's netlist, run 050).
+first in the 100 um bins that draw the most charge for what they hold, 35,115
+cells and 1.13 nF, and decap in every other free gap of four sites or more,
+2.91 nF of decap gate oxide in all (estimate from the kit's netlist, run 056).
 
 Grid current density stays within the kit's DC limits on every layer and cut:
-the worst shape, a Metal1 cell pin of VSS, carries 20% of its limit at the
-workload and 33% in the peak case, the busiest bench's worst cycle (run 050,
+the worst shape, a Metal1 cell pin of VDD, carries 21% of its limit at the
+workload and 35% in the peak case, the busiest bench's worst cycle (run 056,
 estimate). The worst-cycle drop, estimated as the charge that the on-die
 capacitance, held cells included, must supply above the cycle's mean current
-(specification, Power grid), is 42.0 mV in the workload's worst cycle and
-45.9 mV in the busiest bench's, against the block's budget of 60 mV, and
-328.0 mV in ``shift`` with every clock gate open, against the shift budget of
-410 mV that the slack of ``shift`` leaves (run 050). The estimate counts no
+(specification, Power grid), is 42.2 mV in the workload's worst cycle and
+48.3 mV in the busiest bench's, against the block's budget of 60 mV, and
+340.9 mV in ``shift`` with every clock gate open, against the shift budget of
+410 mV that the slack of ``shift`` leaves (run 056). The estimate counts no
 charge from the package or from the chip's own decap within a cycle, and
 keeps one capacitance and one resistance for the block, so a drop that differs
 between regions is not analysed.
