@@ -54,3 +54,5 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 053,052 plus buf_4 input port buffers,detailed placement to final layout; signoff --only parasitics slack clocks electrical; package; check-views; trial top; trial-top-flat,0.519,0.000,0.093,0,not run,not read,"check-views +8.2/-9.7 ps and trial-top-flat +8.8 ps pass; trial top setup +1.272 ns"
 054,053 (and 053 with the driving revision cells mirrored),make signoff THREADS=8 on the built layout with release 1.4's bench; check-revision; revision rehearsal; equiv-gating,0.622,0.000,0.100,0,0,not read,"layout checks pass (DRC 0, LVS clean); bench steps fail on the old bench; revision bit 1 on Metal3 until mirrored (then check-revision passes and the rehearsal leaves 3 router markers); the clean-start bench unfinished (crc, realign, regs fail); not released, main keeps release 1.4"
 055,c317f2a to d4ac3eb in copies of the tree (grant rule; revision blockages; deframer idle rule),synthesis to final layout; signoff --only slack electrical routing placement size exceptions power; check-revision; revision rehearsal; package; check-views; trial top; trial-top-flat,0.601,0.000,0.083,0,0,1188400,"c317f2a: 1 Metal2 short under the overlapping revision Metal3 bars; 2 um side margin: route clean, rehearsal 2 router markers; Metal2 bar up to the used pin: route clean, check-revision and rehearsal pass; d4ac3eb layout: check-views pass, trial-top-flat +8.7 ps pass, trial top setup +1.071 ns; figures recorded (power 49.62 mW)"
+056,9ba9e99 (release 1.5) on a clean clone,make finish THREADS=4 then make signoff THREADS=8,0.601,0.000,0.083,0,0,1188400,"SIGNOFF PASS cetu 29 and trial_top 29; own steps 23 of 23 (equiv-gating OPEN through signoff/pending); check-views +8.2/-9.5 ps; trial-top-flat +8.7 ps; 49.62 mW; an earlier clean build of 4b38df6 failed only gate-level test=capture on a reference model count (mended in 0503b85)"
+057,9ba9e99 (the build of run 056),release runs (--release) of cetu and trial_top,0.601,0.000,0.083,0,0,1188400,"cetu SIGNOFF PASS 29 checks, about 25 min; trial_top SIGNOFF PASS 29 checks, about 9 min, setup +1.071 ns, mutants 86.7% and 90%"
