@@ -619,7 +619,7 @@ after the final code, and the first pulse is at ``rx_credit`` two cycles after
 the final INIT2 is at ``tx_data``. When the queue still holds records of an
 earlier stay, committed and waiting for release, the counter is held at 0 and
 no credit is granted until the last of them has been released. The counter is
-then set to 256, and the first pulse is at ``rx_credit`` four cycles after the
+then set to 256, and the first pulse is at ``rx_credit`` three cycles after the
 release of that record is decided, one cycle before the record is at the
 replay pins. Releases during the wait add nothing, and the old value of the
 counter is replaced rather than added to, because the peer has cleared its

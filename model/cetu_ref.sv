@@ -1708,9 +1708,10 @@ package cetu_ref;
       grant_phase = GRANT_UNKNOWN;
     endfunction
 
-    // the first pulse follows the final INIT2 by two cycles when the queue was empty then, and otherwise the
-    // release at the fpga_rep pins that emptied it, but never comes earlier. the merge takes a record before
-    // the pins show it, so the first pulse is judged a few cycles into the burst.
+    // the first pulse is two cycles after the final INIT2 when the queue was empty then, and otherwise one cycle
+    // before the release at the fpga_rep pins that emptied it, but never earlier than two cycles after the final
+    // INIT2. the merge takes a record before the pins show it, so the first pulse is judged a few cycles into the
+    // burst.
     function longint grant_due();
       if (grant_held < 0)
         grant_held = board.held_at(link, grant_code);
