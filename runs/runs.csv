@@ -56,3 +56,4 @@ run,commit_or_state,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,no
 055,c317f2a to d4ac3eb in copies of the tree (grant rule; revision blockages; deframer idle rule),synthesis to final layout; signoff --only slack electrical routing placement size exceptions power; check-revision; revision rehearsal; package; check-views; trial top; trial-top-flat,0.601,0.000,0.083,0,0,1188400,"c317f2a: 1 Metal2 short under the overlapping revision Metal3 bars; 2 um side margin: route clean, rehearsal 2 router markers; Metal2 bar up to the used pin: route clean, check-revision and rehearsal pass; d4ac3eb layout: check-views pass, trial-top-flat +8.7 ps pass, trial top setup +1.071 ns; figures recorded (power 49.62 mW)"
 056,9ba9e99 (release 1.5) on a clean clone,make finish THREADS=4 then make signoff THREADS=8,0.601,0.000,0.083,0,0,1188400,"SIGNOFF PASS cetu 29 and trial_top 29; own steps 23 of 23 (equiv-gating OPEN through signoff/pending); check-views +8.2/-9.5 ps; trial-top-flat +8.7 ps; 49.62 mW; an earlier clean build of 4b38df6 failed only gate-level test=capture on a reference model count (mended in 0503b85)"
 057,9ba9e99 (the build of run 056),release runs (--release) of cetu and trial_top,0.601,0.000,0.083,0,0,1188400,"cetu SIGNOFF PASS 29 checks, about 25 min; trial_top SIGNOFF PASS 29 checks, about 9 min, setup +1.071 ns, mutants 86.7% and 90%"
+058,fdd1ed9 on a shallow clone (specification text of the first credit pulse after held records),.ci/run only,not run,not run,not run,not run,not run,not read,"22 of 22 CI steps pass in 9 min 26 s, held_grant exact grant check passes; no layout or sign-off run, figures of run 056 stand"
